@@ -1,0 +1,141 @@
+Design review
+=============
+
+The design plan was reviewed against the statement of work before design work began, by working
+concrete cases through it and recomputing its budgets. Findings R1 to R14 come from that review
+and R15 and R16 from a second review of the plan. Each row gives the failing case, its severity,
+the fix, which is now part of the Phalaborwa-MPDTC specification and interface, and what covers
+it. Names in code font are runs of the top-level testbench, and placed timing and floorplan
+results are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 33 20
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - After reset a measurement packet arrives before any configuration. It is consumed as
+       unconfigured and sends no command, and since ``in_ready`` waited for a command, the
+       configuration packet behind it never enters. A dropped measurement packet stalls the
+       stream the same way.
+     - serious
+     - Every accepted measurement packet ends with exactly one status word, and the hold-off
+       ends on that status word.
+     - ``unconfigured``, ``framing``, ``backpressure``
+   * - R2
+     - A band-5 configuration packet that ends early on its fifth word leaves shadow words 40 to
+       43 new and 44 to 47 old, and the next good packet commits the mix. An over-long packet
+       writes all eight words before the error shows.
+     - serious
+     - Packets of at most 16 payload words are staged and written to the shadow only after a
+       correct ``in_last``.
+     - ``framing``, ``config_swap``
+   * - R3
+     - A packet loads band 0 and the bounds and is committed. When the speed moves to band 3 the
+       lanes compute from power-up SRAM contents, and an unknown or arbitrary state reaches the
+       command.
+     - serious
+     - A valid mask with one bit per band and one for the bounds, cleared by reset, set only by
+       a packet that writes the whole band, and carried through the swap and copy. A sample in an
+       invalid band is unconfigured.
+     - ``unconfigured``, four-state reset simulation
+   * - R4
+     - Prediction and enumeration started from the last command, which reset clears while the
+       timer keeps applying (+,+,+). From (0,0,0) the first step (-,0,0) is admissible, a direct
+       jump from the positive to the negative rail.
+     - serious
+     - The measurement header carries the applied state, and prediction and enumeration use it.
+       Status bit 3 flags a mismatch with the last command.
+     - ``reset``, and the testbench's check on every command that no phase moves more than one
+       level from the header's applied state
+   * - R5
+     - A ceiling of 0, the natural reset value, would clamp every length to 0. All costs would
+       tie and index 0 would win whatever its transitions.
+     - serious
+     - ``extrap_ceiling`` counts the length including the two predicted steps. 0 means no clamp,
+       1 and 2 clamp to 2, and the frozen length saturates at 1,023. The field is defined and
+       exercised in the frozen design.
+     - ``ceiling`` (values 0, 1, 2, 500 and 1,023, no effect on the frozen design)
+   * - R6
+     - After 375 ps uncertainty, scan-flop setup, clock-to-Q and 5% OCV a stage holds about
+       10.1 ns at the slow corner. A two-stage 18x18 multiplier needs 10.2 ns for operand select
+       and a six-level adder tree before any wire.
+     - serious
+     - Three registered stages in the lanes and the predictor. The latency was recomputed with
+       the longer drain.
+     - placed timing at the slow corner, in runs/
+   * - R7
+     - With six multipliers the slot is 8 cycles, a radix-2 divider yields 8 quotient bits and
+       lengths saturate at 257, so a near-flat winner depends on the cell count.
+     - serious
+     - One divider set per candidate in flight gives each divide two slots, and the 10-bit
+       quotient saturates at 1,023 for every multiplier count.
+     - ``long_length``
+   * - R8
+     - Writes to a lane fall on one phase modulo 4 and its reads on one phase modulo 12, so in
+       one lane every read meets a write and slips.
+     - minor
+     - A one-candidate prefetch register beside each bank.
+     - ``candidates``, ``workload``
+   * - R9
+     - ``res_valid`` is internal, so the testbench can measure neither the candidate interval
+       nor the five-cycle bound.
+     - minor
+     - The interval is derived from the port latencies of a 343-candidate and a 125-candidate
+       sample. An assertion in the reduction holds the five-cycle bound.
+     - ``candidates``, and the assertion in every run
+   * - R10
+     - The reset synchronizer's bypass in ``test_mode`` fails a reset crossing check in mode
+       ``shift``.
+     - minor
+     - The reset crossing is declared for ``func`` only, and ``shift`` has its own entry.
+     - clock-domain crossing check of the sign-off
+   * - R11
+     - The capture registers of the planned lane change would be left out of scan.
+     - minor
+     - They are scan flops stitched into a lane chain and listed as exceptions of that change,
+       and the shift simulation follows the new chain length.
+     - scan shift simulation of the changed lane
+   * - R12
+     - The lane port budgets, as first stated, misjudged the margins for lane 0, whose wires run
+       530 um in the middle column and 810 um over lane 1.
+     - minor
+     - About 6 ns for a result wire and 4 ns for a broadcast wire against about 1.5 ns needed,
+       and 0.2 pF on every lane output.
+     - flat timing across both levels, in runs/
+   * - R13
+     - Four 770 um lanes, two channels and a 1,060 um middle column exceeded the die, and the top
+       reached 45% only by counting the plain channels.
+     - minor
+     - Lanes of 756 x 1,034 um, a middle column 1,104 um wide, and the channels left out of the
+       top's utilization.
+     - floorplan check in CI, placed runs in runs/
+   * - R14
+     - 70 of the bank's 79 port-0 pins lie on one long edge, which in any unrotated orientation
+       faces north or south and never the lane's pin edge.
+     - minor
+     - The bank is turned so that its long edge faces into the lane, with the read registers
+       along it.
+     - floorplan check in CI (macro orientation), placed runs in runs/
+   * - R15
+     - A quantity outside its band that returns towards it crosses a bound twice. With torque
+       bounds 80 to 100 and T0 = 114, candidate A (112, 110, two transitions) has length 7 if
+       the crossing is where it enters the band and 17 if it is where it leaves, so it loses
+       or wins against candidate B (98, 95, one transition, length 7) depending on the reading.
+     - serious
+     - The crossing is where the quantity leaves the band, so A is extrapolated through the band
+       to 80 and wins.
+     - reference model, ``long_length``
+   * - R16
+     - After a reset in mid-packet a payload word can be taken as a header. A 16-word
+       configuration packet is cut after seven words, and its eighth word reads as a
+       configuration header for band 5 (``0x2028_0800``), so the words that follow would be
+       written into band 5 and could mark it valid.
+     - serious
+     - The framing input ``in_first``. After reset, words are discarded until one arrives with
+       ``in_first``.
+     - ``reset``, with this case

@@ -1,0 +1,713 @@
+Phalaborwa-MPDTC specification
+==============================
+
+Phalaborwa-MPDTC is the model predictive direct torque control engine of a three-level NPC
+medium-voltage drive. Once in every 25 us sample it takes the front end's measurements, predicts
+the machine one step ahead to cover the computation delay, evaluates every admissible two-step
+switching sequence in four identical lanes and sends the winner's first step to the gate-drive
+timer as an 8-bit command. A 32-bit status word per sample goes back to the front end's flux
+observer. The engine is built in sky130hd at 80 MHz, so a sample is 2,000 cycles. It has about
+76,000 placed cells and six 256x32 SRAMs, in four hardened lane partitions (``mpdtc_lane``,
+instances ``u_lane0`` to ``u_lane3`` from west to east) under the top level ``mpdtc``.
+
+The ports, packets and words seen at the ports are specified in the Phalaborwa-MPDTC
+interface.
+
+Operation in a sample
+---------------------
+
+A sample begins when a measurement header is accepted. The header carries the switch state that
+the gate-drive timer applies at that moment, as read back by the front end (the applied state
+u0), and the twelve payload words carry the measured fluxes, currents, voltages, speed and
+references. When the last payload word has arrived the engine works through these steps:
+
+1. It checks that the hysteresis bounds and the speed band of the sample are configured.
+2. It reads the band's coefficients and predicts the stator and rotor flux, the neutral-point
+   voltage and the phase currents at the next sampling instant from the measurements and u0.
+3. At the same time it enumerates every admissible two-step sequence from u0 and deals the
+   candidates round-robin to the four lane banks, one candidate per cycle.
+4. It broadcasts the coefficients, the predicted state and the bounds to the lanes, which then
+   run the machine model through both steps of each candidate and keep their best one.
+5. The reduction picks the best of the four lane results. Its first step leaves as the command,
+   and the status word follows.
+
+A sample ends with its status word also when it sends no command, because its packet was dropped or
+its band or bounds were not configured. The next packet is held off until that status word has
+left, so a bank is never written while it is read and a sample without a command cannot stall the
+stream. The engine always enumerates from the applied state in the header and never from its own
+last command, because that register is lost at reset while the drive keeps switching. When the two
+differ the status word flags it.
+
+Number formats and arithmetic
+-----------------------------
+
+Values and coefficients
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every state, current, flux, derived quantity and bound is a *value*, an 18-bit two's complement
+number in Q3.15 (from -4 to 4 - 2^-15). Coefficients are stored as 16-bit two's complement Q2.14
+numbers and are used as 18-bit operands ``c18 = sext18(c16) << 1``, which is the same number in
+Q3.15 with a zero LSB. The top converts them as they leave the coefficient table, so every
+multiplier in the design sees 18-bit operands. ``sat(x)`` clamps an integer to
+[-131,072, 131,071].
+
+Sum of products
+~~~~~~~~~~~~~~~
+
+All multiplications go through one primitive, the sum of products::
+
+    SOP(pre; +/-a1*b1, +/-a2*b2, ...) = sat( ((pre << 15) + 16384 + sum(+/-ai*bi)) >>> 15 )
+
+``pre`` is a value or 0, ``>>>`` is an arithmetic shift (a floor division by 32,768) and the sum
+is exact. It needs 38 bits, and the multiplier's accumulator has 40, so it never overflows and
+the order of accumulation does not change the result. The result is rounded once, with an exact
+half LSB going towards plus infinity. For example ``SOP(0; 1*16384) = 1`` and
+``SOP(0; -1*16384) = 0``, ``SOP(0; 16384*16384) = 8192`` (0.5 x 0.5 = 0.25), and
+``SOP(0; 131071*131071)`` saturates to 131,071.
+
+The voltage vector of a switch state u = (ua, ub, uc), with each level in {-1, 0, +1}, enters as
+``n_alpha(u) = (2*ua - ub - uc) * 8192`` and ``n_beta(u) = (ub - uc) * 8192``. This is the
+vector divided by 4, which is exact in Q3.15. The input gains b_alpha and b_beta are stored at
+four times their value to make up for it.
+
+Machine model step
+~~~~~~~~~~~~~~~~~~
+
+One switching step STEP(psi_s, psi_r, vn, i_abc, u) gives the stator flux (psa, psb), the rotor
+flux (pra, prb) and the neutral-point voltage vn after the step. The coefficients are those of
+the sample's speed band (their indices are listed in the interface, section Configuration map),
+and ba and bb are the input gains scaled by the DC-link voltage::
+
+    psa' = SOP(psa; a_ss*psa, a_sr*pra, ba*n_alpha(u))
+    psb' = SOP(psb; a_ss*psb, a_sr*prb, bb*n_beta(u))
+    pra' = SOP(pra; a_rs*psa, a_rp*pra, -a_rq*prb)
+    prb' = SOP(prb; a_rs*psb, a_rp*prb, +a_rq*pra)
+    in   = sat(sum of i_x over the phases x with u_x == 0)     (0 when no phase is at 0)
+    vn'  = SOP(vn; k_n*in)
+
+The neutral-point current ``in`` is the sum of the currents of the phases that the state
+clamps to the middle point.
+
+Torque, flux and currents
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At any point the torque T (the flux cross product), the squared stator flux magnitude F and the
+phase currents follow from the fluxes::
+
+    T      = SOP(0; psa*prb, -psb*pra)
+    F      = SOP(0; psa*psa, psb*psb)
+    ialpha = SOP(0; g_s*psa, -g_r*pra)
+    ibeta  = SOP(0; g_s*psb, -g_r*prb)
+    hb     = SOP(0; h*ibeta)
+    ia     = ialpha
+    ib     = sat(-(ialpha >>> 1) + hb)
+    ic     = sat(-(ialpha >>> 1) - hb)
+
+Prediction
+~~~~~~~~~~
+
+The predictor (``u_predict``) moves the measured state one step on with the applied state u0, so
+that the candidates start from the state at the instant their first step will be applied. It
+also forms the absolute bounds from the references and the half bands::
+
+    ba = SOP(0; b_alpha*vdc)          bb = SOP(0; b_beta*vdc)
+    (psi_s1, psi_r1, vn1) = STEP(measured psi_s, psi_r, vn, measured i_abc, u0)
+    (ia1, ib1, ic1) = currents at (psi_s1, psi_r1)
+    T0 = T at (psi_s1, psi_r1)        F0 = F at psi_s1
+    tlo = sat(tref - ht)              thi = sat(tref + ht)
+    flo_m = max(sat(fref - hf), 0)    fhi_m = max(sat(fref + hf), 0)
+    flo = SOP(0; flo_m*flo_m)         fhi = SOP(0; fhi_m*fhi_m)
+    vlo = sat(-hv)                    vhi = sat(hv)
+
+The flux bounds are squared because F is the squared magnitude. The predictor needs 26 products
+(2 gains, 13 for the step, 5 for the currents, 4 for T0 and F0, and 2 squares).
+
+Candidates
+----------
+
+Admissible sequences
+~~~~~~~~~~~~~~~~~~~~
+
+A two-step sequence (u1, u2) from the applied state u0 is admissible when every phase moves by
+at most one level in each step, which is the NPC rule against switching directly between the
+positive and negative rails. For a phase at level l0 the admissible pairs (l1, l2) have
+``|l1 - l0| <= 1`` and ``|l2 - l1| <= 1``. They are listed by l1 ascending and then l2
+ascending, and the position in this list is the phase's pair number.
+
+=========  ==================================================================  =====
+l0         pairs (l1, l2) in order                                             count
+=========  ==================================================================  =====
+0          (-,-) (-,0) (0,-) (0,0) (0,+) (+,0) (+,+)                            7
++1         (0,-) (0,0) (0,+) (+,0) (+,+)                                        5
+-1         (-,-) (-,0) (0,-) (0,0) (0,+)                                        5
+=========  ==================================================================  =====
+
+With Na, Nb and Nc pairs for phases a, b and c and pair numbers pa, pb and pc, the candidate's
+enumeration index is ``n = (pa*Nb + pb)*Nc + pc``, and a sample has ``N = Na*Nb*Nc``
+candidates, from 125 (no phase at 0) to 343 (all phases at 0). The transition count is
+``t = sum over the phases of |l1 - l0| + |l2 - l1|`` (0 to 6).
+
+For example, from u0 = (+,+,+) every phase has 5 pairs, so N = 125. Candidate n goes to lane
+``n mod 4`` at bank address ``n div 4``, and the last four candidates (n >= N - 4) carry the
+last flag, one in each lane. The candidate word is defined in the interface, section Candidate
+word.
+
+=====  ==========  =======  =======  ===  ====  =======  ===============
+n      pa, pb, pc  u1       u2       t    lane  address  candidate word
+=====  ==========  =======  =======  ===  ====  =======  ===============
+0      0, 0, 0     (0,0,0)  (-,-,-)  6    0     0        ``0x0006fc0``
+1      0, 0, 1     (0,0,0)  (-,-,0)  5    1     0        ``0x000d3c0``
+24     0, 4, 4     (0,+,+)  (-,+,+)  2    0     6        ``0x00c25d4``
+62     2, 2, 2     (0,0,0)  (+,+,+)  6    2     15       ``0x01f6540``
+124    4, 4, 4     (+,+,+)  (+,+,+)  0    0     31       ``0x23e0555``
+=====  ==========  =======  =======  ===  ====  =======  ===============
+
+Lane 0 gets 32 of these 125 candidates and lanes 1 to 3 get 31. From (0,0,0) lanes 0 to 2 get
+86 of the 343 candidates and lane 3 gets 85. The enumerator (``u_enum``) writes one candidate
+per cycle in index order, starting right after the lane clear of the sample.
+
+Evaluation
+----------
+
+Each lane runs the model through both steps of a candidate, starting from the broadcast state
+(psi_s1, psi_r1, vn1) and currents i1 = (ia1, ib1, ic1)::
+
+    (psi_s2, psi_r2, vn2) = STEP(psi_s1, psi_r1, vn1, i1, u1)
+    T1 = T at (psi_s2, psi_r2)        F1 = F at psi_s2
+    i2 = currents at (psi_s2, psi_r2)
+    (psi_s3, psi_r3, vn3) = STEP(psi_s2, psi_r2, vn2, i2, u2)
+    T2 = T at (psi_s3, psi_r3)        F2 = F at psi_s3
+
+Each of the three controlled quantities has a series q0, q1, q2 and bounds (lo, hi): torque
+(T0, T1, T2) within (tlo, thi), squared flux (F0, F1, F2) within (flo, fhi) and neutral-point
+voltage (vn1, vn2, vn3) within (vlo, vhi). Its violation at a point is
+``v(q) = max(q - hi, lo - q, 0)``, computed exactly (0 to 2^18 - 1).
+
+Feasibility
+~~~~~~~~~~~
+
+A quantity is feasible when at each step it is within its bounds or its violation shrinks::
+
+    feasible_q = (v(q1) == 0 or v(q1) < v(q0)) and (v(q2) == 0 or v(q2) < v(q1))
+
+A candidate is feasible when torque, flux and neutral-point voltage are all feasible.
+
+Extrapolation and length
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each quantity is extrapolated linearly from q1 and q2 to the point where it leaves its band. A
+quantity outside its band that moves towards it is extrapolated through the band to the opposite
+bound, so the crossing that counts is always the one at which the quantity leaves the band, never
+the one at which it enters. With ``d = q2 - q1``:
+
+=========  =============  ===========
+case       numerator      denominator
+=========  =============  ===========
+d > 0      hi - q2        d
+d < 0      q2 - lo        -d
+=========  =============  ===========
+
+The number of whole steps is ``Q = 1023`` for d = 0, ``Q = 0`` when the numerator is 0 or
+negative, and ``Q = min(floor(num / den), 1023)`` otherwise. The divider delivers a 10-bit
+quotient that saturates at 1,023 for every value of ``MULTIPLIERS``. The extrapolated length of
+the candidate counts the two predicted steps too::
+
+    L = min(2 + min(Q_T, Q_F, Q_V), 1023)
+
+so L lies between 2 and 1,023.
+
+Cost and order
+~~~~~~~~~~~~~~
+
+The cost of a feasible candidate is its transitions per extrapolated step, t / L. Costs are
+compared by cross-multiplication, so no divider is needed there. Candidate a is better than
+candidate b when:
+
+1. a is feasible and b is not, or
+2. both are feasible and ``a.t * b.L < b.t * a.L``, or the costs are equal and a has the longer
+   L, or the lengths are equal too and a has the lower index, or
+3. neither is feasible and a has the smaller worst violation at step two,
+   ``W = max(v(T2), v(F2), v(vn3))``, or the same W and the lower index.
+
+Indices are unique, so this is a total order and the winner does not depend on how the
+candidates were dealt to the lanes or in which order the reduction sees them. When no candidate
+of the sample is feasible, the winner is therefore the one with the smallest worst violation at
+step two, and the command and status word flag it.
+
+Example
+~~~~~~~
+
+Take torque bounds 80 to 100 (in LSB) and a predicted torque T0 = 114, above the band. Flux and
+neutral-point voltage are assumed not to limit either candidate. The column feasible gives the
+torque violations at the three points.
+
+=========  ===  ===  =====  ====================  ====================  ===  ====
+candidate  T1   T2   t      feasible              Q_T                   L    cost
+=========  ===  ===  =====  ====================  ====================  ===  ====
+A          112  110  2      yes (14, 12, 10)      (110 - 80) / 2 = 15   17   2/17
+B          98   95   1      yes (14, 0, 0)        (95 - 80) / 3 = 5     7    1/7
+=========  ===  ===  =====  ====================  ====================  ===  ====
+
+Candidate A is still above the band and falling, so it is extrapolated through the band to the
+lower bound, which it reaches after 15 more steps. Candidate B is inside the band and leaves it
+at 80 after 5 more steps. The cross products are 2 x 7 = 14 for A against 1 x 17 = 17 for B, so
+A wins with the lower cost although it switches twice. Had the crossing been taken where A enters
+the band (at 100, after 5 steps), A would have had L = 7 and lost, which is the ambiguity that
+this rule removes.
+
+Units
+-----
+
+Top level
+~~~~~~~~~
+
+=====================  ================  =========================================================
+module                 instance          function
+=====================  ================  =========================================================
+``mpdtc_stream``       ``u_stream``      framing, measurement registers, 16-word staging buffer
+``mpdtc_coef``         ``u_coef``        coefficient tables ``u_table_a`` and ``u_table_b``,
+                                         bound registers, valid masks, swap, copy and band read
+``mpdtc_predict``      ``u_predict``     prediction and bounds, two ``mpdtc_mult``
+``mpdtc_enum``         ``u_enum``        enumeration and dealing to the lane banks
+``mpdtc_bcast``        ``u_bcast``       broadcast words to the lanes
+``mpdtc_reduce``       ``u_reduce``      result capture at the middle, two-level tournament
+``mpdtc_output``       ``u_output``      command and status registers
+``mpdtc_reset_sync``   ``u_reset_sync``  two-flop reset synchronizer
+``mpdtc_lane``         ``u_lane0..3``    hardened lane partitions
+=====================  ================  =========================================================
+
+After the last payload word the coefficient store checks the valid masks and reads the band
+(words 0 to 5, which hold coefficients 0 to 11, because words 6 and 7 hold only reserved
+coefficients).
+It then starts the predictor, whose two multipliers run a fixed schedule of 20 cycles. The
+broadcast unit sends the clear first, so that the enumerator can deal candidates while the
+predictor runs, then the 27 setup words in any order and finally the start word. The reduction
+captures the four lane results in registers at the middle of the strip, compares lane 0 against
+lane 1 and lane 2 against lane 3, then the two winners, and registers the command and status
+word. The last of the four ``res_valid`` pulses is followed by ``cmd_valid`` after 4 cycles,
+against the bound of 5 in the statement of work, section Targets. An assertion in the reduction
+checks the bound in every simulation.
+
+Lane
+~~~~
+
+===========================  ==========================================================
+module                       function
+===========================  ==========================================================
+``mpdtc_sram`` (``u_bank``)  candidate bank
+``mpdtc_lane_bank``          write address, prefetch register, read register
+``mpdtc_lane_datapath``      ``MULTIPLIERS`` multipliers (``mpdtc_mult``), the broadcast
+                             value registers and the static schedule
+``mpdtc_lane_schedule_pkg``  the generated schedule tables
+``mpdtc_lane_extrap``        violations, feasibility and two sets of three dividers
+                             (``mpdtc_divider``, one each for T, F and V)
+``mpdtc_lane_select``        best candidate and the result register at the pins
+===========================  ==========================================================
+
+The clear word resets the bank's write address, the read pointer and the best result. Candidates
+are written at consecutive addresses, and the lane starts on the start word. Every S cycles a
+candidate moves from the prefetch register into the datapath (the slot), where it spends two
+slots in the multiplier section and then two slots in the dividers. Its length, cost and order
+are then formed and compared with the best so far. When the candidate with the last flag has been
+compared, the lane registers its best candidate at the pins with a one-cycle ``res_valid``.
+
+Each multiplier has three registered stages: operand select, a Booth radix-4 carry-save tree and
+the final adder with accumulation (preload ``(pre << 15) + 16384``, then add or subtract each
+product). At the slow corner a stage holds about 10 ns of logic, and a two-stage 18x18 product
+needs about 11 ns, which is why there are three. When the last product of a sum issues in cycle
+c, the sum is in the accumulator throughout cycle c + 3, so a product that uses it can issue in
+cycle c + 3.
+
+The candidate slot S is 12 cycles for four multipliers, 10 for five and 8 for six. A candidate
+needs 39 products (22 for step one and 17 for step two, listed below), which fill 39 of the 48,
+50 or 48 multiplier cycles of a slot. Because each step's state feeds the next step through the
+multipliers, two candidates share the multipliers in every slot. One divider set per candidate in
+flight gives each divide two slots, enough for the 10-bit quotient with saturation at every
+value of S. ``MULTIPLIERS`` is set after the first synthesis to whichever of 4, 5 or 6 brings
+the lane nearest 16,000 cells. A larger value shortens the slot and the latency and changes no
+result.
+
+Lane schedule
+~~~~~~~~~~~~~
+
+The products of one candidate are these, with the index after the dot counting the products of
+one sum in their order in the formulas above:
+
+======  ============================================================  ========
+step    sums (products)                                               products
+======  ============================================================  ========
+one     psa2, psb2, pra2, prb2 (3 each), vn2 (1), T1 (2), F1 (2),     22
+        ialpha2 (2), ibeta2 (2), hb2 (1)
+two     psa3, psb3, pra3, prb3 (3 each), vn3 (1), T2 (2), F2 (2)      17
+======  ============================================================  ========
+
+A schedule is valid when every sum issues on one multiplier in consecutive cycles, every product
+issues no earlier than three cycles after the last product of each sum whose result it uses
+(plus the adder cycles in between, as for ib2, ic2 and the neutral-point current of step two), no
+multiplier issues twice in one cycle of the slot (counted modulo S), and every result is used or
+captured before a later sum on that multiplier reaches its third stage. The schedules are
+generated by ``tools/lane_schedule.py`` into ``rtl/mpdtc_lane_schedule_pkg.sv``, one for each
+value of ``MULTIPLIERS``.
+
+.. note::
+
+   The cycle tables of this section are filled in from the generator's output once
+   ``rtl/mpdtc_lane_schedule_pkg.sv`` is committed. Each has one row per cycle of the slot and
+   one column per multiplier, and each entry names the product that issues there (for example
+   ``psa2.1``) with the slot of its candidate (1 for the candidate in its first slot, 2 for the
+   one in its second). The candidate latency from the generator then replaces the estimate below.
+
+=====  =====  ========================  ==========================
+M      S      multiplier cycles used    candidate latency
+=====  =====  ========================  ==========================
+4      12     39 of 48                  53 (estimate, 4S + 5)
+5      10     39 of 50                  45 (estimate, 4S + 5)
+6      8      39 of 48                  37 (estimate, 4S + 5)
+=====  =====  ========================  ==========================
+
+The candidate latency runs from the start of a candidate's first slot to its comparison with the
+best so far. The estimate of 4S + 5 cycles counts two slots of multipliers and two of division,
+and one cycle each to form the extrapolation operands, to form L and compare, and to register
+the result.
+
+Memories
+--------
+
+All six memories are ``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.78 x 397.5 um) behind the
+wrapper ``mpdtc_sram``. Only port 0 is used. Port 1's pins are spread over three sides of the
+macro, so its inputs are tied inactive (``csb1`` high) and its outputs are left open.
+
+==========================  =================================  =======  ==========================
+memory                      instance                           words    content
+==========================  =================================  =======  ==========================
+candidate bank, per lane    ``u_lane*/u_bank/u_macro``         256x32   one candidate word each
+coefficient table A         ``u_coef/u_table_a/u_macro``       256x32   32 bands of 8 words
+coefficient table B         ``u_coef/u_table_b/u_macro``       256x32   32 bands of 8 words
+==========================  =================================  =======  ==========================
+
+The macro registers its inputs on the rising edge and drives read data after the falling edge
+of the next cycle, so a read requested in cycle c is captured at the end of cycle c + 1. Read
+data goes straight into a register beside the macro with no logic in between, which leaves half
+a cycle for that wire. From the falling edge this is 6.25 - 0.375 (uncertainty) - 0.53 (the ``dout``
+delay of 0.48 ns with the 10% derate) - 0.3 (setup) = about 5.0 ns (estimate, typical SRAM
+view).
+The ``dout`` pins are characterized up to 27.6 fF, which limits that wire to about 100 um, so
+the read registers sit in a row along the macro's pins. Only a typical Liberty view of the macro
+exists, so every timing figure through it carries a 10% derate and is an estimate.
+
+Candidate bank
+~~~~~~~~~~~~~~
+
+Bank writes have priority over reads. A lane is written at most every fourth cycle (the dealer
+serves the lanes in turn) and needs a read every S cycles. The lane reads ahead into its
+one-candidate prefetch register in any cycle without a write, so a write never moves the static
+schedule. An address is read only after it was written in an earlier cycle. Without the prefetch
+register, writes to a lane fall on one phase modulo 4 and the reads on one phase modulo S, so in
+one lane every read would meet a write. Candidates can still arrive after the start word, because
+dealing 343 candidates takes 343 cycles, but the dealer stays ahead of every lane from the first
+slot on.
+
+Coefficient tables
+~~~~~~~~~~~~~~~~~~
+
+The two tables take the roles of an active and a shadow copy. Configuration packets are staged
+in the stream interface and written to the shadow table or the shadow bound registers only once
+they are complete, and a completed packet arms a commit. At the next sample boundary (the
+acceptance of a measurement header) an armed commit swaps the roles of the tables, copies the
+shadow bound registers into the active ones and the shadow valid mask into the active mask, and
+disarms. The new active table is then copied into the new shadow table in the background, one
+word per cycle (256 reads and 256 writes, about 260 cycles). The band read of a sample has
+priority over the copy's reads, which then wait, so the copy ends within about 270 cycles of the
+boundary. Configuration packets are held off until it ends. The shadow mask and shadow bound
+registers are not changed by the swap, so after the copy both copies agree again.
+
+The valid mask has one bit per speed band and one for the bounds, in an active and a shadow
+copy, and a reset clears both. A band's shadow bit is set when one staged packet writes all eight
+words of the band, and the bound bit when one packet writes all three bound words. A partial
+write leaves a bit as it was. A sample whose bounds or band are not valid in the active mask
+after its own boundary is unconfigured: the packet is consumed, no command is sent and the
+status word says which was missing (bounds first). No word that was never written can therefore
+reach a command, whatever the SRAMs held at power-up.
+
+Clock, reset and test
+---------------------
+
+Clock
+~~~~~
+
+There is one clock, ``clk``, at 80 MHz in mode ``func`` and 20 MHz in mode ``shift``. It enters
+at the west end and runs on a buffered met5 trunk to the middle of the strip, where it fans out
+symmetrically to the four lane clock pins and the top's registers. The top's tree is balanced
+against each lane's own insertion delay, taken from the lane's timing view, and the SRAM clock
+pins hang on the register tree rather than on a tree of their own. Every path between a lane and
+the top is a single-cycle path, so flat timing with the extracted parasitics of both levels is
+the judge of this balance.
+
+Reset
+~~~~~
+
+``rst_n`` is asserted asynchronously and released through the two-flop synchronizer at the top.
+The synchronized reset drives the top's registers and the lanes' ``rst_n`` pins, and its release
+is timed (recovery and removal). In ``test_mode`` the synchronizer is bypassed so that the
+tester controls reset. The reset crossing is therefore declared for ``func`` only, and ``shift``
+has its own entry.
+
+A reset has these effects:
+
+* Every register is cleared, in the top and in all four lanes, including the valid masks, the
+  armed commit, the sticky drop flag, the status parity and the record of the last command.
+* SRAM contents are kept but treated as unknown, since the cleared valid masks make them unusable
+  until they are written again. A background copy stops and restarts only at a later swap.
+* The stream parser returns to IDLE and a packet in progress is lost. The interface, section
+  Framing and drops, says how the words that follow are treated.
+* A sample in progress is aborted without a command and without a status word.
+* ``in_ready``, ``cmd_valid`` and ``status_valid`` are low while ``rst_n`` is low and stay low
+  until the release has passed the synchronizer. The cycle-exact rule for ``in_ready`` is in the
+  interface, section Back-pressure.
+
+No port accepts a transfer while the logic behind it is in reset. The stream input is the only
+port with a handshake, and the lanes are reset by the same synchronized reset as the top units
+that drive them.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Full scan uses muxed scan flops with asynchronous reset (``sdfrtp``) in ten chains of about 700
+flops. Chains 2k and 2k + 1 run through lane k on its ``scan_in`` and ``scan_out`` pins, and
+chains 8 and 9 through the top's own logic. Every chain has its own top-level port at the west
+end. Shift runs at 20 MHz in mode ``shift``. Scan is inserted and stitched by the flow, so the
+RTL declares the ports and ties the scan outputs low.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the wrapper ``mpdtc_clock_gate``. They
+gate the lane datapath between samples, the lane's broadcast value registers (enabled by
+``bcast_valid``) and the predictor outside its schedule. Their test enable is driven by
+``scan_en``, so every gated flop shifts. ``test_mode`` only bypasses the reset synchronizer.
+
+Floorplan and power grid
+------------------------
+
+The die is a 4:1 strip between the measurement front end to the north and the gate-drive timer
+to the south. From west to east it holds lane 0, a channel, lane 1, the top's middle column,
+lane 2, a channel and lane 3. The channels are plain and at most 40 um wide. Lanes 0 and 1 are
+placed R0 and lanes 2 and 3 MY, so every lane's pin edge, which carries all of its pins including
+the clock, faces the middle. Lanes 1 and 2 abut the middle column. The buses of lanes 0 and 3
+rise to met5 in their channel and cross lanes 1 and 2 on met5, which the lanes leave free. The
+stream input and status output are on the north edge, the command on the south edge, and clock,
+reset and scan at the west end.
+
+In the middle column the two coefficient tables sit side by side along the south edge with their
+port-0 pins facing north and towards each other (``u_table_a`` R180 on the west, ``u_table_b``
+MX on the east). A 60 um gap between them carries the command path, and about 40 um separates
+each from the neighbouring lane. The stream interface and configuration logic lie under the north
+pins, the predictor, enumerator and broadcast unit in the centre, and the reduction just north of
+the gap between the tables, with the command register at the south pins. Inside a lane the bank
+sits against the outer edge, turned so that its long port-0 edge (70 of its 79 port-0 pins) faces
+into the lane, and the read register row runs along that edge. The datapath lies between the bank
+and the pin edge.
+
+Lanes route signals and clock on met1 to met4, the top on met1 to met5. A lane has met1 rails,
+met3 and met4 straps and its supply pins on met4, and it reaches its bank's met3/met4 ring without
+met5. The top ties the lanes' met4 pins with horizontal met5 straps, spaced to leave the tracks
+of the buses that cross lanes 1 and 2, and has its own met4/met5 grid in the middle column.
+
+Sizes and budgets
+-----------------
+
+Latency
+~~~~~~~
+
+The latency runs from the cycle in which the measurement header is accepted (cycle 0) to the
+cycle in which ``cmd_valid`` is high, with the packet sent without gaps. The worst sample has 343
+candidates, which gives 86 in each of lanes 0 to 2. The engine is dimensioned for the 600
+candidates of the statement of work (150 per lane), which fit the 256-word banks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 9 9 9
+
+   * - step
+     - cycles
+     - M=4
+     - M=5
+     - M=6
+   * - header and 12 payload words
+     - 13
+     - 13
+     - 13
+     - 13
+   * - mask check and band read
+     - 10
+     - 10
+     - 10
+     - 10
+   * - prediction
+     - 20
+     - 20
+     - 20
+     - 20
+   * - broadcast of 27 setup words, clear and start
+     - 29
+     - 29
+     - 29
+     - 29
+   * - lane evaluation, 86 candidates
+     - 86 S
+     - 1,032
+     - 860
+     - 688
+   * - drain of the last candidate and result register
+     - 3 S + 5
+     - 41
+     - 35
+     - 29
+   * - reduction to ``cmd_valid``
+     - 4 (bound 5)
+     - 4
+     - 4
+     - 4
+   * - total, against the bound of 1,950
+     - 81 + 89 S
+     - 1,149
+     - 971
+     - 793
+   * - dimensioned case, 150 candidates per lane
+     - 81 + 153 S
+     - 1,917
+     - 1,611
+     - 1,305
+
+The band read takes one cycle for the mask check, six reads and two cycles until the last word is
+registered, and is budgeted at 10 cycles.
+
+The predictor's 26 products take at least 18 cycles on two multipliers: 13 issue cycles on
+each, one wait for the current ibeta before its last product hb, three cycles to the last result
+and one adder cycle for ib and ic. The fixed schedule takes 20. The broadcast is counted in full
+after the prediction, although the clear goes ahead of the dealer and the coefficients and bounds
+can go earlier, which only shortens it. The drain uses the candidate latency estimate of the lane
+schedule section (4S + 5) less the slot already counted. At four multipliers even the
+dimensioned case meets the bound with 33 cycles to spare.
+
+The testbench measures the latency at the ports as ``sample_latency_cycles``, the worst over the
+samples of its runs, against 1,950.
+
+Candidate interval
+~~~~~~~~~~~~~~~~~~
+
+The lane results are internal, so the testbench derives the candidate interval from two latencies
+at the ports::
+
+    candidate_interval_cycles = (latency of a 343-candidate sample
+                                 - latency of a 125-candidate sample) / (86 - 32)
+
+rounded up, with both samples sent without gaps. Everything but the lane evaluation is the same
+for both samples, and the busiest lane has 86 and 32 candidates, so the figure equals the slot S
+(12, 10 or 8) against the bound of 12.
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+The lane's inputs are constrained to arrive 5.0 ns after the clock at its pins, and its outputs
+to leave within 5.0 ns, which is an output delay of 7.5 ns, driving 0.2 pF. The result path has
+no pipeline stage for the wire, so the lane's result register sits at its pins and the top's
+result register sits in the middle column. For lane 0 (and lane 3 by symmetry) the wire runs
+about 530 um inside the middle column and about 810 um on met5 over the channel and lane 1, with
+no buffer over the lane. All figures are at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item (ns)
+     - result
+     - broadcast
+   * - time from the launching clock edge
+     - 12.5
+     - 5.0
+   * - lane's output leaves at
+     - -5.0
+     -
+   * - clock-to-Q of the top's register (``sdfrtp``)
+     -
+     - -0.8
+   * - setup uncertainty
+     - -0.375
+     -
+   * - setup of the top's register
+     - -0.3
+     -
+   * - 5% OCV on about 10 ns (result) or 5 ns (broadcast) of clock and data path
+     - -0.5
+     - -0.25
+   * - left for the wire
+     - about 6
+     - about 4
+
+The lane's own share of a broadcast path (7.5 ns from its pins to its first register) carries the
+path's uncertainty and setup, so they are not counted again on the top's side.
+
+The wire needs about 1.5 ns. A ``buf_8`` drives the 530 um in the middle column (0.08 pF on met4
+with the next input) in about 0.4 ns, and a second ``buf_8`` drives the 810 um of met5 (0.125 pF
+at 0.154 fF/um, about 0.15 pF with vias and the pin) in about 0.5 ns. The wire's own RC stays
+below 5 ps (0.157 ohm/um on met4, 0.018 ohm/um on met5). With slews this comes to about 1.0 ns,
+and 1.5 ns is allowed. The margin is about 4.5 ns on a result wire and about 2.5 ns on a
+broadcast or candidate wire. The 0.2 pF output load covers the met5 run, its vias and the first
+buffer in the middle column.
+
+Outline
+~~~~~~~
+
+The first cut is derived from the cell estimates below, with an assumed average cell area after
+scan and repair of 12.5 um2 in a lane and 11 um2 at the top, and 190,700 um2 per SRAM. At RTL
+freeze it is replaced by the areas measured after the first synthesis and these utilization
+targets.
+
+=================  ==========================================  ===========================
+item               derivation                                  first cut
+=================  ==========================================  ===========================
+lane core          (16,000 x 12.5 + 190,700) / 0.50            0.781 mm2, 756 x 1,033.6 um
+top's own area     (12,000 x 11 + 2 x 190,700) / 0.45          1.141 mm2, 1,104 um wide
+core               4 x 756 + 2 x 40 + 1,104                    4,208 x 1,033.6 um
+die                core with a 15 um margin                    4,238 x 1,063.6 um (3.98:1)
+=================  ==========================================  ===========================
+
+The core height is where the die closes at 4:1. With the areas above,
+``4 (h + 30) = (4 x 781,400 + 1,140,900) / h + 110`` gives h = 1,031.5 um, rounded up to 380
+rows of 2.72 um. The middle column holds the two tables and the gap
+(2 x 479.78 + 60 = 1,019.6 um) with 42 um on each side. A lane's bank, turned, takes
+397.5 x 479.8 um of the 756 x 1,033.6 um core. The 104 pins of lane 0 cross lane 1 on met5,
+which at a 3.4 um pitch takes 354 um of the lane's height.
+
+Utilization is measured by the project's own script on the final database: cells and macros
+over the core for a lane (target 50%), and for the top its own cells and SRAMs over the core less
+the four lane outlines and the two plain channels (target 45%).
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The drops of the two levels add, so the 3% limit of the statement of work is divided: 1.0% inside
+a lane, from its met4 supply pins to its cells and SRAM, and 2.0% in the top's grid, from its
+supply pins to the lanes' pins and its own cells. At the 1.80 V of the typical corner these are
+18 mV and 36 mV of the 54 mV. Each SRAM counts 6 mW (3.3 mA at 1.80 V). The top takes the larger
+share because its met5 straps carry the current of all four lanes along the strip.
+
+Cell estimates
+~~~~~~~~~~~~~~
+
+=============================  ==========  ====================================
+item                           cells       basis
+=============================  ==========  ====================================
+lane at four multipliers       16,000      statement of work, section Function
+four lanes                     64,000
+top's own logic                12,000      statement of work, section Function
+total placed cells             76,000
+=============================  ==========  ====================================
+
+The sign-off limits allow twice each estimate (32,000 for a lane and 24,000 for the top). The
+ten scan chains of about 700 flops put about 1,400 flops in each lane and 1,400 in the top.
+
+Measured figures
+~~~~~~~~~~~~~~~~
+
+Figures from synthesis, placement, routing and the testbench are recorded in runs/ with the name
+of the run that made them, and are added here with that name as they are made. Until then the
+figures above are the design's estimates.
