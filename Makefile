@@ -1,0 +1,53 @@
+# Phalaborwa-MPDTC build: the lane partition and the top level on sky130hd
+
+BUILD ?= build
+THREADS ?= 4
+CPUS ?= 0-$(shell expr $(THREADS) - 1)
+PYTHON_EXE ?= python3
+
+# Kit
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+LIB_SLOW := $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_TYPICAL := $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+LIB_FAST := $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+
+# SRAM views for the flow, made from the kit's at run time
+SRAM_NAME := sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LIB := $(BUILD)/kit/$(SRAM_NAME).lib
+SRAM_LEF := $(BUILD)/kit/$(SRAM_NAME).lef
+
+export PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_TYPICAL LIB_FAST DONT_USE_CELLS
+export SRAM_LIB SRAM_LEF THREADS PYTHON_EXE
+
+.PHONY: all ci clean kit FORCE
+all: lane-place
+ci: lane-ci
+FORCE:
+
+# Content stamps
+# A stage runs again only when the content of its inputs or settings changes, not their dates: each stamp
+# holds the hash of its prerequisites and of the settings given as argument, and is rewritten only when it differs.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+kit: $(SRAM_LIB) $(SRAM_LEF)
+$(BUILD)/kit/views.hash: flow/lib/sram_views.sh $(KIT_LIBS)/sky130_sram_macros/lib/$(SRAM_NAME)_TT_1p8V_25C.lib \
+  $(KIT_LIBS)/sky130_sram_macros/lef/$(SRAM_NAME).lef FORCE
+	$(call stamp,$(SRAM_NAME))
+$(SRAM_LIB) $(SRAM_LEF) &: $(BUILD)/kit/views.hash
+	sh flow/lib/sram_views.sh $(SRAM_NAME) $(BUILD)/kit
+
+include flow/lane/lane.mk
+-include flow/top/top.mk
+
+clean:
+	rm -rf $(BUILD)/kit $(BUILD)/mpdtc_lane $(BUILD)/mpdtc

@@ -1,0 +1,14 @@
+# Lane partition, functional mode
+
+# Clock
+create_clock -name clk -period 12.5 [get_ports clk]
+set_clock_uncertainty -setup 0.375 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Scan enable held low, so clock gates and scan flops take their functional inputs
+set_case_analysis 0 [get_ports scan_en]
+
+# Input drivers
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+
+source [file join [file dirname [info script]] mpdtc_lane.interface.sdc]

@@ -1,0 +1,138 @@
+# Lane floorplan: outline from the synthesized area, bank SRAM, pins, taps, power grid and scan flops
+source flow/lib/kit.tcl
+source flow/lib/stage.tcl
+source flow/lib/scan.tcl
+source flow/lane/setup.tcl
+
+read_views
+read_corners
+read_verilog $lane_dir/1_synth.v
+link_design $design
+set_dont_use_cells
+read_constraints $flow_sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site [[lindex [[ord::get_db] getLibs] 0] findSite unithd]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# Bank SRAM, the lane's only macro
+set macros [find_macros]
+if {[llength $macros] != 1} { error "expected one SRAM in the lane, found [llength $macros]" }
+set sram [lindex $macros 0]
+set sram_master [$sram getMaster]
+
+# Core size from the area after scan replacement
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  if {$inst eq $sram} continue
+  set master [$inst getMaster]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} { set master [[ord::get_db] findMaster $twin] }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set sram_area [expr {double([$sram_master getWidth]) * [$sram_master getHeight] / $dbu / $dbu}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {($cell_area * $cell_growth + $sram_area) / $core_utilization / $core_height}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set margin_x [expr {round($core_margin / $site_width) * $site_width}]
+set margin_y [expr {round($core_margin / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "Cell area %.0f um2 after scan, SRAM %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $cell_area $sram_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site unithd \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $::env(PLATFORM_DIR)/make_tracks.tcl
+
+# Port-0 pins of the SRAM (din0, dout0, addr0, wmask0, csb0, web0, clk0)
+proc port_zero_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {[regexp {^[a-z]+0(\[[0-9]+\])?$} [[$iterm getMTerm] getName]]} { lappend pins $iterm }
+  }
+  return $pins
+}
+
+proc pins_on_east_edge {inst pins} {
+  set edge [[$inst getBBox] xMax]
+  set count 0
+  foreach iterm $pins {
+    if {[[$iterm getBBox] xMax] == $edge} { incr count }
+  }
+  return $count
+}
+
+# Orientation that turns the most port-0 pins to the east, into the lane
+set best_count -1
+foreach orient {R90 MXR90 R270 MYR90 R0 R180 MX MY} {
+  $sram setOrient $orient
+  set count [pins_on_east_edge $sram [port_zero_pins $sram]]
+  if {$count > $best_count} {
+    set best_count $count
+    set sram_orient $orient
+  }
+}
+puts "SRAM [$sram getName]: $sram_orient puts $best_count of [llength [port_zero_pins $sram]] port-0 pins on its east edge"
+
+# Against the outer (west) core edge, flush so that no short rows are left beside it, centred vertically
+$sram setOrient $sram_orient
+set sram_bbox [$sram getBBox]
+set sram_width [expr {double([$sram_bbox getDX]) / $dbu}]
+set sram_height [expr {double([$sram_bbox getDY]) / $dbu}]
+set sram_x $margin_x
+set sram_y [expr {$margin_y + round(($core_height - $sram_height) / 2 / $row_height) * $row_height}]
+place_macro -macro_name [$sram getName] -location [list $sram_x $sram_y] -orientation $sram_orient -exact
+$sram setPlacementStatus FIRM
+
+# Keep-out around the SRAM
+set keepout [list $sram_x [expr {$sram_y - $sram_halo}] \
+  [expr {$sram_x + $sram_width + $sram_halo}] [expr {$sram_y + $sram_height + $sram_halo}]]
+create_blockage -region $keepout -inst [$sram getName]
+
+# Signal pins on the inner (east) edge, one group after another from north to south
+proc bus_order {a b} {
+  regexp {^([^\[]*)(\[([0-9]+)\])?$} $a -> name_a - index_a
+  regexp {^([^\[]*)(\[([0-9]+)\])?$} $b -> name_b - index_b
+  if {$name_a ne $name_b} { return 0 }
+  return [expr {($index_a eq "" ? 0 : $index_a) - ($index_b eq "" ? 0 : $index_b)}]
+}
+
+set ordered_pins {}
+foreach group $pin_groups {
+  set names {}
+  foreach pattern $group {
+    set matched [lsort -command bus_order [lmap port [get_ports $pattern] { get_full_name $port }]]
+    lappend names {*}$matched
+  }
+  lappend ordered_pins $names
+}
+set pin_count [llength [concat {*}$ordered_pins]]
+if {$pin_count != [llength [get_ports *]]} { error "pin groups hold $pin_count of [llength [get_ports *]] ports" }
+
+set track_pitch 0.68
+set track_offset 0.34
+set span [expr {($pin_count - [llength $ordered_pins]) * $pin_pitch + ([llength $ordered_pins] - 1) * $pin_group_gap}]
+set pin_y [expr {$die_height / 2 + $span / 2}]
+foreach names $ordered_pins {
+  foreach name $names {
+    set y [expr {$track_offset + round(($pin_y - $track_offset) / $track_pitch) * $track_pitch}]
+    place_pin -pin_name $name -layer $pin_layer -location [list $die_width $y] -pin_size {1.0 0.3} -force_to_die_boundary
+    set pin_y [expr {$pin_y - $pin_pitch}]
+  }
+  set pin_y [expr {$pin_y + $pin_pitch - $pin_group_gap}]
+}
+
+# Taps every 14 um keep each cell within the kit's 15 um of a tap.
+tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
+  -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+replace_scan_flops
+
+source flow/lane/pdn.tcl
+
+save_stage $lane_dir/2_floorplan.odb

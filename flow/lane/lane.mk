@@ -1,0 +1,104 @@
+# Lane partition (mpdtc_lane): synthesis, floorplan, placement, checks and abstract views
+
+LANE_DIR ?= $(BUILD)/mpdtc_lane
+MULTIPLIERS ?= 4
+LANE_ABC_DELAY_PS ?= 10000
+LANE_CPUS ?= $(CPUS)
+LANE_RTL ?= $(sort $(wildcard rtl/mpdtc_lane*.sv)) $(wildcard rtl/mpdtc_mult.sv rtl/mpdtc_divider.sv rtl/mpdtc_sram.sv rtl/mpdtc_clock_gate.sv)
+LANE_SDC_FILES := flow/lane/lane.sdc constraints/mpdtc_lane.interface.sdc
+LANE_LIB_TCL := flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/checks.tcl
+
+LANE_ENV = LANE_DIR=$(LANE_DIR) MULTIPLIERS=$(MULTIPLIERS) ABC_DELAY_PS=$(LANE_ABC_DELAY_PS) LANE_RTL="$(LANE_RTL)" TMPDIR=/tmp
+LANE_OPENROAD = $(LANE_ENV) taskset -c $(LANE_CPUS) openroad -no_init -exit -threads $(THREADS)
+
+# Runs a lane stage script with its log, and shows the log's end when it fails
+define lane_run
+	@mkdir -p $(LANE_DIR)/logs $(LANE_DIR)/reports
+	@echo "lane: $(1)"
+	@/usr/bin/time -f "lane: $(1) took %e s" env $(2) > $(LANE_DIR)/logs/$(1).log 2>&1 || { tail -30 $(LANE_DIR)/logs/$(1).log; exit 1; }
+	@tail -1 $(LANE_DIR)/logs/$(1).log
+endef
+
+.PHONY: lane-synth lane-floorplan lane-gplace lane-place lane-abstract lane-check lane-ci lane-counts
+.PHONY: floorplan-check floorplan-check-bad lane-check-bad
+lane-synth: $(LANE_DIR)/1_synth.v
+lane-floorplan: $(LANE_DIR)/2_floorplan.odb
+lane-gplace: $(LANE_DIR)/3_1_gplace.odb
+lane-place: $(LANE_DIR)/3_place.odb
+lane-ci: lane-check floorplan-check
+
+# Synthesis
+$(LANE_DIR)/1_synth.hash: $(LANE_RTL) flow/lane/synth.tcl $(SRAM_LIB) FORCE
+	$(call stamp,$(MULTIPLIERS) $(LANE_ABC_DELAY_PS) $(DONT_USE_CELLS) $(LIB_SLOW))
+$(LANE_DIR)/1_synth.v: $(LANE_DIR)/1_synth.hash
+	$(call lane_run,1_synth,$(LANE_ENV) yosys -c flow/lane/synth.tcl)
+	@grep -E "cells$$|Chip area" $(LANE_DIR)/reports/synth_stat.txt
+
+# Cell counts at the first synthesis for each multiplier count
+lane-counts:
+	for m in 4 5 6; do $(MAKE) --no-print-directory lane-synth MULTIPLIERS=$$m LANE_DIR=$(LANE_DIR)/count_m$$m || exit 1; done
+	sh flow/lib/cell_counts.sh $(LANE_DIR)/count_m4 $(LANE_DIR)/count_m5 $(LANE_DIR)/count_m6 > $(LANE_DIR)/cell_counts.txt
+	cat $(LANE_DIR)/cell_counts.txt
+
+# Floorplan, power grid and scan replacement
+LANE_FLOORPLAN_SCRIPTS := flow/lane/setup.tcl flow/lane/floorplan.tcl flow/lane/pdn.tcl $(LANE_LIB_TCL)
+$(LANE_DIR)/2_floorplan.hash: $(LANE_DIR)/1_synth.v $(SRAM_LEF) $(LANE_FLOORPLAN_SCRIPTS) $(LANE_SDC_FILES) FORCE
+	$(call stamp,$(TECH_LEF) $(SC_LEF))
+$(LANE_DIR)/2_floorplan.odb: $(LANE_DIR)/2_floorplan.hash
+	$(call lane_run,2_floorplan,$(LANE_OPENROAD) flow/lane/floorplan.tcl)
+	@grep -E "^Cell area|^SRAM" $(LANE_DIR)/logs/2_floorplan.log
+
+# Global placement and scan stitching
+LANE_GPLACE_SCRIPTS := flow/lane/setup.tcl flow/lane/place_global.tcl $(LANE_LIB_TCL)
+$(LANE_DIR)/3_1_gplace.hash: $(LANE_DIR)/2_floorplan.odb $(LANE_GPLACE_SCRIPTS) $(LANE_SDC_FILES) FORCE
+	$(call stamp,$(LIB_SLOW) $(LIB_FAST))
+$(LANE_DIR)/3_1_gplace.odb: $(LANE_DIR)/3_1_gplace.hash
+	$(call lane_run,3_1_gplace,$(LANE_OPENROAD) flow/lane/place_global.tcl)
+	@grep -E "^Chain" $(LANE_DIR)/logs/3_1_gplace.log
+
+# Repair, detailed placement, placed timing and the picture
+LANE_PLACE_SCRIPTS := flow/lane/setup.tcl flow/lane/place.tcl flow/top/image.py $(LANE_LIB_TCL)
+$(LANE_DIR)/3_place.hash: $(LANE_DIR)/3_1_gplace.odb $(LANE_PLACE_SCRIPTS) $(LANE_SDC_FILES) FORCE
+	$(call stamp,$(LIB_SLOW) $(LIB_FAST))
+$(LANE_DIR)/3_place.odb: $(LANE_DIR)/3_place.hash
+	$(call lane_run,3_place,$(LANE_OPENROAD) flow/lane/place.tcl)
+	@cat $(LANE_DIR)/reports/place_summary.txt
+
+# Abstract and one timing view per corner, each corner in a session of its own
+LANE_VIEW_SOURCE ?= $(LANE_DIR)/3_place.odb
+lane-abstract: $(LANE_DIR)/mpdtc_lane.lef $(LANE_DIR)/mpdtc_lane_slow.lib $(LANE_DIR)/mpdtc_lane_typical.lib $(LANE_DIR)/mpdtc_lane_fast.lib
+$(LANE_DIR)/mpdtc_lane.lef: $(LANE_VIEW_SOURCE) flow/lane/abstract.tcl flow/lane/views.sdc
+	$(call lane_run,abstract_lef,LANE_VIEW_SOURCE=$< VIEW=lef $(LANE_OPENROAD) flow/lane/abstract.tcl)
+$(LANE_DIR)/mpdtc_lane_%.lib: $(LANE_VIEW_SOURCE) flow/lane/abstract.tcl flow/lane/views.sdc constraints/mpdtc_lane.interface.sdc
+	$(call lane_run,abstract_$*,LANE_VIEW_SOURCE=$< VIEW=$* $(LANE_OPENROAD) flow/lane/abstract.tcl)
+
+# Checks after global placement: constraints, endpoints, macros and supplies, then the floorplan and scan targets
+lane-check: $(LANE_DIR)/3_1_gplace.odb
+	$(LANE_OPENROAD) flow/lane/check.tcl
+FLOORPLAN_CHECK_ODB ?= $(LANE_DIR)/3_place.odb
+floorplan-check: $(FLOORPLAN_CHECK_ODB)
+	$(LANE_ENV) CHECK_ODB=$< openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Each check must fail on a damaged copy: a moved SRAM and pin for the floorplan check, and for the lane
+# checks an SDC that names a missing port, one without output delays, an SRAM outside the die and an open supply
+floorplan-check-bad: $(LANE_DIR)/3_place.odb
+	@mkdir -p $(LANE_DIR)/bad
+	DAMAGE_IN=$< DAMAGE_OUT=$(LANE_DIR)/bad/floorplan.odb DAMAGE="sram_off_edge pin_on_north" openroad -no_init -exit scripts/damage_lane.tcl
+	@if $(LANE_ENV) CHECK_ODB=$(LANE_DIR)/bad/floorplan.odb openroad -no_init -exit scripts/check_floorplan.tcl; then \
+	  echo "floorplan check passed a damaged database"; exit 1; else echo "floorplan check failed on the damaged database, as it must"; fi
+lane-check-bad: $(LANE_DIR)/3_1_gplace.odb
+	@mkdir -p $(LANE_DIR)/bad
+	sed 's/res_valid res_data/res_valid res_ready res_data/' constraints/mpdtc_lane.interface.sdc > $(LANE_DIR)/bad/unmatched.interface.sdc
+	sed 's#.. .. constraints mpdtc_lane.interface.sdc#unmatched.interface.sdc#' flow/lane/lane.sdc > $(LANE_DIR)/bad/unmatched.sdc
+	grep -v "set_output_delay" constraints/mpdtc_lane.interface.sdc > $(LANE_DIR)/bad/unconstrained.interface.sdc
+	sed 's#.. .. constraints mpdtc_lane.interface.sdc#unconstrained.interface.sdc#' flow/lane/lane.sdc > $(LANE_DIR)/bad/unconstrained.sdc
+	DAMAGE_IN=$< DAMAGE_OUT=$(LANE_DIR)/bad/outside.odb DAMAGE=sram_outside_die openroad -no_init -exit scripts/damage_lane.tcl
+	DAMAGE_IN=$< DAMAGE_OUT=$(LANE_DIR)/bad/supply.odb DAMAGE=open_supply openroad -no_init -exit scripts/damage_lane.tcl
+	@for case in "$<:$(LANE_DIR)/bad/unmatched.sdc:constraints" "$<:$(LANE_DIR)/bad/unconstrained.sdc:constrained" \
+	    "$(LANE_DIR)/bad/outside.odb:flow/lane/lane.sdc:macro" "$(LANE_DIR)/bad/supply.odb:flow/lane/lane.sdc:supply"; do \
+	  odb=$${case%%:*}; rest=$${case#*:}; sdc=$${rest%%:*}; item=$${rest#*:}; \
+	  $(LANE_ENV) CHECK_ODB=$$odb CHECK_SDC=$$sdc openroad -no_init -exit flow/lane/check.tcl > $(LANE_DIR)/bad/$$item.log 2>&1; \
+	  if grep -q "^FAIL $$item" $(LANE_DIR)/bad/$$item.log && grep -q "^CHECKS FAILED" $(LANE_DIR)/bad/$$item.log; then \
+	    echo "lane check $$item failed on its damaged copy, as it must: $$(grep -m1 "^FAIL $$item" $(LANE_DIR)/bad/$$item.log)"; \
+	  else echo "lane check $$item did not fail on its damaged copy"; exit 1; fi; \
+	done

@@ -1,0 +1,42 @@
+# Lane synthesis: flat, mapped for delay at the slow corner
+yosys -import
+
+set top mpdtc_lane
+set out $::env(LANE_DIR)
+set liberty $::env(LIB_SLOW)
+
+# Leaf cells
+read_liberty -lib $liberty
+read_liberty -lib $::env(SRAM_LIB)
+
+read_slang --top $top -G MULTIPLIERS=$::env(MULTIPLIERS) --ignore-assertions {*}$::env(LANE_RTL)
+hierarchy -check -top $top
+
+# Generic synthesis
+synth -top $top -flatten -noabc
+opt_clean -purge
+
+# Flip-flops take the name of the register they hold, so scan and timing reports read in RTL terms.
+splitnets
+yosys rename -wire t:\$_*DFF*
+
+# Flip-flops with a scan twin only
+set dont_use {}
+foreach cell $::env(DONT_USE_CELLS) { lappend dont_use -dont_use $cell }
+dfflibmap {*}$dont_use -liberty $liberty
+opt
+
+# ABC's delay-driven mapping builds fast carry chains, where the stock adder map gives ripple adders.
+abc -D $::env(ABC_DELAY_PS) {*}$dont_use -liberty $liberty
+
+# Constants and clean-up
+hilomap -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
+setundef -zero
+opt_clean -purge
+insbuf -buf sky130_fd_sc_hd__buf_4 A X
+check -assert
+
+file mkdir $out/reports
+tee -o $out/reports/synth_stat.txt stat -liberty $liberty -liberty $::env(SRAM_LIB)
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v.tmp
+file rename -force $out/1_synth.v.tmp $out/1_synth.v
