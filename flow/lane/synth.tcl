@@ -27,7 +27,12 @@ dfflibmap {*}$dont_use -liberty $liberty
 opt
 
 # ABC's delay-driven mapping builds fast carry chains, where the stock adder map gives ripple adders.
-abc -D $::env(ABC_DELAY_PS) {*}$dont_use -liberty $liberty
+set constr $out/abc.constr
+set fh [open $constr w]
+puts $fh "set_driving_cell sky130_fd_sc_hd__inv_2"
+puts $fh "set_load 0.01"
+close $fh
+abc -script flow/lib/abc_delay.script -D $::env(ABC_DELAY_PS) -constr $constr {*}$dont_use -liberty $liberty
 
 # Constants and clean-up
 hilomap -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO

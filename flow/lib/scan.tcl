@@ -1,15 +1,15 @@
 # Scan replacement and stitching by odb
 
-# The scan twin of a flip-flop master (sky130_fd_sc_hd__dfrtp_1 -> sky130_fd_sc_hd__sdfrtp_1), or "" for any other cell
+# The scan twin of a flip-flop master (dfrtp_1 -> sdfrtp_1, edfxtp_1 -> sedfxtp_1), or "" for any other cell
 proc scan_twin {master_name} {
-  if {![regexp {^(sky130_fd_sc_hd__)(df[a-z]+_[0-9]+)$} $master_name -> prefix flop]} { return "" }
+  if {![regexp {^(sky130_fd_sc_hd__)(e?df[a-z]+_[0-9]+)$} $master_name -> prefix flop]} { return "" }
   set twin ${prefix}s$flop
   if {[[ord::get_db] findMaster $twin] eq "NULL"} { return "" }
   return $twin
 }
 
 proc is_scan_flop {inst} {
-  return [regexp {^sky130_fd_sc_hd__sdf} [[$inst getMaster] getName]]
+  return [regexp {^sky130_fd_sc_hd__se?df} [[$inst getMaster] getName]]
 }
 
 # Each flip-flop is replaced by its scan twin under the same name and connections. SCD and SCE stay open until stitching.
@@ -35,7 +35,7 @@ proc replace_scan_flops {} {
 }
 
 proc scan_flop_is_rising {inst} {
-  return [expr {![regexp {^sky130_fd_sc_hd__sdf[a-z]*n_} [[$inst getMaster] getName]]}]
+  return [expr {![regexp {^sky130_fd_sc_hd__se?df[a-z]*n_} [[$inst getMaster] getName]]}]
 }
 
 # Scan flops in a serpentine over horizontal bands from south to north, cut into chains of equal length.
