@@ -25,9 +25,8 @@ SRAM_LEF := $(BUILD)/kit/$(SRAM_NAME).lef
 export PDK_ROOT FLOW_HOME PLATFORM_DIR TECH_LEF SC_LEF LIB_SLOW LIB_TYPICAL LIB_FAST DONT_USE_CELLS
 export SRAM_LIB SRAM_LEF THREADS PYTHON_EXE
 
-.PHONY: all ci clean kit FORCE
+.PHONY: all clean kit FORCE
 all: lane-place
-ci: lane-ci
 FORCE:
 
 # Content stamps
@@ -48,6 +47,7 @@ $(SRAM_LIB) $(SRAM_LEF) &: $(BUILD)/kit/views.hash
 
 include flow/lane/lane.mk
 -include flow/top/top.mk
+include flow/ci.mk
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/mpdtc_lane $(BUILD)/mpdtc

@@ -2,11 +2,11 @@ Design review
 =============
 
 The design plan was reviewed against the statement of work before design work began, by working
-concrete cases through it and recomputing its budgets. Findings R1 to R14 come from that review
-and R15 and R16 from a second review of the plan. Each row gives the failing case, its severity,
-the fix, which is now part of the Phalaborwa-MPDTC specification and interface, and what covers
-it. Names in code font are runs of the top-level testbench, and placed timing and floorplan
-results are recorded in runs/.
+concrete cases through it and recomputing its budgets. Findings R1 to R14 come from that review,
+and R15 and R16 came up later, while the specification was written. Each row gives the failing
+case, its severity, the fix, which is now part of the Phalaborwa-MPDTC specification and interface,
+and what covers it. Names in code font are runs of the top-level testbench, and placed timing and
+floorplan results are recorded in runs/.
 
 .. list-table::
    :header-rows: 1

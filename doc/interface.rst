@@ -80,7 +80,7 @@ word    content                                 name
 7       neutral-point voltage                   vn
 8       DC-link voltage                         vdc
 9       rotor speed                             speed
-10      torque reference                        tref
+10      torque reference, in the sign of T      tref
 11      stator flux magnitude reference         fref
 ======  ======================================  ======
 
@@ -97,8 +97,8 @@ otherwise it is dropped. The packet is held in a 16-word staging buffer and writ
 table or the shadow bound registers only after ``in_last`` has arrived on the announced word, so
 a dropped packet changes nothing. A completed packet arms a commit, which is applied at the next
 measurement header. The commit and the valid mask are specified in the Phalaborwa-MPDTC
-specification, section Coefficient tables. For example ``0x2028_0800`` is the header of an eight-word packet for band 5, and
-``0x2100_0300`` that of a packet with the three bound words.
+specification, section Coefficient tables. For example ``0x2028_0800`` is the header of an
+eight-word packet for band 5, and ``0x2100_0300`` that of a packet with the three bound words.
 
 Configuration map
 ~~~~~~~~~~~~~~~~~
@@ -151,55 +151,57 @@ DISCARD while the rest of a dropped packet is consumed.
 * A word with ``in_first`` inside an open packet (PACKET or DISCARD) drops that packet, unless it
   is already dropped, and is taken as the header of a new packet.
 * A packet is dropped at its header when its type is unknown, its count is out of range for its
-  type, a measurement header has an applied state with a phase coded ``2'b10``, or a
-  configuration packet does not lie within one region of the configuration map.
+  type (not 12 for a measurement, outside 1 to 16 for a configuration), a measurement header has
+  an applied state with a phase coded ``2'b10``, or the header carries ``in_last``.
+* A configuration packet that does not lie within one region of the configuration map is
+  dropped.
 * A packet is dropped at the word where ``in_last`` arrives early.
-* When ``in_last`` is missing from the announced last word, the packet is dropped when the next
-  word arrives. The parser then discards words until ``in_last`` (inclusive) or a word with
+* When ``in_last`` is missing from the announced last word, the packet is dropped at the next word
+  (word count + 1). The parser then discards words until ``in_last`` (inclusive) or a word with
   ``in_first``, which starts a new packet.
 
-After a drop at the header or at an over-long word the parser is in DISCARD, and after a drop at
-an early ``in_last`` it is IDLE.
+After a drop at the header or at word count + 1 the parser is in DISCARD, or in IDLE if that word
+carries ``in_last``. After a drop at an early ``in_last`` it is IDLE.
 
-A dropped measurement packet ends its sample. Its status word (outcome 2) leaves within 3 cycles
-of the cycle in which the drop is known, and no command is sent, so the gate-drive timer keeps
-the present state. A dropped configuration packet, a packet of unknown type and every stray word
-set the sticky flag ``other_dropped``, which the next status word reports and clears. Words
-discarded in DISCARD belong to their dropped packet and do not set it on their own.
+Every header of type 1 is a sample boundary, and an armed commit is applied there, also when the
+packet is dropped at that header or later.
 
-The measurement header is the sample boundary, whether the packet is dropped later or not, so an
-armed commit is applied there in either case.
+A dropped measurement packet ends its sample with a status word of outcome 2 and no command, so
+the gate-drive timer keeps the present state. The status word leaves 2 cycles after the word that
+drops an open measurement packet, and 3 cycles after a measurement header that is dropped itself.
+
+The sticky flag ``other_dropped`` is set by a dropped configuration packet, a packet of unknown
+type and a stray word. A dropped measurement packet never sets it, and neither do the words that
+DISCARD consumes for a packet that is already dropped. The next status word reports the flag and
+clears it. An event before the word that drops a measurement packet goes to that packet's status
+word, and an event on that word itself (a configuration or unknown header that cuts the packet)
+goes to the next status word.
 
 Back-pressure
 -------------
 
-``in_ready`` follows these rules, in order:
+``in_ready`` is low during reset and in the three cycles from the release (see below). Otherwise it
+is high while a packet is open (PACKET or DISCARD), so a packet that has started is never stalled
+and the payload words of a measurement packet are always accepted. Between packets it is low while
+any of these holds, and high otherwise:
 
 .. list-table::
    :header-rows: 1
-   :widths: 80 20
+   :widths: 55 45
 
    * - condition
-     - ``in_ready``
-   * - reset, and the three cycles from the release (see below)
-     - low
-   * - a packet is open (PACKET or DISCARD)
-     - high
-   * - between packets, from the acceptance of a measurement packet's last word through the cycle
-       of its status word
-     - low
-   * - between packets, while the background copy runs
-     - low
-   * - between packets, while a staged configuration packet waits or is written
-     - low
-   * - between packets otherwise
-     - high
+     - ``in_ready`` low
+   * - a measurement header has been accepted and its status word has not left
+     - through the cycle of the status word
+   * - a header applied a commit in cycle H (background copy)
+     - through cycle H + 261
+   * - a configuration packet with ``count`` words completed in cycle P (staged write)
+     - through cycle P + count + 3, or through H + 262 + count if the copy of a commit in
+       cycle H still runs
 
-The payload words of a measurement packet are therefore always accepted, even when its header
-started a swap and a copy. A configuration packet cannot start during a sample or during the
-copy. Since ``in_ready`` cannot see the type of the next word, a measurement packet also waits
-for the copy, which ends within about 270 cycles of the boundary that started it. That matters
-only after a sample that ended early (dropped or unconfigured).
+Since ``in_ready`` cannot see the type of the next word, the copy holds off a measurement packet
+as well. This changes only timing, and it matters only after a sample that ended early (dropped
+or unconfigured), because a configured sample lasts longer than the copy.
 
 Let cycle 0 be the first cycle in which ``rst_n`` is high after a reset. The synchronizer passes
 the release at the ends of cycles 0 and 1, the logic leaves reset in cycle 2, and ``in_ready``
@@ -228,11 +230,11 @@ Status word
 bits       field
 =========  =======================================================================================
 [2:0]      outcome (table below)
-[3]        the applied state of this sample's header differs from the last command sent since
-           reset (0 when no command has been sent, and 0 for outcome 2)
+[3]        the applied state of this sample's header differs from ``cmd_data[5:0]`` of the last
+           command sent since reset (0 when no command has been sent, and 0 for outcome 2)
 [4]        ``other_dropped``: a configuration or unknown packet was dropped, or stray words were
            discarded, since the previous status word
-[5]        a commit was applied at this sample's boundary
+[5]        a commit was applied at this sample's boundary (for every outcome)
 [10:6]     band (0 for outcome 2)
 [20:11]    winner's length L for outcome 0, else 0
 [30:21]    winner's enumeration index for outcomes 0 and 1, else 0
@@ -250,10 +252,10 @@ outcome  command      meaning
 =======  ===========  ===============================================================
 
 Every accepted measurement header leads to exactly one status word, unless a reset intervenes.
-For outcomes 0 and 1 the command leaves in the same cycle as the status word or one cycle before
-it, and both are allowed. The status word of outcome 2 follows the rule in section Framing and
-drops, and those of outcomes 3 and 4 leave within 3 cycles after the last payload word. Outcomes 3
-and 4 use the active valid mask after the swap at the sample's own boundary.
+For outcomes 0 and 1 the command and the status word leave in the same cycle. The status word of
+outcome 2 leaves as section Framing and drops gives. Those of outcomes 3 and 4 leave 3 cycles
+after the last payload word and report the band and bit 3 as outcomes 0 and 1 do. Outcomes 3 and
+4 use the active valid mask after the swap at the sample's own boundary.
 
 For example, a feasible winner with index 62 and L = 17 in band 18, in the second sample after
 reset and with bits 3 to 5 clear, gives the status word ``0x87c0_8c80``. Its u1 is (0,0,0), so the
@@ -281,16 +283,20 @@ port               dir   width  function
 ``cand_valid``     in    1      a candidate is written into the bank
 ``cand_data``      in    26     candidate word
 ``res_valid``      out   1      one-cycle pulse, registered at the pin
-``res_data``       out   35     lane result word, registered at the pin
+``res_data``       out   35     lane result word, registered at the pin, 0 after reset
 =================  ====  =====  =============================================================
 
-A sample reaches a lane in this order. Broadcast address 30 (clear) resets the bank's write
-address, the read pointer and the best result, and comes before the first candidate. Addresses 0
-to 26 are then sent once each, in any order, and address 31 (start) comes last. Candidates are
-written at consecutive bank addresses, at most one in any four cycles, and may still arrive after
-the start word. The lane reads an address only after it was written in an earlier cycle,
-evaluates candidates in bank order up to the one with the last flag, and then pulses
-``res_valid`` once. Addresses 27 to 29 are never sent.
+A sample reaches a lane only once it is confirmed, that is complete and configured, so a lane
+sees no clear word for a dropped or unconfigured sample. It then arrives in this order.
+Broadcast address 30 (clear) resets the bank's write address, the read pointer and the best
+result, and comes one cycle before the first candidate. Addresses 0 to 8 follow once the band's
+coefficients are loaded, addresses 9 to 26 once the prediction is done, each once and in address
+order, and address 31 (start) comes in the cycle after address 26. The lane itself accepts
+addresses 0 to 26 in any order between the clear and the start word. Candidates are written at
+consecutive bank addresses, at most one in any four cycles, and may still arrive after the start
+word. The lane reads an address only after it was written in an earlier cycle, evaluates
+candidates in bank order up to the one with the last flag, and then pulses ``res_valid`` once.
+``res_data`` holds that result until the next one. Addresses 27 to 29 are never sent.
 
 Broadcast words
 ~~~~~~~~~~~~~~~
@@ -327,6 +333,9 @@ bits       field
 [24:15]    enumeration index n
 [25]       last candidate of this lane in the sample
 =========  ==================================================
+
+The lane takes a phase coded ``2'b10`` as the middle level. The top never sends it, because a
+header with that code is dropped.
 
 Lane result word
 ~~~~~~~~~~~~~~~~
@@ -380,6 +389,11 @@ outcome. Where the order is free, a testbench must accept every order.
        sample uses the tables, bounds and mask as they are after its own boundary.
    * - measurement packet while a sample is busy
      - Held off by ``in_ready`` until the cycle after the status word.
+   * - measurement packet during the copy
+     - Held off between packets like a configuration packet (section Back-pressure). Only the
+       timing changes.
+   * - armed commit and a measurement header that is dropped at the header
+     - The commit is applied, and bit 5 of the outcome-2 status word reports it.
    * - reset in mid-packet
      - The packet is lost without a status word. The words that follow are discarded as stray
        words until one with ``in_first``, and if any were discarded the first status word after
@@ -391,9 +405,10 @@ outcome. Where the order is free, a testbench must accept every order.
      - It is held off for three cycles and accepted in cycle 3 (section Back-pressure). Without
        ``in_first`` it is discarded as a stray word.
    * - command and status of one sample
-     - Same cycle, or the command one cycle earlier (section Status word). Both are allowed.
+     - Same cycle.
    * - results of the four lanes
      - They may arrive in any order and in any cycles. The winner follows the total order of the
        specification, section Cost and order, so it does not depend on the arrival order.
    * - broadcast words 0 to 26
-     - The order is free between the clear and the start word.
+     - The top sends them in address order (section Lane ports). The lane accepts any order
+       between the clear and the start word.

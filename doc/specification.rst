@@ -29,7 +29,7 @@ references. When the last payload word has arrived the engine works through thes
 4. It broadcasts the coefficients, the predicted state and the bounds to the lanes, which then
    run the machine model through both steps of each candidate and keep their best one.
 5. The reduction picks the best of the four lane results. Its first step leaves as the command,
-   and the status word follows.
+   together with the status word.
 
 A sample ends with its status word also when it sends no command, because its packet was dropped or
 its band or bounds were not configured. The next packet is held off until that status word has
@@ -47,8 +47,8 @@ Values and coefficients
 Every state, current, flux, derived quantity and bound is a *value*, an 18-bit two's complement
 number in Q3.15 (from -4 to 4 - 2^-15). Coefficients are stored as 16-bit two's complement Q2.14
 numbers and are used as 18-bit operands ``c18 = sext18(c16) << 1``, which is the same number in
-Q3.15 with a zero LSB. The top converts them as they leave the coefficient table, so every
-multiplier in the design sees 18-bit operands. ``sat(x)`` clamps an integer to
+Q3.15 with a zero LSB. The top converts them before they reach the predictor or the broadcast,
+so every multiplier in the design sees 18-bit operands. ``sat(x)`` clamps an integer to
 [-131,072, 131,071].
 
 Sum of products
@@ -59,8 +59,9 @@ All multiplications go through one primitive, the sum of products::
     SOP(pre; +/-a1*b1, +/-a2*b2, ...) = sat( ((pre << 15) + 16384 + sum(+/-ai*bi)) >>> 15 )
 
 ``pre`` is a value or 0, ``>>>`` is an arithmetic shift (a floor division by 32,768) and the sum
-is exact. It needs 38 bits, and the multiplier's accumulator has 40, so it never overflows and
-the order of accumulation does not change the result. The result is rounded once, with an exact
+is exact. The multiplier's accumulator has 38 bits, which hold the preload and seven full-scale
+products, so no sum of the design (at most three products) overflows it and the order of
+accumulation does not change the result. The result is rounded once, with an exact
 half LSB going towards plus infinity. For example ``SOP(0; 1*16384) = 1`` and
 ``SOP(0; -1*16384) = 0``, ``SOP(0; 16384*16384) = 8192`` (0.5 x 0.5 = 0.25), and
 ``SOP(0; 131071*131071)`` saturates to 131,071.
@@ -92,7 +93,8 @@ Torque, flux and currents
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At any point the torque T (the flux cross product), the squared stator flux magnitude F and the
-phase currents follow from the fluxes::
+phase currents follow from the fluxes. T is negative when the machine motors at positive speed,
+and the torque reference ``tref`` uses the same sign::
 
     T      = SOP(0; psa*prb, -psb*pra)
     F      = SOP(0; psa*psa, psb*psb)
@@ -102,6 +104,9 @@ phase currents follow from the fluxes::
     ia     = ialpha
     ib     = sat(-(ialpha >>> 1) + hb)
     ic     = sat(-(ialpha >>> 1) - hb)
+
+The test cases carry the currents at half scale (a value of 1 is 2 per unit), so that g_s and
+g_r of their machine fit Q2.14. This is a property of the test machine, not of the hardware.
 
 Prediction
 ~~~~~~~~~~
@@ -119,8 +124,7 @@ also forms the absolute bounds from the references and the half bands::
     flo = SOP(0; flo_m*flo_m)         fhi = SOP(0; fhi_m*fhi_m)
     vlo = sat(-hv)                    vhi = sat(hv)
 
-The flux bounds are squared because F is the squared magnitude. The predictor needs 26 products
-(2 gains, 13 for the step, 5 for the currents, 4 for T0 and F0, and 2 squares).
+The flux bounds are squared because F is the squared magnitude.
 
 Candidates
 ----------
@@ -276,40 +280,78 @@ module                 instance          function
 ``mpdtc_lane``         ``u_lane0..3``    hardened lane partitions
 =====================  ================  =========================================================
 
-After the last payload word the coefficient store checks the valid masks and reads the band
-(words 0 to 5, which hold coefficients 0 to 11, because words 6 and 7 hold only reserved
-coefficients).
-It then starts the predictor, whose two multipliers run a fixed schedule of 20 cycles. The
-broadcast unit sends the clear first, so that the enumerator can deal candidates while the
-predictor runs, then the 27 setup words in any order and finally the start word. The reduction
-captures the four lane results in registers at the middle of the strip, compares lane 0 against
-lane 1 and lane 2 against lane 3, then the two winners, and registers the command and status
-word. The last of the four ``res_valid`` pulses is followed by ``cmd_valid`` after 4 cycles,
-against the bound of 5 in the statement of work, section Targets. An assertion in the reduction
-checks the bound in every simulation.
+A sample is confirmed when its measurement packet is complete and the coefficient store finds
+its bounds and band valid in the active mask. Nothing reaches the lanes before that, so they never
+see a clear word for a dropped or unconfigured sample. The store then reads words 0 to 5 of the
+band (coefficients 0 to 11), because words 6 and 7 hold only reserved coefficients. At the same
+time the broadcast unit sends the clear word, and the enumerator deals the first candidate one
+cycle after it. Broadcast words 0 to 8 follow once the band is loaded and words 9 to 26 once the
+predictor is done, in address order, and the start word comes in the cycle after word 26.
+
+The predictor runs a fixed schedule of 26 cycles on its two multipliers. Besides the 26 products
+of the formulas (2 gains, 13 for the step, 5 for the currents, 4 for T0 and F0 and 2 squares), it
+forms every addition as an exact sum of products in an idle multiplier cycle. A product with 1.0
+(``0x08000``) or 0.5 (``0x04000``) adds a value exactly and the multiplier saturates the sum, so
+the neutral current, the bounds tlo, thi, flo_m, fhi_m and vlo, and ib1 and ic1 take 10 more
+products, and the unit needs no wide adder of its own. A result lasts in its accumulator only until
+the next sum on that multiplier reaches its third stage, so every result is captured in the cycle
+it appears.
+
+The reduction captures the four lane results in registers at the middle of the strip with no
+logic in front, compares lane 0 against lane 1 and lane 2 against lane 3, then the two winners,
+and the output unit registers the command and the status word. A cost comparison forms
+``a.t * b.L - b.t * a.L`` as one carry-save difference of six shifted rows. Its sign comes from a
+single 14-bit adder, and equality from a zero test on the carry-save pair, which needs no carries.
+The last of the four ``res_valid`` pulses is followed by ``cmd_valid`` after 4 cycles, against
+the bound of 5 in the statement of work, section Targets. An assertion in the reduction checks
+the bound in every simulation.
+
+The stream parser drops a packet at its header for the checks that need only the header (type,
+count, a phase coded ``2'b10``, ``in_last`` on the header). The configuration region is checked
+at the packet's last word instead, which gives the same outcome at the ports. The drop of a
+measurement header is reported one cycle later than the drop of an open packet, so that its
+status word carries the commit flag of its own boundary.
 
 Lane
 ~~~~
 
-===========================  ==========================================================
-module                       function
-===========================  ==========================================================
-``mpdtc_sram`` (``u_bank``)  candidate bank
-``mpdtc_lane_bank``          write address, prefetch register, read register
-``mpdtc_lane_datapath``      ``MULTIPLIERS`` multipliers (``mpdtc_mult``), the broadcast
-                             value registers and the static schedule
-``mpdtc_lane_schedule_pkg``  the generated schedule tables
-``mpdtc_lane_extrap``        violations, feasibility and two sets of three dividers
-                             (``mpdtc_divider``, one each for T, F and V)
-``mpdtc_lane_select``        best candidate and the result register at the pins
-===========================  ==========================================================
+===========================  ===================  ===============================================
+module                       instance             function
+===========================  ===================  ===============================================
+``mpdtc_sram``               ``u_bank``           candidate bank
+``mpdtc_lane_bank``          ``u_bank_control``   write and read addresses, prefetch register
+``mpdtc_lane_broadcast``     ``u_broadcast``      broadcast value registers
+``mpdtc_lane_datapath``      ``u_datapath``       ``MULTIPLIERS`` multipliers (``mpdtc_mult``),
+                                                  operand selects and value registers
+``mpdtc_lane_schedule_pkg``                       the generated schedule tables
+``mpdtc_lane_extrap``        ``u_extrap``         violations, feasibility and two sets of three
+                                                  dividers (``mpdtc_divider``, for T, F and V)
+``mpdtc_lane_select``        ``u_select``         best candidate
+===========================  ===================  ===============================================
 
-The clear word resets the bank's write address, the read pointer and the best result. Candidates
-are written at consecutive addresses, and the lane starts on the start word. Every S cycles a
-candidate moves from the prefetch register into the datapath (the slot), where it spends two
-slots in the multiplier section and then two slots in the dividers. Its length, cost and order
-are then formed and compared with the best so far. When the candidate with the last flag has been
-compared, the lane registers its best candidate at the pins with a one-cycle ``res_valid``.
+The SRAM wrapper ``u_bank`` sits directly in ``mpdtc_lane``, with its control ``u_bank_control``
+beside it, and the result registers at the pins belong to ``mpdtc_lane`` too.
+
+The clear word resets the bank's write and read addresses, empties the prefetch register and the
+candidate stages and clears the best result. Candidates are written at consecutive addresses. In
+any cycle without a write the bank control reads the next address into the one-candidate
+prefetch register, provided that the register is empty or being emptied and that the address was
+written in an earlier cycle. The start word starts the slot counter, and at every slot boundary
+(every S cycles) the candidate in the prefetch register enters the datapath. A boundary that
+finds the register empty leaves its slot empty, and no candidate is taken after the one with the
+last flag.
+
+A candidate issues its products over its first two slots. In cycle E of its schedule the
+extrapolation reads the torque, flux and neutral-point values of both steps at once, forms the
+violations and loads one divider per quantity. Each candidate in flight has its own set of three
+dividers, used alternately, so a divide may take two slots. The 10-bit quotient with saturation is
+ready 11 cycles after the load at every value of S. The length follows, and the selection compares
+the candidate with the best so far. When the candidate with the last flag has been compared, the
+lane registers its best candidate at the pins with a one-cycle ``res_valid``.
+
+The violations v(q0) of the broadcast point are needed by every feasibility test of the sample, so
+they are computed once. In the cycle after the start word the extrapolation pipeline takes q0 in
+place of q1 and keeps the three violations until the next sample.
 
 Each multiplier has three registered stages: operand select, a Booth radix-4 carry-save tree and
 the final adder with accumulation (preload ``(pre << 15) + 16384``, then add or subtract each
@@ -319,19 +361,14 @@ c, the sum is in the accumulator throughout cycle c + 3, so a product that uses 
 cycle c + 3.
 
 The candidate slot S is 12 cycles for four multipliers, 10 for five and 8 for six. A candidate
-needs 39 products (22 for step one and 17 for step two, listed below), which fill 39 of the 48,
-50 or 48 multiplier cycles of a slot. Because each step's state feeds the next step through the
-multipliers, two candidates share the multipliers in every slot. One divider set per candidate in
-flight gives each divide two slots, enough for the 10-bit quotient with saturation at every
-value of S. ``MULTIPLIERS`` is set after the first synthesis to whichever of 4, 5 or 6 brings
-the lane nearest 16,000 cells. A larger value shortens the slot and the latency and changes no
-result.
+needs 39 products (22 for step one and 17 for step two, listed below). Because each step's state
+feeds the next step through the multipliers, two candidates share the multipliers in every slot.
+A larger ``MULTIPLIERS`` shortens the slot and the latency and changes no result.
 
 Lane schedule
 ~~~~~~~~~~~~~
 
-The products of one candidate are these, with the index after the dot counting the products of
-one sum in their order in the formulas above:
+The products of one candidate are these:
 
 ======  ============================================================  ========
 step    sums (products)                                               products
@@ -349,26 +386,82 @@ captured before a later sum on that multiplier reaches its third stage. The sche
 generated by ``tools/lane_schedule.py`` into ``rtl/mpdtc_lane_schedule_pkg.sv``, one for each
 value of ``MULTIPLIERS``.
 
-.. note::
+The tables below give the generated schedules, one row per cycle of the slot and one column per
+multiplier (``u_datapath.g_mult[m]``). An entry names the product that issues there by its sum
+and its place in the sum's issue order, which is the order of the formulas except that psa3 and
+psb3 issue their input-gain product first. Entries marked (2) belong to the candidate in its
+second slot, the others to the one in its first slot. The adders form the neutral current of
+step one in cycle 0, ia2, ib2 and ic2 in cycle 12 and the neutral current of step two in cycle 13
+of the candidate, at every value of ``MULTIPLIERS``.
 
-   The cycle tables of this section are filled in from the generator's output once
-   ``rtl/mpdtc_lane_schedule_pkg.sv`` is committed. Each has one row per cycle of the slot and
-   one column per multiplier, and each entry names the product that issues there (for example
-   ``psa2.1``) with the slot of its candidate (1 for the candidate in its first slot, 2 for the
-   one in its second). The candidate latency from the generator then replaces the estimate below.
+Four multipliers, S = 12:
 
-=====  =====  ========================  ==========================
-M      S      multiplier cycles used    candidate latency
-=====  =====  ========================  ==========================
-4      12     39 of 48                  53 (estimate, 4S + 5)
-5      10     39 of 50                  45 (estimate, 4S + 5)
-6      8      39 of 48                  37 (estimate, 4S + 5)
-=====  =====  ========================  ==========================
+=====  ===========  ===========  ===========  ===========
+cycle  mult 0       mult 1       mult 2       mult 3
+=====  ===========  ===========  ===========  ===========
+0      pra2.1       psa2.1       prb2.1       psb2.1
+1      pra2.2       psa2.2       prb2.2       psb2.2
+2      pra2.3       psa2.3       prb2.3       psb2.3
+3      vn3.1 (2)                 vn2.1        T2.1 (2)
+4                                             T2.2 (2)
+5      ibeta2.1     psa3.1       prb3.1       psb3.1
+6      ibeta2.2     psa3.2       prb3.2       psb3.2
+7      ialpha2.1    psa3.3       prb3.3       psb3.3
+8      ialpha2.2    T1.1         pra3.1       F1.1
+9      hb2.1        T1.2         pra3.2       F1.2
+10     F2.1                      pra3.3
+11     F2.2
+=====  ===========  ===========  ===========  ===========
 
-The candidate latency runs from the start of a candidate's first slot to its comparison with the
-best so far. The estimate of 4S + 5 cycles counts two slots of multipliers and two of division,
-and one cycle each to form the extrapolation operands, to form L and compare, and to register
-the result.
+Five multipliers, S = 10:
+
+=====  ===========  ===========  ===========  ===========  ===========
+cycle  mult 0       mult 1       mult 2       mult 3       mult 4
+=====  ===========  ===========  ===========  ===========  ===========
+0      pra2.1                    prb2.1       psa2.1       psb2.1
+1      pra2.2       vn2.1        prb2.2       psa2.2       psb2.2
+2      pra2.3       T2.1 (2)     prb2.3       psa2.3       psb2.3
+3                   T2.2 (2)     F2.1 (2)
+4                                F2.2 (2)                  vn3.1 (2)
+5      pra3.1       F1.1         ibeta2.1     psa3.1       ialpha2.1
+6      pra3.2       F1.2         ibeta2.2     psa3.2       ialpha2.2
+7      pra3.3       T1.1         prb3.1       psa3.3       psb3.1
+8                   T1.2         prb3.2                    psb3.2
+9      hb2.1                     prb3.3                    psb3.3
+=====  ===========  ===========  ===========  ===========  ===========
+
+Six multipliers, S = 8:
+
+=====  ===========  ===========  ===========  ===========  ===========  ===========
+cycle  mult 0       mult 1       mult 2       mult 3       mult 4       mult 5
+=====  ===========  ===========  ===========  ===========  ===========  ===========
+0      T1.2 (2)     pra2.1                    psa2.1       prb2.1       psb2.1
+1      hb2.1 (2)    pra2.2       vn2.1        psa2.2       prb2.2       psb2.2
+2      F2.1 (2)     pra2.3       T2.1 (2)     psa2.3       prb2.3       psb2.3
+3      F2.2 (2)     F1.1 (2)     T2.2 (2)
+4                   F1.2 (2)
+5      ialpha2.1    ibeta2.1     pra3.1       psb3.1       prb3.1       psa3.1
+6      ialpha2.2    ibeta2.2     pra3.2       psb3.2       prb3.2       psa3.2
+7      T1.1         vn3.1 (2)    pra3.3       psb3.3       prb3.3       psa3.3
+=====  ===========  ===========  ===========  ===========  ===========  ===========
+
+The extrapolation read E and the cycle H from which the best result includes the candidate are
+counted from the candidate's first issue (cycle 0). The distances to the bounds are registered at
+the end of cycle E, the dividers load at the end of E + 1 and deliver 11 cycles later, the length
+is registered in E + 12, and the selection registers the candidate with its cross products in E +
+13 and compares it in E + 14, so H = E + 15. The start word reaches the lane two cycles before the
+first candidate's first issue, and ``res_valid`` follows one cycle after the last candidate's
+update. A lane with N candidates and no empty slot therefore takes ``(N - 1) S + H + 3`` cycles
+from the start word to ``res_valid``.
+
+=====  =====  =============  ==========  ===============  ====  ====================
+M      S      multiplier     last issue  extrapolation    H     start word to
+              cycles used                read E                 ``res_valid``, N = 86
+=====  =====  =============  ==========  ===============  ====  ====================
+4      12     39 of 48       16          19               34    1,057
+5      10     39 of 50       14          17               32    885
+6      8      39 of 48       15          18               33    716
+=====  =====  =============  ==========  ===============  ====  ====================
 
 Memories
 --------
@@ -399,13 +492,16 @@ Candidate bank
 ~~~~~~~~~~~~~~
 
 Bank writes have priority over reads. A lane is written at most every fourth cycle (the dealer
-serves the lanes in turn) and needs a read every S cycles. The lane reads ahead into its
-one-candidate prefetch register in any cycle without a write, so a write never moves the static
-schedule. An address is read only after it was written in an earlier cycle. Without the prefetch
-register, writes to a lane fall on one phase modulo 4 and the reads on one phase modulo S, so in
-one lane every read would meet a write. Candidates can still arrive after the start word, because
-dealing 343 candidates takes 343 cycles, but the dealer stays ahead of every lane from the first
-slot on.
+serves the lanes in turn) and needs a read every S cycles. Because the lane reads ahead into its
+prefetch register, a write never moves the static schedule. Without the prefetch register, writes
+to a lane fall on one phase modulo 4 and the reads on one phase modulo S, so in one lane every
+read would meet a write. Candidates can still arrive after the start word, because dealing 343
+candidates takes 343 cycles, but the dealer stays ahead of every lane from the first slot on.
+
+The macro registers its own inputs, so the bank's enable, address and write data come from the
+lane's candidate pins through the bank control's multiplexer without a register of their own.
+That path uses the lane's input budget. The prefetch register takes the read data on a clock
+gated by the returning read.
 
 Coefficient tables
 ~~~~~~~~~~~~~~~~~~
@@ -416,10 +512,13 @@ they are complete, and a completed packet arms a commit. At the next sample boun
 acceptance of a measurement header) an armed commit swaps the roles of the tables, copies the
 shadow bound registers into the active ones and the shadow valid mask into the active mask, and
 disarms. The new active table is then copied into the new shadow table in the background, one
-word per cycle (256 reads and 256 writes, about 260 cycles). The band read of a sample has
-priority over the copy's reads, which then wait, so the copy ends within about 270 cycles of the
-boundary. Configuration packets are held off until it ends. The shadow mask and shadow bound
-registers are not changed by the swap, so after the copy both copies agree again.
+word per cycle. The copy is busy from the second cycle after the header for 259 cycles (256 reads
+and the three-cycle read pipeline). The band read of a sample has priority over the copy's reads,
+which then wait, and adds its 6 cycles when it falls into the copy. A staged packet is written
+one word per cycle from the third cycle after its last word, or after the copy if that is still
+busy, and it arms the commit with its last word. Configuration packets are held off until the
+copy and the staged write end. The shadow mask and shadow bound registers are not changed by the
+swap, so after the copy both copies agree again.
 
 The valid mask has one bit per speed band and one for the bounds, in an active and a shadow
 copy, and a reset clears both. A band's shadow bit is set when one staged packet writes all eight
@@ -454,8 +553,15 @@ has its own entry.
 
 A reset has these effects:
 
-* Every register is cleared, in the top and in all four lanes, including the valid masks, the
-  armed commit, the sticky drop flag, the status parity and the record of the last command.
+* The control state is cleared: the stream parser, both valid masks, the armed commit, the
+  background copy and the staged write, the table roles (table A becomes active), the sticky flag
+  ``other_dropped``, the status parity and the record of the last command, the sequencers of the
+  predictor, enumerator, broadcast and reduction, and in every lane the bank addresses, the slot
+  control, the valid flags of the candidate stages and of the best result, and the result
+  registers at the pins.
+* Data registers are not reset. The coefficient, bound and measurement registers, the staging
+  buffer and the lanes' broadcast, value and candidate registers keep whatever they held, and
+  each is written before it is used again.
 * SRAM contents are kept but treated as unknown, since the cleared valid masks make them unusable
   until they are written again. A background copy stops and restarts only at a later swap.
 * The stream parser returns to IDLE and a packet in progress is lost. The interface, section
@@ -472,16 +578,20 @@ that drive them.
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
-Full scan uses muxed scan flops with asynchronous reset (``sdfrtp``) in ten chains of about 700
-flops. Chains 2k and 2k + 1 run through lane k on its ``scan_in`` and ``scan_out`` pins, and
+Full scan replaces every flip-flop by its muxed scan twin (``sdfrtp`` for the flops with
+asynchronous reset, ``sdfxtp`` and ``sedfxtp`` for those without) and stitches them into ten
+chains. Chains 2k and 2k + 1 run through lane k on its ``scan_in`` and ``scan_out`` pins, and
 chains 8 and 9 through the top's own logic. Every chain has its own top-level port at the west
 end. Shift runs at 20 MHz in mode ``shift``. Scan is inserted and stitched by the flow, so the
 RTL declares the ports and ties the scan outputs low.
 
-Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the wrapper ``mpdtc_clock_gate``. They
-gate the lane datapath between samples, the lane's broadcast value registers (enabled by
-``bcast_valid``) and the predictor outside its schedule. Their test enable is driven by
-``scan_en``, so every gated flop shifts. ``test_mode`` only bypasses the reset synchronizer.
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the wrapper ``mpdtc_clock_gate``. A lane
+has three: one for its datapath, extrapolation and selection, open from the clear word to the
+result, one for its broadcast value registers (enabled by ``bcast_valid``) and one for the
+prefetch register (enabled by a returning read). At the top they gate the predictor outside its
+schedule and each of the 16 words of the staging buffer, which then needs no load multiplexers.
+Their test enable is driven by ``scan_en``, so every gated flop shifts. ``test_mode`` only
+bypasses the reset synchronizer.
 
 Floorplan and power grid
 ------------------------
@@ -491,9 +601,9 @@ to the south. From west to east it holds lane 0, a channel, lane 1, the top's mi
 lane 2, a channel and lane 3. The channels are plain and at most 40 um wide. Lanes 0 and 1 are
 placed R0 and lanes 2 and 3 MY, so every lane's pin edge, which carries all of its pins including
 the clock, faces the middle. Lanes 1 and 2 abut the middle column. The buses of lanes 0 and 3
-rise to met5 in their channel and cross lanes 1 and 2 on met5, which the lanes leave free. The
-stream input and status output are on the north edge, the command on the south edge, and clock,
-reset and scan at the west end.
+rise to met5 in their channel and cross lanes 1 and 2 on met5, which the lanes leave free except
+for two supply bands over each bank (see below). The stream input and status output are on the
+north edge, the command on the south edge, and clock, reset and scan at the west end.
 
 In the middle column the two coefficient tables sit side by side along the south edge with their
 port-0 pins facing north and towards each other (``u_table_a`` R180 on the west, ``u_table_b``
@@ -503,12 +613,25 @@ pins, the predictor, enumerator and broadcast unit in the centre, and the reduct
 the gap between the tables, with the command register at the south pins. Inside a lane the bank
 sits against the outer edge, turned so that its long port-0 edge (70 of its 79 port-0 pins) faces
 into the lane, and the read register row runs along that edge. The datapath lies between the bank
-and the pin edge.
+and the pin edge. The lane's 104 pins are on met3 at a 6.8 um pitch, from north to south in five
+groups 20.4 um apart (broadcast, candidate, clock and reset, result, scan), and take about 755 um
+of the pin edge around its middle.
 
 Lanes route signals and clock on met1 to met4, the top on met1 to met5. A lane has met1 rails,
-met3 and met4 straps and its supply pins on met4, and it reaches its bank's met3/met4 ring without
-met5. The top ties the lanes' met4 pins with horizontal met5 straps, spaced to leave the tracks
-of the buses that cross lanes 1 and 2, and has its own met4/met5 grid in the middle column.
+met3 and met4 straps and its supply pins on met4. The top ties the lanes' met4 pins with
+horizontal met5 straps, spaced to leave the tracks of the buses that cross lanes 1 and 2, and has
+its own met4/met5 grid in the middle column.
+
+The lane's grid differs from the plan in one point. The plan had the lane reach its bank's
+met3/met4 ring without met5, but the macro's abstract seals its met3 and met4 behind obstructions
+0.62 um inside every edge, so the ring can only be reached from above. In the turned bank the
+ring's met4 pieces run east-west, a VPWR and a VGND piece at each end of the bank. Each piece
+gets a short met5 strap of its own net along its full length, continued east over the keep-out to
+the lane's first two met4 straps of that net, with vias down to the ring and to those straps
+(``flow/lane/pdn.tcl``). Signal and clock routing stays on met1 to met4, and the specification's
+layer limit for the lanes applies to signals. The two bands, one over each end of the bank, are
+5.1 um of met5 each. The top's met5 straps and the buses that cross lanes 1 and 2 must keep the
+met5 spacing from them.
 
 Sizes and budgets
 -----------------
@@ -519,7 +642,8 @@ Latency
 The latency runs from the cycle in which the measurement header is accepted (cycle 0) to the
 cycle in which ``cmd_valid`` is high, with the packet sent without gaps. The worst sample has 343
 candidates, which gives 86 in each of lanes 0 to 2. The engine is dimensioned for the 600
-candidates of the statement of work (150 per lane), which fit the 256-word banks.
+candidates of the statement of work (150 per lane), which fit the 256-word banks. Each row counts
+the cycles from the end of the row above, and S and H are those of the lane schedule.
 
 .. list-table::
    :header-rows: 1
@@ -530,65 +654,58 @@ candidates of the statement of work (150 per lane), which fit the 256-word banks
      - M=4
      - M=5
      - M=6
-   * - header and 12 payload words
-     - 13
-     - 13
-     - 13
-     - 13
-   * - mask check and band read
-     - 10
-     - 10
-     - 10
-     - 10
+   * - header to the last of the 12 payload words
+     - 12
+     - 12
+     - 12
+     - 12
+   * - mask check and band read, to the coefficients loaded
+     - 11
+     - 11
+     - 11
+     - 11
    * - prediction
+     - 26
+     - 26
+     - 26
+     - 26
+   * - broadcast of words 9 to 26 and the start word
      - 20
      - 20
      - 20
      - 20
-   * - broadcast of 27 setup words, clear and start
-     - 29
-     - 29
-     - 29
-     - 29
-   * - lane evaluation, 86 candidates
-     - 86 S
-     - 1,032
-     - 860
-     - 688
-   * - drain of the last candidate and result register
-     - 3 S + 5
-     - 41
-     - 35
-     - 29
+   * - lane, start word to ``res_valid``, 86 candidates
+     - 85 S + H + 3
+     - 1,057
+     - 885
+     - 716
    * - reduction to ``cmd_valid``
      - 4 (bound 5)
      - 4
      - 4
      - 4
    * - total, against the bound of 1,950
-     - 81 + 89 S
-     - 1,149
-     - 971
-     - 793
+     - 76 + 85 S + H
+     - 1,130
+     - 958
+     - 789
    * - dimensioned case, 150 candidates per lane
-     - 81 + 153 S
-     - 1,917
-     - 1,611
-     - 1,305
+     - 76 + 149 S + H
+     - 1,898
+     - 1,598
+     - 1,301
 
-The band read takes one cycle for the mask check, six reads and two cycles until the last word is
-registered, and is budgeted at 10 cycles.
-
-The predictor's 26 products take at least 18 cycles on two multipliers: 13 issue cycles on
-each, one wait for the current ibeta before its last product hb, three cycles to the last result
-and one adder cycle for ib and ic. The fixed schedule takes 20. The broadcast is counted in full
-after the prediction, although the clear goes ahead of the dealer and the coefficients and bounds
-can go earlier, which only shortens it. The drain uses the candidate latency estimate of the lane
-schedule section (4S + 5) less the slot already counted. At four multipliers even the
-dimensioned case meets the bound with 33 cycles to spare.
+The mask check takes two cycles (the registered end of the packet and the check itself), the six
+reads of the band six more, and the read pipeline (request register, macro, capture register)
+three. The predictor's schedule starts in the cycle after the coefficients are loaded. The clear
+word and broadcast words 0 to 8 go out while the predictor runs, so only words 9 to 26 and the
+start word follow it. At four multipliers even the dimensioned case meets the bound with 52
+cycles to spare.
 
 The testbench measures the latency at the ports as ``sample_latency_cycles``, the worst over the
-samples of its runs, against 1,950.
+samples of its runs, against 1,950. In its run ``workload``, at four multipliers, it measured
+1,130 cycles for a 343-candidate sample and 482 for a 125-candidate sample, as the table gives
+(32 candidates in lane 0 and 76 + 31 S + H cycles).
 
 Candidate interval
 ~~~~~~~~~~~~~~~~~~
@@ -674,8 +791,7 @@ The core height is where the die closes at 4:1. With the areas above,
 ``4 (h + 30) = (4 x 781,400 + 1,140,900) / h + 110`` gives h = 1,031.5 um, rounded up to 380
 rows of 2.72 um. The middle column holds the two tables and the gap
 (2 x 479.78 + 60 = 1,019.6 um) with 42 um on each side. A lane's bank, turned, takes
-397.5 x 479.8 um of the 756 x 1,033.6 um core. The 104 pins of lane 0 cross lane 1 on met5,
-which at a 3.4 um pitch takes 354 um of the lane's height.
+397.5 x 479.8 um of the 756 x 1,033.6 um core.
 
 Utilization is measured by the project's own script on the final database: cells and macros
 over the core for a lane (target 50%), and for the top its own cells and SRAMs over the core less
@@ -702,8 +818,16 @@ top's own logic                12,000      statement of work, section Function
 total placed cells             76,000
 =============================  ==========  ====================================
 
-The sign-off limits allow twice each estimate (32,000 for a lane and 24,000 for the top). The
-ten scan chains of about 700 flops put about 1,400 flops in each lane and 1,400 in the top.
+The sign-off limits allow twice each estimate (32,000 for a lane and 24,000 for the top).
+
+Synthesis maps the lane for delay at the slow corner. ABC's default script with a delay target
+mapped the accumulators' adders as chains of ``maj3`` cells, which missed the period by 6.6 ns
+after placement. The flow therefore runs ABC's standard-cell mapper with buffering and sizing
+(``flow/lib/abc_delay.script``), which met timing at placement. With it the lane at four
+multipliers synthesizes well above the estimate of 16,000 cells, against 15,405 with the default
+script. The design is off the estimate, and it is neither padded nor cut to meet it. The figures
+for each value of ``MULTIPLIERS`` are added from the run records. The lane is built with
+``MULTIPLIERS`` = 4, the value nearest the estimate, because every further multiplier adds cells.
 
 Measured figures
 ~~~~~~~~~~~~~~~~
