@@ -1,0 +1,73 @@
+Runs
+====
+
+One row for each run of the flow that was kept. Slack is in ns at ss 1.60 V 100 C for setup and
+ff 1.95 V -40 C for hold, with 5% OCV and 375 ps setup uncertainty, on placement parasitics
+until the design is routed. Area is the standard-cell area after the stage, without SRAMs.
+A dash means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - lane-mapping-default
+     - lane
+     - before aa4f76c
+     - placement
+     - -6.588
+     - -893.0
+     - -0.086
+     - \-
+     - \-
+     - 15,405
+     - 180,652
+   * - lane-mapping-delay
+     - lane
+     - before aa4f76c
+     - placement
+     - +1.071
+     - 0.0
+     - -0.060
+     - \-
+     - \-
+     - 21,428
+     - 204,147
+   * - lane-counts
+     - lane
+     - aa4f76c
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 26,141 (M=4)
+     - 183,453
+   * - lane-place-1
+     - lane
+     - aa4f76c
+     - placement
+     - +0.659
+     - 0.0
+     - -0.047
+     - \-
+     - \-
+     - 26,141
+     - 218,777
+
+Records
+-------
+
+- ``lane-synthesis.rst``: the lane's mapping for delay and the choice of ``MULTIPLIERS``
+  (runs lane-mapping-default, lane-mapping-delay, lane-counts).
+- ``lane-place-1.rst``: the first placement of the committed lane (run lane-place-1).
