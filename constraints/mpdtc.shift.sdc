@@ -1,0 +1,54 @@
+# mpdtc, scan shift mode at 20 MHz
+
+# Clock
+set period 50.0
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.375 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM has a typical view only, so its delays carry twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sky130_sram_1kbyte_1rw1r_32x256_8]
+
+# Test inputs
+# Every flop shifts and the tester drives reset past the synchronizer.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Drivers, loads and slew
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_max_transition 1.5 [current_design]
+
+# Port budgets against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# West end, scan chains
+set_input_delay {*}$outside -max 10.0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 10.0 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
+# West end, reset
+# With the synchronizer bypassed, rst_n drives the reset pins of every flop and lane, so it is a timed input.
+set_input_delay {*}$outside -max 10.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+
+# North and south edges
+# The functional ports keep their functional budgets, so their paths stay constrained while they shift.
+set stream_inputs [get_ports {in_valid in_first in_last in_data*}]
+set_input_delay {*}$outside -max 5.0 $stream_inputs
+set_input_delay {*}$outside -min 0.0 $stream_inputs
+set north_outputs [get_ports {in_ready status_*}]
+set_output_delay {*}$outside -max 5.0 $north_outputs
+set_output_delay {*}$outside -min 0.0 $north_outputs
+set command_outputs [get_ports cmd_*]
+set_output_delay {*}$outside -max 5.6 $command_outputs
+set_output_delay {*}$outside -min 0.0 $command_outputs
