@@ -64,6 +64,17 @@ A dash means the stage did not produce the figure.
      - \-
      - 26,141
      - 218,777
+   * - top-place-1
+     - top
+     - a2e3125
+     - placement
+     - +0.056
+     - 0.0
+     - -0.851
+     - \-
+     - \-
+     - 19,212
+     - 171,178
 
 Records
 -------
@@ -71,3 +82,4 @@ Records
 - ``lane-synthesis.rst``: the lane's mapping for delay and the choice of ``MULTIPLIERS``
   (runs lane-mapping-default, lane-mapping-delay, lane-counts).
 - ``lane-place-1.rst``: the first placement of the committed lane (run lane-place-1).
+- ``top-place-1.rst``: the first placement of the top on the lane's timing views (run top-place-1).
