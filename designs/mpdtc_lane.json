@@ -57,7 +57,8 @@
       "+test=ceiling",
       "+test=long_length",
       "+test=backpressure",
-      "+test=workload"
+      "+test=workload",
+      "+test=datapath"
     ]
   },
   "spec": "doc/specification.rst",

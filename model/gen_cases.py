@@ -13,7 +13,8 @@ import mpdtc_model as model  # noqa: E402
 SEED = 20240611
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
-KIND_WORD, KIND_RESET, KIND_CADENCE, KIND_WAIT, KIND_MARK, KIND_END = 0, 1, 2, 3, 4, 0xF
+KIND_WORD, KIND_RESET, KIND_CADENCE, KIND_WAIT, KIND_MARK, KIND_TEST_MODE = 0, 1, 2, 3, 4, 5
+KIND_END = 0xF
 EXPECT_STATUS, EXPECT_COMMAND = 1, 2
 
 ZERO = 0b000000
@@ -247,6 +248,9 @@ class Run:
 
     def mark(self, number):
         self.stim.append((KIND_MARK << 60) | number)
+
+    def test_mode(self, level):
+        self.stim.append((KIND_TEST_MODE << 60) | int(level))
 
     def note(self, text):
         self.notes.append(text)
@@ -623,14 +627,18 @@ configuration packets that leave their region or have a count outside 1 to 16.
     bad_state = code(1, 0, 0) | (0b10 << 2)
     run.words(run.measurement_header(bad_state), run.payload(point))
     dropped(commit=0)
+    for phase in (0, 2):
+        bad_state = (code(0, 1, -1) & ~(3 << 2 * phase)) | (0b10 << 2 * phase)
+        run.words(run.measurement_header(bad_state), run.payload(point))
+        dropped(commit=0)
     run.sample(table_18b, bounds, 18)
     run.words(run.measurement_header(ZERO, count=11), run.payload(point)[:11])
     dropped()
     run.words(run.measurement_header(MINUS, count=13), run.payload(point) + [5])
     dropped()
     run.sample(table_31b, bounds, 31)
-    run.note("measurement headers with phase code 2'b10, or a count of 11 or 13 matching "
-             "their payload, give outcome 2")
+    run.note("measurement headers with phase code 2'b10 in phase b, a and c, or a count of "
+             "11 or 13 matching their payload, give outcome 2")
 
     # Configuration packets outside one region or with a bad count
     table_31c = band_table(rng, 31, speed_offset=-0.06, input_scale=1.15)
@@ -709,7 +717,8 @@ Resets in mid-traffic: inside a measurement packet while (+,+,+) is applied, fol
 configuration header in the first cycle after reset; after a status word, followed by a
 measurement header in the first cycle; after seven payload words of a 16-word packet for
 bands 5 and 6, whose word 8 (a valid configuration header pattern) then arrives first
-without in_first; and during a running sample, which then sends nothing.
+without in_first; and during a running sample, which then sends nothing. Two of them are
+repeated with test_mode high, which bypasses the reset synchronizer.
 """, 7)
     rng = run.rng
     bounds = run.configure_bounds(*BOUNDS)
@@ -778,6 +787,33 @@ without in_first; and during a running sample, which then sends nothing.
     assert s["outcome"] == model.OUTCOME_NO_BOUNDS and s["status"] >> 31 == 0
     run.note("reset 20 cycles after a configured measurement packet: no status or command "
              "for it, the next header (first cycle) gives outcome 3 with parity 0")
+
+    # The same resets in test mode, with the synchronizer bypassed
+    run.wait_status()
+    run.test_mode(1)
+    bounds = run.configure_bounds(*BOUNDS)
+    run.configure_band(6, table_6)
+    run.sample(table_6, bounds, 6)
+    run.words(run.measurement_header(PLUS), run.payload(point)[:5], last_at=-1)
+    run.reset(delay=0, hold=4)
+    bounds = run.configure_bounds(*BOUNDS)
+    run.configure_band(6, table_6)
+    s = run.sample(table_6, bounds, 6, u0=PLUS)
+    assert s["status"] >> 31 == 0 and s["mismatch"] == 0 and s["other_dropped"] == 0
+    s = run.sample(table_6, bounds, 6)
+    run.reset(delay=20, hold=5)
+    assert s.get("aborted")
+    s = run.measure(point, PLUS)
+    assert s["outcome"] == model.OUTCOME_NO_BOUNDS and s["status"] >> 31 == 0
+    run.wait_status()
+    run.test_mode(0)
+    bounds = run.configure_bounds(*BOUNDS)
+    run.configure_band(6, table_6)
+    run.sample(table_6, bounds, 6)
+    run.note("test_mode high: a reset inside a measurement packet followed by a configuration "
+             "header in the first cycle, and a reset during a running sample followed by a "
+             "measurement header in the first cycle (outcome 3, parity 0); then test_mode low "
+             "again and one more sample")
     return run
 
 
@@ -1050,10 +1086,209 @@ presented without gaps.
     return run
 
 
+# Arithmetic corner cases
+
+def exact_table(k_n=0, g_r=0):
+    """Band words in Q2.14. The fluxes stand still, since every flux coefficient and input
+    gain is zero, and g_s = 1 makes ialpha equal psa - g_r*pra."""
+    c = [0] * 16
+    c[5], c[6], c[7], c[8] = 16384, g_r, 14189, k_n
+    return model.band_words([x & 0xFFFF for x in c])
+
+
+def on_boundary(value, width):
+    """True when 16384 + value is within width of a multiple of 32768, where the rounded sum
+    of products steps."""
+    r = (16384 + value) % 32768
+    return r <= width or r >= 32768 - width
+
+
+def boundary_fluxes(rng, width):
+    while True:
+        psa, psb = rng.randint(-40000, 40000), rng.randint(-40000, 40000)
+        flux = psa * psa + psb * psb
+        if flux < 3 * 32768 * 32768 and on_boundary(flux, width):
+            break
+    while True:
+        pra, prb = rng.randint(-40000, 40000), rng.randint(-40000, 40000)
+        if on_boundary(psa * prb - psb * pra, width):
+            return psa, psb, pra, prb
+
+
+def rounding_sample(rng, band, width):
+    """Still fluxes whose torque and squared flux fall within width of a rounding step, a zero
+    torque band around that torque, and a neutral-point gain whose product with the neutral
+    current does the same. The zero-transition candidate lies in lane 0 and wins with its
+    length set by the neutral point alone."""
+    u0 = rng.choice([code(-1, 0, 0), code(1, 0, 0), code(0, 0, 1), code(0, 0, -1)])
+    bounds = model.bounds_from_words(model.bound_words(0, 64, 2000))
+    while True:
+        psa, psb, pra, prb = boundary_fluxes(rng, width)
+        g_r = rng.choice((0, rng.randint(-3000, 3000)))
+        coef = model.band_coefficients(exact_table(g_r=g_r))
+        currents = model.currents_at((psa, psb, pra, prb, 0), coef)
+        neutral = model.sat(sum(i for i, l in zip(currents, model.levels(u0)) if l == 0))
+        gains = [k for k in range(-4000, 4001)
+                 if on_boundary(2 * k * neutral, width)
+                 and 0 < abs((16384 + 2 * k * neutral) >> 15) < 40]
+        if neutral == 0 or not gains:
+            continue
+        table = exact_table(k_n=rng.choice(gains), g_r=g_r)
+        flux = model.flux_at((psa, psb))
+        values = {"psa": psa, "psb": psb, "pra": pra, "prb": prb, "ia": 0, "ib": 0, "ic": 0,
+                  "vn": rng.randint(-300, 300), "vdc": 0, "speed": (band - 16) * 4096 + 100,
+                  "tref": model.torque_at((psa, psb, pra, prb)),
+                  "fref": math.isqrt(flux << 15)}
+        bcast = model.predict(values, u0, model.band_coefficients(table), bounds)
+        w = model.evaluate_sample(bcast, u0)["winner"]
+        if w["feasible"] and w["t"] == 0 and w["index"] % 4 == 0 and w["L"] < 1000:
+            return values, u0, table
+
+
+def edge_trial(rng):
+    """Still fluxes apart from psa, which the input gain (ba = 4 or 8) moves by exactly 1 or 2
+    LSB per unit of 2*ua - ub - uc. With prb at 1.0 and psb and pra at zero the torque equals
+    psa, so every candidate's torque slope is a small exact number. The torque starts above its
+    band, and the zero-transition candidate does not bring it down."""
+    gain = rng.choice((2, 4))
+    c = [0] * 16
+    c[5], c[7], c[9] = 16384, 14189, gain
+    table = model.band_words([x & 0xFFFF for x in c])
+    while True:
+        u0 = random_state(rng)
+        ua, ub, uc = model.levels(u0)
+        if 2 * ua - ub - uc >= 0:
+            break
+    psa = rng.randint(-20000, 20000)
+    torque0 = psa + gain * (2 * ua - ub - uc) // 2
+    high = torque0 - rng.randint(3, 300)
+    half_band = rng.randint(50, 3000)
+    values = {"psa": psa, "psb": 0, "pra": 0, "prb": 32768, "ia": 0, "ib": 0, "ic": 0,
+              "vn": 0, "vdc": 32768, "speed": 100, "tref": high - half_band, "fref": 32768}
+    words = model.bound_words(half_band, 32768, 100)
+    return table, words, values, u0
+
+
+def falling_even(lane):
+    """The winner lies in the lane, and its length is set by a falling torque whose slope has
+    an even magnitude and whose quotient a divisor one larger would change."""
+    def check(b, ev, t):
+        w = ev["winner"]
+        if not w["feasible"] or w["index"] % 4 != lane or w["L"] >= 1023:
+            return False
+        if t["Q"]["T"] != min(t["Q"].values()):
+            return False
+        slope = t["T2"] - t["T1"]
+        distance = t["T2"] - b["tlo"]
+        return (slope < 0 and slope % 2 == 0 and distance > 0
+                and distance // -slope != distance // (1 - slope))
+    return check
+
+
+def shrinking(lane):
+    """The winner lies in the lane and is feasible with its torque above the band at every
+    point, shrinking its violation by only one or two LSB at step two. The upper bound is 4k
+    or 4k + 1, which leaves bit 1 clear."""
+    def check(b, ev, t):
+        w = ev["winner"]
+        if not w["feasible"] or w["index"] % 4 != lane or b["thi"] % 4 > 1:
+            return False
+        v0, v1, v2 = (q - b["thi"] for q in (b["T0"], t["T1"], t["T2"]))
+        return v2 >= 1 and v1 - v2 in (1, 2) and v0 > v1
+    return check
+
+
+def run_datapath():
+    run = Run("datapath", """
+Arithmetic corner cases of the predictor and the lanes: sums of products whose exact value
+lies within a few units of a rounding step, so that a small error in any product changes a
+rounded value and with it a length or a feasibility; extrapolation at the edges of its
+comparisons with the winner in each lane (a falling torque whose even slope decides the
+length, and a torque above its band that shrinks its violation by one or two LSB); and random
+coefficient sets with full-scale measurements, which saturate products and sums, clamp the
+flux bounds at zero and take the band to 0 and 31 at speeds beyond 2 pu.
+""", 12)
+    rng = run.rng
+
+    # Sums on a rounding step
+    run.configure(model.BOUND_BASE, model.bound_words(0, 64, 2000))
+    for width, count in ((48, 16), (6, 16)):
+        samples = [rounding_sample(rng, band, width) for band in range(count)]
+        for band in range(0, count, 2):
+            run.configure(8 * band, samples[band][2] + samples[band + 1][2])
+        for values, u0, _ in samples:
+            s = run.measure(values, u0)
+            assert s["outcome"] == 0 and s["winner"]["t"] == 0
+        lengths = [r["winner"]["L"] for r in run.engine.samples[-count:]]
+        run.note(f"{count} samples with still fluxes, torque and squared flux within {width} "
+                 "units of a rounding step, a zero-width torque band and a neutral-point "
+                 "product on a rounding step; the zero-transition candidate in lane 0 wins "
+                 "with lengths " + ", ".join(map(str, lengths)))
+
+    # Extrapolation edges in every lane
+    targets = {}
+    for lane in range(4):
+        targets[("falling", lane)] = falling_even(lane)
+        targets[("shrinking", lane)] = shrinking(lane)
+    found = {}
+    for _ in range(5000):
+        if len(found) == len(targets):
+            break
+        table, words, values, u0 = edge_trial(rng)
+        bcast = model.predict(values, u0, model.band_coefficients(table),
+                              model.bounds_from_words(words))
+        ev = model.evaluate_sample(bcast, u0)
+        if not ev["winner"]["feasible"]:
+            continue
+        trace = model.lane_trace(bcast, model.enumerate_candidates(u0)[ev["winner"]["index"]])
+        for key, check in targets.items():
+            if key not in found and check(bcast, ev, trace):
+                found[key] = (table, words, values, u0)
+                break
+    else:
+        raise RuntimeError("datapath: no operating point for " +
+                           ", ".join(str(k) for k in targets if k not in found))
+    for key in targets:
+        table, words, values, u0 = found[key]
+        run.configure(8 * 16, table)
+        run.configure(model.BOUND_BASE, words)
+        s = run.measure(values, u0)
+        w = s["winner"]
+        assert s["outcome"] == 0 and s["band"] == 16 and w["index"] % 4 == key[1]
+        run.note(f"{key[0]} torque, lane {key[1]}: winner index {w['index']}, t {w['t']}, "
+                 f"L {w['L']}")
+
+    # Random coefficients and full-scale measurements
+    for pair in range(16):
+        words = []
+        for _ in range(2):
+            scale = rng.choice((15, 14, 13, 12, 10, 8))
+            words += model.band_words([rng.randint(-(1 << scale), (1 << scale) - 1) & 0xFFFF
+                                       for _ in range(16)])
+        run.configure(16 * pair, words)
+    outcomes = []
+    for k in range(80):
+        if k % 3 == 0:
+            size = rng.choice((8, 10, 12, 14, 16, 17))
+            run.configure(model.BOUND_BASE,
+                          model.bound_words(*(rng.randint(0, 1 << size) for _ in range(3)),
+                                            rng.randrange(1024)))
+        size = rng.choice((17, 16, 15, 14, 12, 10))
+        values = [model.sat(rng.randint(-(1 << size), (1 << size) - 1)) for _ in range(12)]
+        s = run.measure(values, random_state(rng))
+        outcomes.append(s["outcome"])
+    bands = [s["band"] for s in run.engine.samples[-80:]]
+    assert 0 in bands and 31 in bands and 0 in outcomes and 1 in outcomes
+    run.note("80 samples from random coefficient sets of varied scale and random full-scale "
+             f"measurements: {outcomes.count(0)} feasible, {outcomes.count(1)} infeasible, "
+             f"bands {min(bands)} to {max(bands)}")
+    return run
+
+
 RUNS = (
     run_config_swap, run_candidates, run_infeasible, run_ties, run_framing,
     run_unconfigured, run_reset, run_ceiling, run_long_length, run_backpressure,
-    run_workload,
+    run_workload, run_datapath,
 )
 
 

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-    runs=(config_swap candidates infeasible ties framing unconfigured reset ceiling long_length backpressure workload)
+    runs=(config_swap candidates infeasible ties framing unconfigured reset ceiling long_length backpressure workload datapath)
 fi
 period_ns=12.5
 out=build/bench

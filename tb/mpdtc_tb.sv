@@ -26,6 +26,7 @@ module mpdtc_tb;
 
   // Design under test
   logic        rst_n;
+  logic        test_mode;
   logic        in_valid;
   logic        in_first;
   logic        in_last;
@@ -50,7 +51,7 @@ module mpdtc_tb;
     .cmd_valid    (cmd_valid),
     .cmd_data     (cmd_data),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      (10'd0),
     .scan_out     (scan_out)
   );
@@ -91,6 +92,8 @@ module mpdtc_tb;
   longint reset_fall;
   longint reset_rise;
   longint reset_release;
+  bit     release_bypassed;
+  bit     accepted_since_release;
 
   // Packet and sample tracking
   bit         packet_open;
@@ -190,6 +193,10 @@ module mpdtc_tb;
         4'h4: begin
           if (stim[i][31:0] != 1 && stim[i][31:0] != 2)
             fail($sformatf("%s word %0d: unknown figure mark %0d", stim_file, i, stim[i][31:0]));
+        end
+        4'h5: begin
+          if (stim[i][31:0] > 1)
+            fail($sformatf("%s word %0d: test mode level %0d", stim_file, i, stim[i][31:0]));
         end
         4'hF: stim_end = i;
         default: fail($sformatf("%s word %0d: unreadable or unknown kind (0x%016h)", stim_file, i, stim[i]));
@@ -327,7 +334,11 @@ module mpdtc_tb;
 
     if (cycle == 0)
       return;
-    reset_window = reset_low ? (cycle > reset_fall) : (cycle <= reset_rise + 2);
+
+    // In test mode the synchronizer is bypassed. The interface gives no cycle for in_ready
+    // then, so the outputs are held low only up to the release, and in_ready is required by
+    // cycle 3 as in functional mode.
+    reset_window = reset_low ? (cycle > reset_fall) : (cycle <= reset_rise + (release_bypassed ? 0 : 2));
     if (reset_window) begin
       if (in_ready !== 1'b0 || cmd_valid !== 1'b0 || status_valid !== 1'b0)
         fail($sformatf("in reset: in_ready %b, cmd_valid %b, status_valid %b, all must be low", in_ready, cmd_valid, status_valid));
@@ -342,7 +353,7 @@ module mpdtc_tb;
     end
 
     // Back-pressure rules
-    if (cycle == reset_rise + 3 && !in_ready)
+    if (cycle == reset_rise + 3 && !in_ready && !accepted_since_release)
       fail("in_ready is not high in the first cycle after the reset synchronizer");
     if (packet_open && !in_ready)
       fail("in_ready low within a packet");
@@ -374,6 +385,7 @@ module mpdtc_tb;
 
     presenting = 1'b0;
     reference_cycle = cycle;
+    accepted_since_release = 1'b1;
     if (in_first) begin
       packet_open = !in_last;
       packet_measurement = in_data[31:28] == 4'h1;
@@ -444,6 +456,10 @@ module mpdtc_tb;
           mark_pending = int'(word[31:0]);
           stim_index++;
         end
+        4'h5: begin
+          test_mode = word[0];
+          stim_index++;
+        end
         default: begin
           if (wait_armed && status_count < wait_count) begin
             if (cycle - wait_start > STALL_CYCLES)
@@ -483,6 +499,8 @@ module mpdtc_tb;
       rst_n = 1'b1;
       reset_low = 1'b0;
       reset_rise = cycle;
+      release_bypassed = test_mode;
+      accepted_since_release = 1'b0;
       reference_cycle = cycle;
       after_reset = 1'b1;
     end
@@ -491,7 +509,7 @@ module mpdtc_tb;
 
     if (presenting) begin
       in_valid = 1'b1;
-      if (in_ready === 1'b1 && !reset_low && cycle > reset_rise + 2)
+      if (in_ready === 1'b1 && !reset_low && cycle > reset_rise + (release_bypassed ? 0 : 2))
         accept_word();
       else if (cycle - present_cycle > STALL_CYCLES)
         fail($sformatf("stimulus word %0d not accepted within %0d cycles", stim_index - 1, STALL_CYCLES));
@@ -562,6 +580,7 @@ module mpdtc_tb;
       test_name = "";
     // Every variable is set here, because gate-level runs fill uninitialised ones at random
     rst_n = 1'b1;
+    test_mode = 1'b0;
     in_valid = 1'b0;
     in_first = 1'b0;
     in_last = 1'b0;
@@ -589,6 +608,8 @@ module mpdtc_tb;
     reset_fall = 0;
     reset_rise = -100;
     reset_release = 0;
+    release_bypassed = 1'b0;
+    accepted_since_release = 1'b0;
     packet_open = 1'b0;
     packet_measurement = 1'b0;
     packet_sample = 0;
