@@ -207,7 +207,8 @@ Let cycle 0 be the first cycle in which ``rst_n`` is high after a reset. The syn
 the release at the ends of cycles 0 and 1, the logic leaves reset in cycle 2, and ``in_ready``
 rises in cycle 3 (the engine is idle after a reset). ``in_ready`` is low in cycles 0, 1 and 2,
 so a word presented in cycle 0 is accepted in cycle 3. In ``test_mode`` the synchronizer is
-bypassed.
+bypassed and the logic leaves reset with ``rst_n``: ``in_ready`` is low in cycle 0 and rises in
+cycle 1, so a word presented in cycle 0 is accepted in cycle 1.
 
 Command and status
 ------------------

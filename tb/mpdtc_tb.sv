@@ -335,9 +335,8 @@ module mpdtc_tb;
     if (cycle == 0)
       return;
 
-    // In test mode the synchronizer is bypassed. The interface gives no cycle for in_ready
-    // then, so the outputs are held low only up to the release, and in_ready is required by
-    // cycle 3 as in functional mode.
+    // In test mode the synchronizer is bypassed, so the outputs are low only up to the release
+    // and in_ready rises in cycle 1 in place of cycle 3.
     reset_window = reset_low ? (cycle > reset_fall) : (cycle <= reset_rise + (release_bypassed ? 0 : 2));
     if (reset_window) begin
       if (in_ready !== 1'b0 || cmd_valid !== 1'b0 || status_valid !== 1'b0)
@@ -353,8 +352,8 @@ module mpdtc_tb;
     end
 
     // Back-pressure rules
-    if (cycle == reset_rise + 3 && !in_ready && !accepted_since_release)
-      fail("in_ready is not high in the first cycle after the reset synchronizer");
+    if (cycle == reset_rise + (release_bypassed ? 1 : 3) && !in_ready && !accepted_since_release)
+      fail("in_ready is not high in the first cycle after the reset ends");
     if (packet_open && !in_ready)
       fail("in_ready low within a packet");
     if (next_sample != first_sample && sample_last[slot(next_sample - 1)] >= 0 && in_ready)
