@@ -3,7 +3,7 @@ Design review
 
 The design plan was reviewed against the statement of work before design work began, by working
 concrete cases through it and recomputing its budgets. Findings R1 to R14 come from that review,
-and R15 and R16 came up later, while the specification was written. Each row gives the failing
+R15 and R16 came from a second review of the plan, and R17 and R18 from its first placement. Each row gives the failing
 case, its severity, the fix, which is now part of the Phalaborwa-MPDTC specification and interface,
 and what covers it. Names in code font are runs of the top-level testbench, and placed timing and
 floorplan results are recorded in runs/.
@@ -139,3 +139,20 @@ floorplan results are recorded in runs/.
      - The framing input ``in_first``. After reset, words are discarded until one arrives with
        ``in_first``.
      - ``reset``, with this case
+   * - R17
+     - The bank SRAM's supply ring lies on met3 and met4 inside the macro outline, behind
+       obstructions on both layers, so the lane's met3 and met4 straps cannot reach it. A lane
+       grid on met1 to met4 alone leaves the bank unpowered.
+     - serious
+     - The lane adds two short met5 supply straps over the ends of the rotated SRAM, reaching
+       east to the lane's met4 straps. Signals stay on met1 to met4. The lane's abstract keeps
+       these straps as met5 obstructions, and the top's met5 straps and crossing buses keep
+       clear of them.
+     - lane grid check in the flow, ``check_power_grid``; runs lane-place-1 and top-place-1
+   * - R18
+     - Clock, reset and scan enter at the west end, about 1.5 mm from the middle column, and the
+       first rows start at lane 0. Unbuffered, those pins reached slews near 3 ns, and
+       ``scan_en`` ended as a chain of buffers with -0.58 ns of slack.
+     - minor
+     - A 20 um row strip at the west end of the core holds the west pins' buffers.
+     - run top-place-1
