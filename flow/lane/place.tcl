@@ -38,7 +38,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 close $boxes
-exec $::env(PYTHON_EXE) flow/top/image.py $reports/place_boxes.txt $reports/place.png
+exec -ignorestderr $::env(PYTHON_EXE) flow/top/image.py $reports/place_boxes.txt $reports/place.png
 
 save_stage $lane_dir/3_place.odb
 write_verilog $lane_dir/3_place.v.tmp

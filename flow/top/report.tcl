@@ -64,4 +64,4 @@ foreach inst [$block getInsts] {
   puts $boxes [box_line $kind [$inst getBBox]]
 }
 close $boxes
-exec $::env(PYTHON_EXE) flow/top/image.py $reports/3_place_boxes.txt $reports/place.png
+exec -ignorestderr $::env(PYTHON_EXE) flow/top/image.py $reports/3_place_boxes.txt $reports/place.png
