@@ -48,6 +48,7 @@ $(SRAM_LIB) $(SRAM_LEF) &: $(BUILD)/kit/views.hash
 include flow/lane/lane.mk
 -include flow/top/top.mk
 include flow/ci.mk
+include flow/checks.mk
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/mpdtc_lane $(BUILD)/mpdtc

@@ -1,0 +1,91 @@
+# The project's own checks beside the sign-off command: scan shift, the result-to-command bound,
+# floorplan and clock figures, and flat timing across both levels. Each has a target that must fail on a bad input.
+
+CHECKS_DIR ?= $(BUILD)/checks
+CHECK_CPUS ?= 12-14
+LANE_DIR ?= $(BUILD)/mpdtc_lane
+TOP_DIR ?= $(BUILD)/mpdtc
+TOP_LANE_LIB_SLOW ?= $(LANE_DIR)/mpdtc_lane_slow.lib
+TOP_LANE_LIB_FAST ?= $(LANE_DIR)/mpdtc_lane_fast.lib
+export CHECK_CPUS
+
+# Routed data once it exists, placed data before
+final_or_placed = $(firstword $(wildcard $(1)/6_final.$(2)) $(1)/$(3))
+
+.PHONY: checks checks-bad scan-sim scan-sim-bad result-bound result-bound-bad
+.PHONY: floorplan-figures floorplan-figures-bad flat-timing flat-timing-estimate flat-timing-bad
+checks: scan-sim result-bound floorplan-figures flat-timing
+checks-bad: scan-sim-bad result-bound-bad floorplan-figures-bad flat-timing-bad
+
+# Scan shift through every chain of both netlists
+# The placed top level has no netlist of its own, so the script writes one from its database.
+SCAN_LANE_NETLIST ?= $(call final_or_placed,$(LANE_DIR),v,3_place.v)
+SCAN_TOP_NETLIST ?= $(firstword $(wildcard $(TOP_DIR)/6_final.v $(TOP_DIR)/3_place.v) $(TOP_DIR)/3_place.odb)
+SCAN_ENV = LANE_NETLIST=$(SCAN_LANE_NETLIST) LANE_CHAINS=$(LANE_DIR)/scan_chains.txt \
+  TOP_NETLIST=$(SCAN_TOP_NETLIST) TOP_CHAINS=$(TOP_DIR)/reports/scan_chains.txt SCAN_SIM_DIR=$(CHECKS_DIR)/scan
+scan-sim:
+	$(SCAN_ENV) scripts/scan_sim.sh
+scan-sim-bad:
+	@mkdir -p $(CHECKS_DIR)/scan
+	@$(SCAN_ENV) scripts/scan_sim.sh --bad > $(CHECKS_DIR)/scan/bad.log 2>&1; cat $(CHECKS_DIR)/scan/bad.log
+	@if grep -q "^FAIL chain 1: the pattern came out after" $(CHECKS_DIR)/scan/bad.log && grep -q "^SCAN FAIL" $(CHECKS_DIR)/scan/bad.log; then \
+	  echo "scan-sim failed on the broken chain, as it must"; else echo "scan-sim did not fail on the broken chain"; exit 1; fi
+
+# Last lane result to command port, at most 5 cycles
+result-bound:
+	RESULT_BOUND_DIR=$(CHECKS_DIR)/bound scripts/result_bound.sh
+result-bound-bad:
+	@mkdir -p $(CHECKS_DIR)/bound
+	@RESULT_BOUND_DIR=$(CHECKS_DIR)/bound scripts/result_bound.sh --bad > $(CHECKS_DIR)/bound/bad.log 2>&1; cat $(CHECKS_DIR)/bound/bad.log
+	@if grep -q "^FAIL result_to_command_cycles [6-9]" $(CHECKS_DIR)/bound/bad.log && ! grep -q "^PASS" $(CHECKS_DIR)/bound/bad.log; then \
+	  echo "result-bound failed on the late reduction, as it must"; else echo "result-bound did not fail on the late reduction"; exit 1; fi
+
+# Floorplan and clock figures of both levels
+# Clock figures are required once the routed database exists, and are left open on placed data.
+FIGURES_LANE_ODB ?= $(call final_or_placed,$(LANE_DIR),odb,3_place.odb)
+FIGURES_TOP_ODB ?= $(call final_or_placed,$(TOP_DIR),odb,3_place.odb)
+FIGURES_OPENROAD = taskset -c $(CHECK_CPUS) openroad -no_init -exit -threads 3 scripts/floorplan_figures.tcl
+figures_spef = $(if $(wildcard $(1)/6_final.odb),FIGURES_SPEF_SLOW=$(1)/6_final_slow.spef FIGURES_SPEF_FAST=$(1)/6_final_fast.spef)
+figures_clock = FIGURES_CLOCK=$(if $(filter %6_final.odb,$(1)),required,optional)
+floorplan-figures: $(SRAM_LIB)
+	@mkdir -p $(CHECKS_DIR)/floorplan
+	FIGURES_ODB=$(FIGURES_LANE_ODB) FIGURES_SDC=constraints/mpdtc_lane.func.sdc $(call figures_clock,$(FIGURES_LANE_ODB)) \
+	  $(call figures_spef,$(LANE_DIR)) $(FIGURES_OPENROAD) 2>&1 | tee $(CHECKS_DIR)/floorplan/mpdtc_lane.log
+	FIGURES_ODB=$(FIGURES_TOP_ODB) FIGURES_SDC=constraints/mpdtc.func.sdc $(call figures_clock,$(FIGURES_TOP_ODB)) \
+	  LANE_LIB_SLOW=$(TOP_LANE_LIB_SLOW) LANE_LIB_FAST=$(TOP_LANE_LIB_FAST) \
+	  $(call figures_spef,$(TOP_DIR)) $(FIGURES_OPENROAD) 2>&1 | tee $(CHECKS_DIR)/floorplan/mpdtc.log
+	@grep -q "^FLOORPLAN FIGURES PASSED" $(CHECKS_DIR)/floorplan/mpdtc_lane.log && grep -q "^FLOORPLAN FIGURES PASSED" $(CHECKS_DIR)/floorplan/mpdtc.log
+
+# A damaged copy of the top: lane 1 moved 20 um west, off the middle column, and cmd_valid moved to the north edge
+floorplan-figures-bad:
+	@mkdir -p $(CHECKS_DIR)/floorplan
+	DAMAGE_IN=$(FIGURES_TOP_ODB) DAMAGE_OUT=$(CHECKS_DIR)/floorplan/bad_mpdtc.odb DAMAGE="lane_moved pin_moved" \
+	  taskset -c $(CHECK_CPUS) openroad -no_init -exit scripts/damage_top.tcl > $(CHECKS_DIR)/floorplan/damage.log 2>&1
+	@FIGURES_ODB=$(CHECKS_DIR)/floorplan/bad_mpdtc.odb FIGURES_SDC=constraints/mpdtc.func.sdc FIGURES_CLOCK=optional \
+	  $(FIGURES_OPENROAD) > $(CHECKS_DIR)/floorplan/bad.log 2>&1; grep -E "^(FAIL|FLOORPLAN)" $(CHECKS_DIR)/floorplan/bad.log
+	@if grep -q "^FAIL lane1_abuts_column" $(CHECKS_DIR)/floorplan/bad.log && grep -q "^FAIL pin_sides" $(CHECKS_DIR)/floorplan/bad.log \
+	    && grep -q "^FLOORPLAN FIGURES FAILED" $(CHECKS_DIR)/floorplan/bad.log; then \
+	  echo "floorplan-figures failed on the damaged top, as it must"; else echo "floorplan-figures did not fail on the damaged top"; exit 1; fi
+
+# Flat timing across both levels: routed data with extracted parasitics, or estimates from the placed data
+flat-timing: $(SRAM_LIB)
+	LANE_DIR=$(LANE_DIR) TOP_DIR=$(TOP_DIR) FLAT_DIR=$(CHECKS_DIR)/flat scripts/flat_timing.sh
+flat-timing-estimate: $(SRAM_LIB)
+	LANE_DIR=$(LANE_DIR) TOP_DIR=$(TOP_DIR) FLAT_DIR=$(CHECKS_DIR)/flat scripts/flat_timing.sh --estimate
+
+# A missing lane SPEF, and a lane SPEF with one loaded net taken out, must each fail one session.
+FLAT_BAD_DIR = $(CHECKS_DIR)/flat/bad
+flat-timing-bad: $(SRAM_LIB)
+	@mkdir -p $(FLAT_BAD_DIR)
+	@LANE_DIR=$(LANE_DIR) TOP_DIR=$(TOP_DIR) FLAT_DIR=$(FLAT_BAD_DIR)/missing FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_LANE_SPEF=$(FLAT_BAD_DIR)/missing.spef scripts/flat_timing.sh --estimate > $(FLAT_BAD_DIR)/missing.log 2>&1; \
+	  grep -E "^(FAIL|flat)" $(FLAT_BAD_DIR)/missing.log
+	@if grep -q "^FAIL missing or empty: $(FLAT_BAD_DIR)/missing.spef" $(FLAT_BAD_DIR)/missing.log; then \
+	  echo "flat-timing failed on the missing SPEF, as it must"; else echo "flat-timing did not fail on the missing SPEF"; exit 1; fi
+	awk '/^\*D_NET / && ++seen == 100 { skip = 1; print "dropped net " $$2 > "/dev/stderr" } \
+	  skip && /^\*END/ { skip = 0; next } !skip' $(FLAT_BAD_DIR)/missing/estimate/mpdtc_lane_estimate.spef > $(FLAT_BAD_DIR)/unannotated.spef
+	@LANE_DIR=$(LANE_DIR) TOP_DIR=$(TOP_DIR) FLAT_DIR=$(FLAT_BAD_DIR)/unannotated FLAT_MODES=func FLAT_CORNERS=slow \
+	  FLAT_LANE_SPEF=$(FLAT_BAD_DIR)/unannotated.spef scripts/flat_timing.sh --estimate > $(FLAT_BAD_DIR)/unannotated.log 2>&1; \
+	  grep -E "^(FAIL|flat)" $(FLAT_BAD_DIR)/unannotated.log
+	@if grep -q "^FAIL [0-9]* drivers without parasitics" $(FLAT_BAD_DIR)/unannotated.log; then \
+	  echo "flat-timing failed on the unannotated net, as it must"; else echo "flat-timing did not fail on the unannotated net"; exit 1; fi

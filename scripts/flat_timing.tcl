@@ -1,0 +1,140 @@
+# Flat timing of the top level with its four lanes, one corner and one mode per session (OpenSTA)
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+set estimate [expr {[info exists ::env(FLAT_ESTIMATE)] && $::env(FLAT_ESTIMATE)}]
+set reports $::env(FLAT_REPORTS)
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+set libs [dict create slow $::env(LIB_SLOW) fast $::env(LIB_FAST)]
+set sdc constraints/mpdtc.$mode.sdc
+file mkdir $reports
+set prefix $reports/${mode}_$corner
+
+# Every input must exist, so that nothing is timed against a missing view
+set inputs [list [dict get $libs $corner] $::env(SRAM_LIB) $::env(FLAT_LANE_NETLIST) $::env(FLAT_TOP_NETLIST) $sdc]
+if {!$estimate || $::env(FLAT_TOP_SPEF) ne ""} {
+  lappend inputs $::env(FLAT_TOP_SPEF) $::env(FLAT_LANE_SPEF)
+}
+foreach file $inputs {
+  if {![file readable $file] || ![file size $file]} {
+    puts "FAIL missing or empty: $file"
+    exit 1
+  }
+}
+
+# Views and netlists
+# The top's netlist holds the lanes as instances only, so they link to the module of the lane's netlist.
+read_liberty [dict get $libs $corner]
+read_liberty $::env(SRAM_LIB)
+read_verilog $::env(FLAT_LANE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design mpdtc
+foreach lane $lanes {
+  if {[get_cells -quiet $lane/*] eq ""} {
+    puts "FAIL $lane did not link to the lane netlist"
+    exit 1
+  }
+}
+
+# Parasitics, the top's and each lane's under its instance
+if {$::env(FLAT_TOP_SPEF) ne ""} {
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach lane $lanes {
+    read_spef -path $lane $::env(FLAT_LANE_SPEF)
+  }
+}
+
+# Constraints
+# Routed data has its clock trees, so the clocks are propagated, and the port budgets count from the
+# mean arrival at the registers. Placed data has none, so its clocks stay ideal.
+if {!$estimate} {
+  set ::clock_tree_built 1
+}
+read_sdc $sdc
+if {!$estimate} {
+  set_propagated_clock [all_clocks]
+}
+
+# Annotation: every net with a load must carry parasitics
+# Outputs left open (the SRAMs' port 1, unused tie outputs) drive no load and are not counted.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found \d+ unannotated drivers} $annotation]} {
+  puts "FAIL no annotation report"
+  exit 1
+}
+set unannotated {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || [set net [$pin net]] eq "NULL"} continue
+  set loads 0
+  set iterator [$net pin_iterator]
+  while {[$iterator has_next]} {
+    if {[[$iterator next] is_load]} { incr loads }
+  }
+  $iterator finish
+  if {$loads} { lappend unannotated $name }
+}
+set channel [open $prefix.annotation.rpt w]
+puts $channel $annotation
+puts $channel "Unannotated drivers with loads: [llength $unannotated]"
+puts $channel [join $unannotated "\n"]
+close $channel
+
+# Reports
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap input} -digits 3 > $prefix.setup.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {slew cap input} -digits 3 > $prefix.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.rpt
+
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
+set hold_tns [sta::total_negative_slack -min]
+if {$estimate} {
+  set kind [expr {$::env(FLAT_TOP_SPEF) eq "" ? "estimate without parasitics" : "estimate from placement parasitics"}]
+} else {
+  set kind "extracted parasitics"
+}
+puts "Flat timing, mode $mode, corner $corner, $kind"
+puts [format "FIGURE flat_setup_wns_%s_%s_ns %.3f" $mode $corner $setup_wns]
+puts [format "FIGURE flat_setup_tns_%s_%s_ns %.3f" $mode $corner $setup_tns]
+puts [format "FIGURE flat_hold_wns_%s_%s_ns %.3f" $mode $corner $hold_wns]
+puts [format "FIGURE flat_hold_tns_%s_%s_ns %.3f" $mode $corner $hold_tns]
+foreach {side file} [list setup $prefix.setup.rpt hold $prefix.hold.rpt] {
+  set text [read [set handle [open $file]]][close $handle]
+  set worst ""
+  foreach path [lrange [split [string map {Startpoint: \x01} $text] \x01] 1 end] {
+    if {![regexp {^\s*(\S+)} $path -> from] || ![regexp {Endpoint: (\S+)} $path -> to]} continue
+    if {![regexp {(-?[0-9.]+) +slack} $path -> slack]} continue
+    if {$worst eq "" || $slack < [lindex $worst 2]} { set worst [list $from $to $slack] }
+  }
+  if {$worst ne ""} {
+    puts "worst $side path: [lindex $worst 0] -> [lindex $worst 1], slack [lindex $worst 2] ns"
+  }
+}
+
+set failed 0
+if {[llength $unannotated] && $::env(FLAT_TOP_SPEF) ne ""} {
+  puts "FAIL [llength $unannotated] drivers without parasitics ([lindex $unannotated 0] ...), see $prefix.annotation.rpt"
+  set failed 1
+}
+if {$setup_wns < 0} {
+  puts [format "FAIL setup WNS %.3f ns" $setup_wns]
+  set failed 1
+}
+if {$hold_wns < 0} {
+  puts [format "FAIL hold WNS %.3f ns" $hold_wns]
+  set failed 1
+}
+if {$estimate} {
+  puts "These figures are estimates: placed netlists, ideal clocks and no extracted parasitics."
+}
+if {$failed} {
+  puts "FLAT TIMING FAILED ($mode, $corner)"
+  exit 1
+}
+puts "FLAT TIMING PASSED ($mode, $corner)"
