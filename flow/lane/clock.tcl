@@ -4,3 +4,61 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_sink_cluster_size 20
 set clock_sink_cluster_diameter 60
+set clock_port clk
+set sram_clock_pin clk0
+
+# Repair after the tree
+# The hold margin covers the difference between the flow's estimate and extracted wires at the fast corner.
+set setup_margin 0.05
+set hold_margin 0.1
+
+# Nets reached from the clock port through tree buffers alone, so none lies behind a clock gate
+proc ungated_clock_nets {block port} {
+  set nets [list [[$block findBTerm $port] getNet]]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {__clkbuf_} [[[$iterm getInst] getMaster] getName]]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $nets
+}
+
+# The ungated leaf net of the flip-flop nearest to a box
+proc nearest_ungated_leaf {block port box} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best_net ""
+  set best_distance inf
+  foreach net [ungated_clock_nets $block $port] {
+    foreach iterm [$net getITerms] {
+      if {![regexp {__s?e?df} [[[$iterm getInst] getMaster] getName]]} continue
+      set cell [[$iterm getInst] getBBox]
+      set distance [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - $x) + abs(([$cell yMin] + [$cell yMax]) / 2 - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best_net $net
+      }
+    }
+  }
+  if {$best_net eq ""} { error "no ungated leaf of $port reaches a flip-flop" }
+  return $best_net
+}
+
+# Insertion delay and skew of the built tree: the register clock arrivals that the port budgets count from
+proc report_clock_tree {file} {
+  lassign [::clock_arrival::measure $::clock_port] name pins means
+  set report [open $file w]
+  puts $report "corner  registers  mean_ns  min_ns  max_ns  skew_ns"
+  foreach corner {slow fast} {
+    set times {}
+    dict for {pin corners} $pins { lappend times [expr {[dict get $corners $corner] * 1e9}] }
+    set times [lsort -real $times]
+    puts $report [format "%-6s  %9d  %7.3f  %6.3f  %6.3f  %7.3f" $corner [llength $times] \
+      [expr {[dict get $means $corner] * 1e9}] [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
+  }
+  close $report
+  puts [read [set handle [open $file]]][close $handle]
+}

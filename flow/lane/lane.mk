@@ -1,4 +1,4 @@
-# Lane partition (mpdtc_lane): synthesis, floorplan, placement, checks and abstract views
+# Lane partition (mpdtc_lane): synthesis, floorplan, placement, clock tree, routing, GDS, checks and abstract views
 
 LANE_DIR ?= $(BUILD)/mpdtc_lane
 MULTIPLIERS ?= 4
@@ -19,12 +19,18 @@ define lane_run
 	@tail -1 $(LANE_DIR)/logs/$(1).log
 endef
 
-.PHONY: lane-synth lane-floorplan lane-gplace lane-place lane-abstract lane-check lane-ci lane-counts
+.PHONY: lane-synth lane-floorplan lane-gplace lane-place lane-cts lane-grt lane-route lane-final lane-gds lane-signoff
+.PHONY: lane-abstract lane-check lane-ci lane-counts
 .PHONY: floorplan-check floorplan-check-bad lane-check-bad
 lane-synth: $(LANE_DIR)/1_synth.v
 lane-floorplan: $(LANE_DIR)/2_floorplan.odb
 lane-gplace: $(LANE_DIR)/3_1_gplace.odb
 lane-place: $(LANE_DIR)/3_place.odb
+lane-cts: $(LANE_DIR)/4_cts.odb
+lane-grt: $(LANE_DIR)/5_1_grt.odb
+lane-route: $(LANE_DIR)/5_route.odb
+lane-final: $(LANE_DIR)/6_final.odb
+lane-gds: $(LANE_DIR)/6_final.gds
 lane-ci: lane-check floorplan-check
 
 # Synthesis
@@ -64,8 +70,56 @@ $(LANE_DIR)/3_place.odb: $(LANE_DIR)/3_place.hash
 	$(call lane_run,3_place,$(LANE_OPENROAD) flow/lane/place.tcl)
 	@cat $(LANE_DIR)/reports/place_summary.txt
 
-# Abstract and one timing view per corner, each corner in a session of its own
-LANE_VIEW_SOURCE ?= $(LANE_DIR)/3_place.odb
+# Clock tree, with setup and hold repair against it
+LANE_CTS_SCRIPTS := flow/lane/setup.tcl flow/lane/clock.tcl flow/lane/cts.tcl $(LANE_LIB_TCL)
+$(LANE_DIR)/4_cts.hash: $(LANE_DIR)/3_place.odb $(LANE_CTS_SCRIPTS) $(LANE_SDC_FILES) FORCE
+	$(call stamp,$(LIB_SLOW) $(LIB_FAST))
+$(LANE_DIR)/4_cts.odb: $(LANE_DIR)/4_cts.hash
+	$(call lane_run,4_cts,$(LANE_OPENROAD) flow/lane/cts.tcl)
+	@cat $(LANE_DIR)/reports/cts_summary.txt $(LANE_DIR)/reports/cts_clock.txt
+
+# Global routing, repair on routed parasitics and antenna repair
+LANE_ROUTE_SCRIPTS := flow/lane/setup.tcl flow/lane/clock.tcl flow/lane/routing.tcl $(LANE_LIB_TCL)
+$(LANE_DIR)/5_1_grt.hash: $(LANE_DIR)/4_cts.odb flow/lane/route_global.tcl $(LANE_ROUTE_SCRIPTS) $(LANE_SDC_FILES) FORCE
+	$(call stamp,$(LIB_SLOW) $(LIB_FAST))
+$(LANE_DIR)/5_1_grt.odb: $(LANE_DIR)/5_1_grt.hash
+	$(call lane_run,5_1_grt,$(LANE_OPENROAD) flow/lane/route_global.tcl)
+	@grep -E "^\[INFO GRT-0(096|097|098)\]|^(Total|met[1-4]) " $(LANE_DIR)/logs/5_1_grt.log | tail -6
+	@cat $(LANE_DIR)/reports/grt_summary.txt
+
+# Detailed routing
+$(LANE_DIR)/5_route.hash: $(LANE_DIR)/5_1_grt.odb flow/lane/route.tcl $(LANE_ROUTE_SCRIPTS) FORCE
+	$(call stamp,$(TECH_LEF))
+$(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_route.hash
+	$(call lane_run,5_route,$(LANE_OPENROAD) flow/lane/route.tcl)
+	@grep -E "DRT-0199|ANT-0002|violations" $(LANE_DIR)/logs/5_route.log | tail -3
+
+# Fill, final database with its DEF, netlist and parasitics, and extracted timing
+LANE_FINAL := $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.v \
+  $(LANE_DIR)/6_final_slow.spef $(LANE_DIR)/6_final_typical.spef $(LANE_DIR)/6_final_fast.spef
+$(LANE_DIR)/6_final.hash: $(LANE_DIR)/5_route.odb flow/lane/final.tcl $(LANE_ROUTE_SCRIPTS) $(LANE_SDC_FILES) FORCE
+	$(call stamp,$(LIB_SLOW) $(LIB_FAST))
+$(LANE_FINAL) &: $(LANE_DIR)/6_final.hash
+	$(call lane_run,6_final,$(LANE_OPENROAD) flow/lane/final.tcl)
+	@cat $(LANE_DIR)/reports/final_summary.txt $(LANE_DIR)/reports/final_clock.txt $(LANE_DIR)/reports/final_area.txt
+
+# GDS from the final DEF, with the kit's cell and SRAM layouts read in place
+LANE_GDS_SOURCES := $(KIT_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(KIT_LIBS)/sky130_sram_macros/gds/$(SRAM_NAME).gds
+$(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.def flow/lib/stream_gds.py $(SRAM_LEF)
+	$(call lane_run,6_gds,taskset -c $(LANE_CPUS) klayout -zz -r flow/lib/stream_gds.py -rd design=mpdtc_lane \
+	  -rd def_file=$< -rd lefs="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" -rd gds_files="$(LANE_GDS_SOURCES)" \
+	  -rd tech=$(PLATFORM_DIR)/sky130hd.lyt -rd out=$@.tmp)
+	@mv $@.tmp $@
+
+# Sign-off of the routed lane
+LANE_SIGNOFF_DIR ?= $(BUILD)/signoff/mpdtc_lane
+LANE_SIGNOFF_JOBS ?= 8
+lane-signoff: $(LANE_DIR)/6_final.gds
+	signoff run signoff/mpdtc_lane.toml -j $(LANE_SIGNOFF_JOBS) --out $(LANE_SIGNOFF_DIR)
+
+# Abstract and one timing view per corner, each corner in a session of its own: from the routed database
+# and its extracted parasitics once it exists, and from the placed database before that
+LANE_VIEW_SOURCE ?= $(if $(wildcard $(LANE_DIR)/6_final.odb),$(LANE_DIR)/6_final.odb,$(LANE_DIR)/3_place.odb)
 lane-abstract: $(LANE_DIR)/mpdtc_lane.lef $(LANE_DIR)/mpdtc_lane_slow.lib $(LANE_DIR)/mpdtc_lane_typical.lib $(LANE_DIR)/mpdtc_lane_fast.lib
 $(LANE_DIR)/mpdtc_lane.lef: $(LANE_VIEW_SOURCE) flow/lane/abstract.tcl flow/lane/views.sdc
 	$(call lane_run,abstract_lef,LANE_VIEW_SOURCE=$< VIEW=lef $(LANE_OPENROAD) flow/lane/abstract.tcl)

@@ -1,0 +1,51 @@
+# Lane clock tree, then setup and hold repair against the built tree
+source flow/lib/kit.tcl
+source flow/lib/stage.tcl
+source flow/lane/setup.tcl
+source flow/lane/clock.tcl
+
+open_stage $lane_dir/3_place.odb
+read_constraints $flow_sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# The tree builder would give the SRAM a macro tree of its own, clocked apart from the registers,
+# so its clock pin leaves the net while the tree is built and joins a register leaf afterwards.
+set sram [lindex [find_macros] 0]
+set sram_clock [$sram findITerm $sram_clock_pin]
+$sram_clock disconnect
+
+# Tree, with a branch behind each clock gate
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_sink_cluster_size \
+  -sink_clustering_max_diameter $clock_sink_cluster_diameter -balance_levels -dont_use_dummy_load
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# SRAM clock pin onto the ungated leaf that clocks the register nearest to it
+set leaf [nearest_ungated_leaf [ord::get_db_block] $clock_port [$sram_clock getBBox]]
+$sram_clock connect $leaf
+puts "SRAM clock pin [$sram getName]/$sram_clock_pin joins leaf net [$leaf getName]"
+
+# Port budgets against the built tree
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+estimate_parasitics -placement
+report_stage $reports cts_before_repair
+
+# Repair at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage $reports cts
+report_clock_tree $reports/cts_clock.txt
+report_design_area
+
+save_stage $lane_dir/4_cts.odb

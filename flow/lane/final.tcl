@@ -1,0 +1,36 @@
+# Lane fill, final database, DEF and netlist, then extracted timing
+source flow/lib/kit.tcl
+source flow/lib/stage.tcl
+source flow/lane/setup.tcl
+source flow/lane/clock.tcl
+source flow/lane/routing.tcl
+
+open_stage $lane_dir/5_route.odb
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# The database and the DEF are written before extraction, which drops the router's patches.
+save_stage $lane_dir/6_final.odb
+write_def $lane_dir/6_final.def.tmp
+file rename -force $lane_dir/6_final.def.tmp $lane_dir/6_final.def
+write_verilog -remove_cells [concat $fill_cells sky130_fd_sc_hd__tapvpwrvgnd_1] $lane_dir/6_final.v
+
+# Parasitics at each corner
+define_process_corner -ext_model_index 0 X
+foreach {corner rules} $extraction_rules {
+  extract_parasitics -ext_model_file $extraction_rules_dir/rules.openrcx.sky130A.$rules.calibre
+  write_spef $lane_dir/6_final_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $lane_dir/6_final_$corner.spef
+}
+
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+report_stage $reports final
+report_clock_tree $reports/final_clock.txt
+check_antennas -report_file $reports/final_antenna.rpt
+report_design_area
+report_design_area > $reports/final_area.txt

@@ -1,0 +1,13 @@
+# Lane detailed routing
+source flow/lib/kit.tcl
+source flow/lib/stage.tcl
+source flow/lane/setup.tcl
+source flow/lane/routing.tcl
+
+open_stage $lane_dir/5_1_grt.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+detailed_route -droute_end_iter $route_end_iteration -output_drc $reports/route_drc.rpt -verbose 1
+check_antennas -report_file $reports/route_antenna.rpt
+
+save_stage $lane_dir/5_route.odb

@@ -1,0 +1,47 @@
+# Lane global routing, repair on routed parasitics and antenna repair
+source flow/lib/kit.tcl
+source flow/lib/stage.tcl
+source flow/lane/setup.tcl
+source flow/lane/clock.tcl
+source flow/lane/routing.tcl
+
+open_stage $lane_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# The tree's root nets come with a double-spacing rule, which the router drops one net at a time when
+# congested, each time starting its overflow iterations again. They are routed at the default rule.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+
+# The overflow that remains is left to the detailed router and shows in the congestion report.
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/grt_congestion.rpt \
+  -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_stage $reports grt_before_repair
+
+# Repair on routed parasitics, then legal placement and rerouting of the nets it moved
+repair_design
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt -allow_congestion
+
+# Antennas, with the diodes' supplies
+repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -allow_congestion
+global_connect
+check_antennas -report_file $reports/grt_antenna.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage $reports grt
+report_clock_tree $reports/grt_clock.txt
+
+save_stage $lane_dir/5_1_grt.odb

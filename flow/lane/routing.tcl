@@ -1,0 +1,26 @@
+# Lane routing and finishing settings
+
+# Global routing
+# The lane routes on met1 to met4 only, and its coefficient and multiplier buses make most of the demand
+# vertical (met2 and met4 about 2.5 times met1 and met3), so the vertical layers keep little spare capacity.
+# Adjustments of 0.45 and more on met2 left an overflow of over 30,000 after the first pass.
+set layer_adjustments {met1 0.3 met2 0.1 met3 0.1 met4 0.1}
+set congestion_iterations 15
+
+# Antennas
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_iterations 5
+set antenna_ratio_margin 30
+
+# Detailed routing
+set route_end_iteration 64
+
+# Fill, decaps first
+set fill_cells {
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4
+  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+
+# Extraction rules of the kit, by corner
+set extraction_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set extraction_rules {slow max typical nom fast min}
