@@ -79,13 +79,14 @@ foreach orient {R90 MXR90 R270 MYR90 R0 R180 MX MY} {
 }
 puts "SRAM [$sram getName]: $sram_orient puts $best_count of [llength [port_zero_pins $sram]] port-0 pins on its east edge"
 
-# Against the outer (west) core edge, flush so that no short rows are left beside it, centred vertically
+# Against the outer (west) core edge and the north edge, flush so that no short rows are left beside it.
+# Centred, the bank left only a narrow column beside it for the datapath's north-south wires, and met2 overflowed.
 $sram setOrient $sram_orient
 set sram_bbox [$sram getBBox]
 set sram_width [expr {double([$sram_bbox getDX]) / $dbu}]
 set sram_height [expr {double([$sram_bbox getDY]) / $dbu}]
 set sram_x $margin_x
-set sram_y [expr {$margin_y + round(($core_height - $sram_height) / 2 / $row_height) * $row_height}]
+set sram_y [expr {$margin_y + floor(($core_height - $sram_height) / $row_height) * $row_height}]
 place_macro -macro_name [$sram getName] -location [list $sram_x $sram_y] -orientation $sram_orient -exact
 $sram setPlacementStatus FIRM
 

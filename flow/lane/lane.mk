@@ -2,7 +2,7 @@
 
 LANE_DIR ?= $(BUILD)/mpdtc_lane
 MULTIPLIERS ?= 4
-LANE_ABC_DELAY_PS ?= 10000
+LANE_ABC_DELAY_PS ?= 9000
 LANE_CPUS ?= $(CPUS)
 LANE_RTL ?= $(sort $(wildcard rtl/mpdtc_lane*.sv)) $(wildcard rtl/mpdtc_mult.sv rtl/mpdtc_divider.sv rtl/mpdtc_sram.sv rtl/mpdtc_clock_gate.sv)
 LANE_SDC_FILES := flow/lane/lane.sdc constraints/mpdtc_lane.interface.sdc

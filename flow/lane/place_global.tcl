@@ -11,7 +11,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # A tie cell beside some cells breaks the kit's npc.2 rule.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-global_placement -density $place_density -timing_driven
+global_placement -density $place_density -timing_driven -routability_driven
 
 stitch_scan_chains $scan_chains $scan_band_height $lane_dir/scan_chains.txt
 

@@ -17,7 +17,8 @@ set tap_distance 14
 
 # Pins, north to south on the inner (east) edge
 set pin_layer met3
-set pin_pitch 6.8
+# Pins close together keep the datapath short in the vertical direction, where met2 is the scarce layer.
+set pin_pitch 3.4
 set pin_group_gap 20.4
 set pin_groups {
   {bcast_valid bcast_addr[*] bcast_data[*]}
@@ -39,6 +40,7 @@ set max_routing_layer met4
 set min_clock_layer met3
 
 # Placement
-set place_density 0.62
+# Cells spread over the space south of the bank rather than packing beside the pins.
+set place_density 0.40
 set scan_chains 2
 set scan_band_height 27.2

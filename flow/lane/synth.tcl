@@ -26,13 +26,14 @@ foreach cell $::env(DONT_USE_CELLS) { lappend dont_use -dont_use $cell }
 dfflibmap {*}$dont_use -liberty $liberty
 opt
 
-# ABC's delay-driven mapping builds fast carry chains, where the stock adder map gives ripple adders.
+# ABC's default script maps the adders as maj3 carry chains whatever the target. Structural choices (&dch) with
+# the delay-constrained mapper (&nf), then buffering and sizing, give fast adders at about the plan's cell count.
 set constr $out/abc.constr
 set fh [open $constr w]
 puts $fh "set_driving_cell sky130_fd_sc_hd__inv_2"
 puts $fh "set_load 0.01"
 close $fh
-abc -script flow/lib/abc_delay.script -D $::env(ABC_DELAY_PS) -constr $constr {*}$dont_use -liberty $liberty
+abc -script flow/lib/abc_nf.script -D $::env(ABC_DELAY_PS) -constr $constr {*}$dont_use -liberty $liberty
 
 # Constants and clean-up
 hilomap -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
