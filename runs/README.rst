@@ -75,6 +75,39 @@ A dash means the stage did not produce the figure.
      - \-
      - 19,212
      - 171,178
+   * - lane-grt-1
+     - lane
+     - aa4f76c
+     - global route
+     - +0.419
+     - 0.0
+     - +0.084
+     - 27,706
+     - \-
+     - 26,141
+     - \-
+   * - lane-routing trials
+     - lane
+     - 8f551c2 and trial settings
+     - global route
+     - \-
+     - \-
+     - \-
+     - 9,756 to 36,396
+     - \-
+     - 15,744
+     - \-
+   * - lane-place-2
+     - lane
+     - 6fdf17d
+     - placement
+     - +0.328
+     - 0.0
+     - -0.083
+     - \-
+     - \-
+     - 15,744
+     - 200,931
 
 Records
 -------
@@ -83,3 +116,6 @@ Records
   (runs lane-mapping-default, lane-mapping-delay, lane-counts).
 - ``lane-place-1.rst``: the first placement of the committed lane (run lane-place-1).
 - ``top-place-1.rst``: the first placement of the top on the lane's timing views (run top-place-1).
+- ``lane-routing-1.rst``: the lane's met2 overflow, the trials on the bank's place, density and
+  pins, and the settings the flow took from them (runs lane-grt-1 and the routing trials).
+- ``lane-place-2.rst``: the lane placed with those settings (run lane-place-2).

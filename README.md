@@ -15,26 +15,33 @@ leaves on the south edge, and clock, reset and scan enter at the west end.
 
 ## Targets and results
 
-The design is not signed off. No level has been routed and run through the whole `signoff`
-command yet; the figures below come from placement and from the bench.
+The design is not signed off. Neither level is routed yet: the lane's global route still
+overflows on met2 (see runs/lane-routing-1.rst), so no level has been through the whole
+`signoff` command. The figures below come from placement, the clock tree, global routing trials
+and the bench.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| clock, lane, placed, ss 1.60 V 100 C, 5% OCV, 375 ps | WNS no worse than -0.63 ns at this stage | +0.659 ns | lane-place-1 | aa4f76c |
+| clock, lane, placed, ss 1.60 V 100 C, 5% OCV, 375 ps | WNS no worse than -0.63 ns at this stage | +0.328 ns | lane-place-2 | 6fdf17d |
+| clock, lane, after the clock tree | met at ss and ff | +0.147 ns setup, +0.078 ns hold | trial r5 of lane-routing-1 | 6fdf17d settings |
 | clock, top, placed, with the lane's timing views | WNS no worse than -0.63 ns at this stage | +0.056 ns | top-place-1 | a2e3125 |
-| hold at ff | met | -0.047 ns (lane), -0.851 ns (top), before the clock tree | lane-place-1, top-place-1 | aa4f76c, a2e3125 |
-| latency, first measurement word to command | at most 1,950 cycles | 1,130 cycles | bench run workload | a2e3125 |
-| candidate interval | at most 12 cycles | 12 cycles | bench run workload | a2e3125 |
-| last lane result to command port | at most 5 cycles | 4 cycles (assertion in the RTL holds in every bench run) | bench | a2e3125 |
-| lane utilization | 50% | 50% | lane-place-1 | aa4f76c |
+| routing, lane, met1 to met4 | no overflow | overflow 9,756 after global routing | trial r5 of lane-routing-1 | 6fdf17d settings |
+| latency, first measurement word to command | at most 1,950 cycles | 1,130 cycles | bench run workload | 6fdf17d |
+| candidate interval | at most 12 cycles | 12 cycles | bench run workload | 6fdf17d |
+| last lane result to command port | at most 5 cycles | 4 cycles | make result-bound, and the RTL's assertion in every bench run | 48acb9d |
+| lane utilization | 50% | 50% | lane-place-2 | 6fdf17d |
 | top utilization | 45% | 45.3% | top-place-1 | a2e3125 |
-| channels between lanes | at most 40 um, plain | 40.00 um, no rows | top-place-1 | a2e3125 |
+| channels between lanes | at most 40 um, plain | 40.00 um, no cells | top-place-1, make floorplan-figures | a2e3125 |
 | outline | 4:1 strip | 4,523.64 x 1,088.00 um die (4.16:1) | top-place-1 | a2e3125 |
-| lane size | 16,000 cells planned | 26,141 cells at 4 multipliers | lane-counts | aa4f76c |
+| lane size | 16,000 cells planned | 15,744 cells at 4 multipliers | lane-place-2 | 6fdf17d |
 | top size | 12,000 cells planned | 18,042 cells | top-place-1 | a2e3125 |
-| scan | full scan, ten chains | lane: two chains of 1,297 and 1,298; top: two of 1,303 | lane-place-1, top-place-1 | aa4f76c, a2e3125 |
-| layers | lane met1 to met4, top met1 to met5 | set in the flow; not yet routed | | |
+| scan | full scan, ten chains | lane: chains of 1,297 and 1,298; top: two of 1,303; all shifted in make scan-sim | lane-place-2, top-place-1 | 6fdf17d, a2e3125 |
+| reset | no control output unknown after reset | 8 passed, 0 failed | scripts/reset_sim.sh | a2e3125 |
+| layers | lane met1 to met4, top met1 to met5 | set in the flow; no level routed | | |
 | static IR drop | 1.0% lane, 2.0% top | not run | | |
+
+Note that top-place-1 used the views of the lane as it was floorplanned before 6fdf17d
+(794 um wide, bank centred); the top has not been placed on the current lane yet.
 
 Run records are in [runs/](runs/README.rst). What is still open is listed in
 [signoff/pending](signoff/pending).
@@ -71,6 +78,10 @@ flow through placement with its checks (unconstrained endpoints, unmatched const
 macros, unconnected supplies), the early constraint checks of both levels, the floorplan and scan
 check of the placed lane, and the damaged-input runs that show those checks fail.
 
-Other targets: `make lane-place`, `make top-place` (stages are redone when the content of their
-inputs changes), `scripts/run_bench.sh` (the bench alone in Verilator) and
-`scripts/reset_sim.sh` (the four-state reset simulation in Icarus).
+Other targets: `make lane-place`, `make lane-cts`, `make lane-grt`, `make top-place` (stages are
+redone when the content of their inputs changes), `make checks` with `make checks-bad` (scan
+shift through every chain, the result-to-command figure, the floorplan figures and flat timing,
+each with a damaged input that must fail), `scripts/run_bench.sh` (the bench alone in Verilator)
+and `scripts/reset_sim.sh` (the four-state reset simulation in Icarus). The later stages
+(`lane-route`, `lane-final`, `lane-gds` and the top's) exist but have not produced a routed
+database, so there is no `make signoff` yet.
