@@ -93,7 +93,7 @@ A dash means the stage did not produce the figure.
      - \-
      - \-
      - \-
-     - 9,756 to 36,396
+     - 2,513 to 36,396
      - \-
      - 15,744
      - \-
@@ -108,6 +108,17 @@ A dash means the stage did not produce the figure.
      - \-
      - 15,744
      - 200,931
+   * - lane-grt-2
+     - lane
+     - 6fdf17d
+     - global route
+     - -0.711
+     - -1.255
+     - +0.101
+     - 9,756
+     - \-
+     - 15,744
+     - \-
 
 Records
 -------

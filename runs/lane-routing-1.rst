@@ -95,6 +95,15 @@ after global routing's congestion iterations.
      - 6,557
      - 936
      - 9,756
+   * - r6, 42% utilization (core 895.62 um wide)
+     - north-west corner
+     - 0.40
+     - yes
+     - 3.4
+     - 664
+     - 1,466
+     - 375
+     - 2,513
 
 .. image:: lane-routing-centre.png
    :width: 200
@@ -103,8 +112,9 @@ after global routing's congestion iterations.
 .. image:: lane-routing-r5.png
    :width: 200
 
-Placements of the centre, r2 and r5 trials. Trial r2 stopped after global routing in the
-detailed placement that follows repair (DPL-0036), so its figures are those of the first route.
+Placements of the centre, r2 and r5 trials. Trials r2 and r6 stopped after global routing in
+the detailed placement that follows repair (DPL-0036), so their figures are those of the first
+route.
 Trial r5 placed at +0.328 ns and reached +0.147 ns setup and +0.078 ns hold after the clock tree.
 
 Fix
@@ -113,9 +123,12 @@ Fix
 The flow takes r5's settings: the bank in the north-west corner (still against the outer edge
 with its port-0 edge facing into the lane), pins at 3.4 um, routability-driven global placement
 at a density of 0.40, and the ``abc_nf`` mapping, which also brings the lane to about the
-plan's 16,000 cells. An overflow of 9,756 is still far from routable, so the lane's routing
-stays open. The next step is the trade against utilization: a wider lane adds vertical tracks
-for the same wires, at the cost of the specification's 50% and the strip's 4:1.
+plan's 16,000 cells. The flow's own run of these settings (lane-grt-2, 6fdf17d) gave the same
+overflow of 9,756, and after repair on the congested routes a setup WNS of -0.711 ns at ss (a
+multiplier's accumulator, detoured) with +0.101 ns hold. An overflow of 9,756 is still far from
+routable, so the lane's routing stays open. Trial r6 shows the trade against utilization: at 42%
+the wider lane has enough vertical tracks to come within 2,513 of routable, at the cost of the
+specification's 50% and of the strip's 4:1 (about 4.5:1 with four such lanes).
 
 Not checked: detailed routing of any trial, and the trials' repeatability at another thread
 count (all used three threads).
