@@ -119,12 +119,23 @@ A dash means the stage did not produce the figure.
      - \-
      - 15,744
      - \-
+   * - lane-counts-2
+     - lane
+     - 6fdf17d
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 15,743 (M=4)
+     - 163,671
 
 Records
 -------
 
 - ``lane-synthesis.rst``: the lane's mapping for delay and the choice of ``MULTIPLIERS``
-  (runs lane-mapping-default, lane-mapping-delay, lane-counts).
+  (runs lane-mapping-default, lane-mapping-delay, lane-counts, lane-counts-2).
 - ``lane-place-1.rst``: the first placement of the committed lane (run lane-place-1).
 - ``top-place-1.rst``: the first placement of the top on the lane's timing views (run top-place-1).
 - ``lane-routing-1.rst``: the lane's met2 overflow, the trials on the bank's place, density and

@@ -88,3 +88,33 @@ gates, and the multiplier count is already the smallest allowed.
 
 Not checked: the lane-mapping runs used placement parasitics only, and their RTL is not the
 committed one.
+
+Later mapping
+-------------
+
+The flow later moved to ``flow/lib/abc_nf.script`` (structural choices and ABC's
+delay-constrained mapper, then buffering and sizing) because the small gates of the mapping
+above crowded met2 (record ``lane-routing-1.rst``). Run lane-counts-2 (6fdf17d) synthesized the
+lane with it for each value:
+
+.. list-table::
+   :header-rows: 1
+
+   * - MULTIPLIERS
+     - cells
+     - cell area (um2)
+     - with the SRAM (um2)
+   * - 4
+     - 15,743
+     - 163,671
+     - 354,383
+   * - 5
+     - 17,575
+     - 179,226
+     - 369,938
+   * - 6
+     - 19,118
+     - 194,157
+     - 384,870
+
+Four multipliers stay nearest 16,000, now within 257 cells of the estimate.
