@@ -611,11 +611,13 @@ MX on the east). A 60 um gap between them carries the command path, and about 40
 each from the neighbouring lane. The stream interface and configuration logic lie under the north
 pins, the predictor, enumerator and broadcast unit in the centre, and the reduction just north of
 the gap between the tables, with the command register at the south pins. Inside a lane the bank
-sits against the outer edge, turned so that its long port-0 edge (70 of its 79 port-0 pins) faces
-into the lane, and the read register row runs along that edge. The datapath lies between the bank
-and the pin edge. The lane's 104 pins are on met3 at a 6.8 um pitch, from north to south in five
-groups 20.4 um apart (broadcast, candidate, clock and reset, result, scan), and take about 755 um
-of the pin edge around its middle.
+sits in the north-west corner, against the outer edge, turned so that its long port-0 edge (70 of
+its 79 port-0 pins) faces into the lane, and the read register row runs along that edge. The
+datapath fills the rest of the lane, south of the bank and between it and the pin edge. With the
+bank centred on the outer edge, the datapath's north-south wires all had to pass the column
+beside it, and met2 overflowed (runs/lane-routing-1.rst). The lane's 104 pins are on met3 at a
+3.4 um pitch, from north to south in five groups 20.4 um apart (broadcast, candidate, clock and
+reset, result, scan), around the middle of the pin edge.
 
 Lanes route signals and clock on met1 to met4, the top on met1 to met5. A lane has met1 rails,
 met3 and met4 straps and its supply pins on met4. The top ties the lanes' met4 pins with
@@ -822,12 +824,13 @@ The sign-off limits allow twice each estimate (32,000 for a lane and 24,000 for 
 
 Synthesis maps the lane for delay at the slow corner. ABC's default script with a delay target
 mapped the accumulators' adders as chains of ``maj3`` cells, which missed the period by 6.6 ns
-after placement. The flow therefore runs ABC's standard-cell mapper with buffering and sizing
-(``flow/lib/abc_delay.script``), which met timing at placement. With it the lane at four
-multipliers synthesizes well above the estimate of 16,000 cells, against 15,405 with the default
-script. The design is off the estimate, and it is neither padded nor cut to meet it. The figures
-for each value of ``MULTIPLIERS`` are added from the run records. The lane is built with
-``MULTIPLIERS`` = 4, the value nearest the estimate, because every further multiplier adds cells.
+after placement. The standard-cell mapper with buffering and sizing met timing but gave 26,141
+small gates, whose pins crowded met2. The flow therefore runs structural choices with ABC's
+delay-constrained mapper, then buffering and sizing (``flow/lib/abc_nf.script``). The lane then
+synthesizes to 15,743 cells at four multipliers, 17,575 at five and 19,118 at six (run
+lane-counts-2), and is built with ``MULTIPLIERS`` = 4, the value nearest the estimate. The top
+uses the standard-cell mapper (``flow/lib/abc_delay.script``) and synthesizes to 18,042 cells
+against its estimate of 12,000. Neither level is padded or cut to meet an estimate.
 
 Measured figures
 ~~~~~~~~~~~~~~~~
