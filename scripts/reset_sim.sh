@@ -21,40 +21,12 @@ if [ -z "${PDK_ROOT:-}" ] || [ ! -d "$PDK_ROOT/sky130A" ]; then
     exit 1
 fi
 
-# Run-time SRAM model
-# Icarus 13 needs the memory declared ahead of its first use, and the model has no time unit.
-sram_model="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"
+# Run-time models and design files
+source scripts/sim_models.sh
+sram_model "$out" || exit 1
 sram_copy="$out/sky130_sram_1kbyte_1rw1r_32x256_8.v"
-{
-    echo '`timescale 1ns / 1ps'
-    awk '/^ *reg +\[DATA_WIDTH-1:0\] +mem +\[/ { next }
-         /^ *reg +csb0_reg;/ { print "  reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];" }
-         { print }' "$sram_model" | sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/'
-} > "$sram_copy" || exit 1
-if [ "$(grep -c 'mem \[0:RAM_DEPTH-1\]' "$sram_copy")" -ne 1 ] || ! grep -q 'parameter VERBOSE = 0' "$sram_copy"; then
-    echo "FAIL the run-time SRAM model could not be prepared from $sram_model"
-    exit 1
-fi
-
-# Clock gate cell model
-# The latch is open while CLK is low.
-cat > "$out/sky130_fd_sc_hd__sdlclkp_1.v" <<'EOF'
-`timescale 1ns / 1ps
-module sky130_fd_sc_hd__sdlclkp_1 (input CLK, input GATE, input SCE, output GCLK);
-  reg enable;
-  always @(CLK or GATE or SCE)
-    if (!CLK)
-      enable = GATE | SCE;
-  assign GCLK = CLK & enable;
-endmodule
-EOF
-
-# Design files, packages first
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("designs/mpdtc.json"))["files"]))')
-if [ ${#rtl[@]} -eq 0 ]; then
-    echo "FAIL no design files in designs/mpdtc.json"
-    exit 1
-fi
+clock_gate_models "$out" || exit 1
+design_files || exit 1
 
 # Damaged copy for --bad
 # The lane's finish flag loses its reset, so res_valid is unknown until the first sample.

@@ -23,28 +23,11 @@ if [ -z "${PDK_ROOT:-}" ] || [ ! -d "$PDK_ROOT/sky130A" ]; then
     exit 1
 fi
 
-# Run-time SRAM model, quiet
-sram_model="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"
-sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$sram_model" > "$out/sky130_sram_1kbyte_1rw1r_32x256_8.v" || exit 1
-
-# Clock gate cell model
-# The latch is open while CLK is low.
-cat > "$out/sky130_fd_sc_hd__sdlclkp_1.v" <<'EOF'
-module sky130_fd_sc_hd__sdlclkp_1 (input CLK, input GATE, input SCE, output GCLK);
-  reg enable;
-  always @(CLK or GATE or SCE)
-    if (!CLK)
-      enable = GATE | SCE;
-  assign GCLK = CLK & enable;
-endmodule
-EOF
-
-# Design files, packages first
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("designs/mpdtc.json"))["files"]))')
-if [ ${#rtl[@]} -eq 0 ]; then
-    echo "FAIL no design files in designs/mpdtc.json"
-    exit 1
-fi
+# Run-time models and design files
+source scripts/sim_models.sh
+sram_model "$out" || exit 1
+clock_gate_models "$out" || exit 1
+design_files || exit 1
 
 # Damaged copy for --bad
 # The result wires get two more register stages in front of the capture at the middle, as a

@@ -16,30 +16,11 @@ if [ -z "${PDK_ROOT:-}" ] || [ ! -d "$PDK_ROOT/sky130A" ]; then
     exit 1
 fi
 
-# Run-time SRAM model, quiet
-sram_model="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"
-sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' "$sram_model" > "$out/sky130_sram_1kbyte_1rw1r_32x256_8.v" || exit 1
-
-# Clock gate cell models
-# The latch is open while CLK is low, so the enable must settle before the rising edge.
-for size in 1 2 4; do
-    cat > "$out/sky130_fd_sc_hd__sdlclkp_$size.v" <<EOF
-module sky130_fd_sc_hd__sdlclkp_$size (input CLK, input GATE, input SCE, output GCLK);
-  reg enable;
-  always @(CLK or GATE or SCE)
-    if (!CLK)
-      enable = GATE | SCE;
-  assign GCLK = CLK & enable;
-endmodule
-EOF
-done
-
-# Design files, packages first
-if [ -f designs/mpdtc.json ]; then
-    mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("designs/mpdtc.json"))["files"]))')
-else
-    mapfile -t rtl < <(ls rtl/*_pkg.sv 2>/dev/null; ls rtl/*.sv | grep -v '_pkg\.sv$')
-fi
+# Run-time models and design files
+source scripts/sim_models.sh
+sram_model "$out" || exit 1
+clock_gate_models "$out" || exit 1
+design_files || exit 1
 
 # Build
 echo "building the bench in $out"

@@ -69,19 +69,9 @@ lengths_of() {
 }
 
 # Run-time SRAM model
-# Icarus 13 needs the memory declared ahead of its first use, and the model has no time unit.
-sram_model="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"
+source scripts/sim_models.sh
+sram_model "$out" || exit 1
 sram_copy="$out/sky130_sram_1kbyte_1rw1r_32x256_8.v"
-{
-    echo '`timescale 1ns / 1ps'
-    awk '/^ *reg +\[DATA_WIDTH-1:0\] +mem +\[/ { next }
-         /^ *reg +csb0_reg;/ { print "  reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];" }
-         { print }' "$sram_model" | sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/'
-} > "$sram_copy" || exit 1
-if [ "$(grep -c 'mem \[0:RAM_DEPTH-1\]' "$sram_copy")" -ne 1 ] || ! grep -q 'parameter VERBOSE = 0' "$sram_copy"; then
-    echo "FAIL the run-time SRAM model could not be prepared from $sram_model"
-    exit 1
-fi
 
 # Build and run one level: simulate NAME TOP_PARAMETER PLUSARGS FILES...
 simulate() {
