@@ -130,6 +130,17 @@ A dash means the stage did not produce the figure.
      - \-
      - 15,743 (M=4)
      - 163,671
+   * - top-place-2
+     - top
+     - 4d6e704
+     - placement
+     - -0.059
+     - -0.106
+     - -0.537
+     - \-
+     - \-
+     - 19,049
+     - 168,793
 
 Records
 -------
@@ -141,3 +152,4 @@ Records
 - ``lane-routing-1.rst``: the lane's met2 overflow, the trials on the bank's place, density and
   pins, and the settings the flow took from them (runs lane-grt-1 and the routing trials).
 - ``lane-place-2.rst``: the lane placed with those settings (run lane-place-2).
+- ``top-place-2.rst``: the top placed on the current lane (run top-place-2).

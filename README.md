@@ -7,7 +7,7 @@ lanes and sends the winning switch state to the gate-drive timer as an 8-bit com
 32-bit status word back to the front end. It is built in sky130hd at 80 MHz: four hardened lane
 partitions (`mpdtc_lane`) under the top level (`mpdtc`), with six 256x32 SRAMs.
 
-![Top level after placement (run top-place-1)](runs/top-place-1.png)
+![Top level after placement (run top-place-2)](runs/top-place-2.png)
 
 The lanes sit west to east in a 4:1 strip with the top's own logic and its two coefficient SRAMs
 in the middle column. The stream comes in and the status goes out on the north edge, the command
@@ -24,24 +24,21 @@ and the bench.
 |---|---|---|---|---|
 | clock, lane, placed, ss 1.60 V 100 C, 5% OCV, 375 ps | WNS no worse than -0.63 ns at this stage | +0.328 ns | lane-place-2 | 6fdf17d |
 | clock, lane, after the clock tree | met at ss and ff | +0.147 ns setup, +0.078 ns hold | trial r5 of lane-routing-1 | 6fdf17d settings |
-| clock, top, placed, with the lane's timing views | WNS no worse than -0.63 ns at this stage | +0.056 ns | top-place-1 | a2e3125 |
+| clock, top, placed, with the lane's timing views | WNS no worse than -0.63 ns at this stage | -0.059 ns | top-place-2 | 4d6e704 |
 | routing, lane, met1 to met4 | no overflow | overflow 9,756 after global routing | trial r5 of lane-routing-1 | 6fdf17d settings |
 | latency, first measurement word to command | at most 1,950 cycles | 1,130 cycles | bench run workload | 6fdf17d |
 | candidate interval | at most 12 cycles | 12 cycles | bench run workload | 6fdf17d |
 | last lane result to command port | at most 5 cycles | 4 cycles | make result-bound, and the RTL's assertion in every bench run | 48acb9d |
 | lane utilization | 50% | 50% | lane-place-2 | 6fdf17d |
-| top utilization | 45% | 45.3% | top-place-1 | a2e3125 |
-| channels between lanes | at most 40 um, plain | 40.00 um, no cells | top-place-1, make floorplan-figures | a2e3125 |
-| outline | 4:1 strip | 4,523.64 x 1,088.00 um die (4.16:1) | top-place-1 | a2e3125 |
+| top utilization | 45% | 45.2% | top-place-2 | 4d6e704 |
+| channels between lanes | at most 40 um, plain | 40.00 um, no cells | top-place-1 with make floorplan-figures, top-place-2 | a2e3125, 4d6e704 |
+| outline | 4:1 strip | 4,354.36 x 1,088.00 um die (4.00:1) | top-place-2 | 4d6e704 |
 | lane size | 16,000 cells planned | 15,744 cells at 4 multipliers | lane-place-2 | 6fdf17d |
-| top size | 12,000 cells planned | 18,042 cells | top-place-1 | a2e3125 |
+| top size | 12,000 cells planned | 18,042 cells | top-place-2 | 4d6e704 |
 | scan | full scan, ten chains | lane: chains of 1,297 and 1,298; top: two of 1,303; all shifted in make scan-sim | lane-place-2, top-place-1 | 6fdf17d, a2e3125 |
 | reset | no control output unknown after reset | 8 passed, 0 failed | scripts/reset_sim.sh | a2e3125 |
 | layers | lane met1 to met4, top met1 to met5 | set in the flow; no level routed | | |
 | static IR drop | 1.0% lane, 2.0% top | not run | | |
-
-Note that top-place-1 used the views of the lane as it was floorplanned before 6fdf17d
-(794 um wide, bank centred); the top has not been placed on the current lane yet.
 
 Run records are in [runs/](runs/README.rst). What is still open is listed in
 [signoff/pending](signoff/pending).
