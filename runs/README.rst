@@ -141,6 +141,17 @@ A dash means the stage did not produce the figure.
      - \-
      - 19,049
      - 168,793
+   * - top-route-1
+     - top
+     - this commit
+     - detailed route, stopped
+     - -0.721 (global route)
+     - -13.5
+     - +0.083
+     - 645
+     - 14,872
+     - \-
+     - \-
 
 Records
 -------
@@ -153,3 +164,5 @@ Records
   pins, and the settings the flow took from them (runs lane-grt-1 and the routing trials).
 - ``lane-place-2.rst``: the lane placed with those settings (run lane-place-2).
 - ``top-place-2.rst``: the top placed on the current lane (run top-place-2).
+- ``top-route-1.rst``: the top's clock tree, global route and first detailed route (runs top-cts-4,
+  top-grt-3 and top-route-1).

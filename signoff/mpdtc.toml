@@ -2,6 +2,10 @@ include = "signoff/mpdtc.limits.toml"
 design = "designs/mpdtc.json"
 patience = 4
 
+# Folder of the lane's abstract and timing views: the routed lane's by default
+[vars]
+lane_views = "build/mpdtc_lane"
+
 [files]
 synth = "build/mpdtc/1_synth.v"
 odb = "build/mpdtc/6_final.odb"
@@ -20,9 +24,9 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
 [[macro]]
 name = "mpdtc_lane"
-lef = "build/mpdtc_lane/mpdtc_lane.lef"
+lef = "$lane_views/mpdtc_lane.lef"
 gds = "build/mpdtc_lane/6_final.gds"
-lib = { slow = "build/mpdtc_lane/mpdtc_lane_slow.lib", typical = "build/mpdtc_lane/mpdtc_lane_typical.lib", fast = "build/mpdtc_lane/mpdtc_lane_fast.lib" }
+lib = { slow = "$lane_views/mpdtc_lane_slow.lib", typical = "$lane_views/mpdtc_lane_typical.lib", fast = "$lane_views/mpdtc_lane_fast.lib" }
 
 # Port budgets that the specification's limits leave to the implementation
 
@@ -97,3 +101,31 @@ driver = "sky130_fd_sc_hd__buf_2"
 [[timing.port]]
 name = "test_mode"
 driver = "sky130_fd_sc_hd__buf_2"
+
+# SRAM pins
+# The SRAM view's 0.04 ns transition limit on address and mask pins is below what any cell of the kit
+# drives into them, so these pins are held to the SDC's max transition instead.
+[[timing.macro_pin]]
+name = ["u_coef.u_table_a.u_macro/addr0*", "u_coef.u_table_a.u_macro/wmask0*",
+        "u_coef.u_table_b.u_macro/addr0*", "u_coef.u_table_b.u_macro/wmask0*"]
+reason = "the SRAM view's 0.04 ns transition limit on address and mask pins is met by no cell of the kit; the pins are held to the SDC's max transition"
+
+# Reset
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-flop synchronizer u_reset_sync, whose output resets the top's registers and the lanes"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizer, so the tester drives every reset pin from rst_n and holds it steady while it shifts"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after global placement, so the RTL only declares the scan ports and ties scan_out low"

@@ -3,19 +3,177 @@
 # Trunk
 # clk enters at the west end on met5, and its root buffer stands in the port strip beside the pin. Lanes
 # 0 and 1 and the plain channel hold no cells, so the trunk crosses them unbuffered on met5 (about
-# 1,570 um), is repeated at the column's west edge and ends at the column's centre, where the tree fans out.
+# 1,680 um), is repeated at the column's west edge and ends in the hub at the column's centre.
 set clock_port clk
-set trunk_layer met5
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set trunk_width 1.6
 
-# Fan-out
-# From the centre the tree is balanced to all sinks alike: the four lane clock pins, whose insertion
-# delay comes from the lane's timing view, the top's registers, and the SRAM clock pins, which hang on
-# the register tree rather than on a separate macro tree.
+# Fan-out from the hub
+# One branch buffer at each side of the column drives the clock pins of the two lanes on that side. The
+# register branch runs through a delay chain into the tree that the tree builder makes for the top's
+# registers and clock gates. The SRAM clock pins hang on that tree rather than on a macro tree of their own.
+set lane_branch_buffer sky130_fd_sc_hd__clkbuf_16
+set delay_buffer sky130_fd_sc_hd__clkdlybuf4s15_1
+set max_delay_chain 24
 set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set tree_root_buffer sky130_fd_sc_hd__clkbuf_16
-set tree_wire_layer met3
-set sink_cluster_size 20
-set sink_cluster_diameter 60
-set balance_levels 1
+# The builder's own sink clustering spread the register arrivals by half the skew of fixed clusters of
+# 20 sinks within 60 um (0.47 against 1.0 ns at the slow corner), so it is left to choose.
+set sram_clock_pin clk0
+set lane_clock_pin clk
+
+# Repair after the tree
+# The hold margin covers the difference between the flow's estimate and extracted wires at the fast corner.
+set setup_margin 0.05
+set hold_margin 0.1
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# A clock buffer at a point, driven by input, driving a new net of the given name
+proc clock_buffer {name master x y input output_name} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $output_name]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+proc connect_tree_roots {roots net} {
+  foreach iterm $roots {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Nets reached from the clock port through tree buffers alone, so none lies behind a clock gate
+proc ungated_clock_nets {block port} {
+  set nets [list [[$block findBTerm $port] getNet]]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {![$iterm isInputSignal] || ![regexp {__clkbuf_} [[[$iterm getInst] getMaster] getName]]} continue
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+      }
+    }
+  }
+  return $nets
+}
+
+# The ungated leaf net of the flip-flop nearest to a box
+proc nearest_ungated_leaf {block port box} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best_net ""
+  set best_distance inf
+  foreach net [ungated_clock_nets $block $port] {
+    foreach iterm [$net getITerms] {
+      if {![regexp {__s?e?df} [[[$iterm getInst] getMaster] getName]]} continue
+      set cell [[$iterm getInst] getBBox]
+      set distance [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - $x) + abs(([$cell yMin] + [$cell yMax]) / 2 - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best_net $net
+      }
+    }
+  }
+  if {$best_net eq ""} { error "no ungated leaf of $port reaches a flip-flop" }
+  return $best_net
+}
+
+# Clock arrival at one pin in ns, {corner ns}
+proc pin_clock_arrival {name} {
+  set pin [lindex [get_pins $name] 0]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [dict map {corner seconds} [dict get $arrivals $::clock_port] { expr {$seconds * 1e9} }]
+}
+
+# Insertion delay and skew of the top's registers and the lane clock pins, at each corner
+proc report_clock_tree {file} {
+  lassign [::clock_arrival::measure $::clock_port] name pins means
+  set report [open $file w]
+  puts $report "sinks       corner  count  mean_ns  min_ns  max_ns  skew_ns"
+  foreach corner {slow fast} {
+    set times {}
+    dict for {pin corners} $pins { lappend times [expr {[dict get $corners $corner] * 1e9}] }
+    set times [lsort -real $times]
+    puts $report [format "registers   %-6s  %5d  %7.3f  %6.3f  %6.3f  %7.3f" $corner [llength $times] \
+      [expr {[dict get $means $corner] * 1e9}] [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
+    set lanes [lsort -real [lmap lane $::lane_names { dict get [pin_clock_arrival $lane/$::lane_clock_pin] $corner }]]
+    puts $report [format "lane pins   %-6s  %5d  %7.3f  %6.3f  %6.3f  %7.3f" $corner [llength $lanes] \
+      [expr {[tcl::mathop::+ {*}$lanes] / [llength $lanes]}] [lindex $lanes 0] [lindex $lanes end] [expr {[lindex $lanes end] - [lindex $lanes 0]}]]
+    set srams [lsort -real [lmap sram $::sram_names { dict get [pin_clock_arrival $sram/$::sram_clock_pin] $corner }]]
+    puts $report [format "SRAM pins   %-6s  %5d  %7.3f  %6.3f  %6.3f  %7.3f" $corner [llength $srams] \
+      [expr {[tcl::mathop::+ {*}$srams] / [llength $srams]}] [lindex $srams 0] [lindex $srams end] [expr {[lindex $srams end] - [lindex $srams 0]}]]
+  }
+  close $report
+  puts [read [set handle [open $file]]][close $handle]
+}
+
+# A lane's insertion delay in ns at the corner of a timing view: the mean of the rising minimum and
+# maximum clock tree paths at its clock pin
+proc lane_insertion {view} {
+  set text [read [set handle [open $view]]][close $handle]
+  set pattern {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}
+  set paths [regexp -all -inline $pattern $text]
+  if {[llength $paths] != 6} { error "$view: expected one minimum and one maximum clock tree path" }
+  return [expr {([lindex $paths 2] + [lindex $paths 5]) / 2.0}]
+}
+
+# Mean clock arrival of the top's registers after that of the lane clock pins, {corner ns}
+proc clock_offset {} {
+  lassign [::clock_arrival::measure $::clock_port] name pins means
+  set offset {}
+  foreach corner {slow fast} {
+    set lanes [lmap lane $::lane_names { dict get [pin_clock_arrival $lane/$::lane_clock_pin] $corner }]
+    dict set offset $corner [expr {[dict get $means $corner] * 1e9 - [tcl::mathop::+ {*}$lanes] / [llength $lanes]}]
+  }
+  return $offset
+}
+
+# One register clock pin on each leaf below a tree root, reached through clock buffers and clock gates
+proc branch_sample_pins {root} {
+  set nets [list [[[$root getInst] findITerm X] getNet]]
+  set pins {}
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__(clkbuf|clkdlybuf4s[0-9]+)_} $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[regexp {__sdlclkp_} $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {__s?e?df} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins "[$inst getName]/CLK"
+        break
+      }
+    }
+  }
+  return $pins
+}
+
+# Mean clock arrival over a list of pins, {corner ns}
+proc mean_pin_arrival {pins} {
+  sta::worst_slack_cmd max
+  set sums {}
+  foreach pin $pins {
+    dict for {corner time} [pin_clock_arrival $pin] {
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+    }
+  }
+  return [dict map {corner sum} $sums { expr {$sum / [llength $pins]} }]
+}
+
+# A delay buffer in front of a branch head, which the new buffer's input replaces as the head
+proc delay_branch {head name x y} {
+  set input [$head getNet]
+  set output [clock_buffer $name $::delay_buffer $x $y $input $name]
+  $head disconnect
+  $head connect $output
+  return [[[ord::get_db_block] findInst $name] findITerm A]
+}

@@ -1,4 +1,4 @@
-# Top level (mpdtc): synthesis, floorplan and placement, with the lanes as the hardened partition
+# Top level (mpdtc): synthesis to GDS, with the lanes as the hardened partition
 
 TOP_DIR ?= $(BUILD)/mpdtc
 TOP_RTL ?= $(sort $(wildcard rtl/*.sv))
@@ -30,10 +30,15 @@ define top_run
 	@tail -1 $(TOP_DIR)/logs/$(1).log
 endef
 
-.PHONY: top-synth top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-signoff
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place: $(TOP_DIR)/3_place.odb
+top-cts: $(TOP_DIR)/4_cts.odb
+top-grt: $(TOP_DIR)/5_1_grt.odb
+top-route: $(TOP_DIR)/5_route.odb
+top-final: $(TOP_DIR)/6_final.odb
+top-gds: $(TOP_DIR)/6_final.gds
 
 # Synthesis
 $(TOP_DIR)/1_synth.hash: $(TOP_RTL) flow/top/synth.tcl flow/lib/abc_delay.script $(SRAM_LIB) FORCE
@@ -60,3 +65,54 @@ $(TOP_DIR)/3_place.hash: $(TOP_DIR)/2_floorplan.odb $(TOP_PLACE_INPUTS) FORCE
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.hash
 	$(call top_run,3_place,$(TOP_OPENROAD) flow/top/place.tcl)
 	@cat $(TOP_DIR)/reports/3_place_summary.txt $(TOP_DIR)/reports/3_place_utilization.txt
+
+# Clock tree, with setup and hold repair against it
+TOP_CTS_INPUTS := flow/top/setup.tcl flow/top/clock.tcl flow/top/cts.tcl $(TOP_LIB_SCRIPTS) $(TOP_SDC_FILES) $(TOP_LANE_VIEWS)
+$(TOP_DIR)/4_cts.hash: $(TOP_DIR)/3_place.odb $(TOP_CTS_INPUTS) FORCE
+	$(call stamp,$(LIB_SLOW) $(LIB_FAST))
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.hash
+	$(call top_run,4_cts,$(TOP_OPENROAD) flow/top/cts.tcl)
+	@grep -E "^Delay chain" $(TOP_DIR)/logs/4_cts.log | tail -1
+	@cat $(TOP_DIR)/reports/cts_summary.txt $(TOP_DIR)/reports/cts_clock.txt
+
+# Global routing, repair on routed parasitics and antenna repair
+TOP_ROUTE_INPUTS := flow/top/setup.tcl flow/top/clock.tcl flow/top/routing.tcl $(TOP_LIB_SCRIPTS) $(TOP_SDC_FILES) $(TOP_LANE_VIEWS)
+$(TOP_DIR)/5_1_grt.hash: $(TOP_DIR)/4_cts.odb flow/top/route_global.tcl $(TOP_ROUTE_INPUTS) FORCE
+	$(call stamp,$(LIB_SLOW) $(LIB_FAST))
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.hash
+	$(call top_run,5_1_grt,$(TOP_OPENROAD) flow/top/route_global.tcl)
+	@grep -E "^\[INFO GRT-0(096|097|098)\]|^(Total|met[1-5]) " $(TOP_DIR)/logs/5_1_grt.log | tail -7
+	@cat $(TOP_DIR)/reports/grt_summary.txt $(TOP_DIR)/reports/grt_clock.txt
+
+# Detailed routing
+$(TOP_DIR)/5_route.hash: $(TOP_DIR)/5_1_grt.odb flow/top/route.tcl $(TOP_ROUTE_INPUTS) FORCE
+	$(call stamp,$(TECH_LEF))
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.hash
+	$(call top_run,5_route,$(TOP_OPENROAD) flow/top/route.tcl)
+	@grep -E "DRT-0199|ANT-0002|violations" $(TOP_DIR)/logs/5_route.log | tail -3
+
+# Fill, final database with its DEF, netlist and parasitics, and extracted timing
+TOP_FINAL := $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v \
+  $(TOP_DIR)/6_final_slow.spef $(TOP_DIR)/6_final_typical.spef $(TOP_DIR)/6_final_fast.spef
+$(TOP_DIR)/6_final.hash: $(TOP_DIR)/5_route.odb flow/top/final.tcl $(TOP_ROUTE_INPUTS) FORCE
+	$(call stamp,$(LIB_SLOW) $(LIB_FAST))
+$(TOP_FINAL) &: $(TOP_DIR)/6_final.hash
+	$(call top_run,6_final,$(TOP_OPENROAD) flow/top/final.tcl)
+	@cat $(TOP_DIR)/reports/final_summary.txt $(TOP_DIR)/reports/final_clock.txt $(TOP_DIR)/reports/final_area.txt
+
+# GDS from the final DEF, with the kit's cell and SRAM layouts and the lane's own GDS read in place
+TOP_LANE_GDS ?= $(BUILD)/mpdtc_lane/6_final.gds
+TOP_GDS_SOURCES := $(KIT_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(KIT_LIBS)/sky130_sram_macros/gds/$(SRAM_NAME).gds $(TOP_LANE_GDS)
+# The lane's GDS comes from the lane's own run; this target never starts that run.
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def flow/lib/stream_gds.py $(SRAM_LEF) $(TOP_LANE_LEF) $(wildcard $(TOP_LANE_GDS))
+	@test -f $(TOP_LANE_GDS) || { echo "top: no lane GDS at $(TOP_LANE_GDS); run the lane to lane-gds first"; exit 1; }
+	$(call top_run,6_gds,taskset -c $(TOP_CPUS) klayout -zz -r flow/lib/stream_gds.py -rd design=mpdtc \
+	  -rd def_file=$< -rd lefs="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(TOP_LANE_LEF)" -rd gds_files="$(TOP_GDS_SOURCES)" \
+	  -rd tech=$(PLATFORM_DIR)/sky130hd.lyt -rd out=$@.tmp)
+	@mv $@.tmp $@
+
+# Sign-off of the routed top
+TOP_SIGNOFF_DIR ?= $(BUILD)/signoff/mpdtc
+TOP_SIGNOFF_JOBS ?= 8
+top-signoff: $(TOP_DIR)/6_final.gds
+	signoff run signoff/mpdtc.toml -j $(TOP_SIGNOFF_JOBS) --out $(TOP_SIGNOFF_DIR)

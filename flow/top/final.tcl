@@ -1,0 +1,41 @@
+# Top-level fill, final database, DEF and netlist, then extracted timing
+source flow/top/setup.tcl
+source flow/top/clock.tcl
+source flow/top/routing.tcl
+open_stage $top_dir/5_route.odb
+read_lane_views
+
+set block [ord::get_db_block]
+set lane_names [lmap inst [find_macros] { if {[[$inst getMaster] getName] eq "mpdtc_lane"} { $inst getName } else continue }]
+set sram_names [lmap inst [find_macros] { if {[string match sky130_sram_* [[$inst getMaster] getName]]} { $inst getName } else continue }]
+
+# The obstructions over the lanes served the routers only; the lanes' own abstracts stand for them from here.
+foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# The database and the DEF are written before extraction, which drops the router's patches.
+save_stage $top_dir/6_final.odb
+write_def $top_dir/6_final.def.tmp
+file rename -force $top_dir/6_final.def.tmp $top_dir/6_final.def
+write_verilog -remove_cells [concat $fill_cells sky130_fd_sc_hd__tapvpwrvgnd_1] $top_dir/6_final.v
+
+# Parasitics at each corner
+define_process_corner -ext_model_index 0 X
+foreach {corner rules} $extraction_rules {
+  extract_parasitics -ext_model_file $extraction_rules_dir/rules.openrcx.sky130A.$rules.calibre
+  write_spef $top_dir/6_final_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $top_dir/6_final_$corner.spef
+}
+
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+report_stage $reports final
+report_clock_tree $reports/final_clock.txt
+check_antennas -report_file $reports/final_antenna.rpt
+report_design_area
+report_design_area > $reports/final_area.txt

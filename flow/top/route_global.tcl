@@ -1,0 +1,50 @@
+# Top-level global routing, repair on routed parasitics and antenna repair
+source flow/top/setup.tcl
+source flow/top/clock.tcl
+source flow/top/routing.tcl
+open_stage $top_dir/4_cts.odb
+read_lane_views
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+design_settings
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set block [ord::get_db_block]
+set lane_names [lmap inst [find_macros] { if {[[$inst getMaster] getName] eq "mpdtc_lane"} { $inst getName } else continue }]
+set sram_names [lmap inst [find_macros] { if {[string match sky130_sram_* [[$inst getMaster] getName]]} { $inst getName } else continue }]
+
+# Layers
+close_lane_interiors
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The overflow that remains is left to the detailed router and shows in the congestion report.
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/grt_congestion.rpt \
+  -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_stage $reports grt_before_repair
+
+# Repair on routed parasitics, then legal placement and rerouting of the nets it moved
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+# Buffers that repair puts on the wires across lanes 1 and 2 stand where no row is. Legalization moves
+# them to the nearest rows, up to a lane's width (1,772 sites) away.
+global_route -start_incremental
+detailed_placement -max_displacement {2000 400}
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt -allow_congestion
+
+# Antennas, with the diodes' supplies
+add_lane_gate_areas
+repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -allow_congestion
+global_connect
+check_antennas -report_file $reports/grt_antenna.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_stage $reports grt
+report_clock_tree $reports/grt_clock.txt
+
+save_stage $top_dir/5_1_grt.odb
