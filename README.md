@@ -16,16 +16,19 @@ leaves on the south edge, and clock, reset and scan enter at the west end.
 ## Targets and results
 
 The design is not signed off. Neither level is routed yet: the lane's global route still
-overflows on met2 (see runs/lane-routing-1.rst), so no level has been through the whole
-`signoff` command. The figures below come from placement, the clock tree, global routing trials
-and the bench.
+overflows on met2 (runs/lane-routing-1.rst), and the top's first detailed route, built on views
+of an earlier lane, was stopped far from converging (runs/top-route-1.rst). No level has been
+through the whole `signoff` command, and the RTL is not frozen. The figures below come from
+placement, the clock trees, global routing and the bench.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | clock, lane, placed, ss 1.60 V 100 C, 5% OCV, 375 ps | WNS no worse than -0.63 ns at this stage | +0.328 ns | lane-place-2 | 6fdf17d |
-| clock, lane, after the clock tree | met at ss and ff | +0.147 ns setup, +0.078 ns hold | trial r5 of lane-routing-1 | 6fdf17d settings |
+| clock, lane, after the clock tree | met at ss and ff | +0.147 ns setup, +0.078 ns hold | lane-grt-2 (its clock-tree stage) | 6fdf17d |
 | clock, top, placed, with the lane's timing views | WNS no worse than -0.63 ns at this stage | -0.059 ns | top-place-2 | 4d6e704 |
-| routing, lane, met1 to met4 | no overflow | overflow 9,756 after global routing | trial r5 of lane-routing-1 | 6fdf17d settings |
+| clock, top, after the clock tree | met at ss and ff | +0.127 ns setup, +0.076 ns hold | top-route-1 (top-cts-4) | 6a9a902 |
+| routing, lane, met1 to met4 | no overflow | overflow 9,756 after global routing | lane-grt-2 | 6fdf17d |
+| routing, top, met1 to met5 | no overflow, no DRC | overflow 645; 14,872 violations after two detailed passes | top-route-1 | 6a9a902 |
 | latency, first measurement word to command | at most 1,950 cycles | 1,130 cycles | bench run workload | 6fdf17d |
 | candidate interval | at most 12 cycles | 12 cycles | bench run workload | 6fdf17d |
 | last lane result to command port | at most 5 cycles | 4 cycles | make result-bound, and the RTL's assertion in every bench run | 48acb9d |
