@@ -602,7 +602,7 @@ lane 2, a channel and lane 3. The channels are plain and at most 40 um wide. Lan
 placed R0 and lanes 2 and 3 MY, so every lane's pin edge, which carries all of its pins including
 the clock, faces the middle. Lanes 1 and 2 abut the middle column. The buses of lanes 0 and 3
 rise to met5 in their channel and cross lanes 1 and 2 on met5, which the lanes leave free except
-for two supply bands over each bank (see below). The stream input and status output are on the
+for supply straps over each bank that lie under the top's own met5 straps (see below). The stream input and status output are on the
 north edge, the command on the south edge, and clock, reset and scan at the west end.
 
 In the middle column the two coefficient tables sit side by side along the south edge with their
@@ -611,13 +611,16 @@ MX on the east). A 60 um gap between them carries the command path, and about 40
 each from the neighbouring lane. The stream interface and configuration logic lie under the north
 pins, the predictor, enumerator and broadcast unit in the centre, and the reduction just north of
 the gap between the tables, with the command register at the south pins. Inside a lane the bank
-sits in the north-west corner, against the outer edge, turned so that its long port-0 edge (70 of
-its 79 port-0 pins) faces into the lane, and the read register row runs along that edge. The
-datapath fills the rest of the lane, south of the bank and between it and the pin edge. With the
-bank centred on the outer edge, the datapath's north-south wires all had to pass the column
-beside it, and met2 overflowed (runs/lane-routing-1.rst). The lane's 104 pins are on met3 at a
-3.4 um pitch, from north to south in five groups 20.4 um apart (broadcast, candidate, clock and
-reset, result, scan), around the middle of the pin edge.
+sits in the south-west corner, flush with the outer and south core edges, turned (R180) so that
+its long port-0 edge (70 of its 79 port-0 pins) faces north into the lane and the other nine face
+east. The read register row runs along that edge. The datapath fills the rectangle north of the
+bank, the full width of the lane, and the pocket between the bank and the pin edge. Two earlier
+placements of the bank, centred on the outer edge and in the north-west corner turned to face
+east, left the datapath a neck beside the bank through which all its north-south wires passed,
+and met2 overflowed there (runs/lane-routing-1.rst, runs/lane-routing-2.rst). The lane's 104
+pins are on met3 at a 3.4 um pitch, from north to south in five groups 20.4 um apart (broadcast,
+candidate, clock and reset, result, scan), centred on the rectangle north of the bank, so they
+face the middle column above the top's SRAMs.
 
 Lanes route signals and clock on met1 to met4, the top on met1 to met5. A lane has met1 rails,
 met3 and met4 straps and its supply pins on met4. The top ties the lanes' met4 pins with
@@ -627,13 +630,14 @@ its own met4/met5 grid in the middle column.
 The lane's grid differs from the plan in one point. The plan had the lane reach its bank's
 met3/met4 ring without met5, but the macro's abstract seals its met3 and met4 behind obstructions
 0.62 um inside every edge, so the ring can only be reached from above. In the turned bank the
-ring's met4 pieces run east-west, a VPWR and a VGND piece at each end of the bank. Each piece
-gets a short met5 strap of its own net along its full length, continued east over the keep-out to
-the lane's first two met4 straps of that net, with vias down to the ring and to those straps
-(``flow/lane/pdn.tcl``). Signal and clock routing stays on met1 to met4, and the specification's
-layer limit for the lanes applies to signals. The two bands, one over each end of the bank, are
-5.1 um of met5 each. The top's met5 straps and the buses that cross lanes 1 and 2 must keep the
-met5 spacing from them.
+ring's met4 sides run north-south. Horizontal met5 straps of both nets cross the bank and both
+sides of its ring, with vias to the sides of their own net, and continue east over the keep-out to
+the lane's first two met4 straps of that net (``flow/lane/pdn.tcl``). They lie exactly under the
+top's met5 pairs, 3.2 um wide at 0.2 um (VGND) and 7.0 um (VPWR) from the lane's south die edge
+and every 54.4 um from there, with the same nets, so the top's straps cover them and the top's
+buses keep their tracks. The top's power script stops when a lane's met5 shape is not covered.
+Signal and clock routing stays on met1 to met4, and the specification's layer limit for the lanes
+applies to signals.
 
 Sizes and budgets
 -----------------

@@ -1,7 +1,7 @@
-// Reduction of the four lane results. The result wires are captured at the middle with no logic
-// in front and then held until the sample's last result has arrived. Lanes 0/1 and 2/3 are
-// compared in one cycle and the two winners in the next, straight into the output registers,
-// which puts cmd_valid four cycles after the last res_valid, against a bound of five.
+// Reduction of the four lane results. The result wires are captured at the middle by enable
+// flops with no logic in front, which hold each result until the sample's last has arrived.
+// Lanes 0/1 and 2/3 are compared in one cycle and the two winners in the next, each into a
+// register, which puts cmd_valid four cycles after the last res_valid, against a bound of five.
 module mpdtc_reduce (
   input  logic         clk,
   input  logic         rst_n,
@@ -80,32 +80,14 @@ module mpdtc_reduce (
       better = a[16:7] < b[16:7];
   endfunction
 
-  // Result capture at the middle
-  logic [3:0]  capture_valid;
-  logic [34:0] capture [4];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      capture_valid <= 4'd0;
-    else
-      capture_valid <= res_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    capture[0] <= res_data[34:0];
-    capture[1] <= res_data[69:35];
-    capture[2] <= res_data[104:70];
-    capture[3] <= res_data[139:105];
-  end
-
-  // Hold until the sample's results are complete
+  // Result capture at the middle, held until the sample's results are complete
   logic [3:0]  held_valid;
   logic [34:0] held [4];
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
     always_ff @(posedge clk) begin
-      if (capture_valid[k])
-        held[k] <= capture[k];
+      if (res_valid[k])
+        held[k] <= res_data[35 * k +: 35];
     end
   end
 
@@ -115,7 +97,7 @@ module mpdtc_reduce (
     else if (sample_start)
       held_valid <= 4'd0;
     else
-      held_valid <= held_valid | capture_valid;
+      held_valid <= held_valid | res_valid;
   end
 
   // First level
@@ -137,25 +119,34 @@ module mpdtc_reduce (
     pair_east <= better(held[2], held[3]) ? held[2] : held[3];
   end
 
-  // Second level, registered by the output unit
+  // Second level
   logic        decided;
+  logic        final_valid;
   logic [34:0] winner;
 
-  assign winner = better(pair_west, pair_east) ? pair_west : pair_east;
-  assign winner_valid = &pair_valid & ~decided;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decided <= 1'b0;
+      final_valid <= 1'b0;
+    end else if (sample_start) begin
+      decided <= 1'b0;
+      final_valid <= 1'b0;
+    end else begin
+      if (&pair_valid)
+        decided <= 1'b1;
+      final_valid <= &pair_valid & ~decided;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    winner <= better(pair_west, pair_east) ? pair_west : pair_east;
+  end
+
+  assign winner_valid = final_valid;
   assign winner_feasible = winner[0];
   assign winner_state = winner[6:1];
   assign winner_index = winner[16:7];
   assign winner_length = winner[29:20];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      decided <= 1'b0;
-    else if (sample_start)
-      decided <= 1'b0;
-    else if (&pair_valid)
-      decided <= 1'b1;
-  end
 
   // Result-to-command bound
   // We count cycles from the last res_valid of a sample at the lane pins until cmd_valid.

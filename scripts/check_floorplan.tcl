@@ -35,21 +35,22 @@ set utilization [expr {$area / ([$core dx] * double([$core dy]))}]
 verdict [expr {abs($utilization - $core_utilization) <= 0.05}] utilization \
   [format "%.1f%% of the core %s x %s um, target %.0f%% within 5 points" [expr {100 * $utilization}] [um [$core dx]] [um [$core dy]] [expr {100 * $core_utilization}]]
 
-# SRAM inside the die, flush with the outer (west) core edge
+# SRAM inside the die, flush with the outer (west) core edge and with the south edge
 set inside [expr {[$sram_box xMin] >= [$die xMin] && [$sram_box yMin] >= [$die yMin] && [$sram_box xMax] <= [$die xMax] && [$sram_box yMax] <= [$die yMax]}]
 verdict $inside sram_inside "[$sram getName] at ([um [$sram_box xMin]], [um [$sram_box yMin]]) - ([um [$sram_box xMax]], [um [$sram_box yMax]])"
 verdict [expr {[$sram_box xMin] == [$core xMin]}] sram_flush "west edge at [um [$sram_box xMin]] um, core edge at [um [$core xMin]] um"
+verdict [expr {[$sram_box yMin] == [$core yMin]}] sram_south "south edge at [um [$sram_box yMin]] um, core edge at [um [$core yMin]] um"
 
-# Port-0 long edge facing east, into the lane
+# Port-0 long edge facing north, into the lane
 set port_zero 0
 set facing 0
 foreach iterm [$sram getITerms] {
   if {[$iterm getSigType] in {POWER GROUND}} continue
   if {![regexp {^[a-z]+0(\[[0-9]+\])?$} [[$iterm getMTerm] getName]]} continue
   incr port_zero
-  if {[[$iterm getBBox] xMax] == [$sram_box xMax]} { incr facing }
+  if {[[$iterm getBBox] yMax] == [$sram_box yMax]} { incr facing }
 }
-verdict [expr {$facing * 10 >= $port_zero * 8}] sram_orientation "[$sram getOrient] puts $facing of $port_zero port-0 pins on the east edge"
+verdict [expr {$facing * 10 >= $port_zero * 8}] sram_orientation "[$sram getOrient] puts $facing of $port_zero port-0 pins on the north edge"
 
 # Keep-out around the SRAM free of cells
 set halo [expr {round($sram_halo * $dbu)}]

@@ -59,8 +59,9 @@ stages = """  // Result wire stages
 
   // Result capture at the middle"""
 edits = [("  // Result capture at the middle", stages),
-         ("      capture_valid <= res_valid;", "      capture_valid <= wire_valid[1];")]
-edits += [(f"    capture[{k}] <= res_data[", f"    capture[{k}] <= wire_data[1][") for k in range(4)]
+         ("      if (res_valid[k])", "      if (wire_valid[1][k])"),
+         ("        held[k] <= res_data[35 * k +: 35];", "        held[k] <= wire_data[1][35 * k +: 35];"),
+         ("      held_valid <= held_valid | res_valid;", "      held_valid <= held_valid | wire_valid[1];")]
 for old, new in edits:
     if text.count(old) != 1:
         sys.exit(f"FAIL {source} no longer has exactly one '{old.strip()}'")

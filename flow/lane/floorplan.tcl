@@ -58,35 +58,48 @@ proc port_zero_pins {inst} {
   return $pins
 }
 
-proc pins_on_east_edge {inst pins} {
-  set edge [[$inst getBBox] xMax]
+proc pins_on_edge {inst pins edge} {
+  set box [$inst getBBox]
   set count 0
   foreach iterm $pins {
-    if {[[$iterm getBBox] xMax] == $edge} { incr count }
+    set pin [$iterm getBBox]
+    switch $edge {
+      south { if {[$pin yMin] == [$box yMin]} { incr count } }
+      north { if {[$pin yMax] == [$box yMax]} { incr count } }
+      west { if {[$pin xMin] == [$box xMin]} { incr count } }
+      east { if {[$pin xMax] == [$box xMax]} { incr count } }
+    }
   }
   return $count
 }
 
-# Orientation that turns the most port-0 pins to the east, into the lane
-set best_count -1
-foreach orient {R90 MXR90 R270 MYR90 R0 R180 MX MY} {
+# Orientation that turns the long port-0 edge north, into the lane, and the short one east, away from the
+# outer edge. No port-0 pin may face the core's west or south edge, against which the bank stands.
+set best_score -1000
+foreach orient {R0 R180 MX MY R90 R270 MXR90 MYR90} {
   $sram setOrient $orient
-  set count [pins_on_east_edge $sram [port_zero_pins $sram]]
-  if {$count > $best_count} {
-    set best_count $count
+  set pins [port_zero_pins $sram]
+  set score [expr {2 * [pins_on_edge $sram $pins north] + [pins_on_edge $sram $pins east] \
+    - 4 * ([pins_on_edge $sram $pins west] + [pins_on_edge $sram $pins south])}]
+  if {$score > $best_score} {
+    set best_score $score
     set sram_orient $orient
   }
 }
-puts "SRAM [$sram getName]: $sram_orient puts $best_count of [llength [port_zero_pins $sram]] port-0 pins on its east edge"
-
-# Against the outer (west) core edge and the north edge, flush so that no short rows are left beside it.
-# Centred, the bank left only a narrow column beside it for the datapath's north-south wires, and met2 overflowed.
 $sram setOrient $sram_orient
+set pins [port_zero_pins $sram]
+puts "SRAM [$sram getName]: $sram_orient puts [pins_on_edge $sram $pins north] of [llength $pins] port-0 pins on its north edge\
+  and [pins_on_edge $sram $pins east] on its east edge"
+
+# In the south-west corner, flush with the outer (west) and south core edges, so that no short rows are left
+# beside it and the space north of it is one rectangle the full width of the lane. Beside the pin edge or in
+# the middle of the outer edge, the bank left the datapath a narrow neck for its north-south wires, where
+# met2 overflowed. The pins then face the middle column above the top's SRAMs.
 set sram_bbox [$sram getBBox]
 set sram_width [expr {double([$sram_bbox getDX]) / $dbu}]
 set sram_height [expr {double([$sram_bbox getDY]) / $dbu}]
 set sram_x $margin_x
-set sram_y [expr {$margin_y + floor(($core_height - $sram_height) / $row_height) * $row_height}]
+set sram_y $margin_y
 place_macro -macro_name [$sram getName] -location [list $sram_x $sram_y] -orientation $sram_orient -exact
 $sram setPlacementStatus FIRM
 
@@ -118,7 +131,8 @@ if {$pin_count != [llength [get_ports *]]} { error "pin groups hold $pin_count o
 set track_pitch 0.68
 set track_offset 0.34
 set span [expr {($pin_count - [llength $ordered_pins]) * $pin_pitch + ([llength $ordered_pins] - 1) * $pin_group_gap}]
-set pin_y [expr {$die_height / 2 + $span / 2}]
+# Pins centred on the space north of the bank
+set pin_y [expr {($sram_y + $sram_height + $sram_halo + $margin_y + $core_height) / 2 + $span / 2}]
 foreach names $ordered_pins {
   foreach name $names {
     set y [expr {$track_offset + round(($pin_y - $track_offset) / $track_pitch) * $track_pitch}]

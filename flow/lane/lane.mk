@@ -156,3 +156,14 @@ lane-check-bad: $(LANE_DIR)/3_1_gplace.odb
 	    echo "lane check $$item failed on its damaged copy, as it must: $$(grep -m1 "^FAIL $$item" $(LANE_DIR)/bad/$$item.log)"; \
 	  else echo "lane check $$item did not fail on its damaged copy"; exit 1; fi; \
 	done
+
+# Views from the lane after its clock tree, so that the top can start before the lane is routed.
+# The top's final timing and sign-off use the views of the routed lane.
+LANE_EARLY_VIEWS ?= $(LANE_DIR)/views_cts
+.PHONY: lane-early-views
+lane-early-views: $(LANE_DIR)/4_cts.odb flow/lane/abstract.tcl flow/lane/views.sdc
+	@mkdir -p $(LANE_EARLY_VIEWS)
+	for view in lef slow typical fast; do \
+	  VIEW_DIR=$(LANE_EARLY_VIEWS) LANE_VIEW_SOURCE=$< VIEW=$$view $(LANE_OPENROAD) flow/lane/abstract.tcl \
+	    > $(LANE_EARLY_VIEWS)/$$view.log 2>&1 || { tail -20 $(LANE_EARLY_VIEWS)/$$view.log; exit 1; }; \
+	done

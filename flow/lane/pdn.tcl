@@ -30,43 +30,57 @@ pdngen
 
 # SRAM supply
 # The SRAM's LEF seals its met3 and met4 behind obstructions 0.62 um inside every edge, so its ring is reached
-# only from met5, onto the ring's met4 pieces, which run east-west in this orientation. Each piece gets a met5
-# strap of its own net over its full length, continued east over the keep-out to the lane's nearest met4 straps.
-proc sram_supply_strap {sram pin net_name reach} {
+# only from met5, onto the ring's met4 sides, which run north-south in this orientation. The met5 straps lie
+# exactly under the top's met5 pairs, with the same nets, so that the top's straps cover them. Each crosses
+# both sides of the ring and runs east over the keep-out to the lane's nearest met4 straps.
+proc sram_supply_straps {sram pin net_name offset reach} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
   set met5 [$tech findLayer met5]
   set via [$tech findVia M4M5_PR]
   set net [$block findNet $net_name]
   set edge [[$sram getBBox] xMax]
+  set width [expr {round($::top_met5_width * $dbu)}]
+  set pitch [expr {round($::top_met5_pitch * $dbu)}]
   set swire [odb::dbSWire_create $net ROUTED]
 
+  set sides {}
   foreach geometry [[$sram findITerm $pin] getGeometries] {
     lassign $geometry layer rect
-    if {[$layer getName] ne "met4" || [$rect dx] < [$rect dy]} continue
-    set y_low [$rect yMin]
-    set y_high [$rect yMax]
-    set y_mid [expr {($y_low + $y_high) / 2}]
+    if {[$layer getName] eq "met4" && [$rect dy] > [$rect dx]} { lappend sides $rect }
+  }
+  if {[llength $sides] != 2} { error "expected two north-south met4 sides of $pin on [$sram getName], found [llength $sides]" }
+  set x_low [tcl::mathfunc::min {*}[lmap side $sides { $side xMin }]]
+  set y_low [tcl::mathfunc::max {*}[lmap side $sides { $side yMin }]]
+  set y_high [tcl::mathfunc::min {*}[lmap side $sides { $side yMax }]]
 
+  set count 0
+  for {set y [expr {round($offset * $dbu)}]} {$y + $width <= $y_high} {incr y $pitch} {
+    if {$y < $y_low} continue
+    set y_mid [expr {$y + $width / 2}]
     set straps {}
     foreach wire [$net getSWires] {
       foreach box [$wire getWires] {
         if {[$box isVia] || [[$box getTechLayer] getName] ne "met4"} continue
-        if {[$box xMin] > $edge && [$box yMin] <= $y_low && [$box yMax] >= $y_high} { lappend straps [list [$box xMin] [$box xMax]] }
+        if {[$box xMin] > $edge && [$box yMin] <= $y && [$box yMax] >= $y + $width} { lappend straps [list [$box xMin] [$box xMax]] }
       }
     }
     set straps [lrange [lsort -integer -index 0 $straps] 0 [expr {$reach - 1}]]
-    if {[llength $straps] < $reach} { error "no lane met4 strap of $net_name east of the SRAM at y $y_mid" }
+    if {[llength $straps] < $reach} { error "no lane met4 strap of $net_name east of the SRAM at y [expr {$y_mid / double($dbu)}]" }
 
-    odb::dbSBox_create $swire $met5 [$rect xMin] $y_low [lindex $straps end 1] $y_high STRIPE
-    for {set x [expr {[$rect xMin] + 2000}]} {$x < [$rect xMax] - 2000} {incr x 20000} {
-      odb::dbSBox_create $swire $via $x $y_mid STRIPE
+    odb::dbSBox_create $swire $met5 $x_low $y [lindex $straps end 1] [expr {$y + $width}] STRIPE
+    foreach side $sides {
+      odb::dbSBox_create $swire $via [expr {([$side xMin] + [$side xMax]) / 2}] $y_mid STRIPE
     }
     foreach strap $straps {
       odb::dbSBox_create $swire $via [expr {([lindex $strap 0] + [lindex $strap 1]) / 2}] $y_mid STRIPE
     }
+    incr count
   }
+  if {$count == 0} { error "no met5 strap of $net_name fits over [$sram getName]" }
+  puts "SRAM supply: $count met5 straps of $net_name over [$sram getName]"
 }
 
-sram_supply_strap $sram vccd1 VPWR 2
-sram_supply_strap $sram vssd1 VGND 2
+sram_supply_straps $sram vccd1 VPWR $top_met5_power_offset 2
+sram_supply_straps $sram vssd1 VGND $top_met5_ground_offset 2

@@ -33,6 +33,11 @@ set rail_width 0.48
 set strap_width 1.6
 set strap_pitch_vertical 54.4
 set strap_pitch_horizontal 54.4
+# The top's met5 pairs in the lane's coordinates (the lane's die stands on the top's core edge)
+set top_met5_width 3.2
+set top_met5_pitch 54.4
+set top_met5_ground_offset 0.2
+set top_met5_power_offset 7.0
 
 # Routing
 set min_routing_layer met1

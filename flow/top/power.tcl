@@ -48,3 +48,33 @@ foreach inst [$block getInsts] {
   }
 }
 if {$unconnected} { error "$unconnected supply pins are not connected" }
+
+# The lanes' met5 shapes are their SRAM supply straps, drawn under the top's met5 pairs. Each must lie
+# inside one of the top's met5 straps, or the two grids would short or leave a gap.
+set met5_straps {}
+foreach net {VPWR VGND} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "met5"} { lappend met5_straps [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] }
+    }
+  }
+}
+set uncovered 0
+foreach lane $lanes {
+  set transform [$lane getTransform]
+  foreach obstruction [[$lane getMaster] getObstructions] {
+    if {[[$obstruction getTechLayer] getName] ne "met5"} continue
+    set rect [$obstruction getBox]
+    $transform apply $rect
+    set covered 0
+    foreach strap $met5_straps {
+      lassign $strap y_low y_high x_low x_high
+      if {$y_low <= [$rect yMin] && $y_high >= [$rect yMax] && $x_low <= [$rect xMin] && $x_high >= [$rect xMax]} { set covered 1 }
+    }
+    if {!$covered} {
+      puts "Lane met5 shape of [$lane getName] outside the top's met5 straps: [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
+      incr uncovered
+    }
+  }
+}
+if {$uncovered} { error "$uncovered lane met5 shapes lie outside the top's met5 straps" }
