@@ -50,5 +50,17 @@ include flow/lane/lane.mk
 include flow/ci.mk
 include flow/checks.mk
 
+# Sign-off from a clean checkout: both levels to GDS, the command on each level and the project's own
+# checks. Every part runs, and the target fails when any of them fails.
+.PHONY: signoff
+signoff:
+	$(MAKE) lane-gds lane-abstract
+	$(MAKE) top-gds
+	status=0; \
+	$(MAKE) lane-signoff || status=1; \
+	$(MAKE) top-signoff || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/mpdtc_lane $(BUILD)/mpdtc

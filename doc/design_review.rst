@@ -144,11 +144,13 @@ floorplan results are recorded in runs/.
        obstructions on both layers, so the lane's met3 and met4 straps cannot reach it. A lane
        grid on met1 to met4 alone leaves the bank unpowered.
      - serious
-     - The lane adds two short met5 supply straps over the ends of the rotated SRAM, reaching
-       east to the lane's met4 straps. Signals stay on met1 to met4. The lane's abstract keeps
-       these straps as met5 obstructions, and the top's met5 straps and crossing buses keep
-       clear of them.
-     - lane grid check in the flow, ``check_power_grid``; runs lane-place-1 and top-place-1
+     - The lane adds met5 supply straps across the SRAM and both sides of its ring, midway
+       between the top's met5 pairs and reaching east to the lane's met4 straps. Signals stay on
+       met1 to met4. The lane's abstract keeps these straps as met5 obstructions, and the top's
+       met5 straps and crossing buses keep clear of them.
+     - lane grid check in the flow, ``check_power_grid``; the top's power script, which stops on
+       a lane met5 shape within the met5 spacing of a top strap; runs lane-place-1, top-place-1
+       and the routed runs of both levels
    * - R18
      - Clock, reset and scan enter at the west end, about 1.5 mm from the middle column, and the
        first rows start at lane 0. Unbuffered, those pins reached slews near 3 ns, and

@@ -297,9 +297,10 @@ products, and the unit needs no wide adder of its own. A result lasts in its acc
 the next sum on that multiplier reaches its third stage, so every result is captured in the cycle
 it appears.
 
-The reduction captures the four lane results in registers at the middle of the strip with no
-logic in front, compares lane 0 against lane 1 and lane 2 against lane 3, then the two winners,
-and the output unit registers the command and the status word. A cost comparison forms
+The reduction captures the four lane results in registers at the middle of the strip, with only
+the multiplexer that holds them in front, compares lane 0 against lane 1 and lane 2 against
+lane 3 in one cycle, then the two winners in the next, and the output unit registers the command
+and the status word. A cost comparison forms
 ``a.t * b.L - b.t * a.L`` as one carry-save difference of six shifted rows. Its sign comes from a
 single 14-bit adder, and equality from a zero test on the carry-save pair, which needs no carries.
 The last of the four ``res_valid`` pulses is followed by ``cmd_valid`` after 4 cycles, against
@@ -602,7 +603,7 @@ lane 2, a channel and lane 3. The channels are plain and at most 40 um wide. Lan
 placed R0 and lanes 2 and 3 MY, so every lane's pin edge, which carries all of its pins including
 the clock, faces the middle. Lanes 1 and 2 abut the middle column. The buses of lanes 0 and 3
 rise to met5 in their channel and cross lanes 1 and 2 on met5, which the lanes leave free except
-for supply straps over each bank that lie under the top's own met5 straps (see below). The stream input and status output are on the
+for supply straps over each bank, between the top's own met5 straps (see below). The stream input and status output are on the
 north edge, the command on the south edge, and clock, reset and scan at the west end.
 
 In the middle column the two coefficient tables sit side by side along the south edge with their
@@ -614,10 +615,13 @@ the gap between the tables, with the command register at the south pins. Inside 
 sits in the south-west corner, flush with the outer and south core edges, turned (R180) so that
 its long port-0 edge (70 of its 79 port-0 pins) faces north into the lane and the other nine face
 east. The read register row runs along that edge. The datapath fills the rectangle north of the
-bank, the full width of the lane, and the pocket between the bank and the pin edge. Two earlier
-placements of the bank, centred on the outer edge and in the north-west corner turned to face
-east, left the datapath a neck beside the bank through which all its north-south wires passed,
-and met2 overflowed there (runs/lane-routing-1.rst, runs/lane-routing-2.rst). The lane's 104
+bank, the full width of the lane. The pocket between the bank and the pin edge (about 264 x
+398 um) has no rows and stays empty: cells there would reach the datapath only through its mouth.
+Two earlier placements of the bank, centred on the outer edge and in the north-west corner turned
+to face east, left the datapath such a neck, through which its north-south wires passed, and
+met2 overflowed there. With the pocket open to cells, the overflow moved to the pocket's mouth
+(runs/lane-routing-1.rst, runs/lane-routing-2.rst). The utilization of 50% still counts the
+whole core, the pocket included. The lane's 104
 pins are on met3 at a 3.4 um pitch, from north to south in five groups 20.4 um apart (broadcast,
 candidate, clock and reset, result, scan), centred on the rectangle north of the bank, so they
 face the middle column above the top's SRAMs.
@@ -632,10 +636,13 @@ met3/met4 ring without met5, but the macro's abstract seals its met3 and met4 be
 0.62 um inside every edge, so the ring can only be reached from above. In the turned bank the
 ring's met4 sides run north-south. Horizontal met5 straps of both nets cross the bank and both
 sides of its ring, with vias to the sides of their own net, and continue east over the keep-out to
-the lane's first two met4 straps of that net (``flow/lane/pdn.tcl``). They lie exactly under the
-top's met5 pairs, 3.2 um wide at 0.2 um (VGND) and 7.0 um (VPWR) from the lane's south die edge
-and every 54.4 um from there, with the same nets, so the top's straps cover them and the top's
-buses keep their tracks. The top's power script stops when a lane's met5 shape is not covered.
+the lane's first two met4 straps of that net (``flow/lane/pdn.tcl``). They lie midway between the
+places of the top's met5 pairs, 0.2 to 10.2 um above the lane's south die edge and every 54.4 um
+from there: VPWR at 27.4 um and VGND at 34.2 um in each gap, 3.2 um wide. The top uses every
+second of those places (a pair every 108.8 um), which leaves the buses that cross lanes 1 and 2
+28 of every 32 met5 tracks. The top's pairs pass over the bank clear of them, and the top's power script stops when a lane's met5 shape comes within the met5
+spacing of a top strap. Over the bank the top's buses lose four of the tracks between each pair,
+which they do not need there, since they cross north of the bank at the lanes' pin height.
 Signal and clock routing stays on met1 to met4, and the specification's layer limit for the lanes
 applies to signals.
 

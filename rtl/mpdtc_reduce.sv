@@ -1,5 +1,5 @@
-// Reduction of the four lane results. The result wires are captured at the middle by enable
-// flops with no logic in front, which hold each result until the sample's last has arrived.
+// Reduction of the four lane results. The result wires are captured at the middle, behind only
+// the hold multiplexer, and each result is held until the sample's last has arrived.
 // Lanes 0/1 and 2/3 are compared in one cycle and the two winners in the next, each into a
 // register, which puts cmd_valid four cycles after the last res_valid, against a bound of five.
 module mpdtc_reduce (

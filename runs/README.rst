@@ -143,7 +143,7 @@ A dash means the stage did not produce the figure.
      - 168,793
    * - top-route-1
      - top
-     - this commit
+     - 6a9a902
      - detailed route, stopped
      - -0.721 (global route)
      - -13.5

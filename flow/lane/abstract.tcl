@@ -9,8 +9,85 @@ set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $lane_dir
 file mkdir $view_dir
 read_db $source
 
+# Antenna areas of the cell and SRAM pins, from their LEFs
+proc cell_antenna_areas {lef_files} {
+  set areas [dict create]
+  foreach lef_file $lef_files {
+    set file [open $lef_file]
+    while {[gets $file line] >= 0} {
+      if {[regexp {^\s*MACRO (\S+)} $line -> macro]} continue
+      if {[regexp {^\s+PIN (\S+)} $line -> pin]} continue
+      if {[regexp {^\s+ANTENNA(GATE|DIFF)AREA\s+([0-9.]+)} $line -> kind area]} {
+        dict set areas $macro/$pin $kind $area
+      }
+    }
+    close $file
+  }
+  return $areas
+}
+
+# The abstract carries no antenna areas, so each input pin gets the gate and diffusion area of the cell
+# and SRAM pins on its net: the gates it drives and the diode beside it.
 if {$view eq "lef"} {
   write_abstract_lef $view_dir/$design.lef.tmp
+  set cell_areas [cell_antenna_areas [list $::env(SC_LEF) $::env(SRAM_LEF)]]
+  set pin_areas [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set gate 0.0
+    set diffusion 0.0
+    foreach iterm [[$bterm getNet] getITerms] {
+      set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+      if {[dict exists $cell_areas $key GATE]} { set gate [expr {$gate + [dict get $cell_areas $key GATE]}] }
+      if {[dict exists $cell_areas $key DIFF]} { set diffusion [expr {$diffusion + [dict get $cell_areas $key DIFF]}] }
+    }
+    dict set pin_areas [$bterm getName] [list $gate $diffusion]
+  }
+  set file [open $view_dir/$design.lef.tmp]
+  set lines [split [read $file] "\n"]
+  close $file
+  # The abstract merges the bank's met5 straps into one obstruction over the whole bank, which would close
+  # the tracks between them to the top's buses. The straps themselves are written instead.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set met5_straps {}
+  foreach net {VPWR VGND} {
+    foreach wire [[$block findNet $net] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "met5"} continue
+        lappend met5_straps [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$box xMin]) / $dbu}] \
+          [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+      }
+    }
+  }
+
+  set output {}
+  set pin ""
+  set in_obstructions 0
+  set in_met5 0
+  foreach line $lines {
+    if {[regexp {^\s+OBS} $line]} { set in_obstructions 1 }
+    if {$in_obstructions && [regexp {^\s+(LAYER|END)} $line]} {
+      set in_met5 [regexp {^\s+LAYER met5 ;} $line]
+      if {$in_met5} {
+        lappend output $line {*}$met5_straps
+        continue
+      }
+    }
+    if {$in_met5} continue
+    lappend output $line
+    regexp {^\s+PIN (\S+)} $line -> pin
+    if {[regexp {^\s+USE } $line] && [dict exists $pin_areas $pin]} {
+      lassign [dict get $pin_areas $pin] gate diffusion
+      if {$gate > 0} { lappend output [format "    ANTENNAGATEAREA %.4f ;" $gate] }
+      if {$diffusion > 0} { lappend output [format "    ANTENNADIFFAREA %.4f ;" $diffusion] }
+      dict unset pin_areas $pin
+    }
+  }
+  if {[dict size $pin_areas]} { error "input pins missing from the abstract: [dict keys $pin_areas]" }
+  set file [open $view_dir/$design.lef.tmp w]
+  puts -nonewline $file [join $output "\n"]
+  close $file
   file rename -force $view_dir/$design.lef.tmp $view_dir/$design.lef
   exit
 }

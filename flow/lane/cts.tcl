@@ -15,6 +15,16 @@ set sram [lindex [find_macros] 0]
 set sram_clock [$sram findITerm $sram_clock_pin]
 $sram_clock disconnect
 
+# The clock pin's antenna diode leaves the net too, and returns to the port's net after the tree.
+set clock_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
+set clock_diodes {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+    lappend clock_diodes $iterm
+    $iterm disconnect
+  }
+}
+
 # Tree, with a branch behind each clock gate
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_sink_cluster_size \
@@ -26,6 +36,7 @@ detailed_placement
 set leaf [nearest_ungated_leaf [ord::get_db_block] $clock_port [$sram_clock getBBox]]
 $sram_clock connect $leaf
 puts "SRAM clock pin [$sram getName]/$sram_clock_pin joins leaf net [$leaf getName]"
+foreach iterm $clock_diodes { $iterm connect [[[ord::get_db_block] findBTerm $clock_port] getNet] }
 
 # Port budgets against the built tree
 set ::clock_tree_built 1

@@ -1,4 +1,4 @@
-# Lane fill, final database, DEF and netlist, then extracted timing
+# Lane final database, DEF and netlist, then extracted timing
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lane/setup.tcl
@@ -7,8 +7,6 @@ source flow/lane/routing.tcl
 
 open_stage $lane_dir/5_route.odb
 
-filler_placement $fill_cells
-global_connect
 check_placement -verbose
 
 # The database and the DEF are written before extraction, which drops the router's patches.

@@ -142,6 +142,21 @@ foreach names $ordered_pins {
   set pin_y [expr {$pin_y + $pin_pitch - $pin_group_gap}]
 }
 
+# Rows around the bank, and none in the pocket between the bank and the pin edge. Cells there would
+# reach the datapath only through its mouth, 264 um wide, where met2 overflowed when the pocket was filled.
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+set pocket_x [expr {round(($sram_x + $sram_width) * $dbu)}]
+set pocket_y [expr {round(($sram_y + $sram_height + $sram_halo) * $dbu)}]
+set pocket_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] > $pocket_x && [$box yMax] <= $pocket_y} {
+    odb::dbRow_destroy $row
+    incr pocket_rows
+  }
+}
+puts "Pocket beside the bank: $pocket_rows rows removed"
+
 # Taps every 14 um keep each cell within the kit's 15 um of a tap.
 tapcell -distance $tap_distance -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 \
   -halo_width_x $sram_halo -halo_width_y $sram_halo

@@ -31,7 +31,7 @@ pdngen
 # SRAM supply
 # The SRAM's LEF seals its met3 and met4 behind obstructions 0.62 um inside every edge, so its ring is reached
 # only from met5, onto the ring's met4 sides, which run north-south in this orientation. The met5 straps lie
-# exactly under the top's met5 pairs, with the same nets, so that the top's straps cover them. Each crosses
+# midway between the top's met5 pairs, which then pass over the bank without touching them. Each crosses
 # both sides of the ring and runs east over the keep-out to the lane's nearest met4 straps.
 proc sram_supply_straps {sram pin net_name offset reach} {
   set block [ord::get_db_block]
@@ -41,8 +41,8 @@ proc sram_supply_straps {sram pin net_name offset reach} {
   set via [$tech findVia M4M5_PR]
   set net [$block findNet $net_name]
   set edge [[$sram getBBox] xMax]
-  set width [expr {round($::top_met5_width * $dbu)}]
-  set pitch [expr {round($::top_met5_pitch * $dbu)}]
+  set width [expr {round($::sram_strap_width * $dbu)}]
+  set pitch [expr {round($::sram_strap_pitch * $dbu)}]
   set swire [odb::dbSWire_create $net ROUTED]
 
   set sides {}
@@ -82,5 +82,5 @@ proc sram_supply_straps {sram pin net_name offset reach} {
   puts "SRAM supply: $count met5 straps of $net_name over [$sram getName]"
 }
 
-sram_supply_straps $sram vccd1 VPWR $top_met5_power_offset 2
-sram_supply_straps $sram vssd1 VGND $top_met5_ground_offset 2
+sram_supply_straps $sram vccd1 VPWR $sram_strap_power_offset 2
+sram_supply_straps $sram vssd1 VGND $sram_strap_ground_offset 2

@@ -9,6 +9,25 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 estimate_parasitics -placement
 
 repair_design
+
+# Antenna diodes at the input pins
+# The top's wires to lanes 0 and 3 cross lanes 1 and 2 on met5 for up to 1.5 mm, and the top has no row
+# near those pins for a diode. A diode beside each input pin inside the lane protects the lane's gates,
+# and the lane's abstract declares its area on the pin.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set core [$block getCoreArea]
+set diodes 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set diode [odb::dbInst_create $block $diode_master pin_diode_$diodes]
+  $diode setLocation [expr {[$core xMax] - [$diode_master getWidth]}] [expr {[$pin_box yMin] - [$diode_master getHeight] / 2}]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm DIODE] connect [$bterm getNet]
+  incr diodes
+}
+puts "Antenna diodes: $diodes at the input pins"
 global_connect
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

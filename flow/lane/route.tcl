@@ -7,7 +7,12 @@ source flow/lane/routing.tcl
 open_stage $lane_dir/5_1_grt.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-detailed_route -droute_end_iter $route_end_iteration -output_drc $reports/route_drc.rpt -verbose 1
+# Fill before routing, since decaps added to a routed block can break spacing to its wires
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+detailed_route -droute_end_iter $route_end_iteration -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1
 check_antennas -report_file $reports/route_antenna.rpt
 
 save_stage $lane_dir/5_route.odb

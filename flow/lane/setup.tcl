@@ -33,11 +33,12 @@ set rail_width 0.48
 set strap_width 1.6
 set strap_pitch_vertical 54.4
 set strap_pitch_horizontal 54.4
-# The top's met5 pairs in the lane's coordinates (the lane's die stands on the top's core edge)
-set top_met5_width 3.2
-set top_met5_pitch 54.4
-set top_met5_ground_offset 0.2
-set top_met5_power_offset 7.0
+# The bank's met5 supply straps, midway between the top's met5 pairs, which lie 0.2 to 10.2 um above
+# the lane's die edge and every 54.4 um from there
+set sram_strap_width 3.2
+set sram_strap_pitch 54.4
+set sram_strap_power_offset 27.4
+set sram_strap_ground_offset 34.2
 
 # Routing
 set min_routing_layer met1
@@ -45,7 +46,7 @@ set max_routing_layer met4
 set min_clock_layer met3
 
 # Placement
-# Cells spread over the space south of the bank rather than packing beside the pins.
-set place_density 0.40
+# The rectangle north of the bank holds the cells at about 42%.
+set place_density 0.45
 set scan_chains 2
 set scan_band_height 27.2

@@ -1,4 +1,4 @@
-# Top-level fill, final database, DEF and netlist, then extracted timing
+# Top-level final database, DEF and netlist, then extracted timing
 source flow/top/setup.tcl
 source flow/top/clock.tcl
 source flow/top/routing.tcl
@@ -12,8 +12,6 @@ set sram_names [lmap inst [find_macros] { if {[string match sky130_sram_* [[$ins
 # The obstructions over the lanes served the routers only; the lanes' own abstracts stand for them from here.
 foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }
 
-filler_placement $fill_cells
-global_connect
 check_placement -verbose
 
 # The database and the DEF are written before extraction, which drops the router's patches.

@@ -12,7 +12,7 @@ set_voltage_domain -power VPWR -ground VGND
 
 # Strip and middle column
 # The met5 pairs run the whole strip and tie the lanes' met4 supply pins. Each strap is centred between
-# two met5 tracks, so a pair every 16 tracks takes 4 of them and leaves 12 for the buses of lanes 0
+# two met5 tracks, so a pair every 32 tracks takes 4 of them and leaves 28 for the buses of lanes 0
 # and 3 and the west-end pins, which cross lanes 1 and 2 on met5. The met4 straps stay in the column
 # and the port strip.
 define_pdn_grid -name top -pins met5
@@ -49,32 +49,45 @@ foreach inst [$block getInsts] {
 }
 if {$unconnected} { error "$unconnected supply pins are not connected" }
 
-# The lanes' met5 shapes are their SRAM supply straps, drawn under the top's met5 pairs. Each must lie
-# inside one of the top's met5 straps, or the two grids would short or leave a gap.
+# The lanes' met5 shapes are their SRAM supply straps, drawn midway between the top's met5 pairs. Sign-off
+# counts a top wire inside a lane's obstruction as a short, so each must keep the met5 spacing from every
+# top met5 strap.
+set tech [[ord::get_db] getTech]
+set met5_spacing [[$tech findLayer met5] getSpacing]
 set met5_straps {}
 foreach net {VPWR VGND} {
   foreach wire [[$block findNet $net] getSWires] {
     foreach box [$wire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "met5"} { lappend met5_straps [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] }
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "met5"} { lappend met5_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
     }
   }
 }
-set uncovered 0
+set lane_shapes 0
+set too_close 0
 foreach lane $lanes {
-  set transform [$lane getTransform]
+  # Lanes stand R0 or MY, so only x is mirrored.
+  set lane_box [$lane getBBox]
   foreach obstruction [[$lane getMaster] getObstructions] {
     if {[[$obstruction getTechLayer] getName] ne "met5"} continue
-    set rect [$obstruction getBox]
-    $transform apply $rect
-    set covered 0
-    foreach strap $met5_straps {
-      lassign $strap y_low y_high x_low x_high
-      if {$y_low <= [$rect yMin] && $y_high >= [$rect yMax] && $x_low <= [$rect xMin] && $x_high >= [$rect xMax]} { set covered 1 }
+    if {[$lane getOrient] eq "MY"} {
+      set x0 [expr {[$lane_box xMax] - [$obstruction xMax]}]
+      set x1 [expr {[$lane_box xMax] - [$obstruction xMin]}]
+    } else {
+      set x0 [expr {[$lane_box xMin] + [$obstruction xMin]}]
+      set x1 [expr {[$lane_box xMin] + [$obstruction xMax]}]
     }
-    if {!$covered} {
-      puts "Lane met5 shape of [$lane getName] outside the top's met5 straps: [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
-      incr uncovered
+    set y0 [expr {[$lane_box yMin] + [$obstruction yMin]}]
+    set y1 [expr {[$lane_box yMin] + [$obstruction yMax]}]
+    incr lane_shapes
+    foreach strap $met5_straps {
+      lassign $strap x_low y_low x_high y_high
+      if {$x_low < $x1 + $met5_spacing && $x_high > $x0 - $met5_spacing &&
+          $y_low < $y1 + $met5_spacing && $y_high > $y0 - $met5_spacing} {
+        puts "Lane met5 shape of [$lane getName] at $x0 $y0 $x1 $y1 too close to a top met5 strap"
+        incr too_close
+      }
     }
   }
 }
-if {$uncovered} { error "$uncovered lane met5 shapes lie outside the top's met5 straps" }
+puts "Lane met5 shapes: $lane_shapes, $too_close too close to the top's met5 straps"
+if {$too_close} { error "$too_close lane met5 shapes are too close to the top's met5 straps" }

@@ -38,7 +38,9 @@ set extraction_rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
 set extraction_rules {slow max typical nom fast min}
 
 # Routing obstructions over each lane on the lane's layers, short of its pin edge on the pin layer so
-# that the pins are reached from outside the outline
+# that the pins are reached from outside the outline. They reach the die's north and south edges too:
+# through the margins beside a lane, the router took the clock of lane 0 round lane 1 on met1 and met2,
+# 2,200 um of wire that made it 0.55 ns later than lane 1's.
 proc close_lane_interiors {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -55,7 +57,7 @@ proc close_lane_interiors {} {
       if {$name eq $::lane_pin_layer} {
         if {$pins_east} { set x1 [expr {$x1 - $depth}] } else { set x0 [expr {$x0 + $depth}] }
       }
-      odb::dbObstruction_create $block [$tech findLayer $name] $x0 [$box yMin] $x1 [$box yMax]
+      odb::dbObstruction_create $block [$tech findLayer $name] $x0 [[$block getDieArea] yMin] $x1 [[$block getDieArea] yMax]
       incr closed
     }
   }
