@@ -26,14 +26,15 @@ proc cell_antenna_areas {lef_files} {
   return $areas
 }
 
-# The abstract carries no antenna areas, so each input pin gets the gate and diffusion area of the cell
-# and SRAM pins on its net: the gates it drives and the diode beside it.
+# The abstract carries no antenna areas, so each signal pin gets the gate and diffusion area of the cell
+# and SRAM pins on its net: for an input the gates it drives and the diode beside it, for an output the
+# driver's diffusion.
 if {$view eq "lef"} {
   write_abstract_lef $view_dir/$design.lef.tmp
   set cell_areas [cell_antenna_areas [list $::env(SC_LEF) $::env(SRAM_LEF)]]
   set pin_areas [dict create]
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    if {[$bterm getSigType] ne "SIGNAL"} continue
     set gate 0.0
     set diffusion 0.0
     foreach iterm [[$bterm getNet] getITerms] {
@@ -84,7 +85,7 @@ if {$view eq "lef"} {
       dict unset pin_areas $pin
     }
   }
-  if {[dict size $pin_areas]} { error "input pins missing from the abstract: [dict keys $pin_areas]" }
+  if {[dict size $pin_areas]} { error "signal pins missing from the abstract: [dict keys $pin_areas]" }
   set file [open $view_dir/$design.lef.tmp w]
   puts -nonewline $file [join $output "\n"]
   close $file

@@ -13,7 +13,9 @@ set antenna_iterations 5
 set antenna_ratio_margin 30
 
 # Detailed routing
-set route_end_iteration 64
+# After its fourth pass the router spends about 7 minutes a pass on a few local knots, mostly on one
+# thread, so it stops after twelve and what is left is reported (run lane-route-2).
+set route_end_iteration 12
 
 # Fill, decaps first
 set fill_cells {

@@ -37,8 +37,32 @@ detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt -allow_congestion
 
 # Antennas, with the diodes' supplies
+# On a net that crosses a lane on met5 into a lane's input, diodes cannot meet the side-area ratio, and the
+# repair keeps adding them beside the lane's pin, where the plain channel has no row, until legalization
+# fails. The diodes left outside the rows then come out again, and those nets stay in the antenna report.
 add_lane_gate_areas
-repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -allow_congestion
+if {[catch {repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -allow_congestion} message]} {
+  puts "Antenna repair stopped: $message"
+  set rows [lmap row [$block getRows] { $row getBBox }]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $diode_cell} continue
+    set box [$inst getBBox]
+    set in_row 0
+    foreach row $rows {
+      if {[$box xMin] >= [$row xMin] && [$box xMax] <= [$row xMax] && [$box yMin] >= [$row yMin] && [$box yMax] <= [$row yMax]} {
+        set in_row 1
+        break
+      }
+    }
+    if {!$in_row} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "Antenna diodes outside the rows removed: $removed"
+  detailed_placement -max_displacement {2000 400}
+}
 global_connect
 check_antennas -report_file $reports/grt_antenna.rpt
 check_placement -verbose

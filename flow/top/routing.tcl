@@ -20,12 +20,14 @@ set congestion_iterations 50
 # The lane's abstract has no antenna values, so its input pins get a gate area that the repair can
 # work against. The SRAM's run-time LEF already has them.
 set diode_cell sky130_fd_sc_hd__diode_2
-set antenna_iterations 5
+set antenna_iterations 3
 set antenna_ratio_margin 30
 set macro_gate_area 0.06
 
 # Detailed routing
-set route_end_iteration 64
+# After its fourth pass the router spends about 7 minutes a pass on a few local knots, mostly on one
+# thread, so it stops after twelve and what is left is reported (run top-route-2).
+set route_end_iteration 12
 
 # Fill, decaps first
 set fill_cells {

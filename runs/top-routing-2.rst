@@ -1,0 +1,42 @@
+Top routing 2: the buses across lanes 1 and 2
+=============================================
+
+The top was rebuilt on the lane of lane-grt-4 (views written from the lane's clock-tree database),
+with the reduction's second compare registered. Placement reached +0.196 ns, and the clock tree
++0.051 ns setup and +0.094 ns hold, with the four lane clock pins within 0.025 ns of each other.
+
+Lane clocks round the lanes
+---------------------------
+
+After global routing of the first build (run top-grt-4), the clock pins of lanes 0 and 3 came
+0.55 ns after those of lanes 1 and 2 at the slow corner. The guides of ``clk_lanes_west`` show
+why: from the branch buffer at the column's west edge the net went down the channel on met2, west
+along the die's south margin on met1 under lane 1, and up again, 2,200 um of met1 and met2 for an
+850 um crossing::
+
+    G met2 841.8 6.9 848.7 607.2
+    G met1 841.8 6.9 1345.5 13.8
+    ...
+    G met2 1621.5 6.9 1628.4 717.6
+
+The lanes' routing obstructions covered only the lane outlines, so the 16 um margins north and
+south of the lanes were open on met1 to met4. They now reach the die's edges, and every net across
+a lane has to use met5, as the plan intends.
+
+Capacity on met5
+----------------
+
+With the margins closed, the global router put every crossing on met5, and 120 nets cross lane
+1 (99 of them to lane 0, the rest from the west-end pins). Overflow rose to 13,317, 7,449 of it
+on met5 over lanes 1 and 2 (run top-grt-5)::
+
+    met5            103880         29352           28.26%             3 /  1 / 7449
+
+Moving the met5 pairs from a 54.4 um to a 108.8 um pitch raised the router's met5 resources only
+from 103,880 to 114,182, and the overflow stayed at 12,691 (run top-grt-6)::
+
+    met5            114182         26603           23.30%             3 /  1 / 7351
+
+The router's tiles are 6.9 um tall and hold two met5 tracks, and every tile that a 3.2 um strap
+or a lane's bank strap touches loses them, so it sees about 1.15 tracks a tile over the strip.
+At the track level lane 1 has about 250 free met5 tracks for its 120 crossing nets.
