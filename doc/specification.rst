@@ -626,6 +626,13 @@ pins are on met3 at a 3.4 um pitch, from north to south in five groups 20.4 um a
 candidate, clock and reset, result, scan), centred on the rectangle north of the bank, so they
 face the middle column above the top's SRAMs.
 
+Each lane input has a diode beside its pin, and the lane's abstract gives every signal pin the
+gate and diffusion area of the cell and SRAM pins on its net, since the abstract writer leaves
+antenna areas out. The diode does not protect an input that is reached over 850 um of met5:
+the kit judges met5 by side area, and one diode raises the allowed ratio only from 400 to 2,774,
+against about 2,100 um2 of side area on gate areas of 0.13 to 0.3 um2. Those inputs need a gate
+of about 1 um2 at the pin (runs/top-routing-2.rst).
+
 Lanes route signals and clock on met1 to met4, the top on met1 to met5. A lane has met1 rails,
 met3 and met4 straps and its supply pins on met4. The top ties the lanes' met4 pins with
 horizontal met5 straps, spaced to leave the tracks of the buses that cross lanes 1 and 2, and has

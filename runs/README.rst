@@ -152,6 +152,127 @@ A dash means the stage did not produce the figure.
      - 14,872
      - \-
      - \-
+   * - lane-grt-3
+     - lane
+     - between 018a74c and f4135c8
+     - global route
+     - +0.826 (clock tree)
+     - 0.0
+     - +0.113
+     - 3,717
+     - \-
+     - \-
+     - \-
+   * - lane-place-4
+     - lane
+     - f4135c8
+     - placement
+     - +0.557
+     - 0.0
+     - -0.049
+     - \-
+     - \-
+     - 16,217
+     - \-
+   * - lane-grt-4
+     - lane
+     - f4135c8
+     - global route
+     - -0.072
+     - -1.659
+     - +0.127
+     - 0
+     - \-
+     - 17,953
+     - \-
+   * - lane-route-1
+     - lane
+     - f4135c8
+     - detailed route, stopped after 3 passes
+     - \-
+     - \-
+     - \-
+     - 0
+     - 13,462
+     - \-
+     - \-
+   * - lane-route-2
+     - lane
+     - f4135c8
+     - detailed route, stopped after 10 passes
+     - \-
+     - \-
+     - \-
+     - 0
+     - 218
+     - \-
+     - \-
+   * - top-grt-4
+     - top
+     - 018a74c
+     - global route
+     - -0.177
+     - -0.177
+     - +0.102
+     - 796
+     - \-
+     - 21,962
+     - \-
+   * - top-route-2
+     - top
+     - 018a74c
+     - detailed route, stopped in its first pass
+     - \-
+     - \-
+     - \-
+     - 796
+     - 17,790
+     - \-
+     - \-
+   * - top-grt-5
+     - top
+     - between 018a74c and f4135c8
+     - global route, stopped in repair
+     - \-
+     - \-
+     - \-
+     - 13,317
+     - \-
+     - \-
+     - \-
+   * - top-place-3
+     - top
+     - 92ec133
+     - placement
+     - +0.272
+     - 0.0
+     - -0.691
+     - \-
+     - \-
+     - 19,316
+     - 165,950
+   * - top-grt-6
+     - top
+     - f4135c8
+     - global route, failed in antenna repair (DPL-0036)
+     - \-
+     - \-
+     - \-
+     - 12,691
+     - \-
+     - \-
+     - \-
+   * - top-grt-7
+     - top
+     - between f4135c8 and 92ec133
+     - global route, failed in antenna repair (DPL-0036)
+     - \-
+     - \-
+     - \-
+     - 12,691
+     - \-
+     - \-
+     - \-
 
 Records
 -------
@@ -166,3 +287,7 @@ Records
 - ``top-place-2.rst``: the top placed on the current lane (run top-place-2).
 - ``top-route-1.rst``: the top's clock tree, global route and first detailed route (runs top-cts-4,
   top-grt-3 and top-route-1).
+- ``lane-routing-2.rst``: the bank in the south-west corner, the empty pocket beside it and the
+  lane's detailed routing (runs lane-grt-3, lane-grt-4 and the lane-route runs).
+- ``top-routing-2.rst``: the lanes' clocks round the lanes, met5 capacity over lanes 1 and 2 and
+  the antennas of the crossing nets (runs top-grt-4 to top-grt-8 and the top-route runs).

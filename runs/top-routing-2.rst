@@ -40,3 +40,27 @@ from 103,880 to 114,182, and the overflow stayed at 12,691 (run top-grt-6)::
 The router's tiles are 6.9 um tall and hold two met5 tracks, and every tile that a 3.2 um strap
 or a lane's bank strap touches loses them, so it sees about 1.15 tracks a tile over the strip.
 At the track level lane 1 has about 250 free met5 tracks for its 120 crossing nets.
+
+Antennas on the crossing nets
+-----------------------------
+
+A net that crosses a lane on met5 into a lane input can not be repaired with diodes. The kit
+judges met5 by its side area, and a diode only raises the allowed ratio along a shallow slope
+(2,774 with one diode_2 of 0.4347 um2, 11,600 with 22.5 um2 of diffusion), while an 850 um
+crossing has about 2,100 um2 of side area against input gate areas of 0.13 to 0.3 um2. The repair
+added over a thousand diodes in each round, beside the lane pins, where the plain channel has no
+row, and legalization failed (DPL-0036, runs top-grt-6 and top-grt-7). The diodes that find no row
+now come out again, and run top-grt-8 ended with 77 nets over the limit, 62 of them lane inputs,
+with side-area ratios up to 66,564 against 2,774::
+
+    Net: net3575
+      Pin:   u_lane3/cand_data[23] (mpdtc_lane)
+        Layer: met3
+          Partial area ratio:  222.10
+          Required ratio: 2773.88 (Side area)
+
+The lane inputs need a larger gate at the pin, such as a buf_16 (1.485 um2) beside the diode, or
+the top a driver close enough to each lane pin, and neither is in this pass.
+
+Run top-grt-8 (6 threads) reached +0.375 ns setup and +0.047 ns hold on global-route parasitics,
+with the lane clock pins within 0.200 ns of each other at the slow corner.
