@@ -273,6 +273,39 @@ A dash means the stage did not produce the figure.
      - \-
      - \-
      - \-
+   * - lane-route-3
+     - lane
+     - 92ec133
+     - GDS, sign-off
+     - -0.018 (sign-off)
+     - \-
+     - +0.118 (sign-off)
+     - 0
+     - 22
+     - 15,146 (sign-off)
+     - 201,302
+   * - top-grt-8
+     - top
+     - 92ec133
+     - global route
+     - +0.375
+     - 0.0
+     - +0.047
+     - 12,691
+     - \-
+     - 23,952
+     - \-
+   * - top-route-3
+     - top
+     - 92ec133
+     - GDS, sign-off
+     - -0.143 (sign-off)
+     - -0.194
+     - +0.071 (final)
+     - 12,691
+     - 4,073
+     - \-
+     - \-
 
 Records
 -------
@@ -291,3 +324,5 @@ Records
   lane's detailed routing (runs lane-grt-3, lane-grt-4 and the lane-route runs).
 - ``top-routing-2.rst``: the lanes' clocks round the lanes, met5 capacity over lanes 1 and 2 and
   the antennas of the crossing nets (runs top-grt-4 to top-grt-8 and the top-route runs).
+- ``signoff-1.rst``: the first full sign-off of both levels (runs lane-route-3 and top-route-3),
+  and flat timing across them.

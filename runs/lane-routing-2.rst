@@ -81,3 +81,29 @@ After global routing, repair left a setup WNS of -0.072 ns at the slow corner on
 constraints. The failing paths start at ``scan_en``, which the flow leaves free in the functional
 period so that shift paths get hold repair, and which sign-off holds at 0 in ``func`` and times at
 50 ns in ``shift``.
+
+Detailed routing
+----------------
+
+Run lane-route-1 (8 threads) was stopped after its third pass at 13,462 violations, most of them
+met1 shorts, in the belief that it had stalled. A trial with heavier global-route adjustments
+(0.6, 0.45, 0.2 and 0.15) to leave the detailed router more room on met1 and met2 overflowed by
+5,563 and was dropped. Run lane-route-2, on the global route of lane-grt-4, showed that the
+router only needed more passes: 19,285, 13,792, 13,462, then 3,908, 1,381, 695, 389, 307, 258
+and 218. From the fifth pass on it worked mostly on one thread, about 7 minutes a pass, on a knot
+of about 100 x 100 um around (500, 800) um. It was stopped there.
+
+The flow now stops after twelve passes. Run lane-route-3 (commit 92ec133) ended with 22
+violations, 17 of them met1 shorts::
+
+    [INFO DRT-0199]   Number of violations = 22.
+    Viol/Layer        met1   met4
+    Metal Spacing        3      0
+    Short               17      2
+
+Total wire length was 1,252,495 um. On extracted parasitics the flow's own view gives -0.210 ns
+setup at the slow corner, again only on ``scan_en`` paths, and +0.117 ns hold at the fast corner,
+with a register clock skew of 0.532 ns (slow) and 0.186 ns (fast). The routing left 142 nets over
+the antenna limit (``check_antennas`` on the final database), after antenna repair at global route
+had brought them to a few; the detailed router's detours undid part of that repair, and no second
+repair round follows detailed routing in this pass.

@@ -64,3 +64,30 @@ the top a driver close enough to each lane pin, and neither is in this pass.
 
 Run top-grt-8 (6 threads) reached +0.375 ns setup and +0.047 ns hold on global-route parasitics,
 with the lane clock pins within 0.200 ns of each other at the slow corner.
+
+Detailed routing and final
+--------------------------
+
+Run top-route-3 (6 threads, twelve passes, about an hour) followed top-grt-8. The violations fell
+more slowly than in the lane and ended at 4,073::
+
+    49,225  19,257  17,407  8,435  6,091  5,552  5,308  5,195  5,045  4,977  4,665  4,338  4,073
+
+    Viol/Layer        met1   met2   met3   met4   via4   met5
+    Cut Spacing          0      0      0      0      3      0
+    Metal Spacing        6      0      2      4      0    625
+    Short                6    389    792    984      0   1262
+
+All but 48 of them lie over lanes 1 and 2 and in the channels beside them, where the buses of
+lanes 0 and 3 cross on met5 and drop to the lane pins on met2 to met4: the global router's
+overflow there was never resolved. The top's met5 carries 252,731 um of the 1,399,601 um of
+signal wire.
+
+On extracted parasitics the final stage gives -0.142 ns setup at the slow corner and +0.071 ns
+hold at the fast corner, with the lane timing views of the lane's clock-tree database. The four
+lane clock pins arrive within 0.301 ns of each other at the slow corner, against 0.025 ns after
+the tree: the detours of the crossing nets reach the lane clocks too. 131 nets break the antenna
+rule on the routed top.
+
+The clock tree's buffers drove nets of their own names (``clk_hub``, ``clk_balance_1`` and so
+on), which the sign-off command's netlist reader refuses. The final stage now renames such nets.

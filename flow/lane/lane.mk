@@ -101,7 +101,7 @@ $(LANE_DIR)/6_final.hash: $(LANE_DIR)/5_route.odb flow/lane/final.tcl $(LANE_ROU
 	$(call stamp,$(LIB_SLOW) $(LIB_FAST))
 $(LANE_FINAL) &: $(LANE_DIR)/6_final.hash
 	$(call lane_run,6_final,$(LANE_OPENROAD) flow/lane/final.tcl)
-	@cat $(LANE_DIR)/reports/final_summary.txt $(LANE_DIR)/reports/final_clock.txt $(LANE_DIR)/reports/final_area.txt
+	@cat $(LANE_DIR)/reports/final_summary.txt $(LANE_DIR)/reports/final_clock.txt
 
 # GDS from the final DEF, with the kit's cell and SRAM layouts read in place
 LANE_GDS_SOURCES := $(KIT_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(KIT_LIBS)/sky130_sram_macros/gds/$(SRAM_NAME).gds

@@ -38,5 +38,8 @@ if empty or orphans:
     print("cells outside the top: %s" % " ".join(orphans))
     sys.exit(1)
 
-streamed.write(out)
+# The output name ends in .tmp until the stream is complete, so the format is given.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+streamed.write(out, save_options)
 print("wrote %s: %d cells" % (out, streamed.cells()))

@@ -9,6 +9,12 @@ set block [ord::get_db_block]
 set lane_names [lmap inst [find_macros] { if {[[$inst getMaster] getName] eq "mpdtc_lane"} { $inst getName } else continue }]
 set sram_names [lmap inst [find_macros] { if {[string match sky130_sram_* [[$inst getMaster] getName]]} { $inst getName } else continue }]
 
+# The clock tree's own buffers drive nets of their own names, which a Verilog netlist can not hold beside
+# the instances, so those nets get a suffix.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} { $net rename "[$net getName]_net" }
+}
+
 # The obstructions over the lanes served the routers only; the lanes' own abstracts stand for them from here.
 foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }
 

@@ -98,7 +98,7 @@ $(TOP_DIR)/6_final.hash: $(TOP_DIR)/5_route.odb flow/top/final.tcl $(TOP_ROUTE_I
 	$(call stamp,$(LIB_SLOW) $(LIB_FAST))
 $(TOP_FINAL) &: $(TOP_DIR)/6_final.hash
 	$(call top_run,6_final,$(TOP_OPENROAD) flow/top/final.tcl)
-	@cat $(TOP_DIR)/reports/final_summary.txt $(TOP_DIR)/reports/final_clock.txt $(TOP_DIR)/reports/final_area.txt
+	@cat $(TOP_DIR)/reports/final_summary.txt $(TOP_DIR)/reports/final_clock.txt
 
 # GDS from the final DEF, with the kit's cell and SRAM layouts and the lane's own GDS read in place
 TOP_LANE_GDS ?= $(BUILD)/mpdtc_lane/6_final.gds
