@@ -3,7 +3,8 @@ Design review
 
 The design plan was reviewed against the statement of work before design work began, by working
 concrete cases through it and recomputing its budgets. Findings R1 to R14 come from that review,
-R15 and R16 came from a second review of the plan, and R17 and R18 from its first placement. Each row gives the failing
+R15 and R16 came from a second review of the plan, R17 and R18 from its first placement, and R19 to
+R21 from its first routed runs. Each row gives the failing
 case, its severity, the fix, which is now part of the Phalaborwa-MPDTC specification and interface,
 and what covers it. Names in code font are runs of the top-level testbench, and placed timing and
 floorplan results are recorded in runs/.
@@ -158,3 +159,28 @@ floorplan results are recorded in runs/.
      - minor
      - A 20 um row strip at the west end of the core holds the west pins' buffers.
      - run top-place-1
+   * - R19
+     - With the bank against the outer edge and space left beside it, the datapath on both sides
+       of the bank met through a neck, and met2 overflowed there: 9,756 with the bank in the
+       north-west corner, 3,717 with it in the south-west corner and the pocket beside it open.
+     - serious
+     - The bank sits in the south-west corner, turned R180, and the pocket between it and the pin
+       edge has no rows. Global routing then has no overflow at the same 50% utilization.
+     - runs lane-grt-2, lane-grt-3 and lane-grt-4; ``make floorplan-check``
+   * - R20
+     - The 16 um die margins north and south of the lanes were open to the top's router on met1
+       to met4, so lane 0's clock went round lane 1 on met1 and met2 (2,200 um) and arrived
+       0.55 ns after lane 1's. With them closed, 120 nets cross lane 1 on met5, where the global
+       router sees about 1.15 tracks a tile, and it overflows by 12,691.
+     - serious
+     - The lanes' routing obstructions reach the die's edges, and the top's met5 pairs moved to a
+       108.8 um pitch. The met5 overflow over lanes 1 and 2 is not fixed.
+     - runs top-grt-4 to top-grt-8 and top-route-3; open in the pending list
+   * - R21
+     - A lane input reached over about 850 um of met5 can not be protected by diodes: met5 is
+       judged by side area, and one diode raises the allowed ratio only to 2,774 against gate
+       areas of 0.13 to 0.3 um2.
+     - serious
+     - None yet. The lane inputs need a gate of about 1 um2 at the pin (a buf_16 beside the
+       diode), or the top a driver near each lane pin.
+     - run top-grt-8; open in the pending list
