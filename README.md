@@ -48,7 +48,7 @@ may still call for an RTL change.
 | lane size | 16,000 cells planned | 15,743 cells at 4 multipliers after synthesis | lane-place-4 | f4135c8 |
 | top size | 12,000 cells planned | 18,587 cells after synthesis | top-place-3 | 92ec133 |
 | scan | full scan, ten chains | lane: chains of 1,297 and 1,298; top: two of 1,245; all ten shifted through the routed netlists by make scan-sim | lane-route-3, top-route-3 | 92ec133 |
-| reset | no control output unknown after reset | 8 passed, 0 failed | scripts/reset_sim.sh | a2e3125 |
+| reset | no control output unknown after reset | 8 passed, 0 failed | scripts/reset_sim.sh | 8988753 |
 | clock skew and insertion | registers within 0.3 ns of the mean (own script) | lane 3.25 ns insertion, registers within 0.427 ns; top 5.24 ns, within 0.650 ns (slow) | make floorplan-figures on lane-route-3 and top-route-3 | 92ec133 |
 | layers | lane met1 to met4, top met1 to met5 | set in the flow and held by make floorplan-check | lane-place-4 | f4135c8 |
 | static IR drop | 1.0% lane, 2.0% top | lane 0.10% (1.8 mV); top 0.08% (1.4 mV); both by sign-off ir, fed at the supply pins | lane-route-3, top-route-3 | 92ec133 |
