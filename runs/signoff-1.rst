@@ -52,8 +52,10 @@ corners, constraints and exceptions checks pass.
 Top
 ---
 
-The top's run had not finished its drc check when this record was written; every other check had
-reported. Its results:
+``SIGNOFF FAIL mpdtc (not signed off): 21 passed; failed: macros, slack, clocks, electrical; open:
+routing, antenna, drc, lvs, levels``
+
+The drc check took 34 minutes of the run's 36. Its results by check:
 
 .. list-table::
    :header-rows: 1
@@ -80,9 +82,16 @@ reported. Its results:
    * - routing, lvs
      - open
      - 4,073 router markers over lanes 1 and 2; 353 faults at the lanes' edges and 6 shorts
+   * - drc
+     - open
+     - 1,134 markers in 12 rules at the top (695 of them m5.2 spacing over lanes 1 and 2) and the
+       lane's 5 m1.2 in each lane
+   * - levels
+     - open
+     - the lane's GDS has not passed its own sign-off
    * - mutants, coverage, equiv, gatesim, crossings, ir, power
      - pass
-     -
+     - static drop 0.08% (1.4 mV); 25.2 mW
 
 Flat timing
 -----------

@@ -1,4 +1,20 @@
 name,figure,value
+mpdtc,bench_candidate_interval_cycles,12
+mpdtc,bench_sample_latency_cycles,1130
+mpdtc,bench_samples,22
+mpdtc,cell_area_um2,174714
+mpdtc,core_area_um2,4.56289e+06
+mpdtc,die_area_um2,4.73704e+06
+mpdtc,excepted_endpoints,6
+mpdtc,exceptions,6
+mpdtc,hold_slack_ns,0.069337
+mpdtc,max_delays_ns,5
+mpdtc,period_ns,12.5
+mpdtc,power_mw,25.1896
+mpdtc,setup_slack_ns,-0.142908
+mpdtc,synth_cells,18581
+mpdtc,timed_endpoints,11195
+mpdtc,wire_length_um,1.3996e+06
 mpdtc_lane,bench_candidate_interval_cycles,12
 mpdtc_lane,bench_sample_latency_cycles,1130
 mpdtc_lane,bench_samples,22

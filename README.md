@@ -20,8 +20,8 @@ command has run on each (runs/signoff-1.rst). Neither routes clean yet: the lane
 with 22 markers on one local knot, and at the top the buses of lanes 0 and 3 overflow met5 over
 lanes 1 and 2 and break the antenna rule at the lane inputs (runs/lane-routing-2.rst,
 runs/top-routing-2.rst). The lane passes 20 checks and fails antenna, drc, lvs, slack, clocks and
-electrical, with mutants and routing open. The top fails slack, clocks, electrical, macros and
-levels, with antenna, routing and lvs open. Every miss is listed with its figure and cause in
+electrical, with mutants and routing open. The top passes 21 checks and fails slack, clocks,
+electrical and macros, with antenna, routing, drc, lvs and levels open. Every miss is listed with its figure and cause in
 [signoff/pending](signoff/pending).
 
 The RTL is not frozen: the top's reduction misses setup by 0.143 ns in its second compare, which
