@@ -622,16 +622,30 @@ to face east, left the datapath such a neck, through which its north-south wires
 met2 overflowed there. With the pocket open to cells, the overflow moved to the pocket's mouth
 (runs/lane-routing-1.rst, runs/lane-routing-2.rst). The utilization of 50% still counts the
 whole core, the pocket included. The lane's 104
-pins are on met3 at a 3.4 um pitch, from north to south in five groups 20.4 um apart (broadcast,
-candidate, clock and reset, result, scan), centred on the rectangle north of the bank, so they
-face the middle column above the top's SRAMs.
+pins are on met3 at a 6.8 um pitch, from north to south in five groups that follow each other
+without a gap (broadcast, candidate, clock and reset, result, scan), from the core's north edge
+down to 342 um above the lane's south edge; the last few stand beside the empty pocket. Each pin
+centre lies on a met5 track of the top, so the buses of lanes 0 and 3 cross lanes 1 and 2 on every
+second track and leave the others free. At a 3.4 um pitch the pins took every met5 track over the
+418 um that they held, and the top's detailed routing left 4,073 violations where the crossing
+nets had to spread north and south in the channels (runs/top-routing-2.rst). The lane keeps its
+met3 strip along the pin edge, 1.2 um deep, closed to its own wires except in a window 1.2 um
+tall round each pin, so that the top may reach the pins through that strip.
 
-Each lane input has a diode beside its pin, and the lane's abstract gives every signal pin the
-gate and diffusion area of the cell and SRAM pins on its net, since the abstract writer leaves
-antenna areas out. The diode does not protect an input that is reached over 850 um of met5:
-the kit judges met5 by side area, and one diode raises the allowed ratio only from 400 to 2,774,
-against about 2,100 um2 of side area on gate areas of 0.13 to 0.3 um2. Those inputs need a gate
-of about 1 um2 at the pin (runs/top-routing-2.rst).
+Every lane input drives a single buf_16 and every output comes from one; the flow leaves these
+boundary buffers and the pin nets as placed, so the top sees the same pin loads, drives and
+antenna areas from the lane's placement to its routing. Each input also has a diode beside its
+pin. The kit judges met5 by side area, and one diode raises the allowed ratio only from 400 to
+2,774; an input reached over 850 um of met5 has about 2,100 um2 of side area, which the buf_16's
+1.485 um2 of gate carries (ratio about 1,400), where the gates of 0.13 to 0.3 um2 behind the pins
+of the first pass could not (runs/top-routing-2.rst).
+
+The lane's abstract closes every lane layer up to met4 over the whole outline, met3 short of the
+pin strip, whose closed parts between the windows it copies from the floorplan, and it writes the
+bank's met5 straps exactly. None of these shapes changes after the floorplan, so the abstract
+written from the clock-tree database, on which the top is drawn, has the same shapes as the one
+written from the routed lane. It also gives every signal pin the gate and diffusion area of the
+cell pins on its net, since the abstract writer leaves antenna areas out.
 
 Lanes route signals and clock on met1 to met4, the top on met1 to met5. A lane has met1 rails,
 met3 and met4 straps and its supply pins on met4. The top ties the lanes' met4 pins with

@@ -47,35 +47,61 @@ if {$view eq "lef"} {
   set file [open $view_dir/$design.lef.tmp]
   set lines [split [read $file] "\n"]
   close $file
-  # The abstract merges the bank's met5 straps into one obstruction over the whole bank, which would close
-  # the tracks between them to the top's buses. The straps themselves are written instead.
+
+  # Obstructions
+  # The abstract's own obstructions follow the shapes that the database holds, so they change from the
+  # clock-tree database to the routed one, and the top would be drawn against a different abstract from the
+  # one it is checked with. The lane's layers are closed over the whole outline instead, the pin layer
+  # short of the pin strip, whose closed parts between the pins' windows the floorplan drew. The bank's
+  # met5 straps are written exactly: one obstruction over the whole bank would close the tracks between
+  # them to the top's buses. None of this changes after the floorplan.
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set met5_straps {}
+  set die [$block getDieArea]
+  proc lef_rect {x0 y0 x1 y1 dbu} {
+    format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+      [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]
+  }
+  set strip_x0 [expr {[$die xMax] - round($pin_strip_depth * $dbu)}]
+  set obstructions [list "  OBS"]
+  foreach layer {nwell pwell li1 met1 met2 met3 met4} {
+    lappend obstructions "    LAYER $layer ;"
+    if {$layer eq $pin_layer} {
+      lappend obstructions [lef_rect [$die xMin] [$die yMin] $strip_x0 [$die yMax] $dbu]
+      foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] eq $pin_layer && [$box xMin] >= $strip_x0} {
+          lappend obstructions [lef_rect [$box xMin] [$box yMin] [$box xMax] [$box yMax] $dbu]
+        }
+      }
+    } else {
+      lappend obstructions [lef_rect [$die xMin] [$die yMin] [$die xMax] [$die yMax] $dbu]
+    }
+  }
+  lappend obstructions "    LAYER met5 ;"
+  set straps 0
   foreach net {VPWR VGND} {
     foreach wire [[$block findNet $net] getSWires] {
       foreach box [$wire getWires] {
         if {[$box isVia] || [[$box getTechLayer] getName] ne "met5"} continue
-        lappend met5_straps [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double([$box xMin]) / $dbu}] \
-          [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+        lappend obstructions [lef_rect [$box xMin] [$box yMin] [$box xMax] [$box yMax] $dbu]
+        incr straps
       }
     }
   }
+  if {!$straps} { error "no met5 supply straps over the bank" }
+  lappend obstructions "  END"
 
   set output {}
   set pin ""
   set in_obstructions 0
-  set in_met5 0
   foreach line $lines {
-    if {[regexp {^\s+OBS} $line]} { set in_obstructions 1 }
-    if {$in_obstructions && [regexp {^\s+(LAYER|END)} $line]} {
-      set in_met5 [regexp {^\s+LAYER met5 ;} $line]
-      if {$in_met5} {
-        lappend output $line {*}$met5_straps
-        continue
-      }
+    if {[regexp {^  OBS} $line]} { set in_obstructions 1 }
+    if {$in_obstructions} {
+      if {[regexp {^  END} $line]} { set in_obstructions 0 }
+      continue
     }
-    if {$in_met5} continue
+    if {[regexp "^END $design" $line]} { lappend output {*}$obstructions }
     lappend output $line
     regexp {^\s+PIN (\S+)} $line -> pin
     if {[regexp {^\s+USE } $line] && [dict exists $pin_areas $pin]} {

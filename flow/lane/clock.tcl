@@ -12,6 +12,28 @@ set sram_clock_pin clk0
 set setup_margin 0.05
 set hold_margin 0.1
 
+# The flow's constraints leave scan_en free, so that hold repair sees the shift paths. Setup repair works
+# on the functional paths as sign-off's func mode times them, with scan_en held at 0: with scan_en free it
+# chased the enable's buffer tree, 1.5 ns over the functional period, which shift times at 50 ns.
+proc repair_setup_functional {margin} {
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $margin -sequence "unbuffer,sizeup,swap,buffer"
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Setup at the slow corner with scan_en held at 0, beside the stage's summary
+proc report_functional_setup {dir name} {
+  set_case_analysis 0 [get_ports scan_en]
+  set summary [open $dir/${name}_summary.txt a]
+  puts $summary [format "setup slow  wns %8.3f ns  tns %10.3f ns  functional, scan_en at 0" \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
+  close $summary
+  report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout input} -digits 3 > $dir/${name}_setup_slow_functional.rpt
+  unset_case_analysis [get_ports scan_en]
+  puts [read [set handle [open $dir/${name}_summary.txt]]][close $handle]
+}
+
 # Nets reached from the clock port through tree buffers alone, so none lies behind a clock gate
 proc ungated_clock_nets {block port} {
   set nets [list [[$block findBTerm $port] getNet]]

@@ -46,7 +46,7 @@ report_stage $reports cts_before_repair
 
 # Repair at both corners
 repair_design
-repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
+repair_setup_functional $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -56,6 +56,7 @@ global_connect
 
 estimate_parasitics -placement
 report_stage $reports cts
+report_functional_setup $reports cts
 report_clock_tree $reports/cts_clock.txt
 report_design_area
 

@@ -28,6 +28,7 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 report_stage $reports final
+report_functional_setup $reports final
 report_clock_tree $reports/final_clock.txt
 check_antennas -report_file $reports/final_antenna.rpt
 report_design_area

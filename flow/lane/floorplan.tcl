@@ -128,19 +128,33 @@ foreach group $pin_groups {
 set pin_count [llength [concat {*}$ordered_pins]]
 if {$pin_count != [llength [get_ports *]]} { error "pin groups hold $pin_count of [llength [get_ports *]] ports" }
 
-set track_pitch 0.68
-set track_offset 0.34
 set span [expr {($pin_count - [llength $ordered_pins]) * $pin_pitch + ([llength $ordered_pins] - 1) * $pin_group_gap}]
-# Pins centred on the space north of the bank
-set pin_y [expr {($sram_y + $sram_height + $sram_halo + $margin_y + $core_height) / 2 + $span / 2}]
+# Pins from the core's north edge down, the first on a met5 track of the top; pitch and gaps are whole
+# tracks. The southern few stand beside the empty pocket and reach their buffers over it.
+set pin_y [expr {$die_height - $margin_y}]
+set pin_y [expr {$pin_track_offset + floor(($pin_y - $pin_track_offset) / $pin_track_pitch) * $pin_track_pitch}]
+set pin_ys {}
 foreach names $ordered_pins {
   foreach name $names {
-    set y [expr {$track_offset + round(($pin_y - $track_offset) / $track_pitch) * $track_pitch}]
-    place_pin -pin_name $name -layer $pin_layer -location [list $die_width $y] -pin_size {1.0 0.3} -force_to_die_boundary
+    place_pin -pin_name $name -layer $pin_layer -location [list $die_width $pin_y] -pin_size {1.0 0.3} -force_to_die_boundary
+    lappend pin_ys $pin_y
     set pin_y [expr {$pin_y - $pin_pitch}]
   }
   set pin_y [expr {$pin_y + $pin_pitch - $pin_group_gap}]
 }
+puts [format "Pins: %d from %.2f to %.2f um on the east edge" [llength $pin_ys] [lindex $pin_ys end] [lindex $pin_ys 0]]
+
+# The pin strip on met3 is closed between the pins' windows.
+set met3 [[[ord::get_db] getTech] findLayer $pin_layer]
+set strip_x0 [expr {round(($die_width - $pin_strip_depth) * $dbu)}]
+set strip_x1 [expr {round($die_width * $dbu)}]
+set gap_y0 0
+foreach y [lsort -real $pin_ys] {
+  set gap_y1 [expr {round(($y - $pin_window) * $dbu)}]
+  odb::dbObstruction_create $block $met3 $strip_x0 $gap_y0 $strip_x1 $gap_y1
+  set gap_y0 [expr {round(($y + $pin_window) * $dbu)}]
+}
+odb::dbObstruction_create $block $met3 $strip_x0 $gap_y0 $strip_x1 [expr {round($die_height * $dbu)}]
 
 # Rows around the bank, and none in the pocket between the bank and the pin edge. Cells there would
 # reach the datapath only through its mouth, 264 um wide, where met2 overflowed when the pocket was filled.

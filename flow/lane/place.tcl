@@ -8,6 +8,35 @@ read_constraints $flow_sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 estimate_parasitics -placement
 
+# Boundary buffers
+# Every input drives one buf_16 and every output comes from one, so that the top sees the same pin load,
+# drive and antenna areas from the lane's placement to its routing. The buf_16's 1.485 um2 of gate lets
+# the top's met5 wires across lanes 1 and 2 meet the side-area ratio with the pin's diode, which the
+# gates of 0.13 to 0.3 um2 behind the pins could not (run top-route-3). Repair leaves the pin nets as they
+# are; the buffers themselves stay open to it, since repair can put no buffer ahead of a fixed cell's pin.
+set boundary_buffer sky130_fd_sc_hd__buf_16
+buffer_ports -inputs -outputs -buffer_cell $boundary_buffer
+set block [ord::get_db_block]
+set boundary_cells {}
+set unused {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+  set net [$bterm getNet]
+  set buffers [lmap iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne $boundary_buffer} continue
+    [$iterm getInst] getName
+  }]
+  # The reset arrives with two buf_16 from synthesis already, which buffer_ports leaves as they are.
+  if {[llength $buffers] >= 1 && [llength $buffers] == [llength [$net getITerms]]} {
+    lappend boundary_cells {*}$buffers
+  } elseif {[llength [$net getITerms]] == 0} {
+    lappend unused [$bterm getName]
+  } else {
+    error "port [$bterm getName] has [llength $buffers] boundary buffers among [llength [$net getITerms]] cell pins"
+  }
+}
+puts "Boundary buffers: [llength $boundary_cells]; inputs that drive nothing: [llength $unused] ([join $unused])"
+
 repair_design
 
 # Antenna diodes at the input pins
@@ -29,6 +58,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "Antenna diodes: $diodes at the input pins"
 global_connect
+set_boundary_dont_touch 1
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -26,22 +26,43 @@ global_route -congestion_iterations $congestion_iterations -congestion_report_fi
 estimate_parasitics -global_routing
 report_stage $reports grt_before_repair
 
-# Repair on routed parasitics, then legal placement and rerouting of the nets it moved
-repair_design
-repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt -allow_congestion
+# Legal placement of what repair moved or added, and rerouting of its nets
+proc reroute_repaired {report} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report -allow_congestion
+}
 
-# Antennas, with the diodes' supplies
-repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -allow_congestion
-global_connect
+# Antenna repair, with the diodes' supplies
+proc repair_lane_antennas {} {
+  set_boundary_dont_touch 0
+  repair_antennas $::diode_cell -iterations $::antenna_iterations -ratio_margin $::antenna_ratio_margin -allow_congestion
+  set_boundary_dont_touch 1
+  global_connect
+}
+
+# Repair on routed parasitics
+# With no margin, 1,253 pins at the slow corner were over the 1.5 ns slew limit after detailed routing,
+# whose detours and extracted parasitics add to the global route's estimate (run lane-route-3).
+repair_design -slew_margin 20 -cap_margin 20
+repair_setup_functional $setup_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+reroute_repaired $reports/grt_congestion_repair.rpt
+repair_lane_antennas
+
+# The jumpers and diodes of antenna repair lengthen and load the nets again: 265 pins were over the slew
+# limit after it, where repair had left none (run lane-grt-5). A second electrical repair follows, then
+# antenna repair again on the nets that it rerouted.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+reroute_repaired $reports/grt_congestion_repair2.rpt
+repair_lane_antennas
 check_antennas -report_file $reports/grt_antenna.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing
 report_stage $reports grt
+report_functional_setup $reports grt
 report_clock_tree $reports/grt_clock.txt
 
 save_stage $lane_dir/5_1_grt.odb

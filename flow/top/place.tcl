@@ -9,6 +9,26 @@ design_settings
 # Global placement
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
+# Reset synchronizer at the column's west edge
+# Placed beside the reset pin at the west end, its two registers hung on a leaf of the register tree that
+# crossed lanes 0 and 1 from the column, with 761 ps of clock slew at tt (run top-route-3). They move to
+# the column's west edge, level with the pin, and the reset input crosses the lanes to them instead.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lane_edges [lsort -integer [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mpdtc_lane"} continue
+  [$inst getBBox] xMax
+}]]
+set column_x0 [lindex $lane_edges 1]
+set reset_y [[[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox] yMin]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match {u_reset_sync.*} [$inst getName]]} continue
+  $inst setLocation [expr {$column_x0 + round(($macro_halo + 10.0 + 5.0 * $moved) * $dbu)}] $reset_y
+  incr moved
+}
+if {$moved != 2} { error "expected the two registers of u_reset_sync, found $moved" }
+
 # Ties and chains
 repair_tie_fanout -separation 0 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 0 sky130_fd_sc_hd__conb_1/HI

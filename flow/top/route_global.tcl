@@ -28,7 +28,7 @@ report_stage $reports grt_before_repair
 
 # Repair on routed parasitics, then legal placement and rerouting of the nets it moved
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -setup -setup_margin $grt_setup_margin -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 # Buffers that repair puts on the wires across lanes 1 and 2 stand where no row is. Legalization moves
 # them to the nearest rows, up to a lane's width (1,772 sites) away.

@@ -16,6 +16,12 @@ set lane_pin_depth 1.2
 set layer_adjustments {met1 0.2 met2 0.1 met3 0.05 met4 0.05 met5 0.0}
 set congestion_iterations 50
 
+# Setup margin of the repair on global-route parasitics
+# The reduction's second compare met setup by 0.375 ns on global-route parasitics and missed it by
+# 0.142 ns once routed and extracted (runs top-grt-8 and top-route-3), a path of small gates in the
+# column that repair had no reason to size up.
+set grt_setup_margin 0.4
+
 # Antennas
 # The lane's abstract has no antenna values, so its input pins get a gate area that the repair can
 # work against. The SRAM's run-time LEF already has them.
