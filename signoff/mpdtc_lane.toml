@@ -33,6 +33,12 @@ load_ff = 200
 name = ["u_bank.u_macro/addr0*", "u_bank.u_macro/wmask0*"]
 reason = "the SRAM view's 0.04 ns transition limit on address and mask pins is met by no cell of the kit; the pins are held to the SDC's max transition"
 
+# The unused read port's address is tied low and its chip select high, so its address pins never
+# change; a tie cell drives them at 0.083 ns at ff (run lane-route-3), against the same 0.04 ns limit.
+[[timing.macro_pin]]
+name = ["u_bank.u_macro/addr1*"]
+reason = "the unused read port's address pins are tied low with the port deselected, and no cell of the kit meets the view's 0.04 ns transition limit; they are held to the SDC's max transition"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

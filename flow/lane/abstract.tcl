@@ -55,6 +55,11 @@ if {$view eq "lef"} {
   # short of the pin strip, whose closed parts between the pins' windows the floorplan drew. The bank's
   # met5 straps are written exactly: one obstruction over the whole bank would close the tracks between
   # them to the top's buses. None of this changes after the floorplan.
+  # met4 is left out: the global router takes a macro's met4 obstruction as closing met5 above it, and
+  # gave the top 41,476 met5 resources with it and 155,492 without, where the buses of lanes 0 and 3 must
+  # cross lanes 1 and 2 (the shape-by-shape obstructions of the first pass gave 65,094). The top closes
+  # met1 to met4 over every lane with obstructions of its own (flow/top/routing.tcl), and sign-off's drc
+  # checks the merged layout.
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -64,7 +69,7 @@ if {$view eq "lef"} {
   }
   set strip_x0 [expr {[$die xMax] - round($pin_strip_depth * $dbu)}]
   set obstructions [list "  OBS"]
-  foreach layer {nwell pwell li1 met1 met2 met3 met4} {
+  foreach layer {nwell pwell li1 met1 met2 met3} {
     lappend obstructions "    LAYER $layer ;"
     if {$layer eq $pin_layer} {
       lappend obstructions [lef_rect [$die xMin] [$die yMin] $strip_x0 [$die yMax] $dbu]

@@ -32,38 +32,28 @@ repair_timing -setup -setup_margin $grt_setup_margin -sequence "unbuffer,sizeup,
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 # Buffers that repair puts on the wires across lanes 1 and 2 stand where no row is. Legalization moves
 # them to the nearest rows, up to a lane's width (1,772 sites) away.
-global_route -start_incremental
-detailed_placement -max_displacement {2000 400}
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt -allow_congestion
+# Cells that the flow itself adds or changes come inside the incremental session, so that the router
+# hears of their nets.
+proc reroute_repaired {report {changes {}}} {
+  global_route -start_incremental
+  uplevel #0 $changes
+  detailed_placement -max_displacement {2000 400}
+  global_route -end_incremental -congestion_report_file $report -allow_congestion
+}
+reroute_repaired $reports/grt_congestion_repair.rpt
+reroute_repaired $reports/grt_congestion_crossing.rpt strengthen_crossing_sinks
 
 # Antennas, with the diodes' supplies
-# On a net that crosses a lane on met5 into a lane's input, diodes cannot meet the side-area ratio, and the
-# repair keeps adding them beside the lane's pin, where the plain channel has no row, until legalization
-# fails. The diodes left outside the rows then come out again, and those nets stay in the antenna report.
-add_lane_gate_areas
-if {[catch {repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -allow_congestion} message]} {
-  puts "Antenna repair stopped: $message"
-  set rows [lmap row [$block getRows] { $row getBBox }]
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $diode_cell} continue
-    set box [$inst getBBox]
-    set in_row 0
-    foreach row $rows {
-      if {[$box xMin] >= [$row xMin] && [$box xMax] <= [$row xMax] && [$box yMin] >= [$row yMin] && [$box yMax] <= [$row yMax]} {
-        set in_row 1
-        break
-      }
-    }
-    if {!$in_row} {
-      odb::dbInst_destroy $inst
-      incr removed
-    }
-  }
-  puts "Antenna diodes outside the rows removed: $removed"
-  detailed_placement -max_displacement {2000 400}
-}
-global_connect
+repair_top_antennas $antenna_iterations
+
+# The diodes load the nets again: the lane had 265 pins over the slew limit after antenna repair, where
+# repair had left none (run lane-grt-5). A second electrical repair follows, the sinks of any new
+# buffer on a crossing net are made strong again, and antenna repair runs on the rerouted nets.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+reroute_repaired $reports/grt_congestion_repair2.rpt
+reroute_repaired $reports/grt_congestion_crossing2.rpt strengthen_crossing_sinks
+repair_top_antennas $antenna_iterations
 check_antennas -report_file $reports/grt_antenna.rpt
 check_placement -verbose
 

@@ -23,17 +23,19 @@ set congestion_iterations 50
 set grt_setup_margin 0.4
 
 # Antennas
-# The lane's abstract has no antenna values, so its input pins get a gate area that the repair can
-# work against. The SRAM's run-time LEF already has them.
+# The lane's abstract gives each signal pin the gate and diffusion areas on its net, and the SRAM's
+# run-time LEF has its own.
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_iterations 3
 set antenna_ratio_margin 30
-set macro_gate_area 0.06
 
 # Detailed routing
 # After its fourth pass the router spends about 7 minutes a pass on a few local knots, mostly on one
 # thread, so it stops after twelve and what is left is reported (run top-route-2).
 set route_end_iteration 12
+# Rounds of antenna repair on the detailed routes, each with a short incremental detailed route
+set route_antenna_rounds 2
+set route_repair_iteration 4
 
 # Fill, decaps first
 set fill_cells {
@@ -72,16 +74,95 @@ proc close_lane_interiors {} {
   puts "Closed $closed lane areas to top-level routing"
 }
 
-# Gate area on every input pin of the lane master that has none
-proc add_lane_gate_areas {} {
-  set layer [[[ord::get_db] getTech] findLayer $::lane_pin_layer]
-  set added 0
-  foreach mterm [[[ord::get_db] findMaster mpdtc_lane] getMTerms] {
-    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
-    if {[$mterm hasDefaultAntennaModel]} continue
-    $mterm createDefaultAntennaModel
-    [$mterm getDefaultAntennaModel] addGateAreaEntry $::macro_gate_area $layer
-    incr added
+# Sinks of the nets across the lanes
+# A net that crosses a lane runs on met5 for over 770 um, about 2,000 um2 of side area, and the kit's
+# side-area ratio allows that only over about 1 um2 of gate; diodes raise the allowed ratio too slowly
+# to make up for it. Global routing left 19 such nets over the limit into buffers and multiplexers in
+# the column and the west-end strip (run top-grt-10). Every cell input on a net with terminals on both
+# sides of a lane gets the 1.485 um2 gate of a buf_16: a buffer becomes a buf_16, and any other cell
+# gets a buf_16 ahead of it. Lane inputs carry a buf_16 of their own. Clock nets are left to the tree.
+proc strengthen_crossing_sinks {} {
+  set block [ord::get_db_block]
+  set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+  set lanes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "mpdtc_lane"} { lappend lanes [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]] }
   }
-  puts "Gate area $::macro_gate_area um2 on $added lane input pins"
+  set swapped 0
+  set inserted 0
+  set crossing 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set xs {}
+    set clock 0
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {[regexp {__clk(buf|dlybuf|inv)} [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getSigType] eq "CLOCK"} { set clock 1 }
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] { set box [$bpin getBBox]; lappend xs [expr {([$box xMin] + [$box xMax]) / 2}] }
+    }
+    if {$clock || [llength $xs] < 2} continue
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set crosses 0
+    foreach lane $lanes { if {$x0 < [lindex $lane 0] && $x1 > [lindex $lane 1]} { set crosses 1 } }
+    if {!$crosses} continue
+    incr crossing
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getName] eq $::diode_cell} continue
+      if {[regexp {__buf_16$} [$master getName]]} continue
+      if {[regexp {__buf_[0-9]+$} [$master getName]]} {
+        $inst swapMaster $buffer
+        incr swapped
+        continue
+      }
+      set receiver [odb::dbInst_create $block $buffer crossing_receiver_$inserted]
+      set location [$inst getLocation]
+      $receiver setLocation [lindex $location 0] [lindex $location 1]
+      $receiver setPlacementStatus PLACED
+      set sink_net [odb::dbNet_create $block crossing_receiver_net_$inserted]
+      $iterm disconnect
+      $iterm connect $sink_net
+      [$receiver findITerm A] connect $net
+      [$receiver findITerm X] connect $sink_net
+      incr inserted
+    }
+  }
+  global_connect
+  puts "Nets across a lane: $crossing; buffers made buf_16: $swapped; buf_16 put ahead of other cells: $inserted"
+}
+
+# Antenna repair, with the diodes' supplies
+# Where the diodes that repair adds find no row, beside a lane pin in the plain channel, legalization
+# fails; the diodes left outside the rows come out again, and those nets stay in the antenna report.
+proc repair_top_antennas {iterations} {
+  set block [ord::get_db_block]
+  if {[catch {repair_antennas $::diode_cell -iterations $iterations -ratio_margin $::antenna_ratio_margin -allow_congestion} message]} {
+    puts "Antenna repair stopped: $message"
+    set rows [lmap row [$block getRows] { $row getBBox }]
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $::diode_cell} continue
+      set box [$inst getBBox]
+      set in_row 0
+      foreach row $rows {
+        if {[$box xMin] >= [$row xMin] && [$box xMax] <= [$row xMax] && [$box yMin] >= [$row yMin] && [$box yMax] <= [$row yMax]} {
+          set in_row 1
+          break
+        }
+      }
+      if {!$in_row} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+    puts "Antenna diodes outside the rows removed: $removed"
+    detailed_placement -max_displacement {2000 400}
+  }
+  global_connect
 }
