@@ -33,9 +33,6 @@ set antenna_ratio_margin 30
 # After its fourth pass the router spends about 7 minutes a pass on a few local knots, mostly on one
 # thread, so it stops after twelve and what is left is reported (run top-route-2).
 set route_end_iteration 12
-# Rounds of antenna repair on the detailed routes, each with a short incremental detailed route
-set route_antenna_rounds 2
-set route_repair_iteration 4
 
 # Fill, decaps first
 set fill_cells {
