@@ -64,3 +64,10 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/mpdtc_lane $(BUILD)/mpdtc
+
+# Pictures of both routed layouts, for the run records
+.PHONY: layout-images
+layout-images: $(BUILD)/mpdtc_lane/6_final.gds $(BUILD)/mpdtc/6_final.gds
+	@mkdir -p $(BUILD)/images
+	$(PYTHON_EXE) flow/lib/layout_image.py $(BUILD)/mpdtc_lane/6_final.gds $(BUILD)/images/lane-layout.png 400 546
+	$(PYTHON_EXE) flow/lib/layout_image.py $(BUILD)/mpdtc/6_final.gds $(BUILD)/images/top-layout.png 800 200

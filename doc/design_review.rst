@@ -170,17 +170,20 @@ floorplan results are recorded in runs/.
    * - R20
      - The 16 um die margins north and south of the lanes were open to the top's router on met1
        to met4, so lane 0's clock went round lane 1 on met1 and met2 (2,200 um) and arrived
-       0.55 ns after lane 1's. With them closed, 120 nets cross lane 1 on met5, where the global
-       router sees about 1.15 tracks a tile, and it overflows by 12,691.
+       0.55 ns after lane 1's. With them closed, 120 nets cross lane 1 on met5, and global
+       routing overflowed by 12,691: the router closes met5 above a macro's met4 obstruction,
+       and the lane's pins at a 3.4 um pitch took every met5 track over the pin edge.
      - serious
-     - The lanes' routing obstructions reach the die's edges, and the top's met5 pairs moved to a
-       108.8 um pitch. The met5 overflow over lanes 1 and 2 is not fixed.
-     - runs top-grt-4 to top-grt-8 and top-route-3; open in the pending list
+     - The lanes' routing obstructions reach the die's edges. The lane's abstract leaves met4 out
+       (the top closes met1 to met4 over the lanes itself), and the lane's pins stand at a
+       6.8 um pitch on the top's met5 tracks. Global routing has no overflow.
+     - runs top-grt-4 to top-grt-10 (runs/top-routing-3.rst)
    * - R21
      - A lane input reached over about 850 um of met5 can not be protected by diodes: met5 is
        judged by side area, and one diode raises the allowed ratio only to 2,774 against gate
-       areas of 0.13 to 0.3 um2.
+       areas of 0.13 to 0.3 um2. The same holds for any small gate at the far end of a net
+       across a lane, in the column or the west-end strip.
      - serious
-     - None yet. The lane inputs need a gate of about 1 um2 at the pin (a buf_16 beside the
-       diode), or the top a driver near each lane pin.
-     - run top-grt-8; open in the pending list
+     - Every lane input drives a buf_16 (1.485 um2 of gate) beside its pin diode, and at the top
+       every cell input on a net across a lane is a buf_16 or has one ahead of it.
+     - runs lane-grt-6 and top-grt-11; sign-off's antenna check of both levels

@@ -640,9 +640,11 @@ pin. The kit judges met5 by side area, and one diode raises the allowed ratio on
 1.485 um2 of gate carries (ratio about 1,400), where the gates of 0.13 to 0.3 um2 behind the pins
 of the first pass could not (runs/top-routing-2.rst).
 
-The lane's abstract closes every lane layer up to met4 over the whole outline, met3 short of the
+The lane's abstract closes nwell, pwell and li1 to met3 over the whole outline, met3 short of the
 pin strip, whose closed parts between the windows it copies from the floorplan, and it writes the
-bank's met5 straps exactly. None of these shapes changes after the floorplan, so the abstract
+bank's met5 straps exactly. It leaves met4 out: the global router closes met5 above a macro's
+met4 obstruction, where the buses of lanes 0 and 3 must cross (runs/top-routing-3.rst), and the
+top closes met1 to met4 over every lane with obstructions of its own. None of these shapes changes after the floorplan, so the abstract
 written from the clock-tree database, on which the top is drawn, has the same shapes as the one
 written from the routed lane. It also gives every signal pin the gate and diffusion area of the
 cell pins on its net, since the abstract writer leaves antenna areas out.
@@ -663,7 +665,8 @@ from there: VPWR at 27.4 um and VGND at 34.2 um in each gap, 3.2 um wide. The to
 second of those places (a pair every 108.8 um), which leaves the buses that cross lanes 1 and 2
 28 of every 32 met5 tracks. The top's pairs pass over the bank clear of them, and the top's power script stops when a lane's met5 shape comes within the met5
 spacing of a top strap. Over the bank the top's buses lose four of the tracks between each pair,
-which they do not need there, since they cross north of the bank at the lanes' pin height.
+which they mostly do not need there: the lanes' pins reach down to 342 um, so only the four
+southernmost cross at the height of the bank's top straps (up to 363.8 um).
 Signal and clock routing stays on met1 to met4, and the specification's layer limit for the lanes
 applies to signals.
 

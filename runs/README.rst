@@ -306,6 +306,138 @@ A dash means the stage did not produce the figure.
      - 4,073
      - \-
      - \-
+   * - lane-place-5
+     - lane
+     - e21ed52
+     - placement
+     - -1.246 (scan_en paths; +0.741 with scan_en at 0)
+     - -133.2
+     - -0.046
+     - \-
+     - \-
+     - \-
+     - \-
+   * - lane-grt-5
+     - lane
+     - before e21ed52
+     - global route
+     - +0.282 (scan_en at 0)
+     - 0.0
+     - +0.090
+     - 0
+     - \-
+     - \-
+     - \-
+   * - lane-grt-6
+     - lane
+     - e21ed52
+     - global route
+     - +0.447 (scan_en at 0)
+     - 0.0
+     - +0.090
+     - 0
+     - \-
+     - 18,688 (with taps)
+     - \-
+   * - lane-route-4
+     - lane
+     - 17accff
+     - detailed route, stopped in its antenna pass
+     - \-
+     - \-
+     - \-
+     - 0
+     - 21 (before the antenna pass)
+     - \-
+     - \-
+   * - lane-route-5
+     - lane
+     - c426502
+     - GDS, sign-off
+     - +0.298 (sign-off)
+     - 0.0
+     - +0.117 (sign-off)
+     - 0
+     - 25
+     - \-
+     - 206,040 (sign-off)
+   * - top-place-4
+     - top
+     - e21ed52
+     - placement
+     - -0.039
+     - -0.052
+     - \- (before the tree)
+     - \-
+     - \-
+     - \-
+     - \-
+   * - top-grt-9
+     - top
+     - e21ed52
+     - global route
+     - +0.599
+     - 0.0
+     - +0.102
+     - 26,658
+     - \-
+     - \-
+     - \-
+   * - top-place-5
+     - top
+     - 17accff
+     - placement
+     - -0.039
+     - -0.052
+     - \- (before the tree)
+     - \-
+     - \-
+     - 19,309 (with taps 10,665)
+     - 164,976 (with taps)
+   * - top-grt-10
+     - top
+     - before 17accff
+     - global route
+     - +0.595
+     - 0.0
+     - +0.079
+     - 0
+     - \-
+     - \-
+     - \-
+   * - top-grt-11
+     - top
+     - 17accff
+     - global route
+     - +0.595
+     - 0.0
+     - +0.080
+     - 0
+     - \-
+     - \-
+     - \-
+   * - top-route-4
+     - top
+     - 17accff
+     - detailed route, stopped before its antenna pass
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - \-
+   * - top-route-5
+     - top
+     - c426502
+     - GDS, sign-off
+     - +0.047 (sign-off)
+     - 0.0
+     - +0.083 (sign-off)
+     - 0
+     - 95
+     - \-
+     - 167,530 (sign-off)
 
 Records
 -------
@@ -326,3 +458,10 @@ Records
   the antennas of the crossing nets (runs top-grt-4 to top-grt-8 and the top-route runs).
 - ``signoff-1.rst``: the first full sign-off of both levels (runs lane-route-3 and top-route-3),
   and flat timing across them.
+- ``lane-routing-3.rst``: the lane's pins on every second met5 track, its boundary buffers, the
+  second repair after antenna repair, and its detailed routing (runs lane-grt-5, lane-grt-6,
+  lane-route-4 and lane-route-5).
+- ``top-routing-3.rst``: the global router and the lane's met4 obstruction, the sinks of the nets
+  across the lanes, and the top's detailed routing (runs top-place-4 to top-route-5).
+- ``signoff-2.rst``: the second full sign-off of both levels (runs lane-route-5 and top-route-5),
+  flat timing and the project's own checks.

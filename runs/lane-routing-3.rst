@@ -49,3 +49,42 @@ threads, commit e21ed52)::
 No pin over its slew or capacitance limit, and no net over the antenna limit
 (``[INFO GRT-0012] Found 0 antenna violations.``). The first summary line is on the flow's own
 constraints, with ``scan_en`` free.
+
+Detailed route
+--------------
+
+Run lane-route-4 (8 threads, twelve passes) followed lane-grt-6 with fill placed afterwards, so
+that antenna repair could still add diodes on the detailed routes. Its violations fell as in
+lane-route-3: 19,797, 14,745, 13,657, 3,977, 1,500, 767, 304, 195, 164, 100, 37 and 21, again in
+one knot of cells around (470 to 500, 820 to 850) um, on met1. After the twelfth pass 128 nets
+(153 pins) were over the antenna limit, though global route had left none: the detailed router's
+detours went up to 5.2 times over the limit, 1.3 times at the median. Antenna repair put in 334
+diodes, and the second detailed route that was to connect them started again from every net:
+13,721 violations after its first pass. With four passes it would have ended near 4,000, so the
+run was stopped, and the flow went back to fill before detailed routing and no repair after it.
+The antenna nets of the detailed routes are reported (``route_antenna.rpt``).
+
+Run lane-route-5 (8 threads, commit c426502) is the same route with fill placed first and no
+repair after it. Its twelve passes went 19,723, 14,809, 13,705, 4,152, 1,398, 849, 635, 368, 253,
+211, 73, 45 and 25::
+
+    Viol/Layer        met1   met2   met4
+    Metal Spacing        1      1      0
+    Short               11      6      6
+
+The met1 and met2 markers lie in the same knot as before; the six met4 shorts join VGND and two
+signals at the datapath's edge just north of the bank (y 409.4 um). Total wire length was
+1,264,018 um. 151 nets are over the antenna limit on the detailed routes.
+
+On extracted parasitics the final stage gives, at the slow corner with ``scan_en`` at 0,
++0.298 ns setup, and +0.116 ns hold at the fast corner; the clock reaches the registers after
+3.372 ns at the slow corner, all within 0.420 ns of the mean (``make floorplan-figures``). The
+abstract and the timing views of the routed lane were written, and the abstract is the same file,
+byte for byte, as the one written from the clock-tree database on which the top was drawn.
+
+.. image:: lane-route-5.png
+   :width: 300
+
+The routed lane (``make layout-images``): met1 blue, met2 red, met3 green, met4 ochre, met5
+violet. The bank in the south-west corner with its met5 supply straps, the datapath north of it,
+the empty pocket east of the bank with the pin wires of the southern pins crossing it.

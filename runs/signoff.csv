@@ -2,31 +2,31 @@ name,figure,value
 mpdtc,bench_candidate_interval_cycles,12
 mpdtc,bench_sample_latency_cycles,1130
 mpdtc,bench_samples,22
-mpdtc,cell_area_um2,174714
+mpdtc,cell_area_um2,167534
 mpdtc,core_area_um2,4.56289e+06
 mpdtc,die_area_um2,4.73704e+06
 mpdtc,excepted_endpoints,6
 mpdtc,exceptions,6
-mpdtc,hold_slack_ns,0.069337
+mpdtc,hold_slack_ns,0.083042
 mpdtc,max_delays_ns,5
 mpdtc,period_ns,12.5
-mpdtc,power_mw,25.1896
-mpdtc,setup_slack_ns,-0.142908
+mpdtc,power_mw,24.7724
+mpdtc,setup_slack_ns,0.047296
 mpdtc,synth_cells,18581
 mpdtc,timed_endpoints,11195
-mpdtc,wire_length_um,1.3996e+06
+mpdtc,wire_length_um,1.16897e+06
 mpdtc_lane,bench_candidate_interval_cycles,12
 mpdtc_lane,bench_sample_latency_cycles,1130
 mpdtc_lane,bench_samples,22
-mpdtc_lane,cell_area_um2,201302
+mpdtc_lane,cell_area_um2,206039
 mpdtc_lane,core_area_um2,777371
 mpdtc_lane,die_area_um2,815097
 mpdtc_lane,excepted_endpoints,0
 mpdtc_lane,exceptions,2
-mpdtc_lane,hold_slack_ns,0.117709
+mpdtc_lane,hold_slack_ns,0.11677
 mpdtc_lane,period_ns,12.5
-mpdtc_lane,power_mw,17.3414
-mpdtc_lane,setup_slack_ns,-0.01849
+mpdtc_lane,power_mw,17.3174
+mpdtc_lane,setup_slack_ns,0.29795
 mpdtc_lane,synth_cells,15743
 mpdtc_lane,timed_endpoints,14974
-mpdtc_lane,wire_length_um,1.2525e+06
+mpdtc_lane,wire_length_um,1.26402e+06
