@@ -62,3 +62,8 @@ max = 1950
 [[goal]]
 figure = "bench_candidate_interval_cycles"
 max = 12
+
+# Outline at 45% utilization of the middle column, 4,353.90 x 1,088.00 um at RTL freeze, with 1% for row and site rounding
+[[goal]]
+figure = "die_area_um2"
+max = 4785000

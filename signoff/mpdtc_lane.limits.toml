@@ -28,3 +28,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.375]
+
+# Outline at 50% utilization, 772.34 x 1,055.36 um at RTL freeze, with 1% for row and site rounding
+[[goal]]
+figure = "die_area_um2"
+max = 824000
