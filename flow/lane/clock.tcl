@@ -84,3 +84,101 @@ proc report_clock_tree {file} {
   close $report
   puts [read [set handle [open $file]]][close $handle]
 }
+
+# Clock nets below a set of tree buffers whose loads are registers alone, with each one's driver
+proc leaf_clock_nets {buffers} {
+  set leaves {}
+  set pending $buffers
+  while {[llength $pending]} {
+    set buffer [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set net [[$buffer findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set below {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {__clkbuf_} [[[$iterm getInst] getMaster] getName]]} { lappend below [$iterm getInst] }
+    }
+    if {[llength $below]} {
+      lappend pending {*}$below
+    } else {
+      lappend leaves [list $net $buffer]
+    }
+  }
+  return $leaves
+}
+
+# The tree builder leaves a few registers on a branch net, among the next level's buffers, where they
+# arrive up to 0.4 ns early and see the slew of a net loaded by a dozen clkbuf_16 (228 ps at tt, run
+# lane-route-5). Each moves to the nearest leaf net below its own branch, so it stays behind its gate.
+proc move_branch_registers {block} {
+  set moved 0
+  foreach net [$block getNets] {
+    set buffers {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {__clkbuf_} [$master getName]]} {
+        lappend buffers [$iterm getInst]
+      } elseif {[$master isSequential] && ![regexp {dlclkp} [$master getName]] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend registers $iterm
+      }
+    }
+    if {![llength $buffers] || ![llength $registers]} continue
+    set leaves [leaf_clock_nets $buffers]
+    foreach iterm $registers {
+      set cell [[$iterm getInst] getBBox]
+      set best_distance inf
+      foreach leaf $leaves {
+        lassign $leaf leaf_net driver
+        set box [$driver getBBox]
+        set distance [expr {abs([$box xMin] - [$cell xMin]) + abs([$box yMin] - [$cell yMin])}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best_net $leaf_net
+        }
+      }
+      $iterm disconnect
+      $iterm connect $best_net
+      puts "Clock pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moves from [$net getName] to [$best_net getName]"
+      incr moved
+    }
+  }
+  puts "Registers moved from branch nets to leaf nets: $moved"
+}
+
+# Registers by clock branch: the gate or free root behind them, their tree levels and arrivals at the slow corner
+proc report_clock_branches {file} {
+  set branches [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [regexp {dlclkp} [$master getName]]} continue
+    set levels 0
+    set root "clk"
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach candidate [$net getITerms] { if {[$candidate isOutputSignal]} { set driver $candidate } }
+      if {$driver eq ""} break
+      set cell [[$driver getInst] getMaster]
+      if {[regexp {dlclkp} [$cell getName]] && $root eq "clk"} { set root [[$driver getInst] getName] }
+      incr levels
+      set net [[[$driver getInst] findITerm [expr {[regexp {dlclkp} [$cell getName]] ? "CLK" : "A"}]] getNet]
+    }
+    set arrival [expr {[get_property $pin arrival_max_rise] * 1.0}]
+    dict lappend branches $root [list $levels $arrival]
+  }
+  set report [open $file w]
+  puts $report "branch                                      registers  levels  min_ns  mean_ns  max_ns"
+  dict for {root entries} $branches {
+    set levels [lsort -integer -unique [lmap entry $entries { lindex $entry 0 }]]
+    set arrivals [lsort -real [lmap entry $entries { lindex $entry 1 }]]
+    set sum 0.0
+    foreach arrival $arrivals { set sum [expr {$sum + $arrival}] }
+    puts $report [format "%-42s  %9d  %6s  %6.3f  %7.3f  %6.3f" $root [llength $arrivals] [join $levels ,] \
+      [lindex $arrivals 0] [expr {$sum / [llength $arrivals]}] [lindex $arrivals end]]
+  }
+  close $report
+  puts [read [set handle [open $file]]][close $handle]
+}

@@ -31,6 +31,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_sink_cluster_diameter -balance_levels -dont_use_dummy_load
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+move_branch_registers [ord::get_db_block]
 
 # SRAM clock pin onto the ungated leaf that clocks the register nearest to it
 set leaf [nearest_ungated_leaf [ord::get_db_block] $clock_port [$sram_clock getBBox]]
@@ -58,6 +59,7 @@ estimate_parasitics -placement
 report_stage $reports cts
 report_functional_setup $reports cts
 report_clock_tree $reports/cts_clock.txt
+report_clock_branches $reports/cts_clock_branches.txt
 report_design_area
 
 save_stage $lane_dir/4_cts.odb

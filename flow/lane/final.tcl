@@ -30,6 +30,6 @@ read_constraints $flow_sdc
 report_stage $reports final
 report_functional_setup $reports final
 report_clock_tree $reports/final_clock.txt
+report_clock_branches $reports/final_clock_branches.txt
 check_antennas -report_file $reports/final_antenna.rpt
-report_design_area
-report_design_area > $reports/final_area.txt
+tee -file $reports/final_area.txt {report_design_area}

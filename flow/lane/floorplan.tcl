@@ -128,21 +128,42 @@ foreach group $pin_groups {
 set pin_count [llength [concat {*}$ordered_pins]]
 if {$pin_count != [llength [get_ports *]]} { error "pin groups hold $pin_count of [llength [get_ports *]] ports" }
 
-set span [expr {($pin_count - [llength $ordered_pins]) * $pin_pitch + ([llength $ordered_pins] - 1) * $pin_group_gap}]
-# Pins from the core's north edge down, the first on a met5 track of the top; pitch and gaps are whole
-# tracks. The southern few stand beside the empty pocket and reach their buffers over it.
+# The top's met5 supply pairs run over every lane. A crossing net whose pin lies under a pair would have
+# to change tracks over lanes 1 and 2, where met4 is closed, so no pin takes a track that a met5 wire of
+# minimum width could not use beside a pair (run top-route-5). The pair rows come from the top's grid, in
+# the lane's coordinates: the lane stands on the top's core edge.
+source flow/top/grid.tcl
+set met5 [[[ord::get_db] getTech] findLayer met5]
+set met5_clearance [expr {([$met5 getWidth] / 2.0 + [$met5 getSpacing]) / $dbu}]
+set pair_y0 [expr {$met5_offset - $met5_width / 2}]
+set pair_height [expr {2 * $met5_width + $met5_spacing}]
+proc under_pair {y} {
+  set phase [expr {fmod($y - $::pair_y0, $::met5_pitch)}]
+  if {$phase < 0} { set phase [expr {$phase + $::met5_pitch}] }
+  return [expr {$phase < $::pair_height + $::met5_clearance || $phase > $::met5_pitch - $::met5_clearance}]
+}
+
+# Pins from the core's north edge down, each on a met5 track of the top that no pair covers. Pins stand at
+# least the pitch apart, so a free track lies between any two, and groups follow at the group gap.
 set pin_y [expr {$die_height - $margin_y}]
 set pin_y [expr {$pin_track_offset + floor(($pin_y - $pin_track_offset) / $pin_track_pitch) * $pin_track_pitch}]
 set pin_ys {}
+set skipped 0
 foreach names $ordered_pins {
   foreach name $names {
+    while {[under_pair $pin_y]} {
+      set pin_y [expr {$pin_y - $pin_track_pitch}]
+      incr skipped
+    }
     place_pin -pin_name $name -layer $pin_layer -location [list $die_width $pin_y] -pin_size {1.0 0.3} -force_to_die_boundary
     lappend pin_ys $pin_y
     set pin_y [expr {$pin_y - $pin_pitch}]
   }
   set pin_y [expr {$pin_y + $pin_pitch - $pin_group_gap}]
 }
-puts [format "Pins: %d from %.2f to %.2f um on the east edge" [llength $pin_ys] [lindex $pin_ys end] [lindex $pin_ys 0]]
+if {[lindex $pin_ys end] < $margin_y} { error "the pins run below the core's south edge" }
+puts [format "Pins: %d from %.2f to %.2f um on the east edge, %d tracks under the top's met5 pairs skipped" \
+  [llength $pin_ys] [lindex $pin_ys end] [lindex $pin_ys 0] $skipped]
 
 # The pin strip on met3 is closed between the pins' windows.
 set met3 [[[ord::get_db] getTech] findLayer $pin_layer]

@@ -2,13 +2,12 @@
 
 LANE_DIR ?= $(BUILD)/mpdtc_lane
 MULTIPLIERS ?= 4
-LANE_ABC_DELAY_PS ?= 9000
 LANE_CPUS ?= $(CPUS)
 LANE_RTL ?= $(sort $(wildcard rtl/mpdtc_lane*.sv)) $(wildcard rtl/mpdtc_mult.sv rtl/mpdtc_divider.sv rtl/mpdtc_sram.sv rtl/mpdtc_clock_gate.sv)
 LANE_SDC_FILES := flow/lane/lane.sdc constraints/mpdtc_lane.interface.sdc
 LANE_LIB_TCL := flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/checks.tcl
 
-LANE_ENV = LANE_DIR=$(LANE_DIR) MULTIPLIERS=$(MULTIPLIERS) ABC_DELAY_PS=$(LANE_ABC_DELAY_PS) LANE_RTL="$(LANE_RTL)" TMPDIR=/tmp
+LANE_ENV = LANE_DIR=$(LANE_DIR) MULTIPLIERS=$(MULTIPLIERS) LANE_RTL="$(LANE_RTL)" TMPDIR=/tmp
 LANE_OPENROAD = $(LANE_ENV) taskset -c $(LANE_CPUS) openroad -no_init -exit -threads $(THREADS)
 
 # Runs a lane stage script with its log, and shows the log's end when it fails
@@ -35,7 +34,7 @@ lane-ci: lane-check floorplan-check
 
 # Synthesis
 $(LANE_DIR)/1_synth.hash: $(LANE_RTL) flow/lane/synth.tcl $(SRAM_LIB) FORCE
-	$(call stamp,$(MULTIPLIERS) $(LANE_ABC_DELAY_PS) $(DONT_USE_CELLS) $(LIB_SLOW))
+	$(call stamp,$(MULTIPLIERS) $(DONT_USE_CELLS) $(LIB_SLOW))
 $(LANE_DIR)/1_synth.v: $(LANE_DIR)/1_synth.hash
 	$(call lane_run,1_synth,$(LANE_ENV) yosys -c flow/lane/synth.tcl)
 	@grep -E "cells$$|Chip area" $(LANE_DIR)/reports/synth_stat.txt
@@ -47,7 +46,7 @@ lane-counts:
 	cat $(LANE_DIR)/cell_counts.txt
 
 # Floorplan, power grid and scan replacement
-LANE_FLOORPLAN_SCRIPTS := flow/lane/setup.tcl flow/lane/floorplan.tcl flow/lane/pdn.tcl $(LANE_LIB_TCL)
+LANE_FLOORPLAN_SCRIPTS := flow/lane/setup.tcl flow/lane/floorplan.tcl flow/lane/pdn.tcl flow/top/grid.tcl $(LANE_LIB_TCL)
 $(LANE_DIR)/2_floorplan.hash: $(LANE_DIR)/1_synth.v $(SRAM_LEF) $(LANE_FLOORPLAN_SCRIPTS) $(LANE_SDC_FILES) FORCE
 	$(call stamp,$(TECH_LEF) $(SC_LEF))
 $(LANE_DIR)/2_floorplan.odb: $(LANE_DIR)/2_floorplan.hash
@@ -88,11 +87,18 @@ $(LANE_DIR)/5_1_grt.odb: $(LANE_DIR)/5_1_grt.hash
 	@cat $(LANE_DIR)/reports/grt_summary.txt
 
 # Detailed routing
-$(LANE_DIR)/5_route.hash: $(LANE_DIR)/5_1_grt.odb flow/lane/route.tcl $(LANE_ROUTE_SCRIPTS) FORCE
+$(LANE_DIR)/5_2_route.hash: $(LANE_DIR)/5_1_grt.odb flow/lane/route.tcl $(LANE_ROUTE_SCRIPTS) FORCE
 	$(call stamp,$(TECH_LEF))
+$(LANE_DIR)/5_2_route.odb: $(LANE_DIR)/5_2_route.hash
+	$(call lane_run,5_2_route,$(LANE_OPENROAD) flow/lane/route.tcl)
+	@grep -E "DRT-0199|ANT-0002|violations" $(LANE_DIR)/logs/5_2_route.log | tail -3
+
+# Antenna and electrical repair rounds on the detailed routes
+$(LANE_DIR)/5_route.hash: $(LANE_DIR)/5_2_route.odb flow/lane/route_repair.tcl flow/lib/reroute.tcl $(LANE_ROUTE_SCRIPTS) $(LANE_SDC_FILES) FORCE
+	$(call stamp,$(LIB_SLOW) $(LIB_FAST))
 $(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_route.hash
-	$(call lane_run,5_route,$(LANE_OPENROAD) flow/lane/route.tcl)
-	@grep -E "DRT-0199|ANT-0002|violations" $(LANE_DIR)/logs/5_route.log | tail -3
+	$(call lane_run,5_route,$(LANE_OPENROAD) flow/lane/route_repair.tcl)
+	@grep -E "^Repair round|ANT-0002" $(LANE_DIR)/logs/5_route.log | tail -8
 
 # Fill, final database with its DEF, netlist and parasitics, and extracted timing
 LANE_FINAL := $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.v \

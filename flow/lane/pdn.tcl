@@ -28,6 +28,22 @@ add_pdn_stripe -grid straps -layer met3 -width $strap_width -spacing [expr {$row
 add_pdn_connect -grid straps -layers {met3 met4}
 pdngen
 
+# The second pass also joins the met3 and met4 sides of the SRAM's own rings, with via3 arrays whose cuts
+# overlap the macro's own corner vias (via3.1 and via3.2 in the merged layout, run top-route-5). The
+# rings' sides are joined inside the macro, so every supply via wholly inside it goes.
+set bank [$sram getBBox]
+set inside {}
+foreach net {VPWR VGND} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] && [$box xMin] >= [$bank xMin] && [$box xMax] <= [$bank xMax] &&
+          [$box yMin] >= [$bank yMin] && [$box yMax] <= [$bank yMax]} { lappend inside $box }
+    }
+  }
+}
+foreach box $inside { odb::dbSBox_destroy $box }
+puts "Supply vias inside [$sram getName] removed: [llength $inside]"
+
 # SRAM supply
 # The SRAM's LEF seals its met3 and met4 behind obstructions 0.62 um inside every edge, so its ring is reached
 # only from met5, onto the ring's met4 sides, which run north-south in this orientation. The met5 straps lie
@@ -84,3 +100,28 @@ proc sram_supply_straps {sram pin net_name offset reach} {
 
 sram_supply_straps $sram vccd1 VPWR $sram_strap_power_offset 2
 sram_supply_straps $sram vssd1 VGND $sram_strap_ground_offset 2
+
+# Keep-out at the straps' south ends
+# The met4 straps end at the bank's keep-out, below the first row's rail and its via stack. The detailed
+# router left met4 shorts against three of those ends (x 201.2, 282.8 and 364.4 um, y 409.4 um, run
+# lane-route-5), so met4 below each end and beside it along the first row is closed to signal wires.
+set bank_top [[$sram getBBox] yMax]
+set end_reach [expr {round(($sram_halo + $row_height) * $dbu)}]
+set end_clearance [expr {round(0.46 * $dbu)}]
+set met4 [[[ord::get_db] getTech] findLayer met4]
+set strap_ends 0
+foreach net {VPWR VGND} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "met4"} continue
+      if {[$box yMin] < $bank_top || [$box yMin] > $bank_top + $end_reach} continue
+      set y_end [expr {[$box yMin] + round($row_height * $dbu)}]
+      odb::dbObstruction_create $block $met4 [expr {[$box xMin] - $end_clearance}] $bank_top \
+        [expr {[$box xMax] + $end_clearance}] [$box yMin]
+      odb::dbObstruction_create $block $met4 [expr {[$box xMin] - $end_clearance}] [$box yMin] [$box xMin] $y_end
+      odb::dbObstruction_create $block $met4 [$box xMax] [$box yMin] [expr {[$box xMax] + $end_clearance}] $y_end
+      incr strap_ends
+    }
+  }
+}
+puts "Strap ends over the bank's keep-out: $strap_ends closed on met4"

@@ -37,6 +37,68 @@ foreach bterm [$block getBTerms] {
 }
 puts "Boundary buffers: [llength $boundary_cells]; inputs that drive nothing: [llength $unused] ([join $unused])"
 
+# Scan-enable tree
+# Left to repair, the enable's 2,600 loads came out as 24 nets of 70 to 133 loads, each spread over about
+# 200 x 200 um and overlapping five or six others. Their wires crossed the knot of cells that the detailed
+# router never cleared (run lane-route-5). Loads are split by location into clusters, each driven by a leaf
+# buffer at its centre, and the leaves into groups under a branch buffer, which the boundary buffer drives.
+set scan_enable_leaf_loads 24
+set scan_enable_branch_leaves 8
+set scan_enable_leaf sky130_fd_sc_hd__buf_4
+set scan_enable_branch sky130_fd_sc_hd__buf_8
+
+proc bisect_points {points size} {
+  if {[llength $points] <= $size} { return [list $points] }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  return [concat [bisect_points [lrange $points 0 [expr {$half - 1}]] $size] [bisect_points [lrange $points $half end] $size]]
+}
+
+# One buffer for each cluster of loads, at the cluster's centre; returns the buffers' input pins as points
+proc drive_clusters {block points size master_name prefix} {
+  set master [[ord::get_db] findMaster $master_name]
+  set inputs {}
+  set index 0
+  foreach cluster [bisect_points $points $size] {
+    set x [expr {round([tcl::mathfunc::double [expr [join [lmap point $cluster { lindex $point 0 }] +]]] / [llength $cluster])}]
+    set y [expr {round([tcl::mathfunc::double [expr [join [lmap point $cluster { lindex $point 1 }] +]]] / [llength $cluster])}]
+    set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${prefix}_$index]
+    foreach point $cluster {
+      set iterm [lindex $point 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm X] connect $net
+    lappend inputs [list $x $y [$buffer findITerm A]]
+    incr index
+  }
+  return $inputs
+}
+
+set block [ord::get_db_block]
+set scan_enable_pin_net [[$block findBTerm scan_en] getNet]
+set scan_enable_root [lindex [lmap iterm [$scan_enable_pin_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] ne $boundary_buffer} continue
+  $iterm getInst
+}] 0]
+set scan_enable_net [[$scan_enable_root findITerm X] getNet]
+set loads {}
+foreach iterm [$scan_enable_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set box [[$iterm getInst] getBBox]
+  lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+}
+set leaves [drive_clusters $block $loads $scan_enable_leaf_loads $scan_enable_leaf scan_enable_leaf]
+set branches [drive_clusters $block $leaves $scan_enable_branch_leaves $scan_enable_branch scan_enable_branch]
+foreach branch $branches { [lindex $branch 2] connect $scan_enable_net }
+puts "Scan-enable tree: [llength $loads] loads, [llength $leaves] leaf buffers, [llength $branches] branch buffers"
+
 repair_design
 
 # Antenna diodes at the input pins
@@ -67,8 +129,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage $reports place
-report_design_area
-report_design_area > $reports/place_area.txt
+tee -file $reports/place_area.txt {report_design_area}
 
 # Placement picture, drawn by KLayout from boxes in um (taps left out)
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]

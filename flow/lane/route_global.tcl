@@ -33,10 +33,13 @@ proc reroute_repaired {report} {
   global_route -end_incremental -congestion_report_file $report -allow_congestion
 }
 
-# Antenna repair, with the diodes' supplies
+# Antenna repair with diodes alone, and the diodes' supplies
+# Jumpers change layers in the global routes, which the detailed router need not follow: with 327 jumpers
+# at global route, 151 nets broke the rule after detailed routing where global routing had left none
+# (run lane-route-5).
 proc repair_lane_antennas {} {
   set_boundary_dont_touch 0
-  repair_antennas $::diode_cell -iterations $::antenna_iterations -ratio_margin $::antenna_ratio_margin -allow_congestion
+  repair_antennas $::diode_cell -diode_only -iterations $::antenna_iterations -ratio_margin $::antenna_ratio_margin -allow_congestion
   set_boundary_dont_touch 1
   global_connect
 }
@@ -45,16 +48,18 @@ proc repair_lane_antennas {} {
 # With no margin, 1,253 pins at the slow corner were over the 1.5 ns slew limit after detailed routing,
 # whose detours and extracted parasitics add to the global route's estimate (run lane-route-3).
 repair_design -slew_margin 20 -cap_margin 20
-repair_setup_functional $setup_margin
+repair_setup_functional $grt_setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 reroute_repaired $reports/grt_congestion_repair.rpt
 repair_lane_antennas
 
-# The jumpers and diodes of antenna repair lengthen and load the nets again: 265 pins were over the slew
-# limit after it, where repair had left none (run lane-grt-5). A second electrical repair follows, then
-# antenna repair again on the nets that it rerouted.
+# The diodes of antenna repair load the nets again: 265 pins were over the slew limit after it, where
+# repair had left none (run lane-grt-5), and 1,600 diodes took setup from +0.078 to -0.191 ns (run
+# lane-grt-7). A second electrical and setup repair follows, then antenna repair again on the nets that
+# it rerouted.
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
+repair_setup_functional $grt_setup_margin
 reroute_repaired $reports/grt_congestion_repair2.rpt
 repair_lane_antennas
 check_antennas -report_file $reports/grt_antenna.rpt

@@ -7,15 +7,21 @@
 set layer_adjustments {met1 0.3 met2 0.1 met3 0.1 met4 0.1}
 set congestion_iterations 15
 
+# Setup repair on global routes works to a margin that covers the detailed routes' detours and extraction:
+# setup fell by 0.15 ns from global route to the extracted routes (runs lane-grt-6 and lane-route-5).
+set grt_setup_margin 0.2
+
 # Antennas
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_ratio_margin 30
 
-# Detailed routing
-# After its fourth pass the router spends about 7 minutes a pass on a few local knots, mostly on one
-# thread, so it stops after twelve and what is left is reported (run lane-route-2).
-set route_end_iteration 12
+# Detailed routing, to the router's own end
+set route_end_iteration 64
+
+# Repair rounds on the detailed routes, and the margin of their electrical repair on extracted parasitics
+set route_repair_rounds 3
+set route_repair_margin 10
 
 # Fill, decaps first
 set fill_cells {

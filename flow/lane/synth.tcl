@@ -33,7 +33,7 @@ set fh [open $constr w]
 puts $fh "set_driving_cell sky130_fd_sc_hd__inv_2"
 puts $fh "set_load 0.01"
 close $fh
-abc -script flow/lib/abc_nf.script -D $::env(ABC_DELAY_PS) -constr $constr {*}$dont_use -liberty $liberty
+abc -script flow/lib/abc_nf.script -constr $constr {*}$dont_use -liberty $liberty
 
 # Constants and clean-up
 hilomap -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO

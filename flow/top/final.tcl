@@ -41,5 +41,4 @@ read_constraints $flow_sdc
 report_stage $reports final
 report_clock_tree $reports/final_clock.txt
 check_antennas -report_file $reports/final_antenna.rpt
-report_design_area
-report_design_area > $reports/final_area.txt
+tee -file $reports/final_area.txt {report_design_area}

@@ -63,7 +63,7 @@ puts [format "Cell area %.0f um2 after scan, middle column %.2f um by area, %.2f
 # the SRAMs' north edges lie 0.18 um below a boundary of the 6.9 um global-routing tiles, so no tile
 # above them is left half blocked.
 set core_x0 [expr {33 * $site_width}]
-set core_y0 [expr {6 * $row_height}]
+set core_y0 [expr {$core_margin_rows * $row_height}]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $lane_height}]
 set die_x1 [expr {$core_x1 + $core_x0}]

@@ -47,10 +47,12 @@ reroute_repaired $reports/grt_congestion_crossing.rpt strengthen_crossing_sinks
 repair_top_antennas $antenna_iterations
 
 # The diodes load the nets again: the lane had 265 pins over the slew limit after antenna repair, where
-# repair had left none (run lane-grt-5). A second electrical repair follows, the sinks of any new
-# buffer on a crossing net are made strong again, and antenna repair runs on the rerouted nets.
+# repair had left none (run lane-grt-5), and its setup fell by 0.27 ns (run lane-grt-7). A second
+# electrical and setup repair follows, the sinks of any new buffer on a crossing net are made strong
+# again, and antenna repair runs on the rerouted nets.
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $grt_setup_margin -sequence "unbuffer,sizeup,swap,buffer"
 reroute_repaired $reports/grt_congestion_repair2.rpt
 reroute_repaired $reports/grt_congestion_crossing2.rpt strengthen_crossing_sinks
 repair_top_antennas $antenna_iterations

@@ -29,10 +29,12 @@ set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_iterations 3
 set antenna_ratio_margin 30
 
-# Detailed routing
-# After its fourth pass the router spends about 7 minutes a pass on a few local knots, mostly on one
-# thread, so it stops after twelve and what is left is reported (run top-route-2).
-set route_end_iteration 12
+# Detailed routing, to the router's own end
+set route_end_iteration 64
+
+# Repair rounds on the detailed routes, and the margin of their electrical repair on extracted parasitics
+set route_repair_rounds 3
+set route_repair_margin 10
 
 # Fill, decaps first
 set fill_cells {
@@ -139,7 +141,7 @@ proc strengthen_crossing_sinks {} {
 # fails; the diodes left outside the rows come out again, and those nets stay in the antenna report.
 proc repair_top_antennas {iterations} {
   set block [ord::get_db_block]
-  if {[catch {repair_antennas $::diode_cell -iterations $iterations -ratio_margin $::antenna_ratio_margin -allow_congestion} message]} {
+  if {[catch {repair_antennas $::diode_cell -diode_only -iterations $iterations -ratio_margin $::antenna_ratio_margin -allow_congestion} message]} {
     puts "Antenna repair stopped: $message"
     set rows [lmap row [$block getRows] { $row getBBox }]
     set removed 0

@@ -28,14 +28,8 @@ set north_pin_pitch 6.9
 set south_pin_pitch 4.6
 set west_pin_pitch 4.08
 
-# Power grid
-# met5 pairs every 32 tracks across the whole strip, met4 straps in the middle column and the port strip.
-# Over lanes 1 and 2 met5 is the only layer for the buses of lanes 0 and 3 and the west-end pins, and with
-# a pair every 16 tracks global routing overflowed there by 7,449 (run top-grt-5).
-set met5_width 3.2
-set met5_spacing 3.6
-set met5_pitch 108.8
-set met5_offset 1.8
+# Power grid, met4 straps in the middle column and the port strip
+source flow/top/grid.tcl
 set met4_width 1.6
 set met4_pitch 27.14
 

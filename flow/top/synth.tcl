@@ -38,7 +38,7 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell sky130_fd_sc_hd__inv_2"
 puts $handle "set_load 0.01"
 close $handle
-abc -script flow/lib/abc_delay.script -D $::env(ABC_DELAY_PS) -constr $constraints {*}$dont_use -liberty $liberty
+abc -script flow/lib/abc_delay.script -constr $constraints {*}$dont_use -liberty $liberty
 
 # Constants and clean-up
 hilomap -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO

@@ -5,7 +5,6 @@ TOP_RTL ?= $(sort $(wildcard rtl/*.sv))
 TOP_CPUS ?= $(CPUS)
 TOP_SDC := flow/top/flow.sdc
 TOP_SDC_FILES := $(TOP_SDC) constraints/mpdtc.func.sdc
-TOP_ABC_DELAY_PS := 10000
 
 # Enable flops have no scan twin that the scan replacement knows, so synthesis may not use them.
 TOP_DONT_USE := $(DONT_USE_CELLS) sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
@@ -17,7 +16,7 @@ TOP_LANE_LIB_SLOW ?= $(BUILD)/mpdtc_lane/mpdtc_lane_slow.lib
 TOP_LANE_LIB_FAST ?= $(BUILD)/mpdtc_lane/mpdtc_lane_fast.lib
 TOP_LANE_VIEWS = $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST)
 
-TOP_ENV = TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) TOP_RTL="$(TOP_RTL)" ABC_DELAY_PS=$(TOP_ABC_DELAY_PS) TMPDIR=/tmp \
+TOP_ENV = TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) TOP_RTL="$(TOP_RTL)" TMPDIR=/tmp \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
   LANE_LEF=$(TOP_LANE_LEF) LANE_LIB_SLOW=$(TOP_LANE_LIB_SLOW) LANE_LIB_FAST=$(TOP_LANE_LIB_FAST)
 TOP_OPENROAD = $(TOP_ENV) taskset -c $(TOP_CPUS) openroad -no_init -exit
@@ -42,7 +41,7 @@ top-gds: $(TOP_DIR)/6_final.gds
 
 # Synthesis
 $(TOP_DIR)/1_synth.hash: $(TOP_RTL) flow/top/synth.tcl flow/lib/abc_delay.script $(SRAM_LIB) FORCE
-	$(call stamp,$(TOP_ABC_DELAY_PS) $(LIB_SLOW) $(TOP_DONT_USE))
+	$(call stamp,$(LIB_SLOW) $(TOP_DONT_USE))
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/1_synth.hash
 	$(call top_run,1_synth,$(TOP_ENV) yosys -c flow/top/synth.tcl)
 	@grep -E "cells$$|Chip area" $(TOP_DIR)/reports/synth_stat.txt
@@ -85,11 +84,18 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.hash
 	@cat $(TOP_DIR)/reports/grt_summary.txt $(TOP_DIR)/reports/grt_clock.txt
 
 # Detailed routing
-$(TOP_DIR)/5_route.hash: $(TOP_DIR)/5_1_grt.odb flow/top/route.tcl $(TOP_ROUTE_INPUTS) FORCE
+$(TOP_DIR)/5_2_route.hash: $(TOP_DIR)/5_1_grt.odb flow/top/route.tcl $(TOP_ROUTE_INPUTS) FORCE
 	$(call stamp,$(TECH_LEF))
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_2_route.hash
+	$(call top_run,5_2_route,$(TOP_OPENROAD) flow/top/route.tcl)
+	@grep -E "DRT-0199|ANT-0002|violations" $(TOP_DIR)/logs/5_2_route.log | tail -3
+
+# Antenna and electrical repair rounds on the detailed routes
+$(TOP_DIR)/5_route.hash: $(TOP_DIR)/5_2_route.odb flow/top/route_repair.tcl flow/lib/reroute.tcl $(TOP_ROUTE_INPUTS) FORCE
+	$(call stamp,$(LIB_SLOW) $(LIB_FAST))
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.hash
-	$(call top_run,5_route,$(TOP_OPENROAD) flow/top/route.tcl)
-	@grep -E "DRT-0199|ANT-0002|violations" $(TOP_DIR)/logs/5_route.log | tail -3
+	$(call top_run,5_route,$(TOP_OPENROAD) flow/top/route_repair.tcl)
+	@grep -E "^Repair round|ANT-0002" $(TOP_DIR)/logs/5_route.log | tail -8
 
 # Fill, final database with its DEF, netlist and parasitics, and extracted timing
 TOP_FINAL := $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v \

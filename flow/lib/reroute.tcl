@@ -1,0 +1,120 @@
+# Repair rounds on a routed database: what an edit changed, locked placement and rerouting of the changed nets
+
+# Every cell's master and place, and every net's pins
+proc placement_snapshot {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+  }
+  return [list $cells $nets]
+}
+
+# Cells that were there before and have their master still are locked, so that legalization moves only
+# new and resized cells.
+proc lock_unchanged {block snapshot} {
+  set cells [lindex $snapshot 0]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells [$inst getName]]} continue
+    if {[lindex [dict get $cells [$inst getName]] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  return $locked
+}
+
+proc unlock {cells} {
+  foreach inst $cells { $inst setPlacementStatus PLACED }
+}
+
+# Nets whose pins differ from the snapshot, or whose cells moved or changed master
+proc changed_nets {block snapshot} {
+  lassign $snapshot cells nets
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+    set name [$net getName]
+    if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} {
+      lappend changed $net
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict get $cells [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+        lappend changed $net
+        break
+      }
+    }
+  }
+  return $changed
+}
+
+# Wires of the changed nets go, so that the detailed router routes them again from their new guides.
+proc destroy_wires {nets} {
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# Extracted parasitics at the slow and fast corners
+proc read_extracted {dir rules_dir rules} {
+  define_process_corner -ext_model_index 0 X
+  foreach {corner rule} $rules {
+    if {$corner ni {slow fast}} continue
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rule.calibre
+    write_spef $dir/repair_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $dir/repair_$corner.spef
+  }
+}
+
+# Rounds of repair on the detailed routes. Each round puts diodes beside the gates over the antenna limit
+# (the level's own antenna command), buffers or sizes on the pins over the slew and capacitance limits,
+# and the level's own setup and hold repair, on extracted parasitics. Placed cells stay where they are,
+# and only the nets whose pins changed or moved are routed again. The timing check returns the number of
+# failing endpoints as the level judges them.
+proc repair_routes {dir reports rounds antenna_command timing_check timing_command margin fill_cells end_iteration rules_dir rules} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set antenna_nets [check_antennas -report_file $reports/route_repair_${round}_antenna.rpt]
+    read_extracted $dir $rules_dir $rules
+    report_check_types -max_slew -max_capacitance -violators > $reports/route_repair_${round}_electrical.rpt
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set timing [uplevel #0 $timing_check]
+    puts "Repair round $round: $antenna_nets antenna nets, $electrical slew and capacitance violations, $timing timing endpoints"
+    if {!$antenna_nets && !$electrical && !$timing} return
+
+    remove_fillers
+    set snapshot [placement_snapshot $block]
+    global_route -start_incremental
+    uplevel #0 $antenna_command
+    repair_design -slew_margin $margin -cap_margin $margin
+    uplevel #0 $timing_command
+    set locked [lock_unchanged $block $snapshot]
+    detailed_placement
+    unlock $locked
+    global_connect
+    set changed [changed_nets $block $snapshot]
+    puts "Repair round $round: [destroy_wires $changed] of [llength $changed] changed nets to route again"
+    global_route -end_incremental -allow_congestion
+
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    detailed_route -droute_end_iter $end_iteration -output_drc $reports/route_repair_${round}_drc.rpt -verbose 1
+  }
+}
