@@ -543,6 +543,29 @@ pins hang on the register tree rather than on a tree of their own. Every path be
 the top is a single-cycle path, so flat timing with the extracted parasitics of both levels is
 the judge of this balance.
 
+Inside a lane the clock pin stands on the pin edge at 573 um, in the group between the candidate
+and result pins, and the registers' centre lies at (389, 703) um. The tree builder puts its root
+buffer among the three clock gates, at (360, 609) um, so the pin's own net runs about 400 um west
+to it, and the gates and registers then lie within about 300 um of the root. The root drives a
+small tree to the three gates and to the 64 ungated registers, with delay buffers that bring the
+short branches level with the long ones. Each gate then drives an H-tree of its own, so the
+branches have these depths at the clock-tree stage of run lane-route-6:
+
+===============================  =========  ======
+branch                           registers  levels
+===============================  =========  ======
+datapath, extrapolation, select  2,019      7
+broadcast value registers        486        9
+prefetch register                26         11
+ungated registers                64         12
+===============================  =========  ======
+
+The tree builder leaves a few registers on branch nets, among the next level's buffers, where they
+arrive up to 0.4 ns early and see the slow edge of a net that drives a dozen ``clkbuf_16``
+(228 ps at tt in run lane-route-5). The flow moves each of them to the nearest leaf net below its
+own branch (five in lane-route-6). The registers' mean insertion delay at ss then fell from 3.372
+to 3.200 ns and their spread from 0.588 to 0.261 ns, every register within 0.152 ns of the mean.
+
 Reset
 ~~~~~
 
@@ -594,6 +617,14 @@ schedule and each of the 16 words of the staging buffer, which then needs no loa
 Their test enable is driven by ``scan_en``, so every gated flop shifts. ``test_mode`` only
 bypasses the reset synchronizer.
 
+In a lane ``scan_en`` reaches 2,598 flop and gate pins. The flow builds its tree by location: the
+loads are split into 128 clusters of at most 24 by halving the larger side of their box, each
+cluster gets a ``buf_4`` at its centre, groups of eight of those hang on a ``buf_8``, and the
+boundary buffer drives the 16 groups. Left to electrical repair, the enable had come out as 24
+nets of 70 to 133 loads, each spread over about 200 x 200 um and overlapping five or six others,
+and their wires crossed the knot of cells that the lane's detailed routing never cleared (run
+lane-route-5).
+
 Floorplan and power grid
 ------------------------
 
@@ -622,13 +653,18 @@ to face east, left the datapath such a neck, through which its north-south wires
 met2 overflowed there. With the pocket open to cells, the overflow moved to the pocket's mouth
 (runs/lane-routing-1.rst, runs/lane-routing-2.rst). The utilization of 50% still counts the
 whole core, the pocket included. The lane's 104
-pins are on met3 at a 6.8 um pitch, from north to south in five groups that follow each other
+pins are on met3, at least 6.8 um apart, from north to south in five groups that follow each other
 without a gap (broadcast, candidate, clock and reset, result, scan), from the core's north edge
-down to 342 um above the lane's south edge; the last few stand beside the empty pocket. Each pin
-centre lies on a met5 track of the top, so the buses of lanes 0 and 3 cross lanes 1 and 2 on every
-second track and leave the others free. At a 3.4 um pitch the pins took every met5 track over the
-418 um that they held, and the top's detailed routing left 4,073 violations where the crossing
-nets had to spread north and south in the channels (runs/top-routing-2.rst). The lane keeps its
+down to 247 um above the lane's south edge. The southern two dozen stand beside the empty pocket.
+Each pin centre lies on a met5 track of the top, so the buses of lanes 0 and 3 cross lanes 1 and 2
+with a free track between any two of them. At a 3.4 um pitch the pins took every met5 track over
+the 418 um that they held, and the top's detailed routing left 4,073 violations where the crossing
+nets had to spread north and south in the channels (runs/top-routing-2.rst). No pin takes a track
+that the top's met5 supply pairs cover: a met5 wire of minimum width on it would come within the
+minimum spacing of a pair. The floorplan computes the pair rows from the top's grid settings, so
+5 of every 32 tracks are skipped. With pins under the pairs, 2 of every 16 crossing nets had to
+change tracks over lanes 1 and 2, where met4 is closed, and the top's detailed routing left 95
+violations there (runs/top-routing-3.rst). The lane keeps its
 met3 strip along the pin edge, 1.2 um deep, closed to its own wires except in a window 1.2 um
 tall round each pin, so that the top may reach the pins through that strip.
 
@@ -664,9 +700,10 @@ places of the top's met5 pairs, 0.2 to 10.2 um above the lane's south die edge a
 from there: VPWR at 27.4 um and VGND at 34.2 um in each gap, 3.2 um wide. The top uses every
 second of those places (a pair every 108.8 um), which leaves the buses that cross lanes 1 and 2
 28 of every 32 met5 tracks. The top's pairs pass over the bank clear of them, and the top's power script stops when a lane's met5 shape comes within the met5
-spacing of a top strap. Over the bank the top's buses lose four of the tracks between each pair,
-which they mostly do not need there: the lanes' pins reach down to 342 um, so only the four
-southernmost cross at the height of the bank's top straps (up to 363.8 um).
+spacing of a top strap. Over the bank the top's buses lose the tracks under the bank's straps. The
+lanes' pins reach down to 247 um, so the result and scan pins south of 364 um stand at the height
+of the bank's three northern strap pairs. A bus that crosses there changes tracks in the channel,
+where met5 carries no lane shape, and runs over the neighbouring lane on a free track.
 Signal and clock routing stays on met1 to met4, and the specification's layer limit for the lanes
 applies to signals.
 
@@ -843,6 +880,18 @@ supply pins to the lanes' pins and its own cells. At the 1.80 V of the typical c
 18 mV and 36 mV of the 54 mV. Each SRAM counts 6 mW (3.3 mA at 1.80 V). The top takes the larger
 share because its met5 straps carry the current of all four lanes along the strip.
 
+Each level is judged with its supply fed where it really arrives. A lane has no supply layer above
+met4 and is fed on met4 where the top's met5 pairs cross its met4 straps and drop vias onto them,
+93 points on VPWR and 99 on VGND. The top is fed on met5 at both ends of each of its ten VPWR and
+ten VGND straps, where a ring of the chip meets the strip at its west and east edges. The points
+are generated from the routed databases (``make power-sources``) into the sign-off
+configurations. On the routed databases of runs lane-route-5 and top-route-5, with each lane
+counted at its own 17.3 mW, the lane's worst static drop was 2.08 mV (0.12%) at its bank, and the
+top's 20.4 mV (1.13%) at the coefficient table ``u_table_a``, in the middle column and farthest
+from both ends. The top delivers the supply to lanes 1 and 2 with about 17 mV of drop and to
+lanes 0 and 3 with about 8 mV, so the worst sum over both levels is about 19 mV (1.1%). Fed along
+every strap instead, the two levels showed only 0.10% and 0.08%.
+
 Cell estimates
 ~~~~~~~~~~~~~~
 
@@ -873,3 +922,204 @@ Measured figures
 Figures from synthesis, placement, routing and the testbench are recorded in runs/ with the name
 of the run that made them, and are added here with that name as they are made. Until then the
 figures above are the design's estimates.
+
+Lane change: length ceiling
+---------------------------
+
+After sign-off the lane gets one functional change, made as an ECO on the frozen design. The
+extrapolated length L is clamped at the ceiling carried in the configuration field
+``extrap_ceiling``, because near-flat trajectories starved switching in hardware-in-the-loop
+runs. The field's address and coding are defined in the Phalaborwa-MPDTC interface, section
+Configuration map, and the frozen top already writes, commits and broadcasts it. Only the lane
+changes. The changed lane is built as ``mpdtc_lane_eco`` and the top with four of them as
+``mpdtc_eco``. The frozen design stays as the sections above describe it. How the change is
+applied to the frozen RTL and database is given in the Phalaborwa-MPDTC lane change patch plan.
+
+Clamp
+~~~~~
+
+With c the value of ``extrap_ceiling``, the changed lane uses the clamped length::
+
+    Lc = L                     for c = 0
+    Lc = min(L, max(c, 2))     for c = 1 to 1,023
+
+in place of L everywhere after the length register. Since L lies between 2 and 1,023, a ceiling
+of 1 or 2 sets every length to 2, and a ceiling of 1,023 changes nothing, like 0.
+
+=======  =====  =====
+c        L      Lc
+=======  =====  =====
+0        24     24
+1 or 2   24     2
+3        24     3
+23       24     23
+24, 25   24     24
+500      1,023  500
+1,023    1,023  1,023
+=======  =====  =====
+
+The clamp is combinational logic between the length register and the selection stage. It lies in
+cycle E + 13 of the candidate (section Lane schedule), in which the selection registers the
+candidate with its cross products, so no register stage is added and E, H, the slot and every
+latency stay as they are. It is not placed ahead of the length register, because the register's
+input is one of the lane's tightest paths: +0.574 ns at ss in the sign-off of run lane-route-5,
+from the divider set's select through the three-way minimum (the lane's worst is +0.298 ns, in
+the datapath's value copies). The path from the register's output through the cross products to
+the selection's cost register has +2.97 ns in an STA session on the same database and parasitics,
+which leaves room for a 10-bit comparison and a multiplexer.
+
+Lc is what the selection compares, what the lane result word carries in bits [29:20], what the
+reduction compares, and what the status word reports in bits [20:11].
+
+Cost, order and feasibility
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The order of section Cost and order applies unchanged, with Lc in place of L: the cost is
+t / Lc, equal costs go to the longer Lc, and equal lengths to the lower index. Feasibility, the
+violations and W do not depend on the length, so the clamp never changes whether a candidate is
+feasible, and an infeasible sample (outcome 1) gives the same command and status word as before.
+The zero-transition candidate (u1 = u2 = u0, the only one with t = 0) costs 0 at any length, so
+whenever it is feasible it still wins and only its reported length changes. The clamp can choose
+a different winner only among candidates that switch.
+
+A clamp makes lengths equal, so it makes ties. At a ceiling of 1 or 2 every feasible candidate has
+Lc = 2, the feasible candidates with the fewest transitions tie, and the lowest index among them
+wins, whichever lanes they sit in. The example of section Example shows the other cases. Candidate
+A has t = 2 and L = 17, candidate B has t = 1 and L = 7:
+
+=======  ======  ======  ===========  ===========  ====================================
+c        Lc, A   Lc, B   A.t x Lc,B   B.t x Lc,A   winner
+=======  ======  ======  ===========  ===========  ====================================
+0        17      7       14           17           A
+15       15      7       14           15           A
+14       14      7       14           14           A, equal cost and the longer length
+13       13      7       14           13           B
+2        2       2       4            2            B
+=======  ======  ======  ===========  ===========  ====================================
+
+When a ceiling takes effect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ceiling is part of bound word 0x102, so it follows the commit rule of section Coefficient
+tables. A completed packet writes it to the shadow register, and an armed commit moves it to the
+active register at the next sample boundary, also when that measurement packet is dropped. The
+sample that starts at that boundary is the first to use it. For example, a packet that writes
+0x102 with a ceiling of 12 after the status word of sample k leaves sample k as it was, and
+sample k + 1 reports the commit in status bit 5 and a length of at most 12.
+
+Each confirmed sample broadcasts the active ceiling in word 26, and the lane captures it before
+the start word, so every candidate of a sample sees the same ceiling. The active ceiling changes
+only at a boundary, no measurement header is accepted while a sample is in the lanes (interface,
+section Back-pressure), and a lane receives the next clear word only after the status word, which
+follows its own result. A ceiling therefore never changes while a candidate is in flight.
+
+Ceiling after a reset
+~~~~~~~~~~~~~~~~~~~~~
+
+Neither the top's ceiling register nor the lane's capture register is reset. Both are data
+registers, like the bound registers and the other broadcast values (section Reset). After a reset
+the bounds are invalid, so no sample reaches the lanes until a packet has written all three bound
+words, 0x102 included, and a boundary has committed them. Every sample that reaches a lane then
+writes the capture register with its word 26 before its start word. A ceiling from before a reset
+can therefore never clamp a later result, also when the reset aborted a sample in its lane
+evaluation. A ceiling of 0 is in force only when a packet has written it.
+
+Ports and registers
+~~~~~~~~~~~~~~~~~~~
+
+The lane's ports keep their names, widths and places. ``bcast_data[27:18]`` is now read, and each
+of these ten inputs drives a ``buf_16`` beside its pin diode, as the other lane inputs do (section
+Floorplan and power grid). The frozen lane has nothing on them but the diodes, so its abstract
+gives them no gate area, and the changed lane's abstract gives them that of the buffer.
+
+================  ========================  ====  ===============  =====  ========================
+item              instance                  bits  clock            reset  content
+================  ========================  ====  ===============  =====  ========================
+ceiling register  ``u_broadcast``           10    broadcast clock  none   ``bcast_data[27:18]``
+                  (``ceiling``)                                           of word 26
+clamp             ``u_ceiling``             10                            Lc from L and the
+                  (``mpdtc_lane_ceiling``)                                ceiling
+================  ========================  ====  ===============  =====  ========================
+
+The ceiling register is written in the cycle in which word 26 is on the bus, on the clock gated
+by ``bcast_valid``. Its ten flops are scan flops, five in each of the lane's two chains, which
+then hold 1,302 and 1,303 flops.
+
+What does not change
+~~~~~~~~~~~~~~~~~~~~
+
+======================================  ============================================================
+item                                    value
+======================================  ============================================================
+lane outline                            772.34 x 1,055.36 um die, 752.10 x 1,033.60 um core
+lane pins                               104 on met3, same shapes, places and order
+lane instances                          at least 95% of the frozen lane's instances keep their
+                                        place and orientation
+top level                               RTL, netlist and layout; only the lane's abstract, timing
+                                        views and GDS are replaced
+limits                                  those of ``mpdtc_lane`` and ``mpdtc``
+latency, 343 candidates, M = 4          1,130 cycles (bound 1,950)
+candidate interval                      12 cycles (bound 12)
+last lane result to command port        4 cycles (bound 5)
+interface                               every port, packet, word and field, with Lc in the L fields
+======================================  ============================================================
+
+The change adds about 75 cells to the lane (about 1,100 um2, 0.14 points of utilization): ten
+input buffers, ten scan flops and about 55 gates for the clamp.
+
+Verification
+~~~~~~~~~~~~
+
+The reference model gives the changed lane's results with its ECO switch, which applies the clamp
+above. The case generator writes a second set of the twelve testbench runs with that switch, under
+the same run names, and the bench of ``mpdtc_lane_eco`` and ``mpdtc_eco`` reads that set. Runs
+whose stimulus does not depend on the ceiling send the same words as their frozen twins, and
+their expected outputs change only where a ceiling clamps. The ECO's own cases are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 12 33
+
+   * - case
+     - run
+     - shows
+   * - ceilings 0 and 1,023, with winners of natural length 24 and 1,023
+     - ceiling
+     - no clamp
+   * - ceilings 1, 2 and 3
+     - ceiling
+     - lengths of 2 and 3, where the fewest transitions win and ties across lanes go to the
+       lower index
+   * - ceilings one below, equal to and one above the winner's natural length
+     - ceiling
+     - the winner clamped by one step, and no change at or above it
+   * - a ceiling that changes the winner, one whose cost tie goes to the longer Lc and one whose
+       tie goes to the lower index
+     - ceiling
+     - the order with Lc
+   * - a ceiling written between samples: at 0x102 alone, with all three bound words, by two
+       packets before one boundary, a packet to 0x100 and 0x101 only, and a commit applied at a
+       dropped measurement header
+     - ceiling
+     - in force from the next boundary and not before
+   * - reset after a clamped sample and during a lane evaluation, then bounds with another
+       ceiling
+     - ceiling
+     - no ceiling survives a reset
+   * - sustained workload at the 2,000-cycle cadence with ceilings that clamp part of the samples
+     - workload
+     - clamps in closed loop, with latency and interval unchanged
+   * - random ceilings with random coefficients and full-scale measurements
+     - datapath
+     - clamped lengths in some samples
+
+Each case is checked by the generator against the frozen model as well, so that it cannot pass
+without the clamp. Run once with the designs swapped, the ECO's bench must fail on the frozen RTL
+in runs ceiling, workload and datapath, and the frozen bench, which expects no clamp, must fail on
+the changed lane in runs ceiling and datapath.
+
+Each ECO configuration has the limits of its frozen level, a ``[frozen]`` table against the frozen
+final database, and equivalence against the changed RTL synthesized anew. The project's own checks
+run on the changed design too: scan shift through the new chains, the four-state reset
+simulation, the result-to-command bound, flat timing across both levels, the floorplan figures,
+and the share of frozen lane instances kept in place.

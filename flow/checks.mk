@@ -15,7 +15,7 @@ final_or_placed = $(firstword $(wildcard $(1)/6_final.$(2)) $(1)/$(3))
 .PHONY: checks checks-bad scan-sim scan-sim-bad result-bound result-bound-bad
 .PHONY: floorplan-figures floorplan-figures-bad flat-timing flat-timing-estimate flat-timing-bad
 checks: scan-sim result-bound floorplan-figures flat-timing
-checks-bad: scan-sim-bad result-bound-bad floorplan-figures-bad flat-timing-bad
+checks-bad: scan-sim-bad result-bound-bad floorplan-figures-bad flat-timing-bad power-sources-bad
 
 # Scan shift through every chain of both netlists
 # The placed top level has no netlist of its own, so the script writes one from its database.
@@ -89,3 +89,24 @@ flat-timing-bad: $(SRAM_LIB)
 	  grep -E "^(FAIL|flat)" $(FLAT_BAD_DIR)/unannotated.log
 	@if grep -q "^FAIL [0-9]* drivers without parasitics" $(FLAT_BAD_DIR)/unannotated.log; then \
 	  echo "flat-timing failed on the unannotated net, as it must"; else echo "flat-timing did not fail on the unannotated net"; exit 1; fi
+
+# Supply feed points of sign-off's IR check, written into signoff/ from the routed lane and top
+.PHONY: power-sources power-sources-bad
+SOURCES_LANE_ODB ?= $(LANE_DIR)/6_final.odb
+SOURCES_TOP_ODB ?= $(TOP_DIR)/6_final.odb
+SOURCES_OPENROAD = taskset -c $(CHECK_CPUS) openroad -no_init -exit scripts/power_sources.tcl
+power-sources:
+	SOURCES_LANE_ODB=$(SOURCES_LANE_ODB) SOURCES_TOP_ODB=$(SOURCES_TOP_ODB) SOURCES_DIR=signoff $(SOURCES_OPENROAD)
+
+# The lane's database in place of the top's has no met5 strap from edge to edge and none at the pairs' rows.
+SOURCES_BAD_DIR = $(CHECKS_DIR)/sources
+power-sources-bad:
+	@rm -rf $(SOURCES_BAD_DIR); mkdir -p $(SOURCES_BAD_DIR)
+	@SOURCES_LANE_ODB=$(SOURCES_LANE_ODB) SOURCES_TOP_ODB=$(SOURCES_LANE_ODB) SOURCES_DIR=$(SOURCES_BAD_DIR) \
+	  $(SOURCES_OPENROAD) > $(SOURCES_BAD_DIR)/bad.log 2>&1; echo "exit status $$?" >> $(SOURCES_BAD_DIR)/bad.log
+	@grep -E "^(FAIL|POWER SOURCES|exit status)" $(SOURCES_BAD_DIR)/bad.log
+	@if grep -q "^FAIL no met5 strap of VPWR runs from the west to the east core edge" $(SOURCES_BAD_DIR)/bad.log \
+	    && grep -q "^FAIL no met4 strap of VPWR in mpdtc_lane crosses" $(SOURCES_BAD_DIR)/bad.log \
+	    && grep -q "^exit status [1-9]" $(SOURCES_BAD_DIR)/bad.log && ! ls $(SOURCES_BAD_DIR)/*.toml > /dev/null 2>&1; then \
+	  echo "power-sources failed on the lane's database as the top's, as it must"; \
+	  else echo "power-sources did not fail on the lane's database as the top's"; exit 1; fi

@@ -1,4 +1,4 @@
-include = "signoff/mpdtc.limits.toml"
+include = ["signoff/mpdtc.limits.toml", "signoff/mpdtc.sources.toml"]
 design = "designs/mpdtc.json"
 patience = 4
 

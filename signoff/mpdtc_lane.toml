@@ -1,4 +1,4 @@
-include = "signoff/mpdtc_lane.limits.toml"
+include = ["signoff/mpdtc_lane.limits.toml", "signoff/mpdtc_lane.sources.toml"]
 design = "designs/mpdtc_lane.json"
 patience = 4
 

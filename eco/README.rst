@@ -1,0 +1,246 @@
+Phalaborwa-MPDTC lane change patch plan
+=======================================
+
+The lane change clamps the extrapolated length L at the ceiling carried in ``extrap_ceiling``.
+Its function is specified in the Phalaborwa-MPDTC specification, section Lane change: length
+ceiling. This folder holds the change as patches. The frozen RTL (``rtl/`` at f4135c8), the frozen
+flow scripts and the frozen bench files stay as they are, so make still rebuilds the frozen
+databases. Make copies ``rtl/`` and ``tb/`` into ``build/eco/``, applies the patches there, and
+builds the changed lane (``mpdtc_lane_eco``, in ``build/mpdtc_lane_eco/``) and top (``mpdtc_eco``,
+in ``build/mpdtc_eco/``) from those copies and from the frozen final databases. This page is the
+plan, and none of the patches below exists yet.
+
+RTL patch
+---------
+
+``eco/lane_ceiling.patch`` changes two lane files and adds one. Line numbers are those of the
+frozen files.
+
+===============================  ============  ================================================
+file                             frozen lines  change
+===============================  ============  ================================================
+``rtl/mpdtc_lane_broadcast.sv``  5 and 12;     ``data`` widens to 28 bits, a new output
+                                 new after 6   ``ceiling`` (10 bits) takes ``data[27:18]`` when
+                                 and 14        the address is 26, and the values keep
+                                               ``data[17:0]``
+``rtl/mpdtc_lane.sv``            148 and 204;  the broadcast instance gets all of
+                                 new near      ``bcast_data`` and returns ``ceiling``,
+                                 143, 149,     ``u_extrap`` drives a new wire
+                                 181 and       ``extrapolated_length``, and a new instance
+                                 after 206     ``u_ceiling`` drives ``result_length``, so the
+                                               selection's connection (line 221) stays
+``rtl/mpdtc_lane_ceiling.sv``    new           the clamp: ``limit = (ceiling < 3) ? 2 :
+                                               ceiling`` and ``length > limit`` selects the
+                                               limit unless the ceiling is 0
+===============================  ============  ================================================
+
+Nothing else changes. L is formed in ``rtl/mpdtc_lane_extrap.sv`` (lines 183 to 192, the length
+register at line 190, its output at line 201), and ``rtl/mpdtc_lane_select.sv`` takes it at lines
+69 and 72. Both stay as they are. At the top, ``rtl/mpdtc_coef.sv`` already stages and commits the
+field (lines 317 and 359) and ``rtl/mpdtc_bcast.sv`` already sends it in word 26 (line 137).
+
+The capture register sits with the other broadcast registers because it reuses their clock, which
+is gated by ``bcast_valid``, and their decode of address 26. Like them it has no reset. The clamp
+follows the length register rather than feeding it. The register's input has +0.574 ns at ss in
+the sign-off of run lane-route-5, one of the lane's tightest paths. An STA session on the same
+routed database and ss parasitics gives +2.97 ns from the register's output through the cross
+products to ``u_select.best_cost``, where the clamp goes. If that margin proves short after
+the change, the register can take the decoded limit instead (2 for ceilings 1 and 2, 1,023 for
+0), which moves the decode to the broadcast input, where about 7 ns are spare, at no extra cells.
+
+The change needs 10 flip-flops and about 55 gates. A trial synthesis of the clamp alone, with the
+lane's mapping script (``flow/lib/abc_nf.script``) at ss, gave 53 cells and 457 um2: a 10-bit
+comparison, the decode of 0 and of ceilings up to 2, and ten multiplexers.
+
+``eco/bench.patch`` changes lines 168 and 169 of ``tb/mpdtc_tb.sv`` to read the cases from
+``tests/cases/eco/``. The bench is otherwise the frozen one.
+
+Model and case generator
+------------------------
+
+The model needs no change. ``model/mpdtc_model.py`` already carries the switch (``eco`` of
+``lane_trace``, ``evaluate_sample`` and ``Engine``) and clamps as ``min(L, max(c, 2))`` for a
+ceiling c other than 0, which is the rule of the interface. ``model/test_model.py`` gets tests of
+it: ceilings 0, 1, 2, 3, 23, 24 and 1,023 against lengths 2, 24 and 1,023, and the example of
+candidates A and B in the specification.
+
+The generator needs a change. Every run builds a frozen ``Engine``, and ``run_ceiling`` asserts
+that the field changes nothing. ``model/gen_cases.py`` gets an option ``--eco``:
+
+* Every run's engine and every offline evaluation use the ECO model, and the output goes to
+  ``tests/cases/eco/`` unless ``--out`` says otherwise.
+* Searches for operating points keep using the frozen evaluation, so a run whose stimulus does
+  not depend on the ceiling sends the same words as its frozen twin.
+* ``run_ceiling`` and ``run_workload`` get an ECO body (below).
+* Without the option the output stays byte for byte what ``tests/cases/`` holds now, which the
+  change must show by regenerating and comparing.
+
+A trial in a scratch copy, with the engines switched and the assertions that expect no clamp
+left out, kept every stimulus file and changed expected outputs in two runs: ``ceiling`` (five
+samples) and ``datapath`` (eight samples, whose random ceilings clamp the reported length). The
+workload's random ceilings (189 and 368) never clamp, since its winners' lengths run from 2 to
+22, so the ECO workload sets its ceilings.
+
+ECO cases
+~~~~~~~~~
+
+The bench allows twelve runs at most, and the frozen bench has twelve, so the ECO keeps the same
+runs and names. The cases that the specification lists go into these runs:
+
+* ``ceiling`` reuses the two operating points of the frozen run. In band 17 the winner (index 56)
+  has t = 3 and L = 24. Ceilings 1 to 4 make index 0 (t = 1) win over index 50 in lane 2 by its
+  index, 21 and 22 make index 6 (lane 2) win over index 8 (lane 0) by index, 23 clamps the winner
+  to 23 and ties it with index 58, and 24 and 25 change nothing. In band 16 the winner (index 0)
+  has t = 2 and L = 1,023. Ceilings 1 to 5 give the win to index 25 (t = 1), at 6 indices 0 and
+  26 (t = 2, length 6) beat index 25 (t = 1, length 3) at equal cost by the longer length and
+  index 0 beats 26 by index, 500 clamps only the reported length, and 1,022 and 1,023 bracket the
+  saturated length. Ceilings 0 and 3 are sent at both points. These figures come from the model.
+  The run then changes the ceiling between samples in the ways the specification lists, and resets
+  once between samples after a clamped result and once about 200 cycles into a sample's lane
+  evaluation, each followed by bounds with another ceiling and the same operating point.
+* ``workload`` sets a ceiling of 12, and 8 from the reconfiguration at sample 11, and keeps its
+  marked 343-candidate and 125-candidate samples.
+* ``datapath`` and the other nine runs are regenerated unchanged in stimulus.
+
+The generator asserts each property by name (a changed winner, a tie by length, a tie by index, a
+clamped length, no change at or above the natural length) against both models, so that a case
+that stops doing its job stops the generator. The cases are committed in ``tests/cases/eco/``
+with the generator, like the frozen ones, and ``tests/cases/README.rst`` gets a paragraph on them.
+
+If the lane's configuration gets a bench of its own, driven at the lane's ports, its case
+generator gets the same option, its word-26 ceilings then expect clamped results, and its bench
+gets the same one-line patch to an ``eco/`` folder beside its frozen cases.
+
+Once, with the designs swapped, the ECO cases must fail on the frozen RTL in runs ``ceiling``,
+``workload`` and ``datapath``, and the frozen cases on the changed RTL in ``ceiling`` and
+``datapath``. The run record keeps both results.
+
+Build
+-----
+
+Make applies the patches to copies:
+
+.. code-block:: make
+
+   $(ECO_DIR)/rtl/mpdtc_lane_ceiling.sv: $(ECO_DIR)/sources.hash
+   	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+   	mkdir -p $(ECO_DIR)/tb
+   	cp -r rtl $(ECO_DIR)/rtl
+   	cp tb/mpdtc_tb.sv $(ECO_DIR)/tb/
+   	patch -p1 --fuzz=0 --batch -d $(ECO_DIR) < eco/lane_ceiling.patch
+   	patch -p1 --fuzz=0 --batch -d $(ECO_DIR) < eco/bench.patch
+
+``ECO_DIR`` is ``build/eco``, and ``sources.hash`` is a content stamp over ``rtl/*.sv``,
+``tb/mpdtc_tb.sv`` and the patches, as for the other stages. A hunk that fails or needs fuzz stops
+the target. The other parts:
+
+=================================  ==========================================================
+item                               content
+=================================  ==========================================================
+``designs/mpdtc_lane_eco.json``    the lane's design file with every RTL and bench path under
+                                   ``build/eco/``, ``mpdtc_lane_ceiling.sv`` added, and bench
+                                   data ``tests/cases/eco``
+``designs/mpdtc_eco.json``         the same for the top
+``signoff/mpdtc_lane_eco.toml``    the frozen lane's locked limits, ``files.synth`` from the
+                                   changed RTL, the ECO database and GDS, no allowance for
+                                   unread ``bcast_data[27:18]``, a ``[frozen]`` table (below)
+``signoff/mpdtc_eco.toml``         the top's locked limits, the ECO lane's views and GDS, a
+                                   ``[frozen]`` table that keeps the whole top
+``flow/lane/eco.tcl``              the lane's ECO on its frozen final database (below)
+``flow/top/eco.tcl``               the frozen top's DEF read with the ECO lane's abstract, the
+                                   antenna check, and the final database
+``flow/eco.mk``                    targets ``eco-rtl``, ``eco-synth``, ``eco-lane``,
+                                   ``eco-lane-abstract``, ``eco-top``, ``eco-signoff``,
+                                   ``eco-checks`` and their damaged-input twins
+=================================  ==========================================================
+
+The ECO files are named one by one. A wildcard on ``build/eco/rtl`` (as ``LANE_RTL`` has for
+``rtl/``) is expanded when make reads the makefile, before the copy exists. ``eco-synth`` is
+``lane-synth`` with ``LANE_RTL`` from the copy and ``LANE_DIR=build/mpdtc_lane_eco``.
+``eco-checks`` runs the targets of ``flow/checks.mk`` with ``LANE_DIR`` and ``TOP_DIR`` set to
+the ECO folders and ``CHECKS_DIR`` to ``build/eco/checks``, and the kept-instance check below.
+Three scripts name the frozen design's files and get an environment variable whose default is
+today's value: ``scripts/sim_models.sh`` (``designs/mpdtc.json``), ``scripts/reset_sim.sh`` and
+``scripts/result_bound.sh`` (``rtl/``).
+
+``make signoff`` runs the ECO targets after the frozen levels. CI runs ``eco-rtl`` and then the
+sign-off's lock, design, bench and mutant checks on both ECO configurations, like the frozen
+ones. The added CI time is to be measured against the 20-minute aim.
+
+Physical ECO
+------------
+
+``flow/lane/eco.tcl`` starts from ``build/mpdtc_lane/6_final.odb``, the database of run
+lane-route-5 that make rebuilds from the frozen RTL and scripts. It finds every object by query:
+
+1. Read the database and the sign-off's extracted parasitics, and remove the fill and decaps
+   (``FILLER_*``) where new cells go.
+2. Add a ``buf_16`` beside each pin ``bcast_data[27:18]`` and ten ``sedfxtp_1``, named as the
+   changed RTL's synthesis names them. Their D comes from the buffers, DE from the net that
+   enables the 18 flops of word 26, CLK from the nearest leaf of the broadcast clock, and five
+   are stitched into each scan chain.
+3. Insert the clamp, synthesized alone from ``mpdtc_lane_ceiling.sv`` with the lane's script, on
+   the ten length nets. The clamp's inputs are the existing buffers on the length register's
+   outputs, and it takes over their loads (``u_select.candidate_length`` and the cost gates).
+   The scan inputs on the register's outputs stay where they are.
+4. Set the frozen cells LOCKED, place the new cells in detail, set the frozen cells PLACED again,
+   and repair only the new and changed nets.
+5. Route incrementally with the changed nets' wires destroyed, route in detail, check and repair
+   antennas, fill, and write the final database, DEF, netlist, parasitics, chain list and GDS as
+   the frozen flow does.
+
+The new cells go to the east part of the lane, between ``u_select`` (x about 680 um) and the
+broadcast pins (y 818 to 880 um), away from the routing knot at x 460 to 535 um.
+
+The ECO must keep:
+
+==================================  ========================================================
+item                                frozen value
+==================================  ========================================================
+outline                             772.34 x 1,055.36 um die, 752.10 x 1,033.60 um core
+pins                                104 on met3, shapes, places and order; the pin strip and
+                                    its windows
+bank                                south-west corner, R180
+power grid and routing layers       unchanged, signals on met1 to met4
+frozen instances                    at least 95% with the same name, place and
+                                    orientation: of the 55,965 components at least 53,167 in
+                                    all, and of the 18,691 that are not fill, decap or tap at
+                                    least 17,757
+limits                              those of ``mpdtc_lane``
+==================================  ========================================================
+
+The ECO will add:
+
+==================================  =====  ===========  ====================================
+cells                               count  area, um2    note
+==================================  =====  ===========  ====================================
+``buf_16``, input buffers           10     275
+``sedfxtp_1``, ceiling register     10     363          scan, no reset
+clamp                               53     457          trial synthesis at ss
+repair buffers                      0-10                estimate
+total                               73-83  about 1,100  utilization 49.6% to about 49.7%
+==================================  =====  ===========  ====================================
+
+The lane then has 2,605 flip-flops in chains of 1,302 and 1,303. The clock tree is expected to
+get ten sinks and no new buffers. The abstract changes only in the gate area of the ten pins.
+
+The lane's ``[frozen]`` table keeps ports, pins, pin order, outline, placement and the clock tree,
+and lists as exceptions the ten new flops (clock tree) and the fill removed for the new cells
+(placement), each with its reason. The share of frozen instances kept in place is counted by
+``make eco-kept`` (``scripts/instances_kept.tcl`` on the frozen and the ECO database), and
+``make eco-kept-bad`` shows that it fails on a copy of the frozen lane with every tenth instance
+moved by one site. The ECO's own targets are that share and at most 160 added cells, twice the
+estimate, as a goal on the sign-off figure ``cells_added``.
+
+The top needs no cell or wire change. Its ECO reads the frozen top with the ECO lane's abstract,
+so its antenna check sees the new gate area on the forty ``bcast_data[27:18]`` nets, and streams
+the GDS with the ECO lane's. Flat timing across both levels covers the new paths from the top's
+broadcast register to the lanes' ceiling registers.
+
+Open points
+-----------
+
+The frozen lane's open items (routing knot, antennas after detailed routing, slew at ss, mutants)
+come with the database, and the ECO's detailed routing reruns the router's passes over the whole
+lane. They stay on the pending list under the ECO's names until the frozen lane closes them. The
+timing margin of the clamp is an estimate until the ECO's first extracted run.
