@@ -12,10 +12,10 @@ export CHECK_CPUS
 # Routed data once it exists, placed data before
 final_or_placed = $(firstword $(wildcard $(1)/6_final.$(2)) $(1)/$(3))
 
-.PHONY: checks checks-bad scan-sim scan-sim-bad result-bound result-bound-bad
+.PHONY: checks checks-bad scan-sim scan-sim-bad reset-sim reset-sim-bad result-bound result-bound-bad
 .PHONY: floorplan-figures floorplan-figures-bad flat-timing flat-timing-estimate flat-timing-bad
-checks: scan-sim result-bound floorplan-figures flat-timing
-checks-bad: scan-sim-bad result-bound-bad floorplan-figures-bad flat-timing-bad power-sources-bad
+checks: scan-sim reset-sim result-bound floorplan-figures flat-timing
+checks-bad: scan-sim-bad reset-sim-bad result-bound-bad floorplan-figures-bad flat-timing-bad power-sources-bad
 
 # Scan shift through every chain of both netlists
 # The placed top level has no netlist of its own, so the script writes one from its database.
@@ -30,6 +30,16 @@ scan-sim-bad:
 	@$(SCAN_ENV) scripts/scan_sim.sh --bad > $(CHECKS_DIR)/scan/bad.log 2>&1; cat $(CHECKS_DIR)/scan/bad.log
 	@if grep -q "^FAIL chain 1: the pattern came out after" $(CHECKS_DIR)/scan/bad.log && grep -q "^SCAN FAIL" $(CHECKS_DIR)/scan/bad.log; then \
 	  echo "scan-sim failed on the broken chain, as it must"; else echo "scan-sim did not fail on the broken chain"; exit 1; fi
+
+# No control output unknown after reset, four-state in Icarus
+reset-sim:
+	scripts/reset_sim.sh
+reset-sim-bad:
+	@mkdir -p $(CHECKS_DIR)/reset
+	@scripts/reset_sim.sh --bad > $(CHECKS_DIR)/reset/bad.log 2>&1; echo "exit status $$?" >> $(CHECKS_DIR)/reset/bad.log
+	@tail -3 $(CHECKS_DIR)/reset/bad.log
+	@if grep -q "^exit status [1-9]" $(CHECKS_DIR)/reset/bad.log; then \
+	  echo "reset-sim failed on the damaged reset, as it must"; else echo "reset-sim did not fail on the damaged reset"; exit 1; fi
 
 # Last lane result to command port, at most 5 cycles
 result-bound:
