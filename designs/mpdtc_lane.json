@@ -27,38 +27,25 @@
     "sync": false
   },
   "bench": {
-    "top": "mpdtc_tb",
+    "top": "mpdtc_lane_tb",
     "files": [
-      "rtl/mpdtc.sv",
-      "rtl/mpdtc_bcast.sv",
-      "rtl/mpdtc_coef.sv",
-      "rtl/mpdtc_enum.sv",
-      "rtl/mpdtc_output.sv",
-      "rtl/mpdtc_predict.sv",
-      "rtl/mpdtc_reduce.sv",
-      "rtl/mpdtc_reset_sync.sv",
-      "rtl/mpdtc_stream.sv",
-      "tb/mpdtc_tb.sv"
+      "tb/mpdtc_lane_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/lane_cases"
     ],
     "seconds": 60,
-    "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=config_swap",
-      "+test=candidates",
+      "+test=dealt",
+      "+test=order",
+      "+test=gaps",
+      "+test=last",
       "+test=infeasible",
       "+test=ties",
-      "+test=framing",
-      "+test=unconfigured",
       "+test=reset",
-      "+test=ceiling",
-      "+test=long_length",
-      "+test=backpressure",
-      "+test=workload",
-      "+test=datapath"
+      "+test=arithmetic",
+      "+test=rounding"
     ]
   },
   "spec": "doc/specification.rst",

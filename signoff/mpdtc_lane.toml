@@ -7,6 +7,10 @@ synth = "build/mpdtc_lane/1_synth.v"
 odb = "build/mpdtc_lane/6_final.odb"
 gds = "build/mpdtc_lane/6_final.gds"
 
+# Samples back to back at the lane's ports, as the top deals them in a sustained workload
+[power]
+workload = "test=dealt"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mpdtc_lane.func.sdc"]
