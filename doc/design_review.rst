@@ -3,8 +3,10 @@ Design review
 
 The design plan was reviewed against the statement of work before design work began, by working
 concrete cases through it and recomputing its budgets. Findings R1 to R14 come from that review,
-R15 and R16 came from a second review of the plan, R17 and R18 from its first placement, and R19 to
-R21 from its first routed runs. Each row gives the failing
+R15 and R16 came from a second review of the plan, R17 and R18 from its first placement, R19 to
+R21 from its first routed runs, R22 to R25 from the closure runs, and R26 to R35 from a review of
+the lane change (specification, section Lane change: length ceiling) and its patch plan before the
+patch was written. Each row gives the failing
 case, its severity, the fix, which is now part of the Phalaborwa-MPDTC specification and interface,
 and what covers it. Names in code font are runs of the top-level testbench, and placed timing and
 floorplan results are recorded in runs/.
@@ -187,3 +189,103 @@ floorplan results are recorded in runs/.
      - Every lane input drives a buf_16 (1.485 um2 of gate) beside its pin diode, and at the top
        every cell input on a net across a lane is a buf_16 or has one ahead of it.
      - runs lane-grt-6 and top-grt-11; sign-off's antenna check of both levels
+   * - R22
+     - A lane pin whose met5 track lies under one of the top's met5 supply pairs (2 of every 16
+       pins) makes the crossing net change tracks over lanes 1 and 2, where met4 is closed: the
+       top's detailed routing left 95 violations there (run top-route-5).
+     - serious
+     - The lane's floorplan computes the pair rows from the top's grid settings and skips every
+       met5 track that a minimum-width wire could not use beside a pair (28 tracks). The pins
+       now reach down to 247 um.
+     - run lane-route-6 (floorplan log), top's routing and drc in the closure runs
+   * - R23
+     - The lane grid's second pdngen pass joins the met3 and met4 sides of the SRAM's own rings
+       with via3 arrays whose cuts overlap the macro's corner vias: 72 via3.1, 192 via3.1_a and
+       72 via3.2 in the merged layout. The lane's own drc leaves the macro out and does not see
+       them.
+     - serious
+     - Every supply via wholly inside the SRAM is removed after that pass; the ring's sides are
+       joined inside the macro.
+     - the top's drc in the closure runs
+   * - R24
+     - The lane's scan enable, left to electrical repair, came out as 24 nets of 70 to 133 loads,
+       each over about 200 x 200 um, across the knot of cells that detailed routing never
+       cleared (run lane-route-5).
+     - minor
+     - The flow builds the enable's tree by location: 128 leaf buffers, 16 branch buffers.
+     - runs lane-route-6 (placement log) and the lane's routing check
+   * - R25
+     - Registers that the clock tree builder leaves on branch nets arrive up to 0.4 ns early and
+       see the slow edge of a net loaded by a dozen clkbuf_16 (228 ps at tt, run lane-route-5).
+     - minor
+     - Each is moved to the nearest leaf net below its own branch after the tree is built.
+     - run lane-route-6 (clock-tree stage), sign-off's clocks check, ``make floorplan-figures``
+   * - R26
+     - The clamp sits on the path from the length register to the selection's cost, which has
+       +2.97 ns at ss (run lane-route-5). Mapped as the lane is mapped, the clamp alone takes
+       3.1 to 3.5 ns at ss, so the path would miss by about 0.4 ns.
+     - serious
+     - The ECO stage places the clamp beside the selection and repairs setup on the new cells
+       with the frozen cells locked. The specification no longer claims the slack is enough as
+       mapped.
+     - the ECO lane's sign-off timing
+   * - R27
+     - In the frozen netlist the length bits 6 and 9 drive a cost gate directly as well as through
+       a buffer. Moving only the buffers' loads to the clamp would leave two gates on the
+       unclamped length, and the netlist would not match the changed RTL.
+     - serious
+     - The ECO stage moves every load of the ten length registers' outputs and of the buffer trees
+       behind them, except scan inputs and diodes, to the clamp's outputs.
+     - the ECO lane's equivalence check
+   * - R28
+     - The lane's own bench draws a random ceiling for every sample and expects no effect. On the
+       changed lane 2 of 10 results of run ``order``, 11 of 120 of ``arithmetic`` and 219 of 240
+       of ``rounding`` differ.
+     - minor
+     - The lane case generator gets the same switch for the changed lane, and the changed lane's
+       bench reads its own cases.
+     - the ECO lane's bench and the swapped-design runs
+   * - R29
+     - The result-bound bench reads the frozen cases and compares every command; on the changed
+       RTL 2 of the 12 commands of run ``ceiling`` differ.
+     - minor
+     - The bench takes the case folder as an argument, and the ECO runs it on the changed cases.
+     - ``make result-bound`` on the ECO
+   * - R30
+     - The checks of the ECO top need its chain file, final netlist and extracted parasitics,
+       which a top that only takes new lane views and GDS does not write.
+     - minor
+     - The ECO top's folder holds those files of the unchanged top.
+     - the project's checks on the ECO
+   * - R31
+     - A reset clears both band masks, so the reset case's bounds with another ceiling give
+       outcome 4 (band not configured) and show nothing of the ceiling.
+     - minor
+     - The band is written again with the bounds after each reset.
+     - run ``ceiling`` of the ECO
+   * - R32
+     - The word-26 enable is driven from (413, 759) um, and a branch of it to new flops at the
+       pins would cross the routing knot.
+     - minor
+     - The ECO stage places the new cells with the frozen cells locked and routes the changed
+       nets only; the knot is gone in the closure runs.
+     - the ECO lane's routing check
+   * - R33
+     - No case shows the clamp breaking a tie: in run ``ties`` index 26 (t = 4, L = 12) wins by
+       length against index 0 (t = 2, L = 6), and a ceiling of 9 gives the win to index 0 on cost.
+     - minor
+     - The case is added to run ``ceiling``.
+     - run ``ceiling`` of the ECO
+   * - R34
+     - The interface says that no value of the field changes a command or status word, and labels
+       the status and result length as L, which is false for the changed design.
+     - wording
+     - The interface states the changed design's use of the field and that the reported length
+       is the clamped one.
+     - none needed
+   * - R35
+     - The patch plan's line lists miss two lines that need a comma once a port is added after
+       them, and gives the broadcast input about 7 ns spare where 5.13 ns is measured.
+     - wording
+     - The plan is corrected.
+     - the patch applies with ``--fuzz=0``
