@@ -49,6 +49,7 @@ include flow/lane/lane.mk
 -include flow/top/top.mk
 include flow/ci.mk
 include flow/checks.mk
+include flow/views.mk flow/eco_checks.mk
 
 # Sign-off from a clean checkout: both levels to GDS, the command on each level and the project's own
 # checks. Every part runs, and the target fails when any of them fails.
