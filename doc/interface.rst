@@ -137,7 +137,10 @@ index    name        meaning
 L (the extrapolated length including the two predicted steps). The value 0 means no clamp, 1 and
 2 clamp every length to 2, and a value n of 3 or more clamps L to ``min(L, n)``. The frozen
 design carries the field to every lane in broadcast word 26 and does not use it, so no value of
-it changes a command or status word. A planned change of the lane will apply the clamp.
+it changes a command or status word. The changed design (``mpdtc_eco``, Phalaborwa-MPDTC
+specification, section Lane change: length ceiling) clamps each candidate's L at the field in
+every lane before the selection, and the length that its lane result word and status word report
+is the clamped one.
 
 Framing and drops
 -----------------

@@ -652,7 +652,12 @@ Two earlier placements of the bank, centred on the outer edge and in the north-w
 to face east, left the datapath such a neck, through which its north-south wires passed, and
 met2 overflowed there. With the pocket open to cells, the overflow moved to the pocket's mouth
 (runs/lane-routing-1.rst, runs/lane-routing-2.rst). The utilization of 50% still counts the
-whole core, the pocket included. The lane's 104
+whole core, the pocket included. The pocket holds about 105,000 um2, a seventh of the lane's core,
+so the datapath's rectangle runs at about 58%. Rows in the pocket with a soft blockage at low
+density could hold the boundary buffers of the two dozen result and scan pins that stand beside
+it, whose pin nets now cross the pocket to buffers north of it. The routing of the closure runs
+showed no violation there, and the result outputs have 7.5 ns of budget, so the pocket stays
+empty. The lane's 104
 pins are on met3, at least 6.8 um apart, from north to south in five groups that follow each other
 without a gap (broadcast, candidate, clock and reset, result, scan), from the core's north edge
 down to 247 um above the lane's south edge. The southern two dozen stand beside the empty pocket.
@@ -871,6 +876,44 @@ Utilization is measured by the project's own script on the final database: cells
 over the core for a lane (target 50%), and for the top its own cells and SRAMs over the core less
 the four lane outlines and the two plain channels (target 45%).
 
+Floorplan and clock figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make floorplan-figures`` holds the routed databases to these figures. Each tolerance says how
+far a measured figure may stand from its target before the plan has to be recomputed.
+
+=======================================  ===========================  ============================
+figure                                   target and tolerance         reason
+=======================================  ===========================  ============================
+utilization, lane                        50%, within 5 points         The outline was fixed at RTL
+                                                                      freeze with 10% for scan,
+                                                                      taps and repair. Beyond 5
+                                                                      more points the outline
+                                                                      no longer follows the target.
+utilization, top's middle column         45%, within 5 points         as for the lane
+die aspect                               4:1, within 5% (0.2)         The core height is a whole
+                                                                      number of rows and the width
+                                                                      a whole number of sites,
+                                                                      with fixed margins.
+channels between lanes                   at most 40 um, no cells      statement of work
+lane clock registers                     within 0.3 ns of the mean    The port budgets count from
+                                                                      the mean register arrival,
+                                                                      so a register's offset
+                                                                      moves its port paths. 0.3 ns
+                                                                      stays below the 0.375 ns
+                                                                      setup uncertainty.
+top clock registers, lane clock pins     within 0.3 ns of the mean    The lanes' pins plus their
+                                                                      own insertion delay meet the
+                                                                      top's registers in
+                                                                      single-cycle paths.
+SRAM clock pins                          within 0.5 ns of the mean    The pins hang on the register
+                                                                      tree. The figure catches a
+                                                                      pin left on a tree of its
+                                                                      own, and sign-off times the
+                                                                      SRAM paths with the real
+                                                                      arrival.
+=======================================  ===========================  ============================
+
 Static IR drop
 ~~~~~~~~~~~~~~
 
@@ -965,8 +1008,11 @@ latency stay as they are. It is not placed ahead of the length register, because
 input is one of the lane's tightest paths: +0.574 ns at ss in the sign-off of run lane-route-5,
 from the divider set's select through the three-way minimum (the lane's worst is +0.298 ns, in
 the datapath's value copies). The path from the register's output through the cross products to
-the selection's cost register has +2.97 ns in an STA session on the same database and parasitics,
-which leaves room for a 10-bit comparison and a multiplexer.
+the selection's cost register has +2.97 ns in an STA session on the same database and parasitics.
+Mapped as the rest of the lane is mapped, the clamp alone takes 3.1 to 3.5 ns at ss, so that
+margin is not enough as it stands. The length registers sit at x about 153 um and the selection
+at 680 to 730 um, so the ECO stage places the clamp beside the selection and repairs setup on
+the new cells with the frozen cells locked.
 
 Lc is what the selection compares, what the lane result word carries in bits [29:20], what the
 reduction compares, and what the status word reports in bits [20:11].
@@ -1072,8 +1118,9 @@ Verification
 
 The reference model gives the changed lane's results with its ECO switch, which applies the clamp
 above. The case generator writes a second set of the twelve testbench runs with that switch, under
-the same run names, and the bench of ``mpdtc_lane_eco`` and ``mpdtc_eco`` reads that set. Runs
-whose stimulus does not depend on the ceiling send the same words as their frozen twins, and
+the same run names, and the bench of ``mpdtc_eco`` reads that set. The lane's case generator does
+the same for the bench of ``mpdtc_lane_eco``, with a tenth run (``ceiling``) of the clamp alone.
+Runs whose stimulus does not depend on the ceiling send the same words as their frozen twins, and
 their expected outputs change only where a ceiling clamps. The ECO's own cases are these:
 
 .. list-table::

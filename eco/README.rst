@@ -7,8 +7,7 @@ ceiling. This folder holds the change as patches. The frozen RTL (``rtl/`` at f4
 flow scripts and the frozen bench files stay as they are, so make still rebuilds the frozen
 databases. Make copies ``rtl/`` and ``tb/`` into ``build/eco/``, applies the patches there, and
 builds the changed lane (``mpdtc_lane_eco``, in ``build/mpdtc_lane_eco/``) and top (``mpdtc_eco``,
-in ``build/mpdtc_eco/``) from those copies and from the frozen final databases. This page is the
-plan, and none of the patches below exists yet.
+in ``build/mpdtc_eco/``) from those copies and from the frozen final databases.
 
 RTL patch
 ---------
@@ -16,23 +15,24 @@ RTL patch
 ``eco/lane_ceiling.patch`` changes two lane files and adds one. Line numbers are those of the
 frozen files.
 
-===============================  ============  ================================================
-file                             frozen lines  change
-===============================  ============  ================================================
-``rtl/mpdtc_lane_broadcast.sv``  5 and 12;     ``data`` widens to 28 bits, a new output
-                                 new after 6   ``ceiling`` (10 bits) takes ``data[27:18]`` when
-                                 and 14        the address is 26, and the values keep
-                                               ``data[17:0]``
-``rtl/mpdtc_lane.sv``            148 and 204;  the broadcast instance gets all of
-                                 new near      ``bcast_data`` and returns ``ceiling``,
-                                 143, 149,     ``u_extrap`` drives a new wire
-                                 181 and       ``extrapolated_length``, and a new instance
-                                 after 206     ``u_ceiling`` drives ``result_length``, so the
-                                               selection's connection (line 221) stays
-``rtl/mpdtc_lane_ceiling.sv``    new           the clamp: ``limit = (ceiling < 3) ? 2 :
-                                               ceiling`` and ``length > limit`` selects the
-                                               limit unless the ceiling is 0
-===============================  ============  ================================================
+===============================  ==============  ==============================================
+file                             frozen lines    change
+===============================  ==============  ==============================================
+``rtl/mpdtc_lane_broadcast.sv``  5, 6 and 12;    ``data`` widens to 28 bits, ``values`` gets a
+                                 new after 6     comma, a new output ``ceiling`` (10 bits)
+                                 and 14          takes ``data[27:18]`` when the address is 26,
+                                                 and the values keep ``data[17:0]``
+``rtl/mpdtc_lane.sv``            148, 149 and    the broadcast instance gets all of
+                                 204; new after  ``bcast_data``, its ``values`` connection gets
+                                 143, 149, 180   a comma and it returns ``ceiling``,
+                                 and 206         ``u_extrap`` drives a new wire
+                                                 ``extrapolated_length``, and a new instance
+                                                 ``u_ceiling`` drives ``result_length``, so the
+                                                 selection's connection (line 221) stays
+``rtl/mpdtc_lane_ceiling.sv``    new             the clamp: ``limit = (ceiling < 3) ? 2 :
+                                                 ceiling`` and ``length > limit`` selects the
+                                                 limit unless the ceiling is 0
+===============================  ==============  ==============================================
 
 Nothing else changes. L is formed in ``rtl/mpdtc_lane_extrap.sv`` (lines 183 to 192, the length
 register at line 190, its output at line 201), and ``rtl/mpdtc_lane_select.sv`` takes it at lines
@@ -44,42 +44,50 @@ is gated by ``bcast_valid``, and their decode of address 26. Like them it has no
 follows the length register rather than feeding it. The register's input has +0.574 ns at ss in
 the sign-off of run lane-route-5, one of the lane's tightest paths. An STA session on the same
 routed database and ss parasitics gives +2.97 ns from the register's output through the cross
-products to ``u_select.best_cost``, where the clamp goes. If that margin proves short after
-the change, the register can take the decoded limit instead (2 for ceilings 1 and 2, 1,023 for
-0), which moves the decode to the broadcast input, where about 7 ns are spare, at no extra cells.
+products to ``u_select.best_cost``, where the clamp goes. Mapped as the lane is mapped, the clamp
+alone takes 3.1 to 3.5 ns at ss, so the path would miss by about 0.4 ns as it stands. The length
+registers sit at x about 153 um and the selection at 680 to 730 um, so the ECO stage places the
+clamp beside the selection and repairs setup on the new cells with the frozen cells locked. If
+that repair falls short, the ceiling register can take the decoded limit instead (2 for ceilings
+1 and 2, 1,023 for 0), which moves the decode to the broadcast input, where 5.13 ns are measured,
+at no extra cells.
 
 The change needs 10 flip-flops and about 55 gates. A trial synthesis of the clamp alone, with the
 lane's mapping script (``flow/lib/abc_nf.script``) at ss, gave 53 cells and 457 um2: a 10-bit
 comparison, the decode of 0 and of ceilings up to 2, and ten multiplexers.
 
 ``eco/bench.patch`` changes lines 168 and 169 of ``tb/mpdtc_tb.sv`` to read the cases from
-``tests/cases/eco/``. The bench is otherwise the frozen one.
+``tests/cases/eco/``, and line 257 of ``tb/mpdtc_lane_tb.sv`` to read them from
+``tests/lane_cases/eco/`` unless ``+cases`` says otherwise. The benches are otherwise the frozen
+ones.
 
 Model and case generator
 ------------------------
 
 The model needs no change. ``model/mpdtc_model.py`` already carries the switch (``eco`` of
 ``lane_trace``, ``evaluate_sample`` and ``Engine``) and clamps as ``min(L, max(c, 2))`` for a
-ceiling c other than 0, which is the rule of the interface. ``model/test_model.py`` gets tests of
-it: ceilings 0, 1, 2, 3, 23, 24 and 1,023 against lengths 2, 24 and 1,023, and the example of
-candidates A and B in the specification.
+ceiling c other than 0, which is the rule of the interface. ``model/test_model.py`` tests it:
+ceilings 0 to 3, 23 to 25, 500, 1,022 and 1,023 against lengths 2, 24 and 1,023, the frozen
+lane's indifference to the field, the example of candidates A and B in the specification, and a
+replay of ``tests/cases/eco/`` through the changed model, which the frozen model must fail in runs
+``ceiling``, ``datapath`` and ``workload``.
 
-The generator needs a change. Every run builds a frozen ``Engine``, and ``run_ceiling`` asserts
-that the field changes nothing. ``model/gen_cases.py`` gets an option ``--eco``:
+``model/gen_cases.py`` has an option ``--eco``:
 
-* Every run's engine and every offline evaluation use the ECO model, and the output goes to
-  ``tests/cases/eco/`` unless ``--out`` says otherwise.
+* Every run's engine uses the changed model, and the output goes to ``tests/cases/eco/`` unless
+  ``--out`` says otherwise.
 * Searches for operating points keep using the frozen evaluation, so a run whose stimulus does
-  not depend on the ceiling sends the same words as its frozen twin.
-* ``run_ceiling`` and ``run_workload`` get an ECO body (below).
-* Without the option the output stays byte for byte what ``tests/cases/`` holds now, which the
-  change must show by regenerating and comparing.
+  not depend on the ceiling sends the same words as its frozen twin. The point found is then
+  checked against the changed evaluation, which must still differ from every alternative that
+  the search ruled out.
+* ``run_ceiling`` and ``run_workload`` have an ECO body (below).
+* Without the option the output is byte for byte what ``tests/cases/`` holds, which regenerating
+  and comparing shows.
 
-A trial in a scratch copy, with the engines switched and the assertions that expect no clamp
-left out, kept every stimulus file and changed expected outputs in two runs: ``ceiling`` (five
-samples) and ``datapath`` (eight samples, whose random ceilings clamp the reported length). The
-workload's random ceilings (189 and 368) never clamp, since its winners' lengths run from 2 to
-22, so the ECO workload sets its ceilings.
+With the option, every stimulus file but those of ``ceiling`` and ``workload`` stays as it is,
+and the expected outputs change in those two runs and in ``datapath``, where the random ceilings
+clamp the result of 8 samples. The frozen workload's random ceilings (189 and 368) never clamp,
+since its winners' lengths run from 2 to 22, so the ECO workload sets its ceilings.
 
 ECO cases
 ~~~~~~~~~
@@ -95,21 +103,29 @@ runs and names. The cases that the specification lists go into these runs:
   26 (t = 2, length 6) beat index 25 (t = 1, length 3) at equal cost by the longer length and
   index 0 beats 26 by index, 500 clamps only the reported length, and 1,022 and 1,023 bracket the
   saturated length. Ceilings 0 and 3 are sent at both points. These figures come from the model.
-  The run then changes the ceiling between samples in the ways the specification lists, and resets
-  once between samples after a clamped result and once about 200 cycles into a sample's lane
-  evaluation, each followed by bounds with another ceiling and the same operating point.
+  A third point is the first sample of run ``ties``, where index 26 (t = 4, L = 12) wins against
+  index 0 (t = 2, L = 6) at equal cost by its length, and a ceiling of 9 breaks that tie and gives
+  the win to index 0 on cost. The ceiling is written at 0x102 alone, with all three bound words,
+  twice before one boundary (the later value holds), left alone by a packet to 0x100 and 0x101,
+  and committed at a dropped measurement header. The run resets once between samples after a
+  clamped result and once about 200 cycles into a sample's lane evaluation, and each reset is
+  followed by the bands and the bounds with another ceiling and the same operating point, since
+  a reset clears the band mask as well.
 * ``workload`` sets a ceiling of 12, and 8 from the reconfiguration at sample 11, and keeps its
-  marked 343-candidate and 125-candidate samples.
+  marked 343-candidate and 125-candidate samples. The clamp changes 11 of its 22 results.
 * ``datapath`` and the other nine runs are regenerated unchanged in stimulus.
 
-The generator asserts each property by name (a changed winner, a tie by length, a tie by index, a
-clamped length, no change at or above the natural length) against both models, so that a case
-that stops doing its job stops the generator. The cases are committed in ``tests/cases/eco/``
-with the generator, like the frozen ones, and ``tests/cases/README.rst`` gets a paragraph on them.
+The generator asserts each property by name (no clamp, clamped length, changed winner, tie by
+index, tie by length, tie made, tie broken) against both models, so that a case that stops doing
+its job stops the generator. The cases are committed in ``tests/cases/eco/`` with the generator,
+like the frozen ones.
 
-If the lane's configuration gets a bench of its own, driven at the lane's ports, its case
-generator gets the same option, its word-26 ceilings then expect clamped results, and its bench
-gets the same one-line patch to an ``eco/`` folder beside its frozen cases.
+``model/gen_lane_cases.py`` has the same option for the lane's own bench. Its nine runs keep their
+stimulus, and their expected results apply the random ceilings of word 26, which change 2 of the
+10 results of ``order``, 14 of 120 of ``arithmetic`` and 219 of 240 of ``rounding``. A tenth run,
+``ceiling``, sends the lane's share of the three operating points above with the same ceilings,
+and resets after a clamped result and during an evaluation. The cases are in
+``tests/lane_cases/eco/``.
 
 Once, with the designs swapped, the ECO cases must fail on the frozen RTL in runs ``ceiling``,
 ``workload`` and ``datapath``, and the frozen cases on the changed RTL in ``ceiling`` and
@@ -118,28 +134,18 @@ Once, with the designs swapped, the ECO cases must fail on the frozen RTL in run
 Build
 -----
 
-Make applies the patches to copies:
-
-.. code-block:: make
-
-   $(ECO_DIR)/rtl/mpdtc_lane_ceiling.sv: $(ECO_DIR)/sources.hash
-   	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
-   	mkdir -p $(ECO_DIR)/tb
-   	cp -r rtl $(ECO_DIR)/rtl
-   	cp tb/mpdtc_tb.sv $(ECO_DIR)/tb/
-   	patch -p1 --fuzz=0 --batch -d $(ECO_DIR) < eco/lane_ceiling.patch
-   	patch -p1 --fuzz=0 --batch -d $(ECO_DIR) < eco/bench.patch
-
-``ECO_DIR`` is ``build/eco``, and ``sources.hash`` is a content stamp over ``rtl/*.sv``,
-``tb/mpdtc_tb.sv`` and the patches, as for the other stages. A hunk that fails or needs fuzz stops
-the target. The other parts:
+``make eco-rtl`` (``flow/eco_rtl.mk``) copies ``rtl/`` and ``tb/`` into a scratch folder, applies
+both patches there with ``patch -p1 --fuzz=0``, and only then replaces ``build/eco/rtl`` and
+``build/eco/tb`` with the result. A hunk that fails, needs fuzz or lands at an offset stops the
+target and leaves no copy. The copies depend on a content stamp (``build/eco/sources.hash``) over
+``rtl/*.sv``, ``tb/*.sv`` and the patches, as the other stages do. The other parts:
 
 =================================  ==========================================================
 item                               content
 =================================  ==========================================================
 ``designs/mpdtc_lane_eco.json``    the lane's design file with every RTL and bench path under
-                                   ``build/eco/``, ``mpdtc_lane_ceiling.sv`` added, and bench
-                                   data ``tests/cases/eco``
+                                   ``build/eco/``, ``mpdtc_lane_ceiling.sv`` added, bench data
+                                   ``tests/lane_cases/eco`` and the run ``ceiling``
 ``designs/mpdtc_eco.json``         the same for the top
 ``signoff/mpdtc_lane_eco.toml``    the frozen lane's locked limits, ``files.synth`` from the
                                    changed RTL, the ECO database and GDS, no allowance for
@@ -149,7 +155,8 @@ item                               content
 ``flow/lane/eco.tcl``              the lane's ECO on its frozen final database (below)
 ``flow/top/eco.tcl``               the frozen top's DEF read with the ECO lane's abstract, the
                                    antenna check, and the final database
-``flow/eco.mk``                    targets ``eco-rtl``, ``eco-synth``, ``eco-lane``,
+``flow/eco_rtl.mk``                targets ``eco-rtl`` and ``eco-result-bound``
+``flow/eco.mk``                    targets ``eco-synth``, ``eco-lane``,
                                    ``eco-lane-abstract``, ``eco-top``, ``eco-signoff``,
                                    ``eco-checks`` and their damaged-input twins
 =================================  ==========================================================
@@ -159,9 +166,11 @@ The ECO files are named one by one. A wildcard on ``build/eco/rtl`` (as ``LANE_R
 ``lane-synth`` with ``LANE_RTL`` from the copy and ``LANE_DIR=build/mpdtc_lane_eco``.
 ``eco-checks`` runs the targets of ``flow/checks.mk`` with ``LANE_DIR`` and ``TOP_DIR`` set to
 the ECO folders and ``CHECKS_DIR`` to ``build/eco/checks``, and the kept-instance check below.
-Three scripts name the frozen design's files and get an environment variable whose default is
-today's value: ``scripts/sim_models.sh`` (``designs/mpdtc.json``), ``scripts/reset_sim.sh`` and
-``scripts/result_bound.sh`` (``rtl/``).
+Two scripts name the frozen design's files and get an environment variable whose default is
+today's value: ``scripts/sim_models.sh`` (``designs/mpdtc.json``) and ``scripts/reset_sim.sh``
+(``rtl/``). ``scripts/result_bound.sh`` takes ``RESULT_BOUND_DESIGN`` and ``RESULT_BOUND_CASES``
+(``designs/mpdtc.json`` and ``tests/cases`` by default), and ``make eco-result-bound`` runs it on
+``designs/mpdtc_eco.json`` with ``tests/cases/eco``.
 
 ``make signoff`` runs the ECO targets after the frozen levels. CI runs ``eco-rtl`` and then the
 sign-off's lock, design, bench and mutant checks on both ECO configurations, like the frozen
@@ -224,9 +233,10 @@ total                               73-83  about 1,100  utilization 49.6% to abo
 The lane then has 2,605 flip-flops in chains of 1,302 and 1,303. The clock tree is expected to
 get ten sinks and no new buffers. The abstract changes only in the gate area of the ten pins.
 
-The lane's ``[frozen]`` table keeps ports, pins, pin order, outline, placement and the clock tree,
-and lists as exceptions the ten new flops (clock tree) and the fill removed for the new cells
-(placement), each with its reason. The share of frozen instances kept in place is counted by
+The lane's ``[frozen]`` table keeps ports, pins, outline and placement. Its exceptions are the ten
+buffers on the length register's outputs (``load_slew1977`` and ``place1599`` to ``place1607``
+in the frozen database), which the patch leaves without loads and removes. Fill, decaps and
+diodes are not compared, and an added cell is no start cell, so neither needs an entry. The share of frozen instances kept in place is counted by
 ``make eco-kept`` (``scripts/instances_kept.tcl`` on the frozen and the ECO database), and
 ``make eco-kept-bad`` shows that it fails on a copy of the frozen lane with every tenth instance
 moved by one site. The ECO's own targets are that share and at most 160 added cells, twice the

@@ -122,34 +122,100 @@ class Stream(unittest.TestCase):
         self.assertEqual(model.decode_status(engine.statuses()[1])["parity"], 0)
 
 
+class Ceiling(unittest.TestCase):
+    """The lane change's clamp. The machine's torque equals psa and rises by 2 a step, so a torque
+    band whose upper bound lies 2 x steps above T2 gives L = 2 + steps."""
+
+    def broadcast(self, steps, ceiling):
+        psa = 1000
+        bcast = {name: 0 for name in model.BROADCAST_NAMES}
+        bcast.update(psa1=psa, prb1=32768, ba=4, T0=psa, F0=model.flux_at((psa, 0)),
+                     tlo=model.VALUE_MIN, thi=model.sat(psa + 4 + 2 * steps),
+                     flo=model.VALUE_MIN, fhi=model.VALUE_MAX, vlo=-1000, vhi=1000,
+                     extrap_ceiling=ceiling)
+        return bcast
+
+    def candidate(self, t, index):
+        u = model.state_code((1, 0, 0))
+        return u | (u << 6) | (t << 12) | (index << 15)
+
+    def length(self, steps, ceiling, eco=True):
+        r = model.lane_trace(self.broadcast(steps, ceiling), self.candidate(1, 5), eco)
+        self.assertTrue(r["feasible"])
+        return r["L"]
+
+    def test_natural_lengths(self):
+        for steps, length in ((0, 2), (22, 24), (1021, 1023), (5000, 1023)):
+            self.assertEqual(self.length(steps, 0), length)
+
+    def test_clamp(self):
+        cases = ((0, 24, 24), (1, 24, 2), (2, 24, 2), (3, 24, 3), (23, 24, 23), (24, 24, 24),
+                 (25, 24, 24), (1023, 24, 24), (1, 2, 2), (3, 2, 2), (0, 1023, 1023),
+                 (1, 1023, 2), (500, 1023, 500), (1022, 1023, 1022), (1023, 1023, 1023))
+        for ceiling, length, clamped in cases:
+            self.assertEqual(self.length(length - 2, ceiling), clamped, (ceiling, length))
+
+    def test_frozen_lane_ignores_the_ceiling(self):
+        for ceiling in (0, 1, 2, 3, 23, 500, 1023):
+            self.assertEqual(self.length(22, ceiling, eco=False), 24)
+            self.assertEqual(self.length(5000, ceiling, eco=False), 1023)
+
+    def test_example_of_the_specification(self):
+        # Candidate A (t = 2, L = 17) against candidate B (t = 1, L = 7)
+        for ceiling, winner in ((0, "A"), (15, "A"), (14, "A"), (13, "B"), (2, "B")):
+            a = model.lane_evaluate(self.broadcast(15, ceiling), self.candidate(2, 0), True)
+            b = model.lane_evaluate(self.broadcast(5, ceiling), self.candidate(1, 1), True)
+            self.assertEqual("A" if model.better(a, b) else "B", winner, ceiling)
+            if ceiling == 14:
+                self.assertEqual((a["L"], b["L"]), (14, 7))
+                self.assertEqual(a["t"] * b["L"], b["t"] * a["L"])
+
 class Cases(unittest.TestCase):
     """The committed cases replay through the model to their own expectations."""
 
-    def test_replay(self):
-        directory = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests",
-                                 "cases")
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+    def replay(self, directory, name, eco=False):
+        """The model's outputs for a run's stimulus, and the run's expectation."""
+        with open(os.path.join(directory, name + ".stim")) as f:
+            stim = [int(line, 16) for line in f if line.strip()]
+        with open(os.path.join(directory, name + ".expect")) as f:
+            expect = [int(line, 16) for line in f if line.strip()]
+        self.assertEqual(stim[-1] >> 60, 0xF)
+        engine = model.Engine(eco=eco)
+        for word in stim:
+            kind = word >> 60
+            if kind == 0:
+                engine.word(word & 0xFFFFFFFF, bool(word >> 33 & 1), bool(word >> 32 & 1))
+            elif kind == 1:
+                engine.reset()
+            elif kind == 3:
+                engine.flush()
+                self.assertLessEqual(word & 0xFFFFFFFF, len(engine.statuses()))
+        engine.flush()
+        outputs = [(2 << 60 | v) if k == "cmd" else (1 << 60 | v) for k, v in engine.outputs]
+        return outputs + [0xF << 60], expect
+
+    def names(self, directory):
         names = sorted(f[:-5] for f in os.listdir(directory) if f.endswith(".stim"))
         self.assertTrue(names)
-        for name in names:
-            with open(os.path.join(directory, name + ".stim")) as f:
-                stim = [int(line, 16) for line in f if line.strip()]
-            with open(os.path.join(directory, name + ".expect")) as f:
-                expect = [int(line, 16) for line in f if line.strip()]
-            engine = model.Engine()
-            for word in stim:
-                kind = word >> 60
-                if kind == 0:
-                    engine.word(word & 0xFFFFFFFF, bool(word >> 33 & 1), bool(word >> 32 & 1))
-                elif kind == 1:
-                    engine.reset()
-                elif kind == 3:
-                    engine.flush()
-                    self.assertLessEqual(word & 0xFFFFFFFF, len(engine.statuses()))
-            engine.flush()
-            replay = [(2 << 60 | v) if k == "cmd" else (1 << 60 | v) for k, v in engine.outputs]
-            self.assertEqual(replay + [0xF << 60], expect, name)
-            self.assertEqual(stim[-1] >> 60, 0xF)
+        return names
 
+    def test_replay(self):
+        for name in self.names(self.folder):
+            outputs, expect = self.replay(self.folder, name)
+            self.assertEqual(outputs, expect, name)
+
+    def test_replay_lane_change(self):
+        # The frozen model must miss where the ceiling clamps, so no such run passes without it
+        directory = os.path.join(self.folder, "eco")
+        names = self.names(directory)
+        self.assertEqual(names, self.names(self.folder))
+        for name in names:
+            outputs, expect = self.replay(directory, name, eco=True)
+            self.assertEqual(outputs, expect, name)
+            outputs, expect = self.replay(directory, name)
+            self.assertEqual(outputs != expect, name in ("ceiling", "datapath", "workload"), name)
 
 if __name__ == "__main__":
     unittest.main()

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Last lane result to command port, in cycles, over the testbench's runs: scripts/result_bound.sh [--bad] [run ...]
+# RESULT_BOUND_DESIGN and RESULT_BOUND_CASES name another design file and case folder (the lane change's).
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -13,6 +14,8 @@ if [ ${#runs[@]} -eq 0 ]; then
     runs=(candidates ties infeasible workload config_swap ceiling long_length backpressure reset datapath)
 fi
 bound=${RESULT_BOUND:-5}
+design=${RESULT_BOUND_DESIGN:-designs/mpdtc.json}
+cases=${RESULT_BOUND_CASES:-tests/cases}
 out=${RESULT_BOUND_DIR:-build/checks/bound}
 cpus=${CHECK_CPUS:-12-14}
 [ $bad -eq 1 ] && out="$out/bad"
@@ -27,14 +30,27 @@ fi
 source scripts/sim_models.sh
 sram_model "$out" || exit 1
 clock_gate_models "$out" || exit 1
-design_files || exit 1
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+if [ ${#rtl[@]} -eq 0 ]; then
+    echo "FAIL no design files in $design"
+    exit 1
+fi
+echo "design $design, cases $cases"
 
 # Damaged copy for --bad
 # The result wires get two more register stages in front of the capture at the middle, as a
 # pipelined wire from the outer lanes would. The commands stay correct and arrive two cycles later.
 if [ $bad -eq 1 ]; then
+    reduction=
+    for n in "${!rtl[@]}"; do
+        [ "${rtl[$n]##*/}" = mpdtc_reduce.sv ] && reduction=$n
+    done
+    if [ -z "$reduction" ]; then
+        echo "FAIL $design has no mpdtc_reduce.sv to damage"
+        exit 1
+    fi
     damaged="$out/mpdtc_reduce.sv"
-    python3 - rtl/mpdtc_reduce.sv "$damaged" <<'EOF' || exit 1
+    python3 - "${rtl[$reduction]}" "$damaged" <<'EOF' || exit 1
 import sys
 source, damaged = sys.argv[1:3]
 text = open(source).read()
@@ -68,9 +84,7 @@ for old, new in edits:
     text = text.replace(old, new)
 open(damaged, "w").write(text)
 EOF
-    for n in "${!rtl[@]}"; do
-        [ "${rtl[$n]}" = rtl/mpdtc_reduce.sv ] && rtl[$n]="$damaged"
-    done
+    rtl[$reduction]="$damaged"
     echo "bad input: $damaged, the lane results pass two more register stages before the capture"
 fi
 
@@ -94,12 +108,12 @@ fi
 worst=-1
 failed=0
 for run in "${runs[@]}"; do
-    if [ ! -s "tests/cases/$run.stim" ] || [ ! -s "tests/cases/$run.expect" ]; then
-        echo "FAIL run $run: no case files in tests/cases"
+    if [ ! -s "$cases/$run.stim" ] || [ ! -s "$cases/$run.expect" ]; then
+        echo "FAIL run $run: no case files in $cases"
         failed=1
         continue
     fi
-    taskset -c "$cpus" "$out/obj/mpdtc_bound_tb" "+test=$run" "+bound=$bound" "${run_options[@]}" > "$out/$run.log" 2>&1
+    taskset -c "$cpus" "$out/obj/mpdtc_bound_tb" "+test=$run" "+cases=$cases" "+bound=$bound" "${run_options[@]}" > "$out/$run.log" 2>&1
     line=$(grep -E '^RUN ' "$out/$run.log" | tail -n 1)
     if [ -n "$line" ]; then
         echo "$line"

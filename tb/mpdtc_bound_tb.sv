@@ -1,6 +1,7 @@
 `timescale 1ns / 1ps
 
-// Cycles from the last lane result of a sample to its command, over one run of tests/cases (+test=NAME)
+// Cycles from the last lane result of a sample to its command, over one run of the bench cases
+// (+test=NAME, and +cases=FOLDER, tests/cases by default)
 module mpdtc_bound_tb;
 
   localparam int FILE_WORDS = 65536;
@@ -49,6 +50,7 @@ module mpdtc_bound_tb;
 
   // Case files
   string       test_name;
+  string       case_folder;
   int          bound;
   logic [63:0] stim [0:FILE_WORDS-1];
   logic [63:0] expected [0:FILE_WORDS-1];
@@ -101,8 +103,8 @@ module mpdtc_bound_tb;
       stim[i] = {4'hE, 60'h0};
       expected[i] = {4'hE, 60'h0};
     end
-    $readmemh({"tests/cases/", test_name, ".stim"}, stim);
-    $readmemh({"tests/cases/", test_name, ".expect"}, expected);
+    $readmemh({case_folder, "/", test_name, ".stim"}, stim);
+    $readmemh({case_folder, "/", test_name, ".expect"}, expected);
 
     stim_end = -1;
     cycle_limit = 20000;
@@ -115,13 +117,13 @@ module mpdtc_bound_tb;
         4'h3, 4'h4, 4'h5: ;
         4'hF: stim_end = i;
         default: begin
-          fail($sformatf("tests/cases/%s.stim word %0d is unreadable or of unknown kind", test_name, i));
+          fail($sformatf("%s/%s.stim word %0d is unreadable or of unknown kind", case_folder, test_name, i));
           return;
         end
       endcase
     end
     if (stim_end < 0)
-      fail($sformatf("tests/cases/%s.stim has no end word", test_name));
+      fail($sformatf("%s/%s.stim has no end word", case_folder, test_name));
 
     expect_end = -1;
     commands_expected = 0;
@@ -132,12 +134,12 @@ module mpdtc_bound_tb;
       else if (kind == 4'h2)
         commands_expected++;
       else if (kind != 4'h1) begin
-        fail($sformatf("tests/cases/%s.expect word %0d is unreadable or of unknown kind", test_name, i));
+        fail($sformatf("%s/%s.expect word %0d is unreadable or of unknown kind", case_folder, test_name, i));
         return;
       end
     end
     if (expect_end < 0)
-      fail($sformatf("tests/cases/%s.expect has no end word", test_name));
+      fail($sformatf("%s/%s.expect has no end word", case_folder, test_name));
   endtask
 
   // Next expected word of one kind, so that each command is matched to its sample
@@ -289,6 +291,8 @@ module mpdtc_bound_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases";
     if (!$value$plusargs("bound=%d", bound))
       bound = 5;
     rst_n = 1'b1;
