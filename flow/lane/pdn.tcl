@@ -101,27 +101,44 @@ proc sram_supply_straps {sram pin net_name offset reach} {
 sram_supply_straps $sram vccd1 VPWR $sram_strap_power_offset 2
 sram_supply_straps $sram vssd1 VGND $sram_strap_ground_offset 2
 
-# Keep-out at the straps' south ends
-# The met4 straps end at the bank's keep-out, below the first row's rail and its via stack. The detailed
-# router left met4 shorts against three of those ends (x 201.2, 282.8 and 364.4 um, y 409.4 um, run
-# lane-route-5), so met4 below each end and beside it along the first row is closed to signal wires.
+# Strap ends over the bank
+# Three of the bank's read-data pins come up right under the south ends of met4 straps, at the edge of
+# the keep-out, and the detailed router left a met4 short against each of those ends in two runs (x 201.2,
+# 282.8 and 364.4 um, runs lane-route-5 and lane-route-6). Closing met4 round the ends left the pins no way
+# out (run lane-route-6). The straps that end at the keep-out start two rows higher instead, with their vias
+# to the first two rows' rails, so that the pins' wires can turn there; those rails keep their vias east of
+# the bank.
 set bank_top [[$sram getBBox] yMax]
 set end_reach [expr {round(($sram_halo + $row_height) * $dbu)}]
-set end_clearance [expr {round(0.46 * $dbu)}]
-set met4 [[[ord::get_db] getTech] findLayer met4]
-set strap_ends 0
+set end_trim [expr {round(2 * $row_height * $dbu)}]
+set trimmed 0
+set removed_vias 0
 foreach net {VPWR VGND} {
-  foreach wire [[$block findNet $net] getSWires] {
+  set wires [[$block findNet $net] getSWires]
+  set ends {}
+  foreach wire $wires {
     foreach box [$wire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "met4"} continue
       if {[$box yMin] < $bank_top || [$box yMin] > $bank_top + $end_reach} continue
-      set y_end [expr {[$box yMin] + round($row_height * $dbu)}]
-      odb::dbObstruction_create $block $met4 [expr {[$box xMin] - $end_clearance}] $bank_top \
-        [expr {[$box xMax] + $end_clearance}] [$box yMin]
-      odb::dbObstruction_create $block $met4 [expr {[$box xMin] - $end_clearance}] [$box yMin] [$box xMin] $y_end
-      odb::dbObstruction_create $block $met4 [$box xMax] [$box yMin] [expr {[$box xMax] + $end_clearance}] $y_end
-      incr strap_ends
+      lappend ends [list $wire $box [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
+  foreach end $ends {
+    lassign $end wire box x0 y0 x1 y1
+    set layer [$box getTechLayer]
+    set vias {}
+    foreach other_wire $wires {
+      foreach other [$other_wire getWires] {
+        if {[$other isVia] && [$other xMin] >= $x0 && [$other xMax] <= $x1 && [$other yMin] >= $y0 && [$other yMax] <= $y0 + $end_trim} {
+          lappend vias $other
+        }
+      }
+    }
+    foreach via $vias { odb::dbSBox_destroy $via }
+    incr removed_vias [llength $vias]
+    odb::dbSBox_destroy $box
+    odb::dbSBox_create $wire $layer $x0 [expr {$y0 + $end_trim}] $x1 $y1 STRIPE
+    incr trimmed
+  }
 }
-puts "Strap ends over the bank's keep-out: $strap_ends closed on met4"
+puts "Strap ends over the bank's keep-out: $trimmed straps start two rows higher, $removed_vias vias removed"

@@ -70,13 +70,18 @@ proc destroy_wires {nets} {
 }
 
 # Extracted parasitics at the slow and fast corners
+# Extraction rewrites the routed wires in the database it runs on (the router's patches go, and the
+# detailed router then stops on non-orthogonal wires, DRT-1010), so it runs on a saved copy in a
+# session of its own.
 proc read_extracted {dir rules_dir rules} {
-  define_process_corner -ext_model_index 0 X
+  set corners {}
   foreach {corner rule} $rules {
-    if {$corner ni {slow fast}} continue
-    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rule.calibre
-    write_spef $dir/repair_$corner.spef
+    if {$corner in {slow fast}} { lappend corners $corner $rule }
   }
+  write_db $dir/repair_extract.odb
+  exec -ignorestderr env EXTRACT_ODB=$dir/repair_extract.odb EXTRACT_DIR=$dir EXTRACT_RULES=$corners \
+    EXTRACT_RULES_DIR=$rules_dir openroad -no_init -exit flow/lib/extract.tcl > $dir/logs/repair_extract.log 2>@1
+  file delete $dir/repair_extract.odb
   foreach corner {slow fast} {
     read_spef -corner $corner $dir/repair_$corner.spef
   }
@@ -104,8 +109,15 @@ proc repair_routes {dir reports rounds antenna_command timing_check timing_comma
     uplevel #0 $antenna_command
     repair_design -slew_margin $margin -cap_margin $margin
     uplevel #0 $timing_command
+    # An upsized cell can find no room between locked neighbours (DPL-0036 at the top). Legalization then
+    # runs with every cell free, which leaves legal cells in place and moves only the neighbours it must.
     set locked [lock_unchanged $block $snapshot]
-    detailed_placement
+    if {[catch {detailed_placement} message]} {
+      puts "Repair round $round: legalization with the placed cells locked failed ($message), run again with them free"
+      unlock $locked
+      set locked {}
+      detailed_placement
+    }
     unlock $locked
     global_connect
     set changed [changed_nets $block $snapshot]

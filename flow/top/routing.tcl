@@ -29,8 +29,11 @@ set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_iterations 3
 set antenna_ratio_margin 30
 
-# Detailed routing, to the router's own end
-set route_end_iteration 64
+# Detailed routing
+# The router's last passes alternate between a pass over the tiles with markers, seconds long, and one
+# over every tile, about 10 minutes in the lane. The lane's knot cleared by the thirteenth pass and
+# the top's markers by the eleventh (runs lane-route-7 and top-route-6), and what was left then stayed.
+set route_end_iteration 20
 
 # Repair rounds on the detailed routes, and the margin of their electrical repair on extracted parasitics
 set route_repair_rounds 3

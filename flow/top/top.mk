@@ -91,7 +91,7 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_2_route.hash
 	@grep -E "DRT-0199|ANT-0002|violations" $(TOP_DIR)/logs/5_2_route.log | tail -3
 
 # Antenna and electrical repair rounds on the detailed routes
-$(TOP_DIR)/5_route.hash: $(TOP_DIR)/5_2_route.odb flow/top/route_repair.tcl flow/lib/reroute.tcl $(TOP_ROUTE_INPUTS) FORCE
+$(TOP_DIR)/5_route.hash: $(TOP_DIR)/5_2_route.odb flow/top/route_repair.tcl flow/lib/reroute.tcl flow/lib/extract.tcl $(TOP_ROUTE_INPUTS) FORCE
 	$(call stamp,$(LIB_SLOW) $(LIB_FAST))
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.hash
 	$(call top_run,5_route,$(TOP_OPENROAD) flow/top/route_repair.tcl)
