@@ -112,6 +112,7 @@ set bank_top [[$sram getBBox] yMax]
 set end_reach [expr {round(($sram_halo + $row_height) * $dbu)}]
 set end_trim [expr {round(2 * $row_height * $dbu)}]
 set trimmed 0
+set trimmed_pins 0
 set removed_vias 0
 foreach net {VPWR VGND} {
   set wires [[$block findNet $net] getSWires]
@@ -139,6 +140,20 @@ foreach net {VPWR VGND} {
     odb::dbSBox_destroy $box
     odb::dbSBox_create $wire $layer $x0 [expr {$y0 + $end_trim}] $x1 $y1 STRIPE
     incr trimmed
+
+    # The strap is also a supply pin, whose shape the router keeps as it was drawn (run lane-route-8).
+    foreach bterm [[$block findNet $net] getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach pin_box [$bpin getBoxes] {
+          if {[$pin_box getTechLayer] ne $layer || [$pin_box xMin] != $x0 || [$pin_box yMin] != $y0 ||
+              [$pin_box xMax] != $x1 || [$pin_box yMax] != $y1} continue
+          odb::dbBox_destroy $pin_box
+          odb::dbBox_create $bpin $layer $x0 [expr {$y0 + $end_trim}] $x1 $y1
+          incr trimmed_pins
+        }
+      }
+    }
   }
 }
-puts "Strap ends over the bank's keep-out: $trimmed straps start two rows higher, $removed_vias vias removed"
+puts "Strap ends over the bank's keep-out: $trimmed straps and $trimmed_pins pin shapes start two rows higher, $removed_vias vias removed"
+if {$trimmed_pins != $trimmed} { error "$trimmed straps shortened but $trimmed_pins of their pin shapes" }
