@@ -1,11 +1,13 @@
 # Lane final database, DEF and netlist, then extracted timing
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
+source flow/lib/reroute.tcl
 source flow/lane/setup.tcl
 source flow/lane/clock.tcl
 source flow/lane/routing.tcl
 
 open_stage $lane_dir/5_route.odb
+rename_nets_like_cells [ord::get_db_block]
 
 check_placement -verbose
 

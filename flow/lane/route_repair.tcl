@@ -17,12 +17,17 @@ set antenna_repair {
   repair_antennas $diode_cell -diode_only -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
   set_boundary_dont_touch 1
 }
-# Setup as func times it, with scan_en held at 0, and hold with scan_en free
+# Nets named as the cell that drives them (the scan-enable tree's) can not stand in a parasitics file or a
+# Verilog netlist beside the cells, so they get a suffix.
+rename_nets_like_cells [ord::get_db_block]
+
+# Setup as func times it, with scan_en held at 0, and hold with scan_en free: the number of corners and
+# checks that fail
 set timing_check {
   set_case_analysis 0 [get_ports scan_en]
-  set failing [sta::endpoint_violation_count max]
+  set setup [sta::worst_slack -max]
   unset_case_analysis [get_ports scan_en]
-  expr {$failing + [sta::endpoint_violation_count min]}
+  expr {($setup < 0) + ([sta::worst_slack -min] < 0)}
 }
 set timing_repair {
   repair_setup_functional 0.0

@@ -1,5 +1,17 @@
 # Repair rounds on a routed database: what an edit changed, locked placement and rerouting of the changed nets
 
+# Nets that carry the name of a cell get a suffix, as a parasitics file or a Verilog netlist can not hold both
+proc rename_nets_like_cells {block} {
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+      incr renamed
+    }
+  }
+  puts "Nets renamed apart from cells of the same name: $renamed"
+}
+
 # Every cell's master and place, and every net's pins
 proc placement_snapshot {block} {
   set cells [dict create]
@@ -91,7 +103,7 @@ proc read_extracted {dir rules_dir rules} {
 # (the level's own antenna command), buffers or sizes on the pins over the slew and capacitance limits,
 # and the level's own setup and hold repair, on extracted parasitics. Placed cells stay where they are,
 # and only the nets whose pins changed or moved are routed again. The timing check returns the number of
-# failing endpoints as the level judges them.
+# failing setup and hold checks as the level judges them.
 proc repair_routes {dir reports rounds antenna_command timing_check timing_command margin fill_cells end_iteration rules_dir rules} {
   set block [ord::get_db_block]
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -100,7 +112,7 @@ proc repair_routes {dir reports rounds antenna_command timing_check timing_comma
     report_check_types -max_slew -max_capacitance -violators > $reports/route_repair_${round}_electrical.rpt
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     set timing [uplevel #0 $timing_check]
-    puts "Repair round $round: $antenna_nets antenna nets, $electrical slew and capacitance violations, $timing timing endpoints"
+    puts "Repair round $round: $antenna_nets antenna nets, $electrical slew and capacitance violations, $timing failing timing checks"
     if {!$antenna_nets && !$electrical && !$timing} return
 
     remove_fillers

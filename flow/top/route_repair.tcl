@@ -9,7 +9,7 @@ read_constraints $flow_sdc
 design_settings
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
-set timing_check {expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min]}}
+set timing_check {expr {([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < 0)}}
 set timing_repair {
   repair_timing -setup -setup_margin 0.0 -sequence "unbuffer,sizeup,swap,buffer"
   repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
