@@ -102,12 +102,11 @@ sram_supply_straps $sram vccd1 VPWR $sram_strap_power_offset 2
 sram_supply_straps $sram vssd1 VGND $sram_strap_ground_offset 2
 
 # Strap ends over the bank
-# Three of the bank's read-data pins come up right under the south ends of met4 straps, at the edge of
+# Three of the bank's data pins (din0) come up right under the south ends of met4 straps, at the edge of
 # the keep-out, and the detailed router left a met4 short against each of those ends in two runs (x 201.2,
 # 282.8 and 364.4 um, runs lane-route-5 and lane-route-6). Closing met4 round the ends left the pins no way
-# out (run lane-route-6). The straps that end at the keep-out start two rows higher instead, with their vias
-# to the first two rows' rails, so that the pins' wires can turn there; those rails keep their vias east of
-# the bank.
+# out (run lane-route-6). The straps that end at the keep-out start two rows higher instead, still below
+# their first via, so that the pins' wires can turn there.
 set bank_top [[$sram getBBox] yMax]
 set end_reach [expr {round(($sram_halo + $row_height) * $dbu)}]
 set end_trim [expr {round(2 * $row_height * $dbu)}]
