@@ -15,18 +15,15 @@ mpdtc,setup_slack_ns,0.047296
 mpdtc,synth_cells,18581
 mpdtc,timed_endpoints,11195
 mpdtc,wire_length_um,1.16897e+06
-mpdtc_lane,bench_candidate_interval_cycles,12
-mpdtc_lane,bench_sample_latency_cycles,1130
-mpdtc_lane,bench_samples,22
-mpdtc_lane,cell_area_um2,206039
+mpdtc_lane,cell_area_um2,206198
 mpdtc_lane,core_area_um2,777371
 mpdtc_lane,die_area_um2,815097
 mpdtc_lane,excepted_endpoints,0
 mpdtc_lane,exceptions,2
-mpdtc_lane,hold_slack_ns,0.11677
+mpdtc_lane,hold_slack_ns,0.07616
 mpdtc_lane,period_ns,12.5
-mpdtc_lane,power_mw,17.3174
-mpdtc_lane,setup_slack_ns,0.29795
+mpdtc_lane,power_mw,33.4656
+mpdtc_lane,setup_slack_ns,-0.023634
 mpdtc_lane,synth_cells,15743
 mpdtc_lane,timed_endpoints,14974
-mpdtc_lane,wire_length_um,1.26402e+06
+mpdtc_lane,wire_length_um,1.23034e+06
