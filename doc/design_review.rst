@@ -109,14 +109,16 @@ floorplan results are recorded in runs/.
      - minor
      - About 6 ns for a result wire and 4 ns for a broadcast wire against about 1.5 ns needed,
        and 0.2 pF on every lane output.
-     - flat timing across both levels, in runs/
+     - flat timing on the extracted parasitics of runs lane-route-8 and top-route-6 (make
+       flat-timing, runs/signoff-3.rst)
    * - R13
      - Four 770 um lanes, two channels and a 1,060 um middle column exceeded the die, and the top
        reached 45% only by counting the plain channels.
      - minor
      - Lanes of 756 x 1,034 um, a middle column 1,104 um wide, and the channels left out of the
        top's utilization.
-     - floorplan check in CI, placed runs in runs/
+     - floorplan check in CI, and the die-area goal of each level's locked limits (sign-off's
+       goals check of runs lane-route-8 and top-route-6)
    * - R14
      - 70 of the bank's 79 port-0 pins lie on one long edge, which in any unrotated orientation
        faces north or south and never the lane's pin edge.
@@ -168,7 +170,9 @@ floorplan results are recorded in runs/.
      - serious
      - The bank sits in the south-west corner, turned R180, and the pocket between it and the pin
        edge has no rows. Global routing then has no overflow at the same 50% utilization.
-     - runs lane-grt-2, lane-grt-3 and lane-grt-4; ``make floorplan-check``
+     - runs lane-grt-2, lane-grt-3 and lane-grt-4; ``make floorplan-check``; the pocket's cost
+       and use in the specification (Floorplan and power grid), with no router marker there in
+       run lane-route-8
    * - R20
      - The 16 um die margins north and south of the lanes were open to the top's router on met1
        to met4, so lane 0's clock went round lane 1 on met1 and met2 (2,200 um) and arrived
@@ -179,7 +183,8 @@ floorplan results are recorded in runs/.
      - The lanes' routing obstructions reach the die's edges. The lane's abstract leaves met4 out
        (the top closes met1 to met4 over the lanes itself), and the lane's pins stand at a
        6.8 um pitch on the top's met5 tracks. Global routing has no overflow.
-     - runs top-grt-4 to top-grt-10 (runs/top-routing-3.rst)
+     - runs top-grt-4 to top-grt-10 (runs/top-routing-3.rst); run top-route-6 with the pins off
+       the pairs (R22): no router marker and no lvs short (runs/top-routing-4.rst)
    * - R21
      - A lane input reached over about 850 um of met5 can not be protected by diodes: met5 is
        judged by side area, and one diode raises the allowed ratio only to 2,774 against gate
@@ -188,7 +193,8 @@ floorplan results are recorded in runs/.
      - serious
      - Every lane input drives a buf_16 (1.485 um2 of gate) beside its pin diode, and at the top
        every cell input on a net across a lane is a buf_16 or has one ahead of it.
-     - runs lane-grt-6 and top-grt-11; sign-off's antenna check of both levels
+     - runs lane-grt-6 and top-grt-11; sign-off's antenna check of runs lane-route-8 (91 nets)
+       and top-route-6 (7 nets), both still open
    * - R22
      - A lane pin whose met5 track lies under one of the top's met5 supply pairs (2 of every 16
        pins) makes the crossing net change tracks over lanes 1 and 2, where met4 is closed: the

@@ -949,6 +949,13 @@ total placed cells             76,000
 
 The sign-off limits allow twice each estimate (32,000 for a lane and 24,000 for the top).
 
+As built, the top's own logic is about half again its estimate: it synthesizes to 18,587 cells
+against 12,000, and the lane to 15,743 at four multipliers. The corrected planned size is 15,700
+cells a lane and 18,600 at the top, 81,600 synthesized in all. Sign-off counts 15,146 logic cells
+and 18,970 placed cells in a lane (run lane-route-8; placed cells count scan, clock, repair,
+boundary and diode cells, and no fill, decap or tap); the top's own figures and the count over both levels are in
+runs/signoff-3.rst. Neither level was padded or cut to meet an estimate.
+
 Synthesis maps the lane for delay at the slow corner. ABC's default script with a delay target
 mapped the accumulators' adders as chains of ``maj3`` cells, which missed the period by 6.6 ns
 after placement. The standard-cell mapper with buffering and sizing met timing but gave 26,141

@@ -439,6 +439,62 @@ A dash means the stage did not produce the figure.
      - \-
      - 167,530 (sign-off)
 
+   * - lane-grt-7
+     - lane
+     - 90aef45
+     - global route
+     - -0.191 (func)
+     - -3.014
+     - +0.100
+     - 0
+     - \-
+     - \-
+     - \-
+   * - lane-route-6
+     - lane
+     - 90aef45
+     - detailed route, stopped after 13 passes
+     - +0.256 (global route)
+     - 0.0
+     - +0.096
+     - 0
+     - 23
+     - \-
+     - \-
+   * - lane-route-7
+     - lane
+     - 332a363 (met1 setting)
+     - detailed route, stopped after 15 passes
+     - +0.244 (global route)
+     - 0.0
+     - +0.095
+     - 0
+     - 6
+     - \-
+     - \-
+   * - lane-route-8
+     - lane
+     - 332a363, final stage 5893435
+     - GDS, sign-off
+     - -0.024 (sign-off)
+     - -0.024
+     - +0.076 (sign-off)
+     - 0
+     - 6
+     - 18,970 (sign-off)
+     - 206,198 (sign-off)
+   * - top-route-6
+     - top
+     - 332a363
+     - GDS, sign-off
+     - +0.012 (sign-off)
+     - 0.0
+     - +0.074 (sign-off)
+     - 0
+     - 0
+     - 21,273 (sign-off)
+     - 170,366 (sign-off)
+
 Records
 -------
 
@@ -465,3 +521,10 @@ Records
   across the lanes, and the top's detailed routing (runs top-place-4 to top-route-5).
 - ``signoff-2.rst``: the second full sign-off of both levels (runs lane-route-5 and top-route-5),
   flat timing and the project's own checks.
+- ``lane-routing-4.rst``: the lane's knot, its strap ends over the bank, its clock tree, antenna
+  repair with diodes and the repair rounds after detailed routing (runs lane-grt-7 to
+  lane-route-8).
+- ``top-routing-4.rst``: the top with the lane's pins off its met5 pairs, and its repair rounds
+  after detailed routing (run top-route-6).
+- ``signoff-3.rst``: the sign-off of the closure runs lane-route-8 and top-route-6, flat timing
+  and the project's own checks.

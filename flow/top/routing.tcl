@@ -38,6 +38,7 @@ set route_end_iteration 20
 # Repair rounds on the detailed routes, and the margin of their electrical repair on extracted parasitics
 set route_repair_rounds 3
 set route_repair_margin 10
+set route_repair_window 10.0
 
 # Fill, decaps first
 set fill_cells {

@@ -1,0 +1,617 @@
+Phalaborwa-MPDTC integration notes
+==================================
+
+The block that the chip places is the top level ``mpdtc``, a 4:1 strip of 4,353.90 x 1,088.00 um
+between the measurement front end to the north and the gate-drive timer to the south. It contains
+four hardened lane partitions (``mpdtc_lane``, instances ``u_lane0`` to ``u_lane3`` from west to
+east) and, in the middle column, the top's own logic with its two coefficient SRAMs. The stream
+comes in and the status goes out on the north edge, the command leaves on the south edge, and
+clock, reset and test enter at the west end. Everything runs on one clock, ``clk``, and the block
+takes its supply from ten pairs of met5 straps that run the length of the strip. The chip sees one
+hard macro. The lanes appear in these notes only where their budgets and views are handed off with
+it.
+
+The design is not signed off yet (section Open items). Unless a figure names another run, it comes
+from the routed runs lane-route-5 and top-route-5 (commit c426502). The closure runs lane-route-8
+and top-route-6 were signed off after them (runs/signoff-3.rst) and are named where their figures
+are given. The closure pass changes neither the top's outline nor its pins nor its supply straps;
+it moves the lane's pins along the lane's pin edge.
+
+Outline
+-------
+
+The outlines were fixed at RTL freeze from the areas measured after synthesis and the
+utilization targets (50% for a lane, 45% for the top's middle column). The locked limits of each
+level carry its die area as a goal, with 1% for row and site rounding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die
+     - core, origin in the die
+     - die-area goal
+     - run
+   * - top, ``mpdtc``
+     - 4,353.90 x 1,088.00 um (4,737,043 um2, 4.00:1)
+     - 4,323.54 x 1,055.36 um at (15.18, 16.32) um
+     - at most 4,785,000 um2
+     - top-route-5
+   * - lane, ``mpdtc_lane``
+     - 772.34 x 1,055.36 um (815,097 um2)
+     - 752.10 x 1,033.60 um at (10.12, 10.88) um
+     - at most 824,000 um2
+     - lane-route-5
+
+Inside the top the lanes stand on the core's south edge (y = 16.32 um). From west to east the
+strip holds these columns (run top-route-5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 38
+
+   * - column
+     - x (um)
+     - orientation
+     - content
+   * - port strip
+     - 15.18 to 35.42
+     -
+     - buffers of the west-end pins
+   * - ``u_lane0``
+     - 35.42 to 807.76
+     - R0
+     -
+   * - channel
+     - 807.76 to 847.76
+     -
+     - 40.00 um, no cells
+   * - ``u_lane1``
+     - 847.76 to 1,620.10
+     - R0
+     -
+   * - middle column
+     - 1,620.10 to 2,754.04
+     -
+     - the top's logic, and ``u_table_a`` (R180) and ``u_table_b`` (MX) on the south edge
+   * - ``u_lane2``
+     - 2,754.04 to 3,526.38
+     - MY
+     -
+   * - channel
+     - 3,526.38 to 3,566.38
+     -
+     - 40.00 um, no cells
+   * - ``u_lane3``
+     - 3,566.38 to 4,338.72
+     - MY
+     -
+
+The outline and the placement are set by ``flow/top/floorplan.tcl`` and
+``flow/lane/floorplan.tcl``.
+
+Pins
+----
+
+The top has 102 signal pins and the two supply nets. Signal pins touch the die edge and sit on the
+tracks of their layer. The north and south pins are met2 shapes of 0.28 x 2.0 um, the west pins
+met3 shapes of 2.0 x 0.3 um, and the clock pin a met5 shape of 3.2 x 1.6 um. The groups follow the
+Phalaborwa-MPDTC interface, section Top-level ports, where the function of each port is given.
+Positions are pin centres, along the edge, in the routed layout of run top-route-5
+(``build/mpdtc/6_final.def``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 32 6 11 6 8 24
+
+   * - group
+     - ports, in order along the edge
+     - dir
+     - edge, layer
+     - pins
+     - pitch (um)
+     - centres (um)
+   * - clock
+     - ``clk``
+     - in
+     - west, met5
+     - 1
+     -
+     - y 511.70
+   * - reset and test
+     - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[9]``, ``scan_out[0]`` to
+       ``[9]``, south to north
+     - in, out
+     - west, met3
+     - 23
+     - 4.08
+     - y 538.90 to 628.66 (span 89.76)
+   * - stream
+     - ``in_valid``, ``in_first``, ``in_last``, ``in_data[0]`` to ``[31]``, ``in_ready``, west
+       to east
+     - in, out
+     - north, met2
+     - 37
+     - 6.9
+     - x 1,782.73 to 2,024.23 (span 241.50)
+   * - status
+     - ``status_valid``, ``status_data[0]`` to ``[31]``, west to east
+     - out
+     - north, met2
+     - 33
+     - 6.9
+     - x 2,360.03 to 2,580.83 (span 220.80)
+   * - command
+     - ``cmd_valid``, ``cmd_data[0]`` to ``[7]``, west to east
+     - out
+     - south, met2
+     - 9
+     - 4.6
+     - x 2,168.67 to 2,205.47 (span 36.80)
+   * - supply
+     - ``VPWR``, ``VGND``, ten met5 straps each
+     - inout
+     - west and east ends, met5
+     - 2
+     - 108.8 (pairs)
+     - section Supplies
+
+The stream group is centred on the middle column's west quarter point and the status group on its
+east quarter point, so the north pins lie within the middle column. The command pins are centred
+on the 60 um gap between the two coefficient SRAMs. The clock enters on met5 because its trunk
+runs on met5 (section Clock). The other west-end pins are buffered in the port strip, since their
+wires cross lanes 0 and 1 on met5.
+
+Supplies
+--------
+
+The block has one supply, ``VPWR`` and ``VGND``. Its pins are the top's ten pairs of horizontal
+met5 straps, which run the whole core width. The chip feeds each strap at both ends, where a
+ring of the chip meets the strip at its west and east edges, which gives 20 feed points per net.
+The strap ends lie at the core edges, 15.18 um inside the die's west and east edges, so the
+chip's met5 has to enter the outline over that margin to reach them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 40 26
+
+   * - straps
+     - width
+     - placement
+     - set in
+   * - top, met5, horizontal, ``VGND`` and ``VPWR`` pairs
+     - 3.2 um
+     - 3.6 um between the straps of a pair, a pair every 108.8 um (32 met5 tracks). The first strap
+       is centred 1.8 um above the core's south edge: ``VGND`` at y = 18.12 + n x 108.8 um and
+       ``VPWR`` at y = 24.92 + n x 108.8 um, n = 0 to 9, from x = 15.18 to 4,338.72 um.
+     - ``flow/top/grid.tcl``, ``flow/top/power.tcl``
+   * - top, met4, vertical, middle column
+     - 1.6 um
+     - 27.14 um pitch, the first half a pitch from the column's west edge, and one pair 4.0 um
+       apart in the port strip
+     - ``flow/top/setup.tcl``, ``flow/top/power.tcl``
+   * - lane, met4, vertical (the lane's supply pins)
+     - 1.6 um
+     - 54.4 um pitch, 13 straps of ``VPWR`` and 14 of ``VGND``
+     - ``flow/lane/setup.tcl``, ``flow/lane/pdn.tcl``
+
+The top's met5 pairs cross the lanes and drop vias onto the lane's met4 straps. A lane is therefore
+fed on met4 at those crossings, 93 points on ``VPWR`` and 99 on ``VGND``. The 3% static drop of the
+statement of work is shared between the levels, because their drops add (Phalaborwa-MPDTC
+specification, section Static IR drop). The table gives the drops that sign-off's ir check found
+with the supply held ideal at these feed points (``make power-sources``), with each lane counted at
+17.3 mW and each SRAM at 6 mW. The drop of the chip's ring and bumps comes on top. Feeding fewer
+strap ends has not been analysed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - fed at
+     - limit
+     - worst static drop
+     - where
+     - run
+   * - lane
+     - met4, 93 ``VPWR`` and 99 ``VGND`` points
+     - 1.0% (18 mV)
+     - 2.08 mV (0.12%)
+     - the bank
+     - lane-route-5
+   * - top
+     - met5, both ends of the 10 + 10 straps
+     - 2.0% (36 mV)
+     - 20.4 mV (1.13%)
+     - ``u_table_a``, farthest from both ends
+     - top-route-5
+   * - both levels
+     -
+     - 3% (54 mV)
+     - about 19 mV (1.1%)
+     - lanes 1 and 2, which the top supplies with about 17 mV of drop
+     - lane-route-5, top-route-5
+
+In the workload the top draws 24.8 mW and each lane 17.3 mW (sign-off power of runs top-route-5 and
+lane-route-5). The full sign-off of those runs fed the supply along the whole length of the
+straps, and the two levels then showed only 0.10% and 0.08%.
+
+Clock
+-----
+
+``clk`` runs at 80 MHz in mode ``func`` and at 20 MHz in mode ``shift``, with 0.375 ns setup and
+0.05 ns hold uncertainty and 5% OCV. It enters at the west end on met5 at y = 511.70 um, midway
+between two supply pairs, and runs along that row on a buffered met5 trunk: a root buffer in the
+port strip, a repeater at the middle column's west edge and a hub at the column's centre
+(x = 2,187 um). From the hub one buffer at each edge of the column drives the two lane clock pins
+on its side, and a chain of delay buffers ahead of the register tree brings the top's registers
+level with the lanes' registers, as the lane's timing view gives their insertion delay. The
+constraints assume a ``sky130_fd_sc_hd__buf_2`` driving the pin.
+
+Insertion delays are measured from the ``clk`` pin with extracted parasitics
+(``build/mpdtc/reports/final_clock.txt`` of run top-route-5) and, inside a lane, from the lane's
+clock pin (the lane's ``final_clock.txt`` of run lane-route-5). Each entry gives the mean, the
+range and the skew in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - top registers (2,492)
+     - lane clock pins (4)
+     - SRAM clock pins (2)
+     - lane pin to lane registers (2,595)
+   * - ss, 1.60 V, 100 C
+     - 5.049, 4.888 to 5.191, skew 0.303
+     - 2.424, 2.400 to 2.448
+     - 5.140, 5.133 to 5.148
+     - 3.372, 2.952 to 3.540, skew 0.588
+   * - tt, 1.80 V, 25 C
+     - not measured: the flow reports ss and ff only
+     - not measured
+     - not measured
+     - not measured
+   * - ff, 1.95 V, -40 C
+     - 1.828, 1.770 to 1.887, skew 0.117
+     - 0.916, 0.907 to 0.926
+     - 1.865, 1.861 to 1.869
+     - 1.207, 1.057 to 1.275, skew 0.219
+
+On the same runs ``make floorplan-figures`` puts the top's registers within 0.160 ns of their mean
+at ss, and each lane's clock (its pin arrival plus the 2.646 ns insertion of the lane's timing view)
+within 0.075 ns of the top's mean at ss and 0.072 ns at ff. Inside the lane the registers lie within
+0.420 ns of their mean at ss, which misses the project's 0.3 ns figure (section Open items). At the
+clock-tree stage of the closure run lane-route-6 the lane's mean insertion at ss fell to 3.200 ns
+and its skew to 0.261 ns. The clock structure is given in the Phalaborwa-MPDTC specification,
+section Clock.
+
+The port budgets below count from the mean clock arrival at the block's registers, not from
+the ``clk`` pin. The chip's clock tree must therefore deliver ``clk`` to the pin earlier than to
+the registers of the front end and the gate-drive timer by the block's insertion delay (5.049 ns
+at ss and 1.828 ns at ff in run top-route-5), or count the difference against the budgets.
+
+Port budgets
+------------
+
+An input delay is the latest (max) and earliest (min) arrival at the pin after the clock edge at
+the block's registers. An output delay is the part of the cycle that the chip's path from the pin
+to its capturing register takes. The budgets are set in ``constraints/mpdtc.func.sdc`` and
+``constraints/mpdtc.shift.sdc`` and held by sign-off through the ``[[timing.port]]`` entries of
+the top's limits and configuration. The constraints also set a 1.5 ns transition limit throughout
+the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input delay, max and min (ns)
+     - output delay, max and min (ns)
+     - driver or load
+   * - ``in_valid``, ``in_first``, ``in_last``, ``in_data``
+     - func, shift
+     - 5.0, 0.0
+     -
+     - ``buf_2``
+   * - ``in_ready``, ``status_valid``, ``status_data``
+     - func, shift
+     -
+     - 5.0, 0.0
+     - 20 fF
+   * - ``cmd_valid``, ``cmd_data``
+     - func, shift
+     -
+     - 5.6, 0.0
+     - 20 fF
+   * - ``scan_in``
+     - func
+     - 2.5, 0.0
+     -
+     - ``buf_2``
+   * - ``scan_in``
+     - shift
+     - 10.0, 0.0
+     -
+     - ``buf_2``
+   * - ``scan_out``
+     - func
+     -
+     - 2.5, 0.0
+     - 20 fF
+   * - ``scan_out``
+     - shift
+     -
+     - 10.0, 0.0
+     - 20 fF
+   * - ``rst_n``
+     - func
+     - not timed against the clock, its wire bounded at 5.0 ns and no hold check
+     -
+     - ``buf_2``
+   * - ``rst_n``
+     - shift
+     - 10.0, 0.0
+     -
+     - ``buf_2``
+   * - ``scan_en``, ``test_mode``
+     - func (held at 0), shift (held at 1)
+     -
+     -
+     - ``buf_2``
+   * - ``clk``
+     - func, shift
+     - clock
+     -
+     - ``buf_2``
+
+In mode ``func`` the scan ports reach only scan-data pins that ``scan_en`` deselects. They keep
+the shift mode's share of the period (2.5 ns of 12.5 ns) so that they stay constrained. The
+routed top meets these budgets. Its worst setup slack over all paths is +0.047 ns at ss and its
+worst hold slack +0.083 ns at ff (sign-off of run top-route-5).
+
+Reset
+-----
+
+``rst_n`` is active low. It is asserted asynchronously and released through the two-flop
+synchronizer ``u_reset_sync`` near the middle column's west edge, whose output resets the top's
+registers and the four lanes through their ``rst_n`` pins. The chip's reset therefore need not be
+synchronous to ``clk``. When ``test_mode`` is high the synchronizer is bypassed and ``rst_n``
+drives the reset pins directly, so that the tester controls reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``test_mode``
+     - assertion
+     - release
+     - ``in_ready`` high
+   * - 0 (mode ``func``)
+     - asynchronous
+     - through the synchronizer, two cycles
+     - from cycle 3
+   * - 1 (mode ``shift``)
+     - asynchronous
+     - direct, timed with a 10.0 ns budget
+     - from cycle 1
+
+Cycle 0 is the first cycle with ``rst_n`` high. The cycle-exact behaviour at the ports is given in
+the Phalaborwa-MPDTC interface, section Back-pressure, and the effects of a reset in the
+Phalaborwa-MPDTC specification, section Reset. While the block shifts, ``rst_n`` must be held
+steady.
+
+Scan
+----
+
+The block has full scan in ten chains. All flip-flops but the two of the reset synchronizer are
+muxed scan flops, and the clock gates take ``scan_en`` as their test enable, so gated flops shift
+too. Chain k runs from ``scan_in[k]``
+to ``scan_out[k]``, all at the west end. The lengths below are those that ``make scan-sim``
+shifted through the routed netlists of runs lane-route-5 and top-route-5, and the closure runs'
+placement gives the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - through
+     - flops each
+     - run
+   * - 0, 2, 4, 6
+     - lane 0, 1, 2, 3, its ``scan_in[0]`` and ``scan_out[0]``
+     - 1,297
+     - lane-route-5
+   * - 1, 3, 5, 7
+     - lane 0, 1, 2, 3, its ``scan_in[1]`` and ``scan_out[1]``
+     - 1,298
+     - lane-route-5
+   * - 8, 9
+     - the top's own logic
+     - 1,245
+     - top-route-5
+
+There are 12,870 scan flops in all. The tester shifts in mode ``shift`` at 20 MHz with
+``scan_en`` and ``test_mode`` high and ``rst_n`` held, so one load of the longest chain takes
+1,298 cycles (64.9 us). In mode ``func`` both ``scan_en`` and ``test_mode`` are low.
+``test_mode`` does nothing but bypass the reset synchronizer. The constraints time two modes,
+``func`` and ``shift``.
+
+Keep-outs
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - requirement
+   * - routing over the block
+     - None on any layer. The top routes on met1 to met5, and its abstract closes nwell, pwell,
+       li1 and met1 to met5 over the block, so the chip must place a routing blockage over it.
+   * - met5 and above
+     - Nothing of the chip over the block. met5 carries the supply pairs, the clock trunk, the
+       wires of the west-end pins and the buses of lanes 0 and 3, which cross the inner lanes on
+       met5.
+   * - pins
+     - Reached at the die edge on the pin's layer (met2 north and south, met3 and met5 west).
+   * - supply feeds
+     - met5 reaches the strap ends at x = 15.18 and 4,338.72 um, inside the outline.
+   * - halo around the outline
+     - not set: no figure in the block's flow or documents
+
+Lane budgets
+------------
+
+Each lane was closed against the budgets of ``constraints/mpdtc_lane.interface.sdc``, which both
+lane modes read and which the ``[[timing.port]]`` entry of the lane's sign-off configuration
+repeats. Inputs arrive at most 5.0 ns after the mean clock at the lane's registers and are driven
+by a ``buf_4``. Outputs have an output delay of 7.5 ns, so they leave within 5.0 ns, and drive
+0.2 pF. Inside the lane each input drives one ``buf_16`` with a diode beside its pin, and each
+output comes from a ``buf_16``. The budgets are derived in the Phalaborwa-MPDTC specification,
+section Lane port budgets, which estimates the top's margin at about 4.5 ns on a result wire and
+about 2.5 ns on a broadcast or candidate wire.
+
+All lane pins are met3 shapes on the pin edge that faces the middle column, in five groups from
+north to south. The positions give the pin centres above the lane's south die edge in run
+lane-route-5, where the 104 pins stand 6.8 um apart. The closure floorplan (run lane-route-6)
+moves them off the tracks that the top's met5 pairs cover, from 247.18 to 1,042.78 um, with the
+clock pin at 573.58 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 8 14 16 10 14
+
+   * - group
+     - ports
+     - pins
+     - y (um)
+     - budget, max and min (ns)
+     - driver or load
+     - top's slack at the lane pins, flat timing
+   * - broadcast
+     - ``bcast_valid``, ``bcast_addr[4:0]``, ``bcast_data[27:0]``
+     - 34 in
+     - 818.38 to 1,042.78
+     - input 5.0, 0.0
+     - ``buf_4``
+     - not measured by group: flat timing reports its worst paths only
+   * - candidate
+     - ``cand_valid``, ``cand_data[25:0]``
+     - 27 in
+     - 634.78 to 811.58
+     - input 5.0, 0.0
+     - ``buf_4``
+     - not measured by group: flat timing reports its worst paths only
+   * - clock, reset and scan enable
+     - ``clk``, ``rst_n``, ``scan_en``
+     - 3 in
+     - 614.38 to 627.98
+     - ``clk`` clock, the others input 5.0, 0.0
+     - ``buf_4``
+     - not measured by group: flat timing reports its worst paths only
+   * - result
+     - ``res_valid``, ``res_data[34:0]``
+     - 36 out
+     - 369.58 to 607.58
+     - output 7.5, 0.0
+     - 0.2 pF
+     - not measured by group: flat timing reports its worst paths only
+   * - scan
+     - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - 2 in, 2 out
+     - 342.38 to 362.78
+     - input 5.0, 0.0, output 7.5, 0.0
+     - ``buf_4``, 0.2 pF
+     - not measured by group: flat timing reports its worst paths only
+
+Flat timing (``make flat-timing``, ``scripts/flat_timing.sh``) times the top with the netlists and
+extracted parasitics of both levels in one session for each mode and corner. On runs lane-route-5
+and top-route-5 it passes in both modes at both corners. In mode ``func`` the worst setup slack is
++0.048 ns at ss, on the reduction's second compare inside the top, and the worst hold slack is
++0.084 ns at ff. Any path through a lane pin therefore has at least that much slack, but the
+script reports only the worst paths and not the slack by lane port group, so the last column is
+still open.
+
+Views
+-----
+
+``make views`` writes the hand-off views of each level from its routed database into
+``build/views/<level>/`` (``mpdtc_lane`` and ``mpdtc``, and ``mpdtc_lane_eco`` once the lane change
+is routed). It starts no place-and-route stage and fails when a level's database, netlist, GDS or
+parasitics are missing. The views are taken from whichever routed runs are in the build folder, so
+they will be written again from the closure runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - content
+   * - ``<design>.gds``
+     - layout. The top's holds the lanes' GDS and the kit's cells and SRAMs.
+   * - ``<design>.lef``
+     - abstract. The top closes all layers from nwell to met5 over the block and gives its pins
+       and met5 supply straps. The lane closes its layers to met3, leaves met4 to the top's
+       obstructions, gives its bank's met5 straps shape by shape, and carries the gate and
+       diffusion area of each signal pin.
+   * - ``<design>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model at ss 1.60 V 100 C, tt 1.80 V 25 C and ff 1.95 V -40 C, each written in a
+       separate session from the extracted parasitics and an SDC without driving cells
+       (``flow/top/views.sdc``, ``flow/lane/views.sdc``). The top's model times the lanes through
+       the lane's views of the same corner.
+   * - ``<design>.v``
+     - routed netlist with the scan chains
+   * - ``<design>_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - extracted parasitics, one file per corner
+   * - ``mpdtc.func.sdc``, ``mpdtc.shift.sdc``
+     - constraints of the top, one file per mode. The lane's folder holds its ``func``, ``shift``
+       and ``interface`` files.
+
+The SRAM has a typical Liberty view only. It is read at all three corners with twice the cells'
+derate (10%), so the ss and ff figures of paths through an SRAM are estimates. The mode SDCs set
+their port budgets with ``at_mean_arrival`` from the sign-off command's ``sdc.tcl``, which a chip
+flow must source as well or replace with the mean register arrival of section Clock. The view SDC of
+the top leaves ``scan_en`` and ``test_mode`` free and times ``rst_n`` with the scan budget, so that
+the model holds an arc from each input.
+
+Open items
+----------
+
+The design is not signed off. Both levels are routed to GDS and the sign-off command has run on
+each, but these checks are still open (``signoff/pending``, runs lane-route-5 and top-route-5):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - figure
+   * - top, routing, drc and lvs
+     - 95 router markers, 56 m5.2 spacing markers and 5 shorts where crossing buses meet the met5
+       supply pairs over lanes 1 and 2. One short joins ``VPWR`` and ``VGND`` through a signal
+       net's met4 jogs over lane 1.
+   * - top, antenna
+     - 34 nets, most just over the limit
+   * - top, merged drc
+     - 72 via3.1, 192 via3.1_a and 72 via3.2 markers at the bank's ring inside the lanes, which
+       the lane's own drc does not report (cause not found)
+   * - top, levels
+     - the lane's GDS has not passed the lane's own sign-off
+   * - lane, routing, drc and lvs
+     - 25 router markers, 2 m1.2 and 2 m2.2 markers and 6 shorts in one knot of cells
+   * - lane, antenna
+     - 151 nets after detailed routing
+   * - lane, electrical
+     - 56 pins over the 1.5 ns slew limit and 11 over their capacitance limit at ss
+   * - lane, clocks
+     - 3 of 2,595 clock pins over 150 ps at tt (227.92 ps)
+   * - lane, clock figure
+     - registers within 0.420 ns of their mean at ss, against 0.3 ns
+   * - lane, mutants
+     - 12 of 20 control mutants caught, 14 needed (a testbench item, no effect on the layout)
+
+The closure pass moves the lane pins off the tracks of the top's met5 pairs, builds the lane's
+scan-enable tree by location, moves clock registers off branch nets, removes the via3 arrays over
+the SRAM ring corners and adds repair rounds after detailed routing (runs lane-route-8 and
+top-route-6, runs/signoff-3.rst). After sign-off the lane change replaces
+only the lane's abstract, timing views and GDS inside the block. It keeps the lane's outline and
+pins, and the top's outline, pins and supply straps stay as given here (Phalaborwa-MPDTC
+specification, section Lane change: length ceiling).
