@@ -69,7 +69,10 @@ clean:
 
 # Pictures of both routed layouts, for the run records
 .PHONY: layout-images
-layout-images: $(BUILD)/mpdtc_lane/6_final.gds $(BUILD)/mpdtc/6_final.gds
+# The GDS files are checked, not made: a picture never starts a level's run.
+layout-images:
+	@for gds in $(BUILD)/mpdtc_lane/6_final.gds $(BUILD)/mpdtc/6_final.gds; do \
+	  test -s $$gds || { echo "layout-images: no $$gds; build that level to GDS first"; exit 1; }; done
 	@mkdir -p $(BUILD)/images
 	$(PYTHON_EXE) flow/lib/layout_image.py $(BUILD)/mpdtc_lane/6_final.gds $(BUILD)/images/lane-layout.png 400 546
 	$(PYTHON_EXE) flow/lib/layout_image.py $(BUILD)/mpdtc/6_final.gds $(BUILD)/images/top-layout.png 800 200
