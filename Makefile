@@ -51,6 +51,7 @@ include flow/ci.mk
 include flow/checks.mk
 include flow/views.mk flow/eco_checks.mk
 include flow/eco_rtl.mk
+include flow/eco.mk
 
 # Sign-off from a clean checkout: both levels to GDS, the command on each level and the project's own
 # checks. Every part runs, and the target fails when any of them fails.

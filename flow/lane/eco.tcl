@@ -1,0 +1,452 @@
+# Lane change on the frozen routed lane: functional patch, placement, repair and routing
+source flow/lib/kit.tcl
+source flow/lib/stage.tcl
+source flow/lib/scan.tcl
+source flow/lib/reroute.tcl
+source flow/lane/setup.tcl
+source flow/lane/clock.tcl
+source flow/lane/routing.tcl
+
+set started [clock seconds]
+set frozen_odb $::env(FROZEN_LANE_ODB)
+set frozen_synth $::env(FROZEN_LANE_SYNTH)
+
+open_stage $frozen_odb
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set block [ord::get_db_block]
+set frozen [placement_snapshot $block]
+set frozen_cells [dict size [lindex $frozen 0]]
+
+# Layout netlist for the patch
+# Instance, pin and port lines with the database's own names: I name master, C instance pin net, P port direction net.
+proc dump_netlist {block file_name} {
+  set file [open $file_name w]
+  foreach inst [$block getInsts] {
+    set lines {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      lappend lines "C\t[$inst getName]\t[[$iterm getMTerm] getName]\t[$net getName]"
+    }
+    if {![llength $lines]} continue
+    puts $file "I\t[$inst getName]\t[[$inst getMaster] getName]"
+    puts $file [join $lines "\n"]
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    set net [$bterm getNet]
+    puts $file "P\t[$bterm getName]\t[$bterm getIoType]\t[expr {$net eq "NULL" ? "" : [$net getName]}]"
+  }
+  close $file
+}
+
+dump_netlist $block $lane_dir/eco_layout.txt
+exec $::env(PYTHON_EXE) flow/lib/eco_patch.py --liberty $::env(LIB_SLOW) --liberty $::env(SRAM_LIB) \
+  --frozen $frozen_synth --changed $lane_dir/1_synth.v --layout $lane_dir/eco_layout.txt \
+  --edits $lane_dir/eco_edits.tcl --inserted-port {scan_out*} >@ stdout 2>@ stderr
+source $lane_dir/eco_edits.tcl
+
+# Fill out, incremental routing open
+# Filler placement names each cell by its row and site, so the fill of every gap that the change leaves
+# alone comes back under its name and place.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells} { odb::dbInst_destroy $inst }
+}
+global_route -start_incremental
+
+# Netlist edits
+set_boundary_dont_touch 0
+foreach name $eco_nets {
+  odb::dbNet_create $block $name
+}
+set new_cells {}
+foreach entry [concat $eco_cells $eco_registers] {
+  lassign $entry name master pins
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect [$block findNet $net]
+  }
+  lappend new_cells $inst
+}
+foreach entry $eco_rewires {
+  lassign $entry name pin net
+  set iterm [[$block findInst $name] findITerm $pin]
+  $iterm disconnect
+  $iterm connect [$block findNet $net]
+}
+foreach name $eco_removed_cells {
+  odb::dbInst_destroy [$block findInst $name]
+}
+foreach name $eco_removed_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getITerms]] || [llength [$net getBTerms]]} { error "net $name is not free to remove" }
+  odb::dbNet_destroy $net
+}
+set_boundary_dont_touch 1
+puts "ECO netlist: [llength $new_cells] cells added, [llength $eco_removed_cells] removed, [llength $eco_rewires] pins moved"
+
+# Start places
+# Boundary buffers go beside their pin, as the frozen lane's do, and the other new cells to the centre
+# of what they connect to, in a few passes so that chains of new cells settle.
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set core [$block getCoreArea]
+set boundary_cells [lmap entry $eco_boundary { lindex $entry 0 }]
+foreach entry $eco_boundary {
+  lassign $entry name port
+  set inst [$block findInst $name]
+  lassign [box_centre [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]] x y
+  $inst setLocation [expr {[$core xMax] - [[$inst getMaster] getWidth]}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+set centroid_passes 8
+set centroid_max_pins 40
+for {set pass 0} {$pass < $centroid_passes} {incr pass} {
+  foreach inst $new_cells {
+    if {[$inst getName] in $boundary_cells} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $centroid_max_pins} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst || ![[$other getInst] isPlaced]} continue
+        lassign [box_centre [[$other getInst] getBBox]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} continue
+    set master [$inst getMaster]
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# New cells placed, frozen cells held
+# A tie cell beside some cells breaks the kit's npc.2 rule, so it keeps a site free on each side while cells
+# are placed. Fill may close that gap, and the padding is taken off again so that the placement check
+# after filling does not count it.
+proc place_changed_cells {block snapshot} {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set locked [lock_unchanged $block $snapshot]
+  detailed_placement
+  unlock $locked
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+}
+
+place_changed_cells $block $frozen
+
+# Clock pins of the new registers
+# Each hangs on the leaf net, below its own clock root or gate, whose registers lie nearest. A branch net
+# that drives registers beside its buffers is taken only where the branch has no leaf.
+proc nearest_clock_leaf {root_net inst} {
+  lassign [box_centre [$inst getBBox]] x y
+  set best_net ""
+  set best_distance inf
+  set nets [list $root_net]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    set net [lindex $nets $i]
+    set buffers 0
+    set nearest inf
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set sink [$iterm getInst]
+      set master [$sink getMaster]
+      if {[regexp {__clkbuf_} [$master getName]]} {
+        lappend nets [[$sink findITerm X] getNet]
+        incr buffers
+      } elseif {[$master isSequential] && ![regexp {dlclkp} [$master getName]]} {
+        lassign [box_centre [$sink getBBox]] sink_x sink_y
+        set nearest [expr {min($nearest, abs($sink_x - $x) + abs($sink_y - $y))}]
+      }
+    }
+    if {$nearest == inf} continue
+    set distance [expr {$buffers ? $nearest + 1e12 : $nearest}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best_net $net
+    }
+  }
+  if {$best_net eq ""} { error "no clock leaf with registers below [$root_net getName]" }
+  return $best_net
+}
+
+foreach entry $eco_registers {
+  lassign $entry name master pins source
+  lassign $source source_inst source_pin clock_pin
+  if {$source_inst eq "port"} {
+    set root [[$block findBTerm $source_pin] getNet]
+  } else {
+    set root [[[$block findInst $source_inst] findITerm $source_pin] getNet]
+  }
+  set inst [$block findInst $name]
+  set leaf [nearest_clock_leaf $root $inst]
+  [$inst findITerm $clock_pin] connect $leaf
+  puts "ECO clock: $name on [$leaf getName]"
+}
+
+# Scan chains
+# A chain is followed from its scan input through buffers to each next SCD pin. The end of a link is the
+# SCD pin, or for the last flop the input of the scan output's boundary buffer.
+proc is_path_buffer {inst} {
+  return [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc link_ends {net} {
+  set ends {}
+  set nets [list $net]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD" && [is_scan_flop $inst]} {
+        lappend ends $iterm
+      } elseif {[is_path_buffer $inst]} {
+        set output [[$inst findITerm X] getNet]
+        if {[lsearch -glob [lmap bterm [$output getBTerms] { $bterm getName }] {scan_out*}] >= 0} {
+          lappend ends $iterm
+        } else {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $ends
+}
+
+# The flops of each chain in order
+proc trace_chains {block chains} {
+  set result {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set flops {}
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    while 1 {
+      set ends [link_ends $net]
+      if {[llength $ends] != 1} { error "chain $chain: [llength $ends] links after [llength $flops] flops" }
+      set end [lindex $ends 0]
+      if {[[$end getMTerm] getName] ne "SCD"} break
+      lappend flops [$end getInst]
+      set net [[[$end getInst] findITerm Q] getNet]
+    }
+    lappend result $flops
+  }
+  return $result
+}
+
+proc distance {first second} {
+  lassign [$first getLocation] x0 y0
+  lassign [$second getLocation] x1 y1
+  return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+}
+
+# Each new flop goes into the chain beside its nearest flop there, the chains taking equal shares. A new
+# flop takes the net of the link it joins, and hands its own output to the link's end.
+set chains [trace_chains $block $scan_chains]
+set new_flops [lmap entry $eco_registers { $block findInst [lindex $entry 0] }]
+set share [expr {([llength $new_flops] + $scan_chains - 1) / $scan_chains}]
+set options {}
+foreach flop $new_flops {
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set best inf
+    foreach other [lindex $chains $chain] {
+      set best [expr {min($best, [distance $flop $other])}]
+    }
+    lappend options [list $best $chain [$flop getName] $flop]
+  }
+}
+set taken [dict create]
+set count [dict create]
+foreach option [lsort -real -index 0 [lsort -index 2 $options]] {
+  lassign $option best chain name flop
+  if {[dict exists $taken $name] || ([dict exists $count $chain] && [dict get $count $chain] >= $share)} continue
+  dict set taken $name 1
+  dict incr count $chain
+  set nearest ""
+  set nearest_distance inf
+  foreach other [lindex $chains $chain] {
+    if {[set d [distance $flop $other]] < $nearest_distance} {
+      set nearest_distance $d
+      set nearest $other
+    }
+  }
+  set end [lindex [link_ends [[$nearest findITerm Q] getNet]] 0]
+  set link [$end getNet]
+  $end disconnect
+  [$flop findITerm SCD] connect $link
+  $end connect [[$flop findITerm Q] getNet]
+  [$flop findITerm SCE] connect [[$nearest findITerm SCE] getNet]
+  set members [lindex $chains $chain]
+  lset chains $chain [linsert $members [expr {[lsearch -exact $members $nearest] + 1}] $flop]
+  puts "ECO scan: $name in chain $chain after [$nearest getName]"
+}
+global_connect
+
+# Parasitics extracted in a session of its own
+# Extraction rewrites the wires of the database that it runs on. On such wires the detailed router's first
+# pass stood at 206,378 violations at 80%, against 75 at its end on the frozen lane's own wires, so the
+# database is extracted by a second OpenROAD and this session reads its SPEF.
+proc extract_apart {name} {
+  global lane_dir extraction_rules_dir extraction_rules
+  file mkdir $lane_dir/logs
+  write_db $lane_dir/$name.odb
+  set script [open $lane_dir/$name.tcl w]
+  puts $script "read_db $lane_dir/$name.odb"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  foreach {corner rules} $extraction_rules {
+    if {$corner ni {slow fast}} continue
+    puts $script "extract_parasitics -ext_model_file $extraction_rules_dir/rules.openrcx.sky130A.$rules.calibre"
+    puts $script "write_spef $lane_dir/${name}_$corner.spef"
+  }
+  close $script
+  exec openroad -no_init -exit -threads $::env(THREADS) $lane_dir/$name.tcl > $lane_dir/logs/$name.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $lane_dir/${name}_$corner.spef
+  }
+  file delete $lane_dir/$name.odb
+}
+
+# Repair of the change on extracted parasitics
+# Repair works on the new cells and the nets whose pins changed alone: the other cells and nets are marked
+# dont_touch for its run. Left free, it resized 87 frozen cells for the frozen lane's own slew misses, the
+# change then rerouted 445 nets, and the detailed router's first pass ended at 11,605 violations.
+proc repair_change {block snapshot hold} {
+  global route_repair_margin hold_margin
+  set changed [dict create]
+  foreach net [changed_nets $block $snapshot] {
+    dict set changed [$net getName] 1
+  }
+  set cells [lindex $snapshot 0]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $changed [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
+  if {$hold} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  }
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+}
+
+extract_apart eco_extract
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_repair_electrical.rpt
+puts "ECO before repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+repair_change $block $frozen 1
+
+place_changed_cells $block $frozen
+global_connect
+check_placement -verbose
+
+# Rerouting
+# The detailed router cannot read back a wire that begins at a point with an extension, which its own
+# earlier run wrote (DRT-1010, "unsupported non-orthogonal wire", on 203 nets of run lane-route-5). Such
+# nets lose their wires too and are routed again from their guides.
+proc extension_nets {block} {
+  set decoder [odb::dbWireDecoder]
+  set nets {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    $decoder begin $wire
+    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$code == $odb::dbWireDecoder_POINT_EXT} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+# Changed nets are those whose pins changed or whose cells moved or were resized since the snapshot.
+proc reroute {block snapshot name} {
+  global fill_cells route_end_iteration reports
+  set changed [changed_nets $block $snapshot]
+  set extended [extension_nets $block]
+  puts "ECO $name: [destroy_wires $changed] of [llength $changed] changed nets and [destroy_wires $extended] nets with extended wires lose their wires"
+  global_route -end_incremental -allow_congestion
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -droute_end_iter $route_end_iteration -output_drc $reports/${name}_drc.rpt -drc_report_iter_step 1 -verbose 1
+}
+
+reroute $block $frozen eco_route
+
+# Antenna rounds
+# Each round puts diodes beside the gates over the antenna limit, repairs the changed nets on extracted
+# parasitics, with the other cells locked, and routes the changed nets again.
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+  set antenna_nets [check_antennas -report_file $reports/eco_round_${round}_antenna.rpt]
+  puts "ECO round $round: $antenna_nets antenna nets"
+  if {!$antenna_nets} break
+
+  set snapshot [placement_snapshot $block]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} { odb::dbInst_destroy $inst }
+  }
+  global_route -start_incremental
+  set_boundary_dont_touch 0
+  repair_antennas $diode_cell -diode_only -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  set_boundary_dont_touch 1
+  extract_apart eco_extract
+  repair_change $block $frozen 0
+  place_changed_cells $block $snapshot
+  global_connect
+  reroute $block $snapshot eco_round_$round
+}
+puts "ECO antenna nets after the rounds: [check_antennas -report_file $reports/eco_antenna.rpt]"
+check_placement -verbose
+
+# Result
+extract_apart eco_extract
+report_stage $reports eco
+report_functional_setup $reports eco
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_electrical.rpt
+puts "ECO electrical: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+
+set kept 0
+dict for {name place} [lindex $frozen 0] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [lrange $place 1 end] eq [list {*}[$inst getLocation] [$inst getOrient]]} { incr kept }
+}
+puts [format "ECO frozen instances in place: %d of %d (%.2f%%)" $kept $frozen_cells [expr {100.0 * $kept / $frozen_cells}]]
+
+set file [open $lane_dir/scan_chains.txt.tmp w]
+puts $file "# chain position instance"
+set chain 0
+foreach flops [trace_chains $block $scan_chains] {
+  set position 0
+  foreach flop $flops {
+    puts $file "$chain $position [$flop getName]"
+    incr position
+  }
+  puts "Chain $chain: $position scan flops"
+  incr chain
+}
+close $file
+file rename -force $lane_dir/scan_chains.txt.tmp $lane_dir/scan_chains.txt
+
+save_stage $lane_dir/5_route.odb
+puts "ECO run time: [expr {[clock seconds] - $started}] s"
