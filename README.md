@@ -28,7 +28,8 @@ level is runs/signoff-3.rst, on runs lane-route-8 and top-route-6:
   npc.2 marker), and lvs and levels (the lane's own sign-off fails, so the lane stays a black
   box).
 - Lane change (ECO, the length ceiling): specified, reviewed, patched (`eco/`) and tested on RTL
-  at both levels; its physical stage on the routed lane and its sign-off are not finished.
+  at both levels. Its physical stage on the routed lane (`flow/lane/eco.tcl`, `make lane-eco`) is
+  written and has not yet produced an ECO database, so there is no ECO sign-off.
 
 Every miss is listed with its figure and cause in [signoff/pending](signoff/pending).
 
