@@ -200,7 +200,7 @@ fed on met4 at those crossings, 93 points on ``VPWR`` and 99 on ``VGND``. The 3%
 statement of work is shared between the levels, because their drops add (Phalaborwa-MPDTC
 specification, section Static IR drop). The table gives the drops that sign-off's ir check found
 with the supply held ideal at these feed points (``make power-sources``), with each lane counted at
-17.3 mW and each SRAM at 6 mW. The drop of the chip's ring and bumps comes on top. Feeding fewer
+its own run's power and each SRAM at 6 mW. The drop of the chip's ring and bumps comes on top. Feeding fewer
 strap ends has not been analysed.
 
 .. list-table::
@@ -215,25 +215,21 @@ strap ends has not been analysed.
    * - lane
      - met4, 93 ``VPWR`` and 99 ``VGND`` points
      - 1.0% (18 mV)
-     - 2.08 mV (0.12%)
+     - 2.36 mV (0.131%)
      - the bank
-     - lane-route-5
+     - lane-route-8 (signoff)
    * - top
      - met5, both ends of the 10 + 10 straps
      - 2.0% (36 mV)
-     - 20.4 mV (1.13%)
-     - ``u_table_a``, farthest from both ends
-     - top-route-5
-   * - both levels
-     -
-     - 3% (54 mV)
-     - about 19 mV (1.1%)
-     - lanes 1 and 2, which the top supplies with about 17 mV of drop
-     - lane-route-5, top-route-5
+     - 11.0 mV (0.610%)
+     - the middle column
+     - top-route-6 (signoff)
 
-In the workload the top draws 24.8 mW and each lane 17.3 mW (sign-off power of runs top-route-5 and
-lane-route-5). The full sign-off of those runs fed the supply along the whole length of the
-straps, and the two levels then showed only 0.10% and 0.08%.
+A first measurement on runs lane-route-5 and top-route-5, with each lane counted at 17.3 mW, gave
+2.08 mV in the lane and 20.4 mV in the top at ``u_table_a``. In the closure runs the top draws
+24.9 mW and each lane 33.5 mW in its own bench's back-to-back run (sign-off power of runs
+top-route-6 and lane-route-8). Fed along the whole length of the straps, the two levels showed
+only 0.10% and 0.08% (runs lane-route-5 and top-route-5).
 
 Clock
 -----

@@ -928,12 +928,11 @@ met4 and is fed on met4 where the top's met5 pairs cross its met4 straps and dro
 93 points on VPWR and 99 on VGND. The top is fed on met5 at both ends of each of its ten VPWR and
 ten VGND straps, where a ring of the chip meets the strip at its west and east edges. The points
 are generated from the routed databases (``make power-sources``) into the sign-off
-configurations. On the routed databases of runs lane-route-5 and top-route-5, with each lane
-counted at its own 17.3 mW, the lane's worst static drop was 2.08 mV (0.12%) at its bank, and the
-top's 20.4 mV (1.13%) at the coefficient table ``u_table_a``, in the middle column and farthest
-from both ends. The top delivers the supply to lanes 1 and 2 with about 17 mV of drop and to
-lanes 0 and 3 with about 8 mV, so the worst sum over both levels is about 19 mV (1.1%). Fed along
-every strap instead, the two levels showed only 0.10% and 0.08%.
+configurations. Sign-off of the closure runs gives 2.36 mV (0.131%) in the lane (run lane-route-8)
+and 11.0 mV (0.610%) in the top (run top-route-6, each lane counted at its own run's power), so the
+worst sum over both levels stays near 0.74%. A first measurement on runs lane-route-5 and
+top-route-5, with each lane at 17.3 mW, gave 2.08 mV and 20.4 mV. Fed along every strap instead,
+the two levels showed only 0.10% and 0.08%.
 
 Cell estimates
 ~~~~~~~~~~~~~~
