@@ -222,7 +222,7 @@ strap ends has not been analysed.
      - met5, both ends of the 10 + 10 straps
      - 2.0% (36 mV)
      - 11.0 mV (0.610%)
-     - the middle column
+     - the coefficient SRAMs ``u_table_a`` and ``u_table_b``, in the middle column
      - top-route-6 (signoff)
 
 A first measurement on runs lane-route-5 and top-route-5, with each lane counted at 17.3 mW, gave
