@@ -483,6 +483,17 @@ A dash means the stage did not produce the figure.
      - 6
      - 18,970 (sign-off)
      - 206,198 (sign-off)
+   * - lane-route-9
+     - lane
+     - a57470e
+     - GDS, sign-off
+     - +0.151 (sign-off)
+     - 0.0
+     - +0.076 (sign-off)
+     - 0
+     - 0
+     - 19,266 (sign-off)
+     - 207,044 (sign-off)
    * - top-route-6
      - top
      - 332a363
@@ -526,5 +537,7 @@ Records
   lane-route-8).
 - ``top-routing-4.rst``: the top with the lane's pins off its met5 pairs, and its repair rounds
   after detailed routing (run top-route-6).
+- ``signoff-4.rst``: the sign-off of run lane-route-9 (strap ends trimmed with their pins, repair
+  rounds after detailed routing) and of top-route-6 with that lane; picture lane-route-9.png.
 - ``signoff-3.rst``: the sign-off of the closure runs lane-route-8 and top-route-6, flat timing
   and the project's own checks.

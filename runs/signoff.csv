@@ -10,20 +10,20 @@ mpdtc,exceptions,6
 mpdtc,hold_slack_ns,0.07419
 mpdtc,max_delays_ns,5
 mpdtc,period_ns,12.5
-mpdtc,power_mw,24.9082
+mpdtc,power_mw,24.9099
 mpdtc,setup_slack_ns,0.012447
 mpdtc,synth_cells,18581
 mpdtc,timed_endpoints,11195
 mpdtc,wire_length_um,1.1942e+06
-mpdtc_lane,cell_area_um2,206198
+mpdtc_lane,cell_area_um2,207044
 mpdtc_lane,core_area_um2,777371
 mpdtc_lane,die_area_um2,815097
 mpdtc_lane,excepted_endpoints,0
 mpdtc_lane,exceptions,2
-mpdtc_lane,hold_slack_ns,0.07616
+mpdtc_lane,hold_slack_ns,0.075952
 mpdtc_lane,period_ns,12.5
-mpdtc_lane,power_mw,33.4656
-mpdtc_lane,setup_slack_ns,-0.023634
+mpdtc_lane,power_mw,33.4924
+mpdtc_lane,setup_slack_ns,0.150779
 mpdtc_lane,synth_cells,15743
 mpdtc_lane,timed_endpoints,14974
-mpdtc_lane,wire_length_um,1.23034e+06
+mpdtc_lane,wire_length_um,1.23337e+06

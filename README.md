@@ -15,16 +15,17 @@ leaves on the south edge, and clock, reset and scan enter at the west end.
 
 ## Status
 
-Neither level is signed off, and the lane change is not built yet. The last sign-off of each
-level is runs/signoff-3.rst, on runs lane-route-8 and top-route-6:
+Neither level is signed off, and the lane change is not built yet. The last sign-off of the lane
+is runs/signoff-4.rst (run lane-route-9, commit a57470e), of the top runs/signoff-4.rst with
+runs/signoff-3.rst (run top-route-6 with the lane of lane-route-9):
 
-- Frozen lane (`mpdtc_lane`): 21 of sign-off's checks pass, among them drc, clocks, equivalence,
-  timing corners, coverage and gate-level simulation. Open: routing and lvs (six met4 shorts where
-  three supply straps end over the bank), antenna (91 nets), electrical (23 slew and 2
-  capacitance pins at ss), slack (one endpoint 0.024 ns short at ss) and mutants (13 of 20
-  control mutants).
-- Frozen top (`mpdtc`): 24 checks pass, among them routing, slack, clocks, macros and IR drop.
-  Open: antenna (7 nets), electrical (the two coefficient SRAMs' din0[8] at 1.577 ns against 1.5), drc (one
+- Frozen lane (`mpdtc_lane`): 23 of sign-off's checks pass, among them routing and lvs (no
+  marker, no short), slack (+0.151 ns setup at ss, +0.076 ns hold at ff), electrical, drc,
+  clocks, equivalence, coverage and gate-level simulation. Open: antenna (4 nets) and mutants
+  (13 of 20 control mutants). The rows for routing, lvs, slack and electrical are removed.
+- Frozen top (`mpdtc`): 24 checks pass, among them routing, slack, clocks and IR drop. Macros
+  fails: the top was routed with the lane's abstract after its clock tree, whose supply pins
+  differ from the routed lane's at the bank (pending row mpdtc:macros). Open: antenna (7 nets), electrical (the two coefficient SRAMs' din0[8] at 1.577 ns against 1.5), drc (one
   npc.2 marker), and lvs and levels (the lane's own sign-off fails, so the lane stays a black
   box).
 - Lane change (ECO, the length ceiling): specified, reviewed, patched (`eco/`) and tested on RTL
@@ -52,7 +53,8 @@ top-route-5, make floorplan-check):
 
 ## Targets and results
 
-Figures of the closure pass come from runs lane-route-8 (commit 332a363 to detailed route, final
+Figures of the lane's last run, lane-route-9, are in runs/signoff-4.rst and are not yet carried
+into this table. Figures of the closure pass come from runs lane-route-8 (commit 332a363 to detailed route, final
 stage of 5893435) and top-route-6 (commit 332a363, on the lane's clock-tree views), and their
 sign-off (runs/signoff-3.rst, recorded in runs/signoff.csv). Earlier figures name their runs.
 
