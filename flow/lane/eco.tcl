@@ -393,23 +393,26 @@ proc reroute {block snapshot name} {
 }
 
 reroute $block $frozen eco_route
+save_stage $lane_dir/5_1_eco_route.odb
 
 # Antenna rounds
 # Each round puts diodes beside the gates over the antenna limit, repairs the changed nets on extracted
-# parasitics, with the other cells locked, and routes the changed nets again.
+# parasitics, with the other cells locked, and routes the changed nets again. Antenna repair runs once a
+# round on detailed routes (GRT-0121), and before the fill goes: with the fill already destroyed after
+# detailed routing, it crashed placing a diode (signal 11 in RepairAntennas::setDiodeLoc).
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   set antenna_nets [check_antennas -report_file $reports/eco_round_${round}_antenna.rpt]
   puts "ECO round $round: $antenna_nets antenna nets"
   if {!$antenna_nets} break
 
   set snapshot [placement_snapshot $block]
+  global_route -start_incremental
+  set_boundary_dont_touch 0
+  repair_antennas $diode_cell -diode_only -iterations 1 -ratio_margin $antenna_ratio_margin
+  set_boundary_dont_touch 1
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $fill_cells} { odb::dbInst_destroy $inst }
   }
-  global_route -start_incremental
-  set_boundary_dont_touch 0
-  repair_antennas $diode_cell -diode_only -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-  set_boundary_dont_touch 1
   extract_apart eco_extract
   repair_change $block $frozen 0
   place_changed_cells $block $snapshot

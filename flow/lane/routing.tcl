@@ -26,7 +26,7 @@ set antenna_ratio_margin 30
 set route_end_iteration 20
 
 # Repair rounds on the detailed routes, and the margin of their electrical repair on extracted parasitics
-set route_repair_rounds 3
+set route_repair_rounds 4
 set route_repair_margin 10
 set route_repair_window 10.0
 

@@ -133,6 +133,35 @@ proc read_extracted {dir rules_dir rules} {
   }
 }
 
+# Nets over the antenna limit that already carry diodes lose them, so that the next antenna repair puts
+# one beside each gate over the limit. Antenna repair leaves a net with diodes alone (GRT-0243), and a
+# diode that stands by another gate of the net, on another met1 or met2 island, does not count for the
+# gate over the limit (run top-route-6: four of its seven nets over the limit had two to five diodes).
+# Returns the number of diodes removed.
+proc strip_diodes_of_violating_nets {block report diode_cell} {
+  set nets {}
+  set fh [open $report]
+  set net ""
+  while {[gets $fh line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> name]} { set net $name }
+    if {[string match *VIOLATED* $line] && $net ne "" && $net ni $nets} { lappend nets $net }
+  }
+  close $fh
+  set removed 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "antenna report names net $name, which the database does not hold" }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $diode_cell} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+  }
+  return $removed
+}
+
 # Rounds of repair on the detailed routes. Each round puts diodes beside the gates over the antenna limit
 # (the level's own antenna command), buffers or sizes on the pins over the slew and capacitance limits,
 # and the level's own setup and hold repair, on extracted parasitics. Placed cells stay where they are,
@@ -156,6 +185,10 @@ proc repair_routes {dir reports rounds antenna_command timing_check timing_comma
     }
     set snapshot [placement_snapshot $block]
     global_route -start_incremental
+    if {$antenna_nets} {
+      set stripped [strip_diodes_of_violating_nets $block $reports/route_repair_${round}_antenna.rpt $::diode_cell]
+      puts "Repair round $round: $stripped diodes removed from nets over the limit, to be placed again by their gates"
+    }
     uplevel #0 $antenna_command
     repair_design -slew_margin $margin -cap_margin $margin
     uplevel #0 $timing_command
