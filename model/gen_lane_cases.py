@@ -130,6 +130,19 @@ def random_broadcast(rng, centred=False):
     return bcast
 
 
+def full_scale_broadcast(rng):
+    """Random broadcast values with bounds, broadcast points, fluxes and currents pinned at
+    zero, one LSB and full scale, which drive the dividers' numerators and slopes to their
+    limits."""
+    pinned = (-(1 << 17), -(1 << 17) + 1, -1, 0, 1, (1 << 17) - 2, (1 << 17) - 1)
+    bcast = random_broadcast(rng, centred=rng.random() < 0.5)
+    for name in ("tlo", "thi", "flo", "fhi", "vlo", "vhi", "T0", "F0", "vn1",
+                 "psa1", "psb1", "pra1", "prb1", "ia1", "ib1", "ic1"):
+        if rng.random() < 0.4:
+            bcast[name] = rng.choice(pinned)
+    return bcast
+
+
 def middle_coded_losers(rng, bcast, words):
     """Recodes middle-level phases of u1 as 2'b10 in candidates other than the winner, which
     changes no evaluation."""
@@ -640,18 +653,20 @@ zero-transition candidates; the deciding candidate comes first and last in bank 
 def run_reset():
     run = LaneRun("reset", """
 Resets at the lane's rst_n: during the broadcast words, during the candidate writes, during the
-evaluation, one and two cycles before the result and after it. An aborted sample sends no
+evaluation, one and two cycles before the result and after it, and in every cycle from one slot
+before the launch of the candidate flagged last to the cycle after its result, so that a reset
+meets every phase of the slot counter and of the dividers' ten steps. An aborted sample sends no
 result, res_data reads 0 after a reset, and the next sample, which starts with its clear word
 as early as the first cycle after the release, evaluates normally.
 """, 7)
     rng = run.rng
     table = top.band_table(rng, 17)
 
-    def pair():
+    def pair(counts=(12, 16)):
         u0 = top.random_state(rng)
         bcast = machine_broadcast(rng, 17, u0, table=table)
         words = [with_fields(w, last=0) for w in rng.sample(model.enumerate_candidates(u0),
-                                                          rng.randint(12, 16))]
+                                                          rng.randint(*counts))]
         words[-1] = with_fields(words[-1], last=1)
         return bcast, words
 
@@ -680,6 +695,24 @@ as early as the first cycle after the release, evaluates normally.
     run.note("reset three cycles after a result, which clears res_data")
     bcast, words = pair()
     run.send(bcast, words, gap=1)
+
+    # Every cycle around the flagged candidate
+    swept = 0
+    for offset in range(-SLOT, RESULT_AFTER_BOUNDARY + 2):
+        if offset == RESULT_AFTER_BOUNDARY:
+            continue
+        bcast, words = pair((3, 6))
+        clear = run.free + 1
+        plan = dealt_plan(clear, len(words))
+        launch = launch_boundaries(plan, plan.writes)[-1]
+        run.send(bcast, words, plan=plan, reset_at=launch + offset, reset_hold=1 + offset % 3)
+        bcast, words = pair((3, 6))
+        run.send(bcast, words, gap=1)
+        swept += 1
+    run.note(f"{swept} resets, one in each cycle from {SLOT} cycles before the launch of the "
+             f"flagged candidate to {RESULT_AFTER_BOUNDARY + 1} cycles after it (its result "
+             f"cycle aside), held for 1 to 3 cycles, each followed by a sample whose clear word "
+             f"comes in the first cycle after the release")
     return run
 
 
@@ -689,7 +722,8 @@ Arithmetic of the lane: random broadcast values of varied scale up to full scale
 candidates (saturated sums, bounds in either order, phases coded 2'b10 in u2); still fluxes
 whose torque, squared flux and neutral-point products fall on rounding steps; torque slopes
 whose quotient a divisor one larger would change; violations that shrink by one or two LSB;
-and lengths saturated at 1,023.
+lengths saturated at 1,023; and bounds, broadcast points, fluxes and currents pinned at zero,
+one LSB and full scale, for numerators and slopes at the dividers' limits.
 """, 8)
     rng = run.rng
 
@@ -776,6 +810,18 @@ and lengths saturated at 1,023.
         bcast, words = search(long_sample, long_result)
         run.send(bcast, words, gap=1)
         run.note(f"standstill band, wide bounds: result L {lane_best(bcast, words)['L']}")
+
+    # Divider operands at their limits
+    saturated = 0
+    for _ in range(100):
+        bcast = full_scale_broadcast(rng)
+        words = random_candidates(rng, rng.randint(2, 6))
+        words[-1] = with_fields(words[-1], last=1)
+        trace = [model.lane_trace(bcast, evaluation_word(w)) for w in words]
+        saturated += sum(1023 in r["Q"].values() for r in trace)
+        run.send(bcast, words, plan=shuffled_plan(rng, run.free + 1, len(words), (4, 5)))
+    run.note(f"100 samples with values pinned at zero, one LSB and full scale: {saturated} "
+             f"candidates with a quotient of 1,023")
     return run
 
 

@@ -118,4 +118,104 @@
 10596a000b467321
 105a7b00034454e1
 105b8c003736ab2b
+105bfc07fffcdf98
+105c9205a41ced1e
+105d1e03ffd94700
+105d960400006a3a
+105e2004272c6dba
+105e9501f3687528
+105f14026eb8890e
+105f860002124927
+10601e0231145aea
+1060d10109039882
+10617007fffc2226
+10622103f6f899a0
+10629803f0c00322
+10631e0403511266
+10639103fd47f2e8
+1063ee03fffec3ee
+106464001b2e80fa
+10650f04344e9eaa
+10658e0402976e0e
+1065ff00e681defe
+10669c012b7d7fe2
+10670a00e6a2841a
+1067860288969c68
+10682b039892b17e
+1068bb01c8044028
+1069310422b3d822
+1069b800cc2b539a
+106a360466aec50e
+106aa307fffc14ee
+106b2507fffc06a2
+106b930710448408
+106c1603b6ccf920
+106c9d07fffcb4a8
+106d4307fffe38a6
+106dd80439587b18
+106e66041bbaaf8a
+106ee607fffe23fa
+106f6a04c18032e2
+106ffc0400002e66
+10706d04039e23ea
+1070f805b3bf56fe
+10719c07fffe7828
+107225016a3afcfa
+1072970203c88886
+10730d0013b9e527
+10739c01db5377fe
+1074320650602502
+1074c803ff22f8e8
+10753b0765951b60
+1075c40263a03420
+10763703ff652a3a
+1076cf03f5764ffa
+107722040003776e
+1077750457130f7a
+1077f803ffe2eb08
+10787004020ae46a
+1078f707fffebeee
+1079780415216b0e
+1079e3003fb2fae6
+107a7103de5c6866
+107b1d00005451f9
+107bac0000e51387
+107c5501b9f47618
+107cf6042b724b1e
+107d840400005c8a
+107df307fc7f4508
+107e9902e3ac0d66
+107f2703f724bc28
+107fc90054adf666
+10803003f0750198
+1080b803cc955880
+10815703f520cd00
+1081cc07fffcf4aa
+10822b045d612966
+1082a906a96fa620
+10831401327bc378
+10837c041bb6b786
+1083cd02a7808560
+10843407fffe303e
+1084d702c3166782
+10857c03f95effa6
+108622040c66f462
+10869003e54d3f68
+108713028ea96aa8
+10878f03fffc4d7e
+10881f057e3a3382
+1088bd03febf5b18
+10894107d89a5b9e
+1089b5003ed0f8b9
+108a1a04000027a8
+108ab4041037b61e
+108b4503ddfc041a
+108bc3040062e588
+108c3607ffe07406
+108cc2039c424060
+108d3604053d24ae
+108d9705f270baa0
+108e13040000aa28
+108e8d032cda5988
+108f0a0753685708
 f000000000000000
