@@ -137,8 +137,10 @@ proc read_extracted {dir rules_dir rules} {
 # one beside each gate over the limit. Antenna repair leaves a net with diodes alone (GRT-0243), and a
 # diode that stands by another gate of the net, on another met1 or met2 island, does not count for the
 # gate over the limit (run top-route-6: four of its seven nets over the limit had two to five diodes).
-# Returns the number of diodes removed.
-proc strip_diodes_of_violating_nets {block report diode_cell} {
+# The diodes are only disconnected here. The net's routed wire still names their pins, and with the
+# diodes destroyed antenna repair crashed on it (signal 11 in RepairAntennas::setDiodeLoc, run
+# lane-route-10). Returns the net and the diodes that it lost, for remove_disconnected_diodes.
+proc disconnect_diodes_of_violating_nets {block report diode_cell} {
   set nets {}
   set fh [open $report]
   set net ""
@@ -147,16 +149,30 @@ proc strip_diodes_of_violating_nets {block report diode_cell} {
     if {[string match *VIOLATED* $line] && $net ne "" && $net ni $nets} { lappend nets $net }
   }
   close $fh
-  set removed 0
+  set disconnected {}
   foreach name $nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "antenna report names net $name, which the database does not hold" }
+    set diodes {}
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] eq $diode_cell} {
-        odb::dbInst_destroy $inst
-        incr removed
+      if {[[[$iterm getInst] getMaster] getName] eq $diode_cell} {
+        $iterm disconnect
+        lappend diodes [$iterm getInst]
       }
+    }
+    if {[llength $diodes]} { lappend disconnected $net $diodes }
+  }
+  return $disconnected
+}
+
+# The nets go unrouted first, since their wires name the diodes' pins, and are routed again as changed nets.
+proc remove_disconnected_diodes {disconnected} {
+  set removed 0
+  foreach {net diodes} $disconnected {
+    destroy_wires [list $net]
+    foreach inst $diodes {
+      odb::dbInst_destroy $inst
+      incr removed
     }
   }
   return $removed
@@ -184,14 +200,16 @@ proc repair_routes {dir reports rounds antenna_command timing_check timing_comma
       if {[[$inst getMaster] getName] in $fill_cells} { odb::dbInst_destroy $inst }
     }
     set snapshot [placement_snapshot $block]
-    global_route -start_incremental
+    set disconnected {}
     if {$antenna_nets} {
-      set stripped [strip_diodes_of_violating_nets $block $reports/route_repair_${round}_antenna.rpt $::diode_cell]
-      puts "Repair round $round: $stripped diodes removed from nets over the limit, to be placed again by their gates"
+      set disconnected [disconnect_diodes_of_violating_nets $block $reports/route_repair_${round}_antenna.rpt $::diode_cell]
     }
+    global_route -start_incremental
     uplevel #0 $antenna_command
     repair_design -slew_margin $margin -cap_margin $margin
     uplevel #0 $timing_command
+    set removed [remove_disconnected_diodes $disconnected]
+    puts "Repair round $round: $removed diodes removed from [expr {[llength $disconnected] / 2}] nets over the limit, placed again by their gates"
     # An upsized cell can find no room between locked neighbours (DPL-0036). Legalization then runs again
     # with the locked cells near every new or resized cell free as well. With every cell free it moved so
     # many neighbours that 1,746 nets were to be routed again (run lane-route-8).
