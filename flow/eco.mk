@@ -53,7 +53,7 @@ $(LANE_ECO_DIR)/5_route.odb $(LANE_ECO_DIR)/scan_chains.txt &: $(LANE_ECO_DIR)/5
 # Final database, DEF, netlist and parasitics: the frozen lane's final stage on the ECO folder
 LANE_ECO_FINAL := $(LANE_ECO_DIR)/6_final.odb $(LANE_ECO_DIR)/6_final.def $(LANE_ECO_DIR)/6_final.v \
   $(LANE_ECO_DIR)/6_final_slow.spef $(LANE_ECO_DIR)/6_final_typical.spef $(LANE_ECO_DIR)/6_final_fast.spef
-$(LANE_ECO_DIR)/6_final.hash: $(LANE_ECO_DIR)/5_route.odb flow/lane/final.tcl $(LANE_ROUTE_SCRIPTS) $(LANE_SDC_FILES) FORCE
+$(LANE_ECO_DIR)/6_final.hash: $(LANE_ECO_DIR)/5_route.odb flow/lane/final.tcl flow/lib/route_eco.tcl flow/lib/extract.tcl $(LANE_ROUTE_SCRIPTS) $(LANE_SDC_FILES) FORCE
 	$(call stamp,$(LIB_SLOW) $(LIB_FAST) $(LANE_ECO_THREADS))
 $(LANE_ECO_FINAL) &: $(LANE_ECO_DIR)/6_final.hash
 	$(call lane_eco_run,6_final,$(LANE_ECO_OPENROAD) flow/lane/final.tcl)

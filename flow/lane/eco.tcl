@@ -396,23 +396,48 @@ reroute $block $frozen eco_route
 save_stage $lane_dir/5_1_eco_route.odb
 
 # Antenna rounds
-# Each round puts diodes beside the gates over the antenna limit, repairs the changed nets on extracted
-# parasitics, with the other cells locked, and routes the changed nets again. Antenna repair runs once a
-# round on detailed routes (GRT-0121), and before the fill goes: with the fill already destroyed after
-# detailed routing, it crashed placing a diode (signal 11 in RepairAntennas::setDiodeLoc).
+# Each round puts a diode beside every gate over the antenna limit, repairs the changed nets on extracted
+# parasitics, with the other cells locked, and routes the changed nets again. The diodes are placed here
+# rather than by repair_antennas, which crashed in this session whether the fill stood or not (signal 11
+# in RepairAntennas::setDiodeLoc, on the detailed routes of run lane-route-10).
+proc place_diodes_by_report {block report diode_cell round} {
+  set gates {}
+  set net ""
+  set pin ""
+  set fh [open $report]
+  while {[gets $fh line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} continue
+    if {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match *VIOLATED* $line] && [lsearch -exact -index 1 $gates $pin] < 0} { lappend gates [list $net $pin] }
+  }
+  close $fh
+  set master [[ord::get_db] findMaster $diode_cell]
+  set placed 0
+  foreach gate $gates {
+    lassign $gate net_name pin_name
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    set net [$block findNet $net_name]
+    if {$inst eq "NULL" || $net eq "NULL"} { error "antenna report names $pin_name on $net_name, which the database does not hold" }
+    set diode [odb::dbInst_create $block $master eco_antenna_${round}_$placed]
+    [$diode findITerm DIODE] connect $net
+    $diode setLocation {*}[$inst getLocation]
+    $diode setPlacementStatus PLACED
+    incr placed
+  }
+  return $placed
+}
+
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   set antenna_nets [check_antennas -report_file $reports/eco_round_${round}_antenna.rpt]
   puts "ECO round $round: $antenna_nets antenna nets"
   if {!$antenna_nets} break
 
   set snapshot [placement_snapshot $block]
-  global_route -start_incremental
-  set_boundary_dont_touch 0
-  repair_antennas $diode_cell -diode_only -iterations 1 -ratio_margin $antenna_ratio_margin
-  set_boundary_dont_touch 1
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $fill_cells} { odb::dbInst_destroy $inst }
   }
+  global_route -start_incremental
+  puts "ECO round $round: [place_diodes_by_report $block $reports/eco_round_${round}_antenna.rpt $diode_cell $round] diodes"
   extract_apart eco_extract
   repair_change $block $frozen 0
   place_changed_cells $block $snapshot

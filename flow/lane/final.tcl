@@ -2,12 +2,22 @@
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/reroute.tcl
+source flow/lib/route_eco.tcl
 source flow/lane/setup.tcl
 source flow/lane/clock.tcl
 source flow/lane/routing.tcl
 
 open_stage $lane_dir/5_route.odb
 rename_nets_like_cells [ord::get_db_block]
+
+# Last electrical violations
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+fix_electrical_on_routes $lane_dir $reports $extraction_rules_dir $extraction_rules $fill_cells $route_end_iteration \
+  sky130_fd_sc_hd__buf_4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 
 check_placement -verbose
 

@@ -103,7 +103,7 @@ $(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_route.hash
 # Fill, final database with its DEF, netlist and parasitics, and extracted timing
 LANE_FINAL := $(LANE_DIR)/6_final.odb $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.v \
   $(LANE_DIR)/6_final_slow.spef $(LANE_DIR)/6_final_typical.spef $(LANE_DIR)/6_final_fast.spef
-$(LANE_DIR)/6_final.hash: $(LANE_DIR)/5_route.odb flow/lane/final.tcl flow/lib/reroute.tcl $(LANE_ROUTE_SCRIPTS) $(LANE_SDC_FILES) FORCE
+$(LANE_DIR)/6_final.hash: $(LANE_DIR)/5_route.odb flow/lane/final.tcl flow/lib/reroute.tcl flow/lib/route_eco.tcl flow/lib/extract.tcl $(LANE_ROUTE_SCRIPTS) $(LANE_SDC_FILES) FORCE
 	$(call stamp,$(LIB_SLOW) $(LIB_FAST))
 $(LANE_FINAL) &: $(LANE_DIR)/6_final.hash
 	$(call lane_run,6_final,$(LANE_OPENROAD) flow/lane/final.tcl)

@@ -2,6 +2,8 @@
 source flow/top/setup.tcl
 source flow/top/clock.tcl
 source flow/top/routing.tcl
+source flow/lib/reroute.tcl
+source flow/lib/route_eco.tcl
 open_stage $top_dir/5_route.odb
 read_lane_views
 
@@ -14,6 +16,16 @@ set sram_names [lmap inst [find_macros] { if {[string match sky130_sram_* [[$ins
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} { $net rename "[$net getName]_net" }
 }
+
+# Last electrical violations, with the lanes still closed to the router
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+design_settings
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+fix_electrical_on_routes $top_dir $reports $extraction_rules_dir $extraction_rules $fill_cells $route_end_iteration \
+  sky130_fd_sc_hd__buf_4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 
 # The obstructions over the lanes served the routers only; the lanes' own abstracts stand for them from here.
 foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }

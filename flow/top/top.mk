@@ -100,7 +100,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_route.hash
 # Fill, final database with its DEF, netlist and parasitics, and extracted timing
 TOP_FINAL := $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v \
   $(TOP_DIR)/6_final_slow.spef $(TOP_DIR)/6_final_typical.spef $(TOP_DIR)/6_final_fast.spef
-$(TOP_DIR)/6_final.hash: $(TOP_DIR)/5_route.odb flow/top/final.tcl $(TOP_ROUTE_INPUTS) FORCE
+$(TOP_DIR)/6_final.hash: $(TOP_DIR)/5_route.odb flow/top/final.tcl flow/lib/reroute.tcl flow/lib/route_eco.tcl flow/lib/extract.tcl $(TOP_ROUTE_INPUTS) FORCE
 	$(call stamp,$(LIB_SLOW) $(LIB_FAST))
 $(TOP_FINAL) &: $(TOP_DIR)/6_final.hash
 	$(call top_run,6_final,$(TOP_OPENROAD) flow/top/final.tcl)
