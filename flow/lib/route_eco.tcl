@@ -16,7 +16,7 @@ proc violating_nets {report} {
       puts "Route ECO: $name is a port, left as it is"
       continue
     }
-    set net [get_full_name [get_nets -of_objects $pin]]
+    set net [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
     if {$net ni $nets} { lappend nets $net }
   }
   close $fh
