@@ -15,15 +15,15 @@ mpdtc,setup_slack_ns,0.012447
 mpdtc,synth_cells,18581
 mpdtc,timed_endpoints,11195
 mpdtc,wire_length_um,1.1942e+06
-mpdtc_lane,cell_area_um2,207044
+mpdtc_lane,cell_area_um2,207024
 mpdtc_lane,core_area_um2,777371
 mpdtc_lane,die_area_um2,815097
 mpdtc_lane,excepted_endpoints,0
 mpdtc_lane,exceptions,2
-mpdtc_lane,hold_slack_ns,0.075952
+mpdtc_lane,hold_slack_ns,0.076097
 mpdtc_lane,period_ns,12.5
-mpdtc_lane,power_mw,33.4924
-mpdtc_lane,setup_slack_ns,0.150779
+mpdtc_lane,power_mw,33.4985
+mpdtc_lane,setup_slack_ns,0.083653
 mpdtc_lane,synth_cells,15743
 mpdtc_lane,timed_endpoints,14974
-mpdtc_lane,wire_length_um,1.23337e+06
+mpdtc_lane,wire_length_um,1.23441e+06
