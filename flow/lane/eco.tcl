@@ -438,6 +438,10 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   }
   global_route -start_incremental
   puts "ECO round $round: [place_diodes_by_report $block $reports/eco_round_${round}_antenna.rpt $diode_cell $round] diodes"
+  # Legal places before extraction: a diode left on its gate's pins made the extractor's wire ordering
+  # fail (ODB-0390, a wire point shorting to another terminal).
+  place_changed_cells $block $snapshot
+  global_connect
   extract_apart eco_extract
   repair_change $block $frozen 0
   place_changed_cells $block $snapshot
