@@ -505,6 +505,28 @@ A dash means the stage did not produce the figure.
      - 0
      - 21,273 (sign-off)
      - 170,366 (sign-off)
+   * - lane-route-10
+     - lane
+     - 0373bc4 to detailed route, repair rounds f1335d8, final stage b358f3e
+     - GDS, sign-off
+     - +0.084 (sign-off)
+     - 0.0
+     - +0.076 (sign-off)
+     - 0
+     - 0
+     - 15,146 logic (sign-off)
+     - 207,024 (sign-off)
+   * - top-route-7
+     - top
+     - 0373bc4 to detailed route, repair rounds f1335d8, final stage 4f3ec87
+     - GDS, sign-off
+     - +0.021 (sign-off)
+     - 0.0
+     - +0.077 (sign-off)
+     - 0
+     - 0
+     - 17,852 logic (sign-off)
+     - 170,210 (sign-off)
 
 Records
 -------
@@ -541,3 +563,6 @@ Records
   rounds after detailed routing) and of top-route-6 with that lane; picture lane-route-9.png.
 - ``signoff-3.rst``: the sign-off of the closure runs lane-route-8 and top-route-6, flat timing
   and the project's own checks.
+- ``signoff-5.rst``: both levels rebuilt from synthesis, the repair rounds' diodes disconnected
+  before repair, and the route ECO of the final stage (runs lane-route-10 and top-route-7), their
+  sign-off and the project's own checks; pictures lane-route-10.png and top-route-7.png.
