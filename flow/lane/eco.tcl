@@ -340,9 +340,16 @@ proc repair_change {block snapshot hold} {
       lappend held $net
     }
   }
-  repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
-  if {$hold} {
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  # Repair stops with an error where it would buffer in front of a held cell (RSZ-3006 in the first
+  # antenna round of run lane-eco-1). The held cells and nets are let go again either way, and the final
+  # stage's route ECO takes what is left over its limits on extracted parasitics.
+  if {[catch {
+    repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
+    if {$hold} {
+      repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+    }
+  } message]} {
+    puts "ECO repair stopped: $message"
   }
   foreach object $held {
     $object setDoNotTouch 0
