@@ -7,7 +7,7 @@ lanes and sends the winning switch state to the gate-drive timer as an 8-bit com
 32-bit status word back to the front end. It is built in sky130hd at 80 MHz: four hardened lane
 partitions (`mpdtc_lane`) under the top level (`mpdtc`), with six 256x32 SRAMs.
 
-![Top level after detailed routing (run top-route-6)](runs/top-route-6.png)
+![Top level after detailed routing (run top-route-7)](runs/top-route-7.png)
 
 The lanes sit west to east in a 4:1 strip with the top's own logic and its two coefficient SRAMs
 in the middle column. The stream comes in and the status goes out on the north edge, the command
@@ -15,22 +15,23 @@ leaves on the south edge, and clock, reset and scan enter at the west end.
 
 ## Status
 
-Neither level is signed off, and the lane change is not built yet. The last sign-off of the lane
-is runs/signoff-4.rst (run lane-route-9, commit a57470e), of the top runs/signoff-4.rst with
-runs/signoff-3.rst (run top-route-6 with the lane of lane-route-9):
+Neither level is signed off. The last sign-off is runs/signoff-5.rst: runs lane-route-10 and
+top-route-7, both built from synthesis on an empty build folder.
 
-- Frozen lane (`mpdtc_lane`): 23 of sign-off's checks pass, among them routing and lvs (no
-  marker, no short), slack (+0.151 ns setup at ss, +0.076 ns hold at ff), electrical, drc,
-  clocks, equivalence, coverage and gate-level simulation. Open: antenna (4 nets) and mutants
-  (13 of 20 control mutants). The rows for routing, lvs, slack and electrical are removed.
-- Frozen top (`mpdtc`): 24 checks pass, among them routing, slack, clocks and IR drop. Macros
-  fails: the top was routed with the lane's abstract after its clock tree, whose supply pins
-  differ from the routed lane's at the bank (pending row mpdtc:macros). Open: antenna (7 nets), electrical (the two coefficient SRAMs' din0[8] at 1.577 ns against 1.5), drc (one
-  npc.2 marker), and lvs and levels (the lane's own sign-off fails, so the lane stays a black
-  box).
+- Frozen lane (`mpdtc_lane`): `SIGNOFF OPEN`, 28 checks pass, among them routing, drc, lvs,
+  antenna (no net over the limit), electrical, slack (+0.084 ns setup at ss, +0.076 ns hold at
+  ff), clocks, IR drop, equivalence, coverage and gate-level simulation. Open: mutants, 13 of 20
+  control mutants against 14, with the seven survivors argued in the pending list.
+- Frozen top (`mpdtc`): 25 checks pass, among them routing, antenna, electrical, macros, slack
+  (+0.021 ns setup, +0.077 ns hold), clocks, IR drop and mutants. Open: drc (one npc.2 marker
+  where two small cells abut in the middle column), and lvs and levels, which take a lane run that
+  says PASS.
+- Project checks on these runs: scan-sim, reset-sim and result-bound pass, flat timing is met in
+  every mode and corner (+0.021 ns setup at ss, +0.077 ns hold at ff), and floorplan-figures misses
+  the top's registers at ss by 0.035 ns (0.335 ns from the mean against 0.300 ns).
 - Lane change (ECO, the length ceiling): specified, reviewed, patched (`eco/`) and tested on RTL
-  at both levels. Its physical stage on the routed lane (`flow/lane/eco.tcl`, `make lane-eco`) is
-  written and has not yet produced an ECO database, so there is no ECO sign-off.
+  at both levels. Its physical stage on the routed lane (`flow/lane/eco.tcl`, `make lane-eco`)
+  is described with its result in runs/signoff-5.rst.
 
 Every miss is listed with its figure and cause in [signoff/pending](signoff/pending).
 
@@ -53,43 +54,45 @@ top-route-5, make floorplan-check):
 
 ## Targets and results
 
-Figures of the lane's last run, lane-route-9, are in runs/signoff-4.rst and are not yet carried
-into this table. Figures of the closure pass come from runs lane-route-8 (commit 332a363 to detailed route, final
-stage of 5893435) and top-route-6 (commit 332a363, on the lane's clock-tree views), and their
-sign-off (runs/signoff-3.rst, recorded in runs/signoff.csv). Earlier figures name their runs.
+Figures come from runs lane-route-10 and top-route-7 and their sign-off (runs/signoff-5.rst), with
+the project's checks run on them at commit da40f1d. Both runs were built from synthesis at commit
+0373bc4 to detailed routing; the lane's repair rounds are of f1335d8 and its final stage of
+b358f3e, the top's repair rounds of f1335d8 and its final stage of 4f3ec87. The lane's sign-off is
+recorded in runs/signoff.csv; the top's figures lie within the record check's 2% of it. Earlier
+figures name their runs.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| clock, lane, placed, ss 1.60 V 100 C, 5% OCV, 375 ps | WNS no worse than -0.63 ns at this stage | +0.374 ns on the flow's constraints, scan_en free (the scan-enable tree; -1.246 ns in lane-place-5) | lane-route-8 (placement) | 332a363 |
-| clock, lane, after the clock tree | met at ss and ff | +0.112 ns setup, +0.097 ns hold | lane-route-8 (clock tree) | 332a363 |
-| clock, lane, global route | met at ss and ff | +0.244 ns setup (scan_en at 0), +0.095 ns hold | lane-route-8 (global route) | 332a363 |
-| clock, lane, routed, sign-off at ss and ff, 5% OCV | met | -0.024 ns setup on 1 of 7,321 endpoints, +0.076 ns hold | lane-route-8 (signoff) | 5893435 |
-| clock, top, global route | met at ss and ff | +0.476 ns setup, +0.078 ns hold | top-route-6 (global route) | 332a363 |
-| clock, top, routed, extracted (flow, lane clock-tree views) | met at ss and ff | +0.013 ns setup, +0.075 ns hold | top-route-6 | 332a363 |
-| clock, top, routed, sign-off at ss and ff, 5% OCV | met | +0.012 ns setup, +0.074 ns hold | top-route-6 (signoff) | 332a363 |
-| routing, lane, met1 to met4 | no overflow, no DRC | no overflow; 6 met4 shorts at three strap ends (knot cleared) | lane-route-8 | 332a363 |
-| routing, top, met1 to met5 | no overflow, no DRC | no overflow; no router marker, sign-off's routing check passes | top-route-6 | 332a363 |
-| antennas | none | lane 91 nets, top 7 nets | lane-route-8, top-route-6 | 332a363 |
-| latency, first measurement word to command | at most 1,950 cycles | 1,130 cycles | bench run workload | 92ec133 |
-| candidate interval | at most 12 cycles | 12 cycles | bench run workload | 92ec133 |
-| last lane result to command port | at most 5 cycles | 4 cycles | make result-bound | 5893435 |
-| lane utilization | 50% | 49.6% | lane-route-5 with make floorplan-check | c426502 |
-| top utilization | 45% | 46.4% | top-route-6 with make floorplan-figures | 332a363 |
-| channels between lanes | at most 40 um, plain | 40.00 um, no cells | top-route-6 | 332a363 |
-| outline, lane | at most 824,000 um2 (frozen die plus 1%) | 815,097 um2 (772.34 x 1,055.36 um) | lane-route-8 (signoff) | 332a363 |
-| outline, top | 4:1 strip, at most 4,785,000 um2 | 4,737,043 um2 (4,353.90 x 1,088.00 um, 4.00:1) | top-route-6 (signoff) | 332a363 |
-| lane size | 16,000 cells planned | 15,743 cells after synthesis, 18,970 placed | lane-route-8 | 332a363 |
-| top size | 12,000 cells planned | 18,587 cells after synthesis | top-route-6 | 332a363 |
-| scan | full scan, ten chains | lane: chains of 1,297 and 1,298; top: two of 1,245; all ten shift through the routed netlists (make scan-sim) | lane-route-8, top-route-6 | 5893435 |
-| reset | no control output unknown after reset | 8 passed, 0 failed (make reset-sim) | RTL | 5893435 |
-| clock skew and insertion | registers within 0.3 ns of the mean (own script) | lane 3.376 ns insertion, registers within 0.182 ns (ss) and 0.077 ns (ff); top 5.442 ns, within 0.335 ns at ss (misses) and 0.126 ns at ff; lane clocks within 0.279 ns | make floorplan-figures on lane-route-8 and top-route-6 | 5893435 |
-| layers | lane met1 to met4, top met1 to met5 | set in the flow and held by make floorplan-check | lane-route-8 | 332a363 |
-| static IR drop, fed where the supply arrives | 1.0% lane, 2.0% top | lane 0.131% (2.36 mV) at the top's pair crossings; top 0.610% (11.0 mV) at both ends of its met5 straps | lane-route-8, top-route-6 (signoff) | 332a363 |
-| lane power, workload | | 33.5 mW (lane bench, samples back to back) | lane-route-8 (signoff) | 5893435 |
-| top power, workload | | 24.9 mW | top-route-6 (signoff) | 332a363 |
-| coverage | 90% of lines and branches | lane 100% and 100% (own bench); top 99.8% and 99.4% | lane-route-8, top-route-6 (signoff) | 5893435 |
-| mutants | 70% of control mutants | lane 13 of 20 (listed); top passes | lane-route-8, top-route-6 (signoff) | 5893435 |
-| flat timing, both levels, extracted | met | func: +0.013 ns setup at ss, +0.075 ns hold at ff; shift: met at both | make flat-timing on lane-route-8 and top-route-6 | 5893435 |
+| clock, lane, placed, ss 1.60 V 100 C, 5% OCV, 375 ps | WNS no worse than -0.63 ns at this stage | +0.374 ns on the flow's constraints, scan_en free | lane-route-10 (placement) | 0373bc4 |
+| clock, lane, after the clock tree | met at ss and ff | +0.112 ns setup, +0.097 ns hold | lane-route-10 (clock tree) | 0373bc4 |
+| clock, lane, global route | met at ss and ff | +0.244 ns setup (scan_en at 0), +0.095 ns hold | lane-route-10 (global route) | 0373bc4 |
+| clock, lane, routed, sign-off at ss and ff, 5% OCV | met | +0.084 ns setup, +0.076 ns hold | lane-route-10 (signoff) | b358f3e |
+| clock, top, global route | met at ss and ff | +0.476 ns setup, +0.078 ns hold | top-route-7 (global route) | 0373bc4 |
+| clock, top, routed, sign-off at ss and ff, 5% OCV | met | +0.021 ns setup, +0.077 ns hold | top-route-7 (signoff) | 4f3ec87 |
+| routing, lane, met1 to met4 | no overflow, no DRC | no overflow; no router marker; sign-off's routing, drc and lvs pass | lane-route-10 | b358f3e |
+| routing, top, met1 to met5 | no overflow, no DRC | no overflow; no router marker; one npc.2 marker in sign-off's drc (listed) | top-route-7 | 4f3ec87 |
+| antennas | none | none at either level | lane-route-10, top-route-7 (signoff) | b358f3e, 4f3ec87 |
+| slew, capacitance and fanout | within the limits | no pin over at either level | lane-route-10, top-route-7 (signoff) | b358f3e, 4f3ec87 |
+| latency, first measurement word to command | at most 1,950 cycles | 1,130 cycles | bench run workload, top-route-7 (signoff) | 4f3ec87 |
+| candidate interval | at most 12 cycles | 12 cycles | bench run workload, top-route-7 (signoff) | 4f3ec87 |
+| last lane result to command port | at most 5 cycles | 4 cycles | make result-bound | da40f1d |
+| lane utilization | 50% | 52.2% of the core after routing (49.6% at the floorplan, lane-route-5 with make floorplan-check) | lane-route-10 with make floorplan-figures | da40f1d |
+| top utilization | 45% | 46.4% | top-route-7 with make floorplan-figures | da40f1d |
+| channels between lanes | at most 40 um, plain | 40.00 um, no cells | top-route-7 with make floorplan-figures | da40f1d |
+| outline, lane | at most 824,000 um2 (frozen die plus 1%) | 815,097 um2 (772.34 x 1,055.36 um) | lane-route-10 (signoff) | b358f3e |
+| outline, top | 4:1 strip, at most 4,785,000 um2 | 4,737,043 um2 (4,353.90 x 1,088.00 um, 4.002:1) | top-route-7 (signoff) | 4f3ec87 |
+| lane size | 16,000 cells planned | 15,743 cells after synthesis, 15,146 logic cells at sign-off (buffers and ties aside) | lane-route-10 | b358f3e |
+| top size | 12,000 cells planned | 18,587 cells after synthesis, 17,852 logic cells at sign-off | top-route-7 | 4f3ec87 |
+| scan | full scan, ten chains | lane: chains of 1,297 and 1,298; top: two of 1,245; all ten shift through the routed netlists (make scan-sim) | lane-route-10, top-route-7 | da40f1d |
+| reset | no control output unknown after reset | 8 passed, 0 failed (make reset-sim) | RTL | da40f1d |
+| clock skew and insertion | registers within 0.3 ns of the mean (own script) | lane 3.373 ns insertion, registers within 0.170 ns (ss) and 0.073 ns (ff); top 5.447 ns, within 0.335 ns at ss (misses) and 0.126 ns at ff; lane clocks within 0.287 ns of the top's mean | make floorplan-figures on lane-route-10 and top-route-7 | da40f1d |
+| layers | lane met1 to met4, top met1 to met5 | set in the flow; sign-off finds no lane net above met4 | lane-route-10 (signoff) | b358f3e |
+| static IR drop, fed where the supply arrives | 1.0% lane, 2.0% top | lane 0.131% (2.36 mV) at the top's pair crossings; top 0.610% (11.0 mV) at both ends of its met5 straps | lane-route-10, top-route-7 (signoff) | b358f3e, 4f3ec87 |
+| lane power, workload | | 33.5 mW (lane bench, samples back to back) | lane-route-10 (signoff) | b358f3e |
+| top power, workload | | 24.9 mW | top-route-7 (signoff) | 4f3ec87 |
+| coverage | 90% of lines and branches | lane 100% and 100% (own bench); top 99.8% and 99.4% | lane-route-10, top-route-7 (signoff) | b358f3e, 4f3ec87 |
+| mutants | 70% of control mutants | lane 13 of 20 (listed); top passes | lane-route-10, top-route-7 (signoff) | b358f3e, 4f3ec87 |
+| flat timing, both levels, extracted | met | func: +0.021 ns setup at ss, +0.077 ns hold at ff; shift: met at both | make flat-timing on lane-route-10 and top-route-7 | da40f1d |
 
 Run records are in [runs/](runs/README.rst). What is still open is listed in
 [signoff/pending](signoff/pending).
