@@ -53,16 +53,21 @@ include flow/views.mk flow/eco_checks.mk
 include flow/eco_rtl.mk
 include flow/eco.mk
 
-# Sign-off from a clean checkout: both levels to GDS, the command on each level and the project's own
-# checks. Every part runs, and the target fails when any of them fails.
+# Sign-off from a clean checkout: both levels to GDS, the lane change and the top with it, the command on
+# the frozen and the changed configuration of each level, and the project's own checks. Every part runs,
+# and the target fails when any of them fails.
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-gds lane-abstract
 	$(MAKE) top-gds
+	$(MAKE) eco
 	status=0; \
 	$(MAKE) lane-signoff || status=1; \
 	$(MAKE) top-signoff || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) lane-eco-signoff || status=1; \
+	$(MAKE) top-eco-signoff || status=1; \
+	$(MAKE) -k checks || status=1; \
+	$(MAKE) eco-kept || status=1; \
 	exit $$status
 
 clean:

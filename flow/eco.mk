@@ -71,3 +71,36 @@ $(LANE_ECO_DIR)/mpdtc_lane.lef: $(LANE_ECO_DIR)/6_final.odb flow/lane/abstract.t
 $(LANE_ECO_DIR)/mpdtc_lane_%.lib: $(LANE_ECO_DIR)/6_final.odb flow/lane/abstract.tcl flow/lane/views.sdc \
   constraints/mpdtc_lane.interface.sdc
 	$(call lane_eco_run,abstract_$*,LANE_VIEW_SOURCE=$< VIEW=$* $(LANE_ECO_OPENROAD) flow/lane/abstract.tcl)
+
+# The top with the changed lane: the frozen top's routed database as it stands, and its GDS streamed again
+# with the changed lane's GDS in place. The lane keeps its outline and pins, so nothing of the top is placed
+# or routed again. Both databases are checked here rather than made, so this never starts a top stage.
+TOP_ECO_DIR ?= $(BUILD)/mpdtc_eco
+TOP_ECO_GDS_SOURCES := $(KIT_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(KIT_LIBS)/sky130_sram_macros/gds/$(SRAM_NAME).gds \
+  $(LANE_ECO_DIR)/6_final.gds
+
+.PHONY: top-eco eco lane-eco-signoff top-eco-signoff eco-signoff
+top-eco: $(SRAM_LEF)
+	@for file in $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(LANE_ECO_DIR)/6_final.gds $(LANE_ECO_DIR)/mpdtc_lane.lef; do \
+	  test -s $$file || { echo "top-eco: $$file is missing; build the top to GDS and the lane change first"; exit 1; }; \
+	done
+	@mkdir -p $(TOP_ECO_DIR)/logs
+	cp $(TOP_DIR)/6_final.odb $(TOP_ECO_DIR)/6_final.odb
+	@/usr/bin/time -f "top-eco: 6_gds took %e s" taskset -c $(LANE_ECO_CPUS) klayout -zz -r flow/lib/stream_gds.py -rd design=mpdtc \
+	  -rd def_file=$(TOP_DIR)/6_final.def -rd lefs="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF) $(LANE_ECO_DIR)/mpdtc_lane.lef" \
+	  -rd gds_files="$(TOP_ECO_GDS_SOURCES)" -rd tech=$(PLATFORM_DIR)/sky130hd.lyt -rd out=$(TOP_ECO_DIR)/6_final.gds.tmp \
+	  > $(TOP_ECO_DIR)/logs/6_gds.log 2>&1 || { tail -30 $(TOP_ECO_DIR)/logs/6_gds.log; exit 1; }
+	@mv $(TOP_ECO_DIR)/6_final.gds.tmp $(TOP_ECO_DIR)/6_final.gds
+	@tail -1 $(TOP_ECO_DIR)/logs/6_gds.log
+
+eco: lane-eco
+	$(MAKE) top-eco
+
+# Sign-off of the changed lane and of the top with it
+LANE_ECO_SIGNOFF_DIR ?= $(BUILD)/signoff/mpdtc_lane_eco
+TOP_ECO_SIGNOFF_DIR ?= $(BUILD)/signoff/mpdtc_eco
+lane-eco-signoff:
+	signoff run signoff/mpdtc_lane_eco.toml -j $(LANE_SIGNOFF_JOBS) --out $(LANE_ECO_SIGNOFF_DIR)
+top-eco-signoff:
+	signoff run signoff/mpdtc_eco.toml -j $(TOP_SIGNOFF_JOBS) --out $(TOP_ECO_SIGNOFF_DIR)
+eco-signoff: lane-eco-signoff top-eco-signoff
