@@ -193,8 +193,8 @@ floorplan results are recorded in runs/.
      - serious
      - Every lane input drives a buf_16 (1.485 um2 of gate) beside its pin diode, and at the top
        every cell input on a net across a lane is a buf_16 or has one ahead of it.
-     - runs lane-grt-6 and top-grt-11; sign-off's antenna check of runs lane-route-8 (91 nets)
-       and top-route-6 (7 nets), both still open
+     - runs lane-grt-6 and top-grt-11; sign-off's antenna check of runs lane-route-10 and
+       top-route-7, no net over the limit at either level (runs/signoff-5.rst)
    * - R22
      - A lane pin whose met5 track lies under one of the top's met5 supply pairs (2 of every 16
        pins) makes the crossing net change tracks over lanes 1 and 2, where met4 is closed: the
