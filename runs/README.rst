@@ -527,6 +527,17 @@ A dash means the stage did not produce the figure.
      - 0
      - 17,852 logic (sign-off)
      - 170,210 (sign-off)
+   * - lane-eco-1
+     - lane change
+     - ccb048a on lane-route-10
+     - second antenna round, not finished
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 after the change's routing and the first round
+     - 74 added, 11 removed
+     - \-
 
 Records
 -------
@@ -566,3 +577,5 @@ Records
 - ``signoff-5.rst``: both levels rebuilt from synthesis, the repair rounds' diodes disconnected
   before repair, and the route ECO of the final stage (runs lane-route-10 and top-route-7), their
   sign-off and the project's own checks; pictures lane-route-10.png and top-route-7.png.
+- ``lane-eco-1.rst``: the first physical run of the lane change on lane-route-10, its netlist
+  patch, routing and antenna rounds, not finished.

@@ -1,0 +1,57 @@
+Lane change, first physical run (run lane-eco-1)
+================================================
+
+Run lane-eco-1 is ``make lane-eco`` of commit ccb048a on the frozen lane of run lane-route-10,
+pinned at 8 threads on CPUs 0 to 7. The patched RTL synthesizes to 15,792 cells against the frozen
+15,744. The netlist patch finds the ten length registers as the only substitution points and
+proves the patched layout against the changed netlist on random vectors::
+
+    ECO substitution points: 10 (result_length[0], ..., result_length[9])
+    ECO cells added: 74 (... 10 buf_16, ... 10 sedfxtp_1, ...)
+    ECO cells removed: 11 (8 buf_2, 2 buf_4, 1 diode_2)
+    ECO nets added: 74, removed: 10, load pins moved: 44
+    ECO check: the patched layout matches the changed netlist at every register, clock gate, macro pin and output port on 4096 random vectors
+    ECO before repair: 0 slew, 0 capacitance violations
+
+The ten ceiling registers hang on the broadcast clock's leaves nearest to them and join the two
+scan chains, five in each. The removed cells are the ten buffers on the length register's outputs
+and the one diode on their output nets (place1602 to place1611 and ANTENNA_890), which the frozen
+table's except list names.
+
+Routing and antennas
+--------------------
+
+The change's own routing (36 changed nets and 192 nets whose wires begin at an extension point)
+ended with 0 markers. The first antenna round found 24 nets over the limit and placed 34 diodes,
+and its routing ended with 0 markers; the second found 7 nets and placed 7 diodes::
+
+    ECO round 1: 24 antenna nets
+    ECO round 1: 34 diodes
+    ECO eco_round_1: 29 of 29 changed nets and 202 nets with extended wires lose their wires
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO round 2: 7 antenna nets
+    ECO round 2: 7 diodes
+
+Three earlier tries of this stage stopped and were fixed before this run:
+
+- antenna repair crashed in the change's session (signal 11 in RepairAntennas::setDiodeLoc) on a
+  trial from the frozen lane's detailed routes, with the fill standing or not. The rounds now
+  place a diode beside each gate of the antenna report themselves;
+- those diodes, left on their gates' pins, made the extraction's wire ordering fail (ODB-0390 on
+  result_length[4]). They are legalized before extraction now;
+- repair of the changed nets stopped with RSZ-3006 where it would buffer in front of a held cell.
+  The round now goes on past it, and the final stage's route ECO takes what is left.
+
+Every antenna round routes again the nets whose wires begin at an extension point (202 in the
+first round), since the detailed router can not read them back (DRT-1010). Its first pass then
+starts at about 700 markers and the round's routing takes longer than the change's own.
+
+Not finished
+------------
+
+When this record was written the run was routing its second antenna round, 2 hours 20 minutes
+after it started, so it has produced no ECO database yet. There is no ECO sign-off of either level,
+no ``make eco-kept`` figure and no view of the changed lane. A run to the end needs the rounds
+to stop rerouting the nets with extension points that the change did not touch, or the rounds'
+count cut to what the antenna report calls for.
+
