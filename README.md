@@ -142,8 +142,11 @@ damaged input that must fail), `make power-sources` (the IR check's feed points,
 `signoff/`), `make views` (hand-off views of the frozen lane, the lane change and the top in
 `build/views/`: GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF per corner and the mode SDCs,
 built and not committed), `make eco-rtl` and `make eco-result-bound` (the lane change applied to
-a copy, and its result bound), `make eco-kept` (the share of frozen lane cells that the change
-leaves in place),
+a copy, and its result bound), `make eco` (the lane change on the frozen routed lane, then the
+frozen top's GDS with the changed lane in place, in `build/mpdtc_lane_eco/` and `build/mpdtc_eco/`),
+`make eco-signoff` (the sign-off command on both ECO configurations), `make eco-kept` (the share of
+frozen lane cells that the change leaves in place),
 `make layout-images` (pictures of both routed layouts), `scripts/run_bench.sh` (the bench alone in Verilator) and `scripts/reset_sim.sh` (the four-state
-reset simulation in Icarus). `make signoff` builds both levels to GDS from a clean checkout, runs
-the sign-off command on each and then `make checks`; it takes several hours.
+reset simulation in Icarus). `make signoff` builds both levels to GDS from a clean checkout, then the lane
+change and the top with it, runs the sign-off command on the frozen and the ECO configuration of
+each level and then `make checks` and `make eco-kept`; it takes several hours.
