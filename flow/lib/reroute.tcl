@@ -178,6 +178,32 @@ proc remove_disconnected_diodes {disconnected} {
   return $removed
 }
 
+# Legal places for new and resized cells with the others locked, then fill and detailed routing of the
+# nets that changed since the snapshot, inside an incremental global route that the caller started.
+# An upsized cell can find no room between locked neighbours (DPL-0036). Legalization then runs again
+# with the locked cells near every new or resized cell free as well. With every cell free it moved so
+# many neighbours that 1,746 nets were to be routed again (run lane-route-8).
+proc place_and_route_changes {block snapshot label fill_cells end_iteration drc_report} {
+  set locked [lock_unchanged $block $snapshot]
+  if {[catch {detailed_placement} message]} {
+    set freed [unlock_near_changes $block $locked $::route_repair_window]
+    puts "$label: legalization with the placed cells locked failed ($message), run again with $freed neighbours free"
+    detailed_placement
+  }
+  unlock [lmap inst $locked { expr {[$inst getPlacementStatus] eq "LOCKED" ? $inst : [continue]} }]
+  global_connect
+  set changed [changed_nets $block $snapshot]
+  puts "$label: [destroy_wires $changed] of [llength $changed] changed nets to route again"
+  global_route -end_incremental -allow_congestion
+
+  filler_placement $fill_cells
+  global_connect
+  # A tie cell beside a new diode breaks its padding, which check_placement judges here and the final
+  # stage, without padding, does not (DPL-0033, run lane-route-8). Sign-off's drc judges what it guards.
+  if {[catch {check_placement -verbose} message]} { puts "$label: placement check: $message" }
+  detailed_route -droute_end_iter $end_iteration -output_drc $drc_report -verbose 1
+}
+
 # Rounds of repair on the detailed routes. Each round puts diodes beside the gates over the antenna limit
 # (the level's own antenna command), buffers or sizes on the pins over the slew and capacitance limits,
 # and the level's own setup and hold repair, on extracted parasitics. Placed cells stay where they are,
@@ -210,26 +236,7 @@ proc repair_routes {dir reports rounds antenna_command timing_check timing_comma
     uplevel #0 $timing_command
     set removed [remove_disconnected_diodes $disconnected]
     puts "Repair round $round: $removed diodes removed from [expr {[llength $disconnected] / 2}] nets over the limit, placed again by their gates"
-    # An upsized cell can find no room between locked neighbours (DPL-0036). Legalization then runs again
-    # with the locked cells near every new or resized cell free as well. With every cell free it moved so
-    # many neighbours that 1,746 nets were to be routed again (run lane-route-8).
-    set locked [lock_unchanged $block $snapshot]
-    if {[catch {detailed_placement} message]} {
-      set freed [unlock_near_changes $block $locked $::route_repair_window]
-      puts "Repair round $round: legalization with the placed cells locked failed ($message), run again with $freed neighbours free"
-      detailed_placement
-    }
-    unlock [lmap inst $locked { expr {[$inst getPlacementStatus] eq "LOCKED" ? $inst : [continue]} }]
-    global_connect
-    set changed [changed_nets $block $snapshot]
-    puts "Repair round $round: [destroy_wires $changed] of [llength $changed] changed nets to route again"
-    global_route -end_incremental -allow_congestion
-
-    filler_placement $fill_cells
-    global_connect
-    # A tie cell beside a new diode breaks its padding, which check_placement judges here and the final
-    # stage, without padding, does not (DPL-0033, run lane-route-8). Sign-off's drc judges what it guards.
-    if {[catch {check_placement -verbose} message]} { puts "Repair round $round: placement check: $message" }
-    detailed_route -droute_end_iter $end_iteration -output_drc $reports/route_repair_${round}_drc.rpt -verbose 1
+    place_and_route_changes $block $snapshot "Repair round $round" $fill_cells $end_iteration \
+      $reports/route_repair_${round}_drc.rpt
   }
 }

@@ -89,20 +89,5 @@ proc fix_electrical_on_routes {dir reports rules_dir rules fill_cells end_iterat
     }
   }
 
-  set locked [lock_unchanged $block $snapshot]
-  if {[catch {detailed_placement} message]} {
-    set freed [unlock_near_changes $block $locked $::route_repair_window]
-    puts "Route ECO: legalization with the placed cells locked failed ($message), run again with $freed neighbours free"
-    detailed_placement
-  }
-  unlock [lmap inst $locked { expr {[$inst getPlacementStatus] eq "LOCKED" ? $inst : [continue]} }]
-  global_connect
-  set changed [changed_nets $block $snapshot]
-  puts "Route ECO: [destroy_wires $changed] of [llength $changed] changed nets to route again"
-  global_route -end_incremental -allow_congestion
-
-  filler_placement $fill_cells
-  global_connect
-  if {[catch {check_placement -verbose} message]} { puts "Route ECO: placement check: $message" }
-  detailed_route -droute_end_iter $end_iteration -output_drc $reports/route_eco_drc.rpt -verbose 1
+  place_and_route_changes $block $snapshot "Route ECO" $fill_cells $end_iteration $reports/route_eco_drc.rpt
 }
