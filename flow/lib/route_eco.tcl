@@ -73,6 +73,11 @@ proc fix_electrical_on_routes {dir reports rules_dir rules fill_cells end_iterat
       $driver swapMaster [[ord::get_db] findMaster $stronger]
       puts "Route ECO: $name, driver [$driver getName] [$master getName] -> $stronger"
     } else {
+      # A database that had a route ECO before (the lane change starts from the frozen lane's) holds the
+      # first names already.
+      while {[$block findInst route_eco_buffer_$buffered] ne "NULL" || [$block findNet route_eco_net_$buffered] ne "NULL"} {
+        incr buffered
+      }
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] route_eco_buffer_$buffered]
       set load_net [odb::dbNet_create $block route_eco_net_$buffered]
       foreach iterm [$net getITerms] {
