@@ -529,8 +529,8 @@ A dash means the stage did not produce the figure.
      - 170,210 (sign-off)
    * - lane-eco-1
      - lane change
-     - ccb048a on lane-route-10
-     - second antenna round, not finished
+     - ccb048a on lane-route-10, final stage 7821702
+     - antenna rounds ended (0 nets), final stage not finished
      - \-
      - \-
      - \-

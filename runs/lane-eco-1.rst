@@ -46,12 +46,34 @@ Every antenna round routes again the nets whose wires begin at an extension poin
 first round), since the detailed router can not read them back (DRT-1010). Its first pass then
 starts at about 700 markers and the round's routing takes longer than the change's own.
 
+End of the change's stage and its final stage
+---------------------------------------------
+
+The third antenna round found no net over the limit, and the stage ended after 77 minutes::
+
+    ECO round 3: 0 antenna nets
+    ECO antenna nets after the rounds: 0
+    ECO electrical: 25 slew, 21 capacitance violations
+    ECO frozen instances in place: 56662 of 56853 (99.66%)
+    Chain 0: 1302 scan flops
+    Chain 1: 1303 scan flops
+
+The count of frozen instances in place is the stage's own; ``make eco-kept`` has not been run on
+it. The slew and capacitance pins are those that repair in the rounds left, since it stopped at a
+held cell in each round (RSZ-3006). The final stage's route ECO then took 22 nets: it upsized 16
+drivers, among them frozen flip-flops such as broadcast[218] and quantities[49], and put a buf_4
+beside five dlygate4sd3_1 hold buffers. Its first try stopped on ODB-0440, since route_eco_net_0
+already stood in the frozen lane's database (fixed in 7821702). The second try was routing the 71
+changed nets when this record was written, its first pass at 1,679 markers and its second at 470.
+
 Not finished
 ------------
 
-When this record was written the run was routing its second antenna round, 2 hours 20 minutes
-after it started, so it has produced no ECO database yet. There is no ECO sign-off of either level,
-no ``make eco-kept`` figure and no view of the changed lane. A run to the end needs the rounds
-to stop rerouting the nets with extension points that the change did not touch, or the rounds'
-count cut to what the antenna report calls for.
+There is no final ECO database yet, so there is no ECO sign-off of either level, no
+``make eco-kept`` figure and no view of the changed lane. The frozen cells that the route ECO
+upsizes change master where they stand; whether the sign-off's frozen table counts that as a
+change to placement has not been seen.
 
+Every antenna round routed again about 200 nets with extension points that the change did not
+touch, which made each round take about 20 minutes. The stage would be shorter if the rounds kept
+those wires.

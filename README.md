@@ -30,12 +30,13 @@ top-route-7, both built from synthesis on an empty build folder.
   every mode and corner (+0.021 ns setup at ss, +0.077 ns hold at ff), and floorplan-figures misses
   the top's registers at ss by 0.035 ns (0.335 ns from the mean against 0.300 ns).
 - Lane change (ECO, the length ceiling): specified, reviewed, patched (`eco/`) and tested on RTL
-  at both levels. Its physical stage on the routed lane (`flow/lane/eco.tcl`, `make lane-eco`)
-  has patched the netlist (74 cells added, 11 removed, proved against the changed netlist on
-  random vectors) and routed the change with no marker, and had not finished its antenna rounds
-  when this status was written (run lane-eco-1, runs/lane-eco-1.rst). There is no ECO database,
-  no ECO sign-off of either level and no measure of the frozen cells kept in place. `make eco`
-  and the ECO sign-off targets are written and have not run to the end.
+  at both levels. Its physical stage on the routed lane (`flow/lane/eco.tcl`, `make lane-eco`,
+  run lane-eco-1, runs/lane-eco-1.rst) patched the netlist (74 cells added, 11 removed, checked
+  against the changed netlist on random vectors), routed the change with no marker and ended its
+  antenna rounds with no net over the limit, with 99.66% of the frozen instances in place by its own
+  count. Its final stage had not finished when this status was written, so there is no ECO
+  database, no ECO sign-off of either level and no `make eco-kept` figure. `make eco` and the ECO
+  sign-off targets are written and have not run to the end.
 
 Every miss is listed with its figure and cause in [signoff/pending](signoff/pending).
 
