@@ -55,20 +55,21 @@ include flow/eco.mk
 
 # Sign-off from a clean checkout: both levels to GDS, the lane change and the top with it, the command on
 # the frozen and the changed configuration of each level, and the project's own checks. Every part runs,
-# and the target fails when any of them fails.
-.PHONY: signoff
+# and the target fails when any of them fails. The top and the lane change build side by side on CPUs of
+# their own (TOP_CPUS, LANE_ECO_CPUS) while the frozen lane is signed off, and the three other sign-off
+# runs go side by side as well.
+.PHONY: signoff signoff-layouts signoff-runs
 signoff:
 	$(MAKE) lane-gds lane-abstract
-	$(MAKE) top-gds
-	$(MAKE) eco
 	status=0; \
-	$(MAKE) lane-signoff || status=1; \
-	$(MAKE) top-signoff || status=1; \
-	$(MAKE) lane-eco-signoff || status=1; \
-	$(MAKE) top-eco-signoff || status=1; \
+	$(MAKE) -j3 -k -O signoff-layouts || status=1; \
+	$(MAKE) top-eco || status=1; \
+	$(MAKE) -j3 -k -O signoff-runs || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) eco-kept || status=1; \
 	exit $$status
+signoff-layouts: top-gds lane-eco lane-signoff
+signoff-runs: top-signoff lane-eco-signoff top-eco-signoff
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/mpdtc_lane $(BUILD)/mpdtc

@@ -2,13 +2,15 @@
 
 LANE_DIR ?= $(BUILD)/mpdtc_lane
 MULTIPLIERS ?= 4
-LANE_CPUS ?= $(CPUS)
+# Routing gives the same database only at the same thread count, so the count and the CPUs are pinned.
+LANE_THREADS ?= 8
+LANE_CPUS ?= 0-7
 LANE_RTL ?= $(sort $(wildcard rtl/mpdtc_lane*.sv)) $(wildcard rtl/mpdtc_mult.sv rtl/mpdtc_divider.sv rtl/mpdtc_sram.sv rtl/mpdtc_clock_gate.sv)
 LANE_SDC_FILES := flow/lane/lane.sdc constraints/mpdtc_lane.interface.sdc
 LANE_LIB_TCL := flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/scan.tcl flow/lib/checks.tcl
 
-LANE_ENV = LANE_DIR=$(LANE_DIR) MULTIPLIERS=$(MULTIPLIERS) LANE_RTL="$(LANE_RTL)" TMPDIR=/tmp
-LANE_OPENROAD = $(LANE_ENV) taskset -c $(LANE_CPUS) openroad -no_init -exit -threads $(THREADS)
+LANE_ENV = LANE_DIR=$(LANE_DIR) MULTIPLIERS=$(MULTIPLIERS) LANE_RTL="$(LANE_RTL)" THREADS=$(LANE_THREADS) TMPDIR=/tmp
+LANE_OPENROAD = $(LANE_ENV) taskset -c $(LANE_CPUS) openroad -no_init -exit -threads $(LANE_THREADS)
 
 # Runs a lane stage script with its log, and shows the log's end when it fails
 define lane_run

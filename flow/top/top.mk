@@ -2,7 +2,9 @@
 
 TOP_DIR ?= $(BUILD)/mpdtc
 TOP_RTL ?= $(sort $(wildcard rtl/*.sv))
-TOP_CPUS ?= $(CPUS)
+# Pinned as for the lane; the top's CPUs are apart from the lane change's, so that both build side by side.
+TOP_THREADS ?= 7
+TOP_CPUS ?= 8-14
 TOP_SDC := flow/top/flow.sdc
 TOP_SDC_FILES := $(TOP_SDC) constraints/mpdtc.func.sdc
 
@@ -16,7 +18,7 @@ TOP_LANE_LIB_SLOW ?= $(BUILD)/mpdtc_lane/mpdtc_lane_slow.lib
 TOP_LANE_LIB_FAST ?= $(BUILD)/mpdtc_lane/mpdtc_lane_fast.lib
 TOP_LANE_VIEWS = $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST)
 
-TOP_ENV = TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) TOP_RTL="$(TOP_RTL)" TMPDIR=/tmp \
+TOP_ENV = TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) TOP_RTL="$(TOP_RTL)" THREADS=$(TOP_THREADS) TMPDIR=/tmp \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
   LANE_LEF=$(TOP_LANE_LEF) LANE_LIB_SLOW=$(TOP_LANE_LIB_SLOW) LANE_LIB_FAST=$(TOP_LANE_LIB_FAST)
 TOP_OPENROAD = $(TOP_ENV) taskset -c $(TOP_CPUS) openroad -no_init -exit
