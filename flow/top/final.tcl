@@ -4,6 +4,7 @@ source flow/top/clock.tcl
 source flow/top/routing.tcl
 source flow/lib/reroute.tcl
 source flow/lib/route_eco.tcl
+source flow/lib/implant.tcl
 open_stage $top_dir/5_route.odb
 read_lane_views
 
@@ -31,6 +32,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }
 
 check_placement -verbose
+# Implant notches between abutting cells, reported only: the route ECO's cells are placed after the
+# global-route stage's padding, and sign-off's drc judges them.
+separate_implant_notches "Final" $top_dir 0
 
 # The database and the DEF are written before extraction, which drops the router's patches.
 save_stage $top_dir/6_final.odb

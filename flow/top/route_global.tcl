@@ -2,6 +2,7 @@
 source flow/top/setup.tcl
 source flow/top/clock.tcl
 source flow/top/routing.tcl
+source flow/lib/implant.tcl
 open_stage $top_dir/4_cts.odb
 read_lane_views
 set ::clock_tree_built 1
@@ -34,10 +35,13 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 # them to the nearest rows, up to a lane's width (1,772 sites) away.
 # Cells that the flow itself adds or changes come inside the incremental session, so that the router
 # hears of their nets.
+# Each legalization also pads the cells that would form an implant notch with a neighbour (the npc.2
+# marker of runs top-route-6 and top-route-7 was such a pair, placed before routing).
 proc reroute_repaired {report {changes {}}} {
   global_route -start_incremental
   uplevel #0 $changes
   detailed_placement -max_displacement {2000 400}
+  separate_implant_notches "Global route" $::top_dir 3 {detailed_placement -max_displacement {2000 400}}
   global_route -end_incremental -congestion_report_file $report -allow_congestion
 }
 reroute_repaired $reports/grt_congestion_repair.rpt
@@ -56,6 +60,8 @@ repair_timing -setup -setup_margin $grt_setup_margin -sequence "unbuffer,sizeup,
 reroute_repaired $reports/grt_congestion_repair2.rpt
 reroute_repaired $reports/grt_congestion_crossing2.rpt strengthen_crossing_sinks
 repair_top_antennas $antenna_iterations
+# Antenna repair legalizes its diodes, which can bring cells together again.
+reroute_repaired $reports/grt_congestion_implant.rpt
 check_antennas -report_file $reports/grt_antenna.rpt
 check_placement -verbose
 

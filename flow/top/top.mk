@@ -77,7 +77,8 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.hash
 	@cat $(TOP_DIR)/reports/cts_summary.txt $(TOP_DIR)/reports/cts_clock.txt
 
 # Global routing, repair on routed parasitics and antenna repair
-TOP_ROUTE_INPUTS := flow/top/setup.tcl flow/top/clock.tcl flow/top/routing.tcl $(TOP_LIB_SCRIPTS) $(TOP_SDC_FILES) $(TOP_LANE_VIEWS)
+TOP_ROUTE_INPUTS := flow/top/setup.tcl flow/top/clock.tcl flow/top/routing.tcl flow/lib/implant.tcl flow/lib/implant_notches.py \
+  $(TOP_LIB_SCRIPTS) $(TOP_SDC_FILES) $(TOP_LANE_VIEWS)
 $(TOP_DIR)/5_1_grt.hash: $(TOP_DIR)/4_cts.odb flow/top/route_global.tcl $(TOP_ROUTE_INPUTS) FORCE
 	$(call stamp,$(LIB_SLOW) $(LIB_FAST))
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.hash
