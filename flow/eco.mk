@@ -54,9 +54,9 @@ $(LANE_ECO_DIR)/5_route.odb $(LANE_ECO_DIR)/scan_chains.txt &: $(LANE_ECO_DIR)/5
 LANE_ECO_FINAL := $(LANE_ECO_DIR)/6_final.odb $(LANE_ECO_DIR)/6_final.def $(LANE_ECO_DIR)/6_final.v \
   $(LANE_ECO_DIR)/6_final_slow.spef $(LANE_ECO_DIR)/6_final_typical.spef $(LANE_ECO_DIR)/6_final_fast.spef
 $(LANE_ECO_DIR)/6_final.hash: $(LANE_ECO_DIR)/5_route.odb flow/lane/final.tcl flow/lib/route_eco.tcl flow/lib/extract.tcl $(LANE_ROUTE_SCRIPTS) $(LANE_SDC_FILES) FORCE
-	$(call stamp,$(LIB_SLOW) $(LIB_FAST) $(LANE_ECO_THREADS))
+	$(call stamp,$(LIB_SLOW) $(LIB_FAST) $(LANE_ECO_THREADS) ROUTE_ECO=0)
 $(LANE_ECO_FINAL) &: $(LANE_ECO_DIR)/6_final.hash
-	$(call lane_eco_run,6_final,$(LANE_ECO_OPENROAD) flow/lane/final.tcl)
+	$(call lane_eco_run,6_final,ROUTE_ECO=0 $(LANE_ECO_OPENROAD) flow/lane/final.tcl)
 	@cat $(LANE_ECO_DIR)/reports/final_summary.txt $(LANE_ECO_DIR)/reports/final_clock.txt
 
 $(LANE_ECO_DIR)/6_final.gds: $(LANE_ECO_DIR)/6_final.def flow/lib/stream_gds.py $(SRAM_LEF)

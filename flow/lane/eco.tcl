@@ -3,6 +3,7 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/scan.tcl
 source flow/lib/reroute.tcl
+source flow/lib/route_eco.tcl
 source flow/lane/setup.tcl
 source flow/lane/clock.tcl
 source flow/lane/routing.tcl
@@ -434,23 +435,37 @@ proc place_diodes_by_report {block report diode_cell round} {
   return $placed
 }
 
+# The rounds take the slew and capacitance misses on extracted parasitics as well. Repair of the change
+# holds the frozen cells, so the nets that the change loads more (frozen drivers into new gates, or with
+# new diodes) stay over their limits; the route ECO's sizing takes them here, with this stage's rerouting.
+# Left to the final stage's route ECO, 22 such nets ended its detailed route at 40 markers that no later
+# pass removed (run lane-eco-1); the same sizing with this stage's rerouting, which also routes again the
+# nets whose wires begin at an extension point, ended at none in two trials on that run's database. The
+# rerouted nets bring new misses of their own (127 pins over their limits, on 22 nets, became 103, with 9 antenna nets,
+# in one such trial), so each round takes both kinds again.
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   set antenna_nets [check_antennas -report_file $reports/eco_round_${round}_antenna.rpt]
-  puts "ECO round $round: $antenna_nets antenna nets"
-  if {!$antenna_nets} break
+  extract_apart eco_extract
+  report_check_types -max_slew -max_capacitance -violators > $reports/eco_round_${round}_electrical.rpt
+  set electrical_nets [violating_net_ratios $reports/eco_round_${round}_electrical.rpt]
+  puts "ECO round $round: $antenna_nets antenna nets, [dict size $electrical_nets] nets over the slew or capacitance limit"
+  if {!$antenna_nets && ![dict size $electrical_nets]} break
 
   set snapshot [placement_snapshot $block]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in $fill_cells} { odb::dbInst_destroy $inst }
   }
   global_route -start_incremental
-  puts "ECO round $round: [place_diodes_by_report $block $reports/eco_round_${round}_antenna.rpt $diode_cell $round] diodes"
-  # Legal places before extraction: a diode left on its gate's pins made the extractor's wire ordering
-  # fail (ODB-0390, a wire point shorting to another terminal).
-  place_changed_cells $block $snapshot
-  global_connect
-  extract_apart eco_extract
-  repair_change $block $frozen 0
+  if {$antenna_nets} {
+    puts "ECO round $round: [place_diodes_by_report $block $reports/eco_round_${round}_antenna.rpt $diode_cell $round] diodes"
+    # Legal places before extraction: a diode left on its gate's pins made the extractor's wire ordering
+    # fail (ODB-0390, a wire point shorting to another terminal).
+    place_changed_cells $block $snapshot
+    global_connect
+    extract_apart eco_extract
+    repair_change $block $frozen 0
+  }
+  resize_for_electrical $block $electrical_nets sky130_fd_sc_hd__buf
   place_changed_cells $block $snapshot
   global_connect
   reroute $block $snapshot eco_round_$round

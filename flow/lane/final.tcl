@@ -14,10 +14,17 @@ rename_nets_like_cells [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-fix_electrical_on_routes $lane_dir $reports $extraction_rules_dir $extraction_rules $fill_cells $route_end_iteration \
-  sky130_fd_sc_hd__buf_4
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+# The lane change takes its slew and capacitance misses in its own rounds (flow/lane/eco.tcl) and sets
+# ROUTE_ECO to 0: on its database this route ECO's detailed route stopped at 40 markers that no later
+# pass removed (run lane-eco-1).
+if {[info exists ::env(ROUTE_ECO)] && !$::env(ROUTE_ECO)} {
+  puts "Route ECO: not run (ROUTE_ECO is 0)"
+} else {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  fix_electrical_on_routes $lane_dir $reports $extraction_rules_dir $extraction_rules $fill_cells $route_end_iteration \
+    sky130_fd_sc_hd__buf
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+}
 
 check_placement -verbose
 

@@ -25,7 +25,7 @@ design_settings
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 fix_electrical_on_routes $top_dir $reports $extraction_rules_dir $extraction_rules $fill_cells $route_end_iteration \
-  sky130_fd_sc_hd__buf_4
+  sky130_fd_sc_hd__buf
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 
 # The obstructions over the lanes served the routers only; the lanes' own abstracts stand for them from here.
