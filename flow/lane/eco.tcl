@@ -441,8 +441,8 @@ proc place_diodes_by_report {block report diode_cell round} {
 # Left to the final stage's route ECO, 22 such nets ended its detailed route at 40 markers that no later
 # pass removed (run lane-eco-1); the same sizing with this stage's rerouting, which also routes again the
 # nets whose wires begin at an extension point, ended at none in two trials on that run's database. The
-# rerouted nets bring new misses of their own (127 pins over their limits, on 22 nets, became 103, with 9 antenna nets,
-# in one such trial), so each round takes both kinds again.
+# rerouted nets bring new misses of their own (127 pins over their limits, on 22 nets, became 103, with
+# 9 antenna nets, in one such trial), so each round takes both kinds again.
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   set antenna_nets [check_antennas -report_file $reports/eco_round_${round}_antenna.rpt]
   extract_apart eco_extract

@@ -133,7 +133,9 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench and mutant checks on both levels, the lane
 flow through placement with its checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies), the early constraint checks of both levels, the floorplan and scan
-check of the placed lane, and the damaged-input runs that show those checks fail.
+check of the placed lane, and the damaged-input runs that show those checks fail, among them the
+implant notch finder of the top's global-route stage, which must find an o21ai_0 abutting an
+and2_0 and nothing once a site lies between them.
 
 Other targets: `make lane-place`, `make lane-grt`, `make lane-gds`, `make lane-abstract`,
 `make top-place`, `make top-gds` (stages are redone when the content of their inputs changes),
@@ -150,4 +152,7 @@ frozen lane cells that the change leaves in place),
 `make layout-images` (pictures of both routed layouts), `scripts/run_bench.sh` (the bench alone in Verilator) and `scripts/reset_sim.sh` (the four-state
 reset simulation in Icarus). `make signoff` builds both levels to GDS from a clean checkout, then the lane
 change and the top with it, runs the sign-off command on the frozen and the ECO configuration of
-each level and then `make checks` and `make eco-kept`; it takes several hours.
+each level and then `make checks` and `make eco-kept`; it takes about five hours. The lane builds
+on 8 threads on CPUs 0-7 and the top on 7 threads on CPUs 8-14 (`LANE_THREADS`, `LANE_CPUS`,
+`TOP_THREADS`, `TOP_CPUS`), so that the top and the lane change build side by side; a routed
+database repeats only at the same thread count.
