@@ -69,7 +69,15 @@ signoff:
 	$(MAKE) eco-kept || status=1; \
 	exit $$status
 signoff-layouts: top-gds lane-eco lane-signoff
-signoff-runs: top-signoff lane-eco-signoff top-eco-signoff
+# The top's lvs takes a lane inside as clean from the lane's own run on the same GDS, so the changed
+# lane is signed off before the top with it.
+signoff-runs: top-signoff signoff-eco-runs
+.PHONY: signoff-eco-runs
+signoff-eco-runs:
+	status=0; \
+	$(MAKE) lane-eco-signoff || status=1; \
+	$(MAKE) top-eco-signoff || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/kit $(BUILD)/mpdtc_lane $(BUILD)/mpdtc
