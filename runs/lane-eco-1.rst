@@ -66,6 +66,30 @@ beside five dlygate4sd3_1 hold buffers. Its first try stopped on ODB-0440, since
 already stood in the frozen lane's database (fixed in 7821702). The second try was routing the 71
 changed nets when this record was written, its first pass at 1,679 markers and its second at 470.
 
+The final stage's route ECO did not finish
+-------------------------------------------
+
+The second try's detailed route fell to 40 markers by its sixth pass and stayed there through the
+eighth (1,679, 470, 371, 137, 62, 50, 40, 40), and it was stopped. The same route ECO was then run
+again on a copy of the stage's database, by hand on CPUs 8 to 14 with the pass count cut to eight,
+with a marker report after each pass. The 40 markers that stayed were 29 shorts and 11 spacing
+faults on met1 in four spots, among frozen nets that the route ECO had not changed (18 between
+u_datapath.g_mult[1].u_mult.a_1[12] and scan_enable_leaf_97_net at (402, 784) um).
+
+Two more trials, by hand on the same copy, took the same nets with the stage's own rerouting, which
+also routes again the nets whose wires begin at an extension point: both ended their detailed
+route with 0 markers (after 10 and 13 passes). After the first of them, extracted again, 67 slew and
+12 capacitance pins and 9 antenna nets were over their limits, against 127 pins on 22 nets before:
+the new hold buffers' nets to the ceiling register (hold1962 to ceiling[7] at 5.8 ns against 1.5 ns)
+and frozen nets that were routed again came over. With one drive strength up at a time, slews of 4
+to 5 ns needed a round each step; the second trial sized each driver for its worst ratio to the
+limit (and3_1 to and3_4, five hold buffers each with a buf_2 or buf_6 beside it) and left 90 slew
+and 13 capacitance pins and 9 antenna nets.
+
+From this, the change now takes its slew and capacitance misses in its own rounds, with its own
+rerouting, and its final stage runs no route ECO (651104b). The route ECO of both frozen levels
+sizes for the worst ratio too. Neither has run as a whole yet when this record was written.
+
 Not finished
 ------------
 
