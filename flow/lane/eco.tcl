@@ -465,7 +465,8 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     extract_apart eco_extract
     repair_change $block $frozen 0
   }
-  resize_for_electrical $block $electrical_nets sky130_fd_sc_hd__buf
+  # Frozen drivers keep their cells, and get a buffer beside them.
+  resize_for_electrical $block $electrical_nets sky130_fd_sc_hd__buf [lindex $frozen 0]
   place_changed_cells $block $snapshot
   global_connect
   reroute $block $snapshot eco_round_$round

@@ -56,8 +56,9 @@ proc next_drive_strength {master_name dont_use {wanted 0}} {
 # A driver whose family has nothing stronger gets a buffer beside it, of the smallest buffer strength that
 # reaches the same figure. One strength up at a time, slews of 4 to 5 ns against 1.5 ns needed a round
 # each step (the lane change's hold buffers into its ceiling register, run lane-eco-1). The caller
-# legalizes and routes the changes.
-proc resize_for_electrical {block ratios buffer_family} {
+# legalizes and routes the changes. A driver named in the held dictionary keeps its master and gets the
+# buffer (the lane change keeps the frozen lane's cells as they are).
+proc resize_for_electrical {block ratios buffer_family {held {}}} {
   set buffered 0
   dict for {name ratio} $ratios {
     set net [$block findNet $name]
@@ -72,7 +73,10 @@ proc resize_for_electrical {block ratios buffer_family} {
     set master [$driver getMaster]
     set strength [expr {[regexp {_([0-9]+)$} [$master getName] -> present] ? $present : 1}]
     set wanted [expr {int(ceil($strength * $ratio * 1.25))}]
-    set stronger [next_drive_strength [$master getName] $::env(DONT_USE_CELLS) $wanted]
+    set stronger ""
+    if {![dict exists $held [$driver getName]]} {
+      set stronger [next_drive_strength [$master getName] $::env(DONT_USE_CELLS) $wanted]
+    }
     if {$stronger ne ""} {
       $driver swapMaster [[ord::get_db] findMaster $stronger]
       puts [format "Route ECO: %s (%.2f of its limit), driver %s %s -> %s" $name $ratio [$driver getName] [$master getName] $stronger]
@@ -95,8 +99,9 @@ proc resize_for_electrical {block ratios buffer_family} {
       $buffer setLocation {*}[$driver getLocation]
       $buffer setPlacementStatus PLACED
       incr buffered
-      puts [format "Route ECO: %s (%.2f of its limit), %s beside driver %s (%s, the family's strongest)" $name $ratio \
-        $buffer_cell [$driver getName] [$master getName]]
+      set why [expr {[dict exists $held [$driver getName]] ? "held" : "the family's strongest"}]
+      puts [format "Route ECO: %s (%.2f of its limit), %s beside driver %s (%s, %s)" $name $ratio \
+        $buffer_cell [$driver getName] [$master getName] $why]
     }
   }
 }
