@@ -57,14 +57,16 @@ include flow/eco.mk
 # the frozen and the changed configuration of each level, and the project's own checks. Every part runs,
 # and the target fails when any of them fails. The top and the lane change build side by side on CPUs of
 # their own (TOP_CPUS, LANE_ECO_CPUS) while the frozen lane is signed off, and the three other sign-off
-# runs go side by side as well.
+# runs go side by side as well. Its sign-off runs record their figures in runs/signoff.csv
+# (SIGNOFF_FLAGS=--record), which the single sign-off targets do only when asked.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-layouts signoff-runs
 signoff:
 	$(MAKE) lane-gds lane-abstract
 	status=0; \
-	$(MAKE) -j3 -k -O signoff-layouts || status=1; \
+	$(MAKE) -j3 -k -O signoff-layouts SIGNOFF_FLAGS=--record || status=1; \
 	$(MAKE) top-eco || status=1; \
-	$(MAKE) -j3 -k -O signoff-runs || status=1; \
+	$(MAKE) -j3 -k -O signoff-runs SIGNOFF_FLAGS=--record || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) eco-kept || status=1; \
 	exit $$status

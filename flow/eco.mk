@@ -100,7 +100,7 @@ eco: lane-eco
 LANE_ECO_SIGNOFF_DIR ?= $(BUILD)/signoff/mpdtc_lane_eco
 TOP_ECO_SIGNOFF_DIR ?= $(BUILD)/signoff/mpdtc_eco
 lane-eco-signoff:
-	signoff run signoff/mpdtc_lane_eco.toml -j $(LANE_SIGNOFF_JOBS) --out $(LANE_ECO_SIGNOFF_DIR)
+	signoff run signoff/mpdtc_lane_eco.toml $(SIGNOFF_FLAGS) -j $(LANE_SIGNOFF_JOBS) --out $(LANE_ECO_SIGNOFF_DIR)
 top-eco-signoff:
-	signoff run signoff/mpdtc_eco.toml -j $(TOP_SIGNOFF_JOBS) --out $(TOP_ECO_SIGNOFF_DIR)
+	signoff run signoff/mpdtc_eco.toml $(SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_JOBS) --out $(TOP_ECO_SIGNOFF_DIR)
 eco-signoff: lane-eco-signoff top-eco-signoff

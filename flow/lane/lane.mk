@@ -123,7 +123,7 @@ $(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.def flow/lib/stream_gds.py $(SRAM_L
 LANE_SIGNOFF_DIR ?= $(BUILD)/signoff/mpdtc_lane
 LANE_SIGNOFF_JOBS ?= 8
 lane-signoff: $(LANE_DIR)/6_final.gds
-	signoff run signoff/mpdtc_lane.toml -j $(LANE_SIGNOFF_JOBS) --out $(LANE_SIGNOFF_DIR)
+	signoff run signoff/mpdtc_lane.toml $(SIGNOFF_FLAGS) -j $(LANE_SIGNOFF_JOBS) --out $(LANE_SIGNOFF_DIR)
 
 # Abstract and one timing view per corner, each corner in a session of its own: from the routed database
 # and its extracted parasitics once it exists, and from the placed database before that

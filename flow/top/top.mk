@@ -124,4 +124,4 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def flow/lib/stream_gds.py $(SRAM_LEF
 TOP_SIGNOFF_DIR ?= $(BUILD)/signoff/mpdtc
 TOP_SIGNOFF_JOBS ?= 8
 top-signoff: $(TOP_DIR)/6_final.gds
-	signoff run signoff/mpdtc.toml -j $(TOP_SIGNOFF_JOBS) --out $(TOP_SIGNOFF_DIR)
+	signoff run signoff/mpdtc.toml $(SIGNOFF_FLAGS) -j $(TOP_SIGNOFF_JOBS) --out $(TOP_SIGNOFF_DIR)
