@@ -125,9 +125,12 @@ LANE_SIGNOFF_JOBS ?= 8
 lane-signoff: $(LANE_DIR)/6_final.gds
 	signoff run signoff/mpdtc_lane.toml $(SIGNOFF_FLAGS) -j $(LANE_SIGNOFF_JOBS) --out $(LANE_SIGNOFF_DIR)
 
-# Abstract and one timing view per corner, each corner in a session of its own: from the routed database
-# and its extracted parasitics once it exists, and from the placed database before that
-LANE_VIEW_SOURCE ?= $(if $(wildcard $(LANE_DIR)/6_final.odb),$(LANE_DIR)/6_final.odb,$(LANE_DIR)/3_place.odb)
+# Abstract and one timing view per corner, each corner in a session of its own, from the routed database
+# and its extracted parasitics. The source was once the routed database where it existed when make read
+# this file, and the placed one otherwise: a single `make signoff` from an empty folder then wrote the
+# views from the placed lane (ideal clock, 38 ns of clock-tree path at ss), and the top balanced its
+# tree to them. Views of the placed lane are still made with LANE_VIEW_SOURCE=$(LANE_DIR)/3_place.odb.
+LANE_VIEW_SOURCE ?= $(LANE_DIR)/6_final.odb
 lane-abstract: $(LANE_DIR)/mpdtc_lane.lef $(LANE_DIR)/mpdtc_lane_slow.lib $(LANE_DIR)/mpdtc_lane_typical.lib $(LANE_DIR)/mpdtc_lane_fast.lib
 $(LANE_DIR)/mpdtc_lane.lef: $(LANE_VIEW_SOURCE) flow/lane/abstract.tcl flow/lane/views.sdc
 	$(call lane_run,abstract_lef,LANE_VIEW_SOURCE=$< VIEW=lef $(LANE_OPENROAD) flow/lane/abstract.tcl)
