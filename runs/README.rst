@@ -538,6 +538,39 @@ A dash means the stage did not produce the figure.
      - 0 after the change's routing and the first round
      - 74 added, 11 removed
      - \-
+   * - lane-route-11
+     - lane
+     - d1c5ef7 to repair rounds, final stage 651104b (make signoff from an empty folder)
+     - GDS, sign-off
+     - +0.084 (sign-off)
+     - 0.0
+     - +0.076 (sign-off)
+     - 0
+     - 0
+     - 15,146 logic (sign-off)
+     - 207,027 (sign-off)
+   * - top-route-8
+     - top
+     - f5c75ae (make top-gds after the lane views were written again)
+     - GDS, sign-off
+     - +0.006 (sign-off)
+     - 0.0
+     - +0.079 (sign-off)
+     - 0
+     - 4 met5 shorts (sign-off)
+     - 17,852 logic (sign-off)
+     - 170,740 (sign-off)
+   * - lane-eco-2
+     - lane change
+     - e5537f7 on lane-route-11
+     - stopped in the first repair round
+     - \-
+     - \-
+     - \-
+     - \-
+     - 111 after twelve passes of the first round
+     - 74 added, 11 removed
+     - \-
 
 Records
 -------
@@ -579,3 +612,7 @@ Records
   sign-off and the project's own checks; pictures lane-route-10.png and top-route-7.png.
 - ``lane-eco-1.rst``: the first physical run of the lane change on lane-route-10, its netlist
   patch, routing and antenna rounds, not finished.
+- ``signoff-6.rst``: both levels by ``make signoff`` from an empty build folder (runs lane-route-11
+  and top-route-8), the lane views written from the placed lane in that run and the fix, the top's
+  met5 shorts over lane 1, the project's checks, and the lane change's first repair round with
+  sizing (run lane-eco-2, stopped); picture top-route-8.png.

@@ -2,28 +2,28 @@ name,figure,value
 mpdtc,bench_candidate_interval_cycles,12
 mpdtc,bench_sample_latency_cycles,1130
 mpdtc,bench_samples,22
-mpdtc,cell_area_um2,170366
+mpdtc,cell_area_um2,170740
 mpdtc,core_area_um2,4.56289e+06
 mpdtc,die_area_um2,4.73704e+06
 mpdtc,excepted_endpoints,6
 mpdtc,exceptions,6
-mpdtc,hold_slack_ns,0.07419
+mpdtc,hold_slack_ns,0.078965
 mpdtc,max_delays_ns,5
 mpdtc,period_ns,12.5
-mpdtc,power_mw,24.9099
-mpdtc,setup_slack_ns,0.012447
+mpdtc,power_mw,158.791
+mpdtc,setup_slack_ns,0.00602
 mpdtc,synth_cells,18581
 mpdtc,timed_endpoints,11195
-mpdtc,wire_length_um,1.1942e+06
-mpdtc_lane,cell_area_um2,207024
+mpdtc,wire_length_um,1.18605e+06
+mpdtc_lane,cell_area_um2,207027
 mpdtc_lane,core_area_um2,777371
 mpdtc_lane,die_area_um2,815097
 mpdtc_lane,excepted_endpoints,0
 mpdtc_lane,exceptions,2
-mpdtc_lane,hold_slack_ns,0.076097
+mpdtc_lane,hold_slack_ns,0.075761
 mpdtc_lane,period_ns,12.5
-mpdtc_lane,power_mw,33.4985
-mpdtc_lane,setup_slack_ns,0.083653
+mpdtc_lane,power_mw,33.4986
+mpdtc_lane,setup_slack_ns,0.083657
 mpdtc_lane,synth_cells,15743
 mpdtc_lane,timed_endpoints,14974
-mpdtc_lane,wire_length_um,1.23441e+06
+mpdtc_lane,wire_length_um,1.2344e+06

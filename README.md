@@ -7,7 +7,7 @@ lanes and sends the winning switch state to the gate-drive timer as an 8-bit com
 32-bit status word back to the front end. It is built in sky130hd at 80 MHz: four hardened lane
 partitions (`mpdtc_lane`) under the top level (`mpdtc`), with six 256x32 SRAMs.
 
-![Top level after detailed routing (run top-route-7)](runs/top-route-7.png)
+![Top level after detailed routing (run top-route-8)](runs/top-route-8.png)
 
 The lanes sit west to east in a 4:1 strip with the top's own logic and its two coefficient SRAMs
 in the middle column. The stream comes in and the status goes out on the north edge, the command
@@ -15,28 +15,32 @@ leaves on the south edge, and clock, reset and scan enter at the west end.
 
 ## Status
 
-Neither level is signed off. The last sign-off is runs/signoff-5.rst: runs lane-route-10 and
-top-route-7, both built from synthesis on an empty build folder.
+Neither level is signed off. The last sign-off is runs/signoff-6.rst: runs lane-route-11 and
+top-route-8, built by `make signoff` from an empty build folder (with the stops and restarts that
+the record lists).
 
 - Frozen lane (`mpdtc_lane`): `SIGNOFF OPEN`, 28 checks pass, among them routing, drc, lvs,
-  antenna (no net over the limit), electrical, slack (+0.084 ns setup at ss, +0.076 ns hold at
-  ff), clocks, IR drop, equivalence, coverage and gate-level simulation. Open: mutants, 13 of 20
-  control mutants against 14, with the seven survivors argued in the pending list.
-- Frozen top (`mpdtc`): 25 checks pass, among them routing, antenna, electrical, macros, slack
-  (+0.021 ns setup, +0.077 ns hold), clocks, IR drop and mutants. Open: drc (one npc.2 marker
-  where two small cells abut in the middle column), and lvs and levels, which take a lane run that
+  antenna, electrical, slack (+0.084 ns setup at ss, +0.076 ns hold at ff), clocks, IR drop,
+  equivalence, coverage and gate-level simulation. Open: mutants, 13 of 20 control mutants against
+  14, with the seven survivors argued in the pending list. `signoff run --release`: `SIGNOFF FAIL`,
+  on the mutants alone.
+- Frozen top (`mpdtc`): `SIGNOFF FAIL`, 26 checks pass, among them drc (the npc.2 marker of the
+  runs before is gone), antenna, electrical, macros, slack (+0.006 ns setup, +0.079 ns hold),
+  clocks, IR drop and mutants. Fails: routing, with 4 met5 shorts over lane 1 where the clock
+  branch to lanes 0 and 1 crosses (now listed, first occurrence). Open: lvs (the same shorts; the
+  lanes inside are taken as clean from the lane's own run) and levels, which takes a lane run that
   says PASS.
-- Project checks on these runs: scan-sim, reset-sim and result-bound pass, flat timing is met in
-  every mode and corner (+0.021 ns setup at ss, +0.077 ns hold at ff), and floorplan-figures misses
-  the top's registers at ss by 0.035 ns (0.335 ns from the mean against 0.300 ns).
+- Project checks on these runs: scan-sim, reset-sim, result-bound, floorplan-figures and flat
+  timing (every mode and corner, +0.006 ns setup at ss, +0.091 ns hold at ff) all pass.
 - Lane change (ECO, the length ceiling): specified, reviewed, patched (`eco/`) and tested on RTL
-  at both levels. Its physical stage on the routed lane (`flow/lane/eco.tcl`, `make lane-eco`,
-  run lane-eco-1, runs/lane-eco-1.rst) patched the netlist (74 cells added, 11 removed, checked
-  against the changed netlist on random vectors), routed the change with no marker and ended its
-  antenna rounds with no net over the limit, with 99.66% of the frozen instances in place by its own
-  count. Its final stage had not finished when this status was written, so there is no ECO
-  database, no ECO sign-off of either level and no `make eco-kept` figure. `make eco` and the ECO
-  sign-off targets are written and have not run to the end.
+  at both levels. Its physical stage (`flow/lane/eco.tcl`, `make lane-eco`) patches the netlist
+  (74 cells added, 11 removed, checked against the changed netlist on random vectors) and routes
+  the change with no marker. Its repair rounds have not come to an end in any run: in lane-eco-1
+  the antenna rounds ended clean and the final stage's route ECO stuck at 40 markers; in lane-eco-2,
+  with sizing in the rounds, the first round's routing was at 111 markers after twelve passes and
+  was stopped. So there is no ECO database, no ECO sign-off of either level and no `make eco-kept`
+  figure.
+- No release: v1.0 is not tagged.
 
 Every miss is listed with its figure and cause in [signoff/pending](signoff/pending).
 
@@ -59,45 +63,44 @@ top-route-5, make floorplan-check):
 
 ## Targets and results
 
-Figures come from runs lane-route-10 and top-route-7 and their sign-off (runs/signoff-5.rst), with
-the project's checks run on them at commit da40f1d. Both runs were built from synthesis at commit
-0373bc4 to detailed routing; the lane's repair rounds are of f1335d8 and its final stage of
-b358f3e, the top's repair rounds of f1335d8 and its final stage of 4f3ec87. The lane's sign-off is
-recorded in runs/signoff.csv; the top's figures lie within the record check's 2% of it. Earlier
-figures name their runs.
+Figures come from runs lane-route-11 and top-route-8 and their sign-off (runs/signoff-6.rst), both
+built by `make signoff` from an empty build folder: the lane at d1c5ef7 with its final stage of
+651104b, the top at f5c75ae on the lane's views written again from the routed lane. The project's
+checks ran on the same databases at f5c75ae. Both levels' sign-off figures are recorded in
+runs/signoff.csv. Earlier figures name their runs.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| clock, lane, placed, ss 1.60 V 100 C, 5% OCV, 375 ps | WNS no worse than -0.63 ns at this stage | +0.374 ns on the flow's constraints, scan_en free | lane-route-10 (placement) | 0373bc4 |
-| clock, lane, after the clock tree | met at ss and ff | +0.112 ns setup, +0.097 ns hold | lane-route-10 (clock tree) | 0373bc4 |
-| clock, lane, global route | met at ss and ff | +0.244 ns setup (scan_en at 0), +0.095 ns hold | lane-route-10 (global route) | 0373bc4 |
-| clock, lane, routed, sign-off at ss and ff, 5% OCV | met | +0.084 ns setup, +0.076 ns hold | lane-route-10 (signoff) | b358f3e |
-| clock, top, global route | met at ss and ff | +0.476 ns setup, +0.078 ns hold | top-route-7 (global route) | 0373bc4 |
-| clock, top, routed, sign-off at ss and ff, 5% OCV | met | +0.021 ns setup, +0.077 ns hold | top-route-7 (signoff) | 4f3ec87 |
-| routing, lane, met1 to met4 | no overflow, no DRC | no overflow; no router marker; sign-off's routing, drc and lvs pass | lane-route-10 | b358f3e |
-| routing, top, met1 to met5 | no overflow, no DRC | no overflow; no router marker; one npc.2 marker in sign-off's drc (listed) | top-route-7 | 4f3ec87 |
-| antennas | none | none at either level | lane-route-10, top-route-7 (signoff) | b358f3e, 4f3ec87 |
-| slew, capacitance and fanout | within the limits | no pin over at either level | lane-route-10, top-route-7 (signoff) | b358f3e, 4f3ec87 |
-| latency, first measurement word to command | at most 1,950 cycles | 1,130 cycles | bench run workload, top-route-7 (signoff) | 4f3ec87 |
-| candidate interval | at most 12 cycles | 12 cycles | bench run workload, top-route-7 (signoff) | 4f3ec87 |
-| last lane result to command port | at most 5 cycles | 4 cycles | make result-bound | da40f1d |
-| lane utilization | 50% | 52.2% of the core after routing (49.6% at the floorplan, lane-route-5 with make floorplan-check) | lane-route-10 with make floorplan-figures | da40f1d |
-| top utilization | 45% | 46.4% | top-route-7 with make floorplan-figures | da40f1d |
-| channels between lanes | at most 40 um, plain | 40.00 um, no cells | top-route-7 with make floorplan-figures | da40f1d |
-| outline, lane | at most 824,000 um2 (frozen die plus 1%) | 815,097 um2 (772.34 x 1,055.36 um) | lane-route-10 (signoff) | b358f3e |
-| outline, top | 4:1 strip, at most 4,785,000 um2 | 4,737,043 um2 (4,353.90 x 1,088.00 um, 4.002:1) | top-route-7 (signoff) | 4f3ec87 |
-| lane size | 16,000 cells planned | 15,743 cells after synthesis, 15,146 logic cells at sign-off (buffers and ties aside) | lane-route-10 | b358f3e |
-| top size | 12,000 cells planned | 18,587 cells after synthesis, 17,852 logic cells at sign-off | top-route-7 | 4f3ec87 |
-| scan | full scan, ten chains | lane: chains of 1,297 and 1,298; top: two of 1,245; all ten shift through the routed netlists (make scan-sim) | lane-route-10, top-route-7 | da40f1d |
-| reset | no control output unknown after reset | 8 passed, 0 failed (make reset-sim) | RTL | da40f1d |
-| clock skew and insertion | registers within 0.3 ns of the mean (own script) | lane 3.373 ns insertion, registers within 0.170 ns (ss) and 0.073 ns (ff); top 5.447 ns, within 0.335 ns at ss (misses) and 0.126 ns at ff; lane clocks within 0.287 ns of the top's mean | make floorplan-figures on lane-route-10 and top-route-7 | da40f1d |
-| layers | lane met1 to met4, top met1 to met5 | set in the flow; sign-off finds no lane net above met4 | lane-route-10 (signoff) | b358f3e |
-| static IR drop, fed where the supply arrives | 1.0% lane, 2.0% top | lane 0.131% (2.36 mV) at the top's pair crossings; top 0.610% (11.0 mV) at both ends of its met5 straps | lane-route-10, top-route-7 (signoff) | b358f3e, 4f3ec87 |
-| lane power, workload | | 33.5 mW (lane bench, samples back to back) | lane-route-10 (signoff) | b358f3e |
-| top power, workload | | 24.9 mW | top-route-7 (signoff) | 4f3ec87 |
-| coverage | 90% of lines and branches | lane 100% and 100% (own bench); top 99.8% and 99.4% | lane-route-10, top-route-7 (signoff) | b358f3e, 4f3ec87 |
-| mutants | 70% of control mutants | lane 13 of 20 (listed); top passes | lane-route-10, top-route-7 (signoff) | b358f3e, 4f3ec87 |
-| flat timing, both levels, extracted | met | func: +0.021 ns setup at ss, +0.077 ns hold at ff; shift: met at both | make flat-timing on lane-route-10 and top-route-7 | da40f1d |
+| clock, lane, placed, ss 1.60 V 100 C, 5% OCV, 375 ps | WNS no worse than -0.63 ns at this stage | +0.374 ns on the flow's constraints, scan_en free | lane-route-11 (placement) | d1c5ef7 |
+| clock, lane, after the clock tree | met at ss and ff | +0.112 ns setup, +0.097 ns hold | lane-route-11 (clock tree) | d1c5ef7 |
+| clock, lane, global route | met at ss and ff | +0.244 ns setup (scan_en at 0), +0.095 ns hold | lane-route-11 (global route) | d1c5ef7 |
+| clock, lane, routed, sign-off at ss and ff, 5% OCV | met | +0.084 ns setup, +0.076 ns hold | lane-route-11 (signoff) | 651104b |
+| clock, top, global route | met at ss and ff | +0.427 ns setup, +0.092 ns hold | top-route-8 (global route) | f5c75ae |
+| clock, top, routed, sign-off at ss and ff, 5% OCV | met | +0.006 ns setup, +0.079 ns hold | top-route-8 (signoff) | f5c75ae |
+| routing, lane, met1 to met4 | no overflow, no DRC | no overflow; no router marker; sign-off's routing, drc and lvs pass | lane-route-11 | 651104b |
+| routing, top, met1 to met5 | no overflow, no DRC | 4 met5 shorts over lane 1 (misses, listed); sign-off's drc finds nothing; run top-route-7 routed clean | top-route-8 | f5c75ae |
+| antennas | none | none at either level | lane-route-11, top-route-8 (signoff) | 651104b, f5c75ae |
+| slew, capacitance and fanout | within the limits | no pin over at either level | lane-route-11, top-route-8 (signoff) | 651104b, f5c75ae |
+| latency, first measurement word to command | at most 1,950 cycles | 1,130 cycles | bench run workload, top-route-8 (signoff) | f5c75ae |
+| candidate interval | at most 12 cycles | 12 cycles | bench run workload, top-route-8 (signoff) | f5c75ae |
+| last lane result to command port | at most 5 cycles | 4 cycles | make result-bound | f5c75ae |
+| lane utilization | 50% | 52.2% of the core after routing (49.6% at the floorplan, lane-route-5 with make floorplan-check) | lane-route-11 with make floorplan-figures | f5c75ae |
+| top utilization | 45% | 46.4% | top-route-8 with make floorplan-figures | f5c75ae |
+| channels between lanes | at most 40 um, plain | 40.00 um, no cells | top-route-8 with make floorplan-figures | f5c75ae |
+| outline, lane | at most 824,000 um2 (frozen die plus 1%) | 815,097 um2 (772.34 x 1,055.36 um) | lane-route-11 (signoff) | 651104b |
+| outline, top | 4:1 strip, at most 4,785,000 um2 | 4,737,043 um2 (4,353.90 x 1,088.00 um, 4.002:1) | top-route-8 (signoff) | f5c75ae |
+| lane size | 16,000 cells planned | 15,743 cells after synthesis, 15,146 logic cells and 19,254 placed cells at sign-off | lane-route-11 | 651104b |
+| top size | 12,000 cells planned | 18,581 cells after synthesis, 17,852 logic cells and 21,257 placed cells at sign-off; 78,436 cells at all levels | top-route-8 | f5c75ae |
+| scan | full scan, ten chains | lane: chains of 1,297 and 1,298; top: two of 1,245; all ten shift through the routed netlists (make scan-sim) | lane-route-11, top-route-8 | f5c75ae |
+| reset | no control output unknown after reset | 8 passed, 0 failed (make reset-sim) | RTL | f5c75ae |
+| clock skew and insertion | registers within 0.3 ns of the mean (own script) | lane 3.372 ns insertion, registers within 0.171 ns (ss) and 0.074 ns (ff); top 4.989 ns, within 0.137 ns (ss) and 0.056 ns (ff); lane clocks within 0.217 ns of the top's mean | make floorplan-figures on lane-route-11 and top-route-8 | f5c75ae |
+| layers | lane met1 to met4, top met1 to met5 | set in the flow; sign-off finds no lane net above met4 and no top net above met5 | lane-route-11, top-route-8 (signoff) | 651104b, f5c75ae |
+| static IR drop, fed where the supply arrives | 1.0% lane, 2.0% top | lane 0.131% (2.36 mV) at the top's pair crossings; top 1.622% (29.2 mV) at both ends of its met5 straps, the lanes' currents included | lane-route-11, top-route-8 (signoff) | 651104b, f5c75ae |
+| lane power, workload | | 33.5 mW (lane bench, samples back to back) | lane-route-11 (signoff) | 651104b |
+| top power, workload | | 158.8 mW with the four lanes (24.9 mW of the top's own in top-route-7, when the lanes did not count) | top-route-8 (signoff) | f5c75ae |
+| coverage | 90% of lines and branches | lane 100% and 100% (own bench); top 99.8% and 99.4% | lane-route-11, top-route-8 (signoff) | 651104b, f5c75ae |
+| mutants | 70% of control mutants | lane 13 of 20 (listed); top 90% | lane-route-11, top-route-8 (signoff) | 651104b, f5c75ae |
+| flat timing, both levels, extracted | met | func: +0.006 ns setup at ss, +0.091 ns hold at ff; shift: met at both | make flat-timing on lane-route-11 and top-route-8 | f5c75ae |
 
 Run records are in [runs/](runs/README.rst). What is still open is listed in
 [signoff/pending](signoff/pending).
