@@ -56,8 +56,8 @@ logic cells, placed cells      15,146, 19,254     15,146, 19,254
 router markers                 0                  0
 =============================  =================  =================
 
-``signoff run signoff/mpdtc_lane.toml --release``: ``SIGNOFF FAIL mpdtc_lane (not signed off):
-29 passed; failed: mutants``.
+``signoff run signoff/mpdtc_lane.toml --release`` on the same databases: ``SIGNOFF FAIL
+mpdtc_lane (not signed off): 29 passed; failed: mutants``.
 
 Top (run top-route-8)
 ---------------------
@@ -84,6 +84,11 @@ had nothing left under it; lvs and levels are open. The figures are recorded in 
   currents now included, against the top's share of 2.0%), power 158.8 mW (the four lanes'
   33.5 mW each now counted with the top's own), cell area 170,740 um2, 17,852 logic cells,
   21,257 placed cells, 78,436 cells at all levels.
+
+``signoff run signoff/mpdtc.toml --release`` on the same databases, with the pending list of
+that clone (which still held the drc row): ``SIGNOFF FAIL mpdtc (not signed off): 27 passed;
+failed: routing, drc, lvs, levels``. Its drc item that fails is the stale pending row (removed
+since); the deck found nothing.
 
 The project's own checks
 ------------------------
