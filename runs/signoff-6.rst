@@ -75,7 +75,11 @@ had nothing left under it; lvs and levels are open. The figures are recorded in 
   route ended its 20 passes at 20 markers there; the repair rounds went to 15 and stopped once
   antennas (24, 1, 0 nets), electrical and timing were clean, since the rounds do not count
   markers. Run top-route-7, at 5 threads on the lane's clock-tree views, had routed the region
-  clean. Listed as mpdtc:routing, with this one attempt.
+  clean. A trial by hand on a copy of the rounds' database (not part of the flow) took away the
+  wires of the six nets in the markers and ran 20 more passes at 15 threads: 2,241 markers at its
+  first pass, 17 at its last, in the same band between y 500 and 600 um (net3892, net3493, net409,
+  net3796 and clk_lanes_west_net). Global route had reported no met5 overflow (20% of met5 used;
+  over the lanes each routing tile holds two met5 tracks). Listed as mpdtc:routing.
 - lvs: 10 of 11 items pass. The two shorts are those of routing. The lanes inside are now taken
   as clean from the lane's own run on the same GDS, which top-route-7 could not show, since the
   lane's GDS had been streamed again after its sign-off.
