@@ -251,45 +251,66 @@ proc distance {first second} {
   return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
 }
 
-# Each new flop goes into the chain beside its nearest flop there, the chains taking equal shares. A new
-# flop takes the net of the link it joins, and hands its own output to the link's end.
+# Each new flop joins the link where it adds the least wire: between a chain's flop A and the end B of
+# A's link (the next flop, or the scan output's boundary buffer), the cost is d(A,F) + d(F,B) - d(A,B),
+# the chains taking equal shares. Joined beside its nearest flop alone, a ceiling flop took the link to a
+# flop 230 um away (u_datapath.g_mult[1].u_mult.carry_2[26], run lane-eco-2), and its output net, with
+# the clamp's loads, came to 0.49 pF and a 7.2 ns slew after routing. A new flop takes the net of the link
+# it joins, and hands its own output to the link's end.
+proc link_costs {chains flop} {
+  set options {}
+  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+    set flops [lindex $chains $chain]
+    set best inf
+    set best_after ""
+    for {set i 0} {$i < [llength $flops]} {incr i} {
+      set before [lindex $flops $i]
+      if {$i + 1 < [llength $flops]} {
+        set after [lindex $flops [expr {$i + 1}]]
+      } else {
+        set after [[lindex [link_ends [[$before findITerm Q] getNet]] 0] getInst]
+      }
+      set cost [expr {[distance $before $flop] + [distance $flop $after] - [distance $before $after]}]
+      if {$cost < $best} {
+        set best $cost
+        set best_after $before
+      }
+    }
+    lappend options [list $best $chain [$flop getName] $flop $best_after]
+  }
+  return $options
+}
+
 set chains [trace_chains $block $scan_chains]
 set new_flops [lmap entry $eco_registers { $block findInst [lindex $entry 0] }]
 set share [expr {([llength $new_flops] + $scan_chains - 1) / $scan_chains}]
-set options {}
-foreach flop $new_flops {
-  for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set best inf
-    foreach other [lindex $chains $chain] {
-      set best [expr {min($best, [distance $flop $other])}]
-    }
-    lappend options [list $best $chain [$flop getName] $flop]
-  }
-}
 set taken [dict create]
 set count [dict create]
-foreach option [lsort -real -index 0 [lsort -index 2 $options]] {
-  lassign $option best chain name flop
-  if {[dict exists $taken $name] || ([dict exists $count $chain] && [dict get $count $chain] >= $share)} continue
-  dict set taken $name 1
-  dict incr count $chain
-  set nearest ""
-  set nearest_distance inf
-  foreach other [lindex $chains $chain] {
-    if {[set d [distance $flop $other]] < $nearest_distance} {
-      set nearest_distance $d
-      set nearest $other
+# Flops are joined one at a time, cheapest first, and the costs of the rest are taken again on the
+# chains as they then stand, so that two new flops may share a link in either order.
+while {[dict size $taken] < [llength $new_flops]} {
+  set options {}
+  foreach flop $new_flops {
+    if {[dict exists $taken [$flop getName]]} continue
+    foreach option [link_costs $chains $flop] {
+      set chain [lindex $option 1]
+      if {[dict exists $count $chain] && [dict get $count $chain] >= $share} continue
+      lappend options $option
     }
   }
-  set end [lindex [link_ends [[$nearest findITerm Q] getNet]] 0]
+  lassign [lindex [lsort -real -index 0 [lsort -index 2 $options]] 0] cost chain name flop before
+  dict set taken $name 1
+  dict incr count $chain
+  set end [lindex [link_ends [[$before findITerm Q] getNet]] 0]
   set link [$end getNet]
   $end disconnect
   [$flop findITerm SCD] connect $link
   $end connect [[$flop findITerm Q] getNet]
-  [$flop findITerm SCE] connect [[$nearest findITerm SCE] getNet]
+  [$flop findITerm SCE] connect [[$before findITerm SCE] getNet]
   set members [lindex $chains $chain]
-  lset chains $chain [linsert $members [expr {[lsearch -exact $members $nearest] + 1}] $flop]
-  puts "ECO scan: $name in chain $chain after [$nearest getName]"
+  lset chains $chain [linsert $members [expr {[lsearch -exact $members $before] + 1}] $flop]
+  puts [format "ECO scan: %s in chain %d after %s, %.1f um of wire added" $name $chain [$before getName] \
+    [expr {$cost / double([$block getDbUnitsPerMicron])}]]
 }
 global_connect
 
@@ -317,10 +338,14 @@ proc extract_apart {name} {
   file delete $lane_dir/$name.odb
 }
 
-# Repair of the change on extracted parasitics
+# Repair of the change
 # Repair works on the new cells and the nets whose pins changed alone: the other cells and nets are marked
 # dont_touch for its run. Left free, it resized 87 frozen cells for the frozen lane's own slew misses, the
-# change then rerouted 445 nets, and the detailed router's first pass ended at 11,605 violations.
+# change then rerouted 445 nets, and the detailed router's first pass ended at 11,605 violations. A frozen
+# cell that only loads changed nets is not held: repair stops with an error where it would buffer in front
+# of a held load (RSZ-3006 on eco_net_64 into _12288_/B, in the first antenna round of run lane-eco-2).
+# Such a cell keeps its place, since placement locks every frozen cell, and its master, since its own
+# output net stays held.
 proc repair_change {block snapshot hold} {
   global route_repair_margin hold_margin
   set changed [dict create]
@@ -330,10 +355,18 @@ proc repair_change {block snapshot hold} {
   set cells [lindex $snapshot 0]
   set held {}
   foreach inst [$block getInsts] {
-    if {[dict exists $cells [$inst getName]] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held $inst
+    if {![dict exists $cells [$inst getName]] || [$inst isDoNotTouch]} continue
+    set load_only 1
+    set on_change 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || ![dict exists $changed [$net getName]]} continue
+      set on_change 1
+      if {![$iterm isInputSignal]} { set load_only 0 }
     }
+    if {$on_change && $load_only} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
   }
   foreach net [$block getNets] {
     if {![$net isSpecial] && ![dict exists $changed [$net getName]] && ![$net isDoNotTouch]} {
@@ -341,9 +374,8 @@ proc repair_change {block snapshot hold} {
       lappend held $net
     }
   }
-  # Repair stops with an error where it would buffer in front of a held cell (RSZ-3006 in the first
-  # antenna round of run lane-eco-1). The held cells and nets are let go again either way, and the final
-  # stage's route ECO takes what is left over its limits on extracted parasitics.
+  # Where repair still stops with an error, the held cells and nets are let go again, and the rounds
+  # below take what is left over its limits on extracted parasitics.
   if {[catch {
     repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
     if {$hold} {
@@ -355,12 +387,23 @@ proc repair_change {block snapshot hold} {
   foreach object $held {
     $object setDoNotTouch 0
   }
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} { incr resized }
+  }
+  puts "ECO repair: $resized frozen cells with another master"
 }
 
-extract_apart eco_extract
+# Before routing, the new nets have no wires, and extraction gave them none: the repair before the first
+# route found no slew or capacitance miss (run lane-eco-2), and after routing the change's nets stood at up
+# to 7.2 ns against 1.5 ns. The change is repaired on wires estimated from placement instead.
+estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_repair_electrical.rpt
 puts "ECO before repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
 repair_change $block $frozen 1
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_after_repair_electrical.rpt
+puts "ECO after repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
 
 place_changed_cells $block $frozen
 global_connect
