@@ -253,7 +253,8 @@ proc distance {first second} {
 
 # Each new flop joins the link where it adds the least wire: between a chain's flop A and the end B of
 # A's link (the next flop, or the scan output's boundary buffer), the cost is d(A,F) + d(F,B) - d(A,B),
-# the chains taking equal shares. Joined beside its nearest flop alone, a ceiling flop took the link to a
+# the chains taking equal shares. Every link whose box holds F costs nothing, so among equal costs the
+# link whose end lies nearest F is taken, since F's output drives that end beside its own loads. Joined beside its nearest flop alone, a ceiling flop took the link to a
 # flop 230 um away (u_datapath.g_mult[1].u_mult.carry_2[26], run lane-eco-2), and its output net, with
 # the clamp's loads, came to 0.49 pF and a 7.2 ns slew after routing. A new flop takes the net of the link
 # it joins, and hands its own output to the link's end.
@@ -262,6 +263,7 @@ proc link_costs {chains flop} {
   for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set flops [lindex $chains $chain]
     set best inf
+    set best_reach inf
     set best_after ""
     for {set i 0} {$i < [llength $flops]} {incr i} {
       set before [lindex $flops $i]
@@ -271,12 +273,14 @@ proc link_costs {chains flop} {
         set after [[lindex [link_ends [[$before findITerm Q] getNet]] 0] getInst]
       }
       set cost [expr {[distance $before $flop] + [distance $flop $after] - [distance $before $after]}]
-      if {$cost < $best} {
+      set reach [distance $flop $after]
+      if {$cost < $best || ($cost == $best && $reach < $best_reach)} {
         set best $cost
+        set best_reach $reach
         set best_after $before
       }
     }
-    lappend options [list $best $chain [$flop getName] $flop $best_after]
+    lappend options [list $best $chain [$flop getName] $flop $best_after $best_reach]
   }
   return $options
 }
@@ -298,7 +302,7 @@ while {[dict size $taken] < [llength $new_flops]} {
       lappend options $option
     }
   }
-  lassign [lindex [lsort -real -index 0 [lsort -index 2 $options]] 0] cost chain name flop before
+  lassign [lindex [lsort -real -index 0 [lsort -real -index 5 [lsort -index 2 $options]]] 0] cost chain name flop before reach
   dict set taken $name 1
   dict incr count $chain
   set end [lindex [link_ends [[$before findITerm Q] getNet]] 0]
@@ -309,8 +313,9 @@ while {[dict size $taken] < [llength $new_flops]} {
   [$flop findITerm SCE] connect [[$before findITerm SCE] getNet]
   set members [lindex $chains $chain]
   lset chains $chain [linsert $members [expr {[lsearch -exact $members $before] + 1}] $flop]
-  puts [format "ECO scan: %s in chain %d after %s, %.1f um of wire added" $name $chain [$before getName] \
-    [expr {$cost / double([$block getDbUnitsPerMicron])}]]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  puts [format "ECO scan: %s in chain %d after %s, %.1f um of wire added, %.1f um to the link's end" $name $chain \
+    [$before getName] [expr {$cost / $dbu}] [expr {$reach / $dbu}]]
 }
 global_connect
 
