@@ -22,7 +22,7 @@ foreach net [$block getNets] {
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 design_settings
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+global_routing_settings
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 fix_electrical_on_routes $top_dir $reports $extraction_rules_dir $extraction_rules $fill_cells $route_end_iteration \
   sky130_fd_sc_hd__buf

@@ -7,7 +7,7 @@ read_lane_views
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 design_settings
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+global_routing_settings
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set timing_check {expr {([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < 0)}}
