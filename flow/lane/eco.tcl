@@ -16,8 +16,14 @@ open_stage $frozen_odb
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+# The change's global routes are incremental: the frozen nets' guides stand as usage, and the frozen
+# lane's global route fitted them into the capacity that its layer adjustments left (met1 at half).
+# With the same adjustments again nothing was left around the clamp: the guide of eco_net_60, from
+# eco_37 to eco_40 140 um away, ran to the lane's west edge and back, 1,380 um once routed, and the
+# clamp's nets ended at up to 8.6 ns of slew (run lane-eco-3). The change's few nets take the whole
+# capacity, and the detailed router finds their tracks among the frozen wires.
 foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+  set_global_routing_layer_adjustment $layer 0.0
 }
 
 set block [ord::get_db_block]
