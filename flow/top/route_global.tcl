@@ -16,12 +16,12 @@ set sram_names [lmap inst [find_macros] { if {[string match sky130_sram_* [[$ins
 
 # Layers
 close_lane_interiors
-set tile_size [global_routing_settings]
+block_strap_tracks met5
+global_routing_settings
 
 # The overflow that remains is left to the detailed router and shows in the congestion report.
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $reports/grt_congestion.rpt \
   -allow_congestion -verbose
-check_routing_tile_size $tile_size
 estimate_parasitics -global_routing
 report_stage $reports grt_before_repair
 

@@ -177,99 +177,59 @@ proc repair_top_antennas {iterations} {
 # gave such a track has to jog on met5 to a neighbour's: net3892's guide over lane 1 was the routing
 # tile 565.8 to 572.7 um, whose tracks at 566.1 and 569.5 um lie beside and under the VPWR strap at
 # 568.92 um, and the detailed router took it and four other nets across tracks 579.7 to 610.3 um in
-# 1.6 um jogs, ending in the four met5 shorts of run top-route-8. Each tile row along a strap keeps the
-# share of its tracks that clears every strap by the layer's spacing, as a region adjustment of global
-# routing over the strap's length.
-proc supply_track_adjustments {layer_name} {
+# 1.6 um jogs, ending in the four met5 shorts of run top-route-8. Each strap gets a routing obstruction
+# over its length from the nearest clear track below to the nearest clear track above, each side short
+# of that track's wire by the layer's spacing, so that both routers see the same tracks. Region
+# adjustments of global routing were tried first: on tiles whose capacity the strap had already
+# lowered they took it below zero, and met5's capacity came out at 36 million tracks.
+proc strap_track_blockages {layer_name} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set layer [$tech findLayer $layer_name]
-  if {[$layer getDirection] ne "HORIZONTAL"} { error "supply_track_adjustments: $layer_name is not a horizontal layer" }
+  if {[$layer getDirection] ne "HORIZONTAL"} { error "strap_track_blockages: $layer_name is not a horizontal layer" }
   set half_width [expr {[$layer getWidth] / 2}]
   set spacing [$layer getSpacing]
-  set tile [routing_tile_size]
+  set pitch [$layer getPitch]
   set tracks [[$block findTrackGrid $layer] getGridY]
-  # Strap shapes on the layer: special wires that run along it for longer than a tile
-  set straps {}
+  set blockages {}
   foreach net [$block getNets] {
     if {![$net isSpecial]} continue
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {[$box isVia] || [$box getTechLayer] ne $layer} continue
-        if {[$box xMax] - [$box xMin] < $tile} continue
-        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  set adjustments {}
-  set rows [dict create]
-  foreach strap $straps {
-    lassign $strap x0 y0 x1 y1
-    set first_row [expr {($y0 - $half_width - $spacing) / $tile}]
-    set last_row [expr {($y1 + $half_width + $spacing) / $tile}]
-    for {set row $first_row} {$row <= $last_row} {incr row} {
-      set key "$row $x0 $x1"
-      if {[dict exists $rows $key]} continue
-      dict set rows $key 1
-      set row_y0 [expr {$row * $tile}]
-      set row_y1 [expr {$row_y0 + $tile}]
-      set all 0
-      set free 0
-      foreach y $tracks {
-        if {$y < $row_y0 || $y >= $row_y1} continue
-        incr all
-        set clear 1
-        foreach other $straps {
-          lassign $other ox0 oy0 ox1 oy1
-          if {$ox1 <= $x0 || $ox0 >= $x1} continue
-          if {$y + $half_width + $spacing > $oy0 && $y - $half_width - $spacing < $oy1} { set clear 0; break }
+        if {[$box xMax] - [$box xMin] < 100 * $pitch} continue
+        set blocked {}
+        foreach y $tracks {
+          if {$y + $half_width + $spacing > [$box yMin] && $y - $half_width - $spacing < [$box yMax]} { lappend blocked $y }
         }
-        incr free $clear
+        if {![llength $blocked]} continue
+        set y0 [expr {[tcl::mathfunc::min {*}$blocked] - $pitch + $half_width + $spacing}]
+        set y1 [expr {[tcl::mathfunc::max {*}$blocked] + $pitch - $half_width - $spacing}]
+        lappend blockages [list [$box xMin] $y0 [$box xMax] $y1 [llength $blocked]]
       }
-      if {!$all || $free == $all} continue
-      lappend adjustments [list $x0 [expr {$row_y0 + 1}] $x1 [expr {$row_y1 - 1}] [expr {1.0 - double($free) / $all}] $free $all]
     }
   }
-  return $adjustments
+  return $blockages
 }
 
-proc reserve_supply_tracks {layer_name} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set adjustments [supply_track_adjustments $layer_name]
-  foreach adjustment $adjustments {
-    lassign $adjustment x0 y0 x1 y1 share free all
-    set_global_routing_region_adjustment [list [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
-      [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]] -layer $layer_name -adjustment $share
+proc block_strap_tracks {layer_name} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set tracks 0
+  foreach blockage [strap_track_blockages $layer_name] {
+    lassign $blockage x0 y0 x1 y1 count
+    odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+    incr tracks $count
   }
-  puts "Supply straps on $layer_name: [llength $adjustments] routing tile rows keep [join [lsort -unique [lmap a $adjustments { format {%d of %d} [lindex $a 5] [lindex $a 6] }]] {, }] of their tracks"
+  puts "Supply straps on $layer_name: [llength [strap_track_blockages $layer_name]] routing obstructions over $tracks tracks that the straps cover or crowd"
 }
 
-# Routing tiles: the database's, once global routing has run; before the first global route 15 pitches
-# of met2 (6.9 um), which check_routing_tile_size compares with the tiles that global routing then made.
-proc routing_tile_size {} {
-  set grid [[ord::get_db_block] getGCellGrid]
-  if {$grid ne "NULL"} {
-    set ys [$grid getGridY]
-    return [expr {[lindex $ys 2] - [lindex $ys 1]}]
-  }
-  return [expr {15 * [[[[ord::get_db] getTech] findLayer met2] getPitch]}]
-}
-
-proc check_routing_tile_size {expected} {
-  set grid [[ord::get_db_block] getGCellGrid]
-  if {$grid eq "NULL"} { error "check_routing_tile_size: no routing tiles in the database" }
-  set ys [$grid getGridY]
-  set step [expr {[lindex $ys 2] - [lindex $ys 1]}]
-  if {$step != $expected} { error "check_routing_tile_size: routing tiles of $step, supply track adjustments took $expected" }
-}
-
-# Global routing settings of every top session that routes: layers, their adjustments and the tracks
-# beside the supply straps
+# Global routing settings of every top session that routes: layers and their adjustments. The
+# obstructions over the lanes and beside the straps are made once, before the first global route, and
+# stay in the database until the final stage.
 proc global_routing_settings {} {
   set_routing_layers -signal $::min_routing_layer-$::max_routing_layer -clock $::min_routing_layer-$::max_routing_layer
   foreach {layer adjustment} $::layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  reserve_supply_tracks met5
-  return [routing_tile_size]
 }
