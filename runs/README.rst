@@ -571,6 +571,17 @@ A dash means the stage did not produce the figure.
      - 111 after twelve passes of the first round
      - 74 added, 11 removed
      - \-
+   * - top-route-9
+     - top
+     - 238f827 (make top-gds from the clock-tree database of top-route-8)
+     - GDS, sign-off
+     - +0.055 (sign-off)
+     - 0.0
+     - +0.078 (sign-off)
+     - 0
+     - 0 (sign-off's routing, drc and lvs pass)
+     - 17,852 logic (sign-off)
+     - 170,442 (sign-off)
 
 Records
 -------
@@ -616,3 +627,6 @@ Records
   and top-route-8), the lane views written from the placed lane in that run and the fix, the top's
   met5 shorts over lane 1, the project's checks, and the lane change's first repair round with
   sizing (run lane-eco-2, stopped); picture top-route-8.png.
+- ``top-routing-5.rst``: the met5 tracks that the top's supply straps cover or crowd, made routing
+  obstructions for both routers, and the top drawn again with them (run top-route-9); picture
+  top-route-9.png.
