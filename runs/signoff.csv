@@ -2,19 +2,19 @@ name,figure,value
 mpdtc,bench_candidate_interval_cycles,12
 mpdtc,bench_sample_latency_cycles,1130
 mpdtc,bench_samples,22
-mpdtc,cell_area_um2,170740
+mpdtc,cell_area_um2,170442
 mpdtc,core_area_um2,4.56289e+06
 mpdtc,die_area_um2,4.73704e+06
 mpdtc,excepted_endpoints,6
 mpdtc,exceptions,6
-mpdtc,hold_slack_ns,0.078965
+mpdtc,hold_slack_ns,0.078173
 mpdtc,max_delays_ns,5
 mpdtc,period_ns,12.5
-mpdtc,power_mw,158.791
-mpdtc,setup_slack_ns,0.00602
+mpdtc,power_mw,158.784
+mpdtc,setup_slack_ns,0.054673
 mpdtc,synth_cells,18581
 mpdtc,timed_endpoints,11195
-mpdtc,wire_length_um,1.18605e+06
+mpdtc,wire_length_um,1.18542e+06
 mpdtc_lane,cell_area_um2,207027
 mpdtc_lane,core_area_um2,777371
 mpdtc_lane,die_area_um2,815097

@@ -7,7 +7,7 @@ lanes and sends the winning switch state to the gate-drive timer as an 8-bit com
 32-bit status word back to the front end. It is built in sky130hd at 80 MHz: four hardened lane
 partitions (`mpdtc_lane`) under the top level (`mpdtc`), with six 256x32 SRAMs.
 
-![Top level after detailed routing (run top-route-8)](runs/top-route-8.png)
+![Top level after detailed routing (run top-route-9)](runs/top-route-9.png)
 
 The lanes sit west to east in a 4:1 strip with the top's own logic and its two coefficient SRAMs
 in the middle column. The stream comes in and the status goes out on the north edge, the command
@@ -15,31 +15,32 @@ leaves on the south edge, and clock, reset and scan enter at the west end.
 
 ## Status
 
-Neither level is signed off. The last sign-off is runs/signoff-6.rst: runs lane-route-11 and
-top-route-8, built by `make signoff` from an empty build folder (with the stops and restarts that
-the record lists).
+Neither level is signed off. The lane's sign-off is runs/signoff-6.rst (run lane-route-11, built
+by `make signoff` from an empty build folder, with the stops and restarts that the record lists).
+The top's is runs/top-routing-5.rst (run top-route-9, the top drawn again from global routing on
+the same lane views, make top-gds in the same build folder), recorded in runs/signoff.csv.
 
 - Frozen lane (`mpdtc_lane`): `SIGNOFF OPEN`, 28 checks pass, among them routing, drc, lvs,
   antenna, electrical, slack (+0.084 ns setup at ss, +0.076 ns hold at ff), clocks, IR drop,
   equivalence, coverage and gate-level simulation. Open: mutants, 13 of 20 control mutants against
-  14, with the seven survivors argued in the pending list. `signoff run --release`: `SIGNOFF FAIL`,
-  on the mutants alone.
-- Frozen top (`mpdtc`): `SIGNOFF FAIL`, 26 checks pass, among them drc (the npc.2 marker of the
-  runs before is gone), antenna, electrical, macros, slack (+0.006 ns setup, +0.079 ns hold),
-  clocks, IR drop and mutants. Fails: routing, with 4 met5 shorts over lane 1 where the clock
-  branch to lanes 0 and 1 crosses (now listed, first occurrence). Open: lvs (the same shorts; the
-  lanes inside are taken as clean from the lane's own run) and levels, which takes a lane run that
-  says PASS.
-- Project checks on these runs: scan-sim, reset-sim, result-bound, floorplan-figures and flat
-  timing (every mode and corner, +0.006 ns setup at ss, +0.091 ns hold at ff) all pass.
+  14, with the seven survivors argued in the pending list (three attempts). `signoff run
+  --release` (signoff-6): `SIGNOFF FAIL`, on the mutants alone.
+- Frozen top (`mpdtc`): `SIGNOFF OPEN`, 29 checks pass, among them routing, drc and lvs (the met5
+  shorts of top-route-8 are gone: the tracks beside the top's supply straps are now obstructed for
+  both routers), antenna, electrical, slack (+0.055 ns setup, +0.078 ns hold), clocks, IR drop and
+  mutants. Open: levels, which takes a lane run that says PASS. `signoff run --release` was not run
+  on top-route-9.
+- Project checks on these runs (`make -k checks` at b1ad673): scan-sim, reset-sim, result-bound,
+  floorplan-figures and flat timing (every mode and corner, +0.055 ns setup at ss, +0.080 ns hold
+  at ff) all pass.
 - Lane change (ECO, the length ceiling): specified, reviewed, patched (`eco/`) and tested on RTL
   at both levels. Its physical stage (`flow/lane/eco.tcl`, `make lane-eco`) patches the netlist
-  (74 cells added, 11 removed, checked against the changed netlist on random vectors) and routes
-  the change with no marker. Its repair rounds have not come to an end in any run: in lane-eco-1
-  the antenna rounds ended clean and the final stage's route ECO stuck at 40 markers; in lane-eco-2,
-  with sizing in the rounds, the first round's routing was at 111 markers after twelve passes and
-  was stopped. So there is no ECO database, no ECO sign-off of either level and no `make eco-kept`
-  figure.
+  (74 cells added, 11 removed, checked against the changed netlist on random vectors), repairs the
+  change on placement-estimated wires and routes it. No run of the stage has come to its end: the
+  change's detailed routing round the clamp and the ceiling flops, which sit beside the lane's
+  most crowded region, converges slowly or leaves nets far longer than their span
+  (runs/lane-eco-3.rst). So there is no ECO database, no ECO sign-off of either level, no
+  `make eco-kept` figure and no views of the changed lane.
 - No release: v1.0 is not tagged.
 
 Every miss is listed with its figure and cause in [signoff/pending](signoff/pending).
@@ -63,10 +64,11 @@ top-route-5, make floorplan-check):
 
 ## Targets and results
 
-Figures come from runs lane-route-11 and top-route-8 and their sign-off (runs/signoff-6.rst), both
-built by `make signoff` from an empty build folder: the lane at d1c5ef7 with its final stage of
-651104b, the top at f5c75ae on the lane's views written again from the routed lane. The project's
-checks ran on the same databases at f5c75ae. Both levels' sign-off figures are recorded in
+Figures come from runs lane-route-11 and top-route-9 and their sign-off. The lane was built by
+`make signoff` from an empty build folder at d1c5ef7 with its final stage of 651104b
+(runs/signoff-6.rst); the top of top-route-8 was built in the same run on the lane's views, and
+top-route-9 is that top drawn again from global routing at 238f827 (runs/top-routing-5.rst). The
+project's checks ran on these databases at b1ad673. Both levels' sign-off figures are recorded in
 runs/signoff.csv. Earlier figures name their runs.
 
 | target | specification | measured | run | commit |
@@ -75,32 +77,32 @@ runs/signoff.csv. Earlier figures name their runs.
 | clock, lane, after the clock tree | met at ss and ff | +0.112 ns setup, +0.097 ns hold | lane-route-11 (clock tree) | d1c5ef7 |
 | clock, lane, global route | met at ss and ff | +0.244 ns setup (scan_en at 0), +0.095 ns hold | lane-route-11 (global route) | d1c5ef7 |
 | clock, lane, routed, sign-off at ss and ff, 5% OCV | met | +0.084 ns setup, +0.076 ns hold | lane-route-11 (signoff) | 651104b |
-| clock, top, global route | met at ss and ff | +0.427 ns setup, +0.092 ns hold | top-route-8 (global route) | f5c75ae |
-| clock, top, routed, sign-off at ss and ff, 5% OCV | met | +0.006 ns setup, +0.079 ns hold | top-route-8 (signoff) | f5c75ae |
+| clock, top, global route | met at ss and ff | +0.427 ns setup, +0.086 ns hold | top-route-9 (global route) | 238f827 |
+| clock, top, routed, sign-off at ss and ff, 5% OCV | met | +0.055 ns setup, +0.078 ns hold | top-route-9 (signoff) | 238f827 |
 | routing, lane, met1 to met4 | no overflow, no DRC | no overflow; no router marker; sign-off's routing, drc and lvs pass | lane-route-11 | 651104b |
-| routing, top, met1 to met5 | no overflow, no DRC | 4 met5 shorts over lane 1 (misses, listed); sign-off's drc finds nothing; run top-route-7 routed clean | top-route-8 | f5c75ae |
-| antennas | none | none at either level | lane-route-11, top-route-8 (signoff) | 651104b, f5c75ae |
-| slew, capacitance and fanout | within the limits | no pin over at either level | lane-route-11, top-route-8 (signoff) | 651104b, f5c75ae |
-| latency, first measurement word to command | at most 1,950 cycles | 1,130 cycles | bench run workload, top-route-8 (signoff) | f5c75ae |
-| candidate interval | at most 12 cycles | 12 cycles | bench run workload, top-route-8 (signoff) | f5c75ae |
-| last lane result to command port | at most 5 cycles | 4 cycles | make result-bound | f5c75ae |
-| lane utilization | 50% | 52.2% of the core after routing (49.6% at the floorplan, lane-route-5 with make floorplan-check) | lane-route-11 with make floorplan-figures | f5c75ae |
-| top utilization | 45% | 46.4% | top-route-8 with make floorplan-figures | f5c75ae |
-| channels between lanes | at most 40 um, plain | 40.00 um, no cells | top-route-8 with make floorplan-figures | f5c75ae |
+| routing, top, met1 to met5 | no overflow, no DRC | no overflow; no router marker; sign-off's routing, drc and lvs pass (top-route-8 had 4 met5 shorts over lane 1) | top-route-9 | 238f827 |
+| antennas | none | none at either level | lane-route-11, top-route-9 (signoff) | 651104b, 238f827 |
+| slew, capacitance and fanout | within the limits | no pin over at either level | lane-route-11, top-route-9 (signoff) | 651104b, 238f827 |
+| latency, first measurement word to command | at most 1,950 cycles | 1,130 cycles | bench run workload, top-route-9 (signoff) | 238f827 |
+| candidate interval | at most 12 cycles | 12 cycles | bench run workload, top-route-9 (signoff) | 238f827 |
+| last lane result to command port | at most 5 cycles | 4 cycles | make result-bound | b1ad673 |
+| lane utilization | 50% | 52.2% of the core after routing (49.6% at the floorplan, lane-route-5 with make floorplan-check) | lane-route-11 with make floorplan-figures | b1ad673 |
+| top utilization | 45% | 46.4% | top-route-9 with make floorplan-figures | b1ad673 |
+| channels between lanes | at most 40 um, plain | 40.00 um, no cells | top-route-9 with make floorplan-figures | b1ad673 |
 | outline, lane | at most 824,000 um2 (frozen die plus 1%) | 815,097 um2 (772.34 x 1,055.36 um) | lane-route-11 (signoff) | 651104b |
-| outline, top | 4:1 strip, at most 4,785,000 um2 | 4,737,043 um2 (4,353.90 x 1,088.00 um, 4.002:1) | top-route-8 (signoff) | f5c75ae |
+| outline, top | 4:1 strip, at most 4,785,000 um2 | 4,737,043 um2 (4,353.90 x 1,088.00 um, 4.002:1) | top-route-9 (signoff) | 238f827 |
 | lane size | 16,000 cells planned | 15,743 cells after synthesis, 15,146 logic cells and 19,254 placed cells at sign-off | lane-route-11 | 651104b |
-| top size | 12,000 cells planned | 18,581 cells after synthesis, 17,852 logic cells and 21,257 placed cells at sign-off; 78,436 cells at all levels | top-route-8 | f5c75ae |
-| scan | full scan, ten chains | lane: chains of 1,297 and 1,298; top: two of 1,245; all ten shift through the routed netlists (make scan-sim) | lane-route-11, top-route-8 | f5c75ae |
-| reset | no control output unknown after reset | 8 passed, 0 failed (make reset-sim) | RTL | f5c75ae |
-| clock skew and insertion | registers within 0.3 ns of the mean (own script) | lane 3.372 ns insertion, registers within 0.171 ns (ss) and 0.074 ns (ff); top 4.989 ns, within 0.137 ns (ss) and 0.056 ns (ff); lane clocks within 0.217 ns of the top's mean | make floorplan-figures on lane-route-11 and top-route-8 | f5c75ae |
-| layers | lane met1 to met4, top met1 to met5 | set in the flow; sign-off finds no lane net above met4 and no top net above met5 | lane-route-11, top-route-8 (signoff) | 651104b, f5c75ae |
-| static IR drop, fed where the supply arrives | 1.0% lane, 2.0% top | lane 0.131% (2.36 mV) at the top's pair crossings; top 1.622% (29.2 mV) at both ends of its met5 straps, the lanes' currents included | lane-route-11, top-route-8 (signoff) | 651104b, f5c75ae |
+| top size | 12,000 cells planned | 18,581 cells after synthesis, 17,852 logic cells and 21,142 placed cells at sign-off; 78,436 cells at all levels | top-route-9 | 238f827 |
+| scan | full scan, ten chains | lane: chains of 1,297 and 1,298; top: two of 1,245; all ten shift through the routed netlists (make scan-sim) | lane-route-11, top-route-9 | b1ad673 |
+| reset | no control output unknown after reset | 8 passed, 0 failed (make reset-sim) | RTL | b1ad673 |
+| clock skew and insertion | registers within 0.3 ns of the mean (own script) | lane 3.372 ns insertion, registers within 0.171 ns (ss) and 0.074 ns (ff); top 4.943 ns, within 0.139 ns (ss) and 0.059 ns (ff); lane clocks within 0.199 ns of the top's mean | make floorplan-figures on lane-route-11 and top-route-9 | b1ad673 |
+| layers | lane met1 to met4, top met1 to met5 | set in the flow; sign-off finds no lane net above met4 and no top net above met5 | lane-route-11, top-route-9 (signoff) | 651104b, 238f827 |
+| static IR drop, fed where the supply arrives | 1.0% lane, 2.0% top | lane 0.131% (2.36 mV) at the top's pair crossings; top 1.622% (29.2 mV) at both ends of its met5 straps, the lanes' currents included | lane-route-11, top-route-9 (signoff) | 651104b, 238f827 |
 | lane power, workload | | 33.5 mW (lane bench, samples back to back) | lane-route-11 (signoff) | 651104b |
-| top power, workload | | 158.8 mW with the four lanes (24.9 mW of the top's own in top-route-7, when the lanes did not count) | top-route-8 (signoff) | f5c75ae |
-| coverage | 90% of lines and branches | lane 100% and 100% (own bench); top 99.8% and 99.4% | lane-route-11, top-route-8 (signoff) | 651104b, f5c75ae |
-| mutants | 70% of control mutants | lane 13 of 20 (listed); top 90% | lane-route-11, top-route-8 (signoff) | 651104b, f5c75ae |
-| flat timing, both levels, extracted | met | func: +0.006 ns setup at ss, +0.091 ns hold at ff; shift: met at both | make flat-timing on lane-route-11 and top-route-8 | f5c75ae |
+| top power, workload | | 158.8 mW with the four lanes (24.9 mW of the top's own in top-route-7, when the lanes did not count) | top-route-9 (signoff) | 238f827 |
+| coverage | 90% of lines and branches | lane 100% and 100% (own bench); top 99.8% and 99.4% | lane-route-11, top-route-9 (signoff) | 651104b, 238f827 |
+| mutants | 70% of control mutants | lane 13 of 20 (listed); top 90% | lane-route-11, top-route-9 (signoff) | 651104b, 238f827 |
+| flat timing, both levels, extracted | met | func: +0.055 ns setup at ss, +0.080 ns hold at ff; shift: met at both | make flat-timing on lane-route-11 and top-route-9 | b1ad673 |
 
 Run records are in [runs/](runs/README.rst). What is still open is listed in
 [signoff/pending](signoff/pending).
