@@ -144,11 +144,20 @@ for {set pass 0} {$pass < $centroid_passes} {incr pass} {
 # A tie cell beside some cells breaks the kit's npc.2 rule, so it keeps a site free on each side while cells
 # are placed. Fill may close that gap, and the padding is taken off again so that the placement check
 # after filling does not count it.
+#
+# Each cell that is not in the snapshot keeps two sites free on each side as well. Set down among the
+# frozen cells without that room, the ten ceiling flops at x 411 to 448 um and y 663 to 726 um stood
+# in the met1 markers of the change's detailed route (45 of 120 after eleven passes in the tile at
+# 400, 700 um, run lane-eco-4), shorts of the frozen scan-enable leaves and data nets round their pins.
 proc place_changed_cells {block snapshot} {
+  set cells [lindex $snapshot 0]
+  set added [lmap inst [$block getInsts] { expr {[dict exists $cells [$inst getName]] ? [continue] : [$inst getName]} }]
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  if {[llength $added]} { set_placement_padding -instances $added -left 2 -right 2 }
   set locked [lock_unchanged $block $snapshot]
   detailed_placement
   unlock $locked
+  if {[llength $added]} { set_placement_padding -instances $added -left 0 -right 0 }
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 }
 
@@ -379,8 +388,19 @@ proc repair_change {block snapshot hold} {
     $inst setDoNotTouch 1
     lappend held $inst
   }
+  # A changed net that a frozen cell drives is held as well: repair stops with an error where it would
+  # buffer behind a held driver (RSZ-3006 on result_length[4], the length register's output, in the
+  # first antenna round of run lane-eco-3), and the rounds below give such a net a buffer beside its
+  # driver.
   foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $changed [$net getName]] && ![$net isDoNotTouch]} {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    set hold_net [expr {![dict exists $changed [$net getName]]}]
+    if {!$hold_net} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [dict exists $cells [[$iterm getInst] getName]]} { set hold_net 1 }
+      }
+    }
+    if {$hold_net} {
       $net setDoNotTouch 1
       lappend held $net
     }
