@@ -151,13 +151,15 @@ for {set pass 0} {$pass < $centroid_passes} {incr pass} {
 # 400, 700 um, run lane-eco-4), shorts of the frozen scan-enable leaves and data nets round their pins.
 proc place_changed_cells {block snapshot} {
   set cells [lindex $snapshot 0]
-  set added [lmap inst [$block getInsts] { expr {[dict exists $cells [$inst getName]] ? [continue] : [$inst getName]} }]
+  # The padding is set on the database instances, since the names of the flops, with their escaped
+  # brackets, are not found by the command's name lookup.
+  set added [lmap inst [$block getInsts] { expr {[dict exists $cells [$inst getName]] ? [continue] : $inst} }]
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  if {[llength $added]} { set_placement_padding -instances $added -left 2 -right 2 }
+  foreach inst $added { dpl::set_padding_inst $inst 2 2 }
   set locked [lock_unchanged $block $snapshot]
   detailed_placement
   unlock $locked
-  if {[llength $added]} { set_placement_padding -instances $added -left 0 -right 0 }
+  foreach inst $added { dpl::set_padding_inst $inst 0 0 }
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 }
 
