@@ -4,8 +4,8 @@ ECO_RTL_DIR ?= $(BUILD)/eco/rtl
 LANE_ECO_DIR ?= $(BUILD)/mpdtc_lane_eco
 FROZEN_LANE_ODB ?= $(LANE_DIR)/6_final.odb
 FROZEN_LANE_SYNTH ?= $(LANE_DIR)/1_synth.v
-LANE_ECO_THREADS ?= 7
-LANE_ECO_CPUS ?= 8-14
+LANE_ECO_THREADS ?= 8
+LANE_ECO_CPUS ?= 0-7
 
 # The patched copy comes from eco-rtl. Its files are named one by one, since a wildcard would be
 # expanded when make reads this file, before the copy exists.
