@@ -153,19 +153,18 @@ item                               content
 ``signoff/mpdtc_eco.toml``         the top's locked limits, the ECO lane's views and GDS, a
                                    ``[frozen]`` table that keeps the whole top
 ``flow/lane/eco.tcl``              the lane's ECO on its frozen final database (below)
-``flow/top/eco.tcl``               the frozen top's DEF read with the ECO lane's abstract, the
-                                   antenna check, and the final database
 ``flow/eco_rtl.mk``                targets ``eco-rtl`` and ``eco-result-bound``
-``flow/eco.mk``                    targets ``eco-synth``, ``eco-lane``,
-                                   ``eco-lane-abstract``, ``eco-top``, ``eco-signoff``,
-                                   ``eco-checks`` and their damaged-input twins
+``flow/eco.mk``                    targets ``lane-eco-synth``, ``lane-eco-route``,
+                                   ``lane-eco-final``, ``lane-eco-gds``,
+                                   ``lane-eco-abstract``, ``lane-eco``, ``top-eco``,
+                                   ``eco``, ``lane-eco-signoff``, ``top-eco-signoff`` and
+                                   ``eco-signoff``
+``flow/eco_checks.mk``             ``eco-kept`` and its damaged-input twin ``eco-kept-bad``
 =================================  ==========================================================
 
 The ECO files are named one by one. A wildcard on ``build/eco/rtl`` (as ``LANE_RTL`` has for
-``rtl/``) is expanded when make reads the makefile, before the copy exists. ``eco-synth`` is
-``lane-synth`` with ``LANE_RTL`` from the copy and ``LANE_DIR=build/mpdtc_lane_eco``.
-``eco-checks`` runs the targets of ``flow/checks.mk`` with ``LANE_DIR`` and ``TOP_DIR`` set to
-the ECO folders and ``CHECKS_DIR`` to ``build/eco/checks``, and the kept-instance check below.
+``rtl/``) is expanded when make reads the makefile, before the copy exists. ``lane-eco-synth`` is
+the lane's synthesis with ``LANE_RTL`` from the copy and ``LANE_DIR=build/mpdtc_lane_eco``.
 Two scripts name the frozen design's files and get an environment variable whose default is
 today's value: ``scripts/sim_models.sh`` (``designs/mpdtc.json``) and ``scripts/reset_sim.sh``
 (``rtl/``). ``scripts/result_bound.sh`` takes ``RESULT_BOUND_DESIGN`` and ``RESULT_BOUND_CASES``
@@ -179,27 +178,43 @@ ones. The added CI time is to be measured against the 20-minute aim.
 Physical ECO
 ------------
 
-``flow/lane/eco.tcl`` starts from ``build/mpdtc_lane/6_final.odb``, the database of run
-lane-route-5 that make rebuilds from the frozen RTL and scripts. It finds every object by query:
+``make lane-eco-route`` runs ``flow/lane/eco.tcl`` on ``build/mpdtc_lane/6_final.odb``, the frozen
+lane that make rebuilds from the frozen RTL and scripts, at 8 threads on CPUs 0 to 7. It finds every
+object by query:
 
-1. Read the database and the sign-off's extracted parasitics, and remove the fill and decaps
-   (``FILLER_*``) where new cells go.
-2. Add a ``buf_16`` beside each pin ``bcast_data[27:18]`` and ten ``sedfxtp_1``, named as the
-   changed RTL's synthesis names them. Their D comes from the buffers, DE from the net that
-   enables the 18 flops of word 26, CLK from the nearest leaf of the broadcast clock, and five
-   are stitched into each scan chain.
-3. Insert the clamp, synthesized alone from ``mpdtc_lane_ceiling.sv`` with the lane's script, on
-   the ten length nets. The clamp's inputs are the existing buffers on the length register's
-   outputs, and it takes over their loads (``u_select.candidate_length`` and the cost gates).
-   The scan inputs on the register's outputs stay where they are.
-4. Set the frozen cells LOCKED, place the new cells in detail, set the frozen cells PLACED again,
-   and repair only the new and changed nets.
-5. Route incrementally with the changed nets' wires destroyed, route in detail, check and repair
-   antennas, fill, and write the final database, DEF, netlist, parasitics, chain list and GDS as
-   the frozen flow does.
+1. Read the frozen database and write its netlist as the layout holds it. ``flow/lib/eco_patch.py``
+   compares the frozen and the changed synthesized netlists with it, finds the substitution
+   points (the ten length registers), writes the edits and checks the patched layout against the
+   changed netlist at every register, clock gate, macro pin and output port on 4,096 random
+   vectors.
+2. Remove the fill, open an incremental global route and apply the edits: 74 cells added (the ten
+   ``buf_16`` on ``bcast_data[27:18]``, the ten ``sedfxtp_1`` of the ceiling register and the
+   clamp), 11 removed, 44 load pins moved.
+3. Place the boundary buffers beside their pins and the other new cells at the centre of what they
+   connect to, then legalize with every frozen cell locked and two free sites on each side of each
+   new cell.
+4. Hang each ceiling flop on the leaf of the broadcast clock nearest to it, and join each to the
+   scan chain link that adds the least wire (among links that add none, the one whose end lies
+   nearest).
+5. Repair the change on parasitics estimated from placement: the new cells and the nets whose pins
+   changed are free, the frozen cells and nets are held, and so is every changed net that a frozen
+   cell drives. Hold repair follows.
+6. Route: the changed nets, and the nets whose wires begin at an extension point (which the router
+   cannot read back), lose their wires; the incremental global route takes the layers' whole
+   capacity; a changed net whose guide runs more than two tiles beyond its pins' box is guided by
+   that box instead; fill; detailed route.
+7. Rounds on extracted parasitics: a diode beside each gate over the antenna limit, repair of the
+   change with the frozen cells held, a buffer beside or a stronger cell for each driver still
+   over its slew or capacitance limit (frozen drivers keep their cells and get the buffer), and the
+   changed nets routed again, until nothing is over a limit.
+8. Count the frozen instances in place, write the chain list and save ``5_route.odb``.
 
-The new cells go to the east part of the lane, between ``u_select`` (x about 680 um) and the
-broadcast pins (y 818 to 880 um), away from the routing knot at x 460 to 535 um.
+``make lane-eco`` then runs the frozen lane's final stage on it (without its route ECO), streams
+the GDS and writes the abstract and the timing views, one corner a session. ``make top-eco``
+copies the frozen top's final database and streams its GDS again with the changed lane's.
+
+No run of steps 6 and 7 has yet come to an end; runs/lane-eco-3.rst gives runs lane-eco-3 to
+lane-eco-5 and what each showed.
 
 The ECO must keep:
 
@@ -234,23 +249,26 @@ The lane then has 2,605 flip-flops in chains of 1,302 and 1,303. The clock tree 
 get ten sinks and no new buffers. The abstract changes only in the gate area of the ten pins.
 
 The lane's ``[frozen]`` table keeps ports, pins, outline and placement. Its exceptions are the ten
-buffers on the length register's outputs (``load_slew1977`` and ``place1599`` to ``place1607``
-in the frozen database), which the patch leaves without loads and removes. Fill, decaps and
-diodes are not compared, and an added cell is no start cell, so neither needs an entry. The share of frozen instances kept in place is counted by
+buffers on the length register's outputs (``place1602`` to ``place1611`` in the frozen database of
+run lane-route-11), which the patch leaves without loads and removes, and the one antenna diode on
+their output nets (``ANTENNA_890``). An added cell is no start cell, so it needs no entry. The
+share of frozen instances kept in place is counted by
 ``make eco-kept`` (``scripts/instances_kept.tcl`` on the frozen and the ECO database), and
 ``make eco-kept-bad`` shows that it fails on a copy of the frozen lane with every tenth instance
 moved by one site. The ECO's own targets are that share and at most 160 added cells, twice the
 estimate, as a goal on the sign-off figure ``cells_added``.
 
-The top needs no cell or wire change. Its ECO reads the frozen top with the ECO lane's abstract,
-so its antenna check sees the new gate area on the forty ``bcast_data[27:18]`` nets, and streams
-the GDS with the ECO lane's. Flat timing across both levels covers the new paths from the top's
-broadcast register to the lanes' ceiling registers.
+The top needs no cell or wire change. Its ECO configuration reads the frozen top's database with
+the ECO lane's abstract and timing views, so its antenna check sees the new gate area on the forty
+``bcast_data[27:18]`` nets, and its GDS is the frozen top's streamed with the ECO lane's. Flat
+timing across both levels covers the new paths from the top's broadcast register to the lanes'
+ceiling registers.
 
 Open points
 -----------
 
-The frozen lane's open items (routing knot, antennas after detailed routing, slew at ss, mutants)
-come with the database, and the ECO's detailed routing reruns the router's passes over the whole
-lane. They stay on the pending list under the ECO's names until the frozen lane closes them. The
-timing margin of the clamp is an estimate until the ECO's first extracted run.
+The change's detailed routing round the clamp and the ceiling flops, which sit beside the lane's
+most crowded region (x 400 to 500 um, y 650 to 800 um), is the open point: with the global
+router's guides its nets ran up to ten times their span, and with their pins' box as guide the
+detailed router converges slowly there (runs/lane-eco-3.rst). The timing margin of the clamp is
+an estimate until the ECO's first extracted run.
