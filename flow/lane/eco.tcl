@@ -115,8 +115,22 @@ foreach entry $eco_boundary {
   $inst setPlacementStatus PLACED
 }
 
+#
+# On a net that a frozen cell drives only the new cells count, so that the change settles beside what it
+# drives and not beside its sources. Pulled to every pin, the clamp sat at x 300 to 530 um between the
+# length registers (x 150 um, and the scan inputs beside them) and the selection (x 665 to 703 um), and
+# the ceiling flops beside the lane's most crowded region, where the change's detailed route converged
+# over hours (runs lane-eco-4 and lane-eco-5).
 set centroid_passes 8
 set centroid_max_pins 40
+set added_names [dict create]
+foreach inst $new_cells { dict set added_names [$inst getName] 1 }
+proc frozen_driver {net added_names} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [expr {![dict exists $added_names [[$iterm getInst] getName]]}] }
+  }
+  return 0
+}
 for {set pass 0} {$pass < $centroid_passes} {incr pass} {
   foreach inst $new_cells {
     if {[$inst getName] in $boundary_cells} continue
@@ -125,8 +139,10 @@ for {set pass 0} {$pass < $centroid_passes} {incr pass} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $centroid_max_pins} continue
+      set frozen_source [frozen_driver $net $added_names]
       foreach other [$net getITerms] {
         if {[$other getInst] eq $inst || ![[$other getInst] isPlaced]} continue
+        if {$frozen_source && ![dict exists $added_names [[$other getInst] getName]]} continue
         lassign [box_centre [[$other getInst] getBBox]] x y
         lappend xs $x
         lappend ys $y
@@ -164,6 +180,16 @@ proc place_changed_cells {block snapshot} {
 }
 
 place_changed_cells $block $frozen
+set dbu [$block getDbUnitsPerMicron]
+foreach {label pattern} {clamp eco_* "ceiling register" ceiling*} {
+  set boxes [lmap inst $new_cells { expr {[string match $pattern [$inst getName]] && [$inst getName] ni $boundary_cells ? [$inst getBBox] : [continue]} }]
+  if {![llength $boxes]} continue
+  puts [format "ECO placement: %s, %d cells within x %.1f to %.1f um, y %.1f to %.1f um" $label [llength $boxes] \
+    [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]] / double($dbu)}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]] / double($dbu)}] \
+    [expr {[tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]] / double($dbu)}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]] / double($dbu)}]]
+}
 
 # Clock pins of the new registers
 # Each hangs on the leaf net, below its own clock root or gate, whose registers lie nearest. A branch net
