@@ -463,6 +463,17 @@ puts "ECO before repair: [sta::max_slew_violation_count] slew, [sta::max_capacit
 repair_change $block $frozen 1
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_after_repair_electrical.rpt
 puts "ECO after repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+# What repair leaves on the changed nets, those behind a frozen driver among them (the ten length
+# nets from the registers at x 150 um to the clamp beside the selection, and the ceiling register's
+# enable), gets a buffer beside the driver or a stronger new driver before the first route, as the
+# rounds below do on extracted parasitics.
+set changed_names [dict create]
+foreach net [changed_nets $block $frozen] { dict set changed_names [$net getName] 1 }
+set left_over [dict filter [violating_net_ratios $reports/eco_after_repair_electrical.rpt] script {name ratio} {
+  dict exists $changed_names $name
+}]
+resize_for_electrical $block $left_over sky130_fd_sc_hd__buf [lindex $frozen 0]
+puts "ECO before route: [dict size $left_over] changed nets over their limits after repair"
 
 place_changed_cells $block $frozen
 global_connect
