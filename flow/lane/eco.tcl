@@ -500,64 +500,6 @@ proc extension_nets {block} {
   return $nets
 }
 
-# Guides of the changed nets
-# The incremental global route counts the frozen nets' guides as usage, and round the clamp they fill
-# the tiles even at the layers' whole capacity: the guide of eco_net_25 (ceiling[1]'s output, 259 um
-# from pin to pin) ran over 3,705 um and its wire over 2,410 um, and the clamp's nets ended at up to
-# 7.7 ns of slew against 1.5 ns (run lane-eco-3). The detailed router works on the real wires, where
-# there is room. A changed net whose guides reach more than two routing tiles beyond the box of its
-# pins gets that box, one tile wider on each side and on the tile grid, as its guide on every signal
-# layer instead.
-proc direct_guides {block nets} {
-  global min_routing_layer max_routing_layer
-  set tech [[ord::get_db] getTech]
-  set grid [$block getGCellGrid]
-  set xs [$grid getGridX]
-  set ys [$grid getGridY]
-  set tile [expr {[lindex $ys 2] - [lindex $ys 1]}]
-  set die [$block getDieArea]
-  set layers {}
-  for {set level [[$tech findLayer $min_routing_layer] getRoutingLevel]} {$level <= [[$tech findLayer $max_routing_layer] getRoutingLevel]} {incr level} {
-    lappend layers [$tech findRoutingLayer $level]
-  }
-  set replaced 0
-  foreach net $nets {
-    set boxes [concat [lmap iterm [$net getITerms] { $iterm getBBox }] \
-      [lmap bterm [$net getBTerms] { [lindex [$bterm getBPins] 0] getBBox }]]
-    if {[llength $boxes] < 2 || ![llength [$net getGuides]]} continue
-    set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
-    set y0 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
-    set x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
-    set y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
-    set gx0 $x0; set gy0 $y0; set gx1 $x1; set gy1 $y1
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      set gx0 [expr {min($gx0, [$box xMin])}]
-      set gy0 [expr {min($gy0, [$box yMin])}]
-      set gx1 [expr {max($gx1, [$box xMax])}]
-      set gy1 [expr {max($gy1, [$box yMax])}]
-    }
-    if {$x0 - $gx0 <= 2 * $tile && $y0 - $gy0 <= 2 * $tile && $gx1 - $x1 <= 2 * $tile && $gy1 - $y1 <= 2 * $tile} continue
-    set box [odb::Rect]
-    $box init [expr {max([$die xMin], ($x0 / $tile - 1) * $tile)}] [expr {max([$die yMin], ($y0 / $tile - 1) * $tile)}] \
-      [expr {min([$die xMax], ($x1 / $tile + 2) * $tile)}] [expr {min([$die yMax], ($y1 / $tile + 2) * $tile)}]
-    # Guides on layers below the signal layers (li1 at the cells' pins) stay as they are.
-    set kept {}
-    foreach guide [$net getGuides] {
-      if {[$guide getLayer] ni $layers} { lappend kept [list [$guide getLayer] [$guide getViaLayer] [$guide getBox]] }
-    }
-    $net clearGuides
-    foreach guide $kept {
-      odb::dbGuide_create $net {*}$guide 0
-    }
-    foreach layer $layers {
-      odb::dbGuide_create $net $layer $layer $box 0
-    }
-    incr replaced
-  }
-  return $replaced
-}
-
 # Changed nets are those whose pins changed or whose cells moved or were resized since the snapshot.
 proc reroute {block snapshot name} {
   global fill_cells route_end_iteration reports
@@ -565,7 +507,6 @@ proc reroute {block snapshot name} {
   set extended [extension_nets $block]
   puts "ECO $name: [destroy_wires $changed] of [llength $changed] changed nets and [destroy_wires $extended] nets with extended wires lose their wires"
   global_route -end_incremental -allow_congestion
-  puts "ECO $name: [direct_guides $block $changed] changed nets take the box of their pins as guide"
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
