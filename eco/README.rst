@@ -191,18 +191,19 @@ object by query:
    ``buf_16`` on ``bcast_data[27:18]``, the ten ``sedfxtp_1`` of the ceiling register and the
    clamp), 11 removed, 44 load pins moved.
 3. Place the boundary buffers beside their pins and the other new cells at the centre of what they
-   connect to, then legalize with every frozen cell locked and two free sites on each side of each
-   new cell.
+   connect to, where on a net that a frozen cell drives only the new cells count, so that the clamp
+   settles beside the selection that it drives; then legalize with every frozen cell locked and two
+   free sites on each side of each new cell.
 4. Hang each ceiling flop on the leaf of the broadcast clock nearest to it, and join each to the
    scan chain link that adds the least wire (among links that add none, the one whose end lies
    nearest).
 5. Repair the change on parasitics estimated from placement: the new cells and the nets whose pins
    changed are free, the frozen cells and nets are held, and so is every changed net that a frozen
-   cell drives. Hold repair follows.
+   cell drives. Hold repair follows. What stays over a limit on a changed net gets a buffer beside
+   its driver (a frozen driver keeps its cell) or a stronger new driver.
 6. Route: the changed nets, and the nets whose wires begin at an extension point (which the router
    cannot read back), lose their wires; the incremental global route takes the layers' whole
-   capacity; a changed net whose guide runs more than two tiles beyond its pins' box is guided by
-   that box instead; fill; detailed route.
+   capacity; fill; detailed route.
 7. Rounds on extracted parasitics: a diode beside each gate over the antenna limit, repair of the
    change with the frozen cells held, a buffer beside or a stronger cell for each driver still
    over its slew or capacitance limit (frozen drivers keep their cells and get the buffer), and the
@@ -267,8 +268,8 @@ ceiling registers.
 Open points
 -----------
 
-The change's detailed routing round the clamp and the ceiling flops, which sit beside the lane's
-most crowded region (x 400 to 500 um, y 650 to 800 um), is the open point: with the global
-router's guides its nets ran up to ten times their span, and with their pins' box as guide the
-detailed router converges slowly there (runs/lane-eco-3.rst). The timing margin of the clamp is
-an estimate until the ECO's first extracted run.
+The change's routing is the open point. Placed at the centre of all its pins, the clamp and the
+ceiling flops sat beside the lane's most crowded region (x 400 to 500 um, y 650 to 800 um): with
+the global router's guides their nets ran up to ten times their span, and with their pins' box as
+guide the detailed router stalled (runs/lane-eco-3.rst). They now stand beside the selection. The
+timing margin of the clamp is an estimate until the ECO's first extracted run.
