@@ -251,8 +251,9 @@ get ten sinks and no new buffers. The abstract changes only in the gate area of 
 
 The lane's ``[frozen]`` table keeps ports, pins, outline and placement. Its exceptions are the ten
 buffers on the length register's outputs (``place1602`` to ``place1611`` in the frozen database of
-run lane-route-11), which the patch leaves without loads and removes, and the one antenna diode on
-their output nets (``ANTENNA_890``). An added cell is no start cell, so it needs no entry. The
+run lane-route-11), which the patch leaves without loads and removes. The one antenna diode on
+their output nets (``ANTENNA_890``) goes with them; the frozen check does not count diodes as
+changes, so it has no entry. An added cell is no start cell, so it needs no entry. The
 share of frozen instances kept in place is counted by
 ``make eco-kept`` (``scripts/instances_kept.tcl`` on the frozen and the ECO database), and
 ``make eco-kept-bad`` shows that it fails on a copy of the frozen lane with every tenth instance

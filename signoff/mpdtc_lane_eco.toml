@@ -15,10 +15,8 @@ except = [
   # Buffers on the length register's outputs, removed
   "place1602", "place1603", "place1604", "place1605", "place1606",
   "place1607", "place1608", "place1609", "place1610", "place1611",
-  # The antenna diode on one of their output nets, removed with the net
-  "ANTENNA_890",
 ]
-reason = "The length register's outputs fed the selection through these ten buffers. The ECO moves every load of the register's outputs and of the buffers behind them, scan inputs and diodes aside, to the outputs of the new clamp, so the buffers are left without loads and removed, with the one antenna diode that stood on their output nets. Nothing else of the frozen lane moves or goes: the new cells are placed with the frozen ones locked."
+reason = "The length register's outputs fed the selection through these ten buffers. The ECO moves every load of the register's outputs and of the buffers behind them, scan inputs and diodes aside, to the outputs of the new clamp, so the buffers are left without loads and removed. The one antenna diode that stood on their output nets (ANTENNA_890) goes with them; the frozen check does not count diodes as changes, and named it as an entry that matches no change (run lane-eco-7). Nothing else of the frozen lane moves or goes: the new cells are placed with the frozen ones locked."
 
 # The change's own target: at most twice the estimate of about 80 added cells
 [[goal]]
