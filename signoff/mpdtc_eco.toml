@@ -13,9 +13,9 @@ synth = "build/mpdtc/1_synth.v"
 odb = "build/mpdtc_eco/6_final.odb"
 gds = "build/mpdtc_eco/6_final.gds"
 
-[frozen]
-start = "build/mpdtc/6_final.odb"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+# No [frozen] table: the top's database is the frozen top's own final database, copied by make top-eco,
+# and the command refuses a start that is the final layout itself ("frozen.start is the final layout
+# itself", run lane-eco-7). What changes at this level is the lanes' GDS and views.
 
 [[mode]]
 name = "func"
