@@ -582,6 +582,61 @@ A dash means the stage did not produce the figure.
      - 0 (sign-off's routing, drc and lvs pass)
      - 17,852 logic (sign-off)
      - 170,442 (sign-off)
+   * - lane-eco-3
+     - lane change
+     - 2067bef, then 122491a, on lane-route-11
+     - stopped in the first repair round (both starts)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 after the change's routing; slews to 8.6 ns in the first round
+     - 74 added, 11 removed
+     - \-
+   * - lane-eco-4
+     - lane change
+     - 4d64fdc on lane-route-11
+     - stopped in the change's detailed route
+     - \-
+     - \-
+     - \-
+     - \-
+     - 95 after thirteen passes
+     - 74 added, 11 removed
+     - \-
+   * - lane-eco-5
+     - lane change
+     - 54bf443 (branch eco-c) on lane-route-11
+     - stopped in the change's detailed route
+     - \-
+     - \-
+     - \-
+     - \-
+     - 477 after nine passes
+     - 74 added, 11 removed
+     - \-
+   * - lane-eco-6
+     - lane change
+     - 65cb270 on lane-route-11
+     - router error in the change's detailed route
+     - \-
+     - \-
+     - \-
+     - \-
+     - 69 after five passes, then the error
+     - 74 added, 11 removed
+     - \-
+   * - lane-eco-7
+     - lane change
+     - 838269e on lane-route-11
+     - ECO database, GDS, views, sign-off of both ECO levels
+     - -1.155 (sign-off)
+     - -3.349
+     - +0.077 (sign-off)
+     - \-
+     - 0 (sign-off's routing, drc and lvs pass); 2 antenna nets
+     - 95 added (sign-off); 99.69% of frozen instances in place
+     - 208,327 (sign-off)
 
 Records
 -------
@@ -630,3 +685,6 @@ Records
 - ``top-routing-5.rst``: the met5 tracks that the top's supply straps cover or crowd, made routing
   obstructions for both routers, and the top drawn again with them (run top-route-9); picture
   top-route-9.png.
+- ``lane-eco-3.rst``: the lane change repaired on estimated wires before its first route, its scan
+  links, its incremental global route and guides, and its start places beside the selection (runs
+  lane-eco-3 to lane-eco-7).

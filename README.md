@@ -34,13 +34,22 @@ the same lane views, make top-gds in the same build folder), recorded in runs/si
   floorplan-figures and flat timing (every mode and corner, +0.055 ns setup at ss, +0.080 ns hold
   at ff) all pass.
 - Lane change (ECO, the length ceiling): specified, reviewed, patched (`eco/`) and tested on RTL
-  at both levels. Its physical stage (`flow/lane/eco.tcl`, `make lane-eco`) patches the netlist
-  (74 cells added, 11 removed, checked against the changed netlist on random vectors), repairs the
-  change on placement-estimated wires and routes it. No run of the stage has come to its end: the
-  change's detailed routing round the clamp and the ceiling flops, which sit beside the lane's
-  most crowded region, converges slowly or leaves nets far longer than their span
-  (runs/lane-eco-3.rst). So there is no ECO database, no ECO sign-off of either level, no
-  `make eco-kept` figure and no views of the changed lane.
+  at both levels. Its physical stage (`flow/lane/eco.tcl`, `make lane-eco`) came to its end for
+  the first time in run lane-eco-7 (838269e, runs/lane-eco-3.rst), once the change was placed
+  beside the selection that it drives instead of beside the lane's most crowded region: 74 cells
+  added and 11 removed by the patch, 95 added in all, every detailed route at 0 markers, no slew
+  or capacitance miss, 99.69% of the frozen instances in place (`make eco-kept`, 99.96% without
+  fill). Its sign-off (`mpdtc_lane_eco`): `SIGNOFF FAIL`, 26 checks pass, among them routing, drc,
+  lvs, electrical, equivalence, IR drop and hold (+0.077 ns). Fails: slack, setup -1.155 ns at ss
+  through the clamp from the ceiling register (the stage does not repair setup), and antenna, two
+  nets; both listed. frozen failed on one except entry, since removed from the configuration, and
+  passes on the same database (`--only frozen`). Open: mutants (listed). The top with four changed
+  lanes (`mpdtc_eco`, the frozen top's database with the changed lane's views and GDS):
+  `SIGNOFF FAIL`, 29 checks pass, among them routing, drc, lvs, antenna, slack (+0.055 ns setup,
+  +0.078 ns hold) and IR drop; levels fails on the changed lane's FAIL (listed). Its frozen table
+  was removed: the command refuses a start that is the final layout itself, and this database is
+  the frozen top's own copy. Both ECO sign-offs are recorded in runs/signoff.csv. The changed
+  lane's views are built (`make views-lane-eco`).
 - No release: v1.0 is not tagged.
 
 Every miss is listed with its figure and cause in [signoff/pending](signoff/pending).
@@ -103,6 +112,11 @@ runs/signoff.csv. Earlier figures name their runs.
 | coverage | 90% of lines and branches | lane 100% and 100% (own bench); top 99.8% and 99.4% | lane-route-11, top-route-9 (signoff) | 651104b, 238f827 |
 | mutants | 70% of control mutants | lane 13 of 20 (listed); top 90% | lane-route-11, top-route-9 (signoff) | 651104b, 238f827 |
 | flat timing, both levels, extracted | met | func: +0.055 ns setup at ss, +0.080 ns hold at ff; shift: met at both | make flat-timing on lane-route-11 and top-route-9 | b1ad673 |
+| lane change, frozen instances in place | at least 95% | 99.69% (56,674 of 56,852, fill counted; 99.96% without fill), make eco-kept | lane-eco-7 | 838269e |
+| lane change, cells added | at most 160 (twice the estimate) | 95 (sign-off's cells_added) | lane-eco-7 (signoff) | 838269e |
+| lane change, clock, routed, sign-off at ss and ff | met | -1.155 ns setup through the clamp (miss, listed), +0.077 ns hold | lane-eco-7 (signoff) | 838269e |
+| lane change, antennas and electrical | none | 2 antenna nets (listed); no slew or capacitance miss; routing, drc and lvs pass | lane-eco-7 (signoff) | 838269e |
+| top with the changed lanes | as the top | 29 checks pass; levels fails on the changed lane | lane-eco-7 (signoff of mpdtc_eco) | 838269e |
 
 Run records are in [runs/](runs/README.rst). What is still open is listed in
 [signoff/pending](signoff/pending).
