@@ -4,9 +4,9 @@ Design review
 The design plan was reviewed against the statement of work before design work began, by working
 concrete cases through it and recomputing its budgets. Findings R1 to R14 come from that review,
 R15 and R16 came from a second review of the plan, R17 and R18 from its first placement, R19 to
-R21 from its first routed runs, R22 to R25 from the closure runs, and R26 to R35 from a review of
+R21 from its first routed runs, R22 to R25 from the closure runs, R26 to R35 from a review of
 the lane change (specification, section Lane change: length ceiling) and its patch plan before the
-patch was written. Each row gives the failing
+patch was written, and R36 from the lane change's first sign-off. Each row gives the failing
 case, its severity, the fix, which is now part of the Phalaborwa-MPDTC specification and interface,
 and what covers it. Names in code font are runs of the top-level testbench, and placed timing and
 floorplan results are recorded in runs/.
@@ -295,3 +295,16 @@ floorplan results are recorded in runs/.
      - wording
      - The plan is corrected.
      - the patch applies with ``--fuzz=0``
+   * - R36
+     - The changed lane misses setup by 1.155 ns at ss (run lane-eco-7): five paths from the
+       ceiling register through the clamp to ``u_select.best_cost``. The clamp takes 5.20 ns of
+       the worst path, 1.82 ns of it in decoding the ceiling (a nor4_2 of 1.10 ns for ceilings
+       below 3, then the limit's select), and the ECO stage repaired slew, capacitance and hold
+       but not setup, though R26 asked for it.
+     - serious
+     - The patch plan's fallback: the ceiling register takes the decoded limit (1,023 for a
+       ceiling of 0, 2 for 1 and 2, the ceiling above), so the clamp behind it only compares and
+       selects, and the decode moves to the broadcast input. The clamp's function is unchanged.
+       The ECO stage also repairs setup on the new cells before the first route, with every
+       frozen cell held.
+     - the ECO lane's sign-off timing and equivalence, the ECO benches of both levels

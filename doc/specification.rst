@@ -1020,6 +1020,13 @@ margin is not enough as it stands. The length registers sit at x about 153 um an
 at 680 to 730 um, so the ECO stage places the clamp beside the selection and repairs setup on
 the new cells with the frozen cells locked.
 
+The ceiling register holds the limit that the ceiling gives rather than the ceiling itself: 1,023
+for a ceiling of 0, which no length exceeds, 2 for a ceiling of 1 or 2, and the ceiling itself
+from 3 up. The clamp behind it then only compares L with the limit and selects, and the decode
+lies on the broadcast input, which has over 5 ns to spare. With the decode behind the register,
+the paths from the register through the clamp to the selection's cost missed by 1.155 ns at ss
+(run lane-eco-7; design review, R36). The clamp's function is the same.
+
 Lc is what the selection compares, what the lane result word carries in bits [29:20], what the
 reduction compares, and what the status word reports in bits [20:11].
 
@@ -1087,10 +1094,11 @@ gives them no gate area, and the changed lane's abstract gives them that of the 
 ================  ========================  ====  ===============  =====  ========================
 item              instance                  bits  clock            reset  content
 ================  ========================  ====  ===============  =====  ========================
-ceiling register  ``u_broadcast``           10    broadcast clock  none   ``bcast_data[27:18]``
-                  (``ceiling``)                                           of word 26
+ceiling register  ``u_broadcast``           10    broadcast clock  none   limit decoded from
+                  (``ceiling_limit``)                                     ``bcast_data[27:18]``
+                                                                          of word 26
 clamp             ``u_ceiling``             10                            Lc from L and the
-                  (``mpdtc_lane_ceiling``)                                ceiling
+                  (``mpdtc_lane_ceiling``)                                limit
 ================  ========================  ====  ===============  =====  ========================
 
 The ceiling register is written in the cycle in which word 26 is on the bus, on the clock gated

@@ -19,19 +19,19 @@ frozen files.
 file                             frozen lines    change
 ===============================  ==============  ==============================================
 ``rtl/mpdtc_lane_broadcast.sv``  5, 6 and 12;    ``data`` widens to 28 bits, ``values`` gets a
-                                 new after 6     comma, a new output ``ceiling`` (10 bits)
-                                 and 14          takes ``data[27:18]`` when the address is 26,
-                                                 and the values keep ``data[17:0]``
-``rtl/mpdtc_lane.sv``            148, 149 and    the broadcast instance gets all of
-                                 204; new after  ``bcast_data``, its ``values`` connection gets
-                                 143, 149, 180   a comma and it returns ``ceiling``,
-                                 and 206         ``u_extrap`` drives a new wire
+                                 new after 6, 7  comma, a new output ``ceiling_limit`` (10
+                                 and 14          bits) takes the limit decoded from
+                                                 ``data[27:18]`` when the address is 26, and
+                                                 the values keep ``data[17:0]``
+``rtl/mpdtc_lane.sv``            146 to 149 and  the broadcast instance's connections are
+                                 204; new after  aligned to the new port's name, it gets all of
+                                 143, 180 and    ``bcast_data`` and returns ``ceiling_limit``,
+                                 206             ``u_extrap`` drives a new wire
                                                  ``extrapolated_length``, and a new instance
                                                  ``u_ceiling`` drives ``result_length``, so the
                                                  selection's connection (line 221) stays
-``rtl/mpdtc_lane_ceiling.sv``    new             the clamp: ``limit = (ceiling < 3) ? 2 :
-                                                 ceiling`` and ``length > limit`` selects the
-                                                 limit unless the ceiling is 0
+``rtl/mpdtc_lane_ceiling.sv``    new             the clamp: ``length > limit`` selects the
+                                                 limit
 ===============================  ==============  ==============================================
 
 Nothing else changes. L is formed in ``rtl/mpdtc_lane_extrap.sv`` (lines 183 to 192, the length
@@ -47,10 +47,14 @@ routed database and ss parasitics gives +2.97 ns from the register's output thro
 products to ``u_select.best_cost``, where the clamp goes. Mapped as the lane is mapped, the clamp
 alone takes 3.1 to 3.5 ns at ss, so the path would miss by about 0.4 ns as it stands. The length
 registers sit at x about 153 um and the selection at 680 to 730 um, so the ECO stage places the
-clamp beside the selection and repairs setup on the new cells with the frozen cells locked. If
-that repair falls short, the ceiling register can take the decoded limit instead (2 for ceilings
-1 and 2, 1,023 for 0), which moves the decode to the broadcast input, where 5.13 ns are measured,
-at no extra cells.
+clamp beside the selection and repairs setup on the new cells with the frozen cells locked.
+
+The register takes the decoded limit (1,023 for a ceiling of 0, 2 for ceilings 1 and 2, the
+ceiling itself above), which puts the decode on the broadcast input, where 5.13 ns are measured.
+The first patch registered the ceiling and decoded it in the clamp, and the paths from the
+register through the clamp missed by 1.155 ns at ss in sign-off (run lane-eco-7): the decode of
+ceilings below 3 (a nor4_2 of 1.10 ns) and the limit's select took 1.82 ns of the clamp's 5.20 ns,
+and the stage did not yet repair setup.
 
 The change needs 10 flip-flops and about 55 gates. A trial synthesis of the clamp alone, with the
 lane's mapping script (``flow/lib/abc_nf.script``) at ss, gave 53 cells and 457 um2: a 10-bit

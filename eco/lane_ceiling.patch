@@ -4,16 +4,18 @@
  
    // Broadcast values
    logic [26:0][17:0] broadcast;
-+  logic [9:0]        ceiling;
++  logic [9:0]        ceiling_limit;
  
    mpdtc_lane_broadcast u_broadcast (
-     .clk     (broadcast_clk),
-     .address (bcast_addr),
+-    .clk     (broadcast_clk),
+-    .address (bcast_addr),
 -    .data    (bcast_data[17:0]),
 -    .values  (broadcast)
-+    .data    (bcast_data),
-+    .values  (broadcast),
-+    .ceiling (ceiling)
++    .clk           (broadcast_clk),
++    .address       (bcast_addr),
++    .data          (bcast_data),
++    .values        (broadcast),
++    .ceiling_limit (ceiling_limit)
    );
  
    // Machine model
@@ -37,7 +39,7 @@
 +  // Length ceiling
 +  mpdtc_lane_ceiling u_ceiling (
 +    .length         (extrapolated_length),
-+    .ceiling        (ceiling),
++    .limit          (ceiling_limit),
 +    .clamped_length (result_length)
 +  );
 +
@@ -46,7 +48,7 @@
  
 --- a/rtl/mpdtc_lane_broadcast.sv
 +++ b/rtl/mpdtc_lane_broadcast.sv
-@@ -2,16 +2,20 @@
+@@ -2,16 +2,25 @@
  module mpdtc_lane_broadcast (
    input  logic              clk,
    input  logic [4:0]        address,
@@ -54,9 +56,14 @@
 -  output logic [26:0][17:0] values
 +  input  logic [27:0]       data,
 +  output logic [26:0][17:0] values,
-+  output logic [9:0]        ceiling
++  output logic [9:0]        ceiling_limit
  );
  
++  // The ceiling is decoded into the length limit as the register is written, so that the clamp
++  // behind the register only compares and selects: 1,023, which no length exceeds, for a ceiling
++  // of 0 (no clamp), 2 for a ceiling of 1 or 2, and the ceiling itself above.
++  wire [9:0] ceiling = data[27:18];
++
    always_ff @(posedge clk) begin
      for (int k = 0; k < 27; k++) begin
        if (address == 5'(k)) begin
@@ -65,26 +72,24 @@
        end
      end
 +    if (address == 5'd26) begin
-+      ceiling <= data[27:18];
++      ceiling_limit <= (ceiling == 10'd0) ? 10'd1023 : (ceiling < 10'd3) ? 10'd2 : ceiling;
 +    end
    end
  
  endmodule
 --- a/rtl/mpdtc_lane_ceiling.sv
 +++ b/rtl/mpdtc_lane_ceiling.sv
-@@ -0,0 +1,15 @@
+@@ -0,0 +1,13 @@
 +// Extrapolated length clamped at the broadcast ceiling, between the length register and the
-+// selection. A ceiling of 0 leaves the length as it is, and a ceiling of 1 or 2 clamps it to 2,
-+// the two predicted steps that every length includes.
++// selection. The limit comes decoded from the ceiling register: 1,023 for a ceiling of 0, which
++// leaves every length as it is, 2 for a ceiling of 1 or 2, the two predicted steps that every
++// length includes, and the ceiling itself above.
 +module mpdtc_lane_ceiling (
 +  input  logic [9:0] length,
-+  input  logic [9:0] ceiling,
++  input  logic [9:0] limit,
 +  output logic [9:0] clamped_length
 +);
 +
-+  wire [9:0] limit = (ceiling < 10'd3) ? 10'd2 : ceiling;
-+  wire clamp = ceiling != 10'd0 && length > limit;
-+
-+  assign clamped_length = clamp ? limit : length;
++  assign clamped_length = (length > limit) ? limit : length;
 +
 +endmodule

@@ -387,6 +387,8 @@ proc extract_apart {name} {
 }
 
 # Repair of the change
+# Setup is repaired to this margin on placement estimates, which the new nets' routes then take up.
+set eco_setup_margin 0.2
 # Repair works on the new cells and the nets whose pins changed alone: the other cells and nets are marked
 # dont_touch for its run. Left free, it resized 87 frozen cells for the frozen lane's own slew misses, the
 # change then rerouted 445 nets, and the detailed router's first pass ended at 11,605 violations. A frozen
@@ -395,13 +397,14 @@ proc extract_apart {name} {
 # Such a cell keeps its place, since placement locks every frozen cell, and its master, since its own
 # output net stays held.
 proc repair_change {block snapshot hold} {
-  global route_repair_margin hold_margin
+  global route_repair_margin hold_margin eco_setup_margin
   set changed [dict create]
   foreach net [changed_nets $block $snapshot] {
     dict set changed [$net getName] 1
   }
   set cells [lindex $snapshot 0]
   set held {}
+  set load_only_cells {}
   foreach inst [$block getInsts] {
     if {![dict exists $cells [$inst getName]] || [$inst isDoNotTouch]} continue
     set load_only 1
@@ -412,7 +415,10 @@ proc repair_change {block snapshot hold} {
       set on_change 1
       if {![$iterm isInputSignal]} { set load_only 0 }
     }
-    if {$on_change && $load_only} continue
+    if {$on_change && $load_only} {
+      lappend load_only_cells $inst
+      continue
+    }
     $inst setDoNotTouch 1
     lappend held $inst
   }
@@ -437,11 +443,30 @@ proc repair_change {block snapshot hold} {
   # below take what is left over its limits on extracted parasitics.
   if {[catch {
     repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
-    if {$hold} {
-      repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-    }
   } message]} {
     puts "ECO repair stopped: $message"
+  }
+  if {$hold} {
+    # Setup on the change, before the first route only: the frozen cells that only load changed nets
+    # are held as well, so that sizing and buffering touch new cells alone and no frozen cell takes
+    # another master. Without it the ceiling register's paths through the clamp into the selection
+    # missed by 1.155 ns at ss in sign-off (run lane-eco-7): the clamp's gates stood at the smallest
+    # drive the mapping gave, and the register's output carried its scan link, up to 267 um long.
+    foreach inst $load_only_cells { $inst setDoNotTouch 1 }
+    report_worst_slack -max -digits 3
+    if {[catch {
+      repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+        -max_buffer_percent 20
+    } message]} {
+      puts "ECO setup repair stopped: $message"
+    }
+    report_worst_slack -max -digits 3
+    foreach inst $load_only_cells { $inst setDoNotTouch 0 }
+    if {[catch {
+      repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+    } message]} {
+      puts "ECO hold repair stopped: $message"
+    }
   }
   foreach object $held {
     $object setDoNotTouch 0
@@ -541,7 +566,12 @@ proc place_diodes_by_report {block report diode_cell round} {
     if {$inst eq "NULL" || $net eq "NULL"} { error "antenna report names $pin_name on $net_name, which the database does not hold" }
     set diode [odb::dbInst_create $block $master eco_antenna_${round}_$placed]
     [$diode findITerm DIODE] connect $net
-    $diode setLocation {*}[$inst getLocation]
+    # The diode starts on its gate's pin, and legalization sets it on the nearest free site. Started at
+    # the instance's origin, the diode of an SRAM pin stood at the macro's corner, far from din0[1] on
+    # the macro's edge, and the net stayed over the limit through all four rounds (run lane-eco-7).
+    set pin_box [[$inst findITerm [string range $pin_name [expr {[string last / $pin_name] + 1}] end]] getBBox]
+    lassign [box_centre $pin_box] pin_x pin_y
+    $diode setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight] / 2}]
     $diode setPlacementStatus PLACED
     incr placed
   }
