@@ -479,6 +479,39 @@ proc repair_change {block snapshot hold} {
   puts "ECO repair: $resized frozen cells with another master"
 }
 
+# The buffer that resize_for_electrical sets beside a frozen driver takes every load of the net. The
+# frozen loads go back to the driver's net and its wires, so that the buffer drives the new cells
+# alone. Moved with the rest, the scan input of the frozen length register result_length[7], beside
+# the driver, shared the buffer's wire to the clamp 550 um away and stayed over the antenna limit
+# through every round (runs lane-eco-7 and lane-eco-8).
+proc return_frozen_loads {block held} {
+  set returned 0
+  foreach buffer [$block getInsts] {
+    if {![string match route_eco_buffer_* [$buffer getName]] || [dict exists $held [$buffer getName]]} continue
+    set source [[$buffer findITerm A] getNet]
+    set load_net [[$buffer findITerm X] getNet]
+    if {$source eq "NULL" || $load_net eq "NULL"} continue
+    set frozen_source 0
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal] && [dict exists $held [[$iterm getInst] getName]]} { set frozen_source 1 }
+    }
+    if {!$frozen_source} continue
+    set frozen_loads {}
+    set new_loads 0
+    foreach iterm [$load_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[dict exists $held [[$iterm getInst] getName]]} { lappend frozen_loads $iterm } else { incr new_loads }
+    }
+    if {!$new_loads} continue
+    foreach iterm $frozen_loads {
+      $iterm disconnect
+      $iterm connect $source
+      incr returned
+    }
+  }
+  puts "ECO buffers beside frozen drivers: $returned frozen loads back on their driver's net"
+}
+
 # Before routing, the new nets have no wires, and extraction gave them none: the repair before the first
 # route found no slew or capacitance miss (run lane-eco-2), and after routing the change's nets stood at up
 # to 7.2 ns against 1.5 ns. The change is repaired on wires estimated from placement instead.
@@ -498,6 +531,7 @@ set left_over [dict filter [violating_net_ratios $reports/eco_after_repair_elect
   dict exists $changed_names $name
 }]
 resize_for_electrical $block $left_over sky130_fd_sc_hd__buf [lindex $frozen 0]
+return_frozen_loads $block [lindex $frozen 0]
 puts "ECO before route: [dict size $left_over] changed nets over their limits after repair"
 
 place_changed_cells $block $frozen
@@ -610,6 +644,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   }
   # Frozen drivers keep their cells, and get a buffer beside them.
   resize_for_electrical $block $electrical_nets sky130_fd_sc_hd__buf [lindex $frozen 0]
+  return_frozen_loads $block [lindex $frozen 0]
   place_changed_cells $block $snapshot
   global_connect
   reroute $block $snapshot eco_round_$round
