@@ -387,8 +387,17 @@ proc extract_apart {name} {
 }
 
 # Repair of the change
-# Setup is repaired to this margin on placement estimates, which the new nets' routes then take up.
-set eco_setup_margin 0.2
+# Setup is repaired to a margin on placement estimates before the first route, which the new nets'
+# routes then take up, and on extracted parasitics in the rounds after it. With 0.2 ns before the
+# route, the worst path through the clamp came out at -0.058 ns on extraction (run lane-eco-8), from
+# +0.183 ns on estimates. A round repairs setup where the worst functional slack at ss lies below
+# eco_round_setup_floor.
+set eco_setup_margin 0.4
+set eco_round_setup_margin 0.1
+set eco_round_setup_floor 0.03
+# The rounds after the first route, for antennas, electrical misses and setup. With four rounds, two
+# antenna nets were left (run lane-eco-7).
+set eco_rounds 6
 # Repair works on the new cells and the nets whose pins changed alone: the other cells and nets are marked
 # dont_touch for its run. Left free, it resized 87 frozen cells for the frozen lane's own slew misses, the
 # change then rerouted 445 nets, and the detailed router's first pass ended at 11,605 violations. A frozen
@@ -396,8 +405,9 @@ set eco_setup_margin 0.2
 # of a held load (RSZ-3006 on eco_net_64 into _12288_/B, in the first antenna round of run lane-eco-2).
 # Such a cell keeps its place, since placement locks every frozen cell, and its master, since its own
 # output net stays held.
-proc repair_change {block snapshot hold} {
-  global route_repair_margin hold_margin eco_setup_margin
+# Steps: design (slew and capacitance), setup and hold, each as asked for.
+proc repair_change {block snapshot steps {setup_margin 0}} {
+  global route_repair_margin hold_margin
   set changed [dict create]
   foreach net [changed_nets $block $snapshot] {
     dict set changed [$net getName] 1
@@ -441,27 +451,32 @@ proc repair_change {block snapshot hold} {
   }
   # Where repair still stops with an error, the held cells and nets are let go again, and the rounds
   # below take what is left over its limits on extracted parasitics.
-  if {[catch {
+  if {"design" in $steps && [catch {
     repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
   } message]} {
     puts "ECO repair stopped: $message"
   }
-  if {$hold} {
-    # Setup on the change, before the first route only: the frozen cells that only load changed nets
-    # are held as well, so that sizing and buffering touch new cells alone and no frozen cell takes
-    # another master. Without it the ceiling register's paths through the clamp into the selection
-    # missed by 1.155 ns at ss in sign-off (run lane-eco-7): the clamp's gates stood at the smallest
-    # drive the mapping gave, and the register's output carried its scan link, up to 267 um long.
+  if {"setup" in $steps} {
+    # Setup on the change: the frozen cells that only load changed nets are held as well, so that
+    # sizing and buffering touch new cells alone and no frozen cell takes another master. Without it
+    # the ceiling register's paths through the clamp into the selection missed by 1.155 ns at ss in
+    # sign-off (run lane-eco-7): the clamp's gates stood at the smallest drive the mapping gave, and
+    # the register's output carried its scan link, up to 267 um long. Paths are repaired as the
+    # function runs, with the scan enable at 0, as the summaries report them.
     foreach inst $load_only_cells { $inst setDoNotTouch 1 }
-    report_worst_slack -max -digits 3
+    set_case_analysis 0 [get_ports scan_en]
+    puts [format "ECO setup repair: worst slack at ss %.3f ns before" [sta::worst_slack -max -corner slow]]
     if {[catch {
-      repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+      repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
         -max_buffer_percent 20
     } message]} {
       puts "ECO setup repair stopped: $message"
     }
-    report_worst_slack -max -digits 3
+    puts [format "ECO setup repair: worst slack at ss %.3f ns after" [sta::worst_slack -max -corner slow]]
+    unset_case_analysis [get_ports scan_en]
     foreach inst $load_only_cells { $inst setDoNotTouch 0 }
+  }
+  if {"hold" in $steps} {
     if {[catch {
       repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
     } message]} {
@@ -518,7 +533,7 @@ proc return_frozen_loads {block held} {
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_before_repair_electrical.rpt
 puts "ECO before repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
-repair_change $block $frozen 1
+repair_change $block $frozen {design setup hold} $eco_setup_margin
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_after_repair_electrical.rpt
 puts "ECO after repair: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
 # What repair leaves on the changed nets, those behind a frozen driver among them (the ten length
@@ -620,13 +635,18 @@ proc place_diodes_by_report {block report diode_cell round} {
 # nets whose wires begin at an extension point, ended at none in two trials on that run's database. The
 # rerouted nets bring new misses of their own (127 pins over their limits, on 22 nets, became 103, with
 # 9 antenna nets, in one such trial), so each round takes both kinds again.
-for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+for {set round 1} {$round <= $eco_rounds} {incr round} {
   set antenna_nets [check_antennas -report_file $reports/eco_round_${round}_antenna.rpt]
   extract_apart eco_extract
   report_check_types -max_slew -max_capacitance -violators > $reports/eco_round_${round}_electrical.rpt
   set electrical_nets [violating_net_ratios $reports/eco_round_${round}_electrical.rpt]
-  puts "ECO round $round: $antenna_nets antenna nets, [dict size $electrical_nets] nets over the slew or capacitance limit"
-  if {!$antenna_nets && ![dict size $electrical_nets]} break
+  set_case_analysis 0 [get_ports scan_en]
+  set setup_slack [sta::worst_slack -max -corner slow]
+  unset_case_analysis [get_ports scan_en]
+  set setup_miss [expr {$setup_slack < $eco_round_setup_floor}]
+  puts [format "ECO round %d: %d antenna nets, %d nets over the slew or capacitance limit, worst functional setup slack at ss %.3f ns" \
+    $round $antenna_nets [dict size $electrical_nets] $setup_slack]
+  if {!$antenna_nets && ![dict size $electrical_nets] && !$setup_miss} break
 
   set snapshot [placement_snapshot $block]
   foreach inst [$block getInsts] {
@@ -640,7 +660,10 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     place_changed_cells $block $snapshot
     global_connect
     extract_apart eco_extract
-    repair_change $block $frozen 0
+    repair_change $block $frozen {design}
+  }
+  if {$setup_miss} {
+    repair_change $block $frozen {setup} $eco_round_setup_margin
   }
   # Frozen drivers keep their cells, and get a buffer beside them.
   resize_for_electrical $block $electrical_nets sky130_fd_sc_hd__buf [lindex $frozen 0]
