@@ -591,7 +591,8 @@ reroute $block $frozen eco_route
 save_stage $lane_dir/5_1_eco_route.odb
 
 # Antenna rounds
-# Each round puts a diode beside every gate over the antenna limit, repairs the changed nets on extracted
+# Each round puts a diode beside every gate over the antenna limit, or a buffer where its diode of an
+# earlier round did not suffice, repairs the changed nets on extracted
 # parasitics, with the other cells locked, and routes the changed nets again. The diodes are placed here
 # rather than by repair_antennas, which crashed in this session whether the fill stood or not (signal 11
 # in RepairAntennas::setDiodeLoc, on the detailed routes of run lane-route-10).
@@ -607,25 +608,46 @@ proc place_diodes_by_report {block report diode_cell round} {
   }
   close $fh
   set master [[ord::get_db] findMaster $diode_cell]
+  set buffer_master [[ord::get_db] findMaster $::eco_antenna_buffer_cell]
   set placed 0
   foreach gate $gates {
     lassign $gate net_name pin_name
     set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
     set net [$block findNet $net_name]
     if {$inst eq "NULL" || $net eq "NULL"} { error "antenna report names $pin_name on $net_name, which the database does not hold" }
-    set diode [odb::dbInst_create $block $master eco_antenna_${round}_$placed]
-    [$diode findITerm DIODE] connect $net
-    # The diode starts on its gate's pin, and legalization sets it on the nearest free site. Started at
-    # the instance's origin, the diode of an SRAM pin stood at the macro's corner, far from din0[1] on
-    # the macro's edge, and the net stayed over the limit through all four rounds (run lane-eco-7).
-    set pin_box [[$inst findITerm [string range $pin_name [expr {[string last / $pin_name] + 1}] end]] getBBox]
-    lassign [box_centre $pin_box] pin_x pin_y
-    $diode setLocation [expr {$pin_x - [$master getWidth] / 2}] [expr {$pin_y - [$master getHeight] / 2}]
-    $diode setPlacementStatus PLACED
+    set iterm [$inst findITerm [string range $pin_name [expr {[string last / $pin_name] + 1}] end]]
+    # The new cell starts on its gate's pin, and legalization sets it on the nearest free site. Started
+    # at the instance's origin, the diode of an SRAM pin stood at the macro's corner, far from din0[1]
+    # on the macro's edge, and the net stayed over the limit through all four rounds (run lane-eco-7).
+    lassign [box_centre [$iterm getBBox]] pin_x pin_y
+    if {[dict exists $::eco_diode_pins $pin_name]} {
+      # A gate that is still over the limit with a diode gets a buffer beside it, whose input takes the
+      # long wire in its place. Each diode raised the allowed met3 ratio of eco_56/A0 (a mux2_1 input
+      # of 0.126 um2) by about 174, from 3,126 to 3,474 in three rounds, against 7,272 on the wire from
+      # the buffer beside the length register to the clamp (run lane-eco-9); a buf_8 input is 0.7425 um2.
+      set cell [odb::dbInst_create $block $buffer_master eco_antenna_buffer_${round}_$placed]
+      set short_net [odb::dbNet_create $block eco_antenna_net_${round}_$placed]
+      $iterm disconnect
+      $iterm connect $short_net
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $short_net
+      set kind buffer
+    } else {
+      set cell [odb::dbInst_create $block $master eco_antenna_${round}_$placed]
+      [$cell findITerm DIODE] connect $net
+      dict set ::eco_diode_pins $pin_name 1
+      set kind diode
+    }
+    set cell_master [$cell getMaster]
+    $cell setLocation [expr {$pin_x - [$cell_master getWidth] / 2}] [expr {$pin_y - [$cell_master getHeight] / 2}]
+    $cell setPlacementStatus PLACED
+    puts "ECO round $round: $kind at $pin_name on $net_name"
     incr placed
   }
   return $placed
 }
+set eco_diode_pins [dict create]
+set eco_antenna_buffer_cell sky130_fd_sc_hd__buf_8
 
 # The rounds take the slew and capacitance misses on extracted parasitics as well. Repair of the change
 # holds the frozen cells, so the nets that the change loads more (frozen drivers into new gates, or with
@@ -654,7 +676,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   global_route -start_incremental
   if {$antenna_nets} {
-    puts "ECO round $round: [place_diodes_by_report $block $reports/eco_round_${round}_antenna.rpt $diode_cell $round] diodes"
+    puts "ECO round $round: [place_diodes_by_report $block $reports/eco_round_${round}_antenna.rpt $diode_cell $round] diodes or buffers"
     # Legal places before extraction: a diode left on its gate's pins made the extractor's wire ordering
     # fail (ODB-0390, a wire point shorting to another terminal).
     place_changed_cells $block $snapshot
