@@ -191,9 +191,10 @@ object by query:
    points (the ten length registers), writes the edits and checks the patched layout against the
    changed netlist at every register, clock gate, macro pin and output port on 4,096 random
    vectors.
-2. Remove the fill, open an incremental global route and apply the edits: 74 cells added (the ten
+2. Remove the fill, open an incremental global route and apply the edits: 80 cells added (the ten
    ``buf_16`` on ``bcast_data[27:18]``, the ten ``sedfxtp_1`` of the ceiling register and the
-   clamp), 11 removed, 44 load pins moved.
+   clamp; 74 with the first patch, which decoded the ceiling behind its register), 11 removed, 44
+   load pins moved.
 3. Place the boundary buffers beside their pins and the other new cells at the centre of what they
    connect to, where on a net that a frozen cell drives only the new cells count, so that the clamp
    settles beside the selection that it drives; then legalize with every frozen cell locked and two
@@ -203,23 +204,27 @@ object by query:
    nearest).
 5. Repair the change on parasitics estimated from placement: the new cells and the nets whose pins
    changed are free, the frozen cells and nets are held, and so is every changed net that a frozen
-   cell drives. Hold repair follows. What stays over a limit on a changed net gets a buffer beside
-   its driver (a frozen driver keeps its cell) or a stronger new driver.
+   cell drives. Setup repair follows to 0.4 ns, with the frozen cells that only load changed nets
+   held as well, then hold repair. What stays over a limit on a changed net gets a buffer beside
+   its driver (a frozen driver keeps its cell, and its frozen loads stay on its own net) or a
+   stronger new driver.
 6. Route: the changed nets, and the nets whose wires begin at an extension point (which the router
    cannot read back), lose their wires; the incremental global route takes the layers' whole
    capacity; fill; detailed route.
-7. Rounds on extracted parasitics: a diode beside each gate over the antenna limit, repair of the
-   change with the frozen cells held, a buffer beside or a stronger cell for each driver still
-   over its slew or capacitance limit (frozen drivers keep their cells and get the buffer), and the
-   changed nets routed again, until nothing is over a limit.
+7. Rounds on extracted parasitics, six at most: a diode on the pin of each gate over the antenna
+   limit, or a buf_8 beside it where its diode of an earlier round did not suffice, repair of the
+   change with the frozen cells held, setup repair to 0.1 ns where the worst functional slack at
+   ss is below 0.03 ns, a buffer beside or a stronger cell for each driver still over its slew or
+   capacitance limit (frozen drivers keep their cells and get the buffer), and the changed nets
+   routed again, until nothing is over a limit.
 8. Count the frozen instances in place, write the chain list and save ``5_route.odb``.
 
 ``make lane-eco`` then runs the frozen lane's final stage on it (without its route ECO), streams
 the GDS and writes the abstract and the timing views, one corner a session. ``make top-eco``
 copies the frozen top's final database and streams its GDS again with the changed lane's.
 
-No run of steps 6 and 7 has yet come to an end; runs/lane-eco-3.rst gives runs lane-eco-3 to
-lane-eco-5 and what each showed.
+Runs lane-eco-7 to lane-eco-10 came to an end; runs/lane-eco-3.rst gives runs lane-eco-3 to
+lane-eco-7 and runs/lane-eco-8.rst the later ones, with what each showed.
 
 The ECO must keep:
 
