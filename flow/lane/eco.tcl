@@ -194,7 +194,7 @@ foreach {label pattern} {clamp eco_* "ceiling register" ceiling*} {
 # Clock pins of the new registers
 # Each hangs on the leaf net, below its own clock root or gate, whose registers lie nearest. A branch net
 # that drives registers beside its buffers is taken only where the branch has no leaf.
-proc nearest_clock_leaf {root_net inst} {
+proc nearest_clock_leaf {root_net inst taken} {
   lassign [box_centre [$inst getBBox]] x y
   set best_net ""
   set best_distance inf
@@ -216,6 +216,7 @@ proc nearest_clock_leaf {root_net inst} {
       }
     }
     if {$nearest == inf} continue
+    if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $::eco_leaf_added_max} continue
     set distance [expr {$buffers ? $nearest + 1e12 : $nearest}]
     if {$distance < $best_distance} {
       set best_distance $distance
@@ -226,6 +227,10 @@ proc nearest_clock_leaf {root_net inst} {
   return $best_net
 }
 
+# Each leaf takes at most eco_leaf_added_max new registers. All ten ceiling flops on the one nearest
+# leaf, which had four, gave its clock pins 209 ps of slew at tt against 150 ps (run lane-eco-10).
+set eco_leaf_added_max 3
+set leaf_added [dict create]
 foreach entry $eco_registers {
   lassign $entry name master pins source
   lassign $source source_inst source_pin clock_pin
@@ -235,7 +240,8 @@ foreach entry $eco_registers {
     set root [[[$block findInst $source_inst] findITerm $source_pin] getNet]
   }
   set inst [$block findInst $name]
-  set leaf [nearest_clock_leaf $root $inst]
+  set leaf [nearest_clock_leaf $root $inst $leaf_added]
+  dict incr leaf_added [$leaf getName]
   [$inst findITerm $clock_pin] connect $leaf
   puts "ECO clock: $name on [$leaf getName]"
 }
