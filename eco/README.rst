@@ -199,9 +199,9 @@ object by query:
    connect to, where on a net that a frozen cell drives only the new cells count, so that the clamp
    settles beside the selection that it drives; then legalize with every frozen cell locked and two
    free sites on each side of each new cell.
-4. Hang each ceiling flop on the leaf of the broadcast clock nearest to it, and join each to the
-   scan chain link that adds the least wire (among links that add none, the one whose end lies
-   nearest).
+4. Hang each ceiling flop on the leaf of the broadcast clock nearest to it, at most three to a
+   leaf, and join each to the scan chain link that adds the least wire (among links that add
+   none, the one whose end lies nearest).
 5. Repair the change on parasitics estimated from placement: the new cells and the nets whose pins
    changed are free, the frozen cells and nets are held, and so is every changed net that a frozen
    cell drives. Setup repair follows to 0.4 ns, with the frozen cells that only load changed nets
