@@ -1,5 +1,5 @@
-Lane change: setup through the clamp and the last antenna nets (runs lane-eco-8 to lane-eco-10)
-================================================================================================
+Lane change: setup through the clamp, the last antenna nets and the clock leaf (runs lane-eco-8 to lane-eco-12)
+===============================================================================================================
 
 Run lane-eco-7 gave the lane change's first complete database, and its sign-off failed on setup
 (-1.155 ns at ss, five paths from the ceiling register through the clamp to
@@ -95,4 +95,32 @@ check finds them routed.
 Run lane-eco-10
 ---------------
 
-RESULTS_PENDING
+Commit ea3889e, in the v1.0 build at 8 threads (runs/signoff-7.rst). The stage's rounds found 13
+antenna nets after the first route, then 1, 1 and 0 (``net1775`` at the SRAM was clear after its
+second diode); no gate needed a buffer. Setup +0.077 ns and hold +0.055 ns at the stage's end,
+80 cells added by the patch, 99.71% of the frozen instances in place.
+
+Its sign-off, by that build's ``make signoff`` with --record: ``SIGNOFF FAIL mpdtc_lane_eco``,
+26 checks pass, among them routing, drc, lvs, electrical, equivalence, frozen and IR drop.
+
+- slack and antenna fail only on their pending rows, which had nothing left under them (setup
+  +0.078 ns at ss, hold +0.055 ns at ff, no antenna net). The rows are removed.
+- clocks fails: ``slew/func/tt_025C_1v80: 208.79 ps (at most 150), ceiling_limit[2]/CLK; 14 of
+  2605 pins over``, and the same in shift. Cause: the stage hung all ten ceiling flops on the leaf
+  nearest to them, ``clknet_leaf_44_broadcast_clk``, which drove four registers; its fourteen clock
+  pins are the fourteen over the limit. In lane-eco-7 the ten had gone to a leaf of thirteen
+  sinks in all and passed. Fix (3761530): each leaf takes at most three new registers.
+- mutants: open, as listed.
+
+Runs lane-eco-11 and lane-eco-12
+--------------------------------
+
+Commit 3761530, both at 8 threads on lane-route-11: lane-eco-11 as a trial in its own folder on
+CPUs 0 to 7, lane-eco-12 in the v1.0 build on CPUs 8 to 14. The ceiling flops went three, three,
+three and one to leaves 44, 45, 43 and 40. Rounds: 15 antenna nets after the first route, then
+2, 0, 1 and 0, with one net over its slew or capacitance limit in rounds 3 and 4. In round 4 the
+scan input of the frozen register ``u_datapath.g_mult[2].u_mult.sum_2[29]``, still over the limit
+with its diode of an earlier round, got the buffer beside it. Setup was -0.330 ns after the first
+route, +0.067 ns on the round's estimate after its repair, and +0.035 ns on extraction from round 2
+to the end, above the rounds' floor of 0.03 ns, so no later round repaired setup. Hold +0.088 ns,
+99.71% of the frozen instances in place.
