@@ -637,6 +637,83 @@ A dash means the stage did not produce the figure.
      - 0 (sign-off's routing, drc and lvs pass); 2 antenna nets
      - 95 added (sign-off); 99.69% of frozen instances in place
      - 208,327 (sign-off)
+   * - lane-route-12
+     - lane
+     - a2cbcf5 (v1.0 build, empty folder)
+     - GDS, views, sign-off (same database as lane-route-11)
+     - +0.084 (sign-off)
+     - 0.0
+     - +0.076 (sign-off)
+     - 0
+     - 0 (sign-off's routing, drc and lvs pass)
+     - 15,146 logic (sign-off)
+     - 207,027 (sign-off)
+   * - top-route-10
+     - top
+     - 519c18d (v1.0 build)
+     - GDS, sign-off (same database as top-route-9)
+     - +0.055 (sign-off)
+     - 0.0
+     - +0.078 (sign-off)
+     - 0
+     - 0 (sign-off's routing, drc and lvs pass)
+     - 17,852 logic (sign-off)
+     - 170,442 (sign-off)
+   * - lane-eco-8
+     - lane change
+     - 273a312 on lane-route-11 (trial, 7 threads)
+     - ECO stage
+     - -0.058 (stage)
+     - -0.058
+     - +0.084 (stage)
+     - \-
+     - 0; 1 antenna net
+     - 80 added by the patch
+     - \-
+   * - lane-eco-9
+     - lane change
+     - 176f7bd on lane-route-12
+     - ECO stage
+     - +0.077 (stage)
+     - 0.0
+     - +0.056 (stage)
+     - \-
+     - 0; 1 antenna net
+     - 80 added by the patch
+     - \-
+   * - lane-eco-10
+     - lane change
+     - ea3889e on lane-route-12
+     - ECO database, sign-off
+     - +0.078 (sign-off)
+     - 0.0
+     - +0.055 (sign-off)
+     - \-
+     - 0 (routing, drc, lvs, antenna pass); clock slew 209 ps at tt
+     - 80 added by the patch
+     - 208,280 (sign-off)
+   * - lane-eco-11
+     - lane change
+     - 3761530 on lane-route-12 (trial, 8 threads)
+     - ECO stage
+     - +0.035 (stage)
+     - 0.0
+     - +0.088 (stage)
+     - \-
+     - 0; no antenna net
+     - 80 added by the patch
+     - \-
+   * - lane-eco-12
+     - lane change
+     - 3761530 on lane-route-12 (v1.0 build)
+     - ECO database, GDS, views, sign-off of both ECO levels
+     - +0.034 (sign-off)
+     - 0.0
+     - +0.077 (sign-off)
+     - \-
+     - 0 (routing, drc, lvs, antenna, clocks pass)
+     - 101 added (sign-off); 99.71% of frozen instances in place
+     - 208,310 (sign-off)
 
 Records
 -------
@@ -688,3 +765,8 @@ Records
 - ``lane-eco-3.rst``: the lane change repaired on estimated wires before its first route, its scan
   links, its incremental global route and guides, and its start places beside the selection (runs
   lane-eco-3 to lane-eco-7).
+- ``lane-eco-8.rst``: the lane change's setup through the clamp (the register takes the decoded
+  limit, setup repair in the stage), its last antenna nets and the clock leaf of its new
+  registers (runs lane-eco-8 to lane-eco-12).
+- ``signoff-7.rst``: the v1.0 build from an empty folder (runs lane-route-12, top-route-10 and
+  lane-eco-12), its sign-off of all four configurations, the release runs and the project's checks.

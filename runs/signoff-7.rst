@@ -19,7 +19,8 @@ pinned at 8 threads on CPUs 0 to 7 and the top at 7 threads on CPUs 8 to 14. In 
   stopped after its stage for the buffer of ea3889e) and at ea3889e (run lane-eco-10), whose sign-off
   by ``make signoff`` failed on the clock slew of one leaf.
 - The clone was brought forward to 73aee46 (the leaf limit and the pending rows), ``make lane-eco``
-  built run lane-eco-12 and ``make eco-signoff`` and ``make eco-kept`` ran on it.
+  built run lane-eco-12, and ``make top-eco``, ``make lane-eco-signoff`` and ``make
+  top-eco-signoff`` (both with --record) and ``make eco-kept`` ran on it.
 - ``signoff run --release`` ran on each configuration.
 
 Every commit the clone went through changed the lane change's files, records and the pending list
@@ -62,9 +63,61 @@ The project's own checks
 The lane change (run lane-eco-12)
 ---------------------------------
 
-ECO_RESULTS_PENDING
+Run lane-eco-10 (ea3889e), signed off by ``make signoff``: ``SIGNOFF FAIL mpdtc_lane_eco``, 26
+checks pass; slack and antenna failed only on their pending rows, which had nothing left under
+them (setup +0.078 ns, no antenna net), and clocks failed on one leaf's slew (209 ps at tt against
+150 ps). runs/lane-eco-8.rst gives the cause and the fix.
+
+Run lane-eco-12 (3761530; the same database, by SHA-1, as the trial lane-eco-11 in its own folder
+at the same thread count), signed off by ``make lane-eco-signoff SIGNOFF_FLAGS=--record`` at
+73aee46: ``SIGNOFF OPEN mpdtc_lane_eco``, 29 checks pass, among them routing, drc, lvs, antenna,
+electrical, clocks, equivalence, frozen, IR drop and goals. Only the mutants are open (12 of 20
+control, listed).
+
+=============================  =================  =================  =================
+figure                         lane-eco-7         lane-eco-10        lane-eco-12
+=============================  =================  =================  =================
+verdict                        FAIL               FAIL               OPEN (mutants)
+setup slack at ss              -1.155 ns          +0.078 ns          +0.034 ns
+hold slack at ff               +0.077 ns          +0.055 ns          +0.077 ns
+antenna nets                   2                  0                  0
+clock slew at tt               within 150 ps      209 ps             within 150 ps
+cells added                    95                 not kept           101
+cell area                      208,327 um2        208,280 um2        208,310 um2
+power                          33.60 mW           33.61 mW           33.61 mW
+IR drop                        0.131%             not kept           0.131%
+frozen instances in place      99.69%             99.71%             99.71%
+=============================  =================  =================  =================
+
+The sign-off folder of lane-eco-10 was written over by that of lane-eco-12; its figures above come
+from the line that its run printed, which does not give the added cells or the IR drop.
+
+``make eco-kept`` on lane-eco-12: 56,685 of 56,852 frozen instances in place (99.71%), 25,527 of
+25,538 without fill and taps (99.96%).
 
 Release runs
 ------------
 
-RELEASE_PENDING
+``signoff run --release`` on each configuration, on the databases above, each in its own output
+folder:
+
+===================  ===========================================================================
+configuration        verdict
+===================  ===========================================================================
+``mpdtc_lane``       ``SIGNOFF FAIL mpdtc_lane (not signed off): 29 passed; failed: mutants``
+``mpdtc``            ``SIGNOFF FAIL mpdtc (not signed off): 30 passed; failed: levels``
+``mpdtc_lane_eco``   ``SIGNOFF FAIL mpdtc_lane_eco (not signed off): 30 passed; failed: mutants``
+``mpdtc_eco``        ``SIGNOFF FAIL mpdtc_eco (not signed off): 30 passed; failed: levels``
+===================  ===========================================================================
+
+The release bars allow nothing open, so the listed mutants of both lanes, and the levels check
+that follows from them at both tops, fail there. Each run's record check compared its figures with
+runs/signoff.csv and passed.
+
+The top with the changed lanes
+------------------------------
+
+``make top-eco-signoff SIGNOFF_FLAGS=--record`` at 73aee46: ``SIGNOFF OPEN mpdtc_eco``, 29 checks
+pass, among them routing, drc, lvs (the changed lane inside taken as clean from its own run on the
+same GDS), antenna, slack (+0.055 ns setup, +0.078 ns hold) and IR drop (1.625%); 159.2 mW, 79,036
+cells at all levels. Only levels is open, on the changed lane's mutants (listed).

@@ -15,44 +15,54 @@ leaves on the south edge, and clock, reset and scan enter at the west end.
 
 ## Status
 
-Neither level is signed off. The lane's sign-off is runs/signoff-6.rst (run lane-route-11, built
-by `make signoff` from an empty build folder, with the stops and restarts that the record lists).
-The top's is runs/top-routing-5.rst (run top-route-9, the top drawn again from global routing on
-the same lane views, make top-gds in the same build folder), recorded in runs/signoff.csv.
+Release v1.0 is the build of runs/signoff-7.rst: `make signoff` from an empty build folder, the
+frozen lane at a2cbcf5 and the rest at 519c18d, with the lane change's stage run again at ea3889e
+and 3761530 beside it, as the record lists. Its figures are recorded in runs/signoff.csv.
 
-- Frozen lane (`mpdtc_lane`): `SIGNOFF OPEN`, 28 checks pass, among them routing, drc, lvs,
-  antenna, electrical, slack (+0.084 ns setup at ss, +0.076 ns hold at ff), clocks, IR drop,
-  equivalence, coverage and gate-level simulation. Open: mutants, 13 of 20 control mutants against
-  14, with the seven survivors argued in the pending list (three attempts). `signoff run
-  --release` (signoff-6): `SIGNOFF FAIL`, on the mutants alone.
-- Frozen top (`mpdtc`): `SIGNOFF OPEN`, 29 checks pass, among them routing, drc and lvs (the met5
-  shorts of top-route-8 are gone: the tracks beside the top's supply straps are now obstructed for
-  both routers), antenna, electrical, slack (+0.055 ns setup, +0.078 ns hold), clocks, IR drop and
-  mutants. Open: levels, which takes a lane run that says PASS. `signoff run --release` was not run
-  on top-route-9.
-- Project checks on these runs (`make -k checks` at b1ad673): scan-sim, reset-sim, result-bound,
-  floorplan-figures and flat timing (every mode and corner, +0.055 ns setup at ss, +0.080 ns hold
-  at ff) all pass.
-- Lane change (ECO, the length ceiling): specified, reviewed, patched (`eco/`) and tested on RTL
-  at both levels. Its physical stage (`flow/lane/eco.tcl`, `make lane-eco`) came to its end for
-  the first time in run lane-eco-7 (838269e, runs/lane-eco-3.rst), once the change was placed
-  beside the selection that it drives instead of beside the lane's most crowded region: 74 cells
-  added and 11 removed by the patch, 95 added in all, every detailed route at 0 markers, no slew
-  or capacitance miss, 99.69% of the frozen instances in place (`make eco-kept`, 99.96% without
-  fill). Its sign-off (`mpdtc_lane_eco`): `SIGNOFF FAIL`, 26 checks pass, among them routing, drc,
-  lvs, electrical, equivalence, IR drop and hold (+0.077 ns). Fails: slack, setup -1.155 ns at ss
-  through the clamp from the ceiling register (the stage does not repair setup), and antenna, two
-  nets; both listed. frozen failed on one except entry, since removed from the configuration, and
-  passes on the same database (`--only frozen`). Open: mutants (listed). The top with four changed
-  lanes (`mpdtc_eco`, the frozen top's database with the changed lane's views and GDS):
-  `SIGNOFF FAIL`, 29 checks pass, among them routing, drc, lvs, antenna, slack (+0.055 ns setup,
-  +0.078 ns hold) and IR drop; levels fails on the changed lane's FAIL (listed). Its frozen table
-  was removed: the command refuses a start that is the final layout itself, and this database is
-  the frozen top's own copy. Both ECO sign-offs are recorded in runs/signoff.csv. The changed
-  lane's views are built (`make views-lane-eco`).
-- No release: v1.0 is not tagged.
+**Nothing is signed off.** No configuration reaches SIGNOFF PASS, and every open item is listed
+with its figure and cause in [signoff/pending](signoff/pending).
 
-Every miss is listed with its figure and cause in [signoff/pending](signoff/pending).
+The frozen design:
+
+- Lane (`mpdtc_lane`, run lane-route-12, the same database as lane-route-11): `SIGNOFF OPEN`, 28
+  checks pass, among them routing, drc, lvs, antenna, electrical, slack (+0.084 ns setup at ss,
+  +0.076 ns hold at ff), clocks, IR drop, equivalence, coverage and gate-level simulation. Open:
+  mutants, 13 of 20 control mutants against 14, the seven survivors argued in the pending list
+  after three attempts. `--release`: `SIGNOFF FAIL`, 29 pass, on the mutants alone.
+- Top (`mpdtc`, run top-route-10, the same database as top-route-9): `SIGNOFF OPEN`, 29 checks
+  pass, among them routing, drc, lvs, antenna, electrical, slack (+0.055 ns setup, +0.078 ns
+  hold), clocks and IR drop. Open: levels, which takes a lane run that says PASS. `--release`:
+  `SIGNOFF FAIL`, 30 pass, on levels alone.
+
+The lane change (ECO, the length ceiling):
+
+- Changed lane (`mpdtc_lane_eco`, run lane-eco-12 at 3761530 on lane-route-12,
+  runs/lane-eco-8.rst): `SIGNOFF OPEN`, 29 checks pass, among them routing, drc, lvs, antenna,
+  electrical, slack (+0.034 ns setup at ss, +0.077 ns hold at ff), clocks, equivalence against the
+  changed RTL synthesized anew, frozen (ports, pins, outline and placement against the frozen
+  lane) and the goal of at most 160 added cells (101). Open: mutants, 12 of 20 control mutants on
+  the changed lane, every mutant in the new logic caught, listed. `make eco-kept`: 99.71% of the
+  frozen instances in place (99.96% without fill), against at least 95%. `--release`:
+  `SIGNOFF FAIL`, 30 pass, on the mutants alone.
+- Top with four changed lanes (`mpdtc_eco`, the frozen top's database with the changed lane's
+  views and GDS): `SIGNOFF OPEN`, 29 checks pass, among them routing, drc, lvs, antenna, slack
+  (+0.055 ns setup, +0.078 ns hold) and IR drop; 159.2 mW. Open: levels, which takes a lane run
+  that says PASS (listed). `--release`: `SIGNOFF FAIL`, 30 pass, on levels alone.
+
+The acceptance items:
+
+- Frozen databases: `build/mpdtc_lane/6_final.odb` and `build/mpdtc/6_final.odb`, with GDS, rebuilt
+  by `make signoff`; both levels route clean and pass drc and lvs.
+- ECO databases: `build/mpdtc_lane_eco/6_final.odb` (the change on the frozen routed lane) and
+  `build/mpdtc_eco/` (the frozen top with the changed lane's views and GDS), built by `make eco`.
+- Lane budgets: given by port group in doc/integration.rst, section Lane budgets, with the
+  constraints that carry them. The slack that the top leaves at the lane's pins is not given by
+  group: flat timing reports its worst paths only.
+- Flat timing on extracted parasitics across both levels (`make flat-timing`, in the v1.0 build):
+  met in every mode and corner, +0.055 ns setup at ss and +0.080 ns hold at ff in func.
+- Project checks (`make checks`, in the v1.0 build): scan-sim, reset-sim, result-bound,
+  floorplan-figures and flat timing all pass; `make eco-kept` passes at 99.71%.
+- Targets: the table below, each with its figure, run and commit.
 
 ## RTL freeze
 
@@ -73,50 +83,51 @@ top-route-5, make floorplan-check):
 
 ## Targets and results
 
-Figures come from runs lane-route-11 and top-route-9 and their sign-off. The lane was built by
-`make signoff` from an empty build folder at d1c5ef7 with its final stage of 651104b
-(runs/signoff-6.rst); the top of top-route-8 was built in the same run on the lane's views, and
-top-route-9 is that top drawn again from global routing at 238f827 (runs/top-routing-5.rst). The
-project's checks ran on these databases at b1ad673. Both levels' sign-off figures are recorded in
-runs/signoff.csv. Earlier figures name their runs.
+Figures come from the v1.0 build (runs/signoff-7.rst): `make signoff` from an empty build folder,
+the frozen lane's stages at a2cbcf5 (run lane-route-12, the same database as lane-route-11), the
+top's at 519c18d (run top-route-10, the same database as top-route-9), their sign-off and the
+project's checks at 519c18d, and the lane change at 3761530 (run lane-eco-12) with its sign-off
+at 73aee46. The stage figures before routing come from the stage reports of the same runs. All
+sign-off figures are recorded in runs/signoff.csv.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| clock, lane, placed, ss 1.60 V 100 C, 5% OCV, 375 ps | WNS no worse than -0.63 ns at this stage | +0.374 ns on the flow's constraints, scan_en free | lane-route-11 (placement) | d1c5ef7 |
-| clock, lane, after the clock tree | met at ss and ff | +0.112 ns setup, +0.097 ns hold | lane-route-11 (clock tree) | d1c5ef7 |
-| clock, lane, global route | met at ss and ff | +0.244 ns setup (scan_en at 0), +0.095 ns hold | lane-route-11 (global route) | d1c5ef7 |
-| clock, lane, routed, sign-off at ss and ff, 5% OCV | met | +0.084 ns setup, +0.076 ns hold | lane-route-11 (signoff) | 651104b |
-| clock, top, global route | met at ss and ff | +0.427 ns setup, +0.086 ns hold | top-route-9 (global route) | 238f827 |
-| clock, top, routed, sign-off at ss and ff, 5% OCV | met | +0.055 ns setup, +0.078 ns hold | top-route-9 (signoff) | 238f827 |
-| routing, lane, met1 to met4 | no overflow, no DRC | no overflow; no router marker; sign-off's routing, drc and lvs pass | lane-route-11 | 651104b |
-| routing, top, met1 to met5 | no overflow, no DRC | no overflow; no router marker; sign-off's routing, drc and lvs pass (top-route-8 had 4 met5 shorts over lane 1) | top-route-9 | 238f827 |
-| antennas | none | none at either level | lane-route-11, top-route-9 (signoff) | 651104b, 238f827 |
-| slew, capacitance and fanout | within the limits | no pin over at either level | lane-route-11, top-route-9 (signoff) | 651104b, 238f827 |
-| latency, first measurement word to command | at most 1,950 cycles | 1,130 cycles | bench run workload, top-route-9 (signoff) | 238f827 |
-| candidate interval | at most 12 cycles | 12 cycles | bench run workload, top-route-9 (signoff) | 238f827 |
-| last lane result to command port | at most 5 cycles | 4 cycles | make result-bound | b1ad673 |
-| lane utilization | 50% | 52.2% of the core after routing (49.6% at the floorplan, lane-route-5 with make floorplan-check) | lane-route-11 with make floorplan-figures | b1ad673 |
-| top utilization | 45% | 46.4% | top-route-9 with make floorplan-figures | b1ad673 |
-| channels between lanes | at most 40 um, plain | 40.00 um, no cells | top-route-9 with make floorplan-figures | b1ad673 |
-| outline, lane | at most 824,000 um2 (frozen die plus 1%) | 815,097 um2 (772.34 x 1,055.36 um) | lane-route-11 (signoff) | 651104b |
-| outline, top | 4:1 strip, at most 4,785,000 um2 | 4,737,043 um2 (4,353.90 x 1,088.00 um, 4.002:1) | top-route-9 (signoff) | 238f827 |
-| lane size | 16,000 cells planned | 15,743 cells after synthesis, 15,146 logic cells and 19,254 placed cells at sign-off | lane-route-11 | 651104b |
-| top size | 12,000 cells planned | 18,581 cells after synthesis, 17,852 logic cells and 21,142 placed cells at sign-off; 78,436 cells at all levels | top-route-9 | 238f827 |
-| scan | full scan, ten chains | lane: chains of 1,297 and 1,298; top: two of 1,245; all ten shift through the routed netlists (make scan-sim) | lane-route-11, top-route-9 | b1ad673 |
-| reset | no control output unknown after reset | 8 passed, 0 failed (make reset-sim) | RTL | b1ad673 |
-| clock skew and insertion | registers within 0.3 ns of the mean (own script) | lane 3.372 ns insertion, registers within 0.171 ns (ss) and 0.074 ns (ff); top 4.943 ns, within 0.139 ns (ss) and 0.059 ns (ff); lane clocks within 0.199 ns of the top's mean | make floorplan-figures on lane-route-11 and top-route-9 | b1ad673 |
-| layers | lane met1 to met4, top met1 to met5 | set in the flow; sign-off finds no lane net above met4 and no top net above met5 | lane-route-11, top-route-9 (signoff) | 651104b, 238f827 |
-| static IR drop, fed where the supply arrives | 1.0% lane, 2.0% top | lane 0.131% (2.36 mV) at the top's pair crossings; top 1.622% (29.2 mV) at both ends of its met5 straps, the lanes' currents included | lane-route-11, top-route-9 (signoff) | 651104b, 238f827 |
-| lane power, workload | | 33.5 mW (lane bench, samples back to back) | lane-route-11 (signoff) | 651104b |
-| top power, workload | | 158.8 mW with the four lanes (24.9 mW of the top's own in top-route-7, when the lanes did not count) | top-route-9 (signoff) | 238f827 |
-| coverage | 90% of lines and branches | lane 100% and 100% (own bench); top 99.8% and 99.4% | lane-route-11, top-route-9 (signoff) | 651104b, 238f827 |
-| mutants | 70% of control mutants | lane 13 of 20 (listed); top 90% | lane-route-11, top-route-9 (signoff) | 651104b, 238f827 |
-| flat timing, both levels, extracted | met | func: +0.055 ns setup at ss, +0.080 ns hold at ff; shift: met at both | make flat-timing on lane-route-11 and top-route-9 | b1ad673 |
-| lane change, frozen instances in place | at least 95% | 99.69% (56,674 of 56,852, fill counted; 99.96% without fill), make eco-kept | lane-eco-7 | 838269e |
-| lane change, cells added | at most 160 (twice the estimate) | 95 (sign-off's cells_added) | lane-eco-7 (signoff) | 838269e |
-| lane change, clock, routed, sign-off at ss and ff | met | -1.155 ns setup through the clamp (miss, listed), +0.077 ns hold | lane-eco-7 (signoff) | 838269e |
-| lane change, antennas and electrical | none | 2 antenna nets (listed); no slew or capacitance miss; routing, drc and lvs pass | lane-eco-7 (signoff) | 838269e |
-| top with the changed lanes | as the top | 29 checks pass; levels fails on the changed lane | lane-eco-7 (signoff of mpdtc_eco) | 838269e |
+| clock, lane, placed, ss 1.60 V 100 C, 5% OCV, 375 ps | WNS no worse than -0.63 ns at this stage | +0.374 ns on the flow's constraints, scan_en free | lane-route-12 (placement) | a2cbcf5 |
+| clock, lane, after the clock tree | met at ss and ff | +0.112 ns setup, +0.097 ns hold | lane-route-12 (clock tree) | a2cbcf5 |
+| clock, lane, global route | met at ss and ff | +0.244 ns setup (scan_en at 0), +0.095 ns hold | lane-route-12 (global route) | a2cbcf5 |
+| clock, lane, routed, sign-off at ss and ff, 5% OCV | met | +0.084 ns setup, +0.076 ns hold | lane-route-12 (signoff) | a2cbcf5 |
+| clock, top, global route | met at ss and ff | +0.427 ns setup, +0.086 ns hold | top-route-10 (global route) | 519c18d |
+| clock, top, routed, sign-off at ss and ff, 5% OCV | met | +0.055 ns setup, +0.078 ns hold | top-route-10 (signoff) | 519c18d |
+| routing, lane, met1 to met4 | no overflow, no DRC | no overflow; no router marker; sign-off's routing, drc and lvs pass | lane-route-12 | a2cbcf5 |
+| routing, top, met1 to met5 | no overflow, no DRC | no overflow; no router marker; sign-off's routing, drc and lvs pass (top-route-8 had 4 met5 shorts over lane 1) | top-route-10 | 519c18d |
+| antennas | none | none at either level | lane-route-12, top-route-10 (signoff) | a2cbcf5, 519c18d |
+| slew, capacitance and fanout | within the limits | no pin over at either level | lane-route-12, top-route-10 (signoff) | a2cbcf5, 519c18d |
+| latency, first measurement word to command | at most 1,950 cycles | 1,130 cycles | bench run workload, top-route-10 (signoff) | 519c18d |
+| candidate interval | at most 12 cycles | 12 cycles | bench run workload, top-route-10 (signoff) | 519c18d |
+| last lane result to command port | at most 5 cycles | 4 cycles | make result-bound | 519c18d |
+| lane utilization | 50% | 52.2% of the core after routing (49.6% at the floorplan, lane-route-5 with make floorplan-check) | lane-route-12 with make floorplan-figures | 519c18d |
+| top utilization | 45% | 46.4% | top-route-10 with make floorplan-figures | 519c18d |
+| channels between lanes | at most 40 um, plain | 40.00 um, no cells | top-route-10 with make floorplan-figures | 519c18d |
+| outline, lane | at most 824,000 um2 (frozen die plus 1%) | 815,097 um2 (772.34 x 1,055.36 um) | lane-route-12 (signoff) | a2cbcf5 |
+| outline, top | 4:1 strip, at most 4,785,000 um2 | 4,737,043 um2 (4,353.90 x 1,088.00 um, 4.002:1) | top-route-10 (signoff) | 519c18d |
+| lane size | 16,000 cells planned | 15,743 cells after synthesis, 15,146 logic cells and 19,254 placed cells at sign-off | lane-route-12 | a2cbcf5 |
+| top size | 12,000 cells planned | 18,581 cells after synthesis, 17,852 logic cells and 21,142 placed cells at sign-off; 78,436 cells at all levels | top-route-10 | 519c18d |
+| scan | full scan, ten chains | lane: chains of 1,297 and 1,298; top: two of 1,245; all ten shift through the routed netlists (make scan-sim) | lane-route-12, top-route-10 | 519c18d |
+| reset | no control output unknown after reset | 8 passed, 0 failed (make reset-sim) | RTL | 519c18d |
+| clock skew and insertion | registers within 0.3 ns of the mean (own script) | lane 3.372 ns insertion, registers within 0.171 ns (ss) and 0.074 ns (ff); top 4.943 ns, within 0.139 ns (ss) and 0.059 ns (ff); lane clocks within 0.199 ns of the top's mean | make floorplan-figures on lane-route-12 and top-route-10 | 519c18d |
+| layers | lane met1 to met4, top met1 to met5 | set in the flow; sign-off finds no lane net above met4 and no top net above met5 | lane-route-12, top-route-10 (signoff) | a2cbcf5, 519c18d |
+| static IR drop, fed where the supply arrives | 1.0% lane, 2.0% top | lane 0.131% (2.36 mV) at the top's pair crossings; top 1.622% (29.2 mV) at both ends of its met5 straps, the lanes' currents included | lane-route-12, top-route-10 (signoff) | a2cbcf5, 519c18d |
+| lane power, workload | | 33.5 mW (lane bench, samples back to back) | lane-route-12 (signoff) | a2cbcf5 |
+| top power, workload | | 158.8 mW with the four lanes (24.9 mW of the top's own in top-route-7, when the lanes did not count) | top-route-10 (signoff) | 519c18d |
+| coverage | 90% of lines and branches | lane 100% and 100% (own bench); top 99.8% and 99.4% | lane-route-12, top-route-10 (signoff) | a2cbcf5, 519c18d |
+| mutants | 70% of control mutants | lane 13 of 20 (listed); top 90% | lane-route-12, top-route-10 (signoff) | a2cbcf5, 519c18d |
+| flat timing, both levels, extracted | met | func: +0.055 ns setup at ss, +0.080 ns hold at ff; shift: met at both | make flat-timing on lane-route-12 and top-route-10 | 519c18d |
+| lane change, frozen instances in place | at least 95% | 99.71% (56,685 of 56,852, fill counted; 99.96% without fill), make eco-kept | lane-eco-12 | 3761530 |
+| lane change, cells added | at most 160 (twice the estimate) | 101 (sign-off's cells_added; 80 from the patch) | lane-eco-12 (signoff) | 3761530 |
+| lane change, clock, routed, sign-off at ss and ff | met | +0.034 ns setup, +0.077 ns hold | lane-eco-12 (signoff) | 3761530 |
+| lane change, antennas, electrical, clocks | none | no antenna net, no slew or capacitance miss, clock slew within 150 ps; routing, drc and lvs pass | lane-eco-12 (signoff) | 3761530 |
+| lane change, mutants | 70% of control mutants | 12 of 20 (listed) | lane-eco-12 (signoff) | 3761530 |
+| top with the changed lanes | as the top | 29 checks pass, +0.055 ns setup, +0.078 ns hold; levels open on the changed lane's mutants (listed) | lane-eco-12 (signoff of mpdtc_eco) | 3761530 |
 
 Run records are in [runs/](runs/README.rst). What is still open is listed in
 [signoff/pending](signoff/pending).
