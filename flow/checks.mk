@@ -83,7 +83,8 @@ flat-timing: $(SRAM_LIB)
 flat-timing-estimate: $(SRAM_LIB)
 	LANE_DIR=$(LANE_DIR) TOP_DIR=$(TOP_DIR) FLAT_DIR=$(CHECKS_DIR)/flat scripts/flat_timing.sh --estimate
 
-# A missing lane SPEF, and a lane SPEF with one loaded net taken out, must each fail one session.
+# A missing lane SPEF and a lane SPEF with one loaded net taken out must each fail one session on placed
+# data, and lane pins and lane clock sinks named wrongly must fail one on routed data.
 FLAT_BAD_DIR = $(CHECKS_DIR)/flat/bad
 flat-timing-bad: $(SRAM_LIB)
 	@mkdir -p $(FLAT_BAD_DIR)
@@ -99,6 +100,14 @@ flat-timing-bad: $(SRAM_LIB)
 	  grep -E "^(FAIL|flat)" $(FLAT_BAD_DIR)/unannotated.log
 	@if grep -q "^FAIL [0-9]* drivers without parasitics" $(FLAT_BAD_DIR)/unannotated.log; then \
 	  echo "flat-timing failed on the unannotated net, as it must"; else echo "flat-timing did not fail on the unannotated net"; exit 1; fi
+	@LANE_DIR=$(LANE_DIR) TOP_DIR=$(TOP_DIR) FLAT_DIR=$(FLAT_BAD_DIR)/group FLAT_MODES=func FLAT_CORNERS=slow FLAT_BAD_GROUP=1 \
+	  scripts/flat_timing.sh > $(FLAT_BAD_DIR)/group.log 2>&1; \
+	  grep -E "^(FAIL|flat)" $(FLAT_BAD_DIR)/group.log
+	@if grep -q "^FAIL no pins of group broadcast on u_lane0" $(FLAT_BAD_DIR)/group.log && \
+	  grep -q "^FAIL no timed setup path through the broadcast pins" $(FLAT_BAD_DIR)/group.log && \
+	  grep -q "^FAIL no clock sinks among the u_lane0 registers" $(FLAT_BAD_DIR)/group.log; then \
+	  echo "flat-timing failed on the misnamed lane pins and clock sinks, as it must"; \
+	  else echo "flat-timing did not fail on the misnamed lane pins and clock sinks"; exit 1; fi
 
 # Supply feed points of sign-off's IR check, written into signoff/ from the routed lane and top
 .PHONY: power-sources power-sources-bad

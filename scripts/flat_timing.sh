@@ -18,10 +18,10 @@ top_dir=${TOP_DIR:-build/mpdtc}
 out=${FLAT_DIR:-build/checks/flat}
 cpus=${CHECK_CPUS:-12-14}
 modes=${FLAT_MODES:-func shift}
-corners=${FLAT_CORNERS:-slow fast}
+corners=${FLAT_CORNERS:-slow typical fast}
 mkdir -p "$out"
 
-for variable in LIB_SLOW LIB_FAST SRAM_LIB PLATFORM_DIR; do
+for variable in LIB_SLOW LIB_TYPICAL LIB_FAST SRAM_LIB PLATFORM_DIR; do
     if [ -z "${!variable:-}" ]; then
         echo "FAIL $variable is not set (run through make)"
         exit 1
@@ -75,7 +75,7 @@ for mode in $modes; do
             FLAT_LANE_SPEF="$lane_spef" FLAT_TOP_SPEF="$top_spef" \
             taskset -c "$cpus" sta -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl > "$log" 2>&1
         status=$?
-        grep -E '^(FIGURE|FAIL|worst|Flat timing|These figures|FLAT TIMING)' "$log" | tee -a "$summary"
+        grep -E '^(FIGURE|FAIL|worst|lane pins|Flat timing|These figures|FLAT TIMING)' "$log" | tee -a "$summary"
         if [ $status -ne 0 ] || ! grep -q '^FLAT TIMING PASSED' "$log"; then
             failed=1
             grep -q -E '^(FAIL|FLAT TIMING)' "$log" || { echo "FAIL $mode $corner ended early, see $log"; tail -n 5 "$log"; } | tee -a "$summary"

@@ -4,7 +4,7 @@ set mode $::env(FLAT_MODE)
 set estimate [expr {[info exists ::env(FLAT_ESTIMATE)] && $::env(FLAT_ESTIMATE)}]
 set reports $::env(FLAT_REPORTS)
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
-set libs [dict create slow $::env(LIB_SLOW) fast $::env(LIB_FAST)]
+set libs [dict create slow $::env(LIB_SLOW) typical $::env(LIB_TYPICAL) fast $::env(LIB_FAST)]
 set sdc constraints/mpdtc.$mode.sdc
 file mkdir $reports
 set prefix $reports/${mode}_$corner
@@ -83,6 +83,51 @@ puts $channel "Unannotated drivers with loads: [llength $unannotated]"
 puts $channel [join $unannotated "\n"]
 close $channel
 
+# Clock insertion from the clk port, by group of sinks: the top's registers and SRAMs, each lane's registers and
+# the lanes' SRAMs, each sink at the mean of its early and late arrival (the measure of the port budgets)
+set group_failures {}
+set lane_sink_pattern {^(u_lane[0-9])/}
+if {[info exists ::env(FLAT_BAD_GROUP)]} {
+  # Damaged input for the check's own test: lane sinks that are named wrongly
+  set lane_sink_pattern {^(u_lnae[0-9])/}
+}
+if {!$estimate && $mode eq "func"} {
+  lassign [::clock_arrival::measure clk] name sinks means
+  set groups [dict create]
+  dict for {pin corners} $sinks {
+    set pin_name [get_full_name $pin]
+    set cell [get_property [get_cells -of_objects [get_pins $pin_name]] ref_name]
+    set in_lane [regexp $lane_sink_pattern $pin_name -> lane]
+    if {[string match sky130_sram_* $cell]} {
+      set group [expr {$in_lane ? "lane SRAM clock pins" : "top SRAM clock pins"}]
+    } elseif {$in_lane} {
+      set group "$lane registers"
+    } else {
+      set group "top registers"
+    }
+    dict lappend groups $group [expr {[lindex [dict values $corners] 0] * 1e9}]
+  }
+  set expected [list "top registers" "top SRAM clock pins" {*}[lmap lane $lanes { string cat $lane " registers" }] \
+    "lane SRAM clock pins"]
+  set channel [open $prefix.clock.rpt w]
+  puts $channel "Clock insertion from the clk port, mode $mode, corner $corner, extracted parasitics (ns)"
+  puts $channel [format "%-18s %6s %8s %8s %8s %8s" sinks count mean min max spread]
+  foreach group $expected {
+    if {![dict exists $groups $group]} {
+      lappend group_failures "no clock sinks among the $group"
+      continue
+    }
+    set times [lsort -real [dict get $groups $group]]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts $channel [format "%-18s %6d %8.3f %8.3f %8.3f %8.3f" $group [llength $times] $mean [lindex $times 0] \
+      [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
+    set label [string map {" " _} $group]
+    puts [format "FIGURE flat_clock_%s_mean_%s_ns %.3f" $label $corner $mean]
+    puts [format "FIGURE flat_clock_%s_spread_%s_ns %.3f" $label $corner [expr {[lindex $times end] - [lindex $times 0]}]]
+  }
+  close $channel
+}
+
 # Reports
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
   -fields {slew cap input} -digits 3 > $prefix.setup.rpt
@@ -117,7 +162,67 @@ foreach {side file} [list setup $prefix.setup.rpt hold $prefix.hold.rpt] {
   }
 }
 
+# Slack that the top leaves at the lane pins, by port group
+# The worst path through each group's pins of each lane, setup and hold, in this mode and corner. The
+# functional groups must have timed paths in the functional mode, and the scan group in shift mode.
+set lane_groups [dict create \
+  broadcast {bcast_valid bcast_addr* bcast_data*} \
+  candidate {cand_valid cand_data*} \
+  reset_scan_enable {rst_n scan_en} \
+  result {res_valid res_data*} \
+  scan {scan_in* scan_out*}]
+if {[info exists ::env(FLAT_BAD_GROUP)]} {
+  # Damaged input for the check's own test: a group whose pins are named wrongly
+  dict set lane_groups broadcast {bcast_nothing*}
+}
+set required [dict create func {broadcast candidate result} shift {scan}]
+set channel [open $prefix.lane_pins.rpt w]
+puts $channel "Worst slack through the lane pins of each port group, mode $mode, corner $corner (ns; none: no timed path)"
+foreach group [dict keys $lane_groups] {
+  set group_worst [dict create max "" min ""]
+  foreach lane $lanes {
+    set pins {}
+    foreach pattern [dict get $lane_groups $group] {
+      lappend pins {*}[get_pins -quiet $lane/$pattern]
+    }
+    if {![llength $pins]} {
+      lappend group_failures "no pins of group $group on $lane"
+      continue
+    }
+    set line [format "%-18s %-8s %3d pins" $group $lane [llength $pins]]
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -through $pins -path_delay $delay -group_path_count 1] 0]
+      if {$path eq ""} {
+        append line [format "  %s none" [expr {$delay eq "max" ? "setup" : "hold"}]]
+        continue
+      }
+      set slack [get_property $path slack]
+      append line [format "  %s %7.3f (%s -> %s)" [expr {$delay eq "max" ? "setup" : "hold"}] $slack \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      set worst [dict get $group_worst $delay]
+      if {$worst eq "" || $slack < $worst} { dict set group_worst $delay $slack }
+    }
+    puts $channel $line
+  }
+  foreach delay {max min} side {setup hold} {
+    set worst [dict get $group_worst $delay]
+    if {$worst eq ""} {
+      puts "lane pins $group: no timed $side path"
+      if {$group in [dict get $required $mode]} {
+        lappend group_failures "no timed $side path through the $group pins"
+      }
+    } else {
+      puts [format "FIGURE flat_lane_pins_%s_%s_%s_%s_ns %.3f" $group $side $mode $corner $worst]
+    }
+  }
+}
+close $channel
+
 set failed 0
+foreach failure $group_failures {
+  puts "FAIL $failure, see $prefix.clock.rpt and $prefix.lane_pins.rpt"
+  set failed 1
+}
 if {[llength $unannotated] && $::env(FLAT_TOP_SPEF) ne ""} {
   puts "FAIL [llength $unannotated] drivers without parasitics ([lindex $unannotated 0] ...), see $prefix.annotation.rpt"
   set failed 1
