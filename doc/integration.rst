@@ -11,11 +11,12 @@ takes its supply from ten pairs of met5 straps that run the length of the strip.
 hard macro. The lanes appear in these notes only where their budgets and views are handed off with
 it.
 
-The design is not signed off yet (section Open items). Unless a figure names another run, it comes
-from the routed runs lane-route-5 and top-route-5 (commit c426502). The closure runs lane-route-8
-and top-route-6 were signed off after them (runs/signoff-3.rst) and are named where their figures
-are given. The closure pass changes neither the top's outline nor its pins nor its supply straps;
-it moves the lane's pins along the lane's pin edge.
+The design is not signed off (section Open items): every physical and timing check passes at both
+levels, and what stays open is the lane bench's control mutants and the levels check that follows
+from them. Unless a figure names another run, it comes from the release 1.0 build
+(runs/signoff-7.rst): the frozen lane of run lane-route-12 and the top of run top-route-10. The
+lane change (section Lane change) replaces the lane's abstract, timing views and GDS inside the
+block and keeps everything that these notes give for the chip.
 
 Outline
 -------
@@ -36,15 +37,15 @@ level carry its die area as a goal, with 1% for row and site rounding.
      - 4,353.90 x 1,088.00 um (4,737,043 um2, 4.00:1)
      - 4,323.54 x 1,055.36 um at (15.18, 16.32) um
      - at most 4,785,000 um2
-     - top-route-5
+     - top-route-10
    * - lane, ``mpdtc_lane``
      - 772.34 x 1,055.36 um (815,097 um2)
      - 752.10 x 1,033.60 um at (10.12, 10.88) um
      - at most 824,000 um2
-     - lane-route-5
+     - lane-route-12
 
 Inside the top the lanes stand on the core's south edge (y = 16.32 um). From west to east the
-strip holds these columns (run top-route-5):
+strip holds these columns (run top-route-10):
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +98,7 @@ The top has 102 signal pins and the two supply nets. Signal pins touch the die e
 tracks of their layer. The north and south pins are met2 shapes of 0.28 x 2.0 um, the west pins
 met3 shapes of 2.0 x 0.3 um, and the clock pin a met5 shape of 3.2 x 1.6 um. The groups follow the
 Phalaborwa-MPDTC interface, section Top-level ports, where the function of each port is given.
-Positions are pin centres, along the edge, in the routed layout of run top-route-5
+Positions are pin centres, along the edge, in the routed layout of run top-route-10
 (``build/mpdtc/6_final.def``).
 
 .. list-table::
@@ -199,8 +200,9 @@ The top's met5 pairs cross the lanes and drop vias onto the lane's met4 straps. 
 fed on met4 at those crossings, 93 points on ``VPWR`` and 99 on ``VGND``. The 3% static drop of the
 statement of work is shared between the levels, because their drops add (Phalaborwa-MPDTC
 specification, section Static IR drop). The table gives the drops that sign-off's ir check found
-with the supply held ideal at these feed points (``make power-sources``), with each lane counted at
-its own run's power and each SRAM at 6 mW. The drop of the chip's ring and bumps comes on top. Feeding fewer
+with the supply held ideal at these feed points (``make power-sources``). The top's run draws the
+current of its own cells and of the four lanes, each lane at the 33.5 mW of its own sign-off run and
+each SRAM at 6 mW, 158.8 mW in all. The drop of the chip's ring and bumps comes on top. Feeding fewer
 strap ends has not been analysed.
 
 .. list-table::
@@ -215,21 +217,20 @@ strap ends has not been analysed.
    * - lane
      - met4, 93 ``VPWR`` and 99 ``VGND`` points
      - 1.0% (18 mV)
-     - 2.36 mV (0.131%)
-     - the bank
-     - lane-route-8 (signoff)
+     - 2.36 mV (0.131%) on ``VGND``, 2.34 mV (0.130%) on ``VPWR``
+     - the bank ``u_bank.u_macro``
+     - lane-route-12 (signoff)
    * - top
      - met5, both ends of the 10 + 10 straps
      - 2.0% (36 mV)
-     - 11.0 mV (0.610%)
-     - the coefficient SRAMs ``u_table_a`` and ``u_table_b``, in the middle column
-     - top-route-6 (signoff)
+     - 29.2 mV (1.622%) on ``VPWR``, 26.9 mV (1.495%) on ``VGND``
+     - the coefficient SRAM ``u_table_a``, in the middle column
+     - top-route-10 (signoff)
 
-A first measurement on runs lane-route-5 and top-route-5, with each lane counted at 17.3 mW, gave
-2.08 mV in the lane and 20.4 mV in the top at ``u_table_a``. In the closure runs the top draws
-24.9 mW and each lane 33.5 mW in its own bench's back-to-back run (sign-off power of runs
-top-route-6 and lane-route-8). Fed along the whole length of the straps, the two levels showed
-only 0.10% and 0.08% (runs lane-route-5 and top-route-5).
+The worst sum over both levels is therefore about 1.75%, against the 3% of the statement of work.
+Sign-off of run top-route-6, before the lanes' currents were counted in the top's drop, gave 11.0 mV
+(0.610%); fed along the whole length of the straps, the two levels showed only
+0.10% and 0.08% (runs lane-route-5 and top-route-5).
 
 Clock
 -----
@@ -243,47 +244,55 @@ on its side, and a chain of delay buffers ahead of the register tree brings the 
 level with the lanes' registers, as the lane's timing view gives their insertion delay. The
 constraints assume a ``sky130_fd_sc_hd__buf_2`` driving the pin.
 
-Insertion delays are measured from the ``clk`` pin with extracted parasitics
-(``build/mpdtc/reports/final_clock.txt`` of run top-route-5) and, inside a lane, from the lane's
-clock pin (the lane's ``final_clock.txt`` of run lane-route-5). Each entry gives the mean, the
-range and the skew in ns.
+Insertion delays are measured from the ``clk`` pin with extracted parasitics in flat timing
+(``make flat-timing``, ``build/checks/flat/final/func_<corner>.clock.rpt``), which times the top
+with the netlists and parasitics of both levels, one corner to a session, on runs lane-route-12 and
+top-route-10. Each sink counts at the mean of its early and late arrival, the measure of the port
+budgets, on its active edge: the rising edge at the registers, the falling edge at the SRAMs, which
+deliver their read data on it. Each entry gives the mean and the range in ns.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
      - top registers (2,492)
-     - lane clock pins (4)
-     - SRAM clock pins (2)
-     - lane pin to lane registers (2,595)
+     - top SRAM clock pins (2)
+     - lane registers (4 x 2,595)
+     - lane SRAM clock pins (4)
    * - ss, 1.60 V, 100 C
-     - 5.049, 4.888 to 5.191, skew 0.303
-     - 2.424, 2.400 to 2.448
-     - 5.140, 5.133 to 5.148
-     - 3.372, 2.952 to 3.540, skew 0.588
+     - 4.943, 4.804 to 5.077
+     - 4.782, 4.770 to 4.793
+     - 5.338 to 5.350 by lane, 5.189 to 5.521
+     - 5.361, 5.356 to 5.366
    * - tt, 1.80 V, 25 C
-     - not measured: the flow reports ss and ff only
-     - not measured
-     - not measured
-     - not measured
+     - 2.725, 2.644 to 2.796
+     - 2.643, 2.635 to 2.651
+     - 2.957 to 2.964 by lane, 2.872 to 3.064
+     - 3.004, 3.001 to 3.007
    * - ff, 1.95 V, -40 C
-     - 1.828, 1.770 to 1.887, skew 0.117
-     - 0.916, 0.907 to 0.926
-     - 1.865, 1.861 to 1.869
-     - 1.207, 1.057 to 1.275, skew 0.219
+     - 1.799, 1.740 to 1.850
+     - 1.773, 1.767 to 1.779
+     - 1.938 to 1.943 by lane, 1.880 to 2.016
+     - 2.025, 2.023 to 2.027
 
-On the same runs ``make floorplan-figures`` puts the top's registers within 0.160 ns of their mean
-at ss, and each lane's clock (its pin arrival plus the 2.646 ns insertion of the lane's timing view)
-within 0.075 ns of the top's mean at ss and 0.072 ns at ff. Inside the lane the registers lie within
-0.420 ns of their mean at ss, which misses the project's 0.3 ns figure (section Open items). At the
-clock-tree stage of the closure run lane-route-6 the lane's mean insertion at ss fell to 3.200 ns
-and its skew to 0.261 ns. The clock structure is given in the Phalaborwa-MPDTC specification,
-section Clock.
+The clock reaches the four lane clock pins at 2.369 to 2.378 ns at ss and 0.878 to 0.882 ns at ff
+(``build/mpdtc/reports/final_clock.txt``, rising edge). Inside a lane signed off on its own, with a
+``buf_4`` at its clock pin, the registers sit 3.373 ns after the pin at ss, 1.847 ns at tt and
+1.204 ns at ff (sign-off of run lane-route-12).
+
+The top's tree was balanced with the lane's timing view, whose insertion (the mean of its shortest
+and longest tree path, 2.764 ns at ss) puts each lane's clock within 0.199 ns of the top's mean
+(``make floorplan-figures``, against the project's 0.3 ns). Measured flat, the lanes' registers come
+0.40 ns after the top's registers at ss, 0.24 ns at tt and 0.14 ns at ff: the view's insertion lies
+0.21 ns under what the lane shows behind the top's real clock wire at ss (section Open items). Flat
+timing meets every path with this offset, those through the lane pins among them (section Lane
+budgets). The clock structure is given in the Phalaborwa-MPDTC specification, section Clock.
 
 The port budgets below count from the mean clock arrival at the block's registers, not from
 the ``clk`` pin. The chip's clock tree must therefore deliver ``clk`` to the pin earlier than to
-the registers of the front end and the gate-drive timer by the block's insertion delay (5.049 ns
-at ss and 1.828 ns at ff in run top-route-5), or count the difference against the budgets.
+the registers of the front end and the gate-drive timer by the block's insertion delay (4.944 ns
+at ss, 2.726 ns at tt and 1.800 ns at ff, sign-off's clock arrival of run top-route-10), or count
+the difference against the budgets.
 
 Port budgets
 ------------
@@ -361,8 +370,9 @@ the block.
 
 In mode ``func`` the scan ports reach only scan-data pins that ``scan_en`` deselects. They keep
 the shift mode's share of the period (2.5 ns of 12.5 ns) so that they stay constrained. The
-routed top meets these budgets. Its worst setup slack over all paths is +0.047 ns at ss and its
-worst hold slack +0.083 ns at ff (sign-off of run top-route-5).
+routed top meets these budgets. Its worst setup slack over all paths is +0.055 ns at ss and its
+worst hold slack +0.078 ns at ff (sign-off of run top-route-10). The worst output setup slack is
++4.171 ns, on ``cmd_data[5]``, and the worst output hold slack +1.017 ns, on ``status_data[13]``.
 
 Reset
 -----
@@ -401,8 +411,7 @@ The block has full scan in ten chains. All flip-flops but the two of the reset s
 muxed scan flops, and the clock gates take ``scan_en`` as their test enable, so gated flops shift
 too. Chain k runs from ``scan_in[k]``
 to ``scan_out[k]``, all at the west end. The lengths below are those that ``make scan-sim``
-shifted through the routed netlists of runs lane-route-5 and top-route-5, and the closure runs'
-placement gives the same.
+shifted through the routed netlists of runs lane-route-12 and top-route-10.
 
 .. list-table::
    :header-rows: 1
@@ -414,15 +423,15 @@ placement gives the same.
    * - 0, 2, 4, 6
      - lane 0, 1, 2, 3, its ``scan_in[0]`` and ``scan_out[0]``
      - 1,297
-     - lane-route-5
+     - lane-route-12
    * - 1, 3, 5, 7
      - lane 0, 1, 2, 3, its ``scan_in[1]`` and ``scan_out[1]``
      - 1,298
-     - lane-route-5
+     - lane-route-12
    * - 8, 9
      - the top's own logic
      - 1,245
-     - top-route-5
+     - top-route-10
 
 There are 12,870 scan flops in all. The tester shifts in mode ``shift`` at 20 MHz with
 ``scan_en`` and ``test_mode`` high and ``rst_n`` held, so one load of the longest chain takes
@@ -467,13 +476,18 @@ about 2.5 ns on a broadcast or candidate wire.
 
 All lane pins are met3 shapes on the pin edge that faces the middle column, in five groups from
 north to south. The positions give the pin centres above the lane's south die edge in run
-lane-route-5, where the 104 pins stand 6.8 um apart. The closure floorplan (run lane-route-6)
-moves them off the tracks that the top's met5 pairs cover, from 247.18 to 1,042.78 um, with the
-clock pin at 573.58 um.
+lane-route-12. The closure floorplan moved them off the tracks that the top's met5 pairs cover, so
+the 104 pins span 247.18 to 1,042.78 um, with the clock pin at 573.58 um.
+
+The last column gives the worst slack of the flat paths through the group's pins, over the four
+lanes, in mode ``func``: setup at ss and hold at ff, with the lane that has it. Flat timing
+(``make flat-timing``) times the top with the netlists and extracted parasitics of both levels, one
+mode and corner to a session, and writes the slack of every group and lane to
+``build/checks/flat/final/<mode>_<corner>.lane_pins.rpt`` (runs lane-route-12 and top-route-10).
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 26 8 14 16 10 14
+   :widths: 12 24 7 13 14 10 20
 
    * - group
      - ports
@@ -481,50 +495,55 @@ clock pin at 573.58 um.
      - y (um)
      - budget, max and min (ns)
      - driver or load
-     - top's slack at the lane pins, flat timing
+     - slack through the lane pins, flat timing (ns)
    * - broadcast
      - ``bcast_valid``, ``bcast_addr[4:0]``, ``bcast_data[27:0]``
      - 34 in
-     - 818.38 to 1,042.78
+     - 791.18 to 1,042.78
      - input 5.0, 0.0
      - ``buf_4``
-     - not measured by group: flat timing reports its worst paths only
+     - setup +3.553 (``u_lane0``, ``bcast_addr`` to the bank's read address), hold +0.281
+       (``u_lane2``)
    * - candidate
      - ``cand_valid``, ``cand_data[25:0]``
      - 27 in
-     - 634.78 to 811.58
+     - 580.38 to 784.38
      - input 5.0, 0.0
      - ``buf_4``
-     - not measured by group: flat timing reports its worst paths only
+     - setup +7.748 (``u_lane0``), hold +0.206 (``u_lane1``, ``cand_data[0]`` to the bank's data
+       pin)
    * - clock, reset and scan enable
      - ``clk``, ``rst_n``, ``scan_en``
      - 3 in
-     - 614.38 to 627.98
+     - 559.98 to 573.58
      - ``clk`` clock, the others input 5.0, 0.0
      - ``buf_4``
-     - not measured by group: flat timing reports its worst paths only
+     - ``rst_n`` from the top's synchronizer: recovery +4.302 (``u_lane2``), removal +0.737
+       (``u_lane0``); ``scan_en`` held at 0
    * - result
      - ``res_valid``, ``res_data[34:0]``
      - 36 out
-     - 369.58 to 607.58
+     - 274.38 to 539.58
      - output 7.5, 0.0
      - 0.2 pF
-     - not measured by group: flat timing reports its worst paths only
+     - setup +7.069 (``u_lane3``, ``res_valid`` to the top's reduction), hold +0.392 (``u_lane2``)
    * - scan
      - ``scan_in[1:0]``, ``scan_out[1:0]``
      - 2 in, 2 out
-     - 342.38 to 362.78
+     - 247.18 to 267.58
      - input 5.0, 0.0, output 7.5, 0.0
      - ``buf_4``, 0.2 pF
-     - not measured by group: flat timing reports its worst paths only
+     - setup +5.124 (``u_lane2``), hold +0.161 (``u_lane0``); in mode ``shift`` setup +35.124
+       and hold +0.161
 
-Flat timing (``make flat-timing``, ``scripts/flat_timing.sh``) times the top with the netlists and
-extracted parasitics of both levels in one session for each mode and corner. On runs lane-route-5
-and top-route-5 it passes in both modes at both corners. In mode ``func`` the worst setup slack is
-+0.048 ns at ss, on the reduction's second compare inside the top, and the worst hold slack is
-+0.084 ns at ff. Any path through a lane pin therefore has at least that much slack, but the
-script reports only the worst paths and not the slack by lane port group, so the last column is
-still open.
+At tt the worst setup slack through a group is +7.275 ns (scan) and the worst hold slack +0.292 ns
+(scan), and in mode ``shift`` every group meets with at least +31.588 ns of setup slack at ss and
++0.161 ns of hold slack at ff. The specification's estimate of the top's margin (about 2.5 ns on a
+broadcast or candidate wire and 4.5 ns on a result wire) holds: the tightest group is the
+broadcast, whose address decodes into the bank's read address inside the lane. Over all paths,
+flat timing meets every mode and corner: in mode ``func`` +0.055 ns setup at ss, +3.716 ns at tt
+and +4.377 ns at ff, and +0.080 ns hold at ff, +0.182 ns at tt and +0.476 ns at ss, all on paths
+inside the top.
 
 Views
 -----
@@ -532,8 +551,8 @@ Views
 ``make views`` writes the hand-off views of each level from its routed database into
 ``build/views/<level>/`` (``mpdtc_lane`` and ``mpdtc``, and ``mpdtc_lane_eco`` once the lane change
 is routed). It starts no place-and-route stage and fails when a level's database, netlist, GDS or
-parasitics are missing. The views are taken from whichever routed runs are in the build folder, so
-they will be written again from the closure runs.
+parasitics are missing. The views are taken from whichever routed runs are in the build folder;
+runs/signoff-8.rst gives the runs from which the release views were written.
 
 .. list-table::
    :header-rows: 1
@@ -568,11 +587,26 @@ flow must source as well or replace with the mean register arrival of section Cl
 the top leaves ``scan_en`` and ``test_mode`` free and times ``rst_n`` with the scan budget, so that
 the model holds an arc from each input.
 
+Lane change
+-----------
+
+After sign-off the drive systems team's one lane change, the ceiling on the extrapolated length
+(Phalaborwa-MPDTC specification, section Lane change: length ceiling), was made as an ECO on the
+frozen lane's routed database (``make eco``, run lane-eco-12). It replaces only the lane's
+abstract, timing views and GDS inside the block (``build/views/mpdtc_lane_eco/``). The lane keeps
+its outline, pins and supply straps, so the top's outline, pins, supply straps, clock entry and
+port budgets stay as given here; 99.71% of the frozen lane's instances stay in place. Sign-off of
+the top with the changed lanes (configuration ``mpdtc_eco``) gives +0.055 ns setup at ss, +0.078 ns
+hold at ff, 1.625% static drop and 159.2 mW. The changed lane meets +0.034 ns setup at ss and
++0.077 ns hold at ff on its own; its lane budgets have not been measured in flat timing, which
+reads the frozen lane's netlist.
+
 Open items
 ----------
 
-The design is not signed off. Both levels are routed to GDS and the sign-off command has run on
-each, but these checks are still open (``signoff/pending``, runs lane-route-5 and top-route-5):
+The design is not signed off. Every physical and timing check of both levels passes, frozen and
+changed (routing, drc, lvs, antenna, electrical, slack, clocks, IR drop and the rest), and these
+items are open (``signoff/pending``, release 1.0 build, runs/signoff-7.rst):
 
 .. list-table::
    :header-rows: 1
@@ -580,34 +614,21 @@ each, but these checks are still open (``signoff/pending``, runs lane-route-5 an
 
    * - item
      - figure
-   * - top, routing, drc and lvs
-     - 95 router markers, 56 m5.2 spacing markers and 5 shorts where crossing buses meet the met5
-       supply pairs over lanes 1 and 2. One short joins ``VPWR`` and ``VGND`` through a signal
-       net's met4 jogs over lane 1.
-   * - top, antenna
-     - 34 nets, most just over the limit
-   * - top, merged drc
-     - 72 via3.1, 192 via3.1_a and 72 via3.2 markers at the bank's ring inside the lanes, which
-       the lane's own drc does not report (cause not found)
-   * - top, levels
-     - the lane's GDS has not passed the lane's own sign-off
-   * - lane, routing, drc and lvs
-     - 25 router markers, 2 m1.2 and 2 m2.2 markers and 6 shorts in one knot of cells
-   * - lane, antenna
-     - 151 nets after detailed routing
-   * - lane, electrical
-     - 56 pins over the 1.5 ns slew limit and 11 over their capacitance limit at ss
-   * - lane, clocks
-     - 3 of 2,595 clock pins over 150 ps at tt (227.92 ps)
-   * - lane, clock figure
-     - registers within 0.420 ns of their mean at ss, against 0.3 ns
    * - lane, mutants
-     - 12 of 20 control mutants caught, 14 needed (a testbench item, no effect on the layout)
-
-The closure pass moves the lane pins off the tracks of the top's met5 pairs, builds the lane's
-scan-enable tree by location, moves clock registers off branch nets, removes the via3 arrays over
-the SRAM ring corners and adds repair rounds after detailed routing (runs lane-route-8 and
-top-route-6, runs/signoff-3.rst). After sign-off the lane change replaces
-only the lane's abstract, timing views and GDS inside the block. It keeps the lane's outline and
-pins, and the top's outline, pins and supply straps stay as given here (Phalaborwa-MPDTC
-specification, section Lane change: length ceiling).
+     - 13 of 20 control mutants caught by the lane's own bench, 14 needed (run lane-route-12). The
+       seven survivors change nothing at the lane's pins for any input that the interface allows
+       (the argument is in ``signoff/pending``). A bench item, with no effect on the layout.
+   * - top, levels
+     - follows from the lane's mutants: the check takes a lane run that says PASS on the same GDS
+   * - changed lane, mutants
+     - 12 of 20, 14 needed (run lane-eco-12); every mutant in the new logic is caught
+   * - top with the changed lanes, levels
+     - follows from the changed lane's mutants
+   * - lane clock offset, measured flat
+     - the lanes' registers are clocked 0.40 ns after the top's at ss in flat timing, against the
+       project's 0.3 ns figure, which ``make floorplan-figures`` meets (0.199 ns) with the lane
+       view's insertion (section Clock). Every flat path meets timing with it.
+   * - setup margin of the changed lane
+     - +0.034 ns at ss, from the clamped length register into the selection's cost register
+   * - halo around the outline
+     - not set: no figure in the block's flow or documents

@@ -914,6 +914,15 @@ SRAM clock pins                          within 0.5 ns of the mean    The pins h
                                                                       arrival.
 =======================================  ===========================  ============================
 
+For the lane clock pins the figure adds the insertion of the lane's timing view (the mean of its shortest and
+longest tree path) to the clock's arrival at the lane pin, and puts the lanes within 0.199 ns of the
+top's mean at ss (runs lane-route-12 and top-route-10). Flat timing (``make flat-timing``), which
+times the lane's own tree behind the top's clock wire, puts the lanes' registers 0.40 ns after the
+top's registers at ss, 0.24 ns at tt and 0.14 ns at ff: the view's insertion lies about 0.21 ns under
+the flat figure at ss. Flat timing meets every path with that offset, but by the flat measure the
+figure is missed, and a top tree balanced again would take the flat figure (Phalaborwa-MPDTC
+integration notes, section Clock).
+
 Static IR drop
 ~~~~~~~~~~~~~~
 
@@ -928,11 +937,12 @@ met4 and is fed on met4 where the top's met5 pairs cross its met4 straps and dro
 93 points on VPWR and 99 on VGND. The top is fed on met5 at both ends of each of its ten VPWR and
 ten VGND straps, where a ring of the chip meets the strip at its west and east edges. The points
 are generated from the routed databases (``make power-sources``) into the sign-off
-configurations. Sign-off of the closure runs gives 2.36 mV (0.131%) in the lane (run lane-route-8)
-and 11.0 mV (0.610%) in the top (run top-route-6, each lane counted at its own run's power), so the
-worst sum over both levels stays near 0.74%. A first measurement on runs lane-route-5 and
-top-route-5, with each lane at 17.3 mW, gave 2.08 mV and 20.4 mV. Fed along every strap instead,
-the two levels showed only 0.10% and 0.08%.
+configurations. Sign-off of the release 1.0 build gives 2.36 mV (0.131%) in the lane (run
+lane-route-12) and 29.2 mV (1.622%) in the top (run top-route-10, with the current of the four
+lanes, each at the 33.5 mW of its own run, 158.8 mW in all), so the worst sum over both levels is
+about 1.75% of the 3%. Before the lanes' currents were counted in the top's drop, the top showed
+11.0 mV (0.610%, run top-route-6). Fed along every strap instead, the two levels showed only 0.10%
+and 0.08% (runs lane-route-5 and top-route-5).
 
 Cell estimates
 ~~~~~~~~~~~~~~
@@ -948,12 +958,14 @@ total placed cells             76,000
 
 The sign-off limits allow twice each estimate (32,000 for a lane and 24,000 for the top).
 
-As built, the top's own logic is about half again its estimate: it synthesizes to 18,587 cells
+As built, the top's own logic is about half again its estimate: it synthesizes to 18,581 cells
 against 12,000, and the lane to 15,743 at four multipliers. The corrected planned size is 15,700
-cells a lane and 18,600 at the top, 81,600 synthesized in all. Sign-off counts 15,146 logic cells
-and 18,970 placed cells in a lane (run lane-route-8; placed cells count scan, clock, repair,
-boundary and diode cells, and no fill, decap or tap); the top's own figures and the count over both levels are in
-runs/signoff-3.rst. Neither level was padded or cut to meet an estimate.
+cells a lane and 18,600 at the top, 81,600 synthesized in all. Sign-off of the release 1.0 build
+(runs lane-route-12 and top-route-10) counts 15,146 logic cells and 19,254 placed cells in a lane,
+and 17,852 logic cells and 21,142 placed cells at the top; placed cells count scan, clock, repair,
+boundary and diode cells, and no fill, decap or tap. Over both levels that is 78,436 logic cells
+(sign-off's all_levels_cells) and 98,158 placed cells (21,142 and four times 19,254). Neither level
+was padded or cut to meet an estimate.
 
 Synthesis maps the lane for delay at the slow corner. ABC's default script with a delay target
 mapped the accumulators' adders as chains of ``maj3`` cells, which missed the period by 6.6 ns

@@ -770,3 +770,5 @@ Records
   registers (runs lane-eco-8 to lane-eco-12).
 - ``signoff-7.rst``: the v1.0 build from an empty folder (runs lane-route-12, top-route-10 and
   lane-eco-12), its sign-off of all four configurations, the release runs and the project's checks.
+- ``lane-budgets-1.rst``: flat timing's slack through each lane port group and its clock insertion
+  by group of sinks at ss, tt and ff, on the v1.0 databases (lane-route-12 and top-route-10).

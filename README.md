@@ -56,10 +56,16 @@ The acceptance items:
 - ECO databases: `build/mpdtc_lane_eco/6_final.odb` (the change on the frozen routed lane) and
   `build/mpdtc_eco/` (the frozen top with the changed lane's views and GDS), built by `make eco`.
 - Lane budgets: given by port group in doc/integration.rst, section Lane budgets, with the
-  constraints that carry them. The slack that the top leaves at the lane's pins is not given by
-  group: flat timing reports its worst paths only.
-- Flat timing on extracted parasitics across both levels (`make flat-timing`, in the v1.0 build):
-  met in every mode and corner, +0.055 ns setup at ss and +0.080 ns hold at ff in func.
+  constraints that carry them and the worst flat-timing slack through each group's pins over the
+  four lanes (`make flat-timing` at 8baf46c on the v1.0 databases lane-route-12 and top-route-10):
+  in func, setup at ss +3.553 ns (broadcast), +7.748 (candidate), +7.069 (result), +5.124 (scan),
+  recovery +4.302 (reset); hold at ff +0.281, +0.206, +0.392, +0.161 and removal +0.737.
+- Flat timing on extracted parasitics across both levels (`make flat-timing`, in the v1.0 build,
+  and at 8baf46c at tt as well): met in every mode and corner, in func +0.055 ns setup at ss and
+  +0.080 ns hold at ff, +3.716 ns and +0.182 ns at tt. Measured flat, the lanes' registers are
+  clocked 0.40 ns after the top's at ss, against the project's 0.3 ns figure that
+  `make floorplan-figures` meets with the lane view's insertion (0.199 ns); listed in
+  doc/integration.rst, section Open items.
 - Project checks (`make checks`, in the v1.0 build): scan-sim, reset-sim, result-bound,
   floorplan-figures and flat timing all pass; `make eco-kept` passes at 99.71%.
 - Targets: the table below, each with its figure, run and commit.
@@ -122,6 +128,8 @@ sign-off figures are recorded in runs/signoff.csv.
 | coverage | 90% of lines and branches | lane 100% and 100% (own bench); top 99.8% and 99.4% | lane-route-12, top-route-10 (signoff) | a2cbcf5, 519c18d |
 | mutants | 70% of control mutants | lane 13 of 20 (listed); top 90% | lane-route-12, top-route-10 (signoff) | a2cbcf5, 519c18d |
 | flat timing, both levels, extracted | met | func: +0.055 ns setup at ss, +0.080 ns hold at ff; shift: met at both | make flat-timing on lane-route-12 and top-route-10 | 519c18d |
+| flat timing at tt, and through the lane pins by group | met | func at tt: +3.716 ns setup, +0.182 ns hold; through the lane pins at least +3.553 ns setup at ss (broadcast) and +0.161 ns hold at ff (scan), every group in doc/integration.rst (runs/lane-budgets-1.rst) | make flat-timing on lane-route-12 and top-route-10 | 8baf46c |
+| lane clock offset, measured flat | lane clocks within 0.3 ns of the top's mean (own figure) | lanes' registers 0.40 ns after the top's at ss, 0.24 at tt, 0.14 at ff (missed by this measure; 0.199 ns with the lane view's insertion) | make flat-timing on lane-route-12 and top-route-10 | 8baf46c |
 | lane change, frozen instances in place | at least 95% | 99.71% (56,685 of 56,852, fill counted; 99.96% without fill), make eco-kept | lane-eco-12 | 3761530 |
 | lane change, cells added | at most 160 (twice the estimate) | 101 (sign-off's cells_added; 80 from the patch) | lane-eco-12 (signoff) | 3761530 |
 | lane change, clock, routed, sign-off at ss and ff | met | +0.034 ns setup, +0.077 ns hold | lane-eco-12 (signoff) | 3761530 |
