@@ -110,7 +110,9 @@ floorplan results are recorded in runs/.
      - About 6 ns for a result wire and 4 ns for a broadcast wire against about 1.5 ns needed,
        and 0.2 pF on every lane output.
      - flat timing on the extracted parasitics of runs lane-route-8 and top-route-6 (make
-       flat-timing, runs/signoff-3.rst)
+       flat-timing, runs/signoff-3.rst), and by port group and lane on runs lane-route-12 and
+       top-route-10: at least +3.553 ns setup at ss (lane 0's broadcast wire) and +0.161 ns hold
+       at ff (runs/lane-budgets-1.rst)
    * - R13
      - Four 770 um lanes, two channels and a 1,060 um middle column exceeded the die, and the top
        reached 45% only by counting the plain channels.
