@@ -283,9 +283,11 @@ The clock reaches the four lane clock pins at 2.369 to 2.378 ns at ss and 0.878 
 The top's tree was balanced with the lane's timing view, whose insertion (the mean of its shortest
 and longest tree path, 2.764 ns at ss) puts each lane's clock within 0.199 ns of the top's mean
 (``make floorplan-figures``, against the project's 0.3 ns). Measured flat, the lanes' registers come
-0.40 ns after the top's registers at ss, 0.24 ns at tt and 0.14 ns at ff: the view's insertion lies
-0.21 ns under what the lane shows behind the top's real clock wire at ss (section Open items). Flat
-timing meets every path with this offset, those through the lane pins among them (section Lane
+0.40 ns after the top's registers at ss, 0.24 ns at tt and 0.14 ns at ff (section Open items). The
+view was written with an ideal edge at the lane's clock pin, where the top's clock wire arrives with
+a 0.52 ns transition at ss (flat timing, at ``u_lane2/clkbuf_0_clk/A``). The lane's registers then
+sit 2.97 ns after the pin, not 2.75 ns (their mean behind an ideal edge; a 0.5 ns transition at the
+pin gives 2.97 ns in the lane alone). Flat timing meets every path with this offset, those through the lane pins among them (section Lane
 budgets). The clock structure is given in the Phalaborwa-MPDTC specification, section Clock.
 
 The port budgets below count from the mean clock arrival at the block's registers, not from
@@ -627,7 +629,8 @@ items are open (``signoff/pending``, release 1.0 build, runs/signoff-7.rst):
    * - lane clock offset, measured flat
      - the lanes' registers are clocked 0.40 ns after the top's at ss in flat timing, against the
        project's 0.3 ns figure, which ``make floorplan-figures`` meets (0.199 ns) with the lane
-       view's insertion (section Clock). Every flat path meets timing with it.
+       view's insertion. The view takes an ideal edge at the lane's clock pin, where the top's wire
+       gives 0.52 ns of transition at ss (section Clock). Every flat path meets timing with it.
    * - setup margin of the changed lane
      - +0.034 ns at ss, from the clamped length register into the selection's cost register
    * - halo around the outline

@@ -918,10 +918,11 @@ For the lane clock pins the figure adds the insertion of the lane's timing view 
 longest tree path) to the clock's arrival at the lane pin, and puts the lanes within 0.199 ns of the
 top's mean at ss (runs lane-route-12 and top-route-10). Flat timing (``make flat-timing``), which
 times the lane's own tree behind the top's clock wire, puts the lanes' registers 0.40 ns after the
-top's registers at ss, 0.24 ns at tt and 0.14 ns at ff: the view's insertion lies about 0.21 ns under
-the flat figure at ss. Flat timing meets every path with that offset, but by the flat measure the
-figure is missed, and a top tree balanced again would take the flat figure (Phalaborwa-MPDTC
-integration notes, section Clock).
+top's registers at ss, 0.24 ns at tt and 0.14 ns at ff. The view was written with an ideal edge at
+the lane's clock pin, and the top's clock wire reaches the pin with a 0.52 ns transition at ss, which
+adds about 0.21 ns to the lane's insertion. Flat timing meets every path with that offset, but by
+the flat measure the figure is missed. A top tree balanced again would take the view written with
+the pin's real transition, or the flat figure (Phalaborwa-MPDTC integration notes, section Clock).
 
 Static IR drop
 ~~~~~~~~~~~~~~

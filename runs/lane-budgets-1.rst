@@ -84,9 +84,13 @@ What it shows
   ``make floorplan-figures`` puts the lane clocks within 0.199 ns of the top's mean, since it adds
   the lane view's insertion (2.764 ns at ss, the mean of the view's shortest and longest tree
   path) to the pin arrival (2.374 ns); behind the top's real clock wire the lane's registers sit
-  2.97 ns after the pin. By the flat measure the project's 0.3 ns figure is missed. Every flat
-  path meets timing with the offset, and the top was not balanced again; listed in the
-  integration notes, section Open items.
+  2.97 ns after the pin. The cause is the edge at the lane's clock pin: the view is written with
+  an ideal one, and flat timing shows a 0.516 ns transition at ``u_lane2/clkbuf_0_clk/A`` at ss.
+  The lane alone in OpenSTA (lane-route-12 netlist and SPEF, ss) gives a mean register insertion
+  of 2.753 ns with an ideal edge, 2.798 ns at 0.1 ns, 2.886 ns at 0.3 ns and 2.969 ns at 0.5 ns.
+  By the flat measure the project's 0.3 ns figure is missed. Every flat path meets timing with the
+  offset, and the top was not balanced again; listed in the integration notes, section Open
+  items.
 - The top's SRAMs read on the falling edge, whose arrival is 0.16 ns before the top's registers'
   rising-edge mean at ss; ``final_clock.txt`` gives their rising edge (5.006 ns).
 
