@@ -714,6 +714,39 @@ A dash means the stage did not produce the figure.
      - 0 (routing, drc, lvs, antenna, clocks pass)
      - 101 added (sign-off); 99.71% of frozen instances in place
      - 208,310 (sign-off)
+   * - lane-route-13
+     - lane
+     - e65e54f (v1.0, one make signoff from an empty folder)
+     - GDS, views, sign-off (same database as lane-route-12)
+     - +0.084 (sign-off)
+     - 0.0
+     - +0.076 (sign-off)
+     - 0
+     - 0 (sign-off's routing, drc and lvs pass)
+     - 15,146 logic (sign-off)
+     - 207,027 (sign-off)
+   * - top-route-11
+     - top
+     - e65e54f (v1.0, the same make signoff)
+     - GDS, views, sign-off (same database as top-route-10)
+     - +0.055 (sign-off)
+     - 0.0
+     - +0.078 (sign-off)
+     - 0
+     - 0 (sign-off's routing, drc and lvs pass)
+     - 17,852 logic (sign-off)
+     - 170,442 (sign-off)
+   * - lane-eco-13
+     - lane change
+     - e65e54f on lane-route-13 (v1.0, the same make signoff)
+     - ECO database, GDS, views, sign-off of both ECO levels
+     - +0.074 (sign-off)
+     - 0.0
+     - +0.078 (sign-off)
+     - \-
+     - 0 (routing, drc, lvs, antenna, clocks pass)
+     - 99 added (sign-off); 99.70% of frozen instances in place
+     - 208,312 (sign-off)
 
 Records
 -------
@@ -770,5 +803,8 @@ Records
   registers (runs lane-eco-8 to lane-eco-12).
 - ``signoff-7.rst``: the v1.0 build from an empty folder (runs lane-route-12, top-route-10 and
   lane-eco-12), its sign-off of all four configurations, the release runs and the project's checks.
+- ``signoff-8.rst``: v1.0 (e65e54f) rebuilt by one ``make signoff`` from an empty folder (runs
+  lane-route-13, top-route-11 and lane-eco-13), the views, and the lane change's stage found not
+  to repeat.
 - ``lane-budgets-1.rst``: flat timing's slack through each lane port group and its clock insertion
   by group of sinks at ss, tt and ff, on the v1.0 databases (lane-route-12 and top-route-10).

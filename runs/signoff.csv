@@ -26,7 +26,7 @@ mpdtc_eco,exceptions,6
 mpdtc_eco,hold_slack_ns,0.078173
 mpdtc_eco,max_delays_ns,5
 mpdtc_eco,period_ns,12.5
-mpdtc_eco,power_mw,159.222
+mpdtc_eco,power_mw,159.231
 mpdtc_eco,setup_slack_ns,0.054673
 mpdtc_eco,synth_cells,18581
 mpdtc_eco,timed_endpoints,11275
@@ -43,15 +43,15 @@ mpdtc_lane,setup_slack_ns,0.083657
 mpdtc_lane,synth_cells,15743
 mpdtc_lane,timed_endpoints,14974
 mpdtc_lane,wire_length_um,1.2344e+06
-mpdtc_lane_eco,cell_area_um2,208307
+mpdtc_lane_eco,cell_area_um2,208312
 mpdtc_lane_eco,core_area_um2,777371
 mpdtc_lane_eco,die_area_um2,815097
 mpdtc_lane_eco,excepted_endpoints,0
 mpdtc_lane_eco,exceptions,2
-mpdtc_lane_eco,hold_slack_ns,0.077368
+mpdtc_lane_eco,hold_slack_ns,0.078448
 mpdtc_lane_eco,period_ns,12.5
-mpdtc_lane_eco,power_mw,33.6089
-mpdtc_lane_eco,setup_slack_ns,0.034056
+mpdtc_lane_eco,power_mw,33.6114
+mpdtc_lane_eco,setup_slack_ns,0.074063
 mpdtc_lane_eco,synth_cells,15904
 mpdtc_lane_eco,timed_endpoints,15034
-mpdtc_lane_eco,wire_length_um,1.24871e+06
+mpdtc_lane_eco,wire_length_um,1.24798e+06

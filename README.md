@@ -15,9 +15,13 @@ leaves on the south edge, and clock, reset and scan enter at the west end.
 
 ## Status
 
-Release v1.0 is the build of runs/signoff-7.rst: `make signoff` from an empty build folder, the
-frozen lane at a2cbcf5 and the rest at 519c18d, with the lane change's stage run again at ea3889e
-and 3761530 beside it, as the record lists. Its figures are recorded in runs/signoff.csv.
+Release v1.0 is the tag on e65e54f. One `make signoff` of that commit from an empty build folder,
+without a stop (runs/signoff-8.rst, 4 h 30 min), rebuilt the frozen lane and top bit for bit as
+the earlier v1.0 build of runs/signoff-7.rst had them (runs lane-route-13 and top-route-11, the
+databases of lane-route-12 and top-route-10), and all its checks passed as there. The lane
+change's stage did not repeat its database at the same thread count (run lane-eco-13, against
+lane-eco-12 of the earlier build; cause not found) and came out with +0.074 ns setup in place of
++0.034 ns. The figures below are those of that run, recorded in runs/signoff.csv.
 
 **Nothing is signed off.** No configuration reaches SIGNOFF PASS, and every open item is listed
 with its figure and cause in [signoff/pending](signoff/pending).
@@ -36,18 +40,20 @@ The frozen design:
 
 The lane change (ECO, the length ceiling):
 
-- Changed lane (`mpdtc_lane_eco`, run lane-eco-12 at 3761530 on lane-route-12,
-  runs/lane-eco-8.rst): `SIGNOFF OPEN`, 29 checks pass, among them routing, drc, lvs, antenna,
-  electrical, slack (+0.034 ns setup at ss, +0.077 ns hold at ff), clocks, equivalence against the
-  changed RTL synthesized anew, frozen (ports, pins, outline and placement against the frozen
-  lane) and the goal of at most 160 added cells (101). Open: mutants, 12 of 20 control mutants on
-  the changed lane, every mutant in the new logic caught, listed. `make eco-kept`: 99.71% of the
-  frozen instances in place (99.96% without fill), against at least 95%. `--release`:
+- Changed lane (`mpdtc_lane_eco`, run lane-eco-13 at e65e54f on lane-route-13,
+  runs/signoff-8.rst; the stage is described in runs/lane-eco-8.rst): `SIGNOFF OPEN`, 29 checks
+  pass, among them routing, drc, lvs, antenna, electrical, slack (+0.074 ns setup at ss, +0.078 ns
+  hold at ff), clocks, equivalence against the changed RTL synthesized anew, frozen (ports, pins,
+  outline and placement against the frozen lane) and the goal of at most 160 added cells (99).
+  Open: mutants, 12 of 20 control mutants on the changed lane, every mutant in the new logic
+  caught, listed. `make eco-kept`: 99.70% of the frozen instances in place (99.96% without fill),
+  against at least 95%. `--release` (on lane-eco-12 of the earlier build; not run on lane-eco-13):
   `SIGNOFF FAIL`, 30 pass, on the mutants alone.
 - Top with four changed lanes (`mpdtc_eco`, the frozen top's database with the changed lane's
   views and GDS): `SIGNOFF OPEN`, 29 checks pass, among them routing, drc, lvs, antenna, slack
-  (+0.055 ns setup, +0.078 ns hold) and IR drop; 159.2 mW. Open: levels, which takes a lane run
-  that says PASS (listed). `--release`: `SIGNOFF FAIL`, 30 pass, on levels alone.
+  (+0.055 ns setup, +0.078 ns hold) and IR drop (1.625%); 159.2 mW. Open: levels, which takes a
+  lane run that says PASS (listed). `--release` (with lane-eco-12): `SIGNOFF FAIL`, 30 pass, on
+  levels alone.
 
 The acceptance items:
 
@@ -66,8 +72,9 @@ The acceptance items:
   clocked 0.40 ns after the top's at ss, against the project's 0.3 ns figure that
   `make floorplan-figures` meets with the lane view's insertion (0.199 ns); listed in
   doc/integration.rst, section Open items.
-- Project checks (`make checks`, in the v1.0 build): scan-sim, reset-sim, result-bound,
-  floorplan-figures and flat timing all pass; `make eco-kept` passes at 99.71%.
+- Project checks (`make checks`, in the one-run v1.0 build of runs/signoff-8.rst): scan-sim,
+  reset-sim, result-bound, floorplan-figures and flat timing all pass; `make eco-kept` passes at
+  99.70%. `make views` wrote the hand-off views of lane-route-13, lane-eco-13 and top-route-11.
 - Targets: the table below, each with its figure, run and commit.
 
 ## RTL freeze
@@ -92,8 +99,10 @@ top-route-5, make floorplan-check):
 Figures come from the v1.0 build (runs/signoff-7.rst): `make signoff` from an empty build folder,
 the frozen lane's stages at a2cbcf5 (run lane-route-12, the same database as lane-route-11), the
 top's at 519c18d (run top-route-10, the same database as top-route-9), their sign-off and the
-project's checks at 519c18d, and the lane change at 3761530 (run lane-eco-12) with its sign-off
-at 73aee46. The stage figures before routing come from the stage reports of the same runs. All
+project's checks at 519c18d. The one `make signoff` of e65e54f (runs/signoff-8.rst) rebuilt
+both frozen levels bit for bit and gave the same sign-off figures, so lane-route-13 and
+top-route-11 stand for them as well. The lane change's rows come from that run (lane-eco-13 at
+e65e54f). The stage figures before routing come from the stage reports of the same runs. All
 sign-off figures are recorded in runs/signoff.csv.
 
 | target | specification | measured | run | commit |
@@ -130,12 +139,12 @@ sign-off figures are recorded in runs/signoff.csv.
 | flat timing, both levels, extracted | met | func: +0.055 ns setup at ss, +0.080 ns hold at ff; shift: met at both | make flat-timing on lane-route-12 and top-route-10 | 519c18d |
 | flat timing at tt, and through the lane pins by group | met | func at tt: +3.716 ns setup, +0.182 ns hold; through the lane pins at least +3.553 ns setup at ss (broadcast) and +0.161 ns hold at ff (scan), every group in doc/integration.rst (runs/lane-budgets-1.rst) | make flat-timing on lane-route-12 and top-route-10 | 8baf46c |
 | lane clock offset, measured flat | lane clocks within 0.3 ns of the top's mean (own figure) | lanes' registers 0.40 ns after the top's at ss, 0.24 at tt, 0.14 at ff (missed by this measure; 0.199 ns with the lane view's insertion) | make flat-timing on lane-route-12 and top-route-10 | 8baf46c |
-| lane change, frozen instances in place | at least 95% | 99.71% (56,685 of 56,852, fill counted; 99.96% without fill), make eco-kept | lane-eco-12 | 3761530 |
-| lane change, cells added | at most 160 (twice the estimate) | 101 (sign-off's cells_added; 80 from the patch) | lane-eco-12 (signoff) | 3761530 |
-| lane change, clock, routed, sign-off at ss and ff | met | +0.034 ns setup, +0.077 ns hold | lane-eco-12 (signoff) | 3761530 |
-| lane change, antennas, electrical, clocks | none | no antenna net, no slew or capacitance miss, clock slew within 150 ps; routing, drc and lvs pass | lane-eco-12 (signoff) | 3761530 |
-| lane change, mutants | 70% of control mutants | 12 of 20 (listed) | lane-eco-12 (signoff) | 3761530 |
-| top with the changed lanes | as the top | 29 checks pass, +0.055 ns setup, +0.078 ns hold; levels open on the changed lane's mutants (listed) | lane-eco-12 (signoff of mpdtc_eco) | 3761530 |
+| lane change, frozen instances in place | at least 95% | 99.70% (56,684 of 56,852, fill counted; 99.96% without fill), make eco-kept | lane-eco-13 | e65e54f |
+| lane change, cells added | at most 160 (twice the estimate) | 99 (sign-off's cells_added; 80 from the patch) | lane-eco-13 (signoff) | e65e54f |
+| lane change, clock, routed, sign-off at ss and ff | met | +0.074 ns setup, +0.078 ns hold (lane-eco-12 of the same commit's files: +0.034 ns, +0.077 ns) | lane-eco-13 (signoff) | e65e54f |
+| lane change, antennas, electrical, clocks | none | no antenna net, no slew or capacitance miss, clock slew within 150 ps; routing, drc and lvs pass | lane-eco-13 (signoff) | e65e54f |
+| lane change, mutants | 70% of control mutants | 12 of 20 (listed) | lane-eco-13 (signoff) | e65e54f |
+| top with the changed lanes | as the top | 29 checks pass, +0.055 ns setup, +0.078 ns hold, 1.625% drop, 159.2 mW; levels open on the changed lane's mutants (listed) | lane-eco-13 (signoff of mpdtc_eco) | e65e54f |
 
 Run records are in [runs/](runs/README.rst). What is still open is listed in
 [signoff/pending](signoff/pending).
@@ -190,7 +199,14 @@ frozen lane cells that the change leaves in place),
 `make layout-images` (pictures of both routed layouts), `scripts/run_bench.sh` (the bench alone in Verilator) and `scripts/reset_sim.sh` (the four-state
 reset simulation in Icarus). `make signoff` builds both levels to GDS from a clean checkout, then the lane
 change and the top with it, runs the sign-off command on the frozen and the ECO configuration of
-each level and then `make checks` and `make eco-kept`; it takes about five hours. The lane builds
-on 8 threads on CPUs 0-7 and the top on 7 threads on CPUs 8-14 (`LANE_THREADS`, `LANE_CPUS`,
-`TOP_THREADS`, `TOP_CPUS`), so that the top and the lane change build side by side; a routed
-database repeats only at the same thread count.
+each level and then `make checks` and `make eco-kept`; it took 4 h 30 min in runs/signoff-8.rst. The
+lane builds on 8 threads on CPUs 0-7 and the top on 7 threads on CPUs 8-14 (`LANE_THREADS`,
+`LANE_CPUS`, `TOP_THREADS`, `TOP_CPUS`), so that the top and the lane change build side by side; a
+routed database repeats only at the same thread count. The frozen levels have repeated bit for
+bit; the lane change's stage did not in runs/signoff-8.rst (its first detailed route's track
+assignment differed, cause not found), and gave a database that passes the same checks.
+
+Known weaknesses of the project's own checks: flat timing on placed data (`make
+flat-timing-estimate`) reads 576 drivers as partly unannotated on the v1.0 databases and fails
+of its own, so its damaged-input run with one net dropped is not a clean test on that data
+(runs/lane-budgets-1.rst); flat timing on routed data, which `make checks` runs, is not affected.
