@@ -594,13 +594,13 @@ Lane change
 
 After sign-off the drive systems team's one lane change, the ceiling on the extrapolated length
 (Phalaborwa-MPDTC specification, section Lane change: length ceiling), was made as an ECO on the
-frozen lane's routed database (``make eco``, run lane-eco-12). It replaces only the lane's
+frozen lane's routed database (``make eco``, run lane-eco-13 of runs/signoff-8.rst). It replaces only the lane's
 abstract, timing views and GDS inside the block (``build/views/mpdtc_lane_eco/``). The lane keeps
 its outline, pins and supply straps, so the top's outline, pins, supply straps, clock entry and
-port budgets stay as given here; 99.71% of the frozen lane's instances stay in place. Sign-off of
+port budgets stay as given here; 99.70% of the frozen lane's instances stay in place. Sign-off of
 the top with the changed lanes (configuration ``mpdtc_eco``) gives +0.055 ns setup at ss, +0.078 ns
-hold at ff, 1.625% static drop and 159.2 mW. The changed lane meets +0.034 ns setup at ss and
-+0.077 ns hold at ff on its own; its lane budgets have not been measured in flat timing, which
+hold at ff, 1.625% static drop and 159.2 mW. The changed lane meets +0.074 ns setup at ss and
++0.078 ns hold at ff on its own; its lane budgets have not been measured in flat timing, which
 reads the frozen lane's netlist.
 
 Open items
@@ -608,7 +608,7 @@ Open items
 
 The design is not signed off. Every physical and timing check of both levels passes, frozen and
 changed (routing, drc, lvs, antenna, electrical, slack, clocks, IR drop and the rest), and these
-items are open (``signoff/pending``, release 1.0 build, runs/signoff-7.rst):
+items are open (``signoff/pending``, release 1.0 build, runs/signoff-7.rst and runs/signoff-8.rst):
 
 .. list-table::
    :header-rows: 1
@@ -623,7 +623,7 @@ items are open (``signoff/pending``, release 1.0 build, runs/signoff-7.rst):
    * - top, levels
      - follows from the lane's mutants: the check takes a lane run that says PASS on the same GDS
    * - changed lane, mutants
-     - 12 of 20, 14 needed (run lane-eco-12); every mutant in the new logic is caught
+     - 12 of 20, 14 needed (run lane-eco-13); every mutant in the new logic is caught
    * - top with the changed lanes, levels
      - follows from the changed lane's mutants
    * - lane clock offset, measured flat
@@ -631,7 +631,10 @@ items are open (``signoff/pending``, release 1.0 build, runs/signoff-7.rst):
        project's 0.3 ns figure, which ``make floorplan-figures`` meets (0.199 ns) with the lane
        view's insertion. The view takes an ideal edge at the lane's clock pin, where the top's wire
        gives 0.52 ns of transition at ss (section Clock). Every flat path meets timing with it.
-   * - setup margin of the changed lane
-     - +0.034 ns at ss, from the clamped length register into the selection's cost register
+   * - the lane change's stage does not repeat
+     - from the same inputs at the same thread count it gave +0.034 ns setup at ss in run
+       lane-eco-12 and +0.074 ns in run lane-eco-13, both signed off with the same checks
+       passing; the first difference lies in its first detailed route's track assignment, cause
+       not found (runs/signoff-8.rst)
    * - halo around the outline
      - not set: no figure in the block's flow or documents
