@@ -95,6 +95,12 @@ runs/lane-budgets-1.rst) gave every figure of that record again.
 Release runs
 ------------
 
-``signoff run --release`` was not run again on these databases: for the frozen levels they are
-the databases of runs/signoff-7.rst, whose release runs stand (FAIL on the mutants and levels
-alone). For the changed lane lane-eco-13 it was not run.
+``signoff run --release`` ran on both configurations of the lane change, each in its own output
+folder, after the run and with its runs/signoff.csv:
+
+- ``SIGNOFF FAIL mpdtc_lane_eco (not signed off): 30 passed; failed: mutants``
+- ``SIGNOFF FAIL mpdtc_eco (not signed off): 30 passed; failed: levels``
+
+Their record checks passed against the recorded figures. The frozen levels' release runs were not
+run again: their databases are those of runs/signoff-7.rst, whose release runs stand (FAIL on the
+mutants and on levels alone).
