@@ -13,9 +13,9 @@ export CHECK_CPUS
 final_or_placed = $(firstword $(wildcard $(1)/6_final.$(2)) $(1)/$(3))
 
 .PHONY: checks checks-bad scan-sim scan-sim-bad reset-sim reset-sim-bad result-bound result-bound-bad
-.PHONY: floorplan-figures floorplan-figures-bad flat-timing flat-timing-estimate flat-timing-bad
-checks: scan-sim reset-sim result-bound floorplan-figures flat-timing
-checks-bad: scan-sim-bad reset-sim-bad result-bound-bad floorplan-figures-bad flat-timing-bad power-sources-bad
+.PHONY: floorplan-figures floorplan-figures-bad flat-timing flat-timing-estimate flat-timing-bad lane-edge lane-edge-bad
+checks: scan-sim reset-sim result-bound floorplan-figures flat-timing lane-edge
+checks-bad: scan-sim-bad reset-sim-bad result-bound-bad floorplan-figures-bad flat-timing-bad power-sources-bad lane-edge-bad
 
 # Scan shift through every chain of both netlists
 # The placed top level has no netlist of its own, so the script writes one from its database.
@@ -65,6 +65,11 @@ floorplan-figures: $(SRAM_LIB)
 	  LANE_LIB_SLOW=$(TOP_LANE_LIB_SLOW) LANE_LIB_FAST=$(TOP_LANE_LIB_FAST) \
 	  $(call figures_spef,$(TOP_DIR)) $(FIGURES_OPENROAD) 2>&1 | tee $(CHECKS_DIR)/floorplan/mpdtc.log
 	@grep -q "^FLOORPLAN FIGURES PASSED" $(CHECKS_DIR)/floorplan/mpdtc_lane.log && grep -q "^FLOORPLAN FIGURES PASSED" $(CHECKS_DIR)/floorplan/mpdtc.log
+	@if [ -f $(TOP_DIR)/6_final.odb ]; then \
+	  LANE_DIR=$(LANE_DIR) TOP_DIR=$(TOP_DIR) FLAT_DIR=$(CHECKS_DIR)/floorplan/flat FLAT_MODES=func FLAT_CLOCK_ONLY=1 \
+	    scripts/flat_timing.sh 2>&1 | tee $(CHECKS_DIR)/floorplan/lane_clock.log; \
+	  grep -q "^flat-timing: every mode and corner met" $(CHECKS_DIR)/floorplan/lane_clock.log; \
+	else echo "Lane clocks: not measured on placed data"; fi
 
 # A damaged copy of the top: lane 1 moved 20 um west, off the middle column, and cmd_valid moved to the north edge
 floorplan-figures-bad:
@@ -76,6 +81,16 @@ floorplan-figures-bad:
 	@if grep -q "^FAIL lane1_abuts_column" $(CHECKS_DIR)/floorplan/bad.log && grep -q "^FAIL pin_sides" $(CHECKS_DIR)/floorplan/bad.log \
 	    && grep -q "^FLOORPLAN FIGURES FAILED" $(CHECKS_DIR)/floorplan/bad.log; then \
 	  echo "floorplan-figures failed on the damaged top, as it must"; else echo "floorplan-figures did not fail on the damaged top"; exit 1; fi
+	sed 's/sky130_fd_sc_hd__clkbuf_16 clkbuf_0_clk /sky130_fd_sc_hd__clkdlybuf4s50_1 clkbuf_0_clk /' $(LANE_DIR)/6_final.v \
+	  > $(CHECKS_DIR)/floorplan/bad_lane_clock.v
+	@grep -q "clkdlybuf4s50_1 clkbuf_0_clk " $(CHECKS_DIR)/floorplan/bad_lane_clock.v || { echo "no lane clock root to damage"; exit 1; }
+	@LANE_DIR=$(LANE_DIR) TOP_DIR=$(TOP_DIR) FLAT_DIR=$(CHECKS_DIR)/floorplan/bad_flat FLAT_MODES=func FLAT_CORNERS="slow fast" \
+	  FLAT_CLOCK_ONLY=1 FLAT_LANE_NETLIST=$(CHECKS_DIR)/floorplan/bad_lane_clock.v scripts/flat_timing.sh \
+	  > $(CHECKS_DIR)/floorplan/bad_lane_clock.log 2>&1; grep -E "^(FAIL|flat)" $(CHECKS_DIR)/floorplan/bad_lane_clock.log
+	@if grep -q "^FAIL u_lane0 registers +[0-9.]* ns from the top's register mean at slow" $(CHECKS_DIR)/floorplan/bad_lane_clock.log && \
+	  grep -q "^FAIL u_lane3 registers +[0-9.]* ns from the top's register mean at fast" $(CHECKS_DIR)/floorplan/bad_lane_clock.log; then \
+	  echo "the lane clock measure failed on the lanes' delayed clock root, as it must"; \
+	  else echo "the lane clock measure did not fail on the lanes' delayed clock root"; exit 1; fi
 
 # Flat timing across both levels: routed data with extracted parasitics, or estimates from the placed data
 flat-timing: $(SRAM_LIB)
@@ -84,7 +99,7 @@ flat-timing-estimate: $(SRAM_LIB)
 	LANE_DIR=$(LANE_DIR) TOP_DIR=$(TOP_DIR) FLAT_DIR=$(CHECKS_DIR)/flat scripts/flat_timing.sh --estimate
 
 # A missing lane SPEF and a lane SPEF with one loaded net taken out must each fail one session on placed
-# data, and lane pins and lane clock sinks named wrongly must fail one on routed data.
+# data, the latter on that net alone in each of the four lanes, and lane pins and lane clock sinks named wrongly must fail one on routed data.
 FLAT_BAD_DIR = $(CHECKS_DIR)/flat/bad
 flat-timing-bad: $(SRAM_LIB)
 	@mkdir -p $(FLAT_BAD_DIR)
@@ -98,8 +113,8 @@ flat-timing-bad: $(SRAM_LIB)
 	@LANE_DIR=$(LANE_DIR) TOP_DIR=$(TOP_DIR) FLAT_DIR=$(FLAT_BAD_DIR)/unannotated FLAT_MODES=func FLAT_CORNERS=slow \
 	  FLAT_LANE_SPEF=$(FLAT_BAD_DIR)/unannotated.spef scripts/flat_timing.sh --estimate > $(FLAT_BAD_DIR)/unannotated.log 2>&1; \
 	  grep -E "^(FAIL|flat)" $(FLAT_BAD_DIR)/unannotated.log
-	@if grep -q "^FAIL [0-9]* drivers without parasitics" $(FLAT_BAD_DIR)/unannotated.log; then \
-	  echo "flat-timing failed on the unannotated net, as it must"; else echo "flat-timing did not fail on the unannotated net"; exit 1; fi
+	@if grep -q "^FAIL 4 drivers without parasitics" $(FLAT_BAD_DIR)/unannotated.log; then \
+	  echo "flat-timing failed on the one unannotated net in each lane, as it must"; else echo "flat-timing did not fail on the unannotated net"; exit 1; fi
 	@LANE_DIR=$(LANE_DIR) TOP_DIR=$(TOP_DIR) FLAT_DIR=$(FLAT_BAD_DIR)/group FLAT_MODES=func FLAT_CORNERS=slow FLAT_BAD_GROUP=1 \
 	  scripts/flat_timing.sh > $(FLAT_BAD_DIR)/group.log 2>&1; \
 	  grep -E "^(FAIL|flat)" $(FLAT_BAD_DIR)/group.log
@@ -108,6 +123,32 @@ flat-timing-bad: $(SRAM_LIB)
 	  grep -q "^FAIL no clock sinks among the u_lane0 registers" $(FLAT_BAD_DIR)/group.log; then \
 	  echo "flat-timing failed on the misnamed lane pins and clock sinks, as it must"; \
 	  else echo "flat-timing did not fail on the misnamed lane pins and clock sinks"; exit 1; fi
+
+# Transition at the lanes' clock pins of the routed top against the lane's budget, at each corner
+EDGE_DIR = $(CHECKS_DIR)/edge
+EDGE_ENV = TOP_DIR=$(TOP_DIR) TOP_SDC=flow/top/flow.sdc THREADS=1 DONT_USE_CELLS="$(TOP_DONT_USE)" \
+  LANE_LIB_SLOW=$(TOP_LANE_LIB_SLOW) LANE_LIB_FAST=$(TOP_LANE_LIB_FAST) LANE_LIB_TYPICAL=$(TOP_LANE_LIB_TYPICAL)
+lane-edge: $(SRAM_LIB)
+	@mkdir -p $(EDGE_DIR)
+	@test -f $(TOP_DIR)/6_final.odb || { echo "lane-edge: no routed top at $(TOP_DIR)/6_final.odb"; exit 1; }
+	@for corner in slow typical fast; do \
+	  $(EDGE_ENV) EDGE_ODB=$(TOP_DIR)/6_final.odb EDGE_CORNER=$$corner EDGE_REPORT=$(EDGE_DIR)/$$corner.txt \
+	    taskset -c $(CHECK_CPUS) openroad -no_init -exit flow/top/lane_edge.tcl > $(EDGE_DIR)/$$corner.log 2>&1; \
+	  status=$$?; cat $(EDGE_DIR)/$$corner.txt 2>/dev/null; grep -E "^LANE CLOCK EDGE" $(EDGE_DIR)/$$corner.log; \
+	  if [ $$status -ne 0 ]; then tail -5 $(EDGE_DIR)/$$corner.log; exit 1; fi; done
+
+# A damaged copy of the routed top, with lane 0's clock buffer a clkbuf_1, timed with the top's own parasitics
+lane-edge-bad: $(SRAM_LIB)
+	@mkdir -p $(EDGE_DIR)/bad
+	DAMAGE_IN=$(TOP_DIR)/6_final.odb DAMAGE_OUT=$(EDGE_DIR)/bad/mpdtc.odb DAMAGE=lane_clock_weak \
+	  taskset -c $(CHECK_CPUS) openroad -no_init -exit scripts/damage_top.tcl > $(EDGE_DIR)/bad/damage.log 2>&1
+	@$(EDGE_ENV) EDGE_ODB=$(EDGE_DIR)/bad/mpdtc.odb EDGE_SPEF=$(TOP_DIR)/6_final_slow.spef EDGE_CORNER=slow \
+	  EDGE_REPORT=$(EDGE_DIR)/bad/slow.txt taskset -c $(CHECK_CPUS) openroad -no_init -exit flow/top/lane_edge.tcl \
+	  > $(EDGE_DIR)/bad/slow.log 2>&1; cat $(EDGE_DIR)/bad/slow.txt; grep -E "^LANE CLOCK EDGE" $(EDGE_DIR)/bad/slow.log
+	@if grep -q "^u_lane0 .* over" $(EDGE_DIR)/bad/slow.txt && ! grep -q "^u_lane[123] .* over" $(EDGE_DIR)/bad/slow.txt \
+	    && grep -q "^LANE CLOCK EDGE OVER BUDGET at 1 lane pins" $(EDGE_DIR)/bad/slow.log; then \
+	  echo "lane-edge failed on lane 0's weak clock buffer alone, as it must"; \
+	  else echo "lane-edge did not fail on lane 0's weak clock buffer alone"; exit 1; fi
 
 # Supply feed points of sign-off's IR check, written into signoff/ from the routed lane and top
 .PHONY: power-sources power-sources-bad

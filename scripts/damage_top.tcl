@@ -22,6 +22,11 @@ foreach fault $::env(DAMAGE) {
       set top [[$block getDieArea] yMax]
       odb::dbBox_create $bpin $layer $x [expr {$top - $height}] [expr {$x + $width}] $top
     }
+    lane_clock_weak {
+      set buffer [$block findInst clk_u_lane0]
+      if {$buffer eq "NULL"} { error "no clock buffer clk_u_lane0" }
+      $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_1]
+    }
     default { error "unknown fault $fault" }
   }
   puts "Applied $fault"

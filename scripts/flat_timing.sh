@@ -28,17 +28,10 @@ for variable in LIB_SLOW LIB_TYPICAL LIB_FAST SRAM_LIB PLATFORM_DIR; do
     fi
 done
 
-# Placed data: the top's netlist and both levels' parasitics are estimated from the placed databases.
+# Placed data: both levels' netlists and parasitics are written from the placed databases in one session each.
 if [ $estimate -eq 1 ]; then
     reports="$out/estimate"
     mkdir -p "$reports"
-    lane_netlist=${FLAT_LANE_NETLIST:-$lane_dir/3_place.v}
-    top_netlist=${FLAT_TOP_NETLIST:-$top_dir/3_place.v}
-    if [ ! -s "$top_netlist" ] && [ -s "$top_dir/3_place.odb" ]; then
-        top_netlist="$reports/mpdtc_3_place.v"
-        printf 'read_db %s\nwrite_verilog %s\n' "$top_dir/3_place.odb" "$top_netlist" > "$reports/netlist.tcl"
-        taskset -c "$cpus" openroad -no_init -exit -threads 1 "$reports/netlist.tcl" > "$reports/netlist.log" 2>&1
-    fi
     for level in mpdtc_lane mpdtc; do
         database="$lane_dir/3_place.odb"
         [ $level = mpdtc ] && database="$top_dir/3_place.odb"
@@ -46,10 +39,12 @@ if [ $estimate -eq 1 ]; then
             echo "FAIL missing or empty: $database"
             exit 1
         fi
-        rm -f "$reports/${level}_estimate.spef"
-        ESTIMATE_ODB=$database ESTIMATE_SPEF="$reports/${level}_estimate.spef" \
+        rm -f "$reports/${level}_estimate.spef" "$reports/${level}_estimate.v"
+        ESTIMATE_ODB=$database ESTIMATE_SPEF="$reports/${level}_estimate.spef" ESTIMATE_NETLIST="$reports/${level}_estimate.v" \
             taskset -c "$cpus" openroad -no_init -exit -threads 1 scripts/estimate_spef.tcl > "$reports/${level}_estimate.log" 2>&1
     done
+    lane_netlist=${FLAT_LANE_NETLIST:-$reports/mpdtc_lane_estimate.v}
+    top_netlist=${FLAT_TOP_NETLIST:-$reports/mpdtc_estimate.v}
     lane_spef=${FLAT_LANE_SPEF-$reports/mpdtc_lane_estimate.spef}
     top_spef=${FLAT_TOP_SPEF-$reports/mpdtc_estimate.spef}
 else

@@ -109,6 +109,7 @@ if {!$estimate && $mode eq "func"} {
   }
   set expected [list "top registers" "top SRAM clock pins" {*}[lmap lane $lanes { string cat $lane " registers" }] \
     "lane SRAM clock pins"]
+  set group_means [dict create]
   set channel [open $prefix.clock.rpt w]
   puts $channel "Clock insertion from the clk port, mode $mode, corner $corner, extracted parasitics (ns)"
   puts $channel [format "%-18s %6s %8s %8s %8s %8s" sinks count mean min max spread]
@@ -124,8 +125,47 @@ if {!$estimate && $mode eq "func"} {
     set label [string map {" " _} $group]
     puts [format "FIGURE flat_clock_%s_mean_%s_ns %.3f" $label $corner $mean]
     puts [format "FIGURE flat_clock_%s_spread_%s_ns %.3f" $label $corner [expr {[lindex $times end] - [lindex $times 0]}]]
+    dict set group_means $group $mean
+  }
+
+  # Lane clocks against the top's registers
+  # Single-cycle paths join a lane's registers and the top's, so each lane's register mean must lie within
+  # 0.3 ns of the top's register mean. This is the project's one measure of the lanes' clock balance.
+  if {[dict exists $group_means "top registers"]} {
+    set top_mean [dict get $group_means "top registers"]
+    puts $channel ""
+    puts $channel [format "%-18s %8s %8s" "lane registers" offset limit]
+    foreach lane $lanes {
+      if {![dict exists $group_means "$lane registers"]} continue
+      set offset [expr {[dict get $group_means "$lane registers"] - $top_mean}]
+      puts $channel [format "%-18s %+8.3f %8.3f" $lane $offset 0.300]
+      puts [format "FIGURE flat_lane_clock_offset_%s_%s_ns %+.3f" $lane $corner $offset]
+      if {abs($offset) > 0.300} {
+        lappend group_failures [format "%s registers %+.3f ns from the top's register mean at %s, beyond 0.300 ns" $lane $offset $corner]
+      }
+    }
   }
   close $channel
+}
+
+# The floorplan figures take the lane clock measure alone.
+if {[info exists ::env(FLAT_CLOCK_ONLY)] && $::env(FLAT_CLOCK_ONLY)} {
+  if {$estimate || $mode ne "func"} {
+    puts "FAIL the lane clock measure needs routed data in mode func"
+    exit 1
+  }
+  if {[llength $unannotated]} {
+    lappend group_failures "[llength $unannotated] drivers without parasitics ([lindex $unannotated 0] ...)"
+  }
+  foreach failure $group_failures {
+    puts "FAIL $failure, see $prefix.clock.rpt and $prefix.annotation.rpt"
+  }
+  if {[llength $group_failures]} {
+    puts "FLAT TIMING FAILED ($mode, $corner)"
+    exit 1
+  }
+  puts "FLAT TIMING PASSED ($mode, $corner)"
+  exit 0
 }
 
 # Reports

@@ -223,25 +223,12 @@ if {!$tree} {
       verdict [expr {abs($arrival - $mean) <= 0.500}] sram_clock_$corner \
         [format "%s/clk0 %.3f ns, %+.3f from the mean" [$inst getName] $arrival [expr {$arrival - $mean}]] "0.500 ns of the mean"
     }
+  }
 
-    # Lane clock pins: the pin arrival plus the lane's own insertion delay from its timing view
-    if {$design eq "mpdtc"} {
-      set view [read [set handle [open $::env(LANE_LIB_[string toupper $corner])]]][close $handle]
-      set paths [regexp -all -inline {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $view]
-      if {[llength $paths] != 6} {
-        verdict 0 lane_insertion_$corner "no clock tree paths in the lane's $corner view" "min and max clock tree path"
-        continue
-      }
-      set insertion [expr {([lindex $paths 2] + [lindex $paths 5]) / 2.0}]
-      puts [format "FIGURE lane_insertion_%s_ns %.3f (lane's timing view)" $corner $insertion]
-      foreach lane $lanes {
-        set pin [lindex [get_pins [$lane getName]/clk] 0]
-        set arrival [expr {[dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk $corner] * 1e9}]
-        set flat [expr {$arrival + $insertion}]
-        verdict [expr {abs($flat - $mean) <= 0.300}] lane_clock_$corner \
-          [format "%s/clk %.3f + %.3f ns, %+.3f from the mean" [$lane getName] $arrival $insertion [expr {$flat - $mean}]] "0.300 ns of the mean"
-      }
-    }
+  # The lanes' registers against the top's are timed flat, behind the lanes' own trees, by the lane clock
+  # measure of scripts/flat_timing.tcl, which make floorplan-figures runs beside this script.
+  if {$design eq "mpdtc"} {
+    puts "Lane clocks: measured flat by flat timing's lane clock measure"
   }
 }
 

@@ -134,7 +134,8 @@ LANE_VIEW_SOURCE ?= $(LANE_DIR)/6_final.odb
 lane-abstract: $(LANE_DIR)/mpdtc_lane.lef $(LANE_DIR)/mpdtc_lane_slow.lib $(LANE_DIR)/mpdtc_lane_typical.lib $(LANE_DIR)/mpdtc_lane_fast.lib
 $(LANE_DIR)/mpdtc_lane.lef: $(LANE_VIEW_SOURCE) flow/lane/abstract.tcl flow/lane/views.sdc
 	$(call lane_run,abstract_lef,LANE_VIEW_SOURCE=$< VIEW=lef $(LANE_OPENROAD) flow/lane/abstract.tcl)
-$(LANE_DIR)/mpdtc_lane_%.lib: $(LANE_VIEW_SOURCE) flow/lane/abstract.tcl flow/lane/views.sdc constraints/mpdtc_lane.interface.sdc
+$(LANE_DIR)/mpdtc_lane_%.lib: $(LANE_VIEW_SOURCE) flow/lane/abstract.tcl flow/lane/views.sdc constraints/mpdtc_lane.interface.sdc \
+  constraints/mpdtc_lane.clock_edge.sdc
 	$(call lane_run,abstract_$*,LANE_VIEW_SOURCE=$< VIEW=$* $(LANE_OPENROAD) flow/lane/abstract.tcl)
 
 # Checks after global placement: constraints, endpoints, macros and supplies, then the floorplan and scan targets

@@ -12,6 +12,9 @@ set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 # register branch runs through a delay chain into the tree that the tree builder makes for the top's
 # registers and clock gates. The SRAM clock pins hang on that tree rather than on a macro tree of their own.
 set lane_branch_buffer sky130_fd_sc_hd__clkbuf_16
+# A delay buffer adds about 0.45 ns at ss, over twice what parts the lane pins, so a small clock buffer
+# evens them out instead.
+set lane_delay_buffer sky130_fd_sc_hd__clkbuf_2
 set delay_buffer sky130_fd_sc_hd__clkdlybuf4s15_1
 set max_delay_chain 24
 set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -170,10 +173,25 @@ proc mean_pin_arrival {pins} {
 }
 
 # A delay buffer in front of a branch head, which the new buffer's input replaces as the head
-proc delay_branch {head name x y} {
+proc delay_branch {head name x y {master ""}} {
+  if {$master eq ""} { set master $::delay_buffer }
   set input [$head getNet]
-  set output [clock_buffer $name $::delay_buffer $x $y $input $name]
+  set output [clock_buffer $name $master $x $y $input $name]
   $head disconnect
   $head connect $output
   return [[[ord::get_db_block] findInst $name] findITerm A]
+}
+
+# A delay buffer taken out again, its loads back on its input net
+proc remove_clock_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
 }

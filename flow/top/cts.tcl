@@ -61,12 +61,16 @@ foreach root $tree_roots {
 }
 
 # Lane branches
-# One buffer at each edge of the column, level with the lane clock pins, drives the two lanes on its side.
-foreach side {west east} pair [list [lrange $lanes 0 1] [lrange $lanes 2 3]] {
-  set pin_y [expr {[[[[lindex $pair 0] findITerm $lane_clock_pin] getBBox] yMin] * $scale}]
-  set x [expr {$side eq "west" ? $column_x0 + $edge_inset : $column_x1 - $edge_inset - 10.0}]
-  set branch [clock_buffer clk_lanes_$side $lane_branch_buffer $x $pin_y $hub_net clk_lanes_$side]
-  foreach lane $pair { [$lane findITerm $lane_clock_pin] connect $branch }
+# Each lane's clock pin has a buffer of its own at the column's edge, level with the pin, so that the
+# edge at the pin meets the lane's transition budget. The inner lanes' pins face the column; the outer
+# lanes' pins face the plain channels, where no cell may stand, so their buffers stand one row above the
+# inner lanes' and drive across the inner lanes on met5.
+foreach lane $lanes index {0 1 2 3} {
+  set pin_y [expr {[[[$lane findITerm $lane_clock_pin] getBBox] yMin] * $scale}]
+  set x [expr {$index < 2 ? $column_x0 + $edge_inset : $column_x1 - $edge_inset - 10.0}]
+  set y [expr {$index in {1 2} ? $pin_y : $pin_y + 2.72}]
+  set branch [clock_buffer clk_[$lane getName] $lane_branch_buffer $x $y $hub_net clk_[$lane getName]]
+  [$lane findITerm $lane_clock_pin] connect $branch
 }
 detailed_placement
 
@@ -96,26 +100,69 @@ while {[llength $heads] > 1} {
   lset heads $early [delay_branch [lindex $heads $early] clk_balance_$extra $balance_x [expr {$clock_y + 2.72 * $extra}]]
 }
 
+# Lane pins against each other
+# The outer lanes' clock crosses an inner lane, so it reaches their pins later. Delay buffers ahead of a
+# lane's branch buffer bring its pin level with the latest of the others, as long as each one brings it
+# nearer at the corner that is further off, slow or fast.
+set lane_delays 0
+foreach lane $lane_names index {0 1 2 3} {
+  set head [[$block findInst clk_$lane] findITerm A]
+  set best_gap inf
+  while 1 {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set arrivals [dict create]
+    foreach name $lane_names { dict set arrivals $name [pin_clock_arrival $name/$lane_clock_pin] }
+    set gaps [lmap corner {slow fast} {
+      set latest [tcl::mathfunc::max {*}[lmap name $lane_names {
+        if {$name eq $lane} continue
+        dict get $arrivals $name $corner
+      }]]
+      expr {[dict get $arrivals $lane $corner] - $latest}
+    }]
+    set gap [tcl::mathfunc::max {*}[lmap value $gaps { expr {abs($value)} }]]
+    puts [format "Lane pin balance: %s %+.3f ns slow, %+.3f ns fast from the latest other lane pin" $lane {*}$gaps]
+    if {$gap >= $best_gap} {
+      remove_clock_buffer [$block findInst clk_${lane}_delay_$lane_delays]
+      incr lane_delays -1
+      break
+    }
+    set best_gap $gap
+    set x [expr {$index < 2 ? $column_x0 + $edge_inset + 12.0 : $column_x1 - $edge_inset - 22.0}]
+    set y [expr {[lindex [[$head getInst] getLocation] 1] / double([$block getDbUnitsPerMicron]) - 2.72}]
+    set head [delay_branch $head clk_${lane}_delay_[incr lane_delays] $x $y $lane_delay_buffer]
+  }
+}
+
 # Balance against the lanes
-# Every lane register is clocked its insertion delay after its clock pin, as the lane's timing view
-# states (the mean of its minimum and maximum clock tree paths). A chain of delay buffers ahead of the
-# register tree brings the top's registers that much after the lane pins, so that single-cycle paths
-# between a lane and the top see a balanced clock. Hold binds at the fast corner, so the chain grows
-# until the offset there is within half a buffer's delay of the lane's.
+# Every lane register is clocked its insertion delay after its clock pin, as the lane's timing view states
+# it behind the budget edge (the mean of its minimum and maximum clock tree paths). A chain of delay
+# buffers ahead of the register tree brings the top's registers that much after the lane pins. The
+# buffers scale unlike the lanes' trees from corner to corner, so the chain grows while one more buffer
+# brings the top's registers nearer the lanes' at the corner that is further off, slow or fast.
 set lane_insertion [dict create slow [lane_insertion $::env(LANE_LIB_SLOW)] fast [lane_insertion $::env(LANE_LIB_FAST)]]
 set chain_input $hub_net
 set chain_x [expr {($column_x0 + $column_x1) / 2.0 + 5.0}]
 set chain_length 0
-set step 0.0
+set best_error inf
 while 1 {
   estimate_parasitics -placement
   set offset [clock_offset]
-  if {$chain_length} { set step [expr {[dict get $offset fast] - $previous}] }
-  set previous [dict get $offset fast]
+  set error [dict map {corner value} $offset { expr {$value - [dict get $lane_insertion $corner]} }]
+  set worst_error [tcl::mathfunc::max {*}[lmap value [dict values $error] { expr {abs($value)} }]]
   puts [format "Delay chain %d: top registers after lane pins by %.3f ns slow, %.3f ns fast (lane insertion %.3f, %.3f)" \
     $chain_length [dict get $offset slow] [dict get $offset fast] [dict get $lane_insertion slow] [dict get $lane_insertion fast]]
-  if {[dict get $offset fast] >= [dict get $lane_insertion fast] - $step / 2.0 || $chain_length >= $max_delay_chain} break
+  if {$worst_error >= $best_error} {
+    remove_clock_buffer [$block findInst clk_delay_$chain_length]
+    set chain_input $chain_previous
+    incr chain_length -1
+    puts "Delay chain $chain_length kept: the last buffer took the top's registers further from the lanes'"
+    break
+  }
+  set best_error $worst_error
+  if {$chain_length >= $max_delay_chain} break
   incr chain_length
+  set chain_previous $chain_input
   set chain_output [clock_buffer clk_delay_$chain_length $delay_buffer $chain_x [expr {$clock_y - 2.72 * $chain_length}] \
     $chain_input clk_delay_$chain_length]
   connect_tree_roots $heads $chain_output

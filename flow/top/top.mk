@@ -16,11 +16,13 @@ TOP_DONT_USE := $(DONT_USE_CELLS) sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edf
 TOP_LANE_LEF ?= $(BUILD)/mpdtc_lane/mpdtc_lane.lef
 TOP_LANE_LIB_SLOW ?= $(BUILD)/mpdtc_lane/mpdtc_lane_slow.lib
 TOP_LANE_LIB_FAST ?= $(BUILD)/mpdtc_lane/mpdtc_lane_fast.lib
+TOP_LANE_LIB_TYPICAL ?= $(BUILD)/mpdtc_lane/mpdtc_lane_typical.lib
 TOP_LANE_VIEWS = $(TOP_LANE_LEF) $(TOP_LANE_LIB_SLOW) $(TOP_LANE_LIB_FAST)
 
 TOP_ENV = TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) TOP_RTL="$(TOP_RTL)" THREADS=$(TOP_THREADS) TMPDIR=/tmp \
   DONT_USE_CELLS="$(TOP_DONT_USE)" \
-  LANE_LEF=$(TOP_LANE_LEF) LANE_LIB_SLOW=$(TOP_LANE_LIB_SLOW) LANE_LIB_FAST=$(TOP_LANE_LIB_FAST)
+  LANE_LEF=$(TOP_LANE_LEF) LANE_LIB_SLOW=$(TOP_LANE_LIB_SLOW) LANE_LIB_FAST=$(TOP_LANE_LIB_FAST) \
+  LANE_LIB_TYPICAL=$(TOP_LANE_LIB_TYPICAL)
 TOP_OPENROAD = $(TOP_ENV) taskset -c $(TOP_CPUS) openroad -no_init -exit
 
 # Runs a top stage with its log and run time, and shows the log's end when it fails
@@ -39,7 +41,7 @@ top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-final: $(TOP_DIR)/6_final.odb
-top-gds: $(TOP_DIR)/6_final.gds
+top-gds: $(TOP_DIR)/6_final.gds $(TOP_DIR)/reports/lane_edge_final.done
 
 # Synthesis
 $(TOP_DIR)/1_synth.hash: $(TOP_RTL) flow/top/synth.tcl flow/lib/abc_delay.script $(SRAM_LIB) FORCE
@@ -76,10 +78,24 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.hash
 	@grep -E "^Delay chain" $(TOP_DIR)/logs/4_cts.log | tail -1
 	@cat $(TOP_DIR)/reports/cts_summary.txt $(TOP_DIR)/reports/cts_clock.txt
 
+# Transition at the lanes' clock pins against their budget, after the tree and after routing, at each
+# corner. The flow goes on past a miss, which make checks fails; a session that ends otherwise stops it.
+define lane_edge_reports
+	@for corner in slow typical fast; do \
+	  EDGE_ODB=$(1) EDGE_CORNER=$$corner EDGE_REPORT=$(TOP_DIR)/reports/lane_edge_$(2)_$$corner.txt \
+	    $(TOP_OPENROAD) flow/top/lane_edge.tcl > $(TOP_DIR)/logs/lane_edge_$(2)_$$corner.log 2>&1 \
+	  || grep -q "^LANE CLOCK EDGE OVER BUDGET" $(TOP_DIR)/logs/lane_edge_$(2)_$$corner.log \
+	  || { tail -20 $(TOP_DIR)/logs/lane_edge_$(2)_$$corner.log; exit 1; }; \
+	  cat $(TOP_DIR)/reports/lane_edge_$(2)_$$corner.txt; done
+endef
+$(TOP_DIR)/reports/lane_edge_cts.done: $(TOP_DIR)/4_cts.odb flow/top/lane_edge.tcl constraints/mpdtc_lane.clock_edge.sdc $(TOP_LANE_LIB_TYPICAL)
+	$(call lane_edge_reports,$(TOP_DIR)/4_cts.odb,cts)
+	@touch $@
+
 # Global routing, repair on routed parasitics and antenna repair
 TOP_ROUTE_INPUTS := flow/top/setup.tcl flow/top/clock.tcl flow/top/routing.tcl flow/lib/implant.tcl flow/lib/implant_notches.py \
   $(TOP_LIB_SCRIPTS) $(TOP_SDC_FILES) $(TOP_LANE_VIEWS)
-$(TOP_DIR)/5_1_grt.hash: $(TOP_DIR)/4_cts.odb flow/top/route_global.tcl $(TOP_ROUTE_INPUTS) FORCE
+$(TOP_DIR)/5_1_grt.hash: $(TOP_DIR)/4_cts.odb flow/top/route_global.tcl $(TOP_ROUTE_INPUTS) FORCE | $(TOP_DIR)/reports/lane_edge_cts.done
 	$(call stamp,$(LIB_SLOW) $(LIB_FAST))
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/5_1_grt.hash
 	$(call top_run,5_1_grt,$(TOP_OPENROAD) flow/top/route_global.tcl)
@@ -108,6 +124,9 @@ $(TOP_DIR)/6_final.hash: $(TOP_DIR)/5_route.odb flow/top/final.tcl flow/lib/rero
 $(TOP_FINAL) &: $(TOP_DIR)/6_final.hash
 	$(call top_run,6_final,$(TOP_OPENROAD) flow/top/final.tcl)
 	@cat $(TOP_DIR)/reports/final_summary.txt $(TOP_DIR)/reports/final_clock.txt
+$(TOP_DIR)/reports/lane_edge_final.done: $(TOP_DIR)/6_final.odb flow/top/lane_edge.tcl constraints/mpdtc_lane.clock_edge.sdc $(TOP_LANE_LIB_TYPICAL)
+	$(call lane_edge_reports,$(TOP_DIR)/6_final.odb,final)
+	@touch $@
 
 # GDS from the final DEF, with the kit's cell and SRAM layouts and the lane's own GDS read in place
 TOP_LANE_GDS ?= $(BUILD)/mpdtc_lane/6_final.gds
