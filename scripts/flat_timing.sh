@@ -70,7 +70,7 @@ for mode in $modes; do
             FLAT_LANE_SPEF="$lane_spef" FLAT_TOP_SPEF="$top_spef" \
             taskset -c "$cpus" sta -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl > "$log" 2>&1
         status=$?
-        grep -E '^(FIGURE|FAIL|worst|lane pins|Flat timing|These figures|FLAT TIMING)' "$log" | tee -a "$summary"
+        grep -E '^(FIGURE|FAIL|worst|hold WNS|lane pins|Flat timing|These figures|FLAT TIMING)' "$log" | tee -a "$summary"
         if [ $status -ne 0 ] || ! grep -q '^FLAT TIMING PASSED' "$log"; then
             failed=1
             grep -q -E '^(FAIL|FLAT TIMING)' "$log" || { echo "FAIL $mode $corner ended early, see $log"; tail -n 5 "$log"; } | tee -a "$summary"

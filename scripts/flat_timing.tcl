@@ -271,7 +271,10 @@ if {$setup_wns < 0} {
   puts [format "FAIL setup WNS %.3f ns" $setup_wns]
   set failed 1
 }
-if {$hold_wns < 0} {
+# Placed netlists have had no hold repair yet, which follows the clock tree, so hold is reported there only.
+if {$hold_wns < 0 && $estimate} {
+  puts [format "hold WNS %.3f ns, not judged on placed data before hold repair" $hold_wns]
+} elseif {$hold_wns < 0} {
   puts [format "FAIL hold WNS %.3f ns" $hold_wns]
   set failed 1
 }
