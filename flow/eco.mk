@@ -69,7 +69,7 @@ $(LANE_ECO_DIR)/6_final.gds: $(LANE_ECO_DIR)/6_final.def flow/lib/stream_gds.py 
 $(LANE_ECO_DIR)/mpdtc_lane.lef: $(LANE_ECO_DIR)/6_final.odb flow/lane/abstract.tcl flow/lane/views.sdc
 	$(call lane_eco_run,abstract_lef,LANE_VIEW_SOURCE=$< VIEW=lef $(LANE_ECO_OPENROAD) flow/lane/abstract.tcl)
 $(LANE_ECO_DIR)/mpdtc_lane_%.lib: $(LANE_ECO_DIR)/6_final.odb flow/lane/abstract.tcl flow/lane/views.sdc \
-  constraints/mpdtc_lane.interface.sdc
+  constraints/mpdtc_lane.interface.sdc constraints/mpdtc_lane.clock_edge.sdc
 	$(call lane_eco_run,abstract_$*,LANE_VIEW_SOURCE=$< VIEW=$* $(LANE_ECO_OPENROAD) flow/lane/abstract.tcl)
 
 # The top with the changed lane: the frozen top's routed database as it stands, and its GDS streamed again

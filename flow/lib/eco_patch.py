@@ -18,6 +18,11 @@ WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 sys.setrecursionlimit(100000)
 
+# Sets of names are walked in sorted order. Python orders a set of strings by a hash that it draws anew
+# in every process, so the loads moved onto one new net came in either of two orders, and with them
+# the order of that net's pins in the database. Two runs of the stage from the same inputs then gave
+# different databases (runs lane-eco-12 and lane-eco-13).
+
 
 def random_word(key):
     words = []
@@ -39,6 +44,7 @@ class Expression:
         self.tree = self.parse_or()
         if self.position != len(self.tokens):
             raise ValueError(f"cannot parse function {text}")
+        self.names = sorted(self.names_below(self.tree))
 
     def peek(self):
         if self.position < len(self.tokens):
@@ -102,13 +108,15 @@ class Expression:
             raise ValueError(f"unexpected token {token}")
         return ("var", token)
 
-    def variables(self, node=None):
-        node = self.tree if node is None else node
+    def variables(self):
+        return self.names
+
+    def names_below(self, node):
         if node[0] == "var":
             return {node[1]}
         if node[0] == "const":
             return set()
-        return set().union(*(self.variables(child) for child in node[1:]))
+        return set().union(*(self.names_below(child) for child in node[1:]))
 
     def evaluate(self, values, node=None):
         node = self.tree if node is None else node
@@ -555,7 +563,8 @@ class Simulation:
 
 
 def registers(netlist):
-    return {name for name, (master, _) in netlist.instances.items() if netlist.cells[master].kind in ("flop", "latch")}
+    return sorted(name for name, (master, _) in netlist.instances.items()
+                  if netlist.cells[master].kind in ("flop", "latch"))
 
 
 def compare(reference, changed):
@@ -629,7 +638,7 @@ class Patch:
         clock_values = set()
         for instance, (master_name, pins) in layout.instances.items():
             cell = layout.cells[master_name]
-            for clock in cell.clock_pins:
+            for clock in sorted(cell.clock_pins):
                 if clock in pins:
                     clock_values.add(self.first.net(pins[clock]))
         pin_nets = {net for _, net in layout.ports.values() if net}
@@ -762,7 +771,7 @@ def root_pins(netlist, simulation, key):
         return [(instance, pin) for pin in cell.next_state.variables() if pin in netlist.instances[instance][1]
                 and pin not in ("SCE", "SCD")]
     if label == "@clock":
-        return [(instance, pin) for pin in cell.clock_pins]
+        return [(instance, pin) for pin in sorted(cell.clock_pins)]
     if label in ("@clear", "@preset"):
         expression = cell.clear if label == "@clear" else cell.preset
         return [(instance, pin) for pin in expression.variables()]
@@ -919,7 +928,7 @@ def main():
         trial = Patch(layout, changed, layout_pairs, layout_simulation, target_simulation, scan_twin)
         for name, old_value, target in points:
             new_net = trial.build(target)
-            for net, value in layout_simulation.values.items():
+            for net, value in sorted(layout_simulation.values.items()):
                 if value != old_value or net not in layout.loads:
                     continue
                 for load in layout.loads[net]:

@@ -8,6 +8,10 @@ read_lane_views
 set ::clock_tree_built 1
 read_constraints $flow_sdc
 design_settings
+# Extraction gave long nets up to 10% more slew than the global-route estimate that repair works on:
+# both coefficient SRAMs' din0[9] came to 1.65 ns against the SDC's 1.5 ns in the first routing of the
+# per-lane clock branches, and the repair rounds on detailed routes never saw it. Repair here aims at 1.2 ns.
+set_max_transition 1.2 [current_design]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 set block [ord::get_db_block]
