@@ -88,3 +88,33 @@ ifeq ($(VIEWS_LANE_ECO_READY),)
 	@if [ -d $(VIEWS_DIR)/mpdtc_lane_eco ]; then rm -rf $(VIEWS_DIR)/mpdtc_lane_eco; echo "views: removed the old views in $(VIEWS_DIR)/mpdtc_lane_eco"; fi
 	@echo "views: SKIPPED mpdtc_lane_eco, because there is no ECO lane database at $(VIEWS_LANE_ECO_DIR)/6_final.odb"
 endif
+
+# Pin access in every abstract and duplicate shapes in every GDS of the written views. A pin shape must be
+# reachable from outside the outline on its own layer by a wire of the layer's minimum width that keeps
+# the minimum spacing to the obstructions and to the other pins.
+.PHONY: views-check views-check-bad
+VIEWS_CHECK = taskset -c $(VIEWS_CPUS) $(PYTHON_EXE) scripts/check_views.py
+VIEWS_CHECK_FILES = $(foreach view,mpdtc_lane/mpdtc_lane mpdtc/mpdtc $(if $(VIEWS_LANE_ECO_READY),mpdtc_lane_eco/mpdtc_lane), \
+  --lef $(VIEWS_DIR)/$(view).lef --gds $(VIEWS_DIR)/$(view).gds)
+views-check:
+	@mkdir -p $(VIEWS_DIR)/logs
+	@$(VIEWS_CHECK) check --tech-lef $(TECH_LEF) $(VIEWS_CHECK_FILES) 2>&1 | tee $(VIEWS_DIR)/logs/check.log
+	@grep -q "^VIEWS CHECK PASSED" $(VIEWS_DIR)/logs/check.log
+ifeq ($(VIEWS_LANE_ECO_READY),)
+	@echo "views-check: SKIPPED mpdtc_lane_eco, because there is no ECO lane database at $(VIEWS_LANE_ECO_DIR)/6_final.odb"
+endif
+
+# Damaged copies: an obstruction over the top's met5 clock pin, and one met1 shape of the lane doubled
+VIEWS_BAD_DIR ?= $(CHECKS_DIR)/views
+views-check-bad:
+	@rm -rf $(VIEWS_BAD_DIR); mkdir -p $(VIEWS_BAD_DIR)
+	$(VIEWS_CHECK) damage-lef $(VIEWS_DIR)/mpdtc/mpdtc.lef $(VIEWS_BAD_DIR)/mpdtc.lef clk
+	$(VIEWS_CHECK) damage-gds $(VIEWS_DIR)/mpdtc_lane/mpdtc_lane.gds $(VIEWS_BAD_DIR)/mpdtc_lane.gds 68/20
+	@$(VIEWS_CHECK) check --tech-lef $(TECH_LEF) --lef $(VIEWS_BAD_DIR)/mpdtc.lef --gds $(VIEWS_BAD_DIR)/mpdtc_lane.gds \
+	  > $(VIEWS_BAD_DIR)/bad.log 2>&1; echo "exit status $$?" >> $(VIEWS_BAD_DIR)/bad.log
+	@grep -E "^(FAIL|VIEWS CHECK|exit status)" $(VIEWS_BAD_DIR)/bad.log
+	@if grep -q "^FAIL lef $(VIEWS_BAD_DIR)/mpdtc.lef: pin clk of mpdtc on met5 " $(VIEWS_BAD_DIR)/bad.log \
+	    && grep -q "^FAIL gds $(VIEWS_BAD_DIR)/mpdtc_lane.gds: cell mpdtc_lane layer 68/20: 1 duplicate shapes" $(VIEWS_BAD_DIR)/bad.log \
+	    && [ $$(grep -c "^FAIL" $(VIEWS_BAD_DIR)/bad.log) -eq 2 ] && grep -q "^VIEWS CHECK FAILED" $(VIEWS_BAD_DIR)/bad.log \
+	    && grep -q "^exit status [1-9]" $(VIEWS_BAD_DIR)/bad.log; then \
+	  echo "views-check failed on the damaged views, as it must"; else echo "views-check did not fail on the damaged views"; exit 1; fi

@@ -20,12 +20,64 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 
-# Cell and macro views from the kit's GDS in place of their LEF shapes
+
+def shape_key(shape):
+    return shape.text if shape.is_text() else shape.polygon
+
+
+def cell_content(cell):
+    layout = cell.layout()
+    content = set()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        content.update((info.layer, info.datatype, shape_key(shape)) for shape in cell.shapes(index).each())
+    for instance in cell.each_inst():
+        array = instance.cell_inst.dup()
+        array.cell_index = 0
+        content.add((instance.cell.name, array))
+    return content
+
+
+# Cell and macro views from the GDS files in place of their LEF shapes
+# A cell that several files hold is taken from the first and must be the same in the others. Read with
+# the default conflict mode, which adds a cell's shapes to those of the cell of the same name, the top's
+# GDS got every kit cell and shared via twice, once from the kit or its DEF and once from the lane's GDS.
+# A via of the lane that differs from the top's of the same name is renamed, so that each keeps its own.
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+        cell.ghost_cell = True
+read_options = pya.LoadLayoutOptions()
+read_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in gds_files.split():
-    layout.read(path)
+    source = pya.Layout()
+    source.read(path)
+    kept = []
+    renamed = []
+    for cell in source.each_cell():
+        existing = layout.cell(cell.name)
+        if existing is None or existing.is_ghost_cell():
+            continue
+        if cell_content(existing) == cell_content(cell):
+            kept.append(cell.name)
+            continue
+        if not cell.name.startswith("VIA_"):
+            print("cell %s of %s differs from the one read before" % (cell.name, path))
+            sys.exit(1)
+        name = cell.name
+        suffix = 1
+        while layout.has_cell("%s_%d" % (name, suffix)) or source.has_cell("%s_%d" % (name, suffix)):
+            suffix += 1
+        cell.name = "%s_%d" % (name, suffix)
+        renamed.append("%s as %s" % (name, cell.name))
+    if renamed:
+        print("renamed in %s: %s" % (path, ", ".join(renamed)))
+        source.write(out + ".source.gds")
+        layout.read(out + ".source.gds", read_options)
+        os.remove(out + ".source.gds")
+    else:
+        layout.read(path, read_options)
+    print("read %s: %d cells already read and the same" % (path, len(kept)))
 
 streamed = pya.Layout()
 streamed.dbu = layout.dbu
@@ -37,6 +89,44 @@ if empty or orphans:
     print("cells without layout: %s" % " ".join(empty))
     print("cells outside the top: %s" % " ".join(orphans))
     sys.exit(1)
+
+# Duplicate shapes and instances
+# The kit's layouts hold some of their own: the SRAM macro draws metal shapes twice and places some of its
+# cells twice over, and a few standard cells repeat a label or pin shape. They add nothing to the mask, so
+# only the first is written.
+if not streamed.is_editable():
+    print("the layout is not editable, so duplicates cannot be removed")
+    sys.exit(1)
+removed = {}
+for cell in streamed.each_cell():
+    shapes = 0
+    for index in streamed.layer_indexes():
+        seen = set()
+        doubled = []
+        for shape in cell.shapes(index).each():
+            key = shape_key(shape)
+            if key in seen:
+                doubled.append(shape)
+            elif key is not None:
+                seen.add(key)
+        for shape in doubled:
+            cell.shapes(index).erase(shape)
+        shapes += len(doubled)
+    seen = set()
+    doubled = []
+    for instance in cell.each_inst():
+        if instance.cell_inst in seen:
+            doubled.append(instance)
+        else:
+            seen.add(instance.cell_inst)
+    for instance in doubled:
+        cell.erase(instance)
+    if shapes or doubled:
+        removed[cell.name] = (shapes, len(doubled))
+for name, (shapes, instances) in sorted(removed.items()):
+    print("removed from %s: %d duplicate shapes, %d duplicate instances" % (name, shapes, instances))
+print("removed %d duplicate shapes and %d duplicate instances from %d cells" % (
+    sum(shapes for shapes, instances in removed.values()), sum(instances for shapes, instances in removed.values()), len(removed)))
 
 # The output name ends in .tmp until the stream is complete, so the format is given.
 save_options = pya.SaveLayoutOptions()
