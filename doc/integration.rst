@@ -15,6 +15,9 @@ The design is not signed off (section Open items): every physical and timing che
 levels, and what stays open is the lane bench's control mutants and the levels check that follows
 from them. Unless a figure names another run, it comes from the release 1.0 build
 (runs/signoff-7.rst): the frozen lane of run lane-route-12 and the top of run top-route-10. The
+sections Clock, Lane budgets and Views give the work towards release 1.1 on the same frozen lane
+(run lane-route-14, the same database) and a top whose clock tree was built again (run
+top-route-14, runs/top-clock-1.rst), with the same outline, pins, supplies and port budgets. The
 lane change (section Lane change) replaces the lane's abstract, timing views and GDS inside the
 block and keeps everything that these notes give for the chip.
 
@@ -239,15 +242,19 @@ Clock
 0.05 ns hold uncertainty and 5% OCV. It enters at the west end on met5 at y = 511.70 um, midway
 between two supply pairs, and runs along that row on a buffered met5 trunk: a root buffer in the
 port strip, a repeater at the middle column's west edge and a hub at the column's centre
-(x = 2,187 um). From the hub one buffer at each edge of the column drives the two lane clock pins
-on its side, and a chain of delay buffers ahead of the register tree brings the top's registers
-level with the lanes' registers, as the lane's timing view gives their insertion delay. The
-constraints assume a ``sky130_fd_sc_hd__buf_2`` driving the pin.
+(x = 2,187 um). The constraints assume a ``sky130_fd_sc_hd__buf_2`` driving the pin.
+
+From the hub each lane's clock pin gets a ``clkbuf_16`` of its own at the column's edge, level with
+the pin. The inner lanes' buffers stand beside their pins. The outer lanes' pins face the plain
+channels, so their buffers drive about 800 um across the inner lanes on met5, and two ``clkbuf_2``
+ahead of each inner lane's buffer bring the four pins level. A chain of three delay buffers ahead of
+the register tree then brings the top's registers level with the lanes' registers, as the lane's
+timing view gives their insertion delay behind its budget edge (section Lane budgets).
 
 Insertion delays are measured from the ``clk`` pin with extracted parasitics in flat timing
 (``make flat-timing``, ``build/checks/flat/final/func_<corner>.clock.rpt``), which times the top
-with the netlists and parasitics of both levels, one corner to a session, on runs lane-route-12 and
-top-route-10. Each sink counts at the mean of its early and late arrival, the measure of the port
+with the netlists and parasitics of both levels, one corner to a session, on runs lane-route-14 and
+top-route-14. Each sink counts at the mean of its early and late arrival, the measure of the port
 budgets, on its active edge: the rising edge at the registers, the falling edge at the SRAMs, which
 deliver their read data on it. Each entry gives the mean and the range in ns.
 
@@ -260,41 +267,41 @@ deliver their read data on it. Each entry gives the mean and the range in ns.
      - lane registers (4 x 2,595)
      - lane SRAM clock pins (4)
    * - ss, 1.60 V, 100 C
-     - 4.943, 4.804 to 5.077
-     - 4.782, 4.770 to 4.793
-     - 5.338 to 5.350 by lane, 5.189 to 5.521
-     - 5.361, 5.356 to 5.366
+     - 5.327, 5.187 to 5.474
+     - 5.177, 5.172 to 5.182
+     - 5.144 to 5.258 by lane, 4.995 to 5.429
+     - 5.292, 5.224 to 5.321
    * - tt, 1.80 V, 25 C
-     - 2.725, 2.644 to 2.796
-     - 2.643, 2.635 to 2.651
-     - 2.957 to 2.964 by lane, 2.872 to 3.064
-     - 3.004, 3.001 to 3.007
+     - 2.927, 2.845 to 3.005
+     - 2.851, 2.847 to 2.854
+     - 2.856 to 2.920 by lane, 2.771 to 3.019
+     - 2.967, 2.929 to 2.983
    * - ff, 1.95 V, -40 C
-     - 1.799, 1.740 to 1.850
-     - 1.773, 1.767 to 1.779
-     - 1.938 to 1.943 by lane, 1.880 to 2.016
-     - 2.025, 2.023 to 2.027
+     - 1.930, 1.871 to 1.986
+     - 1.909, 1.906 to 1.912
+     - 1.880 to 1.916 by lane, 1.821 to 1.990
+     - 2.004, 1.979 to 2.014
 
-The clock reaches the four lane clock pins at 2.369 to 2.378 ns at ss and 0.878 to 0.882 ns at ff
-(``build/mpdtc/reports/final_clock.txt``, rising edge). Inside a lane signed off on its own, with a
-``buf_4`` at its clock pin, the registers sit 3.373 ns after the pin at ss, 1.847 ns at tt and
-1.204 ns at ff (sign-off of run lane-route-12).
+Each lane's registers lie within 0.3 ns of the top's register mean at every corner: 0.069 to
+0.183 ns before it at ss, 0.008 to 0.071 ns at tt and 0.014 to 0.051 ns at ff, lane 3 earliest.
+Flat timing fails a lane beyond 0.3 ns, and ``make floorplan-figures`` runs the same measure. The
+lanes come early because the top meets their edge budget with room. The views are written at the
+budget (0.55 ns at ss), and the pins see 0.21 to 0.44 ns, so the lanes' trees are up to 0.15 ns
+faster than their views say (section Lane budgets).
 
-The top's tree was balanced with the lane's timing view, whose insertion (the mean of its shortest
-and longest tree path, 2.764 ns at ss) puts each lane's clock within 0.199 ns of the top's mean
-(``make floorplan-figures``, against the project's 0.3 ns). Measured flat, the lanes' registers come
-0.40 ns after the top's registers at ss, 0.24 ns at tt and 0.14 ns at ff (section Open items). The
-view was written with an ideal edge at the lane's clock pin, where the top's clock wire arrives with
-a 0.52 ns transition at ss (flat timing, at ``u_lane2/clkbuf_0_clk/A``). The lane's registers then
-sit 2.97 ns after the pin, not 2.75 ns (their mean behind an ideal edge; a 0.5 ns transition at the
-pin gives 2.97 ns in the lane alone). Flat timing meets every path with this offset, those through the lane pins among them (section Lane
-budgets). The clock structure is given in the Phalaborwa-MPDTC specification, section Clock.
+The top's clock reaches the lanes' pins at 2.247 to 2.370 ns at ss and 0.830 to 0.866 ns at ff
+(``build/mpdtc/reports/final_clock.txt``, rising edge).
+In release 1.0 one buffer at each edge of the column drove the two lane pins on its side, the pins
+saw a 0.52 ns edge, the views took an ideal one, and the lanes' registers came 0.40 ns after the
+top's at ss, 0.24 ns at tt and 0.14 ns at ff. The clock structure is given in the Phalaborwa-MPDTC
+specification, section Clock.
 
 The port budgets below count from the mean clock arrival at the block's registers, not from
 the ``clk`` pin. The chip's clock tree must therefore deliver ``clk`` to the pin earlier than to
-the registers of the front end and the gate-drive timer by the block's insertion delay (4.944 ns
-at ss, 2.726 ns at tt and 1.800 ns at ff, sign-off's clock arrival of run top-route-10), or count
-the difference against the budgets.
+the registers of the front end and the gate-drive timer by the block's insertion delay (5.328 ns
+at ss, sign-off's clock latency, and 2.927 ns at tt and 1.930 ns at ff, flat timing's register
+mean, run top-route-14), or count the difference against the budgets. The per-lane clock buffers
+and the longer delay chain made it 0.385 ns longer at ss than in release 1.0.
 
 Port budgets
 ------------
@@ -373,7 +380,8 @@ the block.
 In mode ``func`` the scan ports reach only scan-data pins that ``scan_en`` deselects. They keep
 the shift mode's share of the period (2.5 ns of 12.5 ns) so that they stay constrained. The
 routed top meets these budgets. Its worst setup slack over all paths is +0.055 ns at ss and its
-worst hold slack +0.078 ns at ff (sign-off of run top-route-10). The worst output setup slack is
+worst hold slack +0.078 ns at ff (sign-off of run top-route-10; +0.152 ns and +0.086 ns in run
+top-route-14). The worst output setup slack is
 +4.171 ns, on ``cmd_data[5]``, and the worst output hold slack +1.017 ns, on ``status_data[13]``.
 
 Reset
@@ -452,7 +460,8 @@ Keep-outs
      - requirement
    * - routing over the block
      - None on any layer. The top routes on met1 to met5, and its abstract closes nwell, pwell,
-       li1 and met1 to met5 over the block, so the chip must place a routing blockage over it.
+       li1 and met1 to met5 over the whole outline except a window around each pin, one spacing
+       wide, and a channel from each met5 strap end to the die edge.
    * - met5 and above
      - Nothing of the chip over the block. met5 carries the supply pairs, the clock trunk, the
        wires of the west-end pins and the buses of lanes 0 and 3, which cross the inner lanes on
@@ -460,7 +469,8 @@ Keep-outs
    * - pins
      - Reached at the die edge on the pin's layer (met2 north and south, met3 and met5 west).
    * - supply feeds
-     - met5 reaches the strap ends at x = 15.18 and 4,338.72 um, inside the outline.
+     - met5 reaches the strap ends at x = 15.18 and 4,338.72 um, inside the outline, through the
+       abstract's open channel along each strap.
    * - halo around the outline
      - not set: no figure in the block's flow or documents
 
@@ -481,11 +491,33 @@ north to south. The positions give the pin centres above the lane's south die ed
 lane-route-12. The closure floorplan moved them off the tracks that the top's met5 pairs cover, so
 the 104 pins span 247.18 to 1,042.78 um, with the clock pin at 573.58 um.
 
+The clock pin has a transition budget at each corner, which the top must meet at every lane: at
+most 0.55 ns at ss, 0.35 ns at tt and 0.25 ns at ff, on both edges. It is the edge that the lane's
+sign-off driver, a ``buf_4`` as at every input, gives the lane's own clock net (0.54, 0.31 and
+0.21 ns in run lane-route-14), rounded up, so the lane is signed off at its budget, and the lane's
+timing views are written with it (``constraints/mpdtc_lane.clock_edge.sdc``). The lane's insertion
+grows with the edge, because the pin's net runs about 400 um inside the lane to its root buffer:
+2.753 ns behind an ideal edge, 2.844 ns behind 0.2 ns and 2.969 ns behind 0.5 ns at ss. The
+routed top meets the budget with room. ``make checks`` holds it (``make lane-edge``) and the top's
+flow reports it after its clock tree and after routing (``build/mpdtc/reports/lane_edge_*.txt``):
+
+=======  ==========================  ==========================  ========
+corner   inner lanes 1 and 2 (ns)    outer lanes 0 and 3 (ns)    budget
+=======  ==========================  ==========================  ========
+ss       0.214 rise, 0.154 fall      0.338 to 0.436 rise         0.55
+tt       0.128 rise, 0.087 fall      0.208 to 0.268 rise         0.35
+ff       0.091 rise, 0.062 fall      0.149 to 0.190 rise         0.25
+=======  ==========================  ==========================  ========
+
+These are the extracted figures of run top-route-14. The outer lanes' buffers stand at the column's
+edge and drive about 800 um of met5 across the inner lanes, since the channels beside their pins
+are plain.
+
 The last column gives the worst slack of the flat paths through the group's pins, over the four
 lanes, in mode ``func``: setup at ss and hold at ff, with the lane that has it. Flat timing
 (``make flat-timing``) times the top with the netlists and extracted parasitics of both levels, one
 mode and corner to a session, and writes the slack of every group and lane to
-``build/checks/flat/final/<mode>_<corner>.lane_pins.rpt`` (runs lane-route-12 and top-route-10).
+``build/checks/flat/final/<mode>_<corner>.lane_pins.rpt`` (runs lane-route-14 and top-route-14).
 
 .. list-table::
    :header-rows: 1
@@ -504,7 +536,7 @@ mode and corner to a session, and writes the slack of every group and lane to
      - 791.18 to 1,042.78
      - input 5.0, 0.0
      - ``buf_4``
-     - setup +3.553 (``u_lane0``, ``bcast_addr`` to the bank's read address), hold +0.281
+     - setup +3.078 (``u_lane0``, ``bcast_addr`` to the bank's read address), hold +0.440
        (``u_lane2``)
    * - candidate
      - ``cand_valid``, ``cand_data[25:0]``
@@ -512,15 +544,15 @@ mode and corner to a session, and writes the slack of every group and lane to
      - 580.38 to 784.38
      - input 5.0, 0.0
      - ``buf_4``
-     - setup +7.748 (``u_lane0``), hold +0.206 (``u_lane1``, ``cand_data[0]`` to the bank's data
+     - setup +7.186 (``u_lane3``), hold +0.368 (``u_lane1``, ``cand_data[0]`` to the bank's data
        pin)
    * - clock, reset and scan enable
      - ``clk``, ``rst_n``, ``scan_en``
      - 3 in
      - 559.98 to 573.58
-     - ``clk`` clock, the others input 5.0, 0.0
+     - ``clk`` clock with its transition budget, the others input 5.0, 0.0
      - ``buf_4``
-     - ``rst_n`` from the top's synchronizer: recovery +4.302 (``u_lane2``), removal +0.737
+     - ``rst_n`` from the top's synchronizer: recovery +3.659 (``u_lane3``), removal +0.921
        (``u_lane0``); ``scan_en`` held at 0
    * - result
      - ``res_valid``, ``res_data[34:0]``
@@ -528,24 +560,26 @@ mode and corner to a session, and writes the slack of every group and lane to
      - 274.38 to 539.58
      - output 7.5, 0.0
      - 0.2 pF
-     - setup +7.069 (``u_lane3``, ``res_valid`` to the top's reduction), hold +0.392 (``u_lane2``)
+     - setup +7.411 (``u_lane3``, ``res_valid`` to the top's reduction), hold +0.217 (``u_lane2``)
    * - scan
      - ``scan_in[1:0]``, ``scan_out[1:0]``
      - 2 in, 2 out
      - 247.18 to 267.58
      - input 5.0, 0.0, output 7.5, 0.0
      - ``buf_4``, 0.2 pF
-     - setup +5.124 (``u_lane2``), hold +0.161 (``u_lane0``); in mode ``shift`` setup +35.124
-       and hold +0.161
+     - setup +5.039 (``u_lane2``), hold +0.180 (``u_lane0``); in mode ``shift`` setup +35.039
+       and hold +0.180
 
-At tt the worst setup slack through a group is +7.275 ns (scan) and the worst hold slack +0.292 ns
-(scan), and in mode ``shift`` every group meets with at least +31.588 ns of setup slack at ss and
-+0.161 ns of hold slack at ff. The specification's estimate of the top's margin (about 2.5 ns on a
+At tt the worst setup slack through a group is +7.228 ns (scan) and the worst hold slack +0.318 ns
+(scan), and in mode ``shift`` every group meets with at least +31.500 ns of setup slack at ss and
++0.180 ns of hold slack at ff. The specification's estimate of the top's margin (about 2.5 ns on a
 broadcast or candidate wire and 4.5 ns on a result wire) holds: the tightest group is the
-broadcast, whose address decodes into the bank's read address inside the lane. Over all paths,
-flat timing meets every mode and corner: in mode ``func`` +0.055 ns setup at ss, +3.716 ns at tt
-and +4.377 ns at ff, and +0.080 ns hold at ff, +0.182 ns at tt and +0.476 ns at ss, all on paths
-inside the top.
+broadcast, whose address decodes into the bank's read address inside the lane. Against release
+1.0 the lanes are now clocked slightly before the top's registers rather than 0.40 ns after them at
+ss, so the broadcast lost 0.475 ns of setup and the result wires gained 0.342 ns. Over all paths,
+flat timing meets every mode and corner: in mode ``func`` +0.083 ns setup at ss (a path inside lane
+0, the lane's own worst), +3.979 ns at tt and +4.376 ns at ff, and +0.086 ns hold at ff (inside the
+top's stream staging), +0.177 ns at tt and +0.370 ns at ss.
 
 Views
 -----
@@ -554,7 +588,10 @@ Views
 ``build/views/<level>/`` (``mpdtc_lane`` and ``mpdtc``, and ``mpdtc_lane_eco`` once the lane change
 is routed). It starts no place-and-route stage and fails when a level's database, netlist, GDS or
 parasitics are missing. The views are taken from whichever routed runs are in the build folder;
-runs/signoff-8.rst gives the runs from which the release views were written.
+runs/signoff-8.rst gives the runs from which the release views were written. ``make views-check``
+holds every pin of every written abstract reachable on its layer from outside the outline, by a wire
+of the layer's minimum width at its minimum spacing, and every written GDS free of duplicate shapes
+and placements; ``make views-check-bad`` shows it fail on a covered pin and a doubled shape.
 
 .. list-table::
    :header-rows: 1
@@ -563,10 +600,13 @@ runs/signoff-8.rst gives the runs from which the release views were written.
    * - file
      - content
    * - ``<design>.gds``
-     - layout. The top's holds the lanes' GDS and the kit's cells and SRAMs.
+     - layout. The top's holds the lanes' GDS and the kit's cells and SRAMs. Each cell is read
+       once and its duplicate shapes and placements are removed, so the kit's SRAM and standard
+       cells differ from the kit's files in content, not in geometry.
    * - ``<design>.lef``
-     - abstract. The top closes all layers from nwell to met5 over the block and gives its pins
-       and met5 supply straps. The lane closes its layers to met3, leaves met4 to the top's
+     - abstract. The top closes all layers from nwell to met5 over the block, leaves a window
+       one spacing wide around each pin and a channel from each met5 strap end to the die edge,
+       and gives its pins and met5 supply straps. The lane closes its layers to met3, leaves met4 to the top's
        obstructions, gives its bank's met5 straps shape by shape, and carries the gate and
        diffusion area of each signal pin.
    * - ``<design>_slow.lib``, ``_typical.lib``, ``_fast.lib``

@@ -537,11 +537,34 @@ Clock
 
 There is one clock, ``clk``, at 80 MHz in mode ``func`` and 20 MHz in mode ``shift``. It enters
 at the west end and runs on a buffered met5 trunk to the middle of the strip, where it fans out
-symmetrically to the four lane clock pins and the top's registers. The top's tree is balanced
-against each lane's own insertion delay, taken from the lane's timing view, and the SRAM clock
-pins hang on the register tree rather than on a tree of their own. Every path between a lane and
-the top is a single-cycle path, so flat timing with the extracted parasitics of both levels is
-the judge of this balance.
+to the four lane clock pins and the top's registers. Each lane pin has a ``clkbuf_16`` of its own
+at the edge of the middle column, level with the pin. The inner lanes' pins face the column, so
+their buffers stand beside them. The outer lanes' pins face the plain channels, where no cell may
+stand, so their buffers drive across the inner lanes on met5 and their clock comes about 0.2 ns
+later at ss. Small clock buffers ahead of the inner lanes' branches level the four pins. The top's
+tree is then balanced against each lane's own insertion delay, taken from the lane's timing view,
+and the SRAM clock pins hang on the register tree rather than on a tree of their own. Every path
+between a lane and the top is a single-cycle path, so flat timing with the extracted parasitics
+of both levels is the judge of this balance.
+
+The lane's insertion delay depends on the edge at its clock pin, because the pin's own net runs
+about 400 um inside the lane to its root buffer. In the routed lane alone it grows from 2.753 ns
+behind an ideal edge to 2.969 ns behind a 0.5 ns edge at ss (1.014 to 1.078 ns at ff). The lane
+therefore has a transition budget at its clock pin, which the top must meet at every lane:
+
+=======  ==========  =========================================================
+corner   budget      reason
+=======  ==========  =========================================================
+ss       0.55 ns     The lane is signed off behind a ``buf_4`` at every input,
+                     clock included, as its port budgets state. That driver
+tt       0.35 ns     gives the lane's own clock net a rising edge of 0.54,
+                     0.31 and 0.21 ns (run lane-route-14), rounded up here, so
+ff       0.25 ns     the lane is signed off at the edge of its budget.
+=======  ==========  =========================================================
+
+The lane's timing views are written with the budget's edge at the clock pin, one corner to a
+session, so the insertion that the top balances against is the lane's insertion at that edge
+(``constraints/mpdtc_lane.clock_edge.sdc``).
 
 Inside a lane the clock pin stands on the pin edge at 573 um, in the group between the candidate
 and result pins, and the registers' centre lies at (389, 703) um. The tree builder puts its root
@@ -902,10 +925,11 @@ lane clock registers                     within 0.3 ns of the mean    The port b
                                                                       moves its port paths. 0.3 ns
                                                                       stays below the 0.375 ns
                                                                       setup uncertainty.
-top clock registers, lane clock pins     within 0.3 ns of the mean    The lanes' pins plus their
-                                                                      own insertion delay meet the
-                                                                      top's registers in
-                                                                      single-cycle paths.
+top clock registers                      within 0.3 ns of the mean    as for the lane
+lane registers against the top's         within 0.3 ns of the top's   The lanes' registers meet the
+                                         register mean, each lane     top's in single-cycle paths.
+                                         and corner, timed flat       They are timed behind the
+                                                                      top's real clock wire.
 SRAM clock pins                          within 0.5 ns of the mean    The pins hang on the register
                                                                       tree. The figure catches a
                                                                       pin left on a tree of its

@@ -77,7 +77,7 @@ floorplan-figures-bad:
 	DAMAGE_IN=$(FIGURES_TOP_ODB) DAMAGE_OUT=$(CHECKS_DIR)/floorplan/bad_mpdtc.odb DAMAGE="lane_moved pin_moved" \
 	  taskset -c $(CHECK_CPUS) openroad -no_init -exit scripts/damage_top.tcl > $(CHECKS_DIR)/floorplan/damage.log 2>&1
 	@FIGURES_ODB=$(CHECKS_DIR)/floorplan/bad_mpdtc.odb FIGURES_SDC=constraints/mpdtc.func.sdc FIGURES_CLOCK=optional \
-	  $(FIGURES_OPENROAD) > $(CHECKS_DIR)/floorplan/bad.log 2>&1; grep -E "^(FAIL|FLOORPLAN)" $(CHECKS_DIR)/floorplan/bad.log
+	  LANE_LIB_SLOW=$(TOP_LANE_LIB_SLOW) LANE_LIB_FAST=$(TOP_LANE_LIB_FAST) $(FIGURES_OPENROAD) > $(CHECKS_DIR)/floorplan/bad.log 2>&1; grep -E "^(FAIL|FLOORPLAN)" $(CHECKS_DIR)/floorplan/bad.log
 	@if grep -q "^FAIL lane1_abuts_column" $(CHECKS_DIR)/floorplan/bad.log && grep -q "^FAIL pin_sides" $(CHECKS_DIR)/floorplan/bad.log \
 	    && grep -q "^FLOORPLAN FIGURES FAILED" $(CHECKS_DIR)/floorplan/bad.log; then \
 	  echo "floorplan-figures failed on the damaged top, as it must"; else echo "floorplan-figures did not fail on the damaged top"; exit 1; fi

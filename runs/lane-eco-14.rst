@@ -73,5 +73,6 @@ frozen instances in place         99.70%            99.70%
 antenna, slew and capacitance     none              none
 ================================  ================  =================
 
-Sign-off was not run on these two folders. The build's own lane change, made by ``make lane-eco``
-from the same commit, is signed off in the record of the release 1.1 work (runs/top-clock-1.rst).
+A third run, ``make lane-eco`` in the build folder at commit 2c8302c (run lane-eco-16, 02:16 to
+02:38, 1,239 s for the routed stage), gave the same ``eco_edits.tcl``, ``5_route.odb`` and
+``6_final.odb``. Sign-off was run on that database only (runs/top-clock-1.rst).
