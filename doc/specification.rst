@@ -938,15 +938,13 @@ SRAM clock pins                          within 0.5 ns of the mean    The pins h
                                                                       arrival.
 =======================================  ===========================  ============================
 
-For the lane clock pins the figure adds the insertion of the lane's timing view (the mean of its shortest and
-longest tree path) to the clock's arrival at the lane pin, and puts the lanes within 0.199 ns of the
-top's mean at ss (runs lane-route-12 and top-route-10). Flat timing (``make flat-timing``), which
-times the lane's own tree behind the top's clock wire, puts the lanes' registers 0.40 ns after the
-top's registers at ss, 0.24 ns at tt and 0.14 ns at ff. The view was written with an ideal edge at
-the lane's clock pin, and the top's clock wire reaches the pin with a 0.52 ns transition at ss, which
-adds about 0.21 ns to the lane's insertion. Flat timing meets every path with that offset, but by
-the flat measure the figure is missed. A top tree balanced again would take the view written with
-the pin's real transition, or the flat figure (Phalaborwa-MPDTC integration notes, section Clock).
+The lanes' registers are timed flat, with the netlists and extracted parasitics of both levels,
+by flat timing's lane clock measure, which ``make floorplan-figures`` runs as well. In runs
+lane-route-14 and top-route-14 each lane's register mean lies 0.069 to 0.183 ns before the top's
+at ss, 0.008 to 0.071 ns at tt and 0.014 to 0.051 ns at ff. Release 1.0 measured this figure as the
+pin arrival plus the view's insertion behind an ideal edge, which gave 0.199 ns, while flat timing
+put the lanes 0.40 ns after the top's registers at ss (Phalaborwa-MPDTC integration notes, section
+Clock).
 
 Static IR drop
 ~~~~~~~~~~~~~~

@@ -747,6 +747,84 @@ A dash means the stage did not produce the figure.
      - 0 (routing, drc, lvs, antenna, clocks pass)
      - 99 added (sign-off); 99.70% of frozen instances in place
      - 208,312 (sign-off)
+   * - lane-route-14
+     - lane
+     - d54aea9's lane flow from an empty folder; GDS streamed as at 8639b6d, views at 646961a
+     - GDS, views at the clock edge budget, sign-off (same sign-off figures as lane-route-12)
+     - +0.084 (sign-off)
+     - 0.0
+     - +0.076 (sign-off)
+     - 0
+     - 0 (sign-off's routing, drc and lvs pass)
+     - 15,146 logic (sign-off)
+     - 207,027 (sign-off)
+   * - top-route-12
+     - top
+     - 646961a
+     - repair rounds on the detailed routes; stopped in round 4 (RSZ-0074), two SRAM data pins at
+       1.65 ns of slew
+     - +0.428 (global route)
+     - 0.0
+     - +0.087 (global route)
+     - 0
+     - 0 (detailed route)
+     - \-
+     - \-
+   * - top-route-13
+     - top
+     - 2c8302c (global-route repair to 1.2 ns of slew)
+     - repair rounds; stopped in round 4 (RSZ-0074), one setup miss found again at each extraction
+     - +0.415 (global route)
+     - 0.0
+     - +0.087 (global route)
+     - 0
+     - 0 (detailed route)
+     - \-
+     - \-
+   * - top-route-14
+     - top
+     - 1d3a0c6 (top-route-13's detailed route, three rounds with 0.1 ns setup margin)
+     - GDS, views, sign-off
+     - +0.152 (sign-off)
+     - 0.0
+     - +0.086 (sign-off)
+     - 0
+     - 0 (sign-off's routing, drc and lvs pass)
+     - 17,852 logic (sign-off)
+     - 170,851 (sign-off)
+   * - lane-eco-14
+     - lane change
+     - 2c8302c's patch script on lane-route-14, own folder
+     - ECO database (stage and final reports only)
+     - +0.074 (stage)
+     - 0.0
+     - +0.076 (final)
+     - \-
+     - 0 (stage)
+     - 80 placed by the patch; 99.70% of frozen instances in place
+     - \-
+   * - lane-eco-15
+     - lane change
+     - as lane-eco-14, another folder
+     - ECO database, bit for bit lane-eco-14's
+     - +0.074 (stage)
+     - 0.0
+     - +0.076 (final)
+     - \-
+     - 0 (stage)
+     - 80 placed by the patch; 99.70% in place
+     - \-
+   * - lane-eco-16
+     - lane change
+     - 2c8302c on lane-route-14 (make lane-eco in the build)
+     - ECO database (bit for bit lane-eco-14's), GDS, views, sign-off of both ECO levels
+     - +0.074 (sign-off)
+     - 0.0
+     - +0.078 (sign-off)
+     - \-
+     - 0 (routing, drc, lvs, antenna, clocks pass)
+     - 99 added (sign-off); 99.70% of frozen instances in place
+     - 208,312 (sign-off)
 
 Records
 -------
@@ -808,3 +886,8 @@ Records
   to repeat.
 - ``lane-budgets-1.rst``: flat timing's slack through each lane port group and its clock insertion
   by group of sinks at ss, tt and ff, on the v1.0 databases (lane-route-12 and top-route-10).
+- ``lane-eco-14.rst``: the lane change's stage made to repeat, its cause in the patch script's set
+  order, and three runs of the stage with the same database (runs lane-eco-14 to lane-eco-16).
+- ``top-clock-1.rst``: the lanes' clock edge budget, a clock buffer for each lane pin and the
+  balance measured flat, the two top routings that stopped, and the figures and sign-off of runs
+  lane-route-14, top-route-14 and lane-eco-16 beside release 1.0.

@@ -69,8 +69,8 @@ set the pin-levelling step above and was not kept.
 The runs
 --------
 
-The frozen lane was rebuilt from an empty folder at 2777c14 (run lane-route-14, 1 h 06 min to its
-GDS): its sign-off is that of release 1.0 (``SIGNOFF OPEN``, 29 pass, +0.084 ns setup at ss,
+The frozen lane was rebuilt from an empty folder with the lane flow of d54aea9 (run lane-route-14,
+1 h 06 min to its GDS, streamed with the stream-out of 8639b6d, views written at 646961a): its sign-off is that of release 1.0 (``SIGNOFF OPEN``, 29 pass, +0.084 ns setup at ss,
 +0.076 ns hold at ff, 33.50 mW; mutants open). The top was built at 646961a to its detailed route
 and routed again at 2c8302c and 1d3a0c6 (run top-route-14). The lane change was built by ``make
 lane-eco`` at 2c8302c (run lane-eco-16, runs/lane-eco-14.rst).

@@ -7,7 +7,7 @@ lanes and sends the winning switch state to the gate-drive timer as an 8-bit com
 32-bit status word back to the front end. It is built in sky130hd at 80 MHz: four hardened lane
 partitions (`mpdtc_lane`) under the top level (`mpdtc`), with six 256x32 SRAMs.
 
-![Top level after detailed routing (run top-route-9)](runs/top-route-9.png)
+![Top level after detailed routing (run top-route-14)](runs/top-route-14.png)
 
 The lanes sit west to east in a 4:1 strip with the top's own logic and its two coefficient SRAMs
 in the middle column. The stream comes in and the status goes out on the north edge, the command
@@ -15,65 +15,88 @@ leaves on the south edge, and clock, reset and scan enter at the west end.
 
 ## Status
 
-Release v1.0 is the tag on e65e54f. One `make signoff` of that commit from an empty build folder,
-without a stop (runs/signoff-8.rst, 4 h 30 min), rebuilt the frozen lane and top bit for bit as
-the earlier v1.0 build of runs/signoff-7.rst had them (runs lane-route-13 and top-route-11, the
-databases of lane-route-12 and top-route-10), and all its checks passed as there. The lane
-change's stage did not repeat its database at the same thread count (run lane-eco-13, against
-lane-eco-12 of the earlier build; cause not found) and came out with +0.074 ns setup in place of
-+0.034 ns. The figures below are those of that run, recorded in runs/signoff.csv.
+Release v1.0 is the tag on e65e54f (runs/signoff-8.rst). Main holds the work towards release 1.1
+(section Changes since v1.0): the lanes' clock edge and balance, a lane change that repeats, placed
+flat timing that reads every net, and clean hand-off views. It was built and signed off in one
+build folder (runs lane-route-14, top-route-14 and lane-eco-16, runs/top-clock-1.rst), not yet by
+one `make signoff` from a clean checkout, and it is not tagged. The figures below are those of that
+build unless a row names release 1.0.
 
 **Nothing is signed off.** No configuration reaches SIGNOFF PASS, and every open item is listed
 with its figure and cause in [signoff/pending](signoff/pending).
 
 The frozen design:
 
-- Lane (`mpdtc_lane`, run lane-route-12, the same database as lane-route-11): `SIGNOFF OPEN`, 28
-  checks pass, among them routing, drc, lvs, antenna, electrical, slack (+0.084 ns setup at ss,
-  +0.076 ns hold at ff), clocks, IR drop, equivalence, coverage and gate-level simulation. Open:
-  mutants, 13 of 20 control mutants against 14, the seven survivors argued in the pending list
-  after three attempts. `--release`: `SIGNOFF FAIL`, 29 pass, on the mutants alone.
-- Top (`mpdtc`, run top-route-10, the same database as top-route-9): `SIGNOFF OPEN`, 29 checks
-  pass, among them routing, drc, lvs, antenna, electrical, slack (+0.055 ns setup, +0.078 ns
-  hold), clocks and IR drop. Open: levels, which takes a lane run that says PASS. `--release`:
-  `SIGNOFF FAIL`, 30 pass, on levels alone.
+- Lane (`mpdtc_lane`, run lane-route-14, with the sign-off figures of release 1.0's lane-route-12):
+  `SIGNOFF OPEN`, 29 checks pass, among them routing, drc, lvs, antenna, electrical, slack
+  (+0.084 ns setup at ss, +0.076 ns hold at ff), clocks, IR drop, equivalence, coverage and
+  gate-level simulation. Open: mutants, 13 of 20 control mutants against 14, the seven survivors
+  argued in the pending list after three attempts. `--release` on release 1.0: `SIGNOFF FAIL`, 29
+  pass, on the mutants alone.
+- Top (`mpdtc`, run top-route-14): `SIGNOFF OPEN`, 30 checks pass, among them routing, drc, lvs,
+  antenna, electrical, slack (+0.152 ns setup, +0.086 ns hold), clocks, mutants and IR drop
+  (1.623%); 158.8 mW. Open: levels, which takes a lane run that says PASS. `--release` on release
+  1.0: `SIGNOFF FAIL`, 30 pass, on levels alone.
 
 The lane change (ECO, the length ceiling):
 
-- Changed lane (`mpdtc_lane_eco`, run lane-eco-13 at e65e54f on lane-route-13,
-  runs/signoff-8.rst; the stage is described in runs/lane-eco-8.rst): `SIGNOFF OPEN`, 29 checks
-  pass, among them routing, drc, lvs, antenna, electrical, slack (+0.074 ns setup at ss, +0.078 ns
-  hold at ff), clocks, equivalence against the changed RTL synthesized anew, frozen (ports, pins,
+- Changed lane (`mpdtc_lane_eco`, run lane-eco-16 on lane-route-14; the stage is described in
+  runs/lane-eco-8.rst and its repeat in runs/lane-eco-14.rst): `SIGNOFF OPEN`, 30 checks pass,
+  among them routing, drc, lvs, antenna, electrical, slack (+0.074 ns setup at ss, +0.078 ns hold
+  at ff), clocks, equivalence against the changed RTL synthesized anew, frozen (ports, pins,
   outline and placement against the frozen lane) and the goal of at most 160 added cells (99).
   Open: mutants, 12 of 20 control mutants on the changed lane, every mutant in the new logic
-  caught, listed. `make eco-kept`: 99.70% of the frozen instances in place (99.96% without fill),
-  against at least 95%. `--release`: `SIGNOFF FAIL`, 30 pass, on the mutants alone.
-- Top with four changed lanes (`mpdtc_eco`, the frozen top's database with the changed lane's
-  views and GDS): `SIGNOFF OPEN`, 29 checks pass, among them routing, drc, lvs, antenna, slack
-  (+0.055 ns setup, +0.078 ns hold) and IR drop (1.625%); 159.2 mW. Open: levels, which takes a
-  lane run that says PASS (listed). `--release`: `SIGNOFF FAIL`, 30 pass, on levels alone.
+  caught, listed. Three runs of the stage from the same inputs gave the same database (runs
+  lane-eco-14 to lane-eco-16); 99.70% of the frozen instances stay in place.
+- Top with four changed lanes (`mpdtc_eco`, run top-route-14 with the changed lane's views and
+  GDS): `SIGNOFF OPEN`, 30 checks pass, among them routing, drc, lvs, antenna, slack (+0.152 ns
+  setup, +0.086 ns hold) and IR drop (1.626%); 159.3 mW. Open: levels, which takes a lane run that
+  says PASS (listed).
 
 The acceptance items:
 
 - Frozen databases: `build/mpdtc_lane/6_final.odb` and `build/mpdtc/6_final.odb`, with GDS, rebuilt
   by `make signoff`; both levels route clean and pass drc and lvs.
 - ECO databases: `build/mpdtc_lane_eco/6_final.odb` (the change on the frozen routed lane) and
-  `build/mpdtc_eco/` (the frozen top with the changed lane's views and GDS), built by `make eco`.
+  `build/mpdtc_eco/` (the top with the changed lane's views and GDS), built by `make eco`.
 - Lane budgets: given by port group in doc/integration.rst, section Lane budgets, with the
-  constraints that carry them and the worst flat-timing slack through each group's pins over the
-  four lanes (`make flat-timing` at 8baf46c on the v1.0 databases lane-route-12 and top-route-10):
-  in func, setup at ss +3.553 ns (broadcast), +7.748 (candidate), +7.069 (result), +5.124 (scan),
-  recovery +4.302 (reset); hold at ff +0.281, +0.206, +0.392, +0.161 and removal +0.737.
-- Flat timing on extracted parasitics across both levels (`make flat-timing`, in the v1.0 build,
-  and at 8baf46c at tt as well): met in every mode and corner, in func +0.055 ns setup at ss and
-  +0.080 ns hold at ff, +3.716 ns and +0.182 ns at tt. Measured flat, the lanes' registers are
-  clocked 0.40 ns after the top's at ss, against the project's 0.3 ns figure that
-  `make floorplan-figures` meets with the lane view's insertion (0.199 ns); listed in
-  doc/integration.rst, section Open items.
-- Project checks (`make checks`, in the one-run v1.0 build of runs/signoff-8.rst): scan-sim,
-  reset-sim, result-bound, floorplan-figures and flat timing all pass; `make eco-kept` passes at
-  99.70%. `make views` wrote the hand-off views of lane-route-13, lane-eco-13 and top-route-11.
+  constraints that carry them, the clock pin's transition budget (0.55, 0.35 and 0.25 ns at ss,
+  tt and ff, met with at most 0.436, 0.268 and 0.190 ns) and the worst flat-timing slack through
+  each group's pins over the four lanes: in func, setup at ss +3.078 ns (broadcast), +7.186
+  (candidate), +7.411 (result), +5.039 (scan), recovery +3.659 (reset); hold at ff +0.440, +0.368,
+  +0.217, +0.180 and removal +0.921.
+- Flat timing on extracted parasitics across both levels (`make flat-timing`): met in every mode
+  and corner, in func +0.083 ns setup at ss and +0.086 ns hold at ff, +3.979 ns and +0.177 ns at
+  tt. Each lane's registers lie within 0.3 ns of the top's register mean at every corner (0.069 to
+  0.183 ns before it at ss; release 1.0: 0.40 ns after it).
+- Project checks (`make checks`): scan-sim, reset-sim, result-bound, floorplan-figures, flat
+  timing and lane-edge all pass, and each damaged-input run fails as it must. `make views` wrote
+  the hand-off views of lane-route-14, lane-eco-16 and top-route-14, and `make views-check`
+  passed on them.
 - Targets: the table below, each with its figure, run and commit.
+
+## Changes since v1.0
+
+These changes are on main for release 1.1, which is not yet tagged:
+
+- The lane's clock pin has a transition budget (0.55 ns at ss, 0.35 ns at tt, 0.25 ns at ff), the
+  edge of its sign-off driver rounded up, and its timing views are written with it. In v1.0 the
+  views took an ideal edge while the top delivered 0.52 ns at ss.
+- The top drives each lane's clock pin from a buffer of its own, levels the four pins with small
+  clock buffers and balances its delay chain at both corners. Measured flat, the lanes' registers
+  moved from 0.40, 0.24 and 0.14 ns after the top's at ss, tt and ff to within 0.183 ns before
+  them. The top's insertion grew from 4.943 to 5.328 ns at ss and its sign-off setup slack from
+  +0.055 to +0.152 ns. `make floorplan-figures` and flat timing now give the lanes' clock offset by
+  one flat measure, and `make lane-edge` holds the pins' edge.
+- The top's global-route repair aims at 1.2 ns of slew and its repair rounds keep 0.1 ns of setup
+  margin and stop at three, after two routings that ended in RSZ-0074 (runs/top-clock-1.rst).
+- The lane change's stage repeats: its patch script walked Python sets in a per-process hash order
+  (runs/lane-eco-14.rst). Its figures are those of v1.0's lane-eco-13.
+- Flat timing on placed data renames the drive-tree nets that carry their buffer's name, so every
+  loaded driver is annotated (none partly, against 576), and reports hold there without judging
+  it, since the placed netlist has no hold repair yet.
+- The top's abstract leaves every pin open on its layer, and the GDS streams hold no duplicate
+  shapes. `make views-check` holds both on the written views.
 
 ## RTL freeze
 
@@ -94,14 +117,12 @@ top-route-5, make floorplan-check):
 
 ## Targets and results
 
-Figures come from the v1.0 build (runs/signoff-7.rst): `make signoff` from an empty build folder,
-the frozen lane's stages at a2cbcf5 (run lane-route-12, the same database as lane-route-11), the
-top's at 519c18d (run top-route-10, the same database as top-route-9), their sign-off and the
-project's checks at 519c18d. The one `make signoff` of e65e54f (runs/signoff-8.rst) rebuilt
-both frozen levels bit for bit and gave the same sign-off figures, so lane-route-13 and
-top-route-11 stand for them as well. The lane change's rows come from that run (lane-eco-13 at
-e65e54f). The stage figures before routing come from the stage reports of the same runs. All
-sign-off figures are recorded in runs/signoff.csv.
+Rows of the frozen lane come from release 1.0's build (runs/signoff-7.rst, lane-route-12 at
+a2cbcf5), whose sign-off figures run lane-route-14 gave again. Rows of the top, the lane change and
+the project's checks come from the build of main described in runs/top-clock-1.rst: the top of run
+top-route-14 (built at 646961a, routed again at 1d3a0c6) and the lane change of run lane-eco-16
+(2c8302c), with their sign-off and `make checks` at 0ff8853. Release 1.0's sign-off figures are
+recorded in runs/signoff.csv; this build's are in runs/top-clock-1.rst.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -109,40 +130,41 @@ sign-off figures are recorded in runs/signoff.csv.
 | clock, lane, after the clock tree | met at ss and ff | +0.112 ns setup, +0.097 ns hold | lane-route-12 (clock tree) | a2cbcf5 |
 | clock, lane, global route | met at ss and ff | +0.244 ns setup (scan_en at 0), +0.095 ns hold | lane-route-12 (global route) | a2cbcf5 |
 | clock, lane, routed, sign-off at ss and ff, 5% OCV | met | +0.084 ns setup, +0.076 ns hold | lane-route-12 (signoff) | a2cbcf5 |
-| clock, top, global route | met at ss and ff | +0.427 ns setup, +0.086 ns hold | top-route-10 (global route) | 519c18d |
-| clock, top, routed, sign-off at ss and ff, 5% OCV | met | +0.055 ns setup, +0.078 ns hold | top-route-10 (signoff) | 519c18d |
+| clock, top, global route | met at ss and ff | +0.415 ns setup, +0.087 ns hold | top-route-14 (global route) | 2c8302c |
+| clock, top, routed, sign-off at ss and ff, 5% OCV | met | +0.152 ns setup, +0.086 ns hold (release 1.0: +0.055, +0.078) | top-route-14 (signoff) | 1d3a0c6 |
 | routing, lane, met1 to met4 | no overflow, no DRC | no overflow; no router marker; sign-off's routing, drc and lvs pass | lane-route-12 | a2cbcf5 |
-| routing, top, met1 to met5 | no overflow, no DRC | no overflow; no router marker; sign-off's routing, drc and lvs pass (top-route-8 had 4 met5 shorts over lane 1) | top-route-10 | 519c18d |
-| antennas | none | none at either level | lane-route-12, top-route-10 (signoff) | a2cbcf5, 519c18d |
-| slew, capacitance and fanout | within the limits | no pin over at either level | lane-route-12, top-route-10 (signoff) | a2cbcf5, 519c18d |
-| latency, first measurement word to command | at most 1,950 cycles | 1,130 cycles | bench run workload, top-route-10 (signoff) | 519c18d |
-| candidate interval | at most 12 cycles | 12 cycles | bench run workload, top-route-10 (signoff) | 519c18d |
-| last lane result to command port | at most 5 cycles | 4 cycles | make result-bound | 519c18d |
+| routing, top, met1 to met5 | no overflow, no DRC | no overflow; no router marker; sign-off's routing, drc and lvs pass | top-route-14 | 1d3a0c6 |
+| antennas | none | none at either level | lane-route-14, top-route-14 (signoff) | 0ff8853 |
+| slew, capacitance and fanout | within the limits | no pin over at either level | lane-route-14, top-route-14 (signoff) | 0ff8853 |
+| latency, first measurement word to command | at most 1,950 cycles | 1,130 cycles | bench run workload, top-route-14 (signoff) | 0ff8853 |
+| candidate interval | at most 12 cycles | 12 cycles | bench run workload, top-route-14 (signoff) | 0ff8853 |
+| last lane result to command port | at most 5 cycles | 4 cycles | make result-bound | 0ff8853 |
 | lane utilization | 50% | 52.2% of the core after routing (49.6% at the floorplan, lane-route-5 with make floorplan-check) | lane-route-12 with make floorplan-figures | 519c18d |
-| top utilization | 45% | 46.4% | top-route-10 with make floorplan-figures | 519c18d |
-| channels between lanes | at most 40 um, plain | 40.00 um, no cells | top-route-10 with make floorplan-figures | 519c18d |
+| top utilization | 45% | 46.4% | top-route-14 with make floorplan-figures | 0ff8853 |
+| channels between lanes | at most 40 um, plain | 40.00 um, no cells | top-route-14 with make floorplan-figures | 0ff8853 |
 | outline, lane | at most 824,000 um2 (frozen die plus 1%) | 815,097 um2 (772.34 x 1,055.36 um) | lane-route-12 (signoff) | a2cbcf5 |
-| outline, top | 4:1 strip, at most 4,785,000 um2 | 4,737,043 um2 (4,353.90 x 1,088.00 um, 4.002:1) | top-route-10 (signoff) | 519c18d |
+| outline, top | 4:1 strip, at most 4,785,000 um2 | 4,737,043 um2 (4,353.90 x 1,088.00 um, 4.002:1) | top-route-14 (signoff) | 1d3a0c6 |
 | lane size | 16,000 cells planned | 15,743 cells after synthesis, 15,146 logic cells and 19,254 placed cells at sign-off | lane-route-12 | a2cbcf5 |
-| top size | 12,000 cells planned | 18,581 cells after synthesis, 17,852 logic cells and 21,142 placed cells at sign-off; 78,436 cells at all levels | top-route-10 | 519c18d |
-| scan | full scan, ten chains | lane: chains of 1,297 and 1,298; top: two of 1,245; all ten shift through the routed netlists (make scan-sim) | lane-route-12, top-route-10 | 519c18d |
-| reset | no control output unknown after reset | 8 passed, 0 failed (make reset-sim) | RTL | 519c18d |
-| clock skew and insertion | registers within 0.3 ns of the mean (own script) | lane 3.372 ns insertion, registers within 0.171 ns (ss) and 0.074 ns (ff); top 4.943 ns, within 0.139 ns (ss) and 0.059 ns (ff); lane clocks within 0.199 ns of the top's mean | make floorplan-figures on lane-route-12 and top-route-10 | 519c18d |
-| layers | lane met1 to met4, top met1 to met5 | set in the flow; sign-off finds no lane net above met4 and no top net above met5 | lane-route-12, top-route-10 (signoff) | a2cbcf5, 519c18d |
-| static IR drop, fed where the supply arrives | 1.0% lane, 2.0% top | lane 0.131% (2.36 mV) at the top's pair crossings; top 1.622% (29.2 mV) at both ends of its met5 straps, the lanes' currents included | lane-route-12, top-route-10 (signoff) | a2cbcf5, 519c18d |
+| top size | 12,000 cells planned | 18,581 cells after synthesis, 17,852 logic cells and 21,196 placed cells at sign-off; 78,436 cells at all levels | top-route-14 | 1d3a0c6 |
+| scan | full scan, ten chains | lane: chains of 1,297 and 1,298; top: two of 1,245; all ten shift through the routed netlists (make scan-sim) | lane-route-14, top-route-14 | 0ff8853 |
+| reset | no control output unknown after reset | 8 passed, 0 failed (make reset-sim) | RTL | 0ff8853 |
+| clock skew and insertion | registers within 0.3 ns of the mean (own script) | lane 3.372 ns insertion, registers within 0.171 ns (ss) and 0.074 ns (ff); top 5.327 ns, within 0.147 ns (ss) and 0.060 ns (ff) | make floorplan-figures on lane-route-14 and top-route-14 | 0ff8853 |
+| layers | lane met1 to met4, top met1 to met5 | set in the flow; sign-off finds no lane net above met4 and no top net above met5 | lane-route-14, top-route-14 (signoff) | 0ff8853 |
+| static IR drop, fed where the supply arrives | 1.0% lane, 2.0% top | lane 0.131% (2.36 mV) at the top's pair crossings; top 1.623% (29.2 mV) at both ends of its met5 straps, the lanes' currents included | lane-route-14, top-route-14 (signoff) | 0ff8853 |
 | lane power, workload | | 33.5 mW (lane bench, samples back to back) | lane-route-12 (signoff) | a2cbcf5 |
-| top power, workload | | 158.8 mW with the four lanes (24.9 mW of the top's own in top-route-7, when the lanes did not count) | top-route-10 (signoff) | 519c18d |
+| top power, workload | | 158.8 mW with the four lanes (24.9 mW of the top's own in top-route-7, when the lanes did not count) | top-route-14 (signoff) | 0ff8853 |
 | coverage | 90% of lines and branches | lane 100% and 100% (own bench); top 99.8% and 99.4% | lane-route-12, top-route-10 (signoff) | a2cbcf5, 519c18d |
 | mutants | 70% of control mutants | lane 13 of 20 (listed); top 90% | lane-route-12, top-route-10 (signoff) | a2cbcf5, 519c18d |
-| flat timing, both levels, extracted | met | func: +0.055 ns setup at ss, +0.080 ns hold at ff; shift: met at both | make flat-timing on lane-route-12 and top-route-10 | 519c18d |
-| flat timing at tt, and through the lane pins by group | met | func at tt: +3.716 ns setup, +0.182 ns hold; through the lane pins at least +3.553 ns setup at ss (broadcast) and +0.161 ns hold at ff (scan), every group in doc/integration.rst (runs/lane-budgets-1.rst) | make flat-timing on lane-route-12 and top-route-10 | 8baf46c |
-| lane clock offset, measured flat | lane clocks within 0.3 ns of the top's mean (own figure) | lanes' registers 0.40 ns after the top's at ss, 0.24 at tt, 0.14 at ff (missed by this measure; 0.199 ns with the lane view's insertion) | make flat-timing on lane-route-12 and top-route-10 | 8baf46c |
-| lane change, frozen instances in place | at least 95% | 99.70% (56,684 of 56,852, fill counted; 99.96% without fill), make eco-kept | lane-eco-13 | e65e54f |
-| lane change, cells added | at most 160 (twice the estimate) | 99 (sign-off's cells_added; 80 from the patch) | lane-eco-13 (signoff) | e65e54f |
-| lane change, clock, routed, sign-off at ss and ff | met | +0.074 ns setup, +0.078 ns hold (lane-eco-12 of the same commit's files: +0.034 ns, +0.077 ns) | lane-eco-13 (signoff) | e65e54f |
-| lane change, antennas, electrical, clocks | none | no antenna net, no slew or capacitance miss, clock slew within 150 ps; routing, drc and lvs pass | lane-eco-13 (signoff) | e65e54f |
-| lane change, mutants | 70% of control mutants | 12 of 20 (listed) | lane-eco-13 (signoff) | e65e54f |
-| top with the changed lanes | as the top | 29 checks pass, +0.055 ns setup, +0.078 ns hold, 1.625% drop, 159.2 mW; levels open on the changed lane's mutants (listed) | lane-eco-13 (signoff of mpdtc_eco) | e65e54f |
+| flat timing, both levels, extracted | met | func: +0.083 ns setup at ss, +0.086 ns hold at ff; shift: met at both | make flat-timing on lane-route-14 and top-route-14 | 0ff8853 |
+| flat timing at tt, and through the lane pins by group | met | func at tt: +3.979 ns setup, +0.177 ns hold; through the lane pins at least +3.078 ns setup at ss (broadcast) and +0.180 ns hold at ff (scan), every group in doc/integration.rst | make flat-timing on lane-route-14 and top-route-14 | 0ff8853 |
+| lane clock offset, measured flat | each lane's registers within 0.3 ns of the top's register mean (own figure) | 0.069 to 0.183 ns before it at ss, 0.008 to 0.071 ns at tt, 0.014 to 0.051 ns at ff (release 1.0: 0.40, 0.24 and 0.14 ns after it) | make flat-timing and make floorplan-figures on lane-route-14 and top-route-14 | 0ff8853 |
+| lane clock pin edge | at most 0.55, 0.35 and 0.25 ns at ss, tt and ff (own budget) | at most 0.436, 0.268 and 0.190 ns (lane 0) | make lane-edge on top-route-14 | 0ff8853 |
+| lane change, frozen instances in place | at least 95% | 99.70% (56,684 of 56,852, fill counted), the same database as lane-eco-13 | lane-eco-16 | 2c8302c |
+| lane change, cells added | at most 160 (twice the estimate) | 99 (sign-off's cells_added; 80 from the patch) | lane-eco-16 (signoff) | 0ff8853 |
+| lane change, clock, routed, sign-off at ss and ff | met | +0.074 ns setup, +0.078 ns hold; three runs of the stage gave the same database (lane-eco-14 to lane-eco-16) | lane-eco-16 (signoff) | 0ff8853 |
+| lane change, antennas, electrical, clocks | none | no antenna net, no slew or capacitance miss, clock slew within 150 ps; routing, drc and lvs pass | lane-eco-16 (signoff) | 0ff8853 |
+| lane change, mutants | 70% of control mutants | 12 of 20 (listed) | lane-eco-16 (signoff) | 0ff8853 |
+| top with the changed lanes | as the top | 30 checks pass, +0.152 ns setup, +0.086 ns hold, 1.626% drop, 159.3 mW; levels open on the changed lane's mutants (listed) | top-route-14 with lane-eco-16 (signoff of mpdtc_eco) | 0ff8853 |
 
 Run records are in [runs/](runs/README.rst). What is still open is listed in
 [signoff/pending](signoff/pending).
@@ -185,8 +207,10 @@ and2_0 and nothing once a site lies between them.
 Other targets: `make lane-place`, `make lane-grt`, `make lane-gds`, `make lane-abstract`,
 `make top-place`, `make top-gds` (stages are redone when the content of their inputs changes),
 `make checks` with `make checks-bad` (scan shift through every chain, the four-state reset
-simulation, the result-to-command figure, the floorplan figures and flat timing, each with a
-damaged input that must fail), `make power-sources` (the IR check's feed points, written into
+simulation, the result-to-command figure, the floorplan figures, flat timing with the lanes'
+clock offset and the transition at the lanes' clock pins, each with a damaged input that must
+fail), `make views-check` with `make views-check-bad` (every pin of every written abstract
+reachable, no duplicate shape in any written GDS), `make power-sources` (the IR check's feed points, written into
 `signoff/`), `make views` (hand-off views of the frozen lane, the lane change and the top in
 `build/views/`: GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF per corner and the mode SDCs,
 built and not committed), `make eco-rtl` and `make eco-result-bound` (the lane change applied to
@@ -201,10 +225,12 @@ each level and then `make checks` and `make eco-kept`; it took 4 h 30 min in run
 lane builds on 8 threads on CPUs 0-7 and the top on 7 threads on CPUs 8-14 (`LANE_THREADS`,
 `LANE_CPUS`, `TOP_THREADS`, `TOP_CPUS`), so that the top and the lane change build side by side; a
 routed database repeats only at the same thread count. The frozen levels have repeated bit for
-bit; the lane change's stage did not in runs/signoff-8.rst (its first detailed route's track
-assignment differed, cause not found), and gave a database that passes the same checks.
+bit. The lane change's stage did not in runs/signoff-8.rst; its cause, the patch script's walk of
+Python sets in a per-process hash order, is fixed, and three runs of the stage now give one
+database (runs/lane-eco-14.rst).
 
 Known weaknesses of the project's own checks: flat timing on placed data (`make
-flat-timing-estimate`) reads 576 drivers as partly unannotated on the v1.0 databases and fails
-of its own, so its damaged-input run with one net dropped is not a clean test on that data
-(runs/lane-budgets-1.rst); flat timing on routed data, which `make checks` runs, is not affected.
+flat-timing-estimate`) times ideal clocks on netlists without hold repair, so it reports hold
+there without judging it (-0.049 ns on the reset synchronizer's removal check in shift at ss, on
+top-route-14's placement). The lane's clock pins are held to their budget by the top's own timing
+of the lane pins (`make lane-edge`), not inside the lane, whose sign-off takes a `buf_4` edge.
