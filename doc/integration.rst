@@ -634,12 +634,14 @@ Lane change
 
 After sign-off the drive systems team's one lane change, the ceiling on the extrapolated length
 (Phalaborwa-MPDTC specification, section Lane change: length ceiling), was made as an ECO on the
-frozen lane's routed database (``make eco``, run lane-eco-13 of runs/signoff-8.rst). It replaces only the lane's
+frozen lane's routed database (``make eco``, run lane-eco-13 of runs/signoff-8.rst, and the same
+database again in runs lane-eco-14 to lane-eco-16). It replaces only the lane's
 abstract, timing views and GDS inside the block (``build/views/mpdtc_lane_eco/``). The lane keeps
 its outline, pins and supply straps, so the top's outline, pins, supply straps, clock entry and
 port budgets stay as given here; 99.70% of the frozen lane's instances stay in place. Sign-off of
 the top with the changed lanes (configuration ``mpdtc_eco``) gives +0.055 ns setup at ss, +0.078 ns
-hold at ff, 1.625% static drop and 159.2 mW. The changed lane meets +0.074 ns setup at ss and
+hold at ff, 1.625% static drop and 159.2 mW (+0.152 ns, +0.086 ns, 1.626% and 159.3 mW with the top
+of run top-route-14). The changed lane meets +0.074 ns setup at ss and
 +0.078 ns hold at ff on its own; its lane budgets have not been measured in flat timing, which
 reads the frozen lane's netlist.
 
@@ -667,14 +669,11 @@ items are open (``signoff/pending``, release 1.0 build, runs/signoff-7.rst and r
    * - top with the changed lanes, levels
      - follows from the changed lane's mutants
    * - lane clock offset, measured flat
-     - the lanes' registers are clocked 0.40 ns after the top's at ss in flat timing, against the
-       project's 0.3 ns figure, which ``make floorplan-figures`` meets (0.199 ns) with the lane
-       view's insertion. The view takes an ideal edge at the lane's clock pin, where the top's wire
-       gives 0.52 ns of transition at ss (section Clock). Every flat path meets timing with it.
-   * - the lane change's stage does not repeat
-     - from the same inputs at the same thread count it gave +0.034 ns setup at ss in run
-       lane-eco-12 and +0.074 ns in run lane-eco-13, both signed off with the same checks
-       passing; the first difference lies in its first detailed route's track assignment, cause
-       not found (runs/signoff-8.rst)
+     - in release 1.0 the lanes' registers came 0.40 ns after the top's at ss. On main they lie
+       within 0.183 ns before it at every corner (section Clock, run top-route-14), which a
+       release build has still to confirm.
+   * - the lane change's stage did not repeat
+     - in release 1.0, from the same inputs (runs lane-eco-12 and lane-eco-13). The cause was the
+       patch script's set order; on main three runs gave one database (runs/lane-eco-14.rst).
    * - halo around the outline
      - not set: no figure in the block's flow or documents
