@@ -205,7 +205,7 @@ statement of work is shared between the levels, because their drops add (Phalabo
 specification, section Static IR drop). The table gives the drops that sign-off's ir check found
 with the supply held ideal at these feed points (``make power-sources``). The top's run draws the
 current of its own cells and of the four lanes, each lane at the 33.5 mW of its own sign-off run and
-each SRAM at 6 mW, 158.8 mW in all. The drop of the chip's ring and bumps comes on top. Feeding fewer
+each SRAM at its view's power and 6 mW more, 158.8 mW in all (section Power). The drop of the chip's ring and bumps comes on top. Feeding fewer
 strap ends has not been analysed.
 
 .. list-table::
@@ -234,6 +234,151 @@ The worst sum over both levels is therefore about 1.75%, against the 3% of the s
 Sign-off of run top-route-6, before the lanes' currents were counted in the top's drop, gave 11.0 mV
 (0.610%); fed along the whole length of the straps, the two levels showed only
 0.10% and 0.08% (runs lane-route-5 and top-route-5).
+
+Power
+-----
+
+``make power`` gives each level's power by group at tt and ss (``scripts/power_groups.tcl`` in
+OpenSTA, one session a corner). It reads the routed netlist, the parasitics extracted from the
+routed database (``6_final_typical.spef`` and ``6_final_slow.spef``) and the functional mode's
+constraints, and it takes the activity of sign-off's workload at 80 MHz. A lane takes the activity
+that its own sign-off run simulated on the lane bench's run ``dealt`` and kept in its folder
+(``activity/activity.tcl``). At the top, sign-off simulates the lanes as RTL and counts each lane
+at its own run's power, so its activity holds nothing inside a lane. We therefore run the top
+bench's run ``workload`` on the routed netlists of the top and the lane in Verilator, with the kit's
+cell models and no delays, and count every net's toggles into SAIF. The top is then timed flat, each
+lane linked to the lane's netlist with the lane's parasitics read under it, as flat timing does. The
+same simulation of the lane alone (``make power-lane-bench``) gives 33.493 mW against 33.491 mW
+from sign-off's own activity, so the two agree.
+
+The groups are OpenSTA's. The clock network holds the buffers, inverters and clock gates whose
+outputs carry a clock, and the registers include the power of their own clock pins. Each group
+column holds internal and switching power, and the leakage of all cells has a column of its own.
+Each SRAM counts its Liberty view and the 6 mW of the specification (Phalaborwa-MPDTC
+specification, section Static IR drop), which sign-off adds as well. The view puts all of its power
+on the clock pins, 1.534 mW for each SRAM whether it is selected or not, so the SRAM column does not
+follow the workload. The SRAM has a typical view only, so its ss figures are estimates. The script
+fails when an input is missing, when a SPEF belongs to another design, when a loaded net has no
+parasitics, when fewer than 95% of the pins take their activity from the run, or when the groups do
+not add up to OpenSTA's own group totals (``make power-bad`` shows the first two).
+
+.. list-table:: Power at the workload by group, in mW (each figure rounded on its own)
+   :header-rows: 1
+   :widths: 28 7 11 10 13 8 9 8
+
+   * - level, run and workload
+     - corner
+     - clock network
+     - registers
+     - combinational
+     - SRAMs
+     - leakage
+     - total
+   * - lane, lane-route-14, run ``dealt``
+     - tt
+     - 7.169
+     - 10.445
+     - 8.333
+     - 7.534
+     - 0.010
+     - 33.491
+   * -
+     - ss
+     - 5.888
+     - 7.895
+     - 6.902
+     - 7.534
+     - 0.119
+     - 28.338
+   * - changed lane, lane-eco-16, run ``dealt``
+     - tt
+     - 7.175
+     - 10.454
+     - 8.431
+     - 7.534
+     - 0.010
+     - 33.604
+   * -
+     - ss
+     - 5.893
+     - 7.902
+     - 6.986
+     - 7.534
+     - 0.120
+     - 28.435
+   * - top's own cells and SRAMs, top-route-14 flat, run ``workload``
+     - tt
+     - 4.892
+     - 4.382
+     - 0.499
+     - 15.069
+     - 0.019
+     - 24.860
+   * -
+     - ss
+     - 4.015
+     - 3.405
+     - 0.416
+     - 15.069
+     - 0.124
+     - 23.029
+   * - four lanes in the top, same run
+     - tt
+     - 12.356
+     - 15.870
+     - 10.995
+     - 30.137
+     - 0.038
+     - 69.396
+   * -
+     - ss
+     - 10.146
+     - 12.068
+     - 9.073
+     - 30.137
+     - 0.472
+     - 61.897
+   * - top with its lanes, same run
+     - tt
+     - 17.247
+     - 20.253
+     - 11.493
+     - 45.206
+     - 0.057
+     - 94.257
+   * -
+     - ss
+     - 14.161
+     - 15.474
+     - 9.489
+     - 45.206
+     - 0.596
+     - 84.926
+
+At tt the block draws 94.3 mW in the top's workload. Almost half of it (45.2 mW) is the six SRAMs,
+and 36 mW of that is the specification's 6 mW for each. Registers take 20.3 mW, most of it the
+flip-flops' internal power, the clock network 17.2 mW and combinational logic 11.5 mW. The four
+lanes take 69.4 mW between them, from 17.27 mW (``u_lane3``) to 17.41 mW (``u_lane0``), and the
+top's own cells and its two coefficient SRAMs 24.9 mW, where the top's clock network includes the
+branches to the lanes' clock pins. At ss the dynamic power falls by about a fifth with the supply,
+and leakage rises tenfold to 0.60 mW, still under 1% of the total. The lane change adds 0.11 mW to a
+lane, 0.10 mW of it in combinational logic.
+
+Sign-off of run top-route-14 gives the top 158.843 mW: its own cells at 24.849 mW and each lane at
+the 33.499 mW of the lane's own run. The flat figure is 64.6 mW lower, and the lanes account for all
+of it. The run ``dealt`` keeps a lane busy for about 5,400 of its 6,220 cycles (450 candidates at 12
+cycles each), while in the top's workload a lane evaluates about 55 candidates a sample, about 660
+of every 2,000 cycles, and its clock gates hold the datapath for the rest. A lane therefore draws
+17.4 mW in the workload against 33.5 mW back to back, with the same 7.5 mW in its SRAM. Sign-off's
+figure, on which the static drop is taken, counts the lanes as if they never paused. The top's own
+cells come out 0.011 mW higher flat than in sign-off. Instance by instance, the buffers that drive
+the top's ``scan_out`` ports differ most (0.014 mW together): the lane RTL that sign-off simulates
+ties ``scan_out`` low, while the last flip-flop of a routed lane's chain toggles with its data. A
+lane comes out 0.007 to 0.008 mW below sign-off's figure (33.491 against 33.499 mW, the changed lane
+33.604 against 33.611 mW). Sign-off reads its own copy of the database, its own port constraints and
+its own copy of the SRAM view. With sign-off's extracted SPEF in place of the flow's our lane figure
+stays at 33.491 mW, and the rest of the difference was not traced. The top with the changed lanes
+was not measured flat. Glitches are not counted here, nor in sign-off.
 
 Clock
 -----
