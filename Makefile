@@ -55,7 +55,7 @@ include flow/eco.mk
 include flow/power.mk
 
 # Sign-off from a clean checkout: both levels to GDS, the lane change and the top with it, the command on
-# the frozen and the changed configuration of each level, the project's own checks and the hand-off views. Every part runs,
+# the frozen and the changed configuration of each level, the project's own checks, the hand-off views and the power by group. Every part runs,
 # and the target fails when any of them fails. The top and the lane change build side by side on CPUs of
 # their own (TOP_CPUS, LANE_ECO_CPUS) while the frozen lane is signed off, and the three other sign-off
 # runs go side by side as well. Its sign-off runs record their figures in runs/signoff.csv
@@ -71,6 +71,7 @@ signoff:
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) eco-kept || status=1; \
 	$(MAKE) views views-check || status=1; \
+	$(MAKE) power || status=1; \
 	exit $$status
 signoff-layouts: top-gds lane-eco lane-signoff
 # The top's lvs takes a lane inside as clean from the lane's own run on the same GDS, so the changed

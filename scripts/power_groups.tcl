@@ -71,27 +71,8 @@ read_sdc $::env(POWER_SDC)
 set_propagated_clock [all_clocks]
 
 # Annotation: every net with a load must carry parasitics
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {Found \d+ unannotated drivers} $annotation]} {
-  puts "FAIL no parasitic annotation report"
-  exit 1
-}
-set unannotated {}
-foreach line [split $annotation "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} continue
-  set pin [sta::find_pin $name]
-  if {$pin eq "NULL" || [set net [$pin net]] eq "NULL"} continue
-  set loads 0
-  set iterator [$net pin_iterator]
-  while {[$iterator has_next]} {
-    if {[[$iterator next] is_load]} { incr loads }
-  }
-  $iterator finish
-  if {$loads} { lappend unannotated $name }
-}
+source scripts/annotation.tcl
+lassign [unannotated_drivers] annotation unannotated
 if {[llength $unannotated]} {
   puts "FAIL [llength $unannotated] drivers without parasitics ([lindex $unannotated 0] ...)"
   exit 1

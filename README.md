@@ -97,6 +97,10 @@ These changes are on main for release 1.1, which is not yet tagged:
   it, since the placed netlist has no hold repair yet.
 - The top's abstract leaves every pin open on its layer, and the GDS streams hold no duplicate
   shapes. `make views-check` holds both on the written views.
+- `make power` gives each level's power at the workload by group (clock network, registers,
+  combinational logic, SRAMs, leakage) at tt and ss, in doc/integration.rst, section Power. The top
+  timed flat in its own workload draws 94.3 mW at tt, against sign-off's 158.8 mW, which counts
+  each lane at its back-to-back run.
 
 ## RTL freeze
 
@@ -153,6 +157,7 @@ recorded in runs/signoff.csv; this build's are in runs/top-clock-1.rst.
 | static IR drop, fed where the supply arrives | 1.0% lane, 2.0% top | lane 0.131% (2.36 mV) at the top's pair crossings; top 1.623% (29.2 mV) at both ends of its met5 straps, the lanes' currents included | lane-route-14, top-route-14 (signoff) | 0ff8853 |
 | lane power, workload | | 33.5 mW (lane bench, samples back to back) | lane-route-12 (signoff) | a2cbcf5 |
 | top power, workload | | 158.8 mW with the four lanes (24.9 mW of the top's own in top-route-7, when the lanes did not count) | top-route-14 (signoff) | 0ff8853 |
+| power by group, tt | (own report) | lane 33.491 mW: clock network 7.169, registers 10.445, combinational 8.333, SRAM 7.534, leakage 0.010; top with its lanes, flat in its workload, 94.257 mW, of it 45.206 in the six SRAMs (make power; ss figures in doc/integration.rst) | lane-route-14, top-route-14 | 98439b3 |
 | coverage | 90% of lines and branches | lane 100% and 100% (own bench); top 99.8% and 99.4% | lane-route-12, top-route-10 (signoff) | a2cbcf5, 519c18d |
 | mutants | 70% of control mutants | lane 13 of 20 (listed); top 90% | lane-route-12, top-route-10 (signoff) | a2cbcf5, 519c18d |
 | flat timing, both levels, extracted | met | func: +0.083 ns setup at ss, +0.086 ns hold at ff; shift: met at both | make flat-timing on lane-route-14 and top-route-14 | 0ff8853 |
@@ -211,7 +216,8 @@ simulation, the result-to-command figure, the floorplan figures, flat timing wit
 clock offset and the transition at the lanes' clock pins, each with a damaged input that must
 fail), `make views-check` with `make views-check-bad` (every pin of every written abstract
 reachable, no duplicate shape in any written GDS), `make power-sources` (the IR check's feed points, written into
-`signoff/`), `make views` (hand-off views of the frozen lane, the lane change and the top in
+`signoff/`), `make power` with `make power-bad` (power by group at tt and ss, from sign-off's lane
+activity and a flat simulation of the top's workload on the routed netlists, about 25 minutes), `make views` (hand-off views of the frozen lane, the lane change and the top in
 `build/views/`: GDS, LEF, Liberty at ss, tt and ff, netlist, SPEF per corner and the mode SDCs,
 built and not committed), `make eco-rtl` and `make eco-result-bound` (the lane change applied to
 a copy, and its result bound), `make eco` (the lane change on the frozen routed lane, then the
