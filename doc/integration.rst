@@ -15,9 +15,12 @@ The design is not signed off (section Open items): every physical and timing che
 levels, and what stays open is the lane bench's control mutants and the levels check that follows
 from them. Unless a figure names another run, it comes from the release 1.0 build
 (runs/signoff-7.rst): the frozen lane of run lane-route-12 and the top of run top-route-10. The
-sections Clock, Lane budgets and Views give the work towards release 1.1 on the same frozen lane
-(run lane-route-14, the same database) and a top whose clock tree was built again (run
-top-route-14, runs/top-clock-1.rst), with the same outline, pins, supplies and port budgets. The
+sections Clock, Lane budgets, Views and Power give release 1.1: the same frozen lane (run
+lane-route-14, the same database) and a top whose clock tree was built again (run top-route-14,
+runs/top-clock-1.rst), with the same outline, pins, supplies and port budgets. Release 1.1's one
+``make signoff`` from a clean checkout (runs/signoff-9.rst) gave every database of runs
+lane-route-14, top-route-14 and lane-eco-16 again, bit for bit, as runs lane-route-15,
+top-route-15 and lane-eco-17, so the figures of those runs are the release's. The
 lane change (section Lane change) replaces the lane's abstract, timing views and GDS inside the
 block and keeps everything that these notes give for the chip.
 

@@ -825,6 +825,40 @@ A dash means the stage did not produce the figure.
      - 0 (routing, drc, lvs, antenna, clocks pass)
      - 99 added (sign-off); 99.70% of frozen instances in place
      - 208,312 (sign-off)
+   * - lane-route-15
+     - lane
+     - b470ee5 from a clean checkout (make signoff, runs/signoff-9.rst)
+     - GDS, views, sign-off and release run; every database bit for bit lane-route-14's
+     - +0.084 (sign-off)
+     - 0.0
+     - +0.076 (sign-off)
+     - 0
+     - 0 (sign-off's routing, drc and lvs pass)
+     - 15,146 logic (sign-off)
+     - 207,027 (sign-off)
+   * - top-route-15
+     - top
+     - b470ee5 from a clean checkout (make signoff, runs/signoff-9.rst)
+     - GDS, views, sign-off and release run; every database bit for bit top-route-14's
+     - +0.152 (sign-off)
+     - 0.0
+     - +0.086 (sign-off)
+     - 0
+     - 0 (sign-off's routing, drc and lvs pass)
+     - 17,852 logic (sign-off)
+     - 170,851 (sign-off)
+   * - lane-eco-17
+     - lane change
+     - b470ee5 on lane-route-15, clean checkout (make signoff, runs/signoff-9.rst)
+     - ECO database (bit for bit lane-eco-14's), GDS, views, sign-off and release runs of both ECO
+       levels
+     - +0.074 (sign-off)
+     - 0.0
+     - +0.078 (sign-off)
+     - \-
+     - 0 (routing, drc, lvs, antenna, clocks pass)
+     - 99 added (sign-off); 99.70% of frozen instances in place
+     - 208,312 (sign-off)
 
 Records
 -------
@@ -891,3 +925,7 @@ Records
 - ``top-clock-1.rst``: the lanes' clock edge budget, a clock buffer for each lane pin and the
   balance measured flat, the two top routings that stopped, and the figures and sign-off of runs
   lane-route-14, top-route-14 and lane-eco-16 beside release 1.0.
+- ``signoff-9.rst``: release 1.1 built by one ``make signoff`` of b470ee5 from a clean checkout
+  (runs lane-route-15, top-route-15 and lane-eco-17, bit for bit lane-route-14, top-route-14 and
+  lane-eco-16), its recorded sign-off, the release runs, the project's checks, the views and the
+  power by group.

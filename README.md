@@ -7,7 +7,7 @@ lanes and sends the winning switch state to the gate-drive timer as an 8-bit com
 32-bit status word back to the front end. It is built in sky130hd at 80 MHz: four hardened lane
 partitions (`mpdtc_lane`) under the top level (`mpdtc`), with six 256x32 SRAMs.
 
-![Top level after detailed routing (run top-route-14)](runs/top-route-14.png)
+![Top level after detailed routing (run top-route-14; release 1.1's top-route-15 is the same database)](runs/top-route-14.png)
 
 The lanes sit west to east in a 4:1 strip with the top's own logic and its two coefficient SRAMs
 in the middle column. The stream comes in and the status goes out on the north edge, the command
@@ -15,43 +15,44 @@ leaves on the south edge, and clock, reset and scan enter at the west end.
 
 ## Status
 
-Release v1.0 is the tag on e65e54f (runs/signoff-8.rst). Main holds the work towards release 1.1
-(section Changes since v1.0): the lanes' clock edge and balance, a lane change that repeats, placed
-flat timing that reads every net, and clean hand-off views. It was built and signed off in one
-build folder (runs lane-route-14, top-route-14 and lane-eco-16, runs/top-clock-1.rst), not yet by
-one `make signoff` from a clean checkout, and it is not tagged. The figures below are those of that
-build unless a row names release 1.0.
+Release v1.1 is the tag that carries this README. Its figures come from one `make signoff` of
+b470ee5 from a clean checkout, recorded in runs/signoff.csv (runs/signoff-9.rst: runs
+lane-route-15, top-route-15 and lane-eco-17). Each of their routed databases has the SHA-1 of the
+build of runs/top-clock-1.rst (lane-route-14, top-route-14, lane-eco-16), and the commits after
+b470ee5 change only the README, runs/ and the documents. Release v1.0 is the tag on e65e54f
+(runs/signoff-8.rst); its test command still passes on a clone of that tag.
 
 **Nothing is signed off.** No configuration reaches SIGNOFF PASS, and every open item is listed
-with its figure and cause in [signoff/pending](signoff/pending).
+with its figure and cause in [signoff/pending](signoff/pending). The release runs (`signoff run
+--release`) of runs/signoff-9.rst fail on those items alone.
 
 The frozen design:
 
-- Lane (`mpdtc_lane`, run lane-route-14, with the sign-off figures of release 1.0's lane-route-12):
-  `SIGNOFF OPEN`, 29 checks pass, among them routing, drc, lvs, antenna, electrical, slack
-  (+0.084 ns setup at ss, +0.076 ns hold at ff), clocks, IR drop, equivalence, coverage and
+- Lane (`mpdtc_lane`, run lane-route-15): `SIGNOFF OPEN`, 28 checks pass (29 with the record
+  check in the release run), among them routing, drc, lvs, antenna, electrical, slack (+0.084 ns
+  setup at ss, +0.076 ns hold at ff), clocks, IR drop (0.131%), equivalence, coverage and
   gate-level simulation. Open: mutants, 13 of 20 control mutants against 14, the seven survivors
-  argued in the pending list after three attempts. `--release` on release 1.0: `SIGNOFF FAIL`, 29
-  pass, on the mutants alone.
-- Top (`mpdtc`, run top-route-14): `SIGNOFF OPEN`, 30 checks pass, among them routing, drc, lvs,
-  antenna, electrical, slack (+0.152 ns setup, +0.086 ns hold), clocks, mutants and IR drop
-  (1.623%); 158.8 mW. Open: levels, which takes a lane run that says PASS. `--release` on release
-  1.0: `SIGNOFF FAIL`, 30 pass, on levels alone.
+  argued in the pending list after three attempts. `--release`: `SIGNOFF FAIL`, 29 pass, on the mutants alone.
+- Top (`mpdtc`, run top-route-15): `SIGNOFF OPEN`, 29 checks pass (30 in the release run), among
+  them routing, drc, lvs, antenna, electrical, slack (+0.152 ns setup, +0.086 ns hold), clocks,
+  mutants (18 of 20 control) and IR drop (1.623%); 158.8 mW. Open: levels, which takes a lane run
+  that says PASS. `--release`: `SIGNOFF FAIL`, 30 pass, on levels alone.
 
 The lane change (ECO, the length ceiling):
 
-- Changed lane (`mpdtc_lane_eco`, run lane-eco-16 on lane-route-14; the stage is described in
-  runs/lane-eco-8.rst and its repeat in runs/lane-eco-14.rst): `SIGNOFF OPEN`, 30 checks pass,
-  among them routing, drc, lvs, antenna, electrical, slack (+0.074 ns setup at ss, +0.078 ns hold
-  at ff), clocks, equivalence against the changed RTL synthesized anew, frozen (ports, pins,
-  outline and placement against the frozen lane) and the goal of at most 160 added cells (99).
-  Open: mutants, 12 of 20 control mutants on the changed lane, every mutant in the new logic
-  caught, listed. Three runs of the stage from the same inputs gave the same database (runs
-  lane-eco-14 to lane-eco-16); 99.70% of the frozen instances stay in place.
-- Top with four changed lanes (`mpdtc_eco`, run top-route-14 with the changed lane's views and
-  GDS): `SIGNOFF OPEN`, 30 checks pass, among them routing, drc, lvs, antenna, slack (+0.152 ns
-  setup, +0.086 ns hold) and IR drop (1.626%); 159.3 mW. Open: levels, which takes a lane run that
-  says PASS (listed).
+- Changed lane (`mpdtc_lane_eco`, run lane-eco-17 on lane-route-15; the stage is described in
+  runs/lane-eco-8.rst and its repeat in runs/lane-eco-14.rst): `SIGNOFF OPEN`, 29 checks pass
+  (30 in the release run), among them routing, drc, lvs, antenna, electrical, slack (+0.074 ns
+  setup at ss, +0.078 ns hold at ff), clocks, equivalence against the changed RTL synthesized
+  anew, frozen (ports, pins, outline and placement against the frozen lane) and the goal of at
+  most 160 added cells (99). Open: mutants, 12 of 20 control mutants on the changed lane, every
+  mutant in the new logic caught, listed. Four runs of the stage from the same inputs gave one
+  database (runs lane-eco-14 to lane-eco-17, SHA-1 deb614f4); 99.70% of the frozen instances stay
+  in place. `--release`: `SIGNOFF FAIL`, 30 pass, on the mutants alone.
+- Top with four changed lanes (`mpdtc_eco`, run top-route-15 with the changed lane's views and
+  GDS): `SIGNOFF OPEN`, 29 checks pass (30 in the release run), among them routing, drc, lvs,
+  antenna, slack (+0.152 ns setup, +0.086 ns hold) and IR drop (1.626%); 159.3 mW. Open: levels,
+  which takes a lane run that says PASS (listed). `--release`: `SIGNOFF FAIL`, 30 pass, on levels alone.
 
 The acceptance items:
 
@@ -70,37 +71,57 @@ The acceptance items:
   tt. Each lane's registers lie within 0.3 ns of the top's register mean at every corner (0.069 to
   0.183 ns before it at ss; release 1.0: 0.40 ns after it).
 - Project checks (`make checks`): scan-sim, reset-sim, result-bound, floorplan-figures, flat
-  timing and lane-edge all pass, and each damaged-input run fails as it must. `make views` wrote
-  the hand-off views of lane-route-14, lane-eco-16 and top-route-14, and `make views-check`
+  timing and lane-edge all pass in runs/signoff-9.rst, and each damaged-input run of `make
+  checks-bad`, `make views-check-bad` and `make power-bad` fails as it must on the same build. `make views` wrote the hand-off views of
+  lane-route-15, lane-eco-17 and top-route-15 in the same run (their LEF, Liberty and netlists
+  the same bytes as those of lane-route-14, lane-eco-16 and top-route-14), and `make views-check`
   passed on them.
 - Targets: the table below, each with its figure, run and commit.
 
-## Changes since v1.0
+## Release notes, v1.1
 
-These changes are on main for release 1.1, which is not yet tagged:
+Release 1.1 changes the top's clock tree and its repair settings, the lane's clock budget and
+views, the lane change's patch script, the GDS stream-out, the top's abstract and the project's
+own checks. The RTL and the lane's flow up to its routed database are those of v1.0, and so are
+the lane's sign-off figures. Every figure below is from runs/signoff-9.rst (one
+`make signoff` of b470ee5 from a clean checkout) against v1.0's runs/signoff-8.rst.
 
-- The lane's clock pin has a transition budget (0.55 ns at ss, 0.35 ns at tt, 0.25 ns at ff), the
-  edge of its sign-off driver rounded up, and its timing views are written with it. In v1.0 the
-  views took an ideal edge while the top delivered 0.52 ns at ss.
-- The top drives each lane's clock pin from a buffer of its own, levels the four pins with small
-  clock buffers and balances its delay chain at both corners. Measured flat, the lanes' registers
-  moved from 0.40, 0.24 and 0.14 ns after the top's at ss, tt and ff to within 0.183 ns before
-  them. The top's insertion grew from 4.943 to 5.328 ns at ss and its sign-off setup slack from
-  +0.055 to +0.152 ns. `make floorplan-figures` and flat timing now give the lanes' clock offset by
-  one flat measure, and `make lane-edge` holds the pins' edge.
-- The top's global-route repair aims at 1.2 ns of slew and its repair rounds keep 0.1 ns of setup
-  margin and stop at three, after two routings that ended in RSZ-0074 (runs/top-clock-1.rst).
-- The lane change's stage repeats: its patch script walked Python sets in a per-process hash order
-  (runs/lane-eco-14.rst). Its figures are those of v1.0's lane-eco-13.
+- Lane clock edge. The lane's clock pin has a transition budget of 0.55, 0.35 and 0.25 ns at ss,
+  tt and ff, the edge of its sign-off driver (`buf_4`) rounded up, and its timing views are written
+  with that edge. v1.0's views took an ideal edge while the top delivered 0.52 ns at ss to a
+  lane's pin. The top now meets the budget at every lane pin with at most 0.436, 0.268 and
+  0.190 ns (`make lane-edge`).
+- Lane clock balance. The top drives each lane's clock pin from a `clkbuf_16` of its own beside the
+  lane, levels the four pins with small clock buffers, and chooses its delay chain on the worse of
+  the slow and fast corner. v1.0 clocked the lanes' registers 0.40, 0.24 and 0.14 ns after the
+  top's at ss, tt and ff, measured flat, against the 0.3 ns limit; v1.1 clocks them 0.069 to
+  0.183 ns before at ss, 0.008 to 0.071 ns at tt and 0.014 to 0.051 ns at ff. `make
+  floorplan-figures` and flat timing now use the same flat measure, and a damaged lane netlist
+  fails both. The top's insertion grew from 4.943 to 5.328 ns at ss. Its sign-off slack moved from
+  +0.055 to +0.152 ns setup and from +0.078 to +0.086 ns hold, and the worst flat func slack from
+  +0.055 to +0.083 ns setup at ss.
+- Top repair. Global-route repair aims at 1.2 ns of slew, and the repair rounds after detailed
+  routing keep 0.1 ns of setup margin and stop at three. Two routings ended in RSZ-0074 in a fourth
+  round (runs/top-clock-1.rst).
+- Lane change repeats. The patch script walked Python sets in a per-process hash order, so the
+  stage gave two databases from the same inputs in v1.0 (+0.034 and +0.074 ns setup). It now
+  walks them sorted. Four runs of the stage gave one database (SHA-1 deb614f4, +0.074 ns setup,
+  99 cells added, 99.70% of the frozen instances in place), the last of them in runs/signoff-9.rst.
 - Flat timing on placed data renames the drive-tree nets that carry their buffer's name, so every
-  loaded driver is annotated (none partly, against 576), and reports hold there without judging
+  loaded driver is annotated (v1.0: 576 partly unannotated). It reports hold there without judging
   it, since the placed netlist has no hold repair yet.
-- The top's abstract leaves every pin open on its layer, and the GDS streams hold no duplicate
-  shapes. `make views-check` holds both on the written views.
-- `make power` gives each level's power at the workload by group (clock network, registers,
-  combinational logic, SRAMs, leakage) at tt and ss, in doc/integration.rst, section Power. The top
-  timed flat in its own workload draws 94.3 mW at tt, against sign-off's 158.8 mW, which counts
-  each lane at its back-to-back run.
+- Views. The top's abstract leaves every pin open on its layer, and the GDS streams hold no
+  duplicate shapes. `make views-check` holds both on the written views, and `make signoff` now
+  writes and checks the views.
+- Power. `make power` gives each level's power at the workload by group (clock network, registers,
+  combinational logic, SRAMs, leakage) at tt and ss, in the integration notes, section Power, and
+  `make signoff` now runs it. The top, timed flat in its own workload, draws 94.3 mW at tt,
+  against sign-off's 158.8 mW, which counts each lane at its back-to-back run.
+- Figures that moved in runs/signoff.csv, v1.0 to v1.1: the top's setup slack +0.055 to +0.152 ns,
+  hold slack +0.078 to +0.086 ns, cell area 170,442 to 170,851 um2 (the lane pins' clock buffers),
+  wire length 1,185,420 to 1,185,789 um, power 158.78 to 158.84 mW (159.23 to 159.29 mW with the
+  changed lanes), and IR drop 1.622% to 1.623%. The lane's and the changed lane's figures did not
+  move.
 
 ## RTL freeze
 
@@ -121,55 +142,53 @@ top-route-5, make floorplan-check):
 
 ## Targets and results
 
-Rows of the frozen lane come from release 1.0's build (runs/signoff-7.rst, lane-route-12 at
-a2cbcf5), whose sign-off figures run lane-route-14 gave again. Rows of the top, the lane change and
-the project's checks come from the build of main described in runs/top-clock-1.rst: the top of run
-top-route-14 (built at 646961a, routed again at 1d3a0c6) and the lane change of run lane-eco-16
-(2c8302c), with their sign-off and `make checks` at 0ff8853. Release 1.0's sign-off figures are
-recorded in runs/signoff.csv; this build's are in runs/top-clock-1.rst.
+Every row comes from runs/signoff-9.rst: one `make signoff` of b470ee5 from a clean checkout, with
+the frozen lane of run lane-route-15, the top of run top-route-15, the lane change of run
+lane-eco-17 and the project's checks of the same run. Its sign-off figures are recorded in
+runs/signoff.csv.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| clock, lane, placed, ss 1.60 V 100 C, 5% OCV, 375 ps | WNS no worse than -0.63 ns at this stage | +0.374 ns on the flow's constraints, scan_en free | lane-route-12 (placement) | a2cbcf5 |
-| clock, lane, after the clock tree | met at ss and ff | +0.112 ns setup, +0.097 ns hold | lane-route-12 (clock tree) | a2cbcf5 |
-| clock, lane, global route | met at ss and ff | +0.244 ns setup (scan_en at 0), +0.095 ns hold | lane-route-12 (global route) | a2cbcf5 |
-| clock, lane, routed, sign-off at ss and ff, 5% OCV | met | +0.084 ns setup, +0.076 ns hold | lane-route-12 (signoff) | a2cbcf5 |
-| clock, top, global route | met at ss and ff | +0.415 ns setup, +0.087 ns hold | top-route-14 (global route) | 2c8302c |
-| clock, top, routed, sign-off at ss and ff, 5% OCV | met | +0.152 ns setup, +0.086 ns hold (release 1.0: +0.055, +0.078) | top-route-14 (signoff) | 1d3a0c6 |
-| routing, lane, met1 to met4 | no overflow, no DRC | no overflow; no router marker; sign-off's routing, drc and lvs pass | lane-route-12 | a2cbcf5 |
-| routing, top, met1 to met5 | no overflow, no DRC | no overflow; no router marker; sign-off's routing, drc and lvs pass | top-route-14 | 1d3a0c6 |
-| antennas | none | none at either level | lane-route-14, top-route-14 (signoff) | 0ff8853 |
-| slew, capacitance and fanout | within the limits | no pin over at either level | lane-route-14, top-route-14 (signoff) | 0ff8853 |
-| latency, first measurement word to command | at most 1,950 cycles | 1,130 cycles | bench run workload, top-route-14 (signoff) | 0ff8853 |
-| candidate interval | at most 12 cycles | 12 cycles | bench run workload, top-route-14 (signoff) | 0ff8853 |
-| last lane result to command port | at most 5 cycles | 4 cycles | make result-bound | 0ff8853 |
-| lane utilization | 50% | 52.2% of the core after routing (49.6% at the floorplan, lane-route-5 with make floorplan-check) | lane-route-12 with make floorplan-figures | 519c18d |
-| top utilization | 45% | 46.4% | top-route-14 with make floorplan-figures | 0ff8853 |
-| channels between lanes | at most 40 um, plain | 40.00 um, no cells | top-route-14 with make floorplan-figures | 0ff8853 |
-| outline, lane | at most 824,000 um2 (frozen die plus 1%) | 815,097 um2 (772.34 x 1,055.36 um) | lane-route-12 (signoff) | a2cbcf5 |
-| outline, top | 4:1 strip, at most 4,785,000 um2 | 4,737,043 um2 (4,353.90 x 1,088.00 um, 4.002:1) | top-route-14 (signoff) | 1d3a0c6 |
-| lane size | 16,000 cells planned | 15,743 cells after synthesis, 15,146 logic cells and 19,254 placed cells at sign-off | lane-route-12 | a2cbcf5 |
-| top size | 12,000 cells planned | 18,581 cells after synthesis, 17,852 logic cells and 21,196 placed cells at sign-off; 78,436 cells at all levels | top-route-14 | 1d3a0c6 |
-| scan | full scan, ten chains | lane: chains of 1,297 and 1,298; top: two of 1,245; all ten shift through the routed netlists (make scan-sim) | lane-route-14, top-route-14 | 0ff8853 |
-| reset | no control output unknown after reset | 8 passed, 0 failed (make reset-sim) | RTL | 0ff8853 |
-| clock skew and insertion | registers within 0.3 ns of the mean (own script) | lane 3.372 ns insertion, registers within 0.171 ns (ss) and 0.074 ns (ff); top 5.327 ns, within 0.147 ns (ss) and 0.060 ns (ff) | make floorplan-figures on lane-route-14 and top-route-14 | 0ff8853 |
-| layers | lane met1 to met4, top met1 to met5 | set in the flow; sign-off finds no lane net above met4 and no top net above met5 | lane-route-14, top-route-14 (signoff) | 0ff8853 |
-| static IR drop, fed where the supply arrives | 1.0% lane, 2.0% top | lane 0.131% (2.36 mV) at the top's pair crossings; top 1.623% (29.2 mV) at both ends of its met5 straps, the lanes' currents included | lane-route-14, top-route-14 (signoff) | 0ff8853 |
-| lane power, workload | | 33.5 mW (lane bench, samples back to back) | lane-route-12 (signoff) | a2cbcf5 |
-| top power, workload | | 158.8 mW with the four lanes (24.9 mW of the top's own in top-route-7, when the lanes did not count) | top-route-14 (signoff) | 0ff8853 |
-| power by group, tt | (own report) | lane 33.491 mW: clock network 7.169, registers 10.445, combinational 8.333, SRAM 7.534, leakage 0.010; top with its lanes, flat in its workload, 94.257 mW, of it 45.206 in the six SRAMs (make power; ss figures in doc/integration.rst) | lane-route-14, top-route-14 | 98439b3 |
-| coverage | 90% of lines and branches | lane 100% and 100% (own bench); top 99.8% and 99.4% | lane-route-12, top-route-10 (signoff) | a2cbcf5, 519c18d |
-| mutants | 70% of control mutants | lane 13 of 20 (listed); top 90% | lane-route-12, top-route-10 (signoff) | a2cbcf5, 519c18d |
-| flat timing, both levels, extracted | met | func: +0.083 ns setup at ss, +0.086 ns hold at ff; shift: met at both | make flat-timing on lane-route-14 and top-route-14 | 0ff8853 |
-| flat timing at tt, and through the lane pins by group | met | func at tt: +3.979 ns setup, +0.177 ns hold; through the lane pins at least +3.078 ns setup at ss (broadcast) and +0.180 ns hold at ff (scan), every group in doc/integration.rst | make flat-timing on lane-route-14 and top-route-14 | 0ff8853 |
-| lane clock offset, measured flat | each lane's registers within 0.3 ns of the top's register mean (own figure) | 0.069 to 0.183 ns before it at ss, 0.008 to 0.071 ns at tt, 0.014 to 0.051 ns at ff (release 1.0: 0.40, 0.24 and 0.14 ns after it) | make flat-timing and make floorplan-figures on lane-route-14 and top-route-14 | 0ff8853 |
-| lane clock pin edge | at most 0.55, 0.35 and 0.25 ns at ss, tt and ff (own budget) | at most 0.436, 0.268 and 0.190 ns (lane 0) | make lane-edge on top-route-14 | 0ff8853 |
-| lane change, frozen instances in place | at least 95% | 99.70% (56,684 of 56,852, fill counted), the same database as lane-eco-13 | lane-eco-16 | 2c8302c |
-| lane change, cells added | at most 160 (twice the estimate) | 99 (sign-off's cells_added; 80 from the patch) | lane-eco-16 (signoff) | 0ff8853 |
-| lane change, clock, routed, sign-off at ss and ff | met | +0.074 ns setup, +0.078 ns hold; three runs of the stage gave the same database (lane-eco-14 to lane-eco-16) | lane-eco-16 (signoff) | 0ff8853 |
-| lane change, antennas, electrical, clocks | none | no antenna net, no slew or capacitance miss, clock slew within 150 ps; routing, drc and lvs pass | lane-eco-16 (signoff) | 0ff8853 |
-| lane change, mutants | 70% of control mutants | 12 of 20 (listed) | lane-eco-16 (signoff) | 0ff8853 |
-| top with the changed lanes | as the top | 30 checks pass, +0.152 ns setup, +0.086 ns hold, 1.626% drop, 159.3 mW; levels open on the changed lane's mutants (listed) | top-route-14 with lane-eco-16 (signoff of mpdtc_eco) | 0ff8853 |
+| clock, lane, placed, ss 1.60 V 100 C, 5% OCV, 375 ps | WNS no worse than -0.63 ns at this stage | +0.374 ns on the flow's constraints, scan_en free | lane-route-15 (placement) | b470ee5 |
+| clock, lane, after the clock tree | met at ss and ff | +0.112 ns setup, +0.097 ns hold | lane-route-15 (clock tree) | b470ee5 |
+| clock, lane, global route | met at ss and ff | +0.244 ns setup (scan_en at 0), +0.095 ns hold | lane-route-15 (global route) | b470ee5 |
+| clock, lane, routed, sign-off at ss and ff, 5% OCV | met | +0.084 ns setup, +0.076 ns hold | lane-route-15 (signoff) | b470ee5 |
+| clock, top, global route | met at ss and ff | +0.415 ns setup, +0.087 ns hold | top-route-15 (global route) | b470ee5 |
+| clock, top, routed, sign-off at ss and ff, 5% OCV | met | +0.152 ns setup, +0.086 ns hold (release 1.0: +0.055, +0.078) | top-route-15 (signoff) | b470ee5 |
+| routing, lane, met1 to met4 | no overflow, no DRC | no overflow; no router marker; sign-off's routing, drc and lvs pass | lane-route-15 (signoff) | b470ee5 |
+| routing, top, met1 to met5 | no overflow, no DRC | no overflow; no router marker; sign-off's routing, drc and lvs pass | top-route-15 (signoff) | b470ee5 |
+| antennas | none | none at either level | lane-route-15, top-route-15 (signoff) | b470ee5 |
+| slew, capacitance and fanout | within the limits | no pin over at either level | lane-route-15, top-route-15 (signoff) | b470ee5 |
+| latency, first measurement word to command | at most 1,950 cycles | 1,130 cycles | bench run workload, top-route-15 (signoff) | b470ee5 |
+| candidate interval | at most 12 cycles | 12 cycles | bench run workload, top-route-15 (signoff) | b470ee5 |
+| last lane result to command port | at most 5 cycles | 4 cycles | make result-bound in signoff-9 | b470ee5 |
+| lane utilization | 50% | 52.2% of the core after routing (49.6% at the floorplan, section RTL freeze) | lane-route-15 with make floorplan-figures | b470ee5 |
+| top utilization | 45% | 46.4% | top-route-15 with make floorplan-figures | b470ee5 |
+| channels between lanes | at most 40 um, plain | 40.00 um, no cells | top-route-15 with make floorplan-figures | b470ee5 |
+| outline, lane | at most 824,000 um2 (frozen die plus 1%) | 815,097 um2 (772.34 x 1,055.36 um) | lane-route-15 (signoff) | b470ee5 |
+| outline, top | 4:1 strip, at most 4,785,000 um2 | 4,737,043 um2 (4,353.90 x 1,088.00 um, 4.002:1) | top-route-15 (signoff) | b470ee5 |
+| lane size | 16,000 cells planned | 15,743 cells after synthesis, 15,146 logic cells and 19,254 placed cells at sign-off | lane-route-15 (signoff) | b470ee5 |
+| top size | 12,000 cells planned | 18,581 cells after synthesis, 17,852 logic cells and 21,196 placed cells at sign-off; 78,436 cells at all levels | top-route-15 (signoff) | b470ee5 |
+| scan | full scan, ten chains | lane: chains of 1,297 and 1,298; top: two of 1,245; all ten shift through the routed netlists (make scan-sim) | lane-route-15, top-route-15 | b470ee5 |
+| reset | no control output unknown after reset | 8 passed, 0 failed (make reset-sim) | RTL, in signoff-9 | b470ee5 |
+| clock skew and insertion | registers within 0.3 ns of the mean (own script) | lane 3.372 ns insertion, registers within 0.171 ns (ss) and 0.074 ns (ff); top 5.327 ns, within 0.147 ns (ss) and 0.060 ns (ff) | make floorplan-figures on lane-route-15 and top-route-15 | b470ee5 |
+| layers | lane met1 to met4, top met1 to met5 | set in the flow; sign-off finds no lane net above met4 and no top net above met5 | lane-route-15, top-route-15 (signoff) | b470ee5 |
+| static IR drop, fed where the supply arrives | 1.0% lane, 2.0% top | lane 0.131% (2.36 mV) at the top's pair crossings; top 1.623% (29.2 mV) at both ends of its met5 straps, the lanes' currents included | lane-route-15, top-route-15 (signoff) | b470ee5 |
+| lane power, workload |  | 33.5 mW (lane bench, samples back to back) | lane-route-15 (signoff) | b470ee5 |
+| top power, workload |  | 158.8 mW with the four lanes, each at its back-to-back run | top-route-15 (signoff) | b470ee5 |
+| power by group, tt | (own report) | lane 33.491 mW: clock network 7.169, registers 10.445, combinational 8.333, SRAM 7.534, leakage 0.010; top with its lanes, flat in its workload, 94.257 mW, of it 45.206 in the six SRAMs (ss figures in doc/integration.rst) | lane-route-15, top-route-15 with make power | b470ee5 |
+| coverage | 90% of lines and branches | lane 100% and 100% (own bench); top 99.8% and 99.4% | lane-route-15, top-route-15 (signoff) | b470ee5 |
+| mutants | 70% of control mutants | lane 13 of 20 (listed); top 18 of 20 | lane-route-15, top-route-15 (signoff) | b470ee5 |
+| flat timing, both levels, extracted | met | func: +0.083 ns setup at ss, +0.086 ns hold at ff; shift: met at both | make flat-timing on lane-route-15 and top-route-15 | b470ee5 |
+| flat timing at tt, and through the lane pins by group | met | func at tt: +3.979 ns setup, +0.177 ns hold; through the lane pins at least +3.078 ns setup at ss (broadcast) and +0.180 ns hold at ff (scan), every group in doc/integration.rst | make flat-timing on lane-route-15 and top-route-15 | b470ee5 |
+| lane clock offset, measured flat | each lane's registers within 0.3 ns of the top's register mean (own figure) | 0.069 to 0.183 ns before it at ss, 0.008 to 0.071 ns at tt, 0.014 to 0.051 ns at ff (release 1.0: 0.40, 0.24 and 0.14 ns after it) | make flat-timing and make floorplan-figures on lane-route-15 and top-route-15 | b470ee5 |
+| lane clock pin edge | at most 0.55, 0.35 and 0.25 ns at ss, tt and ff (own budget) | at most 0.436, 0.268 and 0.190 ns (lane 0) | make lane-edge on top-route-15 | b470ee5 |
+| lane change, frozen instances in place | at least 95% | 99.70% (56,684 of 56,852, fill counted); the database of lane-eco-13 to lane-eco-16 (SHA-1 deb614f4) | lane-eco-17 with make eco-kept | b470ee5 |
+| lane change, cells added | at most 160 (twice the estimate) | 99 (sign-off's cells_added; 80 from the patch) | lane-eco-17 (signoff) | b470ee5 |
+| lane change, clock, routed, sign-off at ss and ff | met | +0.074 ns setup, +0.078 ns hold; four runs of the stage gave one database (lane-eco-14 to lane-eco-17) | lane-eco-17 (signoff) | b470ee5 |
+| lane change, antennas, electrical, clocks | none | no antenna net, no slew or capacitance miss, clock slew within 150 ps; routing, drc and lvs pass | lane-eco-17 (signoff) | b470ee5 |
+| lane change, mutants | 70% of control mutants | 12 of 20 (listed) | lane-eco-17 (signoff) | b470ee5 |
+| top with the changed lanes | as the top | 29 checks pass (30 in the release run), +0.152 ns setup, +0.086 ns hold, 1.626% drop, 159.3 mW; levels open on the changed lane's mutants (listed) | top-route-15 with lane-eco-17 (signoff of mpdtc_eco) | b470ee5 |
 
 Run records are in [runs/](runs/README.rst). What is still open is listed in
 [signoff/pending](signoff/pending).
@@ -227,13 +246,13 @@ frozen lane cells that the change leaves in place),
 `make layout-images` (pictures of both routed layouts), `scripts/run_bench.sh` (the bench alone in Verilator) and `scripts/reset_sim.sh` (the four-state
 reset simulation in Icarus). `make signoff` builds both levels to GDS from a clean checkout, then the lane
 change and the top with it, runs the sign-off command on the frozen and the ECO configuration of
-each level and then `make checks` and `make eco-kept`; it took 4 h 30 min in runs/signoff-8.rst. The
-lane builds on 8 threads on CPUs 0-7 and the top on 7 threads on CPUs 8-14 (`LANE_THREADS`,
-`LANE_CPUS`, `TOP_THREADS`, `TOP_CPUS`), so that the top and the lane change build side by side; a
-routed database repeats only at the same thread count. The frozen levels have repeated bit for
-bit. The lane change's stage did not in runs/signoff-8.rst; its cause, the patch script's walk of
-Python sets in a per-process hash order, is fixed, and three runs of the stage now give one
-database (runs/lane-eco-14.rst).
+each level with `--record`, and then `make checks`, `make eco-kept`, `make views`, `make
+views-check` and `make power`; it took 3 h 02 min in runs/signoff-9.rst. The lane builds on 8
+threads on CPUs 0-7 and the top on 7 threads on CPUs 8-14 (`LANE_THREADS`, `LANE_CPUS`,
+`TOP_THREADS`, `TOP_CPUS`), so that the top and the lane change build side by side; a routed
+database repeats only at the same thread count. The frozen levels have repeated bit for bit, and
+since the patch script walks its sets sorted, so has the lane change: four runs of its stage gave
+one database (runs/lane-eco-14.rst, runs/signoff-9.rst).
 
 Known weaknesses of the project's own checks: flat timing on placed data (`make
 flat-timing-estimate`) times ideal clocks on netlists without hold repair, so it reports hold
