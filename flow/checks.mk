@@ -97,6 +97,10 @@ flat-timing: $(SRAM_LIB)
 	LANE_DIR=$(LANE_DIR) TOP_DIR=$(TOP_DIR) FLAT_DIR=$(CHECKS_DIR)/flat scripts/flat_timing.sh
 flat-timing-estimate: $(SRAM_LIB)
 	LANE_DIR=$(LANE_DIR) TOP_DIR=$(TOP_DIR) FLAT_DIR=$(CHECKS_DIR)/flat scripts/flat_timing.sh --estimate
+# The top with the changed lanes (mpdtc_eco): the same script on the lane change's netlist and parasitics
+.PHONY: flat-timing-eco
+flat-timing-eco: $(SRAM_LIB)
+	LANE_DIR=$(LANE_ECO_DIR) TOP_DIR=$(TOP_DIR) FLAT_DIR=$(CHECKS_DIR)/flat_eco scripts/flat_timing.sh
 
 # A missing lane SPEF and a lane SPEF with one loaded net taken out must each fail one session on placed
 # data, the latter on that net alone in each of the four lanes, and lane pins and lane clock sinks named wrongly must fail one on routed data.

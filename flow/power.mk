@@ -80,6 +80,12 @@ power-top:
 	$(call power_activity,$(POWER_DIR)/mpdtc,mpdtc_tb,tb/mpdtc_tb.sv,$(POWER_LANE_DIR)/6_final.v $(POWER_TOP_DIR)/6_final.v,+test=workload)
 	$(call power_corners,mpdtc,$(POWER_DIR)/mpdtc,$(POWER_LANE_DIR)/6_final.v $(POWER_TOP_DIR)/6_final.v,$(POWER_TOP_DIR),$(POWER_LANE_DIR),constraints/mpdtc.func.sdc,$(POWER_DIR)/mpdtc/activity.saif)
 
+# The top with the changed lanes (mpdtc_eco) in the changed bench's workload run on its own cases
+.PHONY: power-top-eco
+power-top-eco:
+	$(call power_activity,$(POWER_DIR)/mpdtc_eco,mpdtc_tb,$(ECO_DIR)/tb/mpdtc_tb.sv,$(POWER_LANE_ECO_DIR)/6_final.v $(POWER_TOP_DIR)/6_final.v,+test=workload)
+	$(call power_corners,mpdtc,$(POWER_DIR)/mpdtc_eco,$(POWER_LANE_ECO_DIR)/6_final.v $(POWER_TOP_DIR)/6_final.v,$(POWER_TOP_DIR),$(POWER_LANE_ECO_DIR),constraints/mpdtc.func.sdc,$(POWER_DIR)/mpdtc_eco/activity.saif)
+
 # The same simulation of each lane alone on its dealt run, which must give sign-off's lane power
 power-lane-bench:
 	$(call power_activity,$(POWER_DIR)/mpdtc_lane_bench,mpdtc_lane_tb,tb/mpdtc_lane_tb.sv,$(POWER_LANE_DIR)/6_final.v,+test=dealt)
