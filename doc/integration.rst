@@ -357,6 +357,22 @@ not add up to OpenSTA's own group totals (``make power-bad`` shows the first two
      - 45.206
      - 0.596
      - 84.926
+   * - top with the changed lanes, flat, changed bench's run ``workload``
+     - tt
+     - 16.801
+     - 19.485
+     - 10.884
+     - 45.206
+     - 0.057
+     - 92.433
+   * -
+     - ss
+     - 13.795
+     - 14.890
+     - 8.986
+     - 45.206
+     - 0.598
+     - 83.474
 
 At tt the block draws 94.3 mW in the top's workload. Almost half of it (45.2 mW) is the six SRAMs,
 and 36 mW of that is the specification's 6 mW for each. Registers take 20.3 mW, most of it the
@@ -380,8 +396,16 @@ ties ``scan_out`` low, while the last flip-flop of a routed lane's chain toggles
 lane comes out 0.007 to 0.008 mW below sign-off's figure (33.491 against 33.499 mW, the changed lane
 33.604 against 33.611 mW). Sign-off reads its own copy of the database, its own port constraints and
 its own copy of the SRAM view. With sign-off's extracted SPEF in place of the flow's our lane figure
-stays at 33.491 mW, and the rest of the difference was not traced. The top with the changed lanes
-was not measured flat. Glitches are not counted here, nor in sign-off.
+stays at 33.491 mW, and the rest of the difference was not traced. Glitches are not counted here,
+nor in sign-off.
+
+The top with the changed lanes (``make power-top-eco``, on the build of runs/signoff-9.rst) runs
+the changed bench's workload on its own cases, whose stimulus carries the ceiling's configuration
+and so differs from the frozen bench's (22 samples, 1,130 cycles' latency in both). Timed flat it
+draws 92.433 mW at tt and 83.474 mW at ss: the top's own cells and SRAMs 24.857 mW at tt as before,
+and each changed lane 16.82 to 16.95 mW against 17.27 to 17.41 mW, most of the difference in the
+lanes' clock network and registers (-0.45 and -0.77 mW over the four lanes). The figures do not
+compare the change alone, since the stimulus differs.
 
 Clock
 -----
@@ -790,15 +814,21 @@ port budgets stay as given here; 99.70% of the frozen lane's instances stay in p
 the top with the changed lanes (configuration ``mpdtc_eco``) gives +0.055 ns setup at ss, +0.078 ns
 hold at ff, 1.625% static drop and 159.2 mW (+0.152 ns, +0.086 ns, 1.626% and 159.3 mW with the top
 of run top-route-14). The changed lane meets +0.074 ns setup at ss and
-+0.078 ns hold at ff on its own; its lane budgets have not been measured in flat timing, which
-reads the frozen lane's netlist.
++0.078 ns hold at ff on its own. Flat timing of the top with the changed lanes (``make
+flat-timing-eco``, the flat-timing script on the changed lane's netlist and parasitics, on the
+build of runs/signoff-9.rst) meets every mode and corner: in func +0.074 ns setup at ss, inside
+``u_lane1`` on the changed lane's own worst path, and +0.086 ns hold at ff, +3.974 ns and
++0.182 ns at tt. Through the lane pins the worst slacks are +3.084 ns setup at ss (broadcast) and
++0.179 ns hold at ff (scan), within 0.02 ns of the frozen lane's in every group, and the lanes'
+registers lie 0.058 to 0.172 ns before the top's register mean at ss, 0.001 to 0.065 ns at tt and
+0.011 to 0.048 ns at ff.
 
 Open items
 ----------
 
 The design is not signed off. Every physical and timing check of both levels passes, frozen and
 changed (routing, drc, lvs, antenna, electrical, slack, clocks, IR drop and the rest), and these
-items are open (``signoff/pending``, release 1.0 build, runs/signoff-7.rst and runs/signoff-8.rst):
+items are open (``signoff/pending``; release 1.1 build, runs/signoff-9.rst):
 
 .. list-table::
    :header-rows: 1
@@ -807,21 +837,26 @@ items are open (``signoff/pending``, release 1.0 build, runs/signoff-7.rst and r
    * - item
      - figure
    * - lane, mutants
-     - 13 of 20 control mutants caught by the lane's own bench, 14 needed (run lane-route-12). The
-       seven survivors change nothing at the lane's pins for any input that the interface allows
-       (the argument is in ``signoff/pending``). A bench item, with no effect on the layout.
+     - 13 of 20 control mutants caught by the lane's own bench, 14 needed (runs lane-route-12 and
+       lane-route-15). The seven survivors change nothing at the lane's pins for any input that
+       the interface allows (the argument is in ``signoff/pending``). A bench item, with no effect
+       on the layout.
    * - top, levels
      - follows from the lane's mutants: the check takes a lane run that says PASS on the same GDS
    * - changed lane, mutants
-     - 12 of 20, 14 needed (run lane-eco-13); every mutant in the new logic is caught
+     - 12 of 20, 14 needed (runs lane-eco-13 and lane-eco-17); every mutant in the new logic is
+       caught
    * - top with the changed lanes, levels
      - follows from the changed lane's mutants
    * - lane clock offset, measured flat
-     - in release 1.0 the lanes' registers came 0.40 ns after the top's at ss. On main they lie
-       within 0.183 ns before it at every corner (section Clock, run top-route-14), which a
-       release build has still to confirm.
+     - closed in release 1.1. Release 1.0 clocked the lanes' registers 0.40 ns after the top's at
+       ss; release 1.1's clean build (runs/signoff-9.rst) puts them 0.069 to 0.183 ns before the
+       top's mean at ss and within 0.071 ns of it at tt and ff (section Clock), and with the
+       changed lanes 0.058 to 0.172 ns before it at ss (``make flat-timing-eco``, section Lane
+       change).
    * - the lane change's stage did not repeat
-     - in release 1.0, from the same inputs (runs lane-eco-12 and lane-eco-13). The cause was the
-       patch script's set order; on main three runs gave one database (runs/lane-eco-14.rst).
+     - closed in release 1.1. In release 1.0 it gave two databases from the same inputs (runs
+       lane-eco-12 and lane-eco-13); the cause was the patch script's set order, and four runs
+       now give one database (runs/lane-eco-14.rst, runs/signoff-9.rst).
    * - halo around the outline
      - not set: no figure in the block's flow or documents

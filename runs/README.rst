@@ -928,4 +928,4 @@ Records
 - ``signoff-9.rst``: release 1.1 built by one ``make signoff`` of b470ee5 from a clean checkout
   (runs lane-route-15, top-route-15 and lane-eco-17, bit for bit lane-route-14, top-route-14 and
   lane-eco-16), its recorded sign-off, the release runs, the project's checks, the views and the
-  power by group.
+  power by group; and, after the tag, flat timing and power of the top with the changed lanes.

@@ -139,6 +139,28 @@ at 33.604 and 28.435 mW, and the top timed flat with its four lanes in its bench
 ss, of them 45.206 mW in the six SRAMs, 17.247 mW in the clock network, 20.253 mW in registers,
 11.493 mW in combinational logic and 0.057 mW leakage at tt.
 
+The top with the changed lanes, flat
+------------------------------------
+
+After the tag, two targets of 843b5a3 ran on the same build: ``make flat-timing-eco`` (07:36 to
+07:39) and ``make power-top-eco`` (07:31 to 07:50). They are the flat-timing script and the power
+macros of ``make flat-timing`` and ``make power-top``, whose damaged-input runs above fail, given
+the lane change's netlist and parasitics and, for power, the changed bench and its cases.
+
+- Flat timing: every mode and corner met. In func +0.074 ns setup at ss (``u_lane1``, the changed
+  lane's own worst path, its sign-off's +0.074 ns), +3.974 ns at tt, +4.376 ns at ff; hold
+  +0.378, +0.182 and +0.086 ns at ss, tt and ff. In shift at least +22.695 ns setup and +0.086 ns
+  hold. Through the lane pins, setup at ss +3.084 ns (broadcast), +7.189 (candidate), +7.404
+  (result), +5.051 (scan), recovery +3.677 (reset); hold at ff +0.438, +0.372, +0.218, +0.179 and
+  removal +0.917. The lanes' registers lie 0.058 to 0.172 ns before the top's register mean at ss,
+  0.001 to 0.065 ns at tt and 0.011 to 0.048 ns at ff.
+- Power by group, timed flat in the changed bench's workload run (every one of 331,909 pins
+  annotated from the run): 92.433 mW at tt and 83.474 mW at ss; at tt the clock network 16.801,
+  registers 19.485, combinational logic 10.884, SRAMs 45.206 and leakage 0.057 mW; the top's own
+  24.857 mW and each changed lane 16.82 to 16.95 mW. Its stimulus carries the ceiling's
+  configuration and differs from the frozen bench's, so the difference against 94.257 mW is not
+  the change's alone.
+
 Release 1.0
 -----------
 
@@ -152,8 +174,9 @@ Not done here
 
 - Sign-off stays open on the items of signoff/pending; no configuration says PASS, and each
   release run fails on those items alone.
-- The flat figures of the top with the changed lanes (``mpdtc_eco``) were not measured: flat
-  timing, the lane clock offsets and the power by group read the frozen lane.
+- ``make signoff`` measures flat timing, the lane clock offsets and the power by group on the frozen
+  lane only; the top with the changed lanes was measured flat after the tag (section above), by
+  targets that ``make signoff`` does not run.
 - The recording runs wrote runs/signoff.csv; the figures that moved against v1.0 are the top's
   (setup, hold, cell area, wire length and power), and those of the lane and the changed lane did
   not move.

@@ -15,12 +15,15 @@ leaves on the south edge, and clock, reset and scan enter at the west end.
 
 ## Status
 
-Release v1.1 is the tag that carries this README. Its figures come from one `make signoff` of
-b470ee5 from a clean checkout, recorded in runs/signoff.csv (runs/signoff-9.rst: runs
+Release v1.1 is the tag on 3e81d55. Its figures come from one `make signoff` of b470ee5 from a
+clean checkout, recorded in runs/signoff.csv (runs/signoff-9.rst: runs
 lane-route-15, top-route-15 and lane-eco-17). Each of their routed databases has the SHA-1 of the
 build of runs/top-clock-1.rst (lane-route-14, top-route-14, lane-eco-16), and the commits after
 b470ee5 change only the README, runs/ and the documents. Release v1.0 is the tag on e65e54f
-(runs/signoff-8.rst); its test command still passes on a clone of that tag.
+(runs/signoff-8.rst); its test command still passes on a clone of that tag. After the tag, main
+adds `make flat-timing-eco` and `make power-top-eco`, which time and weigh the top with the changed
+lanes flat; their figures on the same build are in runs/signoff-9.rst (section The top with the
+changed lanes, flat) and in the last rows of the table below.
 
 **Nothing is signed off.** No configuration reaches SIGNOFF PASS, and every open item is listed
 with its figure and cause in [signoff/pending](signoff/pending). The release runs (`signoff run
@@ -145,7 +148,7 @@ top-route-5, make floorplan-check):
 Every row comes from runs/signoff-9.rst: one `make signoff` of b470ee5 from a clean checkout, with
 the frozen lane of run lane-route-15, the top of run top-route-15, the lane change of run
 lane-eco-17 and the project's checks of the same run. Its sign-off figures are recorded in
-runs/signoff.csv.
+runs/signoff.csv. The last two rows come from targets added after the tag, run on the same build.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
@@ -189,6 +192,8 @@ runs/signoff.csv.
 | lane change, antennas, electrical, clocks | none | no antenna net, no slew or capacitance miss, clock slew within 150 ps; routing, drc and lvs pass | lane-eco-17 (signoff) | b470ee5 |
 | lane change, mutants | 70% of control mutants | 12 of 20 (listed) | lane-eco-17 (signoff) | b470ee5 |
 | top with the changed lanes | as the top | 29 checks pass (30 in the release run), +0.152 ns setup, +0.086 ns hold, 1.626% drop, 159.3 mW; levels open on the changed lane's mutants (listed) | top-route-15 with lane-eco-17 (signoff of mpdtc_eco) | b470ee5 |
+| top with the changed lanes, flat timing | met | every mode and corner; func +0.074 ns setup at ss, +0.086 ns hold at ff; lanes' registers 0.058 to 0.172 ns before the top's mean at ss | make flat-timing-eco on lane-eco-17 and top-route-15 | 843b5a3 |
+| top with the changed lanes, power at the workload | (own report) | 92.433 mW at tt, 83.474 mW at ss, flat in the changed bench's workload run | make power-top-eco on lane-eco-17 and top-route-15 | 843b5a3 |
 
 Run records are in [runs/](runs/README.rst). What is still open is listed in
 [signoff/pending](signoff/pending).
@@ -241,7 +246,9 @@ activity and a flat simulation of the top's workload on the routed netlists, abo
 built and not committed), `make eco-rtl` and `make eco-result-bound` (the lane change applied to
 a copy, and its result bound), `make eco` (the lane change on the frozen routed lane, then the
 frozen top's GDS with the changed lane in place, in `build/mpdtc_lane_eco/` and `build/mpdtc_eco/`),
-`make eco-signoff` (the sign-off command on both ECO configurations), `make eco-kept` (the share of
+`make eco-signoff` (the sign-off command on both ECO configurations), `make flat-timing-eco` and
+`make power-top-eco` (flat timing and the power by group of the top with the changed lanes, not
+part of `make signoff`), `make eco-kept` (the share of
 frozen lane cells that the change leaves in place),
 `make layout-images` (pictures of both routed layouts), `scripts/run_bench.sh` (the bench alone in Verilator) and `scripts/reset_sim.sh` (the four-state
 reset simulation in Icarus). `make signoff` builds both levels to GDS from a clean checkout, then the lane
