@@ -46,13 +46,13 @@ endef
 
 # One OpenSTA session a corner
 # Design ($(1)), folder ($(2)), netlists ($(3)), routed folder ($(4)), lane's routed folder ($(5)), SDC ($(6)),
-# activity ($(7))
+# activity ($(7)), and for estimates the SPEF files' prefix ($(8)) and the corners ($(9))
 define power_corners
-	@status=0; for corner in $(POWER_CORNERS); do \
+	@status=0; for corner in $(or $(9),$(POWER_CORNERS)); do \
 	  case $$corner in slow) lib=$(LIB_SLOW) ;; typical) lib=$(LIB_TYPICAL) ;; fast) lib=$(LIB_FAST) ;; \
 	    *) echo "FAIL no library for corner $$corner"; exit 1 ;; esac; \
 	  POWER_DESIGN=$(1) POWER_CORNER=$$corner POWER_LIB=$$lib POWER_NETLISTS="$(3)" \
-	    POWER_SPEF=$(4)/6_final_$$corner.spef POWER_LANE_SPEF=$(5)/6_final_$$corner.spef POWER_SDC=$(6) \
+	    POWER_SPEF=$(4)/$(or $(8),6_final_)$$corner.spef POWER_LANE_SPEF=$(5)/$(or $(8),6_final_)$$corner.spef POWER_SDC=$(6) \
 	    POWER_ACTIVITY=$(7) POWER_SCOPE=power_dump/bench/dut POWER_SRAM_MW=$(POWER_SRAM_MW) POWER_REPORTS=$(2) \
 	    $(POWER_STA) > $(2)/$$corner.log 2>&1; \
 	  session=$$?; \
@@ -94,6 +94,34 @@ power-lane-bench:
 power-lane-eco-bench:
 	$(call power_activity,$(POWER_DIR)/mpdtc_lane_eco_bench,mpdtc_lane_tb,$(ECO_DIR)/tb/mpdtc_lane_tb.sv,$(POWER_LANE_ECO_DIR)/6_final.v,+test=dealt +cases=tests/lane_cases/eco)
 	$(call power_corners,mpdtc_lane,$(POWER_DIR)/mpdtc_lane_eco_bench,$(POWER_LANE_ECO_DIR)/6_final.v,$(POWER_LANE_ECO_DIR),$(POWER_LANE_ECO_DIR),constraints/mpdtc_lane.func.sdc,$(POWER_DIR)/mpdtc_lane_eco_bench/activity.saif)
+
+# Estimates before routing, on a stage's database (the clock tree's by default) with placement parasitics and
+# the bench's activity on that database's netlist, at tt. They steer the work and are reported as estimates.
+POWER_ESTIMATE_DIR ?= $(POWER_DIR)/estimate
+POWER_ESTIMATE_STAGE ?= 4_cts
+.PHONY: power-estimate power-estimate-lane power-estimate-top
+power-estimate: power-estimate-lane power-estimate-top
+
+# Netlist and placement parasitics of a database: folder ($(1)), database ($(2))
+define power_estimate_parasitics
+	@test -s $(2) || { echo "FAIL missing or empty: $(2)"; exit 1; }
+	@mkdir -p $(1)
+	@rm -f $(1)/estimate.v $(1)/estimate_typical.spef
+	ESTIMATE_ODB=$(2) ESTIMATE_SPEF=$(1)/estimate_typical.spef ESTIMATE_NETLIST=$(1)/estimate.v \
+	  taskset -c $(POWER_CPUS) openroad -no_init -exit -threads 1 scripts/estimate_spef.tcl > $(1)/estimate.log 2>&1 || \
+	  { tail -n 20 $(1)/estimate.log; exit 1; }
+endef
+
+power-estimate-lane: $(SRAM_LIB)
+	$(call power_estimate_parasitics,$(POWER_ESTIMATE_DIR)/mpdtc_lane,$(POWER_LANE_DIR)/$(POWER_ESTIMATE_STAGE).odb)
+	$(call power_activity,$(POWER_ESTIMATE_DIR)/mpdtc_lane,mpdtc_lane_tb,tb/mpdtc_lane_tb.sv,$(POWER_ESTIMATE_DIR)/mpdtc_lane/estimate.v,+test=dealt)
+	$(call power_corners,mpdtc_lane,$(POWER_ESTIMATE_DIR)/mpdtc_lane,$(POWER_ESTIMATE_DIR)/mpdtc_lane/estimate.v,$(POWER_ESTIMATE_DIR)/mpdtc_lane,$(POWER_ESTIMATE_DIR)/mpdtc_lane,constraints/mpdtc_lane.func.sdc,$(POWER_ESTIMATE_DIR)/mpdtc_lane/activity.saif,estimate_,typical)
+
+power-estimate-top: $(SRAM_LIB)
+	$(call power_estimate_parasitics,$(POWER_ESTIMATE_DIR)/mpdtc_lane,$(POWER_LANE_DIR)/$(POWER_ESTIMATE_STAGE).odb)
+	$(call power_estimate_parasitics,$(POWER_ESTIMATE_DIR)/mpdtc,$(POWER_TOP_DIR)/$(POWER_ESTIMATE_STAGE).odb)
+	$(call power_activity,$(POWER_ESTIMATE_DIR)/mpdtc,mpdtc_tb,tb/mpdtc_tb.sv,$(POWER_ESTIMATE_DIR)/mpdtc_lane/estimate.v $(POWER_ESTIMATE_DIR)/mpdtc/estimate.v,+test=workload)
+	$(call power_corners,mpdtc,$(POWER_ESTIMATE_DIR)/mpdtc,$(POWER_ESTIMATE_DIR)/mpdtc_lane/estimate.v $(POWER_ESTIMATE_DIR)/mpdtc/estimate.v,$(POWER_ESTIMATE_DIR)/mpdtc,$(POWER_ESTIMATE_DIR)/mpdtc_lane,constraints/mpdtc.func.sdc,$(POWER_ESTIMATE_DIR)/mpdtc/activity.saif,estimate_,typical)
 
 # A missing activity file must fail a lane session, and so must the top's SPEF read as the lane's.
 POWER_BAD_DIR = $(POWER_DIR)/bad

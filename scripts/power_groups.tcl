@@ -153,6 +153,8 @@ foreach part $parts {
   dict set srams $part 0
 }
 set without_view {}
+set detail_count [dict create]
+set detail_power [dict create]
 foreach instance [get_cells -hierarchical *] {
   set cell [get_property $instance liberty_cell]
   if {$cell eq "" || $cell eq "NULL"} {
@@ -180,6 +182,25 @@ foreach instance [get_cells -hierarchical *] {
   lassign [sta::instance_power $instance $scene] internal switching leakage
   dict set power $part $group [expr {[dict get $power $part $group] + $internal + $switching}]
   dict set power $part leakage [expr {[dict get $power $part leakage] + $leakage}]
+
+  # Register groups by name, with bit indices and the lanes' instances folded, and clock cells by master
+  if {$group eq "registers"} {
+    set key [string map {\\ ""} $name]
+    regsub {^u_lane[0-3]/} $key {lane/} key
+    regsub {\$_.*$} $key "" key
+    regsub {_reg.*$} $key "" key
+    regsub -all {\[[0-9]+\]} $key "" key
+    set key "registers [join [lrange [split $key .] 0 2] .]"
+  } elseif {$group eq "clock"} {
+    set key "clock [expr {[string match u_lane* $name] ? "lane/" : ""}][get_property $instance ref_name]"
+  } else {
+    continue
+  }
+  if {![dict exists $detail_power $key]} {
+    dict set detail_power $key 0.0
+  }
+  dict incr detail_count $key
+  dict set detail_power $key [expr {[dict get $detail_power $key] + $internal + $switching}]
 }
 
 # The grouping must give OpenSTA's own group totals, and the parts its design total.
@@ -281,6 +302,19 @@ if {abs($grand - $design_total) > 1e-6} {
     [expr {$design_total * 1e3}]]
 }
 report_power -digits 6 > $prefix.opensta.rpt
+
+# Where the clock and register power goes, largest first
+set rows {}
+dict for {key value} $detail_power {
+  lappend rows [list $key [dict get $detail_count $key] $value]
+}
+set channel [open $prefix.detail.rpt w]
+puts $channel "Clock cells by master and register groups by name, $design, corner $corner (mW, internal and switching)"
+foreach row [lsort -real -decreasing -index 2 $rows] {
+  lassign $row key count value
+  puts $channel [format "%9.3f %6d  %s" [expr {$value * 1e3}] $count $key]
+}
+close $channel
 
 foreach failure $failures {
   puts "FAIL $failure"
