@@ -648,6 +648,238 @@ nets of 70 to 133 loads, each spread over about 200 x 200 um and overlapping fiv
 and their wires crossed the knot of cells that the lane's detailed routing never cleared (run
 lane-route-5).
 
+Power plan
+~~~~~~~~~~
+
+Release 1.1 spent 33.5 mW in a lane running samples back to back (lane bench run ``dealt``) and
+94.3 mW in the whole engine in the top bench's run ``workload``, both at tt on the routed
+databases of lane-route-14 and top-route-14 (Phalaborwa-MPDTC integration notes, section Power).
+Release 1.2 must bring these to 28.5 mW and 80.0 mW without moving a port's behaviour by a cycle.
+The lane's figure breaks down as follows, by group and, within the registers, by the groups that an
+instance-level report of the same database and activity gives:
+
+==============================================  ======  =======  ==========================
+group                                           flops   mW       clocked in
+==============================================  ======  =======  ==========================
+clock network (378 ``clkbuf_16``, 3 gates)              7.169    every cycle
+multiplier pipelines                            668     4.26     every active cycle
+divider sets                                    315     1.35     every active cycle
+value registers                                 324     1.37     every active cycle
+extrapolation distances                         282     1.19     every active cycle
+violations and the divider sets' candidates     242     0.94     every active cycle
+selection, candidate and best                   125     0.49     every active cycle
+candidate stages                                49      0.20     every active cycle
+result word at the pins                         35      0.13     every cycle
+broadcast values                                486     0.32     broadcast cycles
+other registers                                 about   0.02     every cycle
+                                                70
+combinational                                           8.333
+candidate bank (6 mW allowance and clock pin)           7.534    every cycle
+==============================================  ======  =======  ==========================
+
+A register that is clocked costs about 4.2 uW at tt whether or not it loads, and one behind a
+closed gate about a tenth of that, so the clock is what we attack. In run ``dealt`` the lane is
+active 96% and running 89% of the time, and most groups above load once in a slot of 12 cycles.
+
+Lane gates
+^^^^^^^^^^
+
+Every new gate is an ``mpdtc_clock_gate`` on the lane's free-running clock, with ``scan_en`` as its
+test enable. Where its registers used to sit behind the datapath gate, its enable includes
+``active``, so that a register loads in exactly the cycles in which it loaded before. The datapath
+gate stays for the multipliers and the control registers.
+
+==========================  =================================  ========================================
+gate                        registers                          enable
+==========================  =================================  ========================================
+``u_stage_gate``            candidate stages                   ``active`` and ``boundary``
+``g_value_gate[p]``         value registers loaded in phase p  ``active`` and ``phase == p``
+(seven)                     (phases 0, 1, 2, 5, 7, 10, 11)
+``u_distance_gate``         distances to the bounds, slopes    ``active`` and (``setup``, or not
+                                                               ``running``, or ``phase == 7``)
+``u_load_gate``             step violations, divider sets'     ``active`` and the divider load
+                            candidate fields
+``u_q0_gate``               violations at q0                   ``active`` and ``setup_done``
+``u_feasible_gate``         feasibility and worst violation    ``active`` and the feasibility load
+``g_divider_gate[s]`` (2)   divider set s                      ``active`` and (set s loads, or one of
+                                                               its dividers has steps left)
+``u_candidate_gate``        selection's candidate stage        ``active`` and ``result_valid``
+``u_best_gate``             best result                        ``active`` and ``replace``
+``u_result_gate``           result word at the pins            ``finish``
+``u_bank/u_clock_gate``     the bank's SRAM clock pin          the bank's enable (write or read)
+==========================  =================================  ========================================
+
+For every gate but one the enable is the registers' old load condition, written into the RTL as
+``if`` before, so the registers take the same values in the same cycles. Registers that share a
+gate but load under narrower conditions (a divider's divisor, a divider set's candidate fields,
+which one set of two is written) keep their own condition inside the gate.
+
+The distances are the exception, since they loaded in every active cycle. They are read only in a
+divider load (phase 8 while running) and in the cycle after ``setup``. While the slots run without
+a start, the cycle before a divider load has phase 7, and a start moves the phase to 11, where no
+load falls for four multipliers. The RTL adds the start to the enable for a schedule whose load
+falls in phase 11. Outside the running slots the enable is ``active``, as before. A skipped load is
+therefore always followed by a cycle with no read and the lane still active, so at every read the
+distances hold what they held before.
+
+The multiplier pipelines keep the datapath gate. Their multipliers issue in 11, 8, 10 and 10 of the
+12 phases, so a gate on each of the three stages would save at most 0.7 mW in run ``dealt`` for 12
+more gated branches.
+
+SRAM gates
+^^^^^^^^^^
+
+Each ``mpdtc_sram`` holds a gate that passes the macro's clock only in a cycle in which the macro is
+selected, because the macro's view charges 1.534 mW at tt to its clock pin in every cycle. The
+macro registers its inputs on the rising edge and ignores the cycle when ``csb0`` is high, and its
+read data is driven after the falling edge of the selected cycle, which the gate passes with the
+rising edge, since the gate's latch holds the enable while the clock is high. The model also sets
+``dout0`` unknown one nanosecond after every rising edge. With the gate the old read data stays
+instead, but no register takes ``dout0`` in those cycles: a lane's prefetch register is clocked only
+by a returning read, and the top's table registers only in the cycle after their own read. The
+flow hangs the gate's clock pin on the register leaf nearest to the macro, where the macro's pin
+used to hang, so the macro is clocked one gate delay later than before. That delay comes off the
+read path (about 5.0 ns from the falling edge, section Memories) and adds to the macro's input
+hold, which the flow repairs.
+
+Reset, scan and timing
+^^^^^^^^^^^^^^^^^^^^^^
+
+No gate has a reset. During reset every enable is low (``active``, ``running``, ``finish``,
+``setup_done``, ``candidate_valid`` and the dividers' step counts are reset, and the bank's
+addresses are equal so that it does not read), so the gates are closed, and the registers with an
+asynchronous reset behind them (the result word) are reset without a clock. The bank's gate opens
+for a write if ``cand_valid`` is high, as the bank was clocked before. In ``shift`` mode
+``scan_en`` opens every gate, so every gated flop shifts and the macros are clocked as before. In
+capture the gates follow their enables from the shifted-in state. ``scan_en`` and every enable are
+timed at the gate's clock pin as a clock-gating check in both modes. The gates sit where the
+datapath gate sits, at the root of their branches, so their clock arrives about one tree depth
+before the registers'. The longest enable is ``replace``, from the candidate and best registers
+through the comparison. The bank's enable comes from the ``cand_valid`` pin, which is within the
+candidate group's budget.
+
+Tree buffers
+^^^^^^^^^^^^
+
+The tree builder puts a ``clkbuf_16`` at every node, and 144 of the lane's leaf buffers drive five
+to nine flops. A ``clkbuf_16`` takes about 0.18 pJ a cycle and 7.4 fF of input, a ``clkbuf_4``
+0.05 pJ and 2.1 fF. The flow therefore builds the trees from smaller buffers where the load allows,
+at both levels (Phalaborwa-MPDTC integration notes, section Clock).
+
+Top level
+^^^^^^^^^
+
+The top's own registers that load once per sample, packet or configuration sit behind clock gates,
+and so do the two coefficient tables. Every gate is an ``mpdtc_clock_gate`` (one
+``sky130_fd_sc_hd__sdlclkp_1``) on the free-running clock, with its test enable on ``scan_en``.
+Each enable is the old load condition of the registers behind it, so every register takes the same
+values in the same cycles as before and every port behaves cycle for cycle as before. Where one gate
+covers registers with different load conditions, each register keeps its own ``if``. The top has 46
+gates, against 17 in release 1.1, and 1,996 of its 2,492 flops are gated, against 1,246. The flop
+count does not change.
+
+.. list-table:: Clock gates added at the top
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - flops
+     - enable
+   * - ``u_coef.g_band_word[0..5].u_clock_gate``
+     - band coefficients, one 32-bit table word each (16 bits for word 5)
+     - 176
+     - ``band_load & (tag2_address[2:0] == w)``
+   * - ``u_coef.u_commit_gate``
+     - ``active_is_b``, ``active_bands``, ``active_bounds_valid``, ``half_torque``, ``half_flux``,
+       ``half_neutral``, ``extrap_ceiling``
+     - 98
+     - ``boundary & commit_armed``
+   * - ``u_coef.u_band_mask_gate``
+     - ``shadow_bands``
+     - 32
+     - a staged write of word 7 of a band by a packet that also wrote its word 0
+   * - ``u_coef.u_torque_gate``, ``u_flux_gate``, ``u_neutral_gate``
+     - ``shadow_half_torque``, ``shadow_half_flux``, ``shadow_half_neutral`` with ``shadow_ceiling``
+     - 64
+     - a staged write of bound word 0x100, 0x101 or 0x102
+   * - ``u_stream.g_measurement[0..10].u_clock_gate``
+     - ``psa``, ``psb``, ``pra``, ``prb``, ``ia``, ``ib``, ``ic``, ``vn``, ``vdc``, ``tref``, ``fref``
+     - 198
+     - ``measure_write`` and the register's payload index
+   * - ``u_reduce.g_lane[0..3].u_clock_gate``
+     - the lane's held result
+     - 140
+     - the lane's ``res_valid``
+   * - ``u_output.u_status_gate``
+     - ``status_data``, ``parity``, and with their own ``if`` ``cmd_data``, ``last_command`` and
+       ``command_sent_before``
+     - 42
+     - ``status_now``
+   * - ``u_coef.u_table_a.u_clock_gate``, ``u_table_b.u_clock_gate``
+     - the coefficient table's clock pin
+     - none
+     - the macro's registered select (``table_a_enable``, ``table_b_enable``)
+
+Each enable is exact because it is the condition that the register's ``if`` tested before. A
+command is only sent with a status word, so the command registers load in a subset of the status
+word's cycles and keep their ``if`` behind its gate. ``last_command`` is the same register as the low
+bits of ``cmd_data`` after synthesis, which is why the status gate covers 42 flops.
+
+Every enable comes from a register that ``rst_sync_n`` clears, or from a lane's ``res_valid``, which
+the same reset clears inside the lane. While ``rst_n`` is low every new gate is therefore closed, the
+registers without a reset keep their contents as they did before, and the registers with an
+asynchronous reset (``active_*``, ``shadow_bands``, ``status_data``, ``cmd_data``, ``parity``,
+``command_sent_before``) clear without a clock edge. During scan shift ``scan_en`` holds every gate
+open, so each gated flop shifts on every clock edge as an ungated one does. In the capture cycle each
+gate follows its functional enable, which comes from scan flops.
+
+We stopped at groups of 16 flops. Registers that load in every cycle keep the free clock, because
+their old load condition gives no enable: ``u_reduce.pair_west`` and ``pair_east`` (70),
+the winner (27), ``table_a_read_q`` and ``table_b_read_q`` (64), the table write data (32),
+``u_stream.data_q`` (28), ``cand_data`` (26) and ``bcast_data`` (28). Rarely loaded groups under
+16 flops also stay free, among them ``band`` (5), ``state0`` (6) and the header fields
+``applied_state``, ``config_start`` and ``config_count`` (20 together, but loaded from the
+``in_valid`` input path, which would lose the gate's clock advance for about 0.05 mW).
+
+The SRAM gates sit inside ``mpdtc_sram``. The macro's Liberty view charges 1.534 mW to its clock pin
+at 80 MHz whether it is selected or not, and a table is selected in about 1.3% of the workload's
+cycles (586 and 610 of 45,718, most of them the copy after a commit). The macro registers its request
+at the rising edge and delivers read data 3 ns after the falling edge, and the gate passes both edges
+of exactly the cycles in which the request is on its pins. In those cycles the macro sees the same
+edges as before, so the word that ``table_a_read_q`` or ``table_b_read_q`` captures at the next
+rising edge is the same. Between selected cycles the read data no longer goes unknown after each
+rising edge but holds the last word, which no logic uses, because the read word is only taken under
+``tag2_valid`` from the table that was read. In the flow each gate's clock pin hangs on the register
+leaf nearest to it, where the macro's own pin hung before, and the macro's pin stays on the gate's
+output. The macro's clock therefore arrives one gate delay after that leaf (0.32 to 0.41 ns at ss
+after the tree). Its address, data and select inputs gain that much setup margin and lose as much
+hold margin, and its read data, launched by the falling edge, has that much less of the half cycle
+to reach its capture register.
+
+The top's delay chain (four ``clkdlybuf4s15_1``) draws 0.023 mW. It stays, and its length still
+follows the lanes' insertion delay from their views. The top's 323 ``clkbuf_16`` (4.8 mW) are
+built smaller as in the lanes.
+
+Expected saving
+^^^^^^^^^^^^^^^
+
+Estimated from the per-register figure above and each gate's duty in the run:
+
+==============================  ===================  ===================================
+group                           lane, run ``dealt``  engine, run ``workload``
+==============================  ===================  ===================================
+registers                       about 4.0 mW         about 4 x 1.4 mW in the lanes, about 2.2 mW at the top
+clock network                   about 2 mW (gates),  about 4 x 1.2 mW in the lanes, more at the top
+                                more with smaller
+                                buffers
+SRAM clock pins                 about 1.3 mW         about 4 x 1.4 mW and 2 x 1.5 mW
+combinational                   about 0.5 mW         about 4 x 0.3 mW
+total                           about 8 mW, to       about 25 mW, to about 69 mW
+                                about 25.5 mW
+==============================  ===================  ===================================
+
+The specification's 6 mW for each SRAM is a fixed allowance and stays in every total.
+
 Floorplan and power grid
 ------------------------
 
