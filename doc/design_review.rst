@@ -6,8 +6,9 @@ concrete cases through it and recomputing its budgets. Findings R1 to R14 come f
 R15 and R16 came from a second review of the plan, R17 and R18 from its first placement, R19 to
 R21 from its first routed runs, R22 to R25 from the closure runs, R26 to R35 from a review of
 the lane change (specification, section Lane change: length ceiling) and its patch plan before the
-patch was written, and R36 from the lane change's first sign-off. Each row gives the failing
-case, its severity, the fix, which is now part of the Phalaborwa-MPDTC specification and interface,
+patch was written, R36 from the lane change's first sign-off, and R37 to R48 from a review of the
+power plan of release 1.2 (specification, section Power plan) before its RTL was committed. Each
+row gives the failing case, its severity, the fix, which is now part of the Phalaborwa-MPDTC specification and interface,
 and what covers it. Names in code font are runs of the top-level testbench, and placed timing and
 floorplan results are recorded in runs/.
 
@@ -310,3 +311,94 @@ floorplan results are recorded in runs/.
        The ECO stage also repairs setup on the new cells before the first route, with every
        frozen cell held.
      - the ECO lane's sign-off timing and equivalence, the ECO benches of both levels
+
+   * - R37
+     - The selection's best-result gate hangs at the root of its branch, about 2.1 ns of tree ahead
+       of the registers, and the ``replace`` enable had 1.93 ns of slack into those registers at
+       ss in release 1.1, so its clock-gating check would miss by about 0.19 ns.
+     - serious
+     - None needed. After the tree, on global-route parasitics of the gated lane (run
+       lane-power-1), the check at ``u_select.u_best_gate`` has +2.035 ns at ss and the tightest
+       gate, ``u_select.u_candidate_gate``, +1.899 ns. Why the estimate from release 1.1's paths
+       came out lower was not traced.
+     - the lane's sign-off timing in mode ``func`` at ss
+   * - R38
+     - The plan gave the distances' enable as ``phase == 7``, which holds for four multipliers
+       only. Built literally at six (slot 8, divider load in phase 3), 575 of the 586 lane results
+       of the lane bench differ from release 1.1's. The plan's start term is never needed, since
+       no divider load falls in a slot's last phase.
+     - minor
+     - The plan states the enable as the phase before the divider load, with the phases for
+       four, five and six multipliers in a table. The RTL drops the start term.
+     - the lane bench at four multipliers; five and six only by the review's comparison (R39)
+   * - R39
+     - Nothing in the project compares the gated RTL with release 1.1 cycle by cycle, and the lane
+       bench runs four multipliers only (its ``reset`` run is timed for four and fails at five and
+       six, in release 1.1 as well).
+     - minor
+     - None in this release, whose bench is locked. The review traced the lane's ports in 27 runs
+       (nine runs at four, five and six multipliers) and the top's ``cmd``, ``status`` and
+       ``in_ready`` in all 12 top runs against release 1.1, all identical, and the same
+       comparison caught the literal enable of R38. That comparison is not kept as a check.
+     - listed as an open item
+   * - R40
+     - Each SRAM's gate adds 0.32 to 0.41 ns at ss ahead of the macro's clock pin, which moves
+       the pin from about +0.05 to +0.4 ns after the register mean, close to the 0.5 ns of the
+       floorplan and clock figures.
+     - minor
+     - None. The pin's offset is measured on every routed database.
+     - ``make floorplan-figures`` (``sram_clock_slow``, ``sram_clock_fast``)
+   * - R41
+     - The later macro clock takes the lane bank's input hold at ff from +0.076 ns to about
+       -0.06 ns on some 40 paths from the candidate pins.
+     - minor
+     - The flow's hold repair adds delay on those paths, out of more than 4 ns of setup slack;
+       the plan says so.
+     - the lane's sign-off hold at ff
+   * - R42
+     - The plan said that ``scan_en`` is timed at every gate in both modes, but both modes hold it
+       by case analysis, so its arrival at the gates is timed in neither.
+     - minor
+     - The plan says so. ``scan_en`` changes only between modes with the clock stopped, as for
+       the 20 gates of release 1.1. No capture-mode check was added.
+     - none
+   * - R43
+     - The expected savings counted a lane's gates and logic at run ``dealt``'s activity in the
+       engine's run ``workload``, where the lanes' gated logic runs a third as often, and a top
+       register at a lane register's power, overstating the engine's saving by about 3 mW.
+     - minor
+     - The plan's table is corrected (about 20 mW for the engine, to about 74 mW).
+     - ``make power`` on the release build
+   * - R44
+     - 8.6 mW of the engine's 14.3 mW come from the SRAM gates, a saving that only the
+       typical-only SRAM view gives (9.6 pJ for every edge, selected or not).
+     - minor
+     - The plan marks the SRAM rows as estimates and says that the engine's target depends on
+       them.
+     - ``make power`` on the release build
+   * - R45
+     - With 21 gates in a lane and 46 at the top, the branches behind small gates can come out
+       early or late against the big ones. A top register offset of 0.3 ns would leave about
+       0.14 ns on the top's second-tightest path (``held`` to ``pair_west``).
+     - minor
+     - The tree builder's balance is checked against the 0.3 ns of the floorplan and clock
+       figures at both levels.
+     - ``make floorplan-figures``, flat timing
+   * - R46
+     - The plan's SRAM subsection said that the top's table registers are clocked only after
+       their own read, while they stay on the free clock.
+     - wording
+     - Corrected.
+     - none needed
+   * - R47
+     - The plan said that the bank's enable comes from the ``cand_valid`` pin, while it also
+       depends on the bank's own state, and that every register keeps its ``if``.
+     - wording
+     - Corrected.
+     - none needed
+   * - R48
+     - The lane's result word moves behind a gate of its own while ``res_valid`` stays on the free
+       clock, so the two result registers at the pins sit on different branches.
+     - minor
+     - None. The result paths had 7.0 ns of slack in release 1.1.
+     - the lane-edge check and flat timing of the result group

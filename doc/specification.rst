@@ -671,15 +671,18 @@ selection, candidate and best                   125     0.49     every active cy
 candidate stages                                49      0.20     every active cycle
 result word at the pins                         35      0.13     every cycle
 broadcast values                                486     0.32     broadcast cycles
-other registers                                 about   0.02     every cycle
-                                                70
+prefetch register                               26      0.01     returning reads
+control and counters                            about   0.2      every cycle or
+                                                50               every active cycle
 combinational                                           8.333
 candidate bank (6 mW allowance and clock pin)           7.534    every cycle
 ==============================================  ======  =======  ==========================
 
-A register that is clocked costs about 4.2 uW at tt whether or not it loads, and one behind a
-closed gate about a tenth of that, so the clock is what we attack. In run ``dealt`` the lane is
-active 96% and running 89% of the time, and most groups above load once in a slot of 12 cycles.
+The rows are rounded and name-matched, so they add up to the register group only within about
+0.2 mW. A register of the lane that is clocked costs about 4.2 uW at tt whether or not it loads,
+and one behind a closed gate about a tenth of that, so the clock is what we attack. In run
+``dealt`` the lane is active 96% and running 89% of the time, and most groups above load once in
+a slot of 12 cycles.
 
 Lane gates
 ^^^^^^^^^^
@@ -694,9 +697,10 @@ gate                        registers                          enable
 ==========================  =================================  ========================================
 ``u_stage_gate``            candidate stages                   ``active`` and ``boundary``
 ``g_value_gate[p]``         value registers loaded in phase p  ``active`` and ``phase == p``
-(seven)                     (phases 0, 1, 2, 5, 7, 10, 11)
+(one a load phase)
 ``u_distance_gate``         distances to the bounds, slopes    ``active`` and (``setup``, or not
-                                                               ``running``, or ``phase == 7``)
+                                                               ``running``, or the phase before the
+                                                               divider load)
 ``u_load_gate``             step violations, divider sets'     ``active`` and the divider load
                             candidate fields
 ``u_q0_gate``               violations at q0                   ``active`` and ``setup_done``
@@ -715,12 +719,19 @@ gate but load under narrower conditions (a divider's divisor, a divider set's ca
 which one set of two is written) keep their own condition inside the gate.
 
 The distances are the exception, since they loaded in every active cycle. They are read only in a
-divider load (phase 8 while running) and in the cycle after ``setup``. While the slots run without
-a start, the cycle before a divider load has phase 7, and a start moves the phase to 11, where no
-load falls for four multipliers. The RTL adds the start to the enable for a schedule whose load
-falls in phase 11. Outside the running slots the enable is ``active``, as before. A skipped load is
-therefore always followed by a cycle with no read and the lane still active, so at every read the
-distances hold what they held before.
+divider load and in the cycle after ``setup``. While the slots run, the cycle before a divider
+load has the phase before the load's phase, and a start word moves the phase to the slot's last,
+where no divider load falls. Outside the running slots the enable is ``active``, as before. A
+skipped load is therefore always followed by a cycle with no read and the lane still active, so at
+every read the distances hold what they held before. The phases follow from the schedule:
+
+===========  =====  =====================  ====================  ==============================
+multipliers  slot   divider load phase     distances load in     value registers load in
+===========  =====  =====================  ====================  ==============================
+4            12     8                      7                     0, 1, 2, 5, 7, 10, 11
+5            10     8                      7                     0, 1, 2, 3, 4, 5, 6, 7, 9
+6            8      3                      2                     0, 1, 2, 3, 4, 5, 7
+===========  =====  =====================  ====================  ==============================
 
 The multiplier pipelines keep the datapath gate. Their multipliers issue in 11, 8, 10 and 10 of the
 12 phases, so a gate on each of the three stages would save at most 0.7 mW in run ``dealt`` for 12
@@ -735,12 +746,15 @@ macro registers its inputs on the rising edge and ignores the cycle when ``csb0`
 read data is driven after the falling edge of the selected cycle, which the gate passes with the
 rising edge, since the gate's latch holds the enable while the clock is high. The model also sets
 ``dout0`` unknown one nanosecond after every rising edge. With the gate the old read data stays
-instead, but no register takes ``dout0`` in those cycles: a lane's prefetch register is clocked only
-by a returning read, and the top's table registers only in the cycle after their own read. The
-flow hangs the gate's clock pin on the register leaf nearest to the macro, where the macro's pin
-used to hang, so the macro is clocked one gate delay later than before. That delay comes off the
-read path (about 5.0 ns from the falling edge, section Memories) and adds to the macro's input
-hold, which the flow repairs.
+instead, but no register uses ``dout0`` in those cycles: a lane's prefetch register is clocked
+only by a returning read, and the top's table registers, which stay on the free clock, are used
+only under the read's own tag. The flow hangs the gate's clock pin on the register leaf nearest to
+the macro, where the macro's pin used to hang, so the macro is clocked one gate delay (0.32 to
+0.41 ns at ss) later than before. That delay comes off the read path (about 5.0 ns from the falling
+edge, section Memories) and adds to the hold needed at the macro's inputs. In a lane those come
+from the candidate pins with 0.08 ns of hold slack at ff in release 1.1, so the flow's hold repair
+must add delay there, out of more than 4 ns of setup slack. The macro's pin then sits 0.3 to
+0.5 ns after the register mean, against the 0.5 ns of section Floorplan and clock figures.
 
 Reset, scan and timing
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -751,20 +765,30 @@ addresses are equal so that it does not read), so the gates are closed, and the 
 asynchronous reset behind them (the result word) are reset without a clock. The bank's gate opens
 for a write if ``cand_valid`` is high, as the bank was clocked before. In ``shift`` mode
 ``scan_en`` opens every gate, so every gated flop shifts and the macros are clocked as before. In
-capture the gates follow their enables from the shifted-in state. ``scan_en`` and every enable are
-timed at the gate's clock pin as a clock-gating check in both modes. The gates sit where the
+capture the gates follow their enables from the shifted-in state.
+
+Every functional enable is timed in mode ``func`` as a setup and hold check at the gate's clock
+pin. ``scan_en`` itself is held by case analysis in both modes (0 in ``func``, 1 in ``shift``),
+so its arrival at the gates is not timed, as at the 20 gates of release 1.1. It changes only
+between modes, with the clock stopped, which the test program must keep. The gates sit where the
 datapath gate sits, at the root of their branches, so their clock arrives about one tree depth
-before the registers'. The longest enable is ``replace``, from the candidate and best registers
-through the comparison. The bank's enable comes from the ``cand_valid`` pin, which is within the
-candidate group's budget.
+before the registers'. The tightest enables are the selection's (``result_valid`` and
+``replace``, from the candidate and best registers through the comparison). The bank's enable
+depends on the ``cand_valid`` pin as well as on the bank's own state, within the candidate group's
+budget. The clock tree builder balances the gated branches against each other, and the flow's
+floorplan and clock figures hold every register within 0.3 ns of the mean at each level.
 
 Tree buffers
 ^^^^^^^^^^^^
 
 The tree builder puts a ``clkbuf_16`` at every node, and 144 of the lane's leaf buffers drive five
 to nine flops. A ``clkbuf_16`` takes about 0.18 pJ a cycle and 7.4 fF of input, a ``clkbuf_4``
-0.05 pJ and 2.1 fF. The flow therefore builds the trees from smaller buffers where the load allows,
-at both levels (Phalaborwa-MPDTC integration notes, section Clock).
+0.05 pJ and 2.1 fF. On release 1.1's placed lane, leaves of ``clkbuf_8`` and a pass that takes each
+tree buffer down to the smallest size that keeps its net's slew and the register arrival window
+brought the lane's clock network from 7.10 to 4.67 mW (placement estimate), and the top's from 5.04
+to 4.01 mW. Smaller leaves than that broke the 0.15 ns clock slew limit at tt. Release 1.2 keeps
+the tree as it was, because both targets are met without it and the pass leaves 0.02 ns of that
+slew limit before routing. It stays the next step.
 
 Top level
 ^^^^^^^^^
@@ -857,26 +881,29 @@ hold margin, and its read data, launched by the falling edge, has that much less
 to reach its capture register.
 
 The top's delay chain (four ``clkdlybuf4s15_1``) draws 0.023 mW. It stays, and its length still
-follows the lanes' insertion delay from their views. The top's 323 ``clkbuf_16`` (4.8 mW) are
-built smaller as in the lanes.
+follows the lanes' insertion delay from their views.
 
 Expected saving
 ^^^^^^^^^^^^^^^
 
-Estimated from the per-register figure above and each gate's duty in the run:
+Estimated from the figures above and each gate's duty in the run. In run ``workload`` the lanes'
+gated logic runs about a third of the time (their register group is 3.97 mW a lane there, against
+10.4 mW in run ``dealt``), so a lane saves less there:
 
-==============================  ===================  ===================================
-group                           lane, run ``dealt``  engine, run ``workload``
-==============================  ===================  ===================================
-registers                       about 4.0 mW         about 4 x 1.4 mW in the lanes, about 2.2 mW at the top
-clock network                   about 2 mW (gates),  about 4 x 1.2 mW in the lanes, more at the top
-                                more with smaller
-                                buffers
-SRAM clock pins                 about 1.3 mW         about 4 x 1.4 mW and 2 x 1.5 mW
-combinational                   about 0.5 mW         about 4 x 0.3 mW
-total                           about 8 mW, to       about 25 mW, to about 69 mW
-                                about 25.5 mW
-==============================  ===================  ===================================
+================  ===================  ==============================================
+group             lane, run ``dealt``  engine, run ``workload``
+================  ===================  ==============================================
+registers         about 4.1 mW         about 4 x 1.4 mW in the lanes, 2.2 mW at the top
+clock network     about 2 mW           about 4 x 0.7 mW in the lanes, 1 mW at the top
+SRAM clock pins   about 1.3 mW         about 4 x 1.4 mW and 2 x 1.5 mW
+combinational     about 0.5 mW         about 4 x 0.2 mW
+total             about 8 mW           about 20 mW
+================  ===================  ==============================================
+
+That leaves about 25.5 mW for the lane and about 74 mW for the engine. The SRAM rows are what the
+typical-only view stops charging (it charges 9.6 pJ for every clock edge, selected or not), so they
+are estimates, and the engine's target depends on them: without the SRAM gates the engine would
+stay near 83 mW.
 
 The specification's 6 mW for each SRAM is a fixed allowance and stays in every total.
 
