@@ -1,6 +1,6 @@
 --- a/rtl/mpdtc_lane.sv
 +++ b/rtl/mpdtc_lane.sv
-@@ -141,12 +141,14 @@
+@@ -143,12 +143,14 @@
  
    // Broadcast values
    logic [26:0][17:0] broadcast;
@@ -19,7 +19,7 @@
    );
  
    // Machine model
-@@ -178,6 +180,7 @@
+@@ -183,6 +185,7 @@
    logic [5:0]  result_u1;
    logic [2:0]  result_t;
    logic [9:0]  result_index;
@@ -27,7 +27,7 @@
    logic [9:0]  result_length;
    logic [17:0] result_violation;
  
-@@ -201,10 +204,17 @@
+@@ -209,10 +212,17 @@
      .result_u1        (result_u1),
      .result_t         (result_t),
      .result_index     (result_index),

@@ -105,6 +105,7 @@ module mpdtc (
   mpdtc_coef u_coef (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .boundary(boundary),
     .measure_done(measure_done),
     .band(band),
@@ -316,6 +317,7 @@ module mpdtc (
   mpdtc_reduce u_reduce (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .sample_start(sample_start),
     .res_valid(res_valid),
     .res_data(res_data),
@@ -331,6 +333,7 @@ module mpdtc (
   mpdtc_output u_output (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .measure_drop(measure_drop),
     .sample_unconfigured(sample_unconfigured),
     .bounds_missing(bounds_missing),

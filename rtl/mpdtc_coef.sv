@@ -6,6 +6,7 @@
 module mpdtc_coef (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         boundary,
   input  logic         measure_done,
@@ -94,6 +95,7 @@ module mpdtc_coef (
 
   mpdtc_sram u_table_a (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(table_a_enable),
     .write(table_a_write),
     .address(table_a_address),
@@ -103,6 +105,7 @@ module mpdtc_coef (
 
   mpdtc_sram u_table_b (
     .clk(clk),
+    .scan_en(scan_en),
     .enable(table_b_enable),
     .write(table_b_write),
     .address(table_b_address),
@@ -111,6 +114,8 @@ module mpdtc_coef (
   );
 
   // Read data capture, no logic in front
+  // Each macro is clocked only in the cycles it is selected, and its read data then holds until
+  // its next selected cycle, so these registers see the same word in every cycle that uses it.
   always_ff @(posedge clk) begin
     table_a_read_q <= table_a_read_data;
     table_b_read_q <= table_b_read_data;
@@ -224,39 +229,29 @@ module mpdtc_coef (
     end
   end
 
-  logic [15:0] coefficient [11];
+  // Band coefficient registers
+  // Each band word has its own clock gate, so the 176 flops need no load multiplexers.
+  for (genvar w = 0; w < 6; w++) begin : g_band_word
+    localparam int BASE = 32 * w;
+    localparam int WIDTH = (w == 5) ? 16 : 32;
 
-  always_ff @(posedge clk) begin
-    if (band_load) begin
-      case (tag2_address[2:0])
-        3'd0: begin
-          coefficient[0] <= read_word[15:0];
-          coefficient[1] <= read_word[31:16];
-        end
-        3'd1: begin
-          coefficient[2] <= read_word[15:0];
-          coefficient[3] <= read_word[31:16];
-        end
-        3'd2: begin
-          coefficient[4] <= read_word[15:0];
-          coefficient[5] <= read_word[31:16];
-        end
-        3'd3: begin
-          coefficient[6] <= read_word[15:0];
-          coefficient[7] <= read_word[31:16];
-        end
-        3'd4: begin
-          coefficient[8] <= read_word[15:0];
-          coefficient[9] <= read_word[31:16];
-        end
-        3'd5: coefficient[10] <= read_word[15:0];
-        default: ;
-      endcase
-    end
-  end
+    logic             word_enable;
+    logic             word_clk;
+    logic [WIDTH-1:0] word_q;
 
-  for (genvar k = 0; k < 11; k++) begin : g_coefficient
-    assign coefficients[16*k +: 16] = coefficient[k];
+    assign word_enable = band_load & (tag2_address[2:0] == w);
+
+    mpdtc_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(word_enable),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk)
+      word_q <= read_word[WIDTH-1:0];
+
+    assign coefficients[BASE +: WIDTH] = word_q;
   end
 
   // Background copy
@@ -307,57 +302,112 @@ module mpdtc_coef (
       staged_address <= staged_address + 9'd1;
   end
 
-  always_ff @(posedge clk) begin
-    if (staged_writing & staged_address[8]) begin
-      case (staged_address[1:0])
-        2'd0: shadow_half_torque <= staging_data[17:0];
-        2'd1: shadow_half_flux <= staging_data[17:0];
-        default: begin
-          shadow_half_neutral <= staging_data[17:0];
-          shadow_ceiling <= staging_data[27:18];
-        end
-      endcase
-    end
+  // Shadow bounds, one clock gate per bound word
+  logic bound_write;
+  logic torque_clk;
+  logic flux_clk;
+  logic neutral_clk;
+
+  assign bound_write = staged_writing & staged_address[8];
+
+  mpdtc_clock_gate u_torque_gate (
+    .clk(clk),
+    .enable(bound_write & (staged_address[1:0] == 2'd0)),
+    .test_enable(scan_en),
+    .gated_clk(torque_clk)
+  );
+
+  mpdtc_clock_gate u_flux_gate (
+    .clk(clk),
+    .enable(bound_write & (staged_address[1:0] == 2'd1)),
+    .test_enable(scan_en),
+    .gated_clk(flux_clk)
+  );
+
+  mpdtc_clock_gate u_neutral_gate (
+    .clk(clk),
+    .enable(bound_write & staged_address[1]),
+    .test_enable(scan_en),
+    .gated_clk(neutral_clk)
+  );
+
+  always_ff @(posedge torque_clk)
+    shadow_half_torque <= staging_data[17:0];
+
+  always_ff @(posedge flux_clk)
+    shadow_half_flux <= staging_data[17:0];
+
+  always_ff @(posedge neutral_clk) begin
+    shadow_half_neutral <= staging_data[17:0];
+    shadow_ceiling <= staging_data[27:18];
   end
 
   // Masks, commit and swap
   // A band becomes valid when one packet writes its word 7 having also written its word 0,
   // and the bounds when one packet writes 0x102 having also written 0x100.
+  logic band_complete;
+  logic commit;
+  logic band_mask_clk;
+  logic commit_clk;
+
+  assign band_complete = staged_writing & ~staged_address[8] & (staged_address[2:0] == 3'd7) & (staged_offset >= 4'd7);
+  assign commit = boundary & commit_armed;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active_is_b <= 1'b0;
       commit_armed <= 1'b0;
       commit_applied <= 1'b0;
-      active_bands <= 32'd0;
-      shadow_bands <= 32'd0;
-      active_bounds_valid <= 1'b0;
       shadow_bounds_valid <= 1'b0;
     end else begin
-      if (staged_writing & ~staged_address[8] & (staged_address[2:0] == 3'd7) & (staged_offset >= 4'd7))
-        shadow_bands[staged_address[7:3]] <= 1'b1;
-      if (staged_writing & staged_address[8] & (staged_address[1:0] == 2'd2) & (staged_offset >= 4'd2))
+      if (bound_write & (staged_address[1:0] == 2'd2) & (staged_offset >= 4'd2))
         shadow_bounds_valid <= 1'b1;
       if (staged_writing & staged_last)
         commit_armed <= 1'b1;
-      if (boundary) begin
+      if (boundary)
         commit_applied <= commit_armed;
-        if (commit_armed) begin
-          active_is_b <= ~active_is_b;
-          active_bands <= shadow_bands;
-          active_bounds_valid <= shadow_bounds_valid;
-          commit_armed <= 1'b0;
-        end
-      end
+      if (commit)
+        commit_armed <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (boundary & commit_armed) begin
-      half_torque <= shadow_half_torque;
-      half_flux <= shadow_half_flux;
-      half_neutral <= shadow_half_neutral;
-      extrap_ceiling <= shadow_ceiling;
+  mpdtc_clock_gate u_band_mask_gate (
+    .clk(clk),
+    .enable(band_complete),
+    .test_enable(scan_en),
+    .gated_clk(band_mask_clk)
+  );
+
+  always_ff @(posedge band_mask_clk or negedge rst_n) begin
+    if (!rst_n)
+      shadow_bands <= 32'd0;
+    else
+      shadow_bands[staged_address[7:3]] <= 1'b1;
+  end
+
+  mpdtc_clock_gate u_commit_gate (
+    .clk(clk),
+    .enable(commit),
+    .test_enable(scan_en),
+    .gated_clk(commit_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_is_b <= 1'b0;
+      active_bands <= 32'd0;
+      active_bounds_valid <= 1'b0;
+    end else begin
+      active_is_b <= ~active_is_b;
+      active_bands <= shadow_bands;
+      active_bounds_valid <= shadow_bounds_valid;
     end
+  end
+
+  always_ff @(posedge commit_clk) begin
+    half_torque <= shadow_half_torque;
+    half_flux <= shadow_half_flux;
+    half_neutral <= shadow_half_neutral;
+    extrap_ceiling <= shadow_ceiling;
   end
 
 endmodule

@@ -9,7 +9,8 @@ module mpdtc_divider (
   input  logic               load,
   input  logic signed [18:0] numerator,
   input  logic        [17:0] denominator,
-  output logic        [9:0]  quotient
+  output logic        [9:0]  quotient,
+  output logic               busy
 );
 
   logic [3:0]  steps_left;
@@ -36,6 +37,8 @@ module mpdtc_divider (
       steps_left <= steps_left - 4'd1;
     end
   end
+
+  assign busy = steps_left != 4'd0;
 
   // Restoring steps
   // The partial remainder stays below the divisor, so a partial of 2^18 or more always

@@ -2,8 +2,9 @@
 // Broadcast address 30 opens a sample and clears the bank; the dealer then writes the lane's
 // candidates while the broadcast words arrive. Address 31 starts the slot counter, and from
 // then on one candidate leaves the prefetch register at every slot boundary. The lane sends
-// its best result once the candidate flagged last has been compared, and gates the clock of
-// its datapath from the clear to that result.
+// its best result once the candidate flagged last has been compared. Its datapath runs on a
+// clock gated from the clear to that result, and each register group that loads less often has
+// a gate of its own with the group's load condition.
 module mpdtc_lane
   import mpdtc_lane_schedule_pkg::*;
 #(
@@ -115,6 +116,7 @@ module mpdtc_lane
 
   mpdtc_sram u_bank (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (sram_enable),
     .write      (sram_write),
     .address    (sram_address),
@@ -158,6 +160,9 @@ module mpdtc_lane
     .MULTIPLIERS (MULTIPLIERS)
   ) u_datapath (
     .clk              (datapath_clk),
+    .free_clk         (clk),
+    .active           (active),
+    .scan_en          (scan_en),
     .rst_n            (rst_n),
     .sample_clear     (sample_clear),
     .running          (running),
@@ -185,6 +190,9 @@ module mpdtc_lane
     .MULTIPLIERS (MULTIPLIERS)
   ) u_extrap (
     .clk              (datapath_clk),
+    .free_clk         (clk),
+    .active           (active),
+    .scan_en          (scan_en),
     .rst_n            (rst_n),
     .sample_clear     (sample_clear),
     .running          (running),
@@ -210,6 +218,9 @@ module mpdtc_lane
 
   mpdtc_lane_select u_select (
     .clk              (datapath_clk),
+    .free_clk         (clk),
+    .active           (active),
+    .scan_en          (scan_en),
     .rst_n            (rst_n),
     .sample_clear     (sample_clear),
     .result_valid     (result_valid),
@@ -225,15 +236,28 @@ module mpdtc_lane
   );
 
   // Result registers at the pins
+  logic result_clk;
+
+  mpdtc_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (finish),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
-      res_data <= '0;
     end else begin
       res_valid <= finish;
-      if (finish) begin
-        res_data <= best_word;
-      end
+    end
+  end
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_data <= '0;
+    end else begin
+      res_data <= best_word;
     end
   end
 

@@ -3,13 +3,17 @@
 // so two candidates share the multipliers. The generated schedule package says, for every
 // multiplier and phase of the slot, which sum is issued and where each operand comes from:
 // a broadcast value, a field of the candidate, a multiplier result still in its accumulator,
-// or a value register that caught a result before it was overwritten.
+// or a value register that caught a result before it was overwritten. The candidate stages and
+// each load phase's value registers run on clocks gated by their load condition.
 module mpdtc_lane_datapath
   import mpdtc_lane_schedule_pkg::*;
 #(
   parameter int MULTIPLIERS = 4
 ) (
   input  logic              clk,
+  input  logic              free_clk,
+  input  logic              active,
+  input  logic              scan_en,
   input  logic              rst_n,
   input  logic              sample_clear,
   input  logic              running,
@@ -105,10 +109,17 @@ module mpdtc_lane_datapath
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (boundary) begin
-      stage_candidate <= {stage_candidate[STAGES-2:0], candidate};
-    end
+  logic stage_clk;
+
+  mpdtc_clock_gate u_stage_gate (
+    .clk         (free_clk),
+    .enable      (active && boundary),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_candidate <= {stage_candidate[STAGES-2:0], candidate};
   end
 
   assign retire_valid = stage_valid[RETIRE_STAGE];
@@ -150,6 +161,32 @@ module mpdtc_lane_datapath
   // Value registers
   // A value that is read after its accumulator was reused is caught at the last cycle it is
   // still there. A second copy holds it for a further slot when the reads span two slots.
+  function automatic bit loads_in_phase(input int load_phase);
+    for (int value = 0; value < VALUE_COUNT; value++) begin
+      if (value_copies(MULTIPLIERS, value) > 0 && value_load_cycle(MULTIPLIERS, value) % SLOT == load_phase) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  wire [SLOT-1:0] value_clk;
+
+  generate
+    for (k = 0; k < SLOT; k++) begin : g_value_gate
+      if (loads_in_phase(k)) begin : g_used
+        mpdtc_clock_gate u_gate (
+          .clk         (free_clk),
+          .enable      (active && phase == 4'(k)),
+          .test_enable (scan_en),
+          .gated_clk   (value_clk[k])
+        );
+      end else begin : g_unused
+        assign value_clk[k] = 1'b0;
+      end
+    end
+  endgenerate
+
   generate
     for (k = 0; k < VALUE_COUNT; k++) begin : g_value
       localparam int COPIES = value_copies(MULTIPLIERS, k);
@@ -171,10 +208,8 @@ module mpdtc_lane_datapath
         end else begin : g_in2
           assign load_value = in2_next;
         end
-        always_ff @(posedge clk) begin
-          if (phase == 4'(LOAD_PHASE)) begin
-            copy0 <= load_value;
-          end
+        always_ff @(posedge value_clk[LOAD_PHASE]) begin
+          copy0 <= load_value;
         end
         assign sources[SOURCE_VALUE_BASE+2*k] = copy0;
       end else begin : g_no_first
@@ -182,10 +217,8 @@ module mpdtc_lane_datapath
       end
       if (COPIES > 1) begin : g_second
         logic [17:0] copy1;
-        always_ff @(posedge clk) begin
-          if (phase == 4'(LOAD_PHASE)) begin
-            copy1 <= g_first.copy0;
-          end
+        always_ff @(posedge value_clk[LOAD_PHASE]) begin
+          copy1 <= g_first.copy0;
         end
         assign sources[SOURCE_VALUE_BASE+2*k+1] = copy1;
       end else begin : g_no_second

@@ -4,12 +4,16 @@
 // then feasibility and worst violation. Each candidate in flight has its own set of three
 // dividers, so a divide may take two slots. Before the first candidate the same pipeline
 // turns the broadcast point q0 into its violations, which the feasibility test compares with.
+// Every register group runs on a clock gated by the cycles in which it loads.
 module mpdtc_lane_extrap
   import mpdtc_lane_schedule_pkg::*;
 #(
   parameter int MULTIPLIERS = 4
 ) (
   input  logic              clk,
+  input  logic              free_clk,
+  input  logic              active,
+  input  logic              scan_en,
   input  logic              rst_n,
   input  logic              sample_clear,
   input  logic              running,
@@ -64,6 +68,60 @@ module mpdtc_lane_extrap
 
   logic setup_done;
 
+  // Clocks
+  // The distances are read only by a divider load and in the cycle after setup. While the slots run,
+  // the cycle before a divider load has the phase before the load's. A start moves the phase to the
+  // slot's last, where no load falls for any multiplier count.
+
+  logic [1:0] divider_busy;
+  logic       distance_clk;
+  logic       load_clk;
+  logic       q0_clk;
+  logic       feasible_clk;
+  logic [1:0] divider_clk;
+
+  wire distance_load = setup || !running || phase == 4'((LOAD_CYCLE - 1) % SLOT);
+
+  mpdtc_clock_gate u_distance_gate (
+    .clk         (free_clk),
+    .enable      (active && distance_load),
+    .test_enable (scan_en),
+    .gated_clk   (distance_clk)
+  );
+
+  mpdtc_clock_gate u_load_gate (
+    .clk         (free_clk),
+    .enable      (active && divider_load),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  mpdtc_clock_gate u_q0_gate (
+    .clk         (free_clk),
+    .enable      (active && setup_done),
+    .test_enable (scan_en),
+    .gated_clk   (q0_clk)
+  );
+
+  mpdtc_clock_gate u_feasible_gate (
+    .clk         (free_clk),
+    .enable      (active && feasible_load),
+    .test_enable (scan_en),
+    .gated_clk   (feasible_clk)
+  );
+
+  genvar q, set;
+  generate
+    for (set = 0; set < 2; set++) begin : g_divider_gate
+      mpdtc_clock_gate u_gate (
+        .clk         (free_clk),
+        .enable      (active && ((divider_load && load_set == 1'(set)) || divider_busy[set])),
+        .test_enable (scan_en),
+        .gated_clk   (divider_clk[set])
+      );
+    end
+  endgenerate
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       setup_done <= 1'b0;
@@ -76,8 +134,14 @@ module mpdtc_lane_extrap
   logic [2:0][17:0] violation_q1;
   logic [2:0][17:0] violation_q2;
   logic [1:0][2:0][9:0] quotients;
+  logic [1:0][2:0]      quotient_busy;
 
-  genvar q, set;
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      divider_busy[n] = |quotient_busy[n];
+    end
+  end
+
   generate
     for (q = 0; q < 3; q++) begin : g_quantity
       wire signed [17:0] low = broadcast[LOW_T+2*q];
@@ -93,8 +157,7 @@ module mpdtc_lane_extrap
       logic signed [18:0] below2;
       logic signed [18:0] slope;
 
-      // Loaded in every cycle, the next stage only takes them after the extrapolation cycle
-      always_ff @(posedge clk) begin
+      always_ff @(posedge distance_clk) begin
         above1 <= 19'(q1) - 19'(high);
         below1 <= 19'(low) - 19'(q1);
         above2 <= 19'(q2) - 19'(high);
@@ -108,24 +171,24 @@ module mpdtc_lane_extrap
       wire signed [18:0] numerator = rising ? -above2 : -below2;
       wire [17:0] magnitude = slope[18] ? 18'(-slope) : slope[17:0];
 
-      always_ff @(posedge clk) begin
-        if (divider_load) begin
-          violation_q1[q] <= violation(above1, below1);
-          violation_q2[q] <= violation(above2, below2);
-        end
-        if (setup_done) begin
-          violation_q0[q] <= violation(above1, below1);
-        end
+      always_ff @(posedge load_clk) begin
+        violation_q1[q] <= violation(above1, below1);
+        violation_q2[q] <= violation(above2, below2);
+      end
+
+      always_ff @(posedge q0_clk) begin
+        violation_q0[q] <= violation(above1, below1);
       end
 
       for (set = 0; set < 2; set++) begin : g_set
         mpdtc_divider u_divider (
-          .clk         (clk),
+          .clk         (divider_clk[set]),
           .rst_n       (rst_n),
           .load        (divider_load && load_set == 1'(set)),
           .numerator   (numerator),
           .denominator (magnitude),
-          .quotient    (quotients[set][q])
+          .quotient    (quotients[set][q]),
+          .busy        (quotient_busy[set][q])
         );
       end
     end
@@ -166,17 +229,16 @@ module mpdtc_lane_extrap
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (divider_load) begin
-      set_last[load_set] <= retire_candidate[25];
-      set_index[load_set] <= retire_candidate[24:15];
-      set_t[load_set] <= retire_candidate[14:12];
-      set_u1[load_set] <= retire_candidate[5:0];
-    end
-    if (feasible_load) begin
-      set_feasible[feasible_set] <= &feasible_quantity;
-      set_violation[feasible_set] <= worst;
-    end
+  always_ff @(posedge load_clk) begin
+    set_last[load_set] <= retire_candidate[25];
+    set_index[load_set] <= retire_candidate[24:15];
+    set_t[load_set] <= retire_candidate[14:12];
+    set_u1[load_set] <= retire_candidate[5:0];
+  end
+
+  always_ff @(posedge feasible_clk) begin
+    set_feasible[feasible_set] <= &feasible_quantity;
+    set_violation[feasible_set] <= worst;
   end
 
   // Length: two steps plus the fewest whole steps to a bound

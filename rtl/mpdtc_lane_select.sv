@@ -2,9 +2,13 @@
 // A result is registered together with the two cross products of its transitions and the
 // best length, then compared with the best result in the next cycle. The comparison is a
 // total order (feasibility, cost t/L, length, index for feasible results, worst violation
-// and index otherwise), so the best result does not depend on the order of the bank.
+// and index otherwise), so the best result does not depend on the order of the bank. The
+// candidate and best registers run on clocks gated by their load conditions.
 module mpdtc_lane_select (
   input  logic        clk,
+  input  logic        free_clk,
+  input  logic        active,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        sample_clear,
   input  logic        result_valid,
@@ -59,18 +63,25 @@ module mpdtc_lane_select (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_valid) begin
-      candidate_feasible <= result_feasible;
-      candidate_last <= result_last;
-      candidate_u1 <= result_u1;
-      candidate_t <= result_t;
-      candidate_index <= result_index;
-      candidate_length <= result_length;
-      candidate_violation <= result_violation;
-      candidate_cost <= cost(result_t, best_length);
-      best_cost <= cost(best_t, result_length);
-    end
+  logic candidate_clk;
+
+  mpdtc_clock_gate u_candidate_gate (
+    .clk         (free_clk),
+    .enable      (active && result_valid),
+    .test_enable (scan_en),
+    .gated_clk   (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk) begin
+    candidate_feasible <= result_feasible;
+    candidate_last <= result_last;
+    candidate_u1 <= result_u1;
+    candidate_t <= result_t;
+    candidate_index <= result_index;
+    candidate_length <= result_length;
+    candidate_violation <= result_violation;
+    candidate_cost <= cost(result_t, best_length);
+    best_cost <= cost(best_t, result_length);
   end
 
   // Order
@@ -110,15 +121,22 @@ module mpdtc_lane_select (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (replace) begin
-      best_feasible <= candidate_feasible;
-      best_u1 <= candidate_u1;
-      best_t <= candidate_t;
-      best_index <= candidate_index;
-      best_length <= candidate_length;
-      best_violation <= candidate_violation;
-    end
+  logic best_clk;
+
+  mpdtc_clock_gate u_best_gate (
+    .clk         (free_clk),
+    .enable      (active && replace),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    best_feasible <= candidate_feasible;
+    best_u1 <= candidate_u1;
+    best_t <= candidate_t;
+    best_index <= candidate_index;
+    best_length <= candidate_length;
+    best_violation <= candidate_violation;
   end
 
   // Lane result word

@@ -5,6 +5,7 @@
 module mpdtc_reduce (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         sample_start,
   input  logic [3:0]   res_valid,
   input  logic [139:0] res_data,
@@ -82,13 +83,23 @@ module mpdtc_reduce (
 
   // Result capture at the middle, held until the sample's results are complete
   logic [3:0]  held_valid;
-  logic [34:0] held [4];
+  wire  [34:0] held [4];
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
-    always_ff @(posedge clk) begin
-      if (res_valid[k])
-        held[k] <= res_data[35 * k +: 35];
-    end
+    logic        result_clk;
+    logic [34:0] result_q;
+
+    mpdtc_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(res_valid[k]),
+      .test_enable(scan_en),
+      .gated_clk(result_clk)
+    );
+
+    always_ff @(posedge result_clk)
+      result_q <= res_data[35 * k +: 35];
+
+    assign held[k] = result_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

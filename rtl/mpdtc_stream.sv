@@ -222,29 +222,47 @@ module mpdtc_stream (
   end
 
   // Measurement registers
+  // Each 18-bit word has its own clock gate. The band, at word 9, is too narrow to pay for one.
   logic signed [6:0] band_sum;
+  wire [17:0]        measurements [11];
 
   assign band_sum = {data_q[17], data_q[17:12]} + 7'sd16;
 
   always_ff @(posedge clk) begin
-    if (measure_write) begin
-      case (write_index)
-        4'd0: psa <= data_q[17:0];
-        4'd1: psb <= data_q[17:0];
-        4'd2: pra <= data_q[17:0];
-        4'd3: prb <= data_q[17:0];
-        4'd4: ia <= data_q[17:0];
-        4'd5: ib <= data_q[17:0];
-        4'd6: ic <= data_q[17:0];
-        4'd7: vn <= data_q[17:0];
-        4'd8: vdc <= data_q[17:0];
-        4'd9: band <= band_sum[6] ? 5'd0 : (band_sum[5] ? 5'd31 : band_sum[4:0]);
-        4'd10: tref <= data_q[17:0];
-        4'd11: fref <= data_q[17:0];
-        default: ;
-      endcase
-    end
+    if (measure_write & (write_index == 4'd9))
+      band <= band_sum[6] ? 5'd0 : (band_sum[5] ? 5'd31 : band_sum[4:0]);
   end
+
+  for (genvar w = 0; w < 11; w++) begin : g_measurement
+    localparam logic [3:0] INDEX = 4'((w < 9) ? w : w + 1);
+
+    logic        word_clk;
+    logic [17:0] word_q;
+
+    mpdtc_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(measure_write & (write_index == INDEX)),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk)
+      word_q <= data_q[17:0];
+
+    assign measurements[w] = word_q;
+  end
+
+  assign psa = measurements[0];
+  assign psb = measurements[1];
+  assign pra = measurements[2];
+  assign prb = measurements[3];
+  assign ia = measurements[4];
+  assign ib = measurements[5];
+  assign ic = measurements[6];
+  assign vn = measurements[7];
+  assign vdc = measurements[8];
+  assign tref = measurements[9];
+  assign fref = measurements[10];
 
   // Staging buffer
   // Each word has its own clock gate, so the 512 flops need no load multiplexers.

@@ -75,8 +75,8 @@ stages = """  // Result wire stages
 
   // Result capture at the middle"""
 edits = [("  // Result capture at the middle", stages),
-         ("      if (res_valid[k])", "      if (wire_valid[1][k])"),
-         ("        held[k] <= res_data[35 * k +: 35];", "        held[k] <= wire_data[1][35 * k +: 35];"),
+         ("      .enable(res_valid[k]),", "      .enable(wire_valid[1][k]),"),
+         ("      result_q <= res_data[35 * k +: 35];", "      result_q <= wire_data[1][35 * k +: 35];"),
          ("      held_valid <= held_valid | res_valid;", "      held_valid <= held_valid | wire_valid[1];")]
 for old, new in edits:
     if text.count(old) != 1:

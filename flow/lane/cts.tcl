@@ -10,10 +10,19 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # The tree builder would give the SRAM a macro tree of its own, clocked apart from the registers,
-# so its clock pin leaves the net while the tree is built and joins a register leaf afterwards.
+# so the clock pin of the SRAM's own gate leaves the net while the tree is built and joins a register
+# leaf afterwards. The SRAM's clock pin stays on the gate's output.
 set sram [lindex [find_macros] 0]
 set sram_clock [$sram findITerm $sram_clock_pin]
-$sram_clock disconnect
+set sram_gate ""
+foreach iterm [[$sram_clock getNet] getITerms] {
+  if {[$iterm isOutputSignal]} { set sram_gate [$iterm getInst] }
+}
+if {$sram_gate eq "" || ![regexp {__sdlclkp_} [[$sram_gate getMaster] getName]]} {
+  error "the SRAM's clock pin is not driven by a clock gate"
+}
+set sram_gate_clock [$sram_gate findITerm CLK]
+$sram_gate_clock disconnect
 
 # The clock pin's antenna diode leaves the net too, and returns to the port's net after the tree.
 set clock_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
@@ -33,10 +42,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 move_branch_registers [ord::get_db_block]
 
-# SRAM clock pin onto the ungated leaf that clocks the register nearest to it
+# SRAM gate onto the ungated leaf that clocks the register nearest to the SRAM's clock pin
 set leaf [nearest_ungated_leaf [ord::get_db_block] $clock_port [$sram_clock getBBox]]
-$sram_clock connect $leaf
-puts "SRAM clock pin [$sram getName]/$sram_clock_pin joins leaf net [$leaf getName]"
+$sram_gate_clock connect $leaf
+puts "SRAM gate [$sram_gate getName] joins leaf net [$leaf getName]"
 foreach iterm $clock_diodes { $iterm connect [[[ord::get_db_block] findBTerm $clock_port] getNet] }
 
 # Port budgets against the built tree

@@ -17,6 +17,10 @@ set lane_branch_buffer sky130_fd_sc_hd__clkbuf_16
 set lane_delay_buffer sky130_fd_sc_hd__clkbuf_2
 set delay_buffer sky130_fd_sc_hd__clkdlybuf4s15_1
 set max_delay_chain 24
+# Gated branches are levelled to within about a small buffer's delay of the register mean.
+set level_tolerance 0.10
+set level_buffer sky130_fd_sc_hd__clkbuf_2
+set max_level_rounds 6
 set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set tree_root_buffer sky130_fd_sc_hd__clkbuf_16
 # The builder's own sink clustering spread the register arrivals by half the skew of fixed clusters of
@@ -151,6 +155,26 @@ proc branch_sample_pins {root} {
         lappend nets [[$inst findITerm X] getNet]
       } elseif {[regexp {__sdlclkp_} $master]} {
         lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {__s?e?df} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins "[$inst getName]/CLK"
+        break
+      }
+    }
+  }
+  return $pins
+}
+
+# One register clock pin on each leaf below a clock net, reached through clock buffers
+proc net_sample_pins {net} {
+  set nets [list $net]
+  set pins {}
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__(clkbuf|clkdlybuf4s[0-9]+)_} $master]} {
+        lappend nets [[$inst findITerm X] getNet]
       } elseif {[regexp {__s?e?df} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend pins "[$inst getName]/CLK"
         break

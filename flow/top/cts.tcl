@@ -18,9 +18,22 @@ set sram_names [lmap inst $srams { $inst getName }]
 # Macro clock pins off the net
 # The tree builder would put the lanes and SRAMs on a macro tree of their own, clocked apart from the
 # registers, so their clock pins leave the net while the register tree is built.
-foreach inst [concat $lanes $srams] {
-  set pin [expr {$inst in $lanes ? $lane_clock_pin : $sram_clock_pin}]
-  [$inst findITerm $pin] disconnect
+foreach lane $lanes {
+  [$lane findITerm $lane_clock_pin] disconnect
+}
+
+# Each SRAM is clocked through a clock gate of its own, so the gate's clock pin leaves the net instead,
+# and the SRAM's clock pin stays on the gate's output.
+set sram_gate_pins {}
+foreach sram $srams {
+  set gated_net [[$sram findITerm $sram_clock_pin] getNet]
+  set gate [lindex [lmap iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {__sdlclkp_} [[[$iterm getInst] getMaster] getName]]} { $iterm getInst } else continue
+  }] 0]
+  if {$gate eq ""} { error "[$sram getName]/$sram_clock_pin is not driven by a clock gate" }
+  set pin [$gate findITerm CLK]
+  $pin disconnect
+  lappend sram_gate_pins $pin
 }
 
 # Register tree, with a branch behind each clock gate
@@ -31,12 +44,14 @@ clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers -dont_u
 set tree_roots [lmap iterm [$clock_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
 puts "Tree roots: [lmap iterm $tree_roots { [$iterm getInst] getName }]"
 
-# SRAM clock pins onto the ungated leaf that clocks the register nearest to each
-foreach sram $srams {
-  set pin [$sram findITerm $sram_clock_pin]
+# SRAM clock gates onto the ungated leaf that clocks the register nearest to each
+# The SRAM's clock arrives one gate delay after that leaf's registers. Its inputs gain that much setup
+# margin and lose as much hold margin, and its read data, launched by the falling edge, has that much
+# less of the half cycle to reach its capture register.
+foreach sram $srams pin $sram_gate_pins {
   set leaf [nearest_ungated_leaf $block $clock_port [$pin getBBox]]
   $pin connect $leaf
-  puts "SRAM clock pin [$sram getName]/$sram_clock_pin joins leaf net [$leaf getName]"
+  puts "SRAM clock gate [[$pin getInst] getName] of [$sram getName] joins leaf net [$leaf getName]"
 }
 
 # Trunk
@@ -99,6 +114,43 @@ while {[llength $heads] > 1} {
   incr extra
   lset heads $early [delay_branch [lindex $heads $early] clk_balance_$extra $balance_x [expr {$clock_y + 2.72 * $extra}]]
 }
+
+# Gated branches against the register mean
+# With a gate on each small register group, the builder reaches the gates at different depths of its tree
+# of gates: at the tree stage of run top-power-1 the register arrivals spread from 0.375 ns before their
+# mean to 0.346 ns after it at ss. A branch that comes more than the tolerance before the mean gets a small
+# clock buffer ahead of its gate, round by round, which also brings the mean nearer the late branches.
+# Moving a late gate up the tree instead overshot by as much again (run top-power-2).
+set register_gates {}
+foreach inst [$block getInsts] {
+  if {![regexp {__sdlclkp_} [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set pins [net_sample_pins $gated]
+  if {[llength $pins]} { lappend register_gates [list $inst $pins] }
+}
+set level_buffers 0
+for {set round 1} {$round <= $max_level_rounds} {incr round} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set mean [expr {[dict get [lindex [::clock_arrival::measure $clock_port] 2] slow] * 1e9}]
+  set offsets [lmap entry $register_gates { expr {[dict get [mean_pin_arrival [lindex $entry 1]] slow] - $mean} }]
+  puts [format "Branch level %d: gated branches %+.3f to %+.3f ns slow from the register mean" $round \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  set delayed 0
+  foreach entry $register_gates offset $offsets {
+    if {$offset >= -$level_tolerance} continue
+    set gate [lindex $entry 0]
+    set location [$gate getLocation]
+    set x [expr {[lindex $location 0] / double([$block getDbUnitsPerMicron])}]
+    set y [expr {[lindex $location 1] / double([$block getDbUnitsPerMicron])}]
+    delay_branch [$gate findITerm CLK] clk_level_[incr level_buffers] $x $y $level_buffer
+    incr delayed
+  }
+  if {!$delayed} break
+}
+puts "Branch level: $level_buffers delay buffers ahead of gates"
+detailed_placement
 
 # Lane pins against each other
 # The outer lanes' clock crosses an inner lane, so it reaches their pins later. Delay buffers ahead of a
