@@ -34,8 +34,9 @@ foreach inst [$block getInsts] {
 }
 set sram_area [expr {double([$sram_master getWidth]) * [$sram_master getHeight] / $dbu / $dbu}]
 set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {($cell_area * $cell_growth + $sram_area) / $core_utilization / $core_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set width_by_area [expr {($cell_area * $cell_growth + $sram_area) / $core_utilization / $core_height}]
+set core_width $frozen_core_width
+puts [format "Core width %.2f um by area at %.0f%%, %.2f um held" $width_by_area [expr {100 * $core_utilization}] $core_width]
 set margin_x [expr {round($core_margin / $site_width) * $site_width}]
 set margin_y [expr {round($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

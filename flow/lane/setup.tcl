@@ -6,9 +6,11 @@ set flow_sdc flow/lane/lane.sdc
 set_thread_count $::env(THREADS)
 
 # Floorplan
-# 380 rows of 2.72 um give the strip's height of 1,033.6 um, and the width follows the area.
+# 380 rows of 2.72 um give the strip's height of 1,033.6 um. The width followed the area at 50% up to
+# release 1.1 and is now held there, since the gated RTL of release 1.2 is smaller and the outline stays.
 set core_rows 380
 set core_utilization 0.50
+set frozen_core_width 752.10
 # Scan, taps and repair buffers come on top of the synthesized area.
 set cell_growth 1.10
 set core_margin 10.0

@@ -53,7 +53,10 @@ foreach inst [$block getInsts] {
 set column_by_area [expr {($cell_area * $cell_growth + 2 * $sram_width * $sram_height) / $column_utilization / $lane_height}]
 set column_by_srams [expr {2 * $sram_width + $sram_gap + 2 * $sram_side}]
 set outside_column [expr {$port_strip + 4 * $lane_width + 2 * $channel}]
-set core_width [expr {ceil(($outside_column + max($column_by_area, $column_by_srams)) / $site_width) * $site_width}]
+if {$frozen_column < $column_by_srams} {
+  error "the held middle column of $frozen_column um is narrower than the SRAM row"
+}
+set core_width [expr {round(($outside_column + $frozen_column) / $site_width) * $site_width}]
 set column [expr {$core_width - $outside_column}]
 puts [format "Cell area %.0f um2 after scan, middle column %.2f um by area, %.2f by the SRAM row, %.2f used" \
   $cell_area $column_by_area $column_by_srams $column]

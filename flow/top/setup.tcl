@@ -12,6 +12,9 @@ set_thread_count $::env(THREADS)
 # The middle column holds the top's cells and both SRAMs at 45%. Scan flops, ties, taps and repair
 # buffers come on top of the synthesized area.
 set column_utilization 0.45
+# The column followed the area up to release 1.1 and is now held at that width, since the gated RTL of
+# release 1.2 is smaller and the outline stays.
+set frozen_column 1133.94
 set cell_growth 1.10
 set channel 40.0
 # A strip of rows at the west end holds the buffers of the west-end pins, whose wires would otherwise
