@@ -234,6 +234,16 @@ proc repair_routes {dir reports rounds antenna_command timing_check timing_comma
     uplevel #0 $antenna_command
     repair_design -slew_margin $margin -cap_margin $margin
     uplevel #0 $timing_command
+    # Timing repair on a design whose every net is routed sets the session's parasitics source to detailed
+    # routing, which no command sets back to none. Repair then builds each net's buffer tree from its
+    # routes, which for some nets reach only part of their pins, and repair_design in the next round stops
+    # on the first of them (RSZ-0074, runs top-route-12 and top-route-13). We set placement estimates in
+    # its place: the nets that repair changes are estimated from their pins, and the others keep their
+    # extracted parasitics.
+    if {[est::have_estimated_parasitics]} {
+      est::set_parasitics_src placement
+      puts "Repair round $round: parasitics source set to placement"
+    }
     set removed [remove_disconnected_diodes $disconnected]
     puts "Repair round $round: $removed diodes removed from [expr {[llength $disconnected] / 2}] nets over the limit, placed again by their gates"
     place_and_route_changes $block $snapshot "Repair round $round" $fill_cells $end_iteration \
