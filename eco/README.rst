@@ -3,7 +3,7 @@ Phalaborwa-MPDTC lane change patch plan
 
 The lane change clamps the extrapolated length L at the ceiling carried in ``extrap_ceiling``.
 Its function is specified in the Phalaborwa-MPDTC specification, section Lane change: length
-ceiling. This folder holds the change as patches. The frozen RTL (``rtl/`` at f4135c8), the frozen
+ceiling. This folder holds the change as patches. The frozen RTL (``rtl/`` at 5a13afa, release 1.2; the patch was first made against f4135c8), the frozen
 flow scripts and the frozen bench files stay as they are, so make still rebuilds the frozen
 databases. Make copies ``rtl/`` and ``tb/`` into ``build/eco/``, applies the patches there, and
 builds the changed lane (``mpdtc_lane_eco``, in ``build/mpdtc_lane_eco/``) and top (``mpdtc_eco``,
@@ -23,21 +23,21 @@ file                             frozen lines    change
                                  and 14          bits) takes the limit decoded from
                                                  ``data[27:18]`` when the address is 26, and
                                                  the values keep ``data[17:0]``
-``rtl/mpdtc_lane.sv``            146 to 149 and  the broadcast instance's connections are
-                                 204; new after  aligned to the new port's name, it gets all of
-                                 143, 180 and    ``bcast_data`` and returns ``ceiling_limit``,
-                                 206             ``u_extrap`` drives a new wire
+``rtl/mpdtc_lane.sv``            148 to 151 and  the broadcast instance's connections are
+                                 212; new after  aligned to the new port's name, it gets all of
+                                 145, 185 and    ``bcast_data`` and returns ``ceiling_limit``,
+                                 214             ``u_extrap`` drives a new wire
                                                  ``extrapolated_length``, and a new instance
                                                  ``u_ceiling`` drives ``result_length``, so the
-                                                 selection's connection (line 221) stays
+                                                 selection's connection (line 232) stays
 ``rtl/mpdtc_lane_ceiling.sv``    new             the clamp: ``length > limit`` selects the
                                                  limit
 ===============================  ==============  ==============================================
 
-Nothing else changes. L is formed in ``rtl/mpdtc_lane_extrap.sv`` (lines 183 to 192, the length
-register at line 190, its output at line 201), and ``rtl/mpdtc_lane_select.sv`` takes it at lines
-69 and 72. Both stay as they are. At the top, ``rtl/mpdtc_coef.sv`` already stages and commits the
-field (lines 317 and 359) and ``rtl/mpdtc_bcast.sv`` already sends it in word 26 (line 137).
+Nothing else changes. L is formed in ``rtl/mpdtc_lane_extrap.sv`` (lines 245 to 254, the length
+register at line 252, its output at line 263), and ``rtl/mpdtc_lane_select.sv`` takes it at lines
+81 and 84. Both stay as they are. At the top, ``rtl/mpdtc_coef.sv`` already stages and commits the
+field (lines 342 and 410) and ``rtl/mpdtc_bcast.sv`` already sends it in word 26 (line 137).
 
 The capture register sits with the other broadcast registers because it reuses their clock, which
 is gated by ``bcast_valid``, and their decode of address 26. Like them it has no reset. The clamp

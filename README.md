@@ -128,12 +128,19 @@ the lane's sign-off figures. Every figure below is from runs/signoff-9.rst (one
 
 ## RTL freeze
 
-The RTL is frozen at commit f4135c8: `rtl/` has not changed since. The routed runs of this pass
-call for no further RTL change. The first pass's setup miss on the reduction's second compare
-(-0.143 ns) closed on the physical side, with repair to a 0.4 ns margin on global-route
-parasitics (+0.048 ns on extracted parasitics, run top-route-5), and every other miss below is a
-matter of placement, routing or repair, or of the bench (the lane's surviving mutants). A later RTL change needs a reason from a report, a review
-or a failing test.
+The RTL is frozen at commit 5a13afa for release 1.2. The reason for the change from the freeze of
+releases 1.0 and 1.1 (f4135c8) is power: the power report of release 1.1 (doc/integration.rst,
+section Power) put 17.6 of the lane's 33.5 mW in its clock network and registers, most of them
+registers clocked in every cycle that load once a slot, and 1.5 mW into each SRAM's clock pin in
+every cycle. The clock gates that the specification's power plan (section Power plan) lists, and
+the review of that plan (doc/design_review.rst, R37 to R48), are the whole change. Each gate's
+enable is its registers' old load condition, and the locked bench passes unchanged. A later RTL
+change needs a reason from a report, a review or a failing test.
+
+Before this change the RTL had been frozen at f4135c8 since release 1.0. The routed runs of that
+pass had called for no further RTL change: the first pass's setup miss on the reduction's second
+compare (-0.143 ns) closed on the physical side, with repair to a 0.4 ns margin on global-route
+parasitics (+0.048 ns on extracted parasitics, run top-route-5).
 
 At the freeze, as the plan's utilization targets set the outlines (runs lane-route-5 and
 top-route-5, make floorplan-check):
