@@ -859,6 +859,85 @@ A dash means the stage did not produce the figure.
      - 0 (routing, drc, lvs, antenna, clocks pass)
      - 99 added (sign-off); 99.70% of frozen instances in place
      - 208,312 (sign-off)
+   * - top-repair-1a
+     - top
+     - cdebded's flow without its fix, no setup margin, on top-route-15's detailed route
+       (runs/top-repair-1.rst)
+     - repair round 4, stopped on RSZ-0074 (net2492)
+     - -0.083 (round 4)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - top-repair-1b
+     - top
+     - cdebded's flow with its fix, no setup margin, six rounds on the same database
+       (runs/top-repair-1.rst)
+     - repair rounds 4 to 6 clean
+     - -0.062 (round 6, no margin)
+     - \-
+     - \-
+     - \-
+     - 0 (router)
+     - \-
+     - \-
+   * - lane-power-1
+     - lane
+     - before 5a13afa (gated RTL, outline still by area, 759.92 um wide)
+     - first detailed route, then stopped
+     - +0.251 (global route)
+     - 0.0
+     - +0.080 (global route)
+     - 0
+     - 2 (first detailed route)
+     - \-
+     - \-
+   * - lane-power-2
+     - lane
+     - before 5a13afa (gated RTL, outline held)
+     - clock tree; power estimate 23.70 mW at tt (runs/power-1.rst)
+     - +0.358
+     - 0.0
+     - +0.091
+     - \-
+     - \-
+     - \-
+     - \-
+   * - top-power-1
+     - top
+     - before 5a13afa, on lane-power-2's views
+     - clock tree; registers 0.720 ns apart at ss; power estimate 69.91 mW at tt with the lanes
+     - +0.103
+     - 0.0
+     - +0.081
+     - \-
+     - \-
+     - \-
+     - \-
+   * - top-power-2
+     - top
+     - before 5a13afa, gated branches levelled up and down
+     - clock tree; registers 0.603 ns apart at ss
+     - +0.103
+     - 0.0
+     - +0.082
+     - \-
+     - \-
+     - \-
+     - \-
+   * - top-power-3
+     - top
+     - before 5a13afa, early gated branches delayed (the committed flow)
+     - clock tree; registers 0.414 ns apart at ss, -0.151 to +0.263 ns from the mean
+     - +0.088
+     - 0.0
+     - +0.089
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records
 -------
@@ -929,3 +1008,9 @@ Records
   (runs lane-route-15, top-route-15 and lane-eco-17, bit for bit lane-route-14, top-route-14 and
   lane-eco-16), its recorded sign-off, the release runs, the project's checks, the views and the
   power by group; and, after the tag, flat timing and power of the top with the changed lanes.
+- ``top-repair-1.rst``: RSZ-0074 in the top's fourth repair round traced to the parasitics source
+  that timing repair sets on a routed design, the smallest case, and the fix in the repair rounds
+  (runs top-repair-1a and top-repair-1b).
+- ``power-1.rst``: the clock gates of release 1.2 steered on placement estimates, the lane and the
+  top to their clock trees, and the top's gated branches levelled (runs lane-power-1 and 2,
+  top-power-1 to 3).
