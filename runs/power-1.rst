@@ -1,5 +1,5 @@
 Power 1: clock gates steered on placement estimates (runs lane-power-1 and 2, top-power-1 to 3)
-==============================================================================================
+===============================================================================================
 
 The gates of the specification's power plan (section Power plan) were judged before any routing,
 with ``make power-estimate``. It writes a stage's netlist and placement parasitics
