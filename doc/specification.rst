@@ -589,6 +589,14 @@ arrive up to 0.4 ns early and see the slow edge of a net that drives a dozen ``c
 own branch (five in lane-route-6). The registers' mean insertion delay at ss then fell from 3.372
 to 3.200 ns and their spread from 0.588 to 0.261 ns, every register within 0.152 ns of the mean.
 
+With the 21 gates of release 1.2 the root drives a tree to every gate in the same way, and the
+branches have 8 to 13 levels. At the clock-tree stage of run lane-power-1 the registers' mean at
+ss was 3.194 ns and their spread 0.433 ns, every register within 0.249 ns of the mean. At the top
+the builder reaches its 46 gates at different depths of its tree of gates, so the flow puts a
+small clock buffer ahead of each gate whose registers come more than 0.10 ns before the register
+mean, round by round (runs/power-1.rst): in run top-power-3 15 buffers took the spread at ss from
+0.720 to 0.414 ns, every register within 0.263 ns of the mean.
+
 Reset
 ~~~~~
 
@@ -632,13 +640,14 @@ chains 8 and 9 through the top's own logic. Every chain has its own top-level po
 end. Shift runs at 20 MHz in mode ``shift``. Scan is inserted and stitched by the flow, so the
 RTL declares the ports and ties the scan outputs low.
 
-Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the wrapper ``mpdtc_clock_gate``. A lane
-has three: one for its datapath, extrapolation and selection, open from the clear word to the
-result, one for its broadcast value registers (enabled by ``bcast_valid``) and one for the
-prefetch register (enabled by a returning read). At the top they gate the predictor outside its
-schedule and each of the 16 words of the staging buffer, which then needs no load multiplexers.
-Their test enable is driven by ``scan_en``, so every gated flop shifts. ``test_mode`` only
-bypasses the reset synchronizer.
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the wrapper ``mpdtc_clock_gate``. Up to
+release 1.1 a lane had three: one for its datapath, extrapolation and selection, open from the
+clear word to the result, one for its broadcast value registers (enabled by ``bcast_valid``) and
+one for the prefetch register (enabled by a returning read). At the top they gated the predictor
+outside its schedule and each of the 16 words of the staging buffer, which then needs no load
+multiplexers. Release 1.2 adds 18 gates in each lane, 29 at the top and one in front of each SRAM
+(section Power plan). Their test enable is driven by ``scan_en``, so every gated flop shifts.
+``test_mode`` only bypasses the reset synchronizer.
 
 In a lane ``scan_en`` reaches 2,598 flop and gate pins. The flow builds its tree by location: the
 loads are split into 128 clusters of at most 24 by halving the larger side of their box, each
