@@ -838,14 +838,15 @@ items are open (``signoff/pending``; release 1.1 build, runs/signoff-9.rst):
      - figure
    * - lane, mutants
      - 13 of 20 control mutants caught by the lane's own bench, 14 needed (runs lane-route-12 and
-       lane-route-15). The seven survivors change nothing at the lane's pins for any input that
-       the interface allows (the argument is in ``signoff/pending``). A bench item, with no effect
-       on the layout.
+       lane-route-15), and 13 of 20 on the gated RTL of release 1.2. Sign-off's own proofs prove
+       no survivor harmless; ``signoff/pending`` gives what they found, which outputs differ in our
+       repeat of their setup, and what rests on reasoning. A bench item, with no effect on the
+       layout.
    * - top, levels
      - follows from the lane's mutants: the check takes a lane run that says PASS on the same GDS
    * - changed lane, mutants
-     - 12 of 20, 14 needed (runs lane-eco-13 and lane-eco-17); every mutant in the new logic is
-       caught
+     - 12 of 20, 14 needed (runs lane-eco-13 and lane-eco-17), and 13 of 20 on the gated RTL;
+       every mutant in the new logic is caught
    * - top with the changed lanes, levels
      - follows from the changed lane's mutants
    * - lane clock offset, measured flat
@@ -858,5 +859,22 @@ items are open (``signoff/pending``; release 1.1 build, runs/signoff-9.rst):
      - closed in release 1.1. In release 1.0 it gave two databases from the same inputs (runs
        lane-eco-12 and lane-eco-13); the cause was the patch script's set order, and four runs
        now give one database (runs/lane-eco-14.rst, runs/signoff-9.rst).
+   * - release 1.2 build
+     - open. The gated lane's first repair round did not settle its detailed route in 2 h 25 min
+       (runs/signoff-10.rst, run lane-route-16), so the top, the lane change and every sign-off
+       run of release 1.2 are still to come, and both power targets are measured on placement
+       estimates only (23.7 and 69.9 mW at tt, runs/power-1.rst).
+   * - lane clock spread with the gates of release 1.2
+     - open. After the tree of lane-route-16 the earliest registers lie 0.315 ns before the mean at
+       ss, beyond the 0.3 ns of the floorplan and clock figures; the lane has no levelling of its
+       gated branches such as the top's.
+   * - gated RTL against release 1.1, cycle by cycle
+     - open. The locked bench passes on the gated RTL, and a one-off trace of the lane's ports at
+       four, five and six multipliers and of the top's in its twelve runs matched release 1.1's
+       (design review, R39), but no project check repeats that comparison.
+   * - smaller clock-tree buffers
+     - held back in release 1.2 (specification, section Power plan): on release 1.1's placement
+       they took the lane's clock network from 7.10 to 4.67 mW, with the clock slew at 0.129 of
+       0.15 ns before routing.
    * - halo around the outline
      - not set: no figure in the block's flow or documents

@@ -938,6 +938,17 @@ A dash means the stage did not produce the figure.
      - \-
      - \-
      - \-
+   * - lane-route-16
+     - lane
+     - 97bb659 from a clean checkout (make signoff, runs/signoff-10.rst)
+     - first repair round's detailed route, stopped unsettled after 2 h 25 min
+     - +0.334 (global route)
+     - 0.0
+     - +0.085 (global route)
+     - 0
+     - 4 (first detailed route); 121 to 653 in the repair round
+     - 15,762 after synthesis
+     - \-
 
 Records
 -------
@@ -1014,3 +1025,5 @@ Records
 - ``power-1.rst``: the clock gates of release 1.2 steered on placement estimates, the lane and the
   top to their clock trees, and the top's gated branches levelled (runs lane-power-1 and 2,
   top-power-1 to 3).
+- ``signoff-10.rst``: the release 1.2 build from a clean checkout of 97bb659, stopped in the gated
+  lane's first repair round (run lane-route-16).

@@ -15,6 +15,17 @@ leaves on the south edge, and clock, reset and scan enter at the west end.
 
 ## Status
 
+Release 1.2, power recovery by clock gating, is under way and not released. Main holds its RTL,
+frozen at 5a13afa (section RTL freeze), with the specification's power plan and its review
+(R37 to R48), the flow changes for the gated design, `make power-estimate`, the fix of RSZ-0074 in
+the repair rounds (runs/top-repair-1.rst) and the pending rows of the gated lanes' mutants. On
+placement parasitics at tt the gated lane draws 23.7 mW in run `dealt` and the engine 69.9 mW in
+run `workload`, against targets of 28.5 and 80.0 mW (runs/power-1.rst; the same estimate gives
+32.6 and 93.5 mW for release 1.1). The build of 97bb659 from a clean checkout stopped in the
+gated lane's first repair round, whose detailed route did not settle (runs/signoff-10.rst), so
+neither target is measured on routed data and nothing below is a figure of release 1.2. Every
+figure in the rest of this section and in the targets table is release 1.1's.
+
 Release v1.1 is the tag on 3e81d55. Its figures come from one `make signoff` of b470ee5 from a
 clean checkout, recorded in runs/signoff.csv (runs/signoff-9.rst: runs
 lane-route-15, top-route-15 and lane-eco-17). Each of their routed databases has the SHA-1 of the
@@ -34,8 +45,8 @@ The frozen design:
 - Lane (`mpdtc_lane`, run lane-route-15): `SIGNOFF OPEN`, 28 checks pass (29 with the record
   check in the release run), among them routing, drc, lvs, antenna, electrical, slack (+0.084 ns
   setup at ss, +0.076 ns hold at ff), clocks, IR drop (0.131%), equivalence, coverage and
-  gate-level simulation. Open: mutants, 13 of 20 control mutants against 14, the seven survivors
-  argued in the pending list after three attempts. `--release`: `SIGNOFF FAIL`, 29 pass, on the mutants alone.
+  gate-level simulation. Open: mutants, 13 of 20 control mutants against 14; the pending list
+  now gives, for the gated RTL, what sign-off's own proofs found for each survivor. `--release`: `SIGNOFF FAIL`, 29 pass, on the mutants alone.
 - Top (`mpdtc`, run top-route-15): `SIGNOFF OPEN`, 29 checks pass (30 in the release run), among
   them routing, drc, lvs, antenna, electrical, slack (+0.152 ns setup, +0.086 ns hold), clocks,
   mutants (18 of 20 control) and IR drop (1.623%); 158.8 mW. Open: levels, which takes a lane run
