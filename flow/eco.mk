@@ -41,7 +41,7 @@ $(LANE_ECO_DIR)/1_synth.v: $(LANE_ECO_DIR)/1_synth.hash
 
 # Functional patch, placement, repair and routing on the frozen routed database
 LANE_ECO_SCRIPTS := flow/lane/eco.tcl flow/lib/eco_patch.py flow/lib/reroute.tcl flow/lib/route_eco.tcl flow/lane/setup.tcl \
-  flow/lane/clock.tcl flow/lane/routing.tcl $(LANE_LIB_TCL)
+  flow/lane/clock.tcl flow/lib/clock_tree.tcl flow/lane/routing.tcl $(LANE_LIB_TCL)
 $(LANE_ECO_DIR)/5_route.hash: $(FROZEN_LANE_ODB) $(FROZEN_LANE_SYNTH) $(LANE_ECO_DIR)/1_synth.v $(LANE_ECO_SCRIPTS) \
   $(LANE_SDC_FILES) FORCE
 	$(call stamp,$(LIB_SLOW) $(LIB_FAST) $(TECH_LEF) $(SC_LEF) $(LANE_ECO_THREADS))

@@ -1,4 +1,5 @@
 # Lane clock tree settings
+source flow/lib/clock_tree.tcl
 # The SRAM's clock pin hangs on the register tree, so the bank read and the read register share one insertion delay.
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
@@ -6,6 +7,10 @@ set clock_sink_cluster_size 20
 set clock_sink_cluster_diameter 60
 set clock_port clk
 set sram_clock_pin clk0
+# Gated branches are levelled to within about a small buffer's delay of the register mean.
+set level_tolerance 0.10
+set level_buffer sky130_fd_sc_hd__clkbuf_2
+set max_level_rounds 6
 
 # Repair after the tree
 # The hold margin covers the difference between the flow's estimate and extracted wires at the fast corner.
@@ -32,41 +37,6 @@ proc report_functional_setup {dir name} {
     -format full_clock_expanded -fields {slew cap fanout input} -digits 3 > $dir/${name}_setup_slow_functional.rpt
   unset_case_analysis [get_ports scan_en]
   puts [read [set handle [open $dir/${name}_summary.txt]]][close $handle]
-}
-
-# Nets reached from the clock port through tree buffers alone, so none lies behind a clock gate
-proc ungated_clock_nets {block port} {
-  set nets [list [[$block findBTerm $port] getNet]]
-  for {set i 0} {$i < [llength $nets]} {incr i} {
-    foreach iterm [[lindex $nets $i] getITerms] {
-      if {![$iterm isInputSignal] || ![regexp {__clkbuf_} [[[$iterm getInst] getMaster] getName]]} continue
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-      }
-    }
-  }
-  return $nets
-}
-
-# The ungated leaf net of the flip-flop nearest to a box
-proc nearest_ungated_leaf {block port box} {
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best_net ""
-  set best_distance inf
-  foreach net [ungated_clock_nets $block $port] {
-    foreach iterm [$net getITerms] {
-      if {![regexp {__s?e?df} [[[$iterm getInst] getMaster] getName]]} continue
-      set cell [[$iterm getInst] getBBox]
-      set distance [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - $x) + abs(([$cell yMin] + [$cell yMax]) / 2 - $y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best_net $net
-      }
-    }
-  }
-  if {$best_net eq ""} { error "no ungated leaf of $port reaches a flip-flop" }
-  return $best_net
 }
 
 # Insertion delay and skew of the built tree: the register clock arrivals that the port budgets count from

@@ -48,6 +48,15 @@ $sram_gate_clock connect $leaf
 puts "SRAM gate [$sram_gate getName] joins leaf net [$leaf getName]"
 foreach iterm $clock_diodes { $iterm connect [[[ord::get_db_block] findBTerm $clock_port] getNet] }
 
+# Gated branches against the register mean (flow/lib/clock_tree.tcl)
+# The tree stage of run lane-route-16 spread the registers from 0.315 ns before their mean to 0.257 ns
+# after it at ss, beyond the 0.3 ns of the clock plan.
+set ::clock_tree_built 1
+read_constraints $flow_sdc
+level_gated_branches [ord::get_db_block] $level_tolerance $level_buffer $max_level_rounds clk_level
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
 # Port budgets against the built tree
 set ::clock_tree_built 1
 read_constraints $flow_sdc

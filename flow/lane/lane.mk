@@ -72,7 +72,7 @@ $(LANE_DIR)/3_place.odb: $(LANE_DIR)/3_place.hash
 	@cat $(LANE_DIR)/reports/place_summary.txt
 
 # Clock tree, with setup and hold repair against it
-LANE_CTS_SCRIPTS := flow/lane/setup.tcl flow/lane/clock.tcl flow/lane/cts.tcl $(LANE_LIB_TCL)
+LANE_CTS_SCRIPTS := flow/lane/setup.tcl flow/lane/clock.tcl flow/lib/clock_tree.tcl flow/lane/cts.tcl $(LANE_LIB_TCL)
 $(LANE_DIR)/4_cts.hash: $(LANE_DIR)/3_place.odb $(LANE_CTS_SCRIPTS) $(LANE_SDC_FILES) FORCE
 	$(call stamp,$(LIB_SLOW) $(LIB_FAST))
 $(LANE_DIR)/4_cts.odb: $(LANE_DIR)/4_cts.hash
@@ -80,7 +80,7 @@ $(LANE_DIR)/4_cts.odb: $(LANE_DIR)/4_cts.hash
 	@cat $(LANE_DIR)/reports/cts_summary.txt $(LANE_DIR)/reports/cts_clock.txt
 
 # Global routing, repair on routed parasitics and antenna repair
-LANE_ROUTE_SCRIPTS := flow/lane/setup.tcl flow/lane/clock.tcl flow/lane/routing.tcl $(LANE_LIB_TCL)
+LANE_ROUTE_SCRIPTS := flow/lane/setup.tcl flow/lane/clock.tcl flow/lib/clock_tree.tcl flow/lane/routing.tcl $(LANE_LIB_TCL)
 $(LANE_DIR)/5_1_grt.hash: $(LANE_DIR)/4_cts.odb flow/lane/route_global.tcl $(LANE_ROUTE_SCRIPTS) $(LANE_SDC_FILES) FORCE
 	$(call stamp,$(LIB_SLOW) $(LIB_FAST))
 $(LANE_DIR)/5_1_grt.odb: $(LANE_DIR)/5_1_grt.hash

@@ -1,4 +1,5 @@
 # Top-level clock tree settings
+source flow/lib/clock_tree.tcl
 
 # Trunk
 # clk enters at the west end on met5, and its root buffer stands in the port strip beside the pin. Lanes
@@ -33,70 +34,11 @@ set lane_clock_pin clk
 set setup_margin 0.05
 set hold_margin 0.1
 
-proc dbu {microns} {
-  return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
-}
-
-# A clock buffer at a point, driven by input, driving a new net of the given name
-proc clock_buffer {name master x y input output_name} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [dbu $x] [dbu $y]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $output_name]
-  $output setSigType CLOCK
-  [$inst findITerm X] connect $output
-  return $output
-}
-
 proc connect_tree_roots {roots net} {
   foreach iterm $roots {
     $iterm disconnect
     $iterm connect $net
   }
-}
-
-# Nets reached from the clock port through tree buffers alone, so none lies behind a clock gate
-proc ungated_clock_nets {block port} {
-  set nets [list [[$block findBTerm $port] getNet]]
-  for {set i 0} {$i < [llength $nets]} {incr i} {
-    foreach iterm [[lindex $nets $i] getITerms] {
-      if {![$iterm isInputSignal] || ![regexp {__clkbuf_} [[[$iterm getInst] getMaster] getName]]} continue
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-      }
-    }
-  }
-  return $nets
-}
-
-# The ungated leaf net of the flip-flop nearest to a box
-proc nearest_ungated_leaf {block port box} {
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best_net ""
-  set best_distance inf
-  foreach net [ungated_clock_nets $block $port] {
-    foreach iterm [$net getITerms] {
-      if {![regexp {__s?e?df} [[[$iterm getInst] getMaster] getName]]} continue
-      set cell [[$iterm getInst] getBBox]
-      set distance [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - $x) + abs(([$cell yMin] + [$cell yMax]) / 2 - $y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best_net $net
-      }
-    }
-  }
-  if {$best_net eq ""} { error "no ungated leaf of $port reaches a flip-flop" }
-  return $best_net
-}
-
-# Clock arrival at one pin in ns, {corner ns}
-proc pin_clock_arrival {name} {
-  set pin [lindex [get_pins $name] 0]
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  return [dict map {corner seconds} [dict get $arrivals $::clock_port] { expr {$seconds * 1e9} }]
 }
 
 # Insertion delay and skew of the top's registers and the lane clock pins, at each corner
@@ -162,60 +104,4 @@ proc branch_sample_pins {root} {
     }
   }
   return $pins
-}
-
-# One register clock pin on each leaf below a clock net, reached through clock buffers
-proc net_sample_pins {net} {
-  set nets [list $net]
-  set pins {}
-  for {set i 0} {$i < [llength $nets]} {incr i} {
-    foreach iterm [[lindex $nets $i] getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {__(clkbuf|clkdlybuf4s[0-9]+)_} $master]} {
-        lappend nets [[$inst findITerm X] getNet]
-      } elseif {[regexp {__s?e?df} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend pins "[$inst getName]/CLK"
-        break
-      }
-    }
-  }
-  return $pins
-}
-
-# Mean clock arrival over a list of pins, {corner ns}
-proc mean_pin_arrival {pins} {
-  sta::worst_slack_cmd max
-  set sums {}
-  foreach pin $pins {
-    dict for {corner time} [pin_clock_arrival $pin] {
-      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
-    }
-  }
-  return [dict map {corner sum} $sums { expr {$sum / [llength $pins]} }]
-}
-
-# A delay buffer in front of a branch head, which the new buffer's input replaces as the head
-proc delay_branch {head name x y {master ""}} {
-  if {$master eq ""} { set master $::delay_buffer }
-  set input [$head getNet]
-  set output [clock_buffer $name $master $x $y $input $name]
-  $head disconnect
-  $head connect $output
-  return [[[ord::get_db_block] findInst $name] findITerm A]
-}
-
-# A delay buffer taken out again, its loads back on its input net
-proc remove_clock_buffer {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
 }

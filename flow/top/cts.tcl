@@ -115,41 +115,8 @@ while {[llength $heads] > 1} {
   lset heads $early [delay_branch [lindex $heads $early] clk_balance_$extra $balance_x [expr {$clock_y + 2.72 * $extra}]]
 }
 
-# Gated branches against the register mean
-# With a gate on each small register group, the builder reaches the gates at different depths of its tree
-# of gates: at the tree stage of run top-power-1 the register arrivals spread from 0.375 ns before their
-# mean to 0.346 ns after it at ss. A branch that comes more than the tolerance before the mean gets a small
-# clock buffer ahead of its gate, round by round, which also brings the mean nearer the late branches.
-# Moving a late gate up the tree instead overshot by as much again (run top-power-2).
-set register_gates {}
-foreach inst [$block getInsts] {
-  if {![regexp {__sdlclkp_} [[$inst getMaster] getName]]} continue
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated eq "NULL"} continue
-  set pins [net_sample_pins $gated]
-  if {[llength $pins]} { lappend register_gates [list $inst $pins] }
-}
-set level_buffers 0
-for {set round 1} {$round <= $max_level_rounds} {incr round} {
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
-  set mean [expr {[dict get [lindex [::clock_arrival::measure $clock_port] 2] slow] * 1e9}]
-  set offsets [lmap entry $register_gates { expr {[dict get [mean_pin_arrival [lindex $entry 1]] slow] - $mean} }]
-  puts [format "Branch level %d: gated branches %+.3f to %+.3f ns slow from the register mean" $round \
-    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
-  set delayed 0
-  foreach entry $register_gates offset $offsets {
-    if {$offset >= -$level_tolerance} continue
-    set gate [lindex $entry 0]
-    set location [$gate getLocation]
-    set x [expr {[lindex $location 0] / double([$block getDbUnitsPerMicron])}]
-    set y [expr {[lindex $location 1] / double([$block getDbUnitsPerMicron])}]
-    delay_branch [$gate findITerm CLK] clk_level_[incr level_buffers] $x $y $level_buffer
-    incr delayed
-  }
-  if {!$delayed} break
-}
-puts "Branch level: $level_buffers delay buffers ahead of gates"
+# Gated branches against the register mean (flow/lib/clock_tree.tcl)
+level_gated_branches $block $level_tolerance $level_buffer $max_level_rounds clk_level
 detailed_placement
 
 # Lane pins against each other

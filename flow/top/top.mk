@@ -70,7 +70,7 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_place.hash
 	@cat $(TOP_DIR)/reports/3_place_summary.txt $(TOP_DIR)/reports/3_place_utilization.txt
 
 # Clock tree, with setup and hold repair against it
-TOP_CTS_INPUTS := flow/top/setup.tcl flow/top/clock.tcl flow/top/cts.tcl $(TOP_LIB_SCRIPTS) $(TOP_SDC_FILES) $(TOP_LANE_VIEWS)
+TOP_CTS_INPUTS := flow/top/setup.tcl flow/top/clock.tcl flow/lib/clock_tree.tcl flow/top/cts.tcl $(TOP_LIB_SCRIPTS) $(TOP_SDC_FILES) $(TOP_LANE_VIEWS)
 $(TOP_DIR)/4_cts.hash: $(TOP_DIR)/3_place.odb $(TOP_CTS_INPUTS) FORCE
 	$(call stamp,$(LIB_SLOW) $(LIB_FAST))
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_cts.hash
@@ -93,7 +93,7 @@ $(TOP_DIR)/reports/lane_edge_cts.done: $(TOP_DIR)/4_cts.odb flow/top/lane_edge.t
 	@touch $@
 
 # Global routing, repair on routed parasitics and antenna repair
-TOP_ROUTE_INPUTS := flow/top/setup.tcl flow/top/clock.tcl flow/top/routing.tcl flow/lib/implant.tcl flow/lib/implant_notches.py \
+TOP_ROUTE_INPUTS := flow/top/setup.tcl flow/top/clock.tcl flow/lib/clock_tree.tcl flow/top/routing.tcl flow/lib/implant.tcl flow/lib/implant_notches.py \
   $(TOP_LIB_SCRIPTS) $(TOP_SDC_FILES) $(TOP_LANE_VIEWS)
 $(TOP_DIR)/5_1_grt.hash: $(TOP_DIR)/4_cts.odb flow/top/route_global.tcl $(TOP_ROUTE_INPUTS) FORCE | $(TOP_DIR)/reports/lane_edge_cts.done
 	$(call stamp,$(LIB_SLOW) $(LIB_FAST))
