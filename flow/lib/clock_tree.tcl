@@ -117,37 +117,68 @@ proc remove_clock_buffer {inst} {
   odb::dbNet_destroy $output
 }
 
-# Gated branches against the register mean
+# Clock branches against the register mean
 # With a gate on each small register group, the tree builder reaches the gates at different depths of its
 # tree: at the tree stage of run top-power-1 the top's register arrivals spread from 0.375 ns before their
 # mean to 0.346 ns after it at ss. A branch that comes more than the tolerance (ns) before the mean at the
-# slow corner gets a small clock buffer ahead of its gate, round by round, which also brings the mean nearer
+# slow corner gets a small clock buffer ahead of its head, round by round, which also brings the mean nearer
 # the late branches. Moving a late gate up the tree instead overshot by as much again (run top-power-2).
+# A branch is the tree below a clock gate, and with ungated set to 1 also each leaf of the ungated tree
+# (head: its driver's input). A gated branch more than late_tolerance after the mean (0: never) has its
+# gate moved up one level of the tree, onto the input of the buffer that drove it, once.
 # The buffers are named <prefix>_<n> and left for legalization; returns how many were added.
-proc level_gated_branches {block tolerance master rounds prefix} {
-  set register_gates {}
+proc level_gated_branches {block tolerance master rounds prefix {ungated 0} {late_tolerance 0}} {
+  set branches {}
   foreach inst [$block getInsts] {
     if {![regexp {__sdlclkp_} [[$inst getMaster] getName]]} continue
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated eq "NULL"} continue
     set pins [net_sample_pins $gated]
-    if {[llength $pins]} { lappend register_gates [list $inst $pins] }
+    if {[llength $pins]} { lappend branches [list $inst $pins CLK] }
+  }
+  if {$ungated} {
+    foreach net [ungated_clock_nets $block $::clock_port] {
+      set driver ""
+      foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+      if {$driver eq "" || ![regexp {__clkbuf_} [[$driver getMaster] getName]]} continue
+      set registers 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {__s?e?df} [[[$iterm getInst] getMaster] getName]]} { incr registers }
+      }
+      if {$registers} { lappend branches [list $driver [net_sample_pins $net] A] }
+    }
   }
   set added 0
+  set moved {}
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     set mean [expr {[dict get [lindex [::clock_arrival::measure $::clock_port] 2] slow] * 1e9}]
-    set offsets [lmap entry $register_gates { expr {[dict get [mean_pin_arrival [lindex $entry 1]] slow] - $mean} }]
+    set offsets [lmap entry $branches { expr {[dict get [mean_pin_arrival [lindex $entry 1]] slow] - $mean} }]
     puts [format "Branch level %d: %d gated branches %+.3f to %+.3f ns slow from the register mean of %.3f ns" $round \
-      [llength $register_gates] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+      [llength $branches] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
     set delayed 0
-    foreach entry $register_gates offset $offsets {
+    foreach entry $branches offset $offsets {
+      lassign $entry head_inst pins head_pin
+      if {$late_tolerance > 0 && $offset > $late_tolerance && $head_pin eq "CLK" && $head_inst ni $moved} {
+        set head [$head_inst findITerm CLK]
+        set driver ""
+        foreach iterm [[$head getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver ne "" && [regexp {__clkbuf_} [[$driver getMaster] getName]]} {
+          set parent [[$driver findITerm A] getNet]
+          $head disconnect
+          $head connect $parent
+          lappend moved $head_inst
+          puts [format "Branch level %d: gate %s (%+.3f ns) moves up from %s to %s" $round [$head_inst getName] $offset \
+            [[[$driver findITerm X] getNet] getName] [$parent getName]]
+          incr delayed
+        }
+        continue
+      }
       if {$offset >= -$tolerance} continue
-      set gate [lindex $entry 0]
-      lassign [$gate getLocation] x y
+      lassign [$head_inst getLocation] x y
       set unit [expr {double([$block getDbUnitsPerMicron])}]
-      delay_branch [$gate findITerm CLK] ${prefix}_[incr added] [expr {$x / $unit}] [expr {$y / $unit}] $master
+      delay_branch [$head_inst findITerm $head_pin] ${prefix}_[incr added] [expr {$x / $unit}] [expr {$y / $unit}] $master
       incr delayed
     }
     if {!$delayed} break

@@ -22,6 +22,11 @@ set max_delay_chain 24
 set level_tolerance 0.10
 set level_buffer sky130_fd_sc_hd__clkbuf_2
 set max_level_rounds 6
+# The ungated leaves are levelled too, and a gated branch more than 0.25 ns late moves up one level: with
+# the routed lane's early views the builder's latency balancing put 12 delay buffers into the tree, its
+# ungated registers came 0.269 to 0.091 ns before the mean and one gate's 16 registers 0.348 ns after it.
+set level_ungated 1
+set late_tolerance 0.25
 set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set tree_root_buffer sky130_fd_sc_hd__clkbuf_16
 # The builder's own sink clustering spread the register arrivals by half the skew of fixed clusters of

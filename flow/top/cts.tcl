@@ -74,6 +74,20 @@ set row 0
 foreach root $tree_roots {
   [$root getInst] setLocation [dbu [expr {($column_x0 + $column_x1) / 2.0 + 10.0}]] [dbu [expr {$clock_y + 2.72 * [incr row]}]]
 }
+# When the builder balances latency it also puts a chain of delay buffers behind a root, at the root's
+# old place over lane 1, beyond the legalizer's reach (DPL-0036 on delaybuf_10_clk, the gated RTL with
+# the lane's views after its tree). Every clock buffer that stands over a lane follows the roots.
+foreach inst [$block getInsts] {
+  if {![regexp {__(clkbuf|clkdlybuf4s[0-9]+|buf)_} [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  foreach lane $lanes {
+    set box [$lane getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+    $inst setLocation [dbu [expr {($column_x0 + $column_x1) / 2.0 + 10.0}]] [dbu [expr {$clock_y + 2.72 * [incr row]}]]
+    puts "Clock buffer [$inst getName] moves from over [$lane getName] to the hub"
+    break
+  }
+}
 
 # Lane branches
 # Each lane's clock pin has a buffer of its own at the column's edge, level with the pin, so that the
@@ -116,7 +130,7 @@ while {[llength $heads] > 1} {
 }
 
 # Gated branches against the register mean (flow/lib/clock_tree.tcl)
-level_gated_branches $block $level_tolerance $level_buffer $max_level_rounds clk_level
+level_gated_branches $block $level_tolerance $level_buffer $max_level_rounds clk_level $level_ungated $late_tolerance
 detailed_placement
 
 # Lane pins against each other
