@@ -330,17 +330,22 @@ floorplan results are recorded in runs/.
      - minor
      - The plan states the enable as the phase before the divider load, with the phases for
        four, five and six multipliers in a table. The RTL drops the start term.
-     - the lane bench at four multipliers; five and six only by the review's comparison (R39)
+     - the lane bench at four multipliers; ``make rtl-compare`` at four, five and six (R39)
    * - R39
      - Nothing in the project compares the gated RTL with release 1.1 cycle by cycle, and the lane
        bench runs four multipliers only (its ``reset`` run is timed for four and fails at five and
        six, in release 1.1 as well).
      - minor
-     - None in this release, whose bench is locked. The review traced the lane's ports in 27 runs
-       (nine runs at four, five and six multipliers) and the top's ``cmd``, ``status`` and
-       ``in_ready`` in all 12 top runs against release 1.1, all identical, and the same
-       comparison caught the literal enable of R38. That comparison is not kept as a check.
-     - listed as an open item
+     - The bench stays locked. The review traced the lane's ports in 27 runs (nine runs at four,
+       five and six multipliers) and the top's ``cmd``, ``status`` and ``in_ready`` in all 12 top
+       runs against release 1.1, all identical, and the same comparison caught the literal enable
+       of R38. The comparison is now kept: ``make rtl-compare`` (``scripts/rtl_compare.sh``)
+       simulates every run of both benches on release 1.1's RTL from the repository's history and
+       on the gated RTL, the lane's at four, five and six multipliers (at five and six from a
+       copy of the bench that reports its misses and runs on), and compares every output port at
+       every rising edge: 39 runs, all the same. ``make rtl-compare-bad`` ties the lane's result
+       gate's enable low in the gated copy, and all 39 runs then differ.
+     - ``make rtl-compare`` and ``make rtl-compare-bad``
    * - R40
      - Each SRAM's gate adds 0.32 to 0.41 ns at ss ahead of the macro's clock pin, which moves
        the pin from about +0.05 to +0.4 ns after the register mean, close to the 0.5 ns of the

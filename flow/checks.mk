@@ -174,3 +174,18 @@ power-sources-bad:
 	    && grep -q "^exit status [1-9]" $(SOURCES_BAD_DIR)/bad.log && ! ls $(SOURCES_BAD_DIR)/*.toml > /dev/null 2>&1; then \
 	  echo "power-sources failed on the lane's database as the top's, as it must"; \
 	  else echo "power-sources did not fail on the lane's database as the top's"; exit 1; fi
+
+# The gated RTL against release 1.1's, cycle by cycle at the ports of both levels (about 4 minutes), and
+# the same with the lane's result gate never opening, which must differ. Release 1.1's RTL comes from the
+# repository's history.
+.PHONY: rtl-compare rtl-compare-bad
+rtl-compare:
+	RTL_COMPARE_DIR=$(CHECKS_DIR)/rtl_compare scripts/rtl_compare.sh
+rtl-compare-bad:
+	@mkdir -p $(CHECKS_DIR)/rtl_compare
+	@RTL_COMPARE_DIR=$(CHECKS_DIR)/rtl_compare scripts/rtl_compare.sh --bad > $(CHECKS_DIR)/rtl_compare/bad.log 2>&1; \
+	  echo "exit status $$?" >> $(CHECKS_DIR)/rtl_compare/bad.log
+	@tail -3 $(CHECKS_DIR)/rtl_compare/bad.log
+	@if grep -q "^DIFFER top_workload" $(CHECKS_DIR)/rtl_compare/bad.log && grep -q "^RTL COMPARE FAIL" $(CHECKS_DIR)/rtl_compare/bad.log \
+	    && grep -q "^exit status 1" $(CHECKS_DIR)/rtl_compare/bad.log; then \
+	  echo "rtl-compare failed on the closed result gate, as it must"; else echo "rtl-compare did not fail on the closed result gate"; exit 1; fi
