@@ -96,7 +96,7 @@ $(LANE_DIR)/5_2_route.odb: $(LANE_DIR)/5_2_route.hash
 	@grep -E "DRT-0199|ANT-0002|violations" $(LANE_DIR)/logs/5_2_route.log | tail -3
 
 # Antenna and electrical repair rounds on the detailed routes
-$(LANE_DIR)/5_route.hash: $(LANE_DIR)/5_2_route.odb flow/lane/route_repair.tcl flow/lib/reroute.tcl flow/lib/extract.tcl $(LANE_ROUTE_SCRIPTS) $(LANE_SDC_FILES) FORCE
+$(LANE_DIR)/5_route.hash: $(LANE_DIR)/5_2_route.odb flow/lane/route_repair.tcl flow/lib/reroute.tcl flow/lib/route_eco.tcl flow/lib/extract.tcl $(LANE_ROUTE_SCRIPTS) $(LANE_SDC_FILES) FORCE
 	$(call stamp,$(LIB_SLOW) $(LIB_FAST))
 $(LANE_DIR)/5_route.odb: $(LANE_DIR)/5_route.hash
 	$(call lane_run,5_route,$(LANE_OPENROAD) flow/lane/route_repair.tcl)

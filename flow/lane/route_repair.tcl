@@ -2,6 +2,7 @@
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/reroute.tcl
+source flow/lib/route_eco.tcl
 source flow/lane/setup.tcl
 source flow/lane/clock.tcl
 source flow/lane/routing.tcl

@@ -29,6 +29,9 @@ set route_end_iteration 20
 set route_repair_rounds 4
 set route_repair_margin 10
 set route_repair_window 10.0
+# Electrical repair in the rounds on the nets that the extracted parasitics put over a limit (flow/lib/reroute.tcl)
+set route_repair_electrical extracted
+set route_repair_buffer_family sky130_fd_sc_hd__buf
 
 # Fill, decaps first
 set fill_cells {

@@ -232,7 +232,20 @@ proc repair_routes {dir reports rounds antenna_command timing_check timing_comma
     }
     global_route -start_incremental
     uplevel #0 $antenna_command
-    repair_design -slew_margin $margin -cap_margin $margin
+    # Electrical repair here times the nets on wire-load models (EST-0027: no estimated parasitics stand in
+    # the session), so it changes drivers that the extracted parasitics do not put over a limit and leaves
+    # the long nets that they do. In the lane's first round it resized 78 cells on 79 slew misses that
+    # the wire-load models showed, where the extracted parasitics had 122 misses on 17 nets, most of them
+    # register outputs loaded with up to 24 antenna diodes (run lane-route-17). A level that sets
+    # route_repair_electrical to "extracted" resizes or buffers the drivers of the nets in the round's
+    # report instead (flow/lib/route_eco.tcl), so only those nets change.
+    if {[info exists ::route_repair_electrical] && $::route_repair_electrical eq "extracted"} {
+      set ratios [violating_net_ratios $reports/route_repair_${round}_electrical.rpt]
+      puts "Repair round $round: [dict size $ratios] nets over the slew or capacitance limit on extracted parasitics"
+      resize_for_electrical $block $ratios $::route_repair_buffer_family
+    } else {
+      repair_design -slew_margin $margin -cap_margin $margin
+    }
     uplevel #0 $timing_command
     # Timing repair on a design whose every net is routed sets the session's parasitics source to detailed
     # routing, which no command sets back to none. Repair then builds each net's buffer tree from its
