@@ -949,6 +949,39 @@ A dash means the stage did not produce the figure.
      - 4 (first detailed route); 121 to 653 in the repair round
      - 15,762 after synthesis
      - \-
+   * - lane-route-17
+     - lane
+     - 3042075 from a clean checkout (make signoff, runs/lane-repair-2.rst)
+     - first repair round's detailed route, stopped at its first pass (8,381 markers)
+     - +0.433 (global route)
+     - 0.0
+     - +0.081 (global route)
+     - 0
+     - 1 (first detailed route), 93 antenna nets
+     - 15,762 after synthesis
+     - \-
+   * - lane-repair-2
+     - lane
+     - 8f7eb27, repair stage only, on lane-route-17's detailed route (7 threads)
+     - routed database after four repair rounds, 0 markers after each; round 4 found nothing
+     - \-
+     - \-
+     - \-
+     - \-
+     - see runs/lane-repair-2.rst
+     - \-
+     - \-
+   * - top-route-16
+     - top
+     - 4167037, on the lane's views after its tree (working build folder)
+     - detailed route, stopped at its eighth pass (542 markers)
+     - +0.488 (global route)
+     - 0.0
+     - +0.086 (global route)
+     - 0
+     - 542 at the eighth pass
+     - 16,467 after synthesis
+     - \-
 
 Records
 -------
@@ -1027,3 +1060,6 @@ Records
   top-power-1 to 3).
 - ``signoff-10.rst``: the release 1.2 build from a clean checkout of 97bb659, stopped in the gated
   lane's first repair round (run lane-route-16).
+- ``lane-repair-2.rst``: the gated lane's branches levelled, its repair rounds' electrical repair
+  on the extracted misses in place of wire-load timing, and the top's tree on the gated lane (runs
+  lane-route-17, lane-repair-2 and top-route-16).
