@@ -21,6 +21,34 @@ if {[info exists ::env(ROUTE_ECO)] && !$::env(ROUTE_ECO)} {
   puts "Route ECO: not run (ROUTE_ECO is 0)"
 } else {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  # Nets within 2% of a limit count as over it. The report of violators leaves out a pin whose slack
+  # rounds to zero: run lane-repair-2 ended with u_datapath.g_mult[0].u_mult.sum_2[32]'s flop driving
+  # 107.1 fF against its 107.1 fF limit, which the rounds and this stage passed and sign-off's
+  # electrical check failed. The route ECO's own parser (flow/lib/route_eco.tcl) takes violators only,
+  # so the stage reads the worst pins of each check here and gives the ECO every net at or above 98% of
+  # its limit.
+  rename violating_net_ratios violating_net_ratios_only
+  proc violating_net_ratios {report} {
+    report_check_types -max_slew -max_capacitance -max_count 500 -digits 5 > $report.near
+    set file [open $report.near]
+    set text [read $file]
+    close $file
+    set ratios [dict create]
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+-?[0-9.]+ \((VIOLATED|MET)\)} $line -> name limit actual]} continue
+      if {$limit <= 0 || $actual < 0.98 * $limit} continue
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        puts "Route ECO: $name is a port, left as it is"
+        continue
+      }
+      set net [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
+      set ratio [expr {double($actual) / $limit}]
+      if {![dict exists $ratios $net] || [dict get $ratios $net] < $ratio} { dict set ratios $net $ratio }
+    }
+    puts "Route ECO: [dict size $ratios] nets at or above 98% of a slew or capacitance limit"
+    return $ratios
+  }
   fix_electrical_on_routes $lane_dir $reports $extraction_rules_dir $extraction_rules $fill_cells $route_end_iteration \
     sky130_fd_sc_hd__buf
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
