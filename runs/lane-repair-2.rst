@@ -70,6 +70,21 @@ The first round's resizing took 14 registers one or two drive strengths up (``sd
 ``sdfxtp_4`` on ``quantities[14]``) and put one ``buf_16`` beside an input buffer. The first
 round's detailed route settled in 35 minutes, where lane-route-16's had not settled in 2 h 25 min.
 
+The final stage on that database
+--------------------------------
+
+The final stage and a sign-off run on lane-repair-2's routed database (commit ff8e979, in a
+scratch checkout) gave +0.068 ns setup at ss and +0.088 ns hold at ff, the registers at -0.186 to
++0.244 ns about their mean of 3.393 ns at ss, and 24.704 mW in run ``dealt`` (sign-off's own
+figure; target 28.5 mW). Sign-off's electrical check failed on one pin: the flop of
+``u_datapath.g_mult[0].u_mult.sum_2[32]`` drove 107.1 fF against its limit of 107.1 fF, in func
+and shift at ss. The flow's own extraction gives the same figure, but the report of violators that
+the repair rounds and the final stage's route ECO read leaves out a pin whose slack rounds to zero.
+The final stage now gives the route ECO every net at or above 98% of a slew or capacitance limit
+(commit 11ed21f). On the same database it took 8 registers one drive strength up, its detailed
+route of 45 nets ended at 0 markers, and sign-off's electrical, slack, antenna and clocks checks
+passed (+0.063 ns setup, +0.088 ns hold). Drc and lvs were not run on that database.
+
 The top's clock tree on the gated lane
 --------------------------------------
 
