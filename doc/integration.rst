@@ -865,9 +865,9 @@ items are open (``signoff/pending``; release 1.1 build, runs/signoff-9.rst):
        run of release 1.2 are still to come, and both power targets are measured on placement
        estimates only (23.7 and 69.9 mW at tt, runs/power-1.rst).
    * - lane clock spread with the gates of release 1.2
-     - open. After the tree of lane-route-16 the earliest registers lie 0.315 ns before the mean at
-       ss, beyond the 0.3 ns of the floorplan and clock figures; the lane has no levelling of its
-       gated branches such as the top's.
+     - closed. After the tree of lane-route-16 the earliest registers lay 0.315 ns before the mean
+       at ss. The lane now levels its gated branches as the top does (``flow/lib/clock_tree.tcl``):
+       -0.237 to +0.226 ns after the tree of lane-route-17 (runs/lane-repair-2.rst).
    * - gated RTL against release 1.1, cycle by cycle
      - closed. ``make rtl-compare`` compares every output port at every rising edge in the 12 runs
        of the top's bench and the 9 of the lane's, the lane at four, five and six multipliers, on

@@ -268,7 +268,7 @@ frozen top's GDS with the changed lane in place, in `build/mpdtc_lane_eco/` and 
 `make power-top-eco` (flat timing and the power by group of the top with the changed lanes, not
 part of `make signoff`), `make eco-kept` (the share of
 frozen lane cells that the change leaves in place),
-`make layout-images` (pictures of both routed layouts), `scripts/run_bench.sh` (the bench alone in Verilator) and `scripts/reset_sim.sh` (the four-state
+`make layout-images` (pictures of both routed layouts), `make rtl-compare` with `make rtl-compare-bad` (every output port of both levels at every rising edge, the RTL against release 1.1's from the repository's history, in every bench run, the lane's at four, five and six multipliers; about 4 minutes), `scripts/run_bench.sh` (the bench alone in Verilator) and `scripts/reset_sim.sh` (the four-state
 reset simulation in Icarus). `make signoff` builds both levels to GDS from a clean checkout, then the lane
 change and the top with it, runs the sign-off command on the frozen and the ECO configuration of
 each level with `--record`, and then `make checks`, `make eco-kept`, `make views`, `make
