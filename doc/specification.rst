@@ -590,12 +590,20 @@ own branch (five in lane-route-6). The registers' mean insertion delay at ss the
 to 3.200 ns and their spread from 0.588 to 0.261 ns, every register within 0.152 ns of the mean.
 
 With the 21 gates of release 1.2 the root drives a tree to every gate in the same way, and the
-branches have 8 to 13 levels. At the clock-tree stage of run lane-power-1 the registers' mean at
-ss was 3.194 ns and their spread 0.433 ns, every register within 0.249 ns of the mean. At the top
-the builder reaches its 46 gates at different depths of its tree of gates, so the flow puts a
-small clock buffer ahead of each gate whose registers come more than 0.10 ns before the register
-mean, round by round (runs/power-1.rst): in run top-power-3 15 buffers took the spread at ss from
-0.720 to 0.414 ns, every register within 0.263 ns of the mean.
+branches have 8 to 13 levels. The builder reaches the gates at different depths, so the flow puts
+a small clock buffer (``clkbuf_2``) ahead of each gate whose registers come more than 0.10 ns
+before the register mean at ss, round by round (``flow/lib/clock_tree.tcl``). At the clock-tree
+stage of run lane-route-18 one such buffer took the registers from 0.315 ns before the mean (run
+lane-route-16, without the step) to -0.237 to +0.226 ns about a mean of 3.202 ns.
+
+At the top the builder reaches its 46 gates at different depths of its tree of gates, and when it
+balances latency it adds a chain of delay buffers behind a root. The same step there also takes
+each leaf of the ungated tree, and a gated branch more than 0.25 ns after the mean moves up one
+level of the tree, once. At the clock-tree stage of run top-route-17 16 gates moved up and 125
+small buffers went ahead of branches. The branches had come from 0.322 ns before to 0.454 ns
+after the register mean, and after the tree stage every register lay within -0.172 and +0.169 ns
+of a mean of 5.819 ns at ss
+(runs/power-1.rst and runs/lane-repair-2.rst give the steps' history).
 
 Reset
 ~~~~~
