@@ -982,6 +982,17 @@ A dash means the stage did not produce the figure.
      - 542 at the eighth pass
      - 16,467 after synthesis
      - \-
+   * - lane-route-18
+     - lane
+     - 11ed21f from a clean checkout (make signoff, runs/signoff-11.rst)
+     - signed off (SIGNOFF OPEN on mutants alone)
+     - +0.064
+     - 0.0
+     - +0.094
+     - 0
+     - 0
+     - 20,585
+     - 206,014
 
 Records
 -------
@@ -1063,3 +1074,5 @@ Records
 - ``lane-repair-2.rst``: the gated lane's branches levelled, its repair rounds' electrical repair
   on the extracted misses in place of wire-load timing, and the top's tree on the gated lane (runs
   lane-route-17, lane-repair-2 and top-route-16).
+- ``signoff-11.rst``: release 1.2 built by one ``make signoff`` of 11ed21f from a clean checkout
+  (runs lane-route-18, top-route-17 and lane-eco-18).

@@ -17,13 +17,16 @@ leaves on the south edge, and clock, reset and scan enter at the west end.
 
 Release 1.2, power recovery by clock gating, is under way and not released. Main holds its RTL,
 frozen at 5a13afa (section RTL freeze), with the specification's power plan and its review
-(R37 to R48), the flow changes for the gated design, `make power-estimate`, the fix of RSZ-0074 in
-the repair rounds (runs/top-repair-1.rst) and the pending rows of the gated lanes' mutants. On
-placement parasitics at tt the gated lane draws 23.7 mW in run `dealt` and the engine 69.9 mW in
-run `workload`, against targets of 28.5 and 80.0 mW (runs/power-1.rst; the same estimate gives
-32.6 and 93.5 mW for release 1.1). The build of 97bb659 from a clean checkout stopped in the
-gated lane's first repair round, whose detailed route did not settle (runs/signoff-10.rst), so
-neither target is measured on routed data and nothing below is a figure of release 1.2. Every
+(R37 to R48), the flow changes for the gated design, `make power-estimate`, `make rtl-compare`
+(every output port of both levels the same as release 1.1's at every rising edge in all 39 bench
+runs), the fix of RSZ-0074 in the repair rounds (runs/top-repair-1.rst) and the pending rows of the
+gated lanes' mutants. The gated lane's repair rounds now settle (runs/lane-repair-2.rst), and a
+`make signoff` of 11ed21f from a clean checkout (runs/signoff-11.rst) has built and signed off the
+frozen lane, run lane-route-18: `SIGNOFF OPEN`, 28 checks pass, open on its mutants alone (13 of
+20 control), +0.064 ns setup at ss, +0.094 ns hold at ff, 24.70 mW in run `dealt` by sign-off and
+24.695 mW by `make power` at tt, against the target of 28.5 mW (release 1.1: 33.50 and
+33.491 mW). The top, the lane change and the rest of that run were still running when this was
+written, so the top's power target (80.0 mW) is not yet measured on routed data. Every other
 figure in the rest of this section and in the targets table is release 1.1's.
 
 Release v1.1 is the tag on 3e81d55. Its figures come from one `make signoff` of b470ee5 from a
