@@ -860,10 +860,13 @@ items are open (``signoff/pending``; release 1.1 build, runs/signoff-9.rst):
        lane-eco-12 and lane-eco-13); the cause was the patch script's set order, and four runs
        now give one database (runs/lane-eco-14.rst, runs/signoff-9.rst).
    * - release 1.2 build
-     - open. The gated lane's first repair round did not settle its detailed route in 2 h 25 min
-       (runs/signoff-10.rst, run lane-route-16), so the top, the lane change and every sign-off
-       run of release 1.2 are still to come, and both power targets are measured on placement
-       estimates only (23.7 and 69.9 mW at tt, runs/power-1.rst).
+     - open. The clean-checkout build of 11ed21f signed off the gated frozen lane (run
+       lane-route-18: open on its mutants alone, 24.70 mW in run ``dealt`` against the 28.5 mW
+       target), but the top's first detailed route still had 148 markers after its eleventh pass,
+       most of them at the middle column's centre around the hub and the tree's stacked delay
+       buffers, when the session ended the run (runs/signoff-11.rst, run top-route-17). The top's
+       power target (80.0 mW) is measured on placement estimates only (69.9 mW, runs/power-1.rst),
+       and the lane change, the tops' sign-off and the release runs of release 1.2 are still to come.
    * - lane clock spread with the gates of release 1.2
      - closed. After the tree of lane-route-16 the earliest registers lay 0.315 ns before the mean
        at ss. The lane now levels its gated branches as the top does (``flow/lib/clock_tree.tcl``):

@@ -993,6 +993,28 @@ A dash means the stage did not produce the figure.
      - 0
      - 20,585
      - 206,014
+   * - top-route-17
+     - top
+     - 11ed21f from a clean checkout (make signoff, runs/signoff-11.rst)
+     - first detailed route, 148 markers after its eleventh pass; the run ended with the session
+     - +0.429 (global route)
+     - 0.0
+     - +0.096 (global route)
+     - 0
+     - 148 at the eleventh pass
+     - 16,467 after synthesis
+     - \-
+   * - lane-eco-18
+     - lane change
+     - 11ed21f from a clean checkout (make signoff, runs/signoff-11.rst)
+     - third repair round; the run ended with the session
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 79 added by the patch
+     - \-
 
 Records
 -------

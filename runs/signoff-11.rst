@@ -64,3 +64,46 @@ cells, 15,170 logic cells, 52.0% utilization, 1,337,081 um of wire; coverage 100
 network 4.127 (7.169), registers 5.943 (10.445), combinational 8.393 (8.333), SRAM 6.222 (7.534),
 leakage 0.010 (0.010), total 24.695 (33.491); at ss 21.265 (28.338). These are from a run of the
 same target in a folder of its own during the build; ``make signoff`` runs it again at its end.
+
+The top (run top-route-17), as far as it went
+---------------------------------------------
+
+Synthesis 16,467 cells (release 1.1: 18,581); placement 3 min. The tree stage moved 16 late
+gates up one level and put 125 ``clkbuf_2`` ahead of early branches, and after it every register
+lay within -0.172 and +0.169 ns of a mean of 5.819 ns at ss, the SRAM pins 0.361 ns after it;
+setup +0.184 ns, hold +0.078 ns. Global route: no overflow (17.8% of the resources), setup
++0.429 ns, hold +0.096 ns, registers -0.191 to +0.150 ns about a mean of 5.644 ns. The first
+detailed route started at 18:54 and gave these markers after its passes (release 1.1's top took
+31 minutes for all of it)::
+
+    17,952  12,590  12,157  3,388  1,189  574  417  336  284  257  148
+
+148 markers remained after the eleventh pass at 20:15, 65 met1 spacing, 57 met1 shorts and 26 on
+met2, and 131 of them within x 2,100 to 2,300 um and y 500 to 800 um: the middle column's centre,
+where the hub, the tree roots and the builder's 12 latency-balancing delay buffers stand stacked a
+row apart beside it (``flow/top/cts.tcl``), and where the nets most named by the markers start:
+the first tree nets below the gates of ``u_predict`` (42), of band words 0 to 4 (18 to 30 each)
+and of the commit. No earlier top of the gated RTL was routed on the routed lane's views;
+top-route-16, on the lane's views after its tree, had 542 markers at its eighth pass, against 336
+here.
+
+The lane change (run lane-eco-18), as far as it went
+----------------------------------------------------
+
+The patch on the gated frozen lane: 79 cells added, none removed, 43 load pins moved, the patched
+layout equal to the changed netlist at every register, clock gate, macro pin and output port on
+4,096 random vectors, the ten ceiling registers on three leaves of the broadcast gate's tree and
+in scan chains 0 and 1. Its routing and repair rounds were in their third round at 20:25.
+
+Where the run stood, and what was not done
+------------------------------------------
+
+The session ended the run at that point, since it could not reach the top's sign-off, the lane
+change's sign-off and repeat, the checks, the views and the power of the top within it. Not run
+on release 1.2 therefore: the top's repair rounds, final stage and GDS; ``signoff run`` on
+``mpdtc``, ``mpdtc_lane_eco`` and ``mpdtc_eco``; every ``--release`` run; ``make checks``, ``make
+checks-bad``, ``make eco-kept``, ``make views``, ``make views-check`` and its damaged run, ``make
+power`` for the top, ``make power-bad``, ``make flat-timing-eco``, ``make power-top-eco`` and the
+second run of the lane change's stage. The runs/signoff.csv of the clone holds the lane's recorded
+figures only and is not committed; runs/signoff.csv stays release 1.1's. The lane's picture from
+this run is runs/lane-route-18.png.

@@ -25,9 +25,12 @@ gated lanes' mutants. The gated lane's repair rounds now settle (runs/lane-repai
 frozen lane, run lane-route-18: `SIGNOFF OPEN`, 28 checks pass, open on its mutants alone (13 of
 20 control), +0.064 ns setup at ss, +0.094 ns hold at ff, 24.70 mW in run `dealt` by sign-off and
 24.695 mW by `make power` at tt, against the target of 28.5 mW (release 1.1: 33.50 and
-33.491 mW). The top, the lane change and the rest of that run were still running when this was
-written, so the top's power target (80.0 mW) is not yet measured on routed data. Every other
-figure in the rest of this section and in the targets table is release 1.1's.
+33.491 mW; picture runs/lane-route-18.png). The top's first detailed route still had 148
+markers after its eleventh pass, most of them at the middle column's centre around the clock hub,
+when the session ended the run, before the lane change, the tops' sign-off, the checks, the views
+and the release runs. The top's power target (80.0 mW) is therefore measured on placement
+estimates only (69.9 mW), and release 1.2 is not tagged. Every other figure in the rest of this
+section and in the targets table is release 1.1's.
 
 Release v1.1 is the tag on 3e81d55. Its figures come from one `make signoff` of b470ee5 from a
 clean checkout, recorded in runs/signoff.csv (runs/signoff-9.rst: runs
