@@ -37,7 +37,12 @@ foreach sram $srams {
 }
 
 # Register tree, with a branch behind each clock gate
-clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers -dont_use_dummy_load
+# The builder gives the root net of every tree a double-spacing rule by default. With a tree behind each
+# of the top's clock gates that is about a hundred short root nets, most of them among the coefficient
+# path's gates and leaf buffers at the column's centre, and 104 of the 133 markers left after the thirteenth
+# pass of run top-route-17's detailed route were on such nets. The roots run a few tens of um there, so
+# they are built on default rules.
+clock_tree_synthesis -root_buf $tree_root_buffer -buf_list $tree_buffers -dont_use_dummy_load -apply_ndr none
 
 # The builder makes one tree for the registers and one for the clock gates, balanced against each other
 # from the port, so both roots move behind the trunk together.
