@@ -18,6 +18,46 @@ set timing_repair {
   repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
 }
 
+# Markers left by the detailed route
+# Over a lane the top has met5 alone, whose tracks run east to west, so a guide that steps north or south
+# there has no track to take. The first detailed route of the release 1.2 build of the top (the lane of
+# lane-route-18) ended at one met5 short over lane 2, where res_data[129] and res_data[133], from lane
+# 3's pins to the column, crossed each other's track in wrong-way met5 jogs at x 2,899 to 2,981 um,
+# y 73 to 94 um; the global route had put one such step on res_data[133] and one on
+# res_data[128] (capacity 0, usage 1, in its congestion report) and the router's passes left it. The
+# repair rounds route again only the nets whose pins change, so the nets of every marker lose their wires
+# here and are routed again from new guides, taken with every other net in place.
+proc marker_nets {report} {
+  set names [dict create]
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni {VPWR VGND}} { dict set names $name 1 }
+    }
+  }
+  close $file
+  return [dict keys $names]
+}
+proc reroute_marker_nets {block report label} {
+  set nets {}
+  foreach name [marker_nets $report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "$label: the router's report names net $name, which the database does not hold" }
+    lappend nets $net
+  }
+  if {![llength $nets]} {
+    puts "$label: no marker"
+    return
+  }
+  puts "$label: [llength $nets] nets on the markers route again: [join [lmap net $nets { $net getName }] {, }]"
+  global_route -start_incremental
+  destroy_wires $nets
+  global_route -end_incremental -allow_congestion
+  detailed_route -droute_end_iter $::route_end_iteration -output_drc $::reports/route_markers_drc.rpt -verbose 1
+}
+reroute_marker_nets [ord::get_db_block] $reports/route_drc.rpt "Detailed route markers"
+
 # A fourth round stopped twice in repair_design with RSZ-0074 (runs top-route-12 and top-route-13), after
 # the third round's timing repair had found every net routed and set the parasitics source to detailed
 # routing. The repair rounds now set placement in its place. The tool's part shows on the routed
