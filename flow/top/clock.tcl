@@ -34,6 +34,18 @@ set tree_root_buffer sky130_fd_sc_hd__clkbuf_16
 set sram_clock_pin clk0
 set lane_clock_pin clk
 
+# The lanes' insertion at the edge the top delivers
+# A lane's timing views give its insertion behind the budget edge (0.55 ns at ss), as the mean of the
+# earliest and latest clock tree path, and the delay chain is chosen against that. Flat timing of the
+# release 1.2 build (lanes of lane-route-18, the top of top-route-18 with two delay buffers) put the
+# lanes' registers 3.006 ns after their clock pins at ss and 1.099 ns at ff, on the mean of all 2,595
+# registers of each lane with the edge of 0.18 to 0.43 ns that the top gives them, where the views say
+# 3.250 and 1.170 ns; the lanes' registers then came 0.303 to 0.417 ns before the top's register mean
+# at ss, beyond the 0.3 ns allowed. The chain is chosen against the views' insertion less these
+# differences. A lane with another tree needs them measured again; make flat-timing and make
+# floorplan-figures fail a lane beyond 0.3 ns.
+set lane_insertion_edge_correction {slow 0.244 fast 0.071}
+
 # Repair after the tree
 # The hold margin covers the difference between the flow's estimate and extracted wires at the fast corner.
 set setup_margin 0.05

@@ -174,11 +174,14 @@ foreach lane $lane_names index {0 1 2 3} {
 
 # Balance against the lanes
 # Every lane register is clocked its insertion delay after its clock pin, as the lane's timing view states
-# it behind the budget edge (the mean of its minimum and maximum clock tree paths). A chain of delay
+# it behind the budget edge (the mean of its minimum and maximum clock tree paths), less what flat timing
+# measured it shorter at the edge the top delivers (flow/top/clock.tcl). A chain of delay
 # buffers ahead of the register tree brings the top's registers that much after the lane pins. The
 # buffers scale unlike the lanes' trees from corner to corner, so the chain grows while one more buffer
 # brings the top's registers nearer the lanes' at the corner that is further off, slow or fast.
-set lane_insertion [dict create slow [lane_insertion $::env(LANE_LIB_SLOW)] fast [lane_insertion $::env(LANE_LIB_FAST)]]
+set lane_insertion [dict create \
+  slow [expr {[lane_insertion $::env(LANE_LIB_SLOW)] - [dict get $lane_insertion_edge_correction slow]}] \
+  fast [expr {[lane_insertion $::env(LANE_LIB_FAST)] - [dict get $lane_insertion_edge_correction fast]}]]
 set chain_input $hub_net
 set chain_x [expr {($column_x0 + $column_x1) / 2.0 + 5.0}]
 set chain_length 0
