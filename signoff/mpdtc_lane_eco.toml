@@ -11,12 +11,11 @@ gds = "build/mpdtc_lane_eco/6_final.gds"
 [frozen]
 start = "build/mpdtc_lane/6_final.odb"
 keep = ["ports", "pins", "outline", "placement"]
-except = [
-  # Buffers on the length register's outputs, removed
-  "place1602", "place1603", "place1604", "place1605", "place1606",
-  "place1607", "place1608", "place1609", "place1610", "place1611",
-]
-reason = "The length register's outputs fed the selection through these ten buffers. The ECO moves every load of the register's outputs and of the buffers behind them, scan inputs and diodes aside, to the outputs of the new clamp, so the buffers are left without loads and removed. The one antenna diode that stood on their output nets (ANTENNA_890) goes with them; the frozen check does not count diodes as changes, and named it as an entry that matches no change (run lane-eco-7). Nothing else of the frozen lane moves or goes: the new cells are placed with the frozen ones locked."
+# On the gated lane of release 1.2 the patch moves 43 loads of the length register's outputs to the
+# new clamp and removes no cell (run lane-eco-19: "ECO cells removed: 0"), so nothing of the frozen lane
+# is excepted. In releases 1.0 and 1.1 ten buffers behind the register (place1602 to place1611)
+# were left without loads and removed, and were listed here.
+except = []
 
 # The change's own target: at most twice the estimate of about 80 added cells
 [[goal]]
