@@ -13,9 +13,14 @@ it.
 
 The design is not signed off (section Open items): every physical and timing check passes at both
 levels, and what stays open is the lane bench's control mutants and the levels check that follows
-from them. Unless a figure names another run, it comes from the release 1.0 build
+from them; the lane change of release 1.2 also leaves one antenna net and ten pins over slew or
+capacitance limits (signoff/pending). The sections Clock and Power give release 1.2: the gated
+lane of run lane-route-18, the top of run top-route-19 and the lane change of run lane-eco-19
+(runs/signoff-11.rst and runs/signoff-12.rst), with the same outline, pins, supplies and port
+budgets. The section Lane budgets still gives release 1.1's figures through the lane pins; those
+of release 1.2 are in runs/signoff-12.rst. Unless a figure names another run, it comes from the release 1.0 build
 (runs/signoff-7.rst): the frozen lane of run lane-route-12 and the top of run top-route-10. The
-sections Clock, Lane budgets, Views and Power give release 1.1: the same frozen lane (run
+sections Lane budgets and Views give release 1.1: the same frozen lane (run
 lane-route-14, the same database) and a top whose clock tree was built again (run top-route-14,
 runs/top-clock-1.rst), with the same outline, pins, supplies and port budgets. Release 1.1's one
 ``make signoff`` from a clean checkout (runs/signoff-9.rst) gave every database of runs
@@ -419,14 +424,19 @@ port strip, a repeater at the middle column's west edge and a hub at the column'
 From the hub each lane's clock pin gets a ``clkbuf_16`` of its own at the column's edge, level with
 the pin. The inner lanes' buffers stand beside their pins. The outer lanes' pins face the plain
 channels, so their buffers drive about 800 um across the inner lanes on met5, and two ``clkbuf_2``
-ahead of each inner lane's buffer bring the four pins level. A chain of three delay buffers ahead of
-the register tree then brings the top's registers level with the lanes' registers, as the lane's
-timing view gives their insertion delay behind its budget edge (section Lane budgets).
+ahead of each inner lane's buffer bring the four pins level. A chain of delay buffers ahead of the
+register tree then brings the top's registers level with the lanes' registers. The chain is chosen
+against the lanes' insertion as the lane's timing view gives it behind its budget edge (section Lane
+budgets), less 0.244 ns at ss and 0.071 ns at ff, by which flat timing found the lanes' registers
+earlier at the 0.18 to 0.43 ns edges that the top delivers (``flow/top/clock.tcl``); with the
+gated lane that leaves one delay buffer. With two, as the views alone chose it, the lanes'
+registers came 0.303 to 0.417 ns before the top's register mean at ss (run top-route-18,
+runs/signoff-12.rst).
 
 Insertion delays are measured from the ``clk`` pin with extracted parasitics in flat timing
 (``make flat-timing``, ``build/checks/flat/final/func_<corner>.clock.rpt``), which times the top
-with the netlists and parasitics of both levels, one corner to a session, on runs lane-route-14 and
-top-route-14. Each sink counts at the mean of its early and late arrival, the measure of the port
+with the netlists and parasitics of both levels, one corner to a session, on runs lane-route-18 and
+top-route-19. Each sink counts at the mean of its early and late arrival, the measure of the port
 budgets, on its active edge: the rising edge at the registers, the falling edge at the SRAMs, which
 deliver their read data on it. Each entry gives the mean and the range in ns.
 
@@ -439,29 +449,29 @@ deliver their read data on it. Each entry gives the mean and the range in ns.
      - lane registers (4 x 2,595)
      - lane SRAM clock pins (4)
    * - ss, 1.60 V, 100 C
-     - 5.327, 5.187 to 5.474
-     - 5.177, 5.172 to 5.182
-     - 5.144 to 5.258 by lane, 4.995 to 5.429
-     - 5.292, 5.224 to 5.321
+     - 5.334, 5.119 to 5.475
+     - 5.376, 5.375 to 5.376
+     - 5.252 to 5.365 by lane, 5.063 to 5.608
+     - 5.790, 5.721 to 5.821
    * - tt, 1.80 V, 25 C
-     - 2.927, 2.845 to 3.005
-     - 2.851, 2.847 to 2.854
-     - 2.856 to 2.920 by lane, 2.771 to 3.019
-     - 2.967, 2.929 to 2.983
+     - 2.945, 2.854 to 3.020
+     - 2.991, 2.990 to 2.992
+     - 2.918 to 2.980 by lane, 2.812 to 3.112
+     - 3.234, 3.195 to 3.252
    * - ff, 1.95 V, -40 C
-     - 1.930, 1.871 to 1.986
-     - 1.909, 1.906 to 1.912
-     - 1.880 to 1.916 by lane, 1.821 to 1.990
-     - 2.004, 1.979 to 2.014
+     - 1.937, 1.882 to 1.988
+     - 2.005, 2.004 to 2.005
+     - 1.927 to 1.963 by lane, 1.850 to 2.055
+     - 2.177, 2.153 to 2.188
 
-Each lane's registers lie within 0.3 ns of the top's register mean at every corner: 0.069 to
-0.183 ns before it at ss, 0.008 to 0.071 ns at tt and 0.014 to 0.051 ns at ff, lane 3 earliest.
-Flat timing fails a lane beyond 0.3 ns, and ``make floorplan-figures`` runs the same measure. The
-lanes come early because the top meets their edge budget with room. The views are written at the
-budget (0.55 ns at ss), and the pins see 0.21 to 0.44 ns, so the lanes' trees are up to 0.15 ns
-faster than their views say (section Lane budgets).
+Each lane's registers lie within 0.3 ns of the top's register mean at every corner: 0.082 ns
+before it to 0.031 ns after it at ss, 0.027 ns before to 0.035 ns after at tt and 0.009 ns
+before to 0.027 ns after at ff, lane 3 earliest. Flat timing fails a lane beyond 0.3 ns, and
+``make floorplan-figures`` runs the same measure. The lanes' trees are faster than their views
+say because the views are written at the budget edge (0.55 ns at ss) and the pins see 0.18 to
+0.39 ns after routing (section Lane budgets).
 
-The top's clock reaches the lanes' pins at 2.247 to 2.370 ns at ss and 0.830 to 0.866 ns at ff
+The top's clock reaches the lanes' pins at 2.230 to 2.357 ns at ss and 0.822 to 0.860 ns at ff
 (``build/mpdtc/reports/final_clock.txt``, rising edge).
 In release 1.0 one buffer at each edge of the column drove the two lane pins on its side, the pins
 saw a 0.52 ns edge, the views took an ideal one, and the lanes' registers came 0.40 ns after the
@@ -826,9 +836,10 @@ registers lie 0.058 to 0.172 ns before the top's register mean at ss, 0.001 to 0
 Open items
 ----------
 
-The design is not signed off. Every physical and timing check of both levels passes, frozen and
-changed (routing, drc, lvs, antenna, electrical, slack, clocks, IR drop and the rest), and these
-items are open (``signoff/pending``; release 1.1 build, runs/signoff-9.rst):
+The design is not signed off. Every physical and timing check of both frozen levels passes
+(routing, drc, lvs, antenna, electrical, slack, clocks, IR drop and the rest), and so does every
+one of the changed lane but antenna and electrical in release 1.2. These items are open
+(``signoff/pending``; release 1.2 build, runs/signoff-12.rst):
 
 .. list-table::
    :header-rows: 1
@@ -859,14 +870,18 @@ items are open (``signoff/pending``; release 1.1 build, runs/signoff-9.rst):
      - closed in release 1.1. In release 1.0 it gave two databases from the same inputs (runs
        lane-eco-12 and lane-eco-13); the cause was the patch script's set order, and four runs
        now give one database (runs/lane-eco-14.rst, runs/signoff-9.rst).
+   * - changed lane, antenna and electrical (release 1.2)
+     - open. Run lane-eco-19 left one antenna net (``best_word[4]``, ratio 3,467 against 2,778)
+       and 8 pins over the slew limit and 2 over capacitance limits after its six rounds; the
+       change's rerouted nets detour through the gated lane's full met2 and met4 tracks
+       (runs/signoff-12.rst). Its stage took 2 h 54 min and was not run a second time, so that it
+       repeats is not shown for release 1.2.
    * - release 1.2 build
-     - open. The clean-checkout build of 11ed21f signed off the gated frozen lane (run
-       lane-route-18: open on its mutants alone, 24.70 mW in run ``dealt`` against the 28.5 mW
-       target), but the top's first detailed route still had 148 markers after its eleventh pass,
-       most of them at the middle column's centre around the hub and the tree's stacked delay
-       buffers, when the session ended the run (runs/signoff-11.rst, run top-route-17). The top's
-       power target (80.0 mW) is measured on placement estimates only (69.9 mW, runs/power-1.rst),
-       and the lane change, the tops' sign-off and the release runs of release 1.2 are still to come.
+     - built, in one clone fast-forwarded between its parts (runs/signoff-11.rst,
+       runs/signoff-12.rst), not by one uninterrupted ``make signoff``. The top's first detailed
+       route knot at the hub (run top-route-17) came from the tree builder's rule on its root
+       nets, and the first finished top (top-route-18) missed the lanes' clock offset; run
+       top-route-19 meets both.
    * - lane clock spread with the gates of release 1.2
      - closed. After the tree of lane-route-16 the earliest registers lay 0.315 ns before the mean
        at ss. The lane now levels its gated branches as the top does (``flow/lib/clock_tree.tcl``):

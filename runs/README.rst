@@ -1016,6 +1016,41 @@ A dash means the stage did not produce the figure.
      - 79 added by the patch
      - \-
 
+   * - top-route-18
+     - top
+     - 6b23419 on the build of runs/signoff-11.rst (runs/signoff-12.rst)
+     - signed off (SIGNOFF OPEN on levels alone); flat timing failed on the lanes' clock offset
+       (0.303 to 0.417 ns early at ss), so the top was built again
+     - +0.103
+     - 0.0
+     - +0.076
+     - 0
+     - 0
+     - 19,444
+     - 163,036
+   * - top-route-19
+     - top
+     - 29b5f50 on the build of runs/signoff-11.rst (runs/signoff-12.rst)
+     - signed off (SIGNOFF OPEN on levels alone)
+     - +0.167
+     - 0.0
+     - +0.082
+     - 0
+     - 0
+     - 19,424
+     - 162,926
+   * - lane-eco-19
+     - lane change
+     - 11ed21f to 9cf14d5 on the build of runs/signoff-11.rst (runs/signoff-12.rst)
+     - signed off (SIGNOFF OPEN on mutants, antenna and electrical, listed)
+     - +0.028
+     - 0.0
+     - +0.095
+     - \-
+     - 0
+     - 20,752 (129 added)
+     - 207,767
+
 Records
 -------
 
@@ -1098,3 +1133,7 @@ Records
   lane-route-17, lane-repair-2 and top-route-16).
 - ``signoff-11.rst``: release 1.2 built by one ``make signoff`` of 11ed21f from a clean checkout
   (runs lane-route-18, top-route-17 and lane-eco-18).
+- ``signoff-12.rst``: the release 1.2 build completed on the same clone: the top's tree without
+  root rules, its last markers routed again, its delay chain set for the lanes' edge (runs
+  top-route-18 and top-route-19), the lane change on the gated lane (run lane-eco-19), the
+  recording and release sign-off runs, the project's checks, views and power.
