@@ -270,7 +270,7 @@ fails when an input is missing, when a SPEF belongs to another design, when a lo
 parasitics, when fewer than 95% of the pins take their activity from the run, or when the groups do
 not add up to OpenSTA's own group totals (``make power-bad`` shows the first two).
 
-.. list-table:: Power at the workload by group, in mW (each figure rounded on its own)
+.. list-table:: Power at the workload by group, in mW (each figure rounded on its own); release 1.2 build, release 1.1 in the last rows
    :header-rows: 1
    :widths: 28 7 11 10 13 8 9 8
 
@@ -282,7 +282,103 @@ not add up to OpenSTA's own group totals (``make power-bad`` shows the first two
      - SRAMs
      - leakage
      - total
-   * - lane, lane-route-14, run ``dealt``
+   * - lane, lane-route-18, run ``dealt``
+     - tt
+     - 4.127
+     - 5.943
+     - 8.393
+     - 6.222
+     - 0.010
+     - 24.695
+   * -
+     - ss
+     - 3.403
+     - 4.547
+     - 6.974
+     - 6.222
+     - 0.118
+     - 21.265
+   * - changed lane, lane-eco-19, run ``dealt``
+     - tt
+     - 4.134
+     - 5.952
+     - 8.510
+     - 6.222
+     - 0.010
+     - 24.829
+   * -
+     - ss
+     - 3.409
+     - 4.554
+     - 7.074
+     - 6.222
+     - 0.120
+     - 21.379
+   * - top's own cells and SRAMs, top-route-19 flat, run ``workload``
+     - tt
+     - 3.770
+     - 1.972
+     - 0.519
+     - 12.040
+     - 0.019
+     - 18.321
+   * -
+     - ss
+     - 3.111
+     - 1.538
+     - 0.432
+     - 12.040
+     - 0.119
+     - 17.240
+   * - four lanes in the top, same run
+     - tt
+     - 8.672
+     - 8.832
+     - 11.098
+     - 24.326
+     - 0.038
+     - 52.966
+   * -
+     - ss
+     - 7.156
+     - 6.817
+     - 9.193
+     - 24.326
+     - 0.471
+     - 47.963
+   * - top with its lanes, same run
+     - tt
+     - 12.442
+     - 10.804
+     - 11.617
+     - 36.366
+     - 0.057
+     - 71.287
+   * -
+     - ss
+     - 10.266
+     - 8.356
+     - 9.625
+     - 36.366
+     - 0.590
+     - 65.203
+   * - top with the changed lanes, flat, changed bench's run ``workload``
+     - tt
+     - 12.240
+     - 10.340
+     - 10.933
+     - 36.349
+     - 0.057
+     - 69.919
+   * -
+     - ss
+     - 10.101
+     - 7.994
+     - 9.056
+     - 36.349
+     - 0.593
+     - 64.093
+   * - release 1.1: lane, lane-route-14, run ``dealt``
      - tt
      - 7.169
      - 10.445
@@ -298,55 +394,7 @@ not add up to OpenSTA's own group totals (``make power-bad`` shows the first two
      - 7.534
      - 0.119
      - 28.338
-   * - changed lane, lane-eco-16, run ``dealt``
-     - tt
-     - 7.175
-     - 10.454
-     - 8.431
-     - 7.534
-     - 0.010
-     - 33.604
-   * -
-     - ss
-     - 5.893
-     - 7.902
-     - 6.986
-     - 7.534
-     - 0.120
-     - 28.435
-   * - top's own cells and SRAMs, top-route-14 flat, run ``workload``
-     - tt
-     - 4.892
-     - 4.382
-     - 0.499
-     - 15.069
-     - 0.019
-     - 24.860
-   * -
-     - ss
-     - 4.015
-     - 3.405
-     - 0.416
-     - 15.069
-     - 0.124
-     - 23.029
-   * - four lanes in the top, same run
-     - tt
-     - 12.356
-     - 15.870
-     - 10.995
-     - 30.137
-     - 0.038
-     - 69.396
-   * -
-     - ss
-     - 10.146
-     - 12.068
-     - 9.073
-     - 30.137
-     - 0.472
-     - 61.897
-   * - top with its lanes, same run
+   * - release 1.1: top with its lanes, top-route-14 flat, run ``workload``
      - tt
      - 17.247
      - 20.253
@@ -362,31 +410,22 @@ not add up to OpenSTA's own group totals (``make power-bad`` shows the first two
      - 45.206
      - 0.596
      - 84.926
-   * - top with the changed lanes, flat, changed bench's run ``workload``
-     - tt
-     - 16.801
-     - 19.485
-     - 10.884
-     - 45.206
-     - 0.057
-     - 92.433
-   * -
-     - ss
-     - 13.795
-     - 14.890
-     - 8.986
-     - 45.206
-     - 0.598
-     - 83.474
 
-At tt the block draws 94.3 mW in the top's workload. Almost half of it (45.2 mW) is the six SRAMs,
-and 36 mW of that is the specification's 6 mW for each. Registers take 20.3 mW, most of it the
-flip-flops' internal power, the clock network 17.2 mW and combinational logic 11.5 mW. The four
-lanes take 69.4 mW between them, from 17.27 mW (``u_lane3``) to 17.41 mW (``u_lane0``), and the
-top's own cells and its two coefficient SRAMs 24.9 mW, where the top's clock network includes the
-branches to the lanes' clock pins. At ss the dynamic power falls by about a fifth with the supply,
-and leakage rises tenfold to 0.60 mW, still under 1% of the total. The lane change adds 0.11 mW to a
-lane, 0.10 mW of it in combinational logic.
+At tt the block draws 71.3 mW in the top's workload, against the 80.0 mW target of release 1.2
+and 94.3 mW in release 1.1. Half of it (36.4 mW) is the six SRAMs, 36 mW of that the
+specification's 6 mW for each; each SRAM's view now charges its clock pin only in the cycles in
+which its wrapper's clock gate opens. The clock network takes 12.4 mW (17.2), registers 10.8 mW
+(20.3) and combinational logic 11.6 mW (11.5). The four lanes take 53.0 mW between them, from
+13.19 mW (``u_lane3``) to 13.29 mW (``u_lane0``), and the top's own cells and its two coefficient
+SRAMs 18.3 mW (24.9). Back to back in run ``dealt`` the lane draws 24.7 mW against 33.5 mW, its
+clock network and registers 10.1 mW against 17.6 mW. At ss the dynamic power falls by about a
+fifth with the supply, and leakage rises tenfold to 0.59 mW. The lane change adds 0.13 mW to a
+lane, 0.12 mW of it in combinational logic.
+
+Sign-off of run top-route-19 gives the top 117.13 mW (release 1.1: 158.84 mW), counting each lane
+at the 24.70 mW of the lane's own back-to-back run, and the top with the changed lanes 117.66 mW.
+The paragraph below explains, for release 1.1's figures, why sign-off's figure for the top lies
+above the flat one; it was not repeated for release 1.2.
 
 Sign-off of run top-route-14 gives the top 158.843 mW: its own cells at 24.849 mW and each lane at
 the 33.499 mW of the lane's own run. The flat figure is 64.6 mW lower, and the lanes account for all

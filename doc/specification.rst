@@ -897,8 +897,11 @@ after the tree). Its address, data and select inputs gain that much setup margin
 hold margin, and its read data, launched by the falling edge, has that much less of the half cycle
 to reach its capture register.
 
-The top's delay chain (four ``clkdlybuf4s15_1``) draws 0.023 mW. It stays, and its length still
-follows the lanes' insertion delay from their views.
+The top's delay chain (four ``clkdlybuf4s15_1`` in release 1.1) draws 0.023 mW. It stays, and its
+length still follows the lanes' insertion delay from their views, less the amount by which flat
+timing finds the lanes' trees faster at the edge that the top delivers (0.244 ns at ss, 0.071 ns at
+ff): with the gated lane that leaves one buffer (run top-route-19; two, as the views alone chose
+it, put the lanes' registers 0.303 to 0.417 ns before the top's mean at ss in run top-route-18).
 
 Expected saving
 ^^^^^^^^^^^^^^^

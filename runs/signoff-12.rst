@@ -118,19 +118,130 @@ this in this release.
 Sign-off
 --------
 
-@SIGNOFF@
+``signoff run --record`` ran on each configuration in ``build/signoff/`` (the frozen lane's again
+at bf0797c, on the database of runs/signoff-11.rst, with the same figures), and the release runs
+(``--release``, each in its own output folder under /var/cache) ran afterwards on the same
+databases with the runs/signoff.csv that the recording runs wrote. In the recording runs the
+record check counts as not applicable; in the release runs it compares the figures.
+
+====================  ==========================================  ======================================
+configuration         recording run                               ``--release``
+====================  ==========================================  ======================================
+``mpdtc_lane``        ``SIGNOFF OPEN``, 28 pass; mutants          ``SIGNOFF FAIL``, 29 pass; failed:
+                                                                  mutants
+``mpdtc``             ``SIGNOFF OPEN``, 29 pass; levels           ``SIGNOFF FAIL``, 30 pass; failed:
+                      (top-route-19)                              levels
+``mpdtc_lane_eco``    ``SIGNOFF FAIL``, 26 pass; failed: frozen,  ``SIGNOFF FAIL``, 28 pass; failed:
+                                                                  mutants, antenna, electrical
+                      antenna, electrical; open: mutants. Run
+                      again at 9cf14d5 (except list emptied,
+                      pending rows added): ``SIGNOFF OPEN``, 27
+                      pass; mutants, antenna, electrical
+``mpdtc_eco``         ``SIGNOFF OPEN``, 29 pass; levels           ``SIGNOFF FAIL``, 30 pass; failed:
+                                                                  levels
+====================  ==========================================  ======================================
+
+The frozen check of the lane change failed in its first run only because its except list still
+named the ten buffers that the patch removed from the lanes of releases 1.0 and 1.1
+(place1602 to place1611); on the gated lane the patch removes no cell, and with the list empty the
+check passes (ports, pins, outline and placement unchanged).
+
+====================  ==================================================================================
+configuration         figures
+====================  ==================================================================================
+``mpdtc_lane``        +0.064 ns setup at ss, +0.094 ns hold at ff, 0.108% drop, 24.70 mW, 20,585 placed
+                      cells, clock latency 3.396 ns; control mutants 13 of 20; coverage 100% of lines,
+                      98.5% of branches
+``mpdtc``             +0.167 ns setup, +0.082 ns hold, 1.211% drop, 117.13 mW, 19,424 placed cells,
+                      76,573 cells at all levels, clock latency 5.335 ns; 1,130 cycles latency,
+                      interval 12; control mutants 18 of 20; coverage 100% of lines, 99.4% of branches
+``mpdtc_lane_eco``    +0.028 ns setup, +0.095 ns hold, 129 cells added, 0 removed, 0.108% drop,
+                      24.84 mW, clock slew 149.9 ps (150 allowed); control mutants 13 of 20; one
+                      antenna net, 8 pins over the slew limit, 2 over capacitance limits
+``mpdtc_eco``         +0.167 ns setup, +0.082 ns hold, 1.215% drop, 117.66 mW, 77,001 cells at all
+                      levels
+====================  ==================================================================================
+
+Run top-route-18, the top that was built again, signed off with +0.103 ns setup, +0.076 ns hold,
+1.212% drop and 117.14 mW (``SIGNOFF OPEN``, 29 pass, levels); its recorded figures were replaced in
+runs/signoff.csv by top-route-19's.
 
 The project's own checks
 ------------------------
 
-@CHECKS@
+``make checks`` on top-route-19 and lane-route-18 passed every check (exit status 0):
+
+- scan-sim: all ten chains shift (the lane's of 1,297 and 1,298 flops through each of the four
+  lanes, the top's two of 1,245), 2,796 shift cycles.
+- reset-sim: 8 passed, 0 failed.
+- result-bound: 4 cycles, against a bound of 5.
+- floorplan-figures: the lane at 52.0% of its core, registers within 0.244 ns of the mean at ss and
+  0.092 ns at ff, 3.395 ns insertion; the top at 45.8%, both channels 40.00 um and empty, 4.002:1,
+  registers within 0.215 ns (ss) and 0.055 ns (ff), 5.334 ns insertion; each lane's registers
+  0.082 ns before to 0.031 ns after the top's mean at ss, measured flat.
+- flat timing on extracted parasitics: every mode and corner met; func +0.064 ns setup at ss,
+  +3.541 ns at tt, +3.980 ns at ff, +0.275, +0.129 and +0.082 ns hold at ss, tt and ff; through the
+  lane pins at ss setup +3.685 ns (broadcast), +4.470 (candidate), +8.391 (result), +4.625 (scan),
+  at ff hold +0.387, +0.417, +0.128 and +0.194 ns; lane clock offsets -0.082 to +0.031 ns at ss,
+  -0.027 to +0.035 ns at tt, -0.009 to +0.027 ns at ff.
+- lane-edge: the lanes' clock pins at most 0.394, 0.240 and 0.172 ns at ss, tt and ff after
+  routing (budget 0.55, 0.35 and 0.25 ns).
+
+The same checks on top-route-18 passed all but floorplan-figures and flat timing, which failed on
+the lanes' clock offset at ss (0.303 to 0.417 ns early).
+
+``make eco-kept`` passed: 57,962 of 58,163 frozen instances in place (99.65%), 26,869 of 26,869
+without fill and taps (100%), against at least 95%.
+
+The damaged-input runs ran on the same build after the recording runs: ``make checks-bad
+views-check-bad`` (exit status 0) and ``make power-bad`` (exit status 0), and each damaged input
+failed as it must: scan-sim on the broken chain, reset-sim on the damaged reset, result-bound on the
+late reduction, floorplan-figures on the damaged top, the lane clock measure on the lanes' delayed
+clock root, flat timing on the missing SPEF, on the one unannotated net in each lane and on the
+misnamed lane pins and clock sinks, power-sources on the lane's database given as the top's,
+lane-edge on lane 0's weak clock buffer alone, views-check on the damaged views, and power on the
+missing activity file and on the top's SPEF read as the lane's.
 
 Views and power
 ---------------
 
-@POWER@
+``make views`` wrote the hand-off views of lane-route-18, lane-eco-19 and top-route-19 into
+``build/views/``, and ``make views-check`` passed: every pin shape of the three abstracts reachable
+(131 of each lane's, 122 of the top's), no duplicate shape or instance in the GDS files (344,307
+shapes in the lane's, 529,663 in the top's, 348,950 in the changed lane's).
+
+``make power`` at tt (ss in doc/integration.rst, section Power): the lane 24.695 mW on sign-off's
+activity of run ``dealt`` (clock network 4.127, registers 5.943, combinational 8.393, SRAM 6.222,
+leakage 0.010), the changed lane 24.829 mW, and the top timed flat with its four lanes in its
+bench's workload run (571.5 us, every one of the pins annotated from the run) 71.287 mW: clock
+network 12.442, registers 10.804, combinational 11.617, SRAMs 36.366, leakage 0.057; the top's own
+cells and SRAMs 18.321 mW and each lane 13.19 to 13.29 mW. At ss 65.203 mW. The targets are at
+most 28.5 and 80.0 mW.
+
+The top with the changed lanes, flat: ``make flat-timing-eco`` met every mode and corner, func
++0.028 ns setup at ss (the changed lane's own worst path, its sign-off's +0.028 ns), +3.541 ns at
+tt, +3.980 ns at ff, hold +0.275, +0.129 and +0.082 ns at ss, tt and ff; the lanes' registers
+0.072 ns before to 0.041 ns after the top's register mean at ss. ``make power-top-eco`` in the
+changed bench's workload run (every one of 329,570 pins annotated): 69.919 mW at tt and 64.093 mW
+at ss; at tt the clock network 12.240, registers 10.340, combinational 10.933, SRAMs 36.349 and
+leakage 0.057 mW, the top's own 18.315 mW and each changed lane 12.85 to 12.94 mW. Its stimulus
+carries the ceiling's configuration, so the difference against 71.287 mW is not the change's
+alone.
+
+Release 1.1
+-----------
+
+The tag v1.1 stands on 3e81d55. Its test command ran on a fresh clone of that tag with an empty
+HOME (``.ci/run``) while this build's release runs went on, and passed with exit status 0 ("ci:
+every step passed").
 
 Not done here
 -------------
 
-@NOTDONE@
+- Release 1.2 was not built by one uninterrupted ``make signoff`` from a clean checkout (section
+  The run); a clean checkout of the last commit was not built.
+- The lane change's stage ran once: that it repeats, to the SHA-1 of its database, is not shown
+  for release 1.2 (release 1.1 showed it in four runs). Its antenna and electrical misses are open.
+- ``make rtl-compare`` was not run again on this build; the RTL is that of 5a13afa, which it
+  compared with release 1.1's on 8bd1c22.
+- No configuration says PASS; the release runs fail on the items of signoff/pending alone.

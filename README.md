@@ -7,7 +7,7 @@ lanes and sends the winning switch state to the gate-drive timer as an 8-bit com
 32-bit status word back to the front end. It is built in sky130hd at 80 MHz: four hardened lane
 partitions (`mpdtc_lane`) under the top level (`mpdtc`), with six 256x32 SRAMs.
 
-![Top level after detailed routing (run top-route-14; release 1.1's top-route-15 is the same database)](runs/top-route-14.png)
+![Top level after detailed routing (run top-route-19, release 1.2)](runs/top-route-19.png)
 
 The lanes sit west to east in a 4:1 strip with the top's own logic and its two coefficient SRAMs
 in the middle column. The stream comes in and the status goes out on the north edge, the command
@@ -15,88 +15,122 @@ leaves on the south edge, and clock, reset and scan enter at the west end.
 
 ## Status
 
-Release 1.2, power recovery by clock gating, is under way and not released. Main holds its RTL,
-frozen at 5a13afa (section RTL freeze), with the specification's power plan and its review
-(R37 to R48), the flow changes for the gated design, `make power-estimate`, `make rtl-compare`
-(every output port of both levels the same as release 1.1's at every rising edge in all 39 bench
-runs), the fix of RSZ-0074 in the repair rounds (runs/top-repair-1.rst) and the pending rows of the
-gated lanes' mutants. The gated lane's repair rounds now settle (runs/lane-repair-2.rst), and a
-`make signoff` of 11ed21f from a clean checkout (runs/signoff-11.rst) has built and signed off the
-frozen lane, run lane-route-18: `SIGNOFF OPEN`, 28 checks pass, open on its mutants alone (13 of
-20 control), +0.064 ns setup at ss, +0.094 ns hold at ff, 24.70 mW in run `dealt` by sign-off and
-24.695 mW by `make power` at tt, against the target of 28.5 mW (release 1.1: 33.50 and
-33.491 mW; picture runs/lane-route-18.png). The top's first detailed route still had 148
-markers after its eleventh pass, most of them at the middle column's centre around the clock hub,
-when the session ended the run, before the lane change, the tops' sign-off, the checks, the views
-and the release runs. The top's power target (80.0 mW) is therefore measured on placement
-estimates only (69.9 mW), and release 1.2 is not tagged. Every other figure in the rest of this
-section and in the targets table is release 1.1's.
-
-Release v1.1 is the tag on 3e81d55. Its figures come from one `make signoff` of b470ee5 from a
-clean checkout, recorded in runs/signoff.csv (runs/signoff-9.rst: runs
-lane-route-15, top-route-15 and lane-eco-17). Each of their routed databases has the SHA-1 of the
-build of runs/top-clock-1.rst (lane-route-14, top-route-14, lane-eco-16), and the commits after
-b470ee5 change only the README, runs/ and the documents. Release v1.0 is the tag on e65e54f
-(runs/signoff-8.rst); its test command still passes on a clone of that tag. After the tag, main
-adds `make flat-timing-eco` and `make power-top-eco`, which time and weigh the top with the changed
-lanes flat; their figures on the same build are in runs/signoff-9.rst (section The top with the
-changed lanes, flat) and in the last rows of the table below.
+Release 1.2, power recovery by clock gating, is built and signed off as far as the table below
+says, and is released as v1.2, the tag on the commit that brings this paragraph (section Release notes, v1.2). Its figures come from the build recorded in
+runs/signoff-11.rst and runs/signoff-12.rst: one clone of main with no build folder, in which
+`make signoff` built and signed off the frozen lane (run lane-route-18, at 11ed21f), after which
+the clone was fast-forwarded to commits that change only the top's flow, the pending list and
+records (last 9cf14d5), and the parts of `make signoff` ran one by one: the top (run top-route-19),
+the lane change (run lane-eco-19), the four recording sign-off runs, `make checks`, `make
+eco-kept`, `make power`, `make views` and `make views-check`. So release 1.2 was not built by one
+uninterrupted `make signoff` from a clean checkout, as release 1.1 was; no file that the lane or
+the lane change reads changed between the commits, so their content stamps held, and runs/signoff-12.rst
+gives the order. The recorded figures are in runs/signoff.csv.
 
 **Nothing is signed off.** No configuration reaches SIGNOFF PASS, and every open item is listed
-with its figure and cause in [signoff/pending](signoff/pending). The release runs (`signoff run
---release`) of runs/signoff-9.rst fail on those items alone.
+with its figure and cause in [signoff/pending](signoff/pending).
 
-The frozen design:
+- Both power targets are met. The lane in its back-to-back run `dealt`: 24.70 mW by sign-off and
+  24.695 mW by `make power` at tt, against at most 28.5 mW (release 1.1: 33.50 and 33.491 mW).
+  The top with its lanes, flat, in its run `workload`: 71.287 mW by `make power` at tt, against at
+  most 80.0 mW (release 1.1: 94.257 mW).
+- Lane (`mpdtc_lane`, run lane-route-18): `SIGNOFF OPEN`, 28 checks pass, open on its control
+  mutants alone (13 of 20, 14 needed; listed): +0.064 ns setup at ss, +0.094 ns hold at ff, IR
+  drop 0.108%, coverage 100% of lines and 98.5% of branches. `--release`: `SIGNOFF FAIL`, 29 pass, on the mutants alone.
+- Top (`mpdtc`, run top-route-19): `SIGNOFF OPEN`, 29 checks pass, open on levels alone, which
+  takes a lane run that says PASS: +0.167 ns setup, +0.082 ns hold, IR drop 1.211%, 117.13 mW by
+  sign-off (release 1.1: 158.84 mW), control mutants 18 of 20. `--release`: `SIGNOFF FAIL`, 30 pass, on levels alone.
+- Changed lane (`mpdtc_lane_eco`, run lane-eco-19 on lane-route-18): `SIGNOFF OPEN` after its pending rows were added, 27 checks pass, open on mutants (13 of 20), antenna and electrical; +0.028 ns setup, +0.095 ns hold, 24.84 mW by sign-off (33.61). Its first recording run, before the except list of its frozen check was emptied and those rows were added, said `SIGNOFF FAIL` on frozen, antenna and electrical. `--release`: `SIGNOFF FAIL`, 28 pass, on mutants, antenna and electrical. It is open on
+  more than release 1.1's rows: the stage left one antenna net and ten pins over slew or
+  capacitance limits, which are now listed in signoff/pending with their cause (the change's
+  rerouted nets detour through the gated lane's full vertical layers, runs/signoff-12.rst). Its
+  stage took 2 h 54 min against 26 min in release 1.1, and its second run, to show that it
+  repeats, was not made. 99.65% of the frozen instances stay in place and 129 cells were added.
+- Top with four changed lanes (`mpdtc_eco`): `SIGNOFF OPEN`, 29 checks pass, open on levels alone: +0.167 ns setup, +0.082 ns hold, 1.215% drop, 117.66 mW by sign-off (159.29). `--release`: `SIGNOFF FAIL`, 30 pass, on levels alone.
+- Project checks (`make checks`): scan-sim, reset-sim, result-bound, floorplan-figures, flat timing
+  and lane-edge pass. Flat timing on extracted parasitics across both levels: +0.064 ns setup at
+  ss and +0.082 ns hold at ff in func, every mode and corner met, and each lane's registers within
+  0.082 ns before to 0.031 ns after the top's register mean at ss (0.3 ns allowed). The first top
+  of this build (run top-route-18) missed that figure, with the lanes 0.303 to 0.417 ns early at
+  ss, and the top was built again with its delay chain chosen for the edge it delivers.
+- The damaged-input runs (`make checks-bad`, `make views-check-bad`, `make power-bad`) ran on the
+  same build, and each damaged input failed as it must (runs/signoff-12.rst).
+- Not run on release 1.2: the second run of the lane change's stage, and `make rtl-compare` on
+  this build (it ran on the frozen RTL before, on 8bd1c22, and the RTL has not changed since).
 
-- Lane (`mpdtc_lane`, run lane-route-15): `SIGNOFF OPEN`, 28 checks pass (29 with the record
-  check in the release run), among them routing, drc, lvs, antenna, electrical, slack (+0.084 ns
-  setup at ss, +0.076 ns hold at ff), clocks, IR drop (0.131%), equivalence, coverage and
-  gate-level simulation. Open: mutants, 13 of 20 control mutants against 14; the pending list
-  now gives, for the gated RTL, what sign-off's own proofs found for each survivor. `--release`: `SIGNOFF FAIL`, 29 pass, on the mutants alone.
-- Top (`mpdtc`, run top-route-15): `SIGNOFF OPEN`, 29 checks pass (30 in the release run), among
-  them routing, drc, lvs, antenna, electrical, slack (+0.152 ns setup, +0.086 ns hold), clocks,
-  mutants (18 of 20 control) and IR drop (1.623%); 158.8 mW. Open: levels, which takes a lane run
-  that says PASS. `--release`: `SIGNOFF FAIL`, 30 pass, on levels alone.
-
-The lane change (ECO, the length ceiling):
-
-- Changed lane (`mpdtc_lane_eco`, run lane-eco-17 on lane-route-15; the stage is described in
-  runs/lane-eco-8.rst and its repeat in runs/lane-eco-14.rst): `SIGNOFF OPEN`, 29 checks pass
-  (30 in the release run), among them routing, drc, lvs, antenna, electrical, slack (+0.074 ns
-  setup at ss, +0.078 ns hold at ff), clocks, equivalence against the changed RTL synthesized
-  anew, frozen (ports, pins, outline and placement against the frozen lane) and the goal of at
-  most 160 added cells (99). Open: mutants, 12 of 20 control mutants on the changed lane, every
-  mutant in the new logic caught, listed. Four runs of the stage from the same inputs gave one
-  database (runs lane-eco-14 to lane-eco-17, SHA-1 deb614f4); 99.70% of the frozen instances stay
-  in place. `--release`: `SIGNOFF FAIL`, 30 pass, on the mutants alone.
-- Top with four changed lanes (`mpdtc_eco`, run top-route-15 with the changed lane's views and
-  GDS): `SIGNOFF OPEN`, 29 checks pass (30 in the release run), among them routing, drc, lvs,
-  antenna, slack (+0.152 ns setup, +0.086 ns hold) and IR drop (1.626%); 159.3 mW. Open: levels,
-  which takes a lane run that says PASS (listed). `--release`: `SIGNOFF FAIL`, 30 pass, on levels alone.
+Release v1.1 is the tag on 3e81d55 (runs/signoff-9.rst: one `make signoff` of b470ee5 from a clean
+checkout, runs lane-route-15, top-route-15 and lane-eco-17), and release v1.0 the tag on e65e54f
+(runs/signoff-8.rst). Release 1.1 stays buildable: its `.ci/run` passed on a fresh clone of 3e81d55 with an empty HOME on 25 December 2026 (runs/signoff-12.rst).
 
 The acceptance items:
 
-- Frozen databases: `build/mpdtc_lane/6_final.odb` and `build/mpdtc/6_final.odb`, with GDS, rebuilt
+- Frozen databases: `build/mpdtc_lane/6_final.odb` and `build/mpdtc/6_final.odb`, with GDS, built
   by `make signoff`; both levels route clean and pass drc and lvs.
 - ECO databases: `build/mpdtc_lane_eco/6_final.odb` (the change on the frozen routed lane) and
   `build/mpdtc_eco/` (the top with the changed lane's views and GDS), built by `make eco`.
-- Lane budgets: given by port group in doc/integration.rst, section Lane budgets, with the
-  constraints that carry them, the clock pin's transition budget (0.55, 0.35 and 0.25 ns at ss,
-  tt and ff, met with at most 0.436, 0.268 and 0.190 ns) and the worst flat-timing slack through
-  each group's pins over the four lanes: in func, setup at ss +3.078 ns (broadcast), +7.186
-  (candidate), +7.411 (result), +5.039 (scan), recovery +3.659 (reset); hold at ff +0.440, +0.368,
-  +0.217, +0.180 and removal +0.921.
-- Flat timing on extracted parasitics across both levels (`make flat-timing`): met in every mode
-  and corner, in func +0.083 ns setup at ss and +0.086 ns hold at ff, +3.979 ns and +0.177 ns at
-  tt. Each lane's registers lie within 0.3 ns of the top's register mean at every corner (0.069 to
-  0.183 ns before it at ss; release 1.0: 0.40 ns after it).
-- Project checks (`make checks`): scan-sim, reset-sim, result-bound, floorplan-figures, flat
-  timing and lane-edge all pass in runs/signoff-9.rst, and each damaged-input run of `make
-  checks-bad`, `make views-check-bad` and `make power-bad` fails as it must on the same build. `make views` wrote the hand-off views of
-  lane-route-15, lane-eco-17 and top-route-15 in the same run (their LEF, Liberty and netlists
-  the same bytes as those of lane-route-14, lane-eco-16 and top-route-14), and `make views-check`
-  passed on them.
+- Lane budgets: given by port group in doc/integration.rst, section Lane budgets (release 1.1's
+  figures there), with the constraints that carry them and the clock pin's transition budget
+  (0.55, 0.35 and 0.25 ns at ss, tt and ff, met with at most 0.394, 0.240 and 0.172 ns). On
+  release 1.2 the worst flat-timing slack through each group's pins over the four lanes in func
+  is, setup at ss, +3.685 ns (broadcast), +4.470 (candidate), +8.391 (result), +4.625 (scan), and
+  hold at ff +0.387, +0.417, +0.128 and +0.194 ns (runs/signoff-12.rst).
+- Project checks, views and power: section Status above and runs/signoff-12.rst. `make views`
+  wrote the hand-off views of lane-route-18, lane-eco-19 and top-route-19, and `make views-check`
+  passed on them (every pin shape of the three abstracts reachable, no duplicate shape in any GDS).
 - Targets: the table below, each with its figure, run and commit.
+
+## Release notes, v1.2
+
+Release 1.2 takes power out of the design with clock gates, without moving its function, its
+outlines or its targets. Every figure below is from runs/signoff-11.rst and runs/signoff-12.rst
+(runs lane-route-18, top-route-19 and lane-eco-19) against release 1.1's runs/signoff-9.rst.
+
+- RTL (frozen at 5a13afa, section RTL freeze). The lane has 18 new clock gates (value registers
+  by load phase, candidate stages, extrapolation distances, loads, q0, feasibility, divider sets,
+  selection, result word), the top 29 (band words, commit, masks, bounds, measurements, lane
+  results, status), and the SRAM wrapper one of its own, so that each macro is clocked only when
+  selected. Each gate's enable is its registers' old load condition; the gates sit behind the
+  clock-gate wrapper and open in scan shift. The locked bench passes unchanged (latency 1,130
+  cycles, interval 12), and `make rtl-compare` found every output port of both levels the same as
+  release 1.1's at every rising edge in all 39 bench runs.
+- Power at tt by `make power`, by group (clock network, registers, combinational, SRAMs, leakage):
+  | level, workload | clock network | registers | combinational | SRAMs | leakage | total |
+  |---|---|---|---|---|---|---|
+  | lane, run `dealt`, release 1.1 | 7.169 | 10.445 | 8.333 | 7.534 | 0.010 | 33.491 |
+  | lane, run `dealt`, release 1.2 | 4.127 | 5.943 | 8.393 | 6.222 | 0.010 | 24.695 |
+  | top with its lanes, flat, run `workload`, release 1.1 | 17.247 | 20.253 | 11.493 | 45.206 | 0.057 | 94.257 |
+  | top with its lanes, flat, run `workload`, release 1.2 | 12.442 | 10.804 | 11.617 | 36.366 | 0.057 | 71.287 |
+- Sign-off's power figures: the lane 24.70 mW (33.50), the changed lane 24.84 mW (33.61), the top
+  117.13 mW (158.84), the top with the changed lanes 117.66 mW (159.29).
+- Clock trees. Both levels level early gated branches with small clock buffers
+  (`flow/lib/clock_tree.tcl`); the top also levels its ungated leaves, moves late gates up one
+  level and moves the tree builder's latency-balancing buffers off lane 1 to the hub. The top's
+  trees are built without the builder's double-spacing rule on their roots, which had knotted the
+  detailed route at the middle column's centre. The top's delay chain is chosen against the lanes'
+  insertion at the edge the top delivers, 0.244 ns (ss) and 0.071 ns (ff) shorter than their
+  views give it behind the budget edge, and now has one buffer where it had two; insertion at the
+  top's registers 5.334 ns at ss (5.327). Flat, the lanes' registers lie 0.082 ns before to
+  0.031 ns after the top's register mean at ss (release 1.1: 0.069 to 0.183 ns before).
+- Repair. The lane's repair rounds after detailed routing repair slew and capacitance on the nets
+  that the extracted parasitics put over a limit (in place of `repair_design`, which timed them on
+  wire-load models there), and the lane's final route ECO takes every net at or above 98% of a
+  limit. The top's repair stage first routes again the nets of any marker that the detailed route
+  left, and its rounds run four again, with the fix of RSZ-0074 (runs/top-repair-1.rst).
+- Lane change. The same patch on the gated lane added 129 cells (99), kept 99.65% of the frozen
+  instances in place (99.70%) and gave +0.028 ns setup and +0.095 ns hold (+0.074, +0.078), but its
+  stage took 2 h 54 min (26 min) and left one antenna net and ten pins over slew or capacitance
+  limits, now listed in signoff/pending; its second run was not made.
+- New targets: `make power-estimate` (the bench on a stage's netlist with placement parasitics)
+  and `make rtl-compare` (with `make rtl-compare-bad`).
+- Mutants, on the gated RTL with the locked bench: lane 13 of 20 control mutants (new survivor
+  112, `active` stuck at 1: it only opens clock gates), changed lane 13 of 20 (12 in v1.1), top 18
+  of 20, each listed in signoff/pending where open.
+- Figures that moved in runs/signoff.csv, release 1.1 to 1.2: lane setup +0.084 to +0.064 ns,
+  hold +0.076 to +0.094 ns, power 33.50 to 24.70 mW, wire 1,234,400 to 1,337,080 um, cell area
+  207,027 to 206,014 um2, 15,743 to 15,761 cells after synthesis; top setup +0.152 to +0.167 ns,
+  hold +0.086 to +0.082 ns, power 158.84 to 117.13 mW, cell area 170,851 to 162,926 um2, wire
+  1,185,789 to 1,156,410 um, 18,581 to 16,461 cells after synthesis; IR drop of the top 1.623% to
+  1.211%, of the lane 0.131% to 0.108%.
 
 ## Release notes, v1.1
 
@@ -169,55 +203,57 @@ top-route-5, make floorplan-check):
 
 ## Targets and results
 
-Every row comes from runs/signoff-9.rst: one `make signoff` of b470ee5 from a clean checkout, with
-the frozen lane of run lane-route-15, the top of run top-route-15, the lane change of run
-lane-eco-17 and the project's checks of the same run. Its sign-off figures are recorded in
-runs/signoff.csv. The last two rows come from targets added after the tag, run on the same build.
+Every row comes from the release 1.2 build of runs/signoff-11.rst and runs/signoff-12.rst: the
+frozen lane of run lane-route-18 (built at 11ed21f), the top of run top-route-19 (29b5f50), the
+lane change of run lane-eco-19, and the sign-off runs and project's checks of that build at
+9cf14d5. Its sign-off figures are recorded in runs/signoff.csv. Release 1.1's figure stands in
+brackets beside a figure that moved.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| clock, lane, placed, ss 1.60 V 100 C, 5% OCV, 375 ps | WNS no worse than -0.63 ns at this stage | +0.374 ns on the flow's constraints, scan_en free | lane-route-15 (placement) | b470ee5 |
-| clock, lane, after the clock tree | met at ss and ff | +0.112 ns setup, +0.097 ns hold | lane-route-15 (clock tree) | b470ee5 |
-| clock, lane, global route | met at ss and ff | +0.244 ns setup (scan_en at 0), +0.095 ns hold | lane-route-15 (global route) | b470ee5 |
-| clock, lane, routed, sign-off at ss and ff, 5% OCV | met | +0.084 ns setup, +0.076 ns hold | lane-route-15 (signoff) | b470ee5 |
-| clock, top, global route | met at ss and ff | +0.415 ns setup, +0.087 ns hold | top-route-15 (global route) | b470ee5 |
-| clock, top, routed, sign-off at ss and ff, 5% OCV | met | +0.152 ns setup, +0.086 ns hold (release 1.0: +0.055, +0.078) | top-route-15 (signoff) | b470ee5 |
-| routing, lane, met1 to met4 | no overflow, no DRC | no overflow; no router marker; sign-off's routing, drc and lvs pass | lane-route-15 (signoff) | b470ee5 |
-| routing, top, met1 to met5 | no overflow, no DRC | no overflow; no router marker; sign-off's routing, drc and lvs pass | top-route-15 (signoff) | b470ee5 |
-| antennas | none | none at either level | lane-route-15, top-route-15 (signoff) | b470ee5 |
-| slew, capacitance and fanout | within the limits | no pin over at either level | lane-route-15, top-route-15 (signoff) | b470ee5 |
-| latency, first measurement word to command | at most 1,950 cycles | 1,130 cycles | bench run workload, top-route-15 (signoff) | b470ee5 |
-| candidate interval | at most 12 cycles | 12 cycles | bench run workload, top-route-15 (signoff) | b470ee5 |
-| last lane result to command port | at most 5 cycles | 4 cycles | make result-bound in signoff-9 | b470ee5 |
-| lane utilization | 50% | 52.2% of the core after routing (49.6% at the floorplan, section RTL freeze) | lane-route-15 with make floorplan-figures | b470ee5 |
-| top utilization | 45% | 46.4% | top-route-15 with make floorplan-figures | b470ee5 |
-| channels between lanes | at most 40 um, plain | 40.00 um, no cells | top-route-15 with make floorplan-figures | b470ee5 |
-| outline, lane | at most 824,000 um2 (frozen die plus 1%) | 815,097 um2 (772.34 x 1,055.36 um) | lane-route-15 (signoff) | b470ee5 |
-| outline, top | 4:1 strip, at most 4,785,000 um2 | 4,737,043 um2 (4,353.90 x 1,088.00 um, 4.002:1) | top-route-15 (signoff) | b470ee5 |
-| lane size | 16,000 cells planned | 15,743 cells after synthesis, 15,146 logic cells and 19,254 placed cells at sign-off | lane-route-15 (signoff) | b470ee5 |
-| top size | 12,000 cells planned | 18,581 cells after synthesis, 17,852 logic cells and 21,196 placed cells at sign-off; 78,436 cells at all levels | top-route-15 (signoff) | b470ee5 |
-| scan | full scan, ten chains | lane: chains of 1,297 and 1,298; top: two of 1,245; all ten shift through the routed netlists (make scan-sim) | lane-route-15, top-route-15 | b470ee5 |
-| reset | no control output unknown after reset | 8 passed, 0 failed (make reset-sim) | RTL, in signoff-9 | b470ee5 |
-| clock skew and insertion | registers within 0.3 ns of the mean (own script) | lane 3.372 ns insertion, registers within 0.171 ns (ss) and 0.074 ns (ff); top 5.327 ns, within 0.147 ns (ss) and 0.060 ns (ff) | make floorplan-figures on lane-route-15 and top-route-15 | b470ee5 |
-| layers | lane met1 to met4, top met1 to met5 | set in the flow; sign-off finds no lane net above met4 and no top net above met5 | lane-route-15, top-route-15 (signoff) | b470ee5 |
-| static IR drop, fed where the supply arrives | 1.0% lane, 2.0% top | lane 0.131% (2.36 mV) at the top's pair crossings; top 1.623% (29.2 mV) at both ends of its met5 straps, the lanes' currents included | lane-route-15, top-route-15 (signoff) | b470ee5 |
-| lane power, workload |  | 33.5 mW (lane bench, samples back to back) | lane-route-15 (signoff) | b470ee5 |
-| top power, workload |  | 158.8 mW with the four lanes, each at its back-to-back run | top-route-15 (signoff) | b470ee5 |
-| power by group, tt | (own report) | lane 33.491 mW: clock network 7.169, registers 10.445, combinational 8.333, SRAM 7.534, leakage 0.010; top with its lanes, flat in its workload, 94.257 mW, of it 45.206 in the six SRAMs (ss figures in doc/integration.rst) | lane-route-15, top-route-15 with make power | b470ee5 |
-| coverage | 90% of lines and branches | lane 100% and 100% (own bench); top 99.8% and 99.4% | lane-route-15, top-route-15 (signoff) | b470ee5 |
-| mutants | 70% of control mutants | lane 13 of 20 (listed); top 18 of 20 | lane-route-15, top-route-15 (signoff) | b470ee5 |
-| flat timing, both levels, extracted | met | func: +0.083 ns setup at ss, +0.086 ns hold at ff; shift: met at both | make flat-timing on lane-route-15 and top-route-15 | b470ee5 |
-| flat timing at tt, and through the lane pins by group | met | func at tt: +3.979 ns setup, +0.177 ns hold; through the lane pins at least +3.078 ns setup at ss (broadcast) and +0.180 ns hold at ff (scan), every group in doc/integration.rst | make flat-timing on lane-route-15 and top-route-15 | b470ee5 |
-| lane clock offset, measured flat | each lane's registers within 0.3 ns of the top's register mean (own figure) | 0.069 to 0.183 ns before it at ss, 0.008 to 0.071 ns at tt, 0.014 to 0.051 ns at ff (release 1.0: 0.40, 0.24 and 0.14 ns after it) | make flat-timing and make floorplan-figures on lane-route-15 and top-route-15 | b470ee5 |
-| lane clock pin edge | at most 0.55, 0.35 and 0.25 ns at ss, tt and ff (own budget) | at most 0.436, 0.268 and 0.190 ns (lane 0) | make lane-edge on top-route-15 | b470ee5 |
-| lane change, frozen instances in place | at least 95% | 99.70% (56,684 of 56,852, fill counted); the database of lane-eco-13 to lane-eco-16 (SHA-1 deb614f4) | lane-eco-17 with make eco-kept | b470ee5 |
-| lane change, cells added | at most 160 (twice the estimate) | 99 (sign-off's cells_added; 80 from the patch) | lane-eco-17 (signoff) | b470ee5 |
-| lane change, clock, routed, sign-off at ss and ff | met | +0.074 ns setup, +0.078 ns hold; four runs of the stage gave one database (lane-eco-14 to lane-eco-17) | lane-eco-17 (signoff) | b470ee5 |
-| lane change, antennas, electrical, clocks | none | no antenna net, no slew or capacitance miss, clock slew within 150 ps; routing, drc and lvs pass | lane-eco-17 (signoff) | b470ee5 |
-| lane change, mutants | 70% of control mutants | 12 of 20 (listed) | lane-eco-17 (signoff) | b470ee5 |
-| top with the changed lanes | as the top | 29 checks pass (30 in the release run), +0.152 ns setup, +0.086 ns hold, 1.626% drop, 159.3 mW; levels open on the changed lane's mutants (listed) | top-route-15 with lane-eco-17 (signoff of mpdtc_eco) | b470ee5 |
-| top with the changed lanes, flat timing | met | every mode and corner; func +0.074 ns setup at ss, +0.086 ns hold at ff; lanes' registers 0.058 to 0.172 ns before the top's mean at ss | make flat-timing-eco on lane-eco-17 and top-route-15 | 843b5a3 |
-| top with the changed lanes, power at the workload | (own report) | 92.433 mW at tt, 83.474 mW at ss, flat in the changed bench's workload run | make power-top-eco on lane-eco-17 and top-route-15 | 843b5a3 |
+| power, lane, workload (release 1.2) | at most 28.5 mW at tt in run `dealt` | 24.70 mW by sign-off, 24.695 mW by `make power` (33.50 and 33.491 mW) | lane-route-18 (signoff, make power) | 11ed21f |
+| power, top with its lanes, workload (release 1.2) | at most 80.0 mW at tt in run `workload`, flat | 71.287 mW at tt by `make power` (94.257 mW) | top-route-19 with lane-route-18, make power | 9cf14d5 |
+| clock, lane, placed, ss 1.60 V 100 C, 5% OCV, 375 ps | WNS no worse than -0.63 ns at this stage | +1.212 ns on the flow's constraints, scan_en free (+0.374) | lane-route-18 (placement) | 11ed21f |
+| clock, lane, after the clock tree | met at ss and ff | +1.240 ns setup, +0.085 ns hold (+0.112, +0.097) | lane-route-18 (clock tree) | 11ed21f |
+| clock, lane, global route | met at ss and ff | +0.433 ns setup (scan_en at 0), +0.081 ns hold (+0.244, +0.095) | lane-route-18 (global route) | 11ed21f |
+| clock, lane, routed, sign-off at ss and ff, 5% OCV | met | +0.064 ns setup, +0.094 ns hold (+0.084, +0.076) | lane-route-18 (signoff) | 9cf14d5 |
+| clock, top, global route | met at ss and ff | +0.434 ns setup, +0.089 ns hold (+0.415, +0.087) | top-route-19 (global route) | 29b5f50 |
+| clock, top, routed, sign-off at ss and ff, 5% OCV | met | +0.167 ns setup, +0.082 ns hold (+0.152, +0.086) | top-route-19 (signoff) | 9cf14d5 |
+| routing, lane, met1 to met4 | no overflow, no DRC | no overflow; no router marker; sign-off's routing, drc and lvs pass | lane-route-18 (signoff) | 9cf14d5 |
+| routing, top, met1 to met5 | no overflow, no DRC | no overflow; no marker after the repair stage; sign-off's routing, drc and lvs pass | top-route-19 (signoff) | 9cf14d5 |
+| antennas | none | none at either frozen level | lane-route-18, top-route-19 (signoff) | 9cf14d5 |
+| slew, capacitance and fanout | within the limits | no pin over at either frozen level | lane-route-18, top-route-19 (signoff) | 9cf14d5 |
+| latency, first measurement word to command | at most 1,950 cycles | 1,130 cycles (unchanged) | bench run workload, top-route-19 (signoff) | 9cf14d5 |
+| candidate interval | at most 12 cycles | 12 cycles | bench run workload, top-route-19 (signoff) | 9cf14d5 |
+| last lane result to command port | at most 5 cycles | 4 cycles | make result-bound, signoff-12 | 9cf14d5 |
+| lane utilization | 50% | 52.0% of the core after routing (52.2%) | lane-route-18 with make floorplan-figures | 9cf14d5 |
+| top utilization | 45% | 45.8% (46.4%) | top-route-19 with make floorplan-figures | 9cf14d5 |
+| channels between lanes | at most 40 um, plain | 40.00 um, no cells | top-route-19 with make floorplan-figures | 9cf14d5 |
+| outline, lane | at most 824,000 um2 (frozen die plus 1%) | 815,097 um2 (772.34 x 1,055.36 um) | lane-route-18 (signoff) | 9cf14d5 |
+| outline, top | 4:1 strip, at most 4,785,000 um2 | 4,737,043 um2 (4,353.90 x 1,088.00 um, 4.002:1) | top-route-19 (signoff) | 9cf14d5 |
+| lane size | 16,000 cells planned | 15,761 cells after synthesis, 15,170 logic cells and 20,585 placed cells at sign-off (15,743; 15,146; 19,254) | lane-route-18 (signoff) | 9cf14d5 |
+| top size | 12,000 cells planned | 16,461 cells after synthesis, 15,893 logic cells and 19,424 placed cells at sign-off; 76,573 cells at all levels (18,581; 17,852; 21,196; 78,436) | top-route-19 (signoff) | 9cf14d5 |
+| scan | full scan, ten chains | all ten chains shift through the routed netlists (make scan-sim) | lane-route-18, top-route-19 | 9cf14d5 |
+| reset | no control output unknown after reset | 8 passed, 0 failed (make reset-sim) | RTL, signoff-12 | 9cf14d5 |
+| clock skew and insertion | registers within 0.3 ns of the mean (own script) | lane 3.395 ns insertion, registers within 0.244 ns (ss) and 0.092 ns (ff); top 5.334 ns, within 0.215 ns (ss) and 0.055 ns (ff) (lane 3.372, 0.171, 0.074; top 5.327, 0.147, 0.060) | make floorplan-figures on lane-route-18 and top-route-19 | 9cf14d5 |
+| layers | lane met1 to met4, top met1 to met5 | set in the flow; sign-off finds no lane net above met4 and no top net above met5 | lane-route-18, top-route-19 (signoff) | 9cf14d5 |
+| static IR drop, fed where the supply arrives | 1.0% lane, 2.0% top | lane 0.108% (1.95 mV); top 1.211% (21.8 mV), the lanes' currents included (0.131%, 1.623%) | lane-route-18, top-route-19 (signoff) | 9cf14d5 |
+| power, sign-off's figures |  | lane 24.70 mW in run `dealt`; top 117.13 mW with the four lanes each at its back-to-back run (33.50, 158.84) | lane-route-18, top-route-19 (signoff) | 9cf14d5 |
+| power by group, tt | (own report) | lane 24.695 mW: clock network 4.127, registers 5.943, combinational 8.393, SRAM 6.222, leakage 0.010 (7.169, 10.445, 8.333, 7.534, 0.010; 33.491); top with its lanes, flat in its workload, 71.287 mW: 12.442, 10.804, 11.617, 36.366 in the six SRAMs, 0.057 (17.247, 20.253, 11.493, 45.206, 0.057; 94.257) (ss figures in doc/integration.rst) | lane-route-18, top-route-19 with make power | 9cf14d5 |
+| coverage | 90% of lines and branches | lane 100% and 98.5% (own bench); top 100% and 99.4% | lane-route-18, top-route-19 (signoff) | 9cf14d5 |
+| mutants | 70% of control mutants | lane 13 of 20 (listed); top 18 of 20 | lane-route-18, top-route-19 (signoff) | 9cf14d5 |
+| flat timing, both levels, extracted | met | func: +0.064 ns setup at ss, +0.082 ns hold at ff; shift: met at both (+0.083, +0.086) | make flat-timing on lane-route-18 and top-route-19 | 9cf14d5 |
+| flat timing at tt, and through the lane pins by group | met | func at tt: +3.541 ns setup, +0.129 ns hold; through the lane pins at least +3.685 ns setup at ss (broadcast) and +0.128 ns hold at ff (result) | make flat-timing on lane-route-18 and top-route-19 | 9cf14d5 |
+| lane clock offset, measured flat | each lane's registers within 0.3 ns of the top's register mean (own figure) | 0.082 ns before to 0.031 ns after it at ss, 0.027 before to 0.035 after at tt, 0.009 before to 0.027 after at ff (0.069 to 0.183 ns before at ss) | make flat-timing and make floorplan-figures on lane-route-18 and top-route-19 | 9cf14d5 |
+| lane clock pin edge | at most 0.55, 0.35 and 0.25 ns at ss, tt and ff (own budget) | at most 0.394, 0.240 and 0.172 ns (lane 0) (0.436, 0.268, 0.190) | make lane-edge on top-route-19 | 9cf14d5 |
+| lane change, frozen instances in place | at least 95% | 99.65% (57,962 of 58,163, fill counted; 100% of 26,869 without fill and taps) (99.70%) | lane-eco-19 with make eco-kept | 9cf14d5 |
+| lane change, cells added | at most 160 (twice the estimate) | 129 (sign-off's cells_added; 79 from the patch) (99) | lane-eco-19 (signoff) | 9cf14d5 |
+| lane change, clock, routed, sign-off at ss and ff | met | +0.028 ns setup, +0.095 ns hold (+0.074, +0.078); the stage's second run was not made | lane-eco-19 (signoff) | 9cf14d5 |
+| lane change, antennas, electrical, clocks | none | **missed**: 1 antenna net, 8 pins over the slew limit and 2 over capacitance limits (listed); clock slew 149.9 ps of 150 | lane-eco-19 (signoff) | 9cf14d5 |
+| lane change, mutants | 70% of control mutants | 13 of 20 (listed) (12 of 20) | lane-eco-19 (signoff) | 9cf14d5 |
+| top with the changed lanes | as the top | `SIGNOFF OPEN`, 29 checks pass, open on levels alone (the changed lane's own run is OPEN); +0.167 ns setup, +0.082 ns hold, 1.215% drop, 117.66 mW (159.29) | top-route-19 with lane-eco-19 (signoff of mpdtc_eco) | 9cf14d5 |
+| top with the changed lanes, flat timing | met | every mode and corner met; func +0.028 ns setup at ss (the changed lane's own worst path), +0.082 ns hold at ff; lanes' registers 0.072 ns before to 0.041 ns after the top's mean at ss (+0.074, +0.086; 0.058 to 0.172 ns before) | make flat-timing-eco on lane-eco-19 and top-route-19 | 9cf14d5 |
+| top with the changed lanes, power at the workload | (own report) | 69.919 mW at tt and 64.093 mW at ss, flat in the changed bench's workload run: clock network 12.240, registers 10.340, combinational 10.933, SRAMs 36.349, leakage 0.057 (92.433 mW); its stimulus differs from the frozen bench's | make power-top-eco on lane-eco-19 and top-route-19 | 9cf14d5 |
 
 Run records are in [runs/](runs/README.rst). What is still open is listed in
 [signoff/pending](signoff/pending).
@@ -278,15 +314,24 @@ frozen lane cells that the change leaves in place),
 reset simulation in Icarus). `make signoff` builds both levels to GDS from a clean checkout, then the lane
 change and the top with it, runs the sign-off command on the frozen and the ECO configuration of
 each level with `--record`, and then `make checks`, `make eco-kept`, `make views`, `make
-views-check` and `make power`; it took 3 h 02 min in runs/signoff-9.rst. The lane builds on 8
+views-check` and `make power`; it took 3 h 02 min in runs/signoff-9.rst (release 1.1). Release
+1.2's build ran its parts one by one (runs/signoff-12.rst), the lane 2 h 08 min, the top's stages
+from its tree about 75 minutes and the lane change's stage 2 h 54 min. The lane builds on 8
 threads on CPUs 0-7 and the top on 7 threads on CPUs 8-14 (`LANE_THREADS`, `LANE_CPUS`,
 `TOP_THREADS`, `TOP_CPUS`), so that the top and the lane change build side by side; a routed
 database repeats only at the same thread count. The frozen levels have repeated bit for bit, and
 since the patch script walks its sets sorted, so has the lane change: four runs of its stage gave
-one database (runs/lane-eco-14.rst, runs/signoff-9.rst).
+one database on release 1.1 (runs/lane-eco-14.rst, runs/signoff-9.rst); on release 1.2 its
+stage ran once.
 
 Known weaknesses of the project's own checks: flat timing on placed data (`make
 flat-timing-estimate`) times ideal clocks on netlists without hold repair, so it reports hold
 there without judging it (-0.049 ns on the reset synchronizer's removal check in shift at ss, on
 top-route-14's placement). The lane's clock pins are held to their budget by the top's own timing
 of the lane pins (`make lane-edge`), not inside the lane, whose sign-off takes a `buf_4` edge.
+The top's delay chain is chosen with a correction for the lanes' faster trees at the edge the top
+delivers (0.244 ns at ss, 0.071 ns at ff, `flow/top/clock.tcl`), measured by flat timing on
+lane-route-18; a lane with another tree needs it measured again, and `make flat-timing` fails a
+lane whose registers come beyond 0.3 ns of the top's mean. The lane change's incremental routes
+detour through the gated lane's full vertical layers and leave antenna and electrical misses
+(signoff/pending).
