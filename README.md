@@ -16,7 +16,7 @@ leaves on the south edge, and clock, reset and scan enter at the west end.
 ## Status
 
 Release 1.2, power recovery by clock gating, is built and signed off as far as the table below
-says, and is released as v1.2, the tag on the commit that brings this paragraph (section Release notes, v1.2). Its figures come from the build recorded in
+says, and is released as v1.2, the tag on 11ddc81 (section Release notes, v1.2). Its figures come from the build recorded in
 runs/signoff-11.rst and runs/signoff-12.rst: one clone of main with no build folder, in which
 `make signoff` built and signed off the frozen lane (run lane-route-18, at 11ed21f), after which
 the clone was fast-forwarded to commits that change only the top's flow, the pending list and
