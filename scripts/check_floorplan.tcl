@@ -139,6 +139,7 @@ proc next_in_chain {nets} {
 
 set visited [dict create]
 set lengths {}
+set links {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set out_bterm [$block findBTerm "scan_out\[$chain\]"]
@@ -156,6 +157,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set inst [lindex $next 0]
     if {[dict exists $visited [$inst getName]]} { set broken "loops at [$inst getName]"; break }
     dict set visited [$inst getName] $chain
+    if {$length} { lappend links [list $previous $inst] }
+    set previous $inst
     incr length
     set net [[$inst findITerm Q] getNet]
   }
@@ -167,6 +170,31 @@ verdict [expr {$stitched == [llength $scan_flops]}] scan_coverage "$stitched of 
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 verdict [expr {$longest - $shortest <= 0.05 * $longest}] scan_balance "chain lengths $lengths"
+
+# Scan order: the links from each flop to the next on its chain, Manhattan between the cells' origins, against
+# the length of a serpentine over bands of height h from which the chains are cut. In each edge group taken
+# over B bands, a serpentine sweeps each band once along the core's width W and steps once to the next band,
+# each link within a band moves less than h north or south, and the steps between bands and between the
+# two groups move at most the core's height H each in all, so that
+#   links <= 2 W (B_rising + B_falling) + (groups + 1) H + h (links).
+# The bound holds for the locations at stitching; legalization moves the flops by much less than its margin.
+set band [expr {round($scan_band_height * $dbu)}]
+set link_length 0
+foreach link $links {
+  lassign [[lindex $link 0] getLocation] xa ya
+  lassign [[lindex $link 1] getLocation] xb yb
+  set link_length [expr {$link_length + abs($xa - $xb) + abs($ya - $yb)}]
+}
+set group_bands [dict create]
+foreach inst $scan_flops {
+  lassign [$inst getLocation] x y
+  dict set group_bands [scan_flop_is_rising $inst] [expr {$y / $band}] 1
+}
+set bands 0
+dict for {group rows} $group_bands { incr bands [dict size $rows] }
+set bound [expr {2.0 * [$core dx] * $bands + ([dict size $group_bands] + 1.0) * [$core dy] + double($band) * [llength $links]}]
+verdict [expr {$link_length <= $bound}] scan_order [format "%d links of %s um in all, bound %s um (%d bands of %s um, %d edge groups)" \
+  [llength $links] [um $link_length] [um $bound] $bands $scan_band_height [dict size $group_bands]]
 
 if {$failed} {
   puts "FLOORPLAN CHECK FAILED"

@@ -34,6 +34,18 @@ foreach fault $::env(DAMAGE) {
         }
       }
     }
+    scan_band_order {
+      # The chains stitched again in the order of a sort whose keys run edge, position along a band, then band
+      source flow/lib/scan.tcl
+      source flow/lane/setup.tcl
+      foreach inst [$block getInsts] {
+        if {[is_scan_flop $inst]} { [$inst findITerm SCD] disconnect }
+      }
+      for {set chain 0} {$chain < $scan_chains} {incr chain} { [$block findBTerm "scan_out\[$chain\]"] disconnect }
+      set keyed [scan_flop_keys $scan_band_height]
+      set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $keyed]]] { lindex $entry end }]
+      stitch_scan_order $flops $scan_chains [file rootname $::env(DAMAGE_OUT)]_chains.txt
+    }
     default { error "unknown fault $fault" }
   }
   puts "Applied $fault"

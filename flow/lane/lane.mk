@@ -145,13 +145,20 @@ FLOORPLAN_CHECK_ODB ?= $(LANE_DIR)/3_place.odb
 floorplan-check: $(FLOORPLAN_CHECK_ODB)
 	$(LANE_ENV) CHECK_ODB=$< openroad -no_init -exit scripts/check_floorplan.tcl
 
-# Each check must fail on a damaged copy: a moved SRAM and pin for the floorplan check, and for the lane
+# Each check must fail on a damaged copy: a moved SRAM and pin for the floorplan check, chains stitched
+# along the bands' length before their order from south to north for its scan order item, and for the lane
 # checks an SDC that names a missing port, one without output delays, an SRAM outside the die and an open supply
 floorplan-check-bad: $(LANE_DIR)/3_place.odb
 	@mkdir -p $(LANE_DIR)/bad
 	DAMAGE_IN=$< DAMAGE_OUT=$(LANE_DIR)/bad/floorplan.odb DAMAGE="sram_off_edge pin_on_north" openroad -no_init -exit scripts/damage_lane.tcl
 	@if $(LANE_ENV) CHECK_ODB=$(LANE_DIR)/bad/floorplan.odb openroad -no_init -exit scripts/check_floorplan.tcl; then \
 	  echo "floorplan check passed a damaged database"; exit 1; else echo "floorplan check failed on the damaged database, as it must"; fi
+	$(LANE_ENV) DAMAGE_IN=$< DAMAGE_OUT=$(LANE_DIR)/bad/scan_order.odb DAMAGE=scan_band_order \
+	  openroad -no_init -exit scripts/damage_lane.tcl > $(LANE_DIR)/bad/scan_order_damage.log 2>&1 || { tail -20 $(LANE_DIR)/bad/scan_order_damage.log; exit 1; }
+	@$(LANE_ENV) CHECK_ODB=$(LANE_DIR)/bad/scan_order.odb openroad -no_init -exit scripts/check_floorplan.tcl > $(LANE_DIR)/bad/scan_order.log 2>&1; \
+	if grep -q "^FAIL scan_order" $(LANE_DIR)/bad/scan_order.log && grep -q "^FLOORPLAN CHECK FAILED" $(LANE_DIR)/bad/scan_order.log; then \
+	  echo "floorplan check scan_order failed on its damaged copy, as it must: $$(grep -m1 "^FAIL scan_order" $(LANE_DIR)/bad/scan_order.log)"; \
+	else echo "floorplan check scan_order did not fail on its damaged copy"; exit 1; fi
 lane-check-bad: $(LANE_DIR)/3_1_gplace.odb
 	@mkdir -p $(LANE_DIR)/bad
 	sed 's/res_valid res_data/res_valid res_ready res_data/' constraints/mpdtc_lane.interface.sdc > $(LANE_DIR)/bad/unmatched.interface.sdc

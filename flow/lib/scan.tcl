@@ -38,9 +38,10 @@ proc scan_flop_is_rising {inst} {
   return [expr {![regexp {^sky130_fd_sc_hd__se?df[a-z]*n_} [[$inst getMaster] getName]]}]
 }
 
-# Scan flops in a serpentine over horizontal bands from south to north, cut into chains of equal length.
-# Falling-edge flops go to the end of the order so that no chain captures on a falling edge before a rising one.
-proc order_scan_flops {band_height} {
+# Each scan flop keyed for the serpentine: {falling band along name inst}, where band is its horizontal band
+# counted from y = 0 and along is x in even bands and -x in odd ones, so that the order runs west to east
+# in even bands and east to west in odd ones.
+proc scan_flop_keys {band_height} {
   set block [ord::get_db_block]
   set band [expr {round($band_height * [$block getDbUnitsPerMicron])}]
   set keyed {}
@@ -51,8 +52,15 @@ proc order_scan_flops {band_height} {
     set along [expr {$row % 2 ? -$x : $x}]
     lappend keyed [list [expr {![scan_flop_is_rising $inst]}] $row $along [$inst getName] $inst]
   }
+  return $keyed
+}
+
+# Scan flops in a serpentine over horizontal bands from south to north, cut into chains of equal length.
+# Falling-edge flops go to the end of the order so that no chain captures on a falling edge before a rising one.
+# lsort is stable, so the sort applied last gives the first key: edge, then band, then position along the band.
+proc order_scan_flops {band_height} {
   set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $keyed]]] {
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 [scan_flop_keys $band_height]]]] {
     lappend ordered [lindex $entry end]
   }
   return $ordered
@@ -110,7 +118,11 @@ proc connect_scan_output {port net} {
 
 # Chains run scan_in[k] -> flops -> scan_out[k], with scan_en on every SCE; the order goes to chain_file.
 proc stitch_scan_chains {chains band_height chain_file} {
-  set flops [order_scan_flops $band_height]
+  stitch_scan_order [order_scan_flops $band_height] $chains $chain_file
+}
+
+# Chains in the given order of scan flops, cut into chains of equal length
+proc stitch_scan_order {flops chains chain_file} {
   set count [llength $flops]
   if {!$count} { error "no scan flops to stitch" }
   set enable [port_net scan_en]
