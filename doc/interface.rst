@@ -176,9 +176,8 @@ drops an open measurement packet, and 3 cycles after a measurement header that i
 The sticky flag ``other_dropped`` is set by a dropped configuration packet, a packet of unknown
 type and a stray word. A dropped measurement packet never sets it, and neither do the words that
 DISCARD consumes for a packet that is already dropped. The next status word reports the flag and
-clears it. An event before the word that drops a measurement packet goes to that packet's status
-word, and an event on that word itself (a configuration or unknown header that cuts the packet)
-goes to the next status word.
+clears it. A status word that leaves in cycle S reports the events up to cycle S - 3, and a
+later event goes to the next status word.
 
 Back-pressure
 -------------
@@ -199,8 +198,8 @@ any of these holds, and high otherwise:
    * - a header applied a commit in cycle H (background copy)
      - through cycle H + 261
    * - a configuration packet with ``count`` words completed in cycle P (staged write)
-     - through cycle P + count + 3, or through H + 262 + count if the copy of a commit in
-       cycle H still runs
+     - through cycle P + count + 3, or through H + 262 + count if that is later and the copy
+       of a commit in cycle H still runs in cycle P
 
 Since ``in_ready`` cannot see the type of the next word, the copy holds off a measurement packet
 as well. This changes only timing, and it matters only after a sample that ended early (dropped
@@ -237,7 +236,7 @@ bits       field
 [3]        the applied state of this sample's header differs from ``cmd_data[5:0]`` of the last
            command sent since reset (0 when no command has been sent, and 0 for outcome 2)
 [4]        ``other_dropped``: a configuration or unknown packet was dropped, or stray words were
-           discarded, since the previous status word
+           discarded, since the events that the previous status word reported
 [5]        a commit was applied at this sample's boundary (for every outcome)
 [10:6]     band (0 for outcome 2)
 [20:11]    winner's length L for outcome 0, else 0
@@ -293,19 +292,22 @@ port               dir   width  function
 A sample reaches a lane only once it is confirmed, that is complete and configured, so a lane
 sees no clear word for a dropped or unconfigured sample. It then arrives in this order.
 Broadcast address 30 (clear) resets the bank's write address, the read pointer and the best
-result, and comes one cycle before the first candidate. Addresses 0 to 8 follow once the band's
-coefficients are loaded, addresses 9 to 26 once the prediction is done, each once and in address
-order, and address 31 (start) comes in the cycle after address 26. The lane itself accepts
-addresses 0 to 26 in any order between the clear and the start word. Candidates are written at
-consecutive bank addresses, at most one in any four cycles, and may still arrive after the start
-word. The lane reads an address only after it was written in an earlier cycle, evaluates
-candidates in bank order up to the one with the last flag, and then pulses ``res_valid`` once.
-``res_data`` holds that result until the next one. Addresses 27 to 29 are never sent.
+result, and comes at least one cycle before the lane's first candidate (k + 1 cycles in lane k).
+Addresses 0 to 8 follow once the band's coefficients are loaded, addresses 9 to 26 once the
+prediction is done, each once and in address order, and address 31 (start) comes in the cycle
+after address 26. The lane itself accepts addresses 0 to 26 in any order between the clear and
+the start word. Candidates are written at consecutive bank addresses, at most one in any four
+cycles and at most 256 in a sample, and may still arrive after the start word. The lane reads an
+address only after it was written in an earlier cycle, evaluates candidates in bank order up to
+the one with the last flag, and then pulses ``res_valid`` once. ``res_data`` holds that result
+until the next one. The next clear word may come from the cycle after ``res_valid``. Addresses
+27 to 29 are never sent.
 
 Broadcast words
 ~~~~~~~~~~~~~~~
 
-Each word carries a value in ``bcast_data[17:0]``. Bits [27:18] are zero except in word 26.
+Words 0 to 26 carry a value in ``bcast_data[17:0]``, and the lane ignores the data of the clear
+and start words. Bits [27:18] are zero except in word 26.
 
 =======  ======================================================================
 address  value
@@ -348,7 +350,7 @@ Lane result word
 bits       field
 =========  =================================================================================
 [0]        feasible
-[6:1]      u1 of the lane's best candidate
+[6:1]      u1 of the lane's best candidate, as its candidate word carries it
 [16:7]     its enumeration index
 [19:17]    feasible: transitions t
 [29:20]    feasible: length L

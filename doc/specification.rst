@@ -338,9 +338,11 @@ candidate stages and clears the best result. Candidates are written at consecuti
 any cycle without a write the bank control reads the next address into the one-candidate
 prefetch register, provided that the register is empty or being emptied and that the address was
 written in an earlier cycle. The start word starts the slot counter, and at every slot boundary
-(every S cycles) the candidate in the prefetch register enters the datapath. A boundary that
-finds the register empty leaves its slot empty, and no candidate is taken after the one with the
-last flag.
+(every S cycles) the candidate in the prefetch register enters the datapath. The first boundary
+is the cycle after the start word, a candidate issues its first product in the cycle after its
+boundary, and a read in cycle c fills the prefetch register for a boundary in cycle c + 2 or
+later. A boundary that finds the register empty leaves its slot empty, and no candidate is taken
+after the one with the last flag.
 
 A candidate issues its products over its first two slots. In cycle E of its schedule the
 extrapolation reads the torque, flux and neutral-point values of both steps at once, forms the
