@@ -994,10 +994,12 @@ written from the clock-tree database, on which the top is drawn, has the same sh
 written from the routed lane. It also gives every signal pin the gate and diffusion area of the
 cell pins on its net, since the abstract writer leaves antenna areas out.
 
-Lanes route signals and clock on met1 to met4, the top on met1 to met5. A lane has met1 rails,
-met3 and met4 straps and its supply pins on met4. The top ties the lanes' met4 pins with
-horizontal met5 straps, spaced to leave the tracks of the buses that cross lanes 1 and 2, and has
-its own met4/met5 grid in the middle column.
+The statement of work, section Targets, sets the lanes' layers at met1 to met4 and the top's at
+met1 to met5. The lanes miss it for their supply: signals and clock stay on met1 to met4, but
+each lane's supply reaches its bank's ring on met5 (below), so the lane meets its layer target
+for signals and clock only. A lane has met1 rails, met3 and met4 straps and its supply pins on
+met4. The top ties the lanes' met4 pins with horizontal met5 straps, spaced to leave the tracks
+of the buses that cross lanes 1 and 2, and has its own met4/met5 grid in the middle column.
 
 The lane's grid differs from the plan in one point. The plan had the lane reach its bank's
 met3/met4 ring without met5, but the macro's abstract seals its met3 and met4 behind obstructions
@@ -1013,8 +1015,6 @@ spacing of a top strap. Over the bank the top's buses lose the tracks under the 
 lanes' pins reach down to 247 um, so the result and scan pins south of 364 um stand at the height
 of the bank's three northern strap pairs. A bus that crosses there changes tracks in the channel,
 where met5 carries no lane shape, and runs over the neighbouring lane on a free track.
-Signal and clock routing stays on met1 to met4, and the specification's layer limit for the lanes
-applies to signals.
 
 Sizes and budgets
 -----------------

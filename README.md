@@ -236,7 +236,7 @@ brackets beside a figure that moved.
 | scan | full scan, ten chains | all ten chains shift through the routed netlists (make scan-sim) | lane-route-18, top-route-19 | 9cf14d5 |
 | reset | no control output unknown after reset | 8 passed, 0 failed (make reset-sim) | RTL, signoff-12 | 9cf14d5 |
 | clock skew and insertion | registers within 0.3 ns of the mean (own script) | lane 3.395 ns insertion, registers within 0.244 ns (ss) and 0.092 ns (ff); top 5.334 ns, within 0.215 ns (ss) and 0.055 ns (ff) (lane 3.372, 0.171, 0.074; top 5.327, 0.147, 0.060) | make floorplan-figures on lane-route-18 and top-route-19 | 9cf14d5 |
-| layers | lane met1 to met4, top met1 to met5 | set in the flow; sign-off finds no lane net above met4 and no top net above met5 | lane-route-18, top-route-19 (signoff) | 9cf14d5 |
+| layers | lane met1 to met4, top met1 to met5 | **missed for the lane's supply**: the lane's supply straps over its bank are on met5, since the macro's abstract closes its met3 and met4 ring behind obstructions and the ring can only be reached from above; met for signals and clock, which the flow holds to met1 to met4 (sign-off finds no lane signal or clock net above met4), and for the top (no top net above met5) | lane-route-18, top-route-19 (signoff) | 9cf14d5 |
 | static IR drop, fed where the supply arrives | 1.0% lane, 2.0% top | lane 0.108% (1.95 mV); top 1.211% (21.8 mV), the lanes' currents included (0.131%, 1.623%) | lane-route-18, top-route-19 (signoff) | 9cf14d5 |
 | power, sign-off's figures |  | lane 24.70 mW in run `dealt`; top 117.13 mW with the four lanes each at its back-to-back run (33.50, 158.84) | lane-route-18, top-route-19 (signoff) | 9cf14d5 |
 | power by group, tt | (own report) | lane 24.695 mW: clock network 4.127, registers 5.943, combinational 8.393, SRAM 6.222, leakage 0.010 (7.169, 10.445, 8.333, 7.534, 0.010; 33.491); top with its lanes, flat in its workload, 71.287 mW: 12.442, 10.804, 11.617, 36.366 in the six SRAMs, 0.057 (17.247, 20.253, 11.493, 45.206, 0.057; 94.257) (ss figures in doc/integration.rst) | lane-route-18, top-route-19 with make power | 9cf14d5 |
