@@ -38,6 +38,7 @@ foreach fault $::env(DAMAGE) {
       # The chains stitched again in the order of a sort whose keys run edge, position along a band, then band
       source flow/lib/scan.tcl
       source flow/lane/setup.tcl
+      set_boundary_dont_touch 0
       foreach inst [$block getInsts] {
         if {[is_scan_flop $inst]} { [$inst findITerm SCD] disconnect }
       }
@@ -45,6 +46,7 @@ foreach fault $::env(DAMAGE) {
       set keyed [scan_flop_keys $scan_band_height]
       set flops [lmap entry [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $keyed]]] { lindex $entry end }]
       stitch_scan_order $flops $scan_chains [file rootname $::env(DAMAGE_OUT)]_chains.txt
+      set_boundary_dont_touch 1
     }
     default { error "unknown fault $fault" }
   }
