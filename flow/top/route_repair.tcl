@@ -66,6 +66,75 @@ reroute_marker_nets [ord::get_db_block] $reports/route_drc.rpt "Detailed route m
 # repair_design runs through.
 repair_routes $top_dir $reports $route_repair_rounds {repair_top_antennas 1} $timing_check $timing_repair \
   $route_repair_margin $fill_cells $route_end_iteration $extraction_rules_dir $extraction_rules
-check_antennas -report_file $reports/route_antenna_final.rpt
 
-save_stage $top_dir/5_route.odb
+# Gates over the antenna limit after the rounds
+# Antenna repair judges a net on its global route, the check on its detailed route. In the fourth round of
+# run top-route-20 antenna repair found 1 violation where the check had found 2 nets, and the round left
+# net3481 (place3481, a buf_16, to place3480/A, a buf_4, 663 um east through the middle column) with a
+# met5 side-area ratio of 4,209 against 4,026; sign-off's antenna check failed the top on it (6,329). A
+# diode beside the gate, tried on that database, raised the allowed ratio to 4,199 alone, since the
+# driver's own diffusion already counts, and the net routed again came to 6,246. The ratio is the wire's
+# side area over the gate area, so each cell whose gate the check still puts over the limit takes the
+# strongest master of its family here (buf_4 to buf_16: 6 times the gate area), placed with every other
+# cell locked, and its nets are routed again.
+proc antenna_gates {report} {
+  set gates {}
+  set file [open $report]
+  set net ""
+  set pin ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} continue
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match *VIOLATED* $line] && [list $net $pin] ni $gates} { lappend gates [list $net $pin] }
+  }
+  close $file
+  return $gates
+}
+proc strongest_master {master_name} {
+  if {![regexp {^(.*_)([0-9]+)$} $master_name -> family size]} { return "" }
+  set best ""
+  set best_size $size
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> other other_size] || $other ne $family} continue
+      if {$other_size > $best_size} {
+        set best [$master getName]
+        set best_size $other_size
+      }
+    }
+  }
+  return $best
+}
+proc size_up_gates {block gates} {
+  set resized 0
+  foreach gate $gates {
+    lassign $gate net_name pin_name
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$inst eq "NULL"} { error "antenna report names $pin_name on $net_name, which the database does not hold" }
+    set old [[$inst getMaster] getName]
+    set new [strongest_master $old]
+    if {$new eq ""} {
+      puts "Antenna gates: $pin_name on $net_name, no stronger master than $old"
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $new]
+    puts "Antenna gates: $pin_name on $net_name, $old to $new"
+    incr resized
+  }
+  return $resized
+}
+check_antennas -report_file $reports/route_antenna_rounds.rpt
+set gates [antenna_gates $reports/route_antenna_rounds.rpt]
+if {[llength $gates]} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} { odb::dbInst_destroy $inst }
+  }
+  set snapshot [placement_snapshot $block]
+  global_route -start_incremental
+  size_up_gates $block $gates
+  place_and_route_changes $block $snapshot "Antenna gates" $fill_cells $route_end_iteration $reports/route_antenna_gates_drc.rpt
+} else {
+  puts "Antenna gates: none over the limit after the rounds"
+}
+check_antennas -report_file $reports/route_antenna_final.rpt
