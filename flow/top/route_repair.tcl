@@ -138,3 +138,5 @@ if {[llength $gates]} {
   puts "Antenna gates: none over the limit after the rounds"
 }
 check_antennas -report_file $reports/route_antenna_final.rpt
+
+save_stage $top_dir/5_route.odb
