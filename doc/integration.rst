@@ -12,9 +12,12 @@ hard macro. The lanes appear in these notes only where their budgets and views a
 it.
 
 The design is not signed off (section Open items): every physical and timing check passes at both
-levels, and what stays open is the lane bench's control mutants and the levels check that follows
-from them; the lane change of release 1.2 also leaves one antenna net and ten pins over slew or
-capacitance limits (signoff/pending). The sections Clock and Power give release 1.2: the gated
+levels and in the lane change, and what stays open is the lane bench's control mutants and the
+levels check that follows from them (signoff/pending). The lane's scan chains are stitched in band
+order since release 1.2, and the lane, the lane change and the top were laid out again for it (runs
+lane-route-19, lane-eco-20 and top-route-21, runs/signoff-13.rst); the README's status and target
+table give that build's figures, with the same outline, pins, supplies and port budgets. The
+sections Clock and Power still give release 1.2's build: the gated
 lane of run lane-route-18, the top of run top-route-19 and the lane change of run lane-eco-19
 (runs/signoff-11.rst and runs/signoff-12.rst), with the same outline, pins, supplies and port
 budgets. The section Lane budgets still gives release 1.1's figures through the lane pins; those
@@ -877,8 +880,8 @@ Open items
 
 The design is not signed off. Every physical and timing check of both frozen levels passes
 (routing, drc, lvs, antenna, electrical, slack, clocks, IR drop and the rest), and so does every
-one of the changed lane but antenna and electrical in release 1.2. These items are open
-(``signoff/pending``; release 1.2 build, runs/signoff-12.rst):
+one of the changed lane. These items are open (``signoff/pending``; the build of
+runs/signoff-13.rst):
 
 .. list-table::
    :header-rows: 1
@@ -910,11 +913,13 @@ one of the changed lane but antenna and electrical in release 1.2. These items a
        lane-eco-12 and lane-eco-13); the cause was the patch script's set order, and four runs
        now give one database (runs/lane-eco-14.rst, runs/signoff-9.rst).
    * - changed lane, antenna and electrical (release 1.2)
-     - open. Run lane-eco-19 left one antenna net (``best_word[4]``, ratio 3,467 against 2,778)
-       and 8 pins over the slew limit and 2 over capacitance limits after its six rounds; the
-       change's rerouted nets detour through the gated lane's full met2 and met4 tracks
-       (runs/signoff-12.rst). Its stage took 2 h 54 min and was not run a second time, so that it
-       repeats is not shown for release 1.2.
+     - closed. Run lane-eco-19 left one antenna net and ten pins over slew or capacitance limits,
+       because the change's rerouted nets found the gated lane's met2 and met4 tracks full. Most
+       of those tracks carried scan links: the lane's chains were stitched along the bands'
+       length before their order from south to north. With the chains in band order (run
+       lane-route-19) the same change (run lane-eco-20) routes in two rounds with no antenna net
+       and no pin over a limit (runs/signoff-13.rst). That its stage repeats is shown for release
+       1.1 only.
    * - release 1.2 build
      - built, in one clone fast-forwarded between its parts (runs/signoff-11.rst,
        runs/signoff-12.rst), not by one uninterrupted ``make signoff``. The top's first detailed

@@ -902,8 +902,11 @@ to reach its capture register.
 The top's delay chain (four ``clkdlybuf4s15_1`` in release 1.1) draws 0.023 mW. It stays, and its
 length still follows the lanes' insertion delay from their views, less the amount by which flat
 timing finds the lanes' trees faster at the edge that the top delivers (0.244 ns at ss, 0.071 ns at
-ff): with the gated lane that leaves one buffer (run top-route-19; two, as the views alone chose
-it, put the lanes' registers 0.303 to 0.417 ns before the top's mean at ss in run top-route-18).
+ff), measured on the gated lane of run lane-route-18. With that lane it left one buffer (run
+top-route-19; two, as the views alone chose it, put the lanes' registers 0.303 to 0.417 ns before
+the top's mean at ss in run top-route-18). With the lane of run lane-route-19, whose scan chains
+run in band order and whose tree was built again, it leaves two, and the lanes' registers lie
+0.102 to 0.181 ns after the top's mean at ss (run top-route-21).
 
 Expected saving
 ^^^^^^^^^^^^^^^

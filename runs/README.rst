@@ -1050,6 +1050,40 @@ A dash means the stage did not produce the figure.
      - 0
      - 20,752 (129 added)
      - 207,767
+   * - lane-route-19
+     - lane
+     - a83e19f from a clean checkout (make signoff, runs/signoff-13.rst)
+     - signed off (SIGNOFF OPEN on mutants alone); scan chains in band order
+     - +1.182
+     - 0.0
+     - +0.089
+     - 0
+     - 0
+     - 17,288
+     - 192,116
+   * - lane-eco-20
+     - lane change
+     - a83e19f from a clean checkout (make signoff, runs/signoff-13.rst)
+     - signed off (SIGNOFF OPEN on mutants alone)
+     - +0.993
+     - 0.0
+     - +0.090
+     - \-
+     - 0
+     - 17,370 (80 added)
+     - 193,193
+   * - top-route-20
+     - top
+     - a83e19f from a clean checkout (make signoff, runs/signoff-13.rst)
+     - GDS; one net over the antenna limit after the repair rounds (net3481), which failed
+       sign-off's antenna check, so the top was built again from its repair stage
+     - +0.107
+     - 0.0
+     - +0.061
+     - 0
+     - 0
+     - 16,467 after synthesis
+     - \-
 
 Records
 -------
