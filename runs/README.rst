@@ -1084,6 +1084,18 @@ A dash means the stage did not produce the figure.
      - 0
      - 16,467 after synthesis
      - \-
+   * - top-route-21
+     - top
+     - bc1b93d on the build of top-route-20 from its repair stage (make signoff,
+       runs/signoff-13.rst)
+     - signed off (SIGNOFF OPEN on levels alone)
+     - +0.106
+     - 0.0
+     - +0.063
+     - 0
+     - 0
+     - 19,216
+     - 160,692
 
 Records
 -------
@@ -1171,3 +1183,7 @@ Records
   root rules, its last markers routed again, its delay chain set for the lanes' edge (runs
   top-route-18 and top-route-19), the lane change on the gated lane (run lane-eco-19), the
   recording and release sign-off runs, the project's checks, views and power.
+- ``signoff-13.rst``: the lane's scan chains in band order, the lane, the lane change and the top
+  laid out again (runs lane-route-19, lane-eco-20, top-route-20 and top-route-21), the top's last
+  antenna gate sized up, the sign-off of all four configurations, the project's checks, views and
+  power, and the scan link length, wire and power before and after.

@@ -7,7 +7,7 @@ lanes and sends the winning switch state to the gate-drive timer as an 8-bit com
 32-bit status word back to the front end. It is built in sky130hd at 80 MHz: four hardened lane
 partitions (`mpdtc_lane`) under the top level (`mpdtc`), with six 256x32 SRAMs.
 
-![Top level after detailed routing (run top-route-19, release 1.2)](runs/top-route-19.png)
+![Top level after detailed routing (run top-route-21)](runs/top-route-21.png)
 
 The lanes sit west to east in a 4:1 strip with the top's own logic and its two coefficient SRAMs
 in the middle column. The stream comes in and the status goes out on the north edge, the command
@@ -15,48 +15,54 @@ leaves on the south edge, and clock, reset and scan enter at the west end.
 
 ## Status
 
-Release 1.2, power recovery by clock gating, is built and signed off as far as the table below
-says, and is released as v1.2, the tag on 11ddc81 (section Release notes, v1.2). Its figures come from the build recorded in
-runs/signoff-11.rst and runs/signoff-12.rst: one clone of main with no build folder, in which
-`make signoff` built and signed off the frozen lane (run lane-route-18, at 11ed21f), after which
-the clone was fast-forwarded to commits that change only the top's flow, the pending list and
-records (last 9cf14d5), and the parts of `make signoff` ran one by one: the top (run top-route-19),
-the lane change (run lane-eco-19), the four recording sign-off runs, `make checks`, `make
-eco-kept`, `make power`, `make views` and `make views-check`. So release 1.2 was not built by one
-uninterrupted `make signoff` from a clean checkout, as release 1.1 was; no file that the lane or
-the lane change reads changed between the commits, so their content stamps held, and runs/signoff-12.rst
-gives the order. The recorded figures are in runs/signoff.csv.
+Release 1.2, power recovery by clock gating, is released as v1.2, the tag on 11ddc81 (section
+Release notes, v1.2). Since then the lane's scan chains are stitched in band order, and the lane,
+the lane change and the top have been laid out again for it. The figures below and in the target
+table come from that build (runs/signoff-13.rst): one clone of a83e19f with no build folder, in
+which `make signoff` built the lane (run lane-route-19) and the lane change (run lane-eco-20) at
+a83e19f and, started again at bc1b93d after a fix to the top's repair stage, the top (run
+top-route-21) from its repair stage on, and ran the four recording sign-off runs, `make checks`,
+`make eco-kept`, `make views`, `make views-check` and `make power` to their end. It is not one
+uninterrupted `make signoff` from a clean checkout. The recorded figures are in
+runs/signoff.csv.
 
 **Nothing is signed off.** No configuration reaches SIGNOFF PASS, and every open item is listed
 with its figure and cause in [signoff/pending](signoff/pending).
 
-- Both power targets are met. The lane in its back-to-back run `dealt`: 24.70 mW by sign-off and
-  24.695 mW by `make power` at tt, against at most 28.5 mW (release 1.1: 33.50 and 33.491 mW).
-  The top with its lanes, flat, in its run `workload`: 71.287 mW by `make power` at tt, against at
-  most 80.0 mW (release 1.1: 94.257 mW).
-- Lane (`mpdtc_lane`, run lane-route-18): `SIGNOFF OPEN`, 28 checks pass, open on its control
-  mutants alone (13 of 20, 14 needed; listed): +0.064 ns setup at ss, +0.094 ns hold at ff, IR
-  drop 0.108%, coverage 100% of lines and 98.5% of branches. `--release`: `SIGNOFF FAIL`, 29 pass, on the mutants alone.
-- Top (`mpdtc`, run top-route-19): `SIGNOFF OPEN`, 29 checks pass, open on levels alone, which
-  takes a lane run that says PASS: +0.167 ns setup, +0.082 ns hold, IR drop 1.211%, 117.13 mW by
-  sign-off (release 1.1: 158.84 mW), control mutants 18 of 20. `--release`: `SIGNOFF FAIL`, 30 pass, on levels alone.
-- Changed lane (`mpdtc_lane_eco`, run lane-eco-19 on lane-route-18): `SIGNOFF OPEN` after its pending rows were added, 27 checks pass, open on mutants (13 of 20), antenna and electrical; +0.028 ns setup, +0.095 ns hold, 24.84 mW by sign-off (33.61). Its first recording run, before the except list of its frozen check was emptied and those rows were added, said `SIGNOFF FAIL` on frozen, antenna and electrical. `--release`: `SIGNOFF FAIL`, 28 pass, on mutants, antenna and electrical. It is open on
-  more than release 1.1's rows: the stage left one antenna net and ten pins over slew or
-  capacitance limits, which are now listed in signoff/pending with their cause (the change's
-  rerouted nets detour through the gated lane's full vertical layers, runs/signoff-12.rst). Its
-  stage took 2 h 54 min against 26 min in release 1.1, and its second run, to show that it
-  repeats, was not made. 99.65% of the frozen instances stay in place and 129 cells were added.
-- Top with four changed lanes (`mpdtc_eco`): `SIGNOFF OPEN`, 29 checks pass, open on levels alone: +0.167 ns setup, +0.082 ns hold, 1.215% drop, 117.66 mW by sign-off (159.29). `--release`: `SIGNOFF FAIL`, 30 pass, on levels alone.
+- Scan order. The placed lane's scan links total 41,443 um, against 478,047 um in release 1.2's
+  lane and a bound of 108,698 um that the floorplan check in CI now holds. The routed lane has
+  721,700 um of wire (1,337,080 um) and 17,288 placed cells (20,585).
+- Both power targets are met. The lane in its back-to-back run `dealt`: 22.65 mW by sign-off and
+  22.646 mW by `make power` at tt, against at most 28.5 mW (release 1.2: 24.70 and 24.695 mW).
+  The top with its lanes, flat, in its run `workload`: 68.054 mW by `make power` at tt, against
+  at most 80.0 mW (release 1.2: 71.287 mW).
+- Lane (`mpdtc_lane`, run lane-route-19): `SIGNOFF OPEN`, 27 checks pass, open on its control
+  mutants alone (13 of 20, 14 needed; listed): +1.182 ns setup at ss, +0.089 ns hold at ff, IR
+  drop 0.108%, coverage 100% of lines and 98.5% of branches.
+- Top (`mpdtc`, run top-route-21): `SIGNOFF OPEN`, 28 checks pass, open on levels alone, which
+  takes a lane run that says PASS: +0.106 ns setup, +0.063 ns hold, IR drop 1.144%, 108.54 mW by
+  sign-off (117.13 mW), control mutants 18 of 20.
+- Changed lane (`mpdtc_lane_eco`, run lane-eco-20 on lane-route-19): `SIGNOFF OPEN`, 28 checks
+  pass, open on its mutants alone (13 of 20): +0.993 ns setup, +0.090 ns hold, 22.74 mW by
+  sign-off, 80 cells added, no antenna net and no pin over a slew or capacitance limit. Its stage
+  took 9 min 18 s (release 1.2: 2 h 54 min) and ran once; that it repeats is shown for release 1.1
+  only. 99.78% of the frozen instances stay in place.
+- Top with four changed lanes (`mpdtc_eco`): `SIGNOFF OPEN`, 28 checks pass, open on levels alone:
+  +0.106 ns setup, +0.063 ns hold, 1.146% drop, 108.88 mW by sign-off (117.66 mW).
 - Project checks (`make checks`): scan-sim, reset-sim, result-bound, floorplan-figures, flat timing
-  and lane-edge pass. Flat timing on extracted parasitics across both levels: +0.064 ns setup at
-  ss and +0.082 ns hold at ff in func, every mode and corner met, and each lane's registers within
-  0.082 ns before to 0.031 ns after the top's register mean at ss (0.3 ns allowed). The first top
-  of this build (run top-route-18) missed that figure, with the lanes 0.303 to 0.417 ns early at
-  ss, and the top was built again with its delay chain chosen for the edge it delivers.
-- The damaged-input runs (`make checks-bad`, `make views-check-bad`, `make power-bad`) ran on the
-  same build, and each damaged input failed as it must (runs/signoff-12.rst).
-- Not run on release 1.2: the second run of the lane change's stage, and `make rtl-compare` on
-  this build (it ran on the frozen RTL before, on 8bd1c22, and the RTL has not changed since).
+  and lane-edge pass. Flat timing on extracted parasitics across both levels: +0.107 ns setup at
+  ss and +0.080 ns hold at ff in func, every mode and corner met, and each lane's registers 0.102
+  to 0.181 ns after the top's register mean at ss (0.3 ns allowed). `make eco-kept`, `make views`,
+  `make views-check` and, outside `make signoff`, `make flat-timing-eco` pass as well.
+- In each sign-off run the lock check is not applicable (the clone lies outside the project's
+  folder, so there is no locked copy to compare); `make ci` runs it. `--release`: `SIGNOFF FAIL`
+  on the pending items alone, the lane 28 checks pass (mutants), the changed lane 29 (mutants),
+  the top and the top with the changed lanes 29 each (levels).
+- `make floorplan-check-bad` fails the damaged placement as it must (459,690 um of scan links
+  against the bound). The damaged-input runs of `make checks-bad`, `make views-check-bad` and
+  `make power-bad` were not run on this build.
+- Not run on this build: `make rtl-compare` (the RTL is unchanged since it ran on 8bd1c22) and a
+  second run of the lane change's stage.
 
 Release v1.1 is the tag on 3e81d55 (runs/signoff-9.rst: one `make signoff` of b470ee5 from a clean
 checkout, runs lane-route-15, top-route-15 and lane-eco-17), and release v1.0 the tag on e65e54f
@@ -70,12 +76,12 @@ The acceptance items:
   `build/mpdtc_eco/` (the top with the changed lane's views and GDS), built by `make eco`.
 - Lane budgets: given by port group in doc/integration.rst, section Lane budgets (release 1.1's
   figures there), with the constraints that carry them and the clock pin's transition budget
-  (0.55, 0.35 and 0.25 ns at ss, tt and ff, met with at most 0.394, 0.240 and 0.172 ns). On
-  release 1.2 the worst flat-timing slack through each group's pins over the four lanes in func
-  is, setup at ss, +3.685 ns (broadcast), +4.470 (candidate), +8.391 (result), +4.625 (scan), and
-  hold at ff +0.387, +0.417, +0.128 and +0.194 ns (runs/signoff-12.rst).
-- Project checks, views and power: section Status above and runs/signoff-12.rst. `make views`
-  wrote the hand-off views of lane-route-18, lane-eco-19 and top-route-19, and `make views-check`
+  (0.55, 0.35 and 0.25 ns at ss, tt and ff, met with at most 0.315, 0.196 and 0.142 ns). In the
+  build of runs/signoff-13.rst the worst flat-timing slack through each group's pins over the four
+  lanes in func is, setup at ss, +4.048 ns (broadcast), +4.801 (candidate), +8.719 (result),
+  +5.180 (scan), and hold at ff +0.359, +0.336, +0.209 and +0.111 ns.
+- Project checks, views and power: section Status above and runs/signoff-13.rst. `make views`
+  wrote the hand-off views of lane-route-19, lane-eco-20 and top-route-21, and `make views-check`
   passed on them (every pin shape of the three abstracts reachable, no duplicate shape in any GDS).
 - Targets: the table below, each with its figure, run and commit.
 
@@ -119,7 +125,7 @@ outlines or its targets. Every figure below is from runs/signoff-11.rst and runs
 - Lane change. The same patch on the gated lane added 129 cells (99), kept 99.65% of the frozen
   instances in place (99.70%) and gave +0.028 ns setup and +0.095 ns hold (+0.074, +0.078), but its
   stage took 2 h 54 min (26 min) and left one antenna net and ten pins over slew or capacitance
-  limits, now listed in signoff/pending; its second run was not made.
+  limits, which v1.2 listed in signoff/pending; its second run was not made.
 - New targets: `make power-estimate` (the bench on a stage's netlist with placement parasitics)
   and `make rtl-compare` (with `make rtl-compare-bad`).
 - Mutants, on the gated RTL with the locked bench: lane 13 of 20 control mutants (new survivor
@@ -203,57 +209,58 @@ top-route-5, make floorplan-check):
 
 ## Targets and results
 
-Every row comes from the release 1.2 build of runs/signoff-11.rst and runs/signoff-12.rst: the
-frozen lane of run lane-route-18 (built at 11ed21f), the top of run top-route-19 (29b5f50), the
-lane change of run lane-eco-19, and the sign-off runs and project's checks of that build at
-9cf14d5. Its sign-off figures are recorded in runs/signoff.csv. Release 1.1's figure stands in
-brackets beside a figure that moved.
+Every row comes from the build of runs/signoff-13.rst: the lane of run lane-route-19 and the lane
+change of run lane-eco-20, built at a83e19f, the top of runs top-route-20 (to its detailed route,
+at a83e19f) and top-route-21 (its repair stage on, at bc1b93d), and the sign-off runs and
+project's checks of that build at bc1b93d. Its sign-off figures are recorded in
+runs/signoff.csv. Release 1.2's figure (runs/signoff-12.rst) stands in brackets beside a figure
+that moved.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| power, lane, workload (release 1.2) | at most 28.5 mW at tt in run `dealt` | 24.70 mW by sign-off, 24.695 mW by `make power` (33.50 and 33.491 mW) | lane-route-18 (signoff, make power) | 11ed21f |
-| power, top with its lanes, workload (release 1.2) | at most 80.0 mW at tt in run `workload`, flat | 71.287 mW at tt by `make power` (94.257 mW) | top-route-19 with lane-route-18, make power | 9cf14d5 |
-| clock, lane, placed, ss 1.60 V 100 C, 5% OCV, 375 ps | WNS no worse than -0.63 ns at this stage | +1.212 ns on the flow's constraints, scan_en free (+0.374) | lane-route-18 (placement) | 11ed21f |
-| clock, lane, after the clock tree | met at ss and ff | +1.240 ns setup, +0.085 ns hold (+0.112, +0.097) | lane-route-18 (clock tree) | 11ed21f |
-| clock, lane, global route | met at ss and ff | +0.433 ns setup (scan_en at 0), +0.081 ns hold (+0.244, +0.095) | lane-route-18 (global route) | 11ed21f |
-| clock, lane, routed, sign-off at ss and ff, 5% OCV | met | +0.064 ns setup, +0.094 ns hold (+0.084, +0.076) | lane-route-18 (signoff) | 9cf14d5 |
-| clock, top, global route | met at ss and ff | +0.434 ns setup, +0.089 ns hold (+0.415, +0.087) | top-route-19 (global route) | 29b5f50 |
-| clock, top, routed, sign-off at ss and ff, 5% OCV | met | +0.167 ns setup, +0.082 ns hold (+0.152, +0.086) | top-route-19 (signoff) | 9cf14d5 |
-| routing, lane, met1 to met4 | no overflow, no DRC | no overflow; no router marker; sign-off's routing, drc and lvs pass | lane-route-18 (signoff) | 9cf14d5 |
-| routing, top, met1 to met5 | no overflow, no DRC | no overflow; no marker after the repair stage; sign-off's routing, drc and lvs pass | top-route-19 (signoff) | 9cf14d5 |
-| antennas | none | none at either frozen level | lane-route-18, top-route-19 (signoff) | 9cf14d5 |
-| slew, capacitance and fanout | within the limits | no pin over at either frozen level | lane-route-18, top-route-19 (signoff) | 9cf14d5 |
-| latency, first measurement word to command | at most 1,950 cycles | 1,130 cycles (unchanged) | bench run workload, top-route-19 (signoff) | 9cf14d5 |
-| candidate interval | at most 12 cycles | 12 cycles | bench run workload, top-route-19 (signoff) | 9cf14d5 |
-| last lane result to command port | at most 5 cycles | 4 cycles | make result-bound, signoff-12 | 9cf14d5 |
-| lane utilization | 50% | 52.0% of the core after routing (52.2%) | lane-route-18 with make floorplan-figures | 9cf14d5 |
-| top utilization | 45% | 45.8% (46.4%) | top-route-19 with make floorplan-figures | 9cf14d5 |
-| channels between lanes | at most 40 um, plain | 40.00 um, no cells | top-route-19 with make floorplan-figures | 9cf14d5 |
-| outline, lane | at most 824,000 um2 (frozen die plus 1%) | 815,097 um2 (772.34 x 1,055.36 um) | lane-route-18 (signoff) | 9cf14d5 |
-| outline, top | 4:1 strip, at most 4,785,000 um2 | 4,737,043 um2 (4,353.90 x 1,088.00 um, 4.002:1) | top-route-19 (signoff) | 9cf14d5 |
-| lane size | 16,000 cells planned | 15,761 cells after synthesis, 15,170 logic cells and 20,585 placed cells at sign-off (15,743; 15,146; 19,254) | lane-route-18 (signoff) | 9cf14d5 |
-| top size | 12,000 cells planned | 16,461 cells after synthesis, 15,893 logic cells and 19,424 placed cells at sign-off; 76,573 cells at all levels (18,581; 17,852; 21,196; 78,436) | top-route-19 (signoff) | 9cf14d5 |
-| scan | full scan, ten chains | all ten chains shift through the routed netlists (make scan-sim) | lane-route-18, top-route-19 | 9cf14d5 |
-| reset | no control output unknown after reset | 8 passed, 0 failed (make reset-sim) | RTL, signoff-12 | 9cf14d5 |
-| clock skew and insertion | registers within 0.3 ns of the mean (own script) | lane 3.395 ns insertion, registers within 0.244 ns (ss) and 0.092 ns (ff); top 5.334 ns, within 0.215 ns (ss) and 0.055 ns (ff) (lane 3.372, 0.171, 0.074; top 5.327, 0.147, 0.060) | make floorplan-figures on lane-route-18 and top-route-19 | 9cf14d5 |
-| layers | lane met1 to met4, top met1 to met5 | **missed for the lane's supply**: the lane's supply straps over its bank are on met5, since the macro's abstract closes its met3 and met4 ring behind obstructions and the ring can only be reached from above; met for signals and clock, which the flow holds to met1 to met4 (sign-off finds no lane signal or clock net above met4), and for the top (no top net above met5) | lane-route-18, top-route-19 (signoff) | 9cf14d5 |
-| static IR drop, fed where the supply arrives | 1.0% lane, 2.0% top | lane 0.108% (1.95 mV); top 1.211% (21.8 mV), the lanes' currents included (0.131%, 1.623%) | lane-route-18, top-route-19 (signoff) | 9cf14d5 |
-| power, sign-off's figures |  | lane 24.70 mW in run `dealt`; top 117.13 mW with the four lanes each at its back-to-back run (33.50, 158.84) | lane-route-18, top-route-19 (signoff) | 9cf14d5 |
-| power by group, tt | (own report) | lane 24.695 mW: clock network 4.127, registers 5.943, combinational 8.393, SRAM 6.222, leakage 0.010 (7.169, 10.445, 8.333, 7.534, 0.010; 33.491); top with its lanes, flat in its workload, 71.287 mW: 12.442, 10.804, 11.617, 36.366 in the six SRAMs, 0.057 (17.247, 20.253, 11.493, 45.206, 0.057; 94.257) (ss figures in doc/integration.rst) | lane-route-18, top-route-19 with make power | 9cf14d5 |
-| coverage | 90% of lines and branches | lane 100% and 98.5% (own bench); top 100% and 99.4% | lane-route-18, top-route-19 (signoff) | 9cf14d5 |
-| mutants | 70% of control mutants | lane 13 of 20 (listed); top 18 of 20 | lane-route-18, top-route-19 (signoff) | 9cf14d5 |
-| flat timing, both levels, extracted | met | func: +0.064 ns setup at ss, +0.082 ns hold at ff; shift: met at both (+0.083, +0.086) | make flat-timing on lane-route-18 and top-route-19 | 9cf14d5 |
-| flat timing at tt, and through the lane pins by group | met | func at tt: +3.541 ns setup, +0.129 ns hold; through the lane pins at least +3.685 ns setup at ss (broadcast) and +0.128 ns hold at ff (result) | make flat-timing on lane-route-18 and top-route-19 | 9cf14d5 |
-| lane clock offset, measured flat | each lane's registers within 0.3 ns of the top's register mean (own figure) | 0.082 ns before to 0.031 ns after it at ss, 0.027 before to 0.035 after at tt, 0.009 before to 0.027 after at ff (0.069 to 0.183 ns before at ss) | make flat-timing and make floorplan-figures on lane-route-18 and top-route-19 | 9cf14d5 |
-| lane clock pin edge | at most 0.55, 0.35 and 0.25 ns at ss, tt and ff (own budget) | at most 0.394, 0.240 and 0.172 ns (lane 0) (0.436, 0.268, 0.190) | make lane-edge on top-route-19 | 9cf14d5 |
-| lane change, frozen instances in place | at least 95% | 99.65% (57,962 of 58,163, fill counted; 100% of 26,869 without fill and taps) (99.70%) | lane-eco-19 with make eco-kept | 9cf14d5 |
-| lane change, cells added | at most 160 (twice the estimate) | 129 (sign-off's cells_added; 79 from the patch) (99) | lane-eco-19 (signoff) | 9cf14d5 |
-| lane change, clock, routed, sign-off at ss and ff | met | +0.028 ns setup, +0.095 ns hold (+0.074, +0.078); the stage's second run was not made | lane-eco-19 (signoff) | 9cf14d5 |
-| lane change, antennas, electrical, clocks | none | **missed**: 1 antenna net, 8 pins over the slew limit and 2 over capacitance limits (listed); clock slew 149.9 ps of 150 | lane-eco-19 (signoff) | 9cf14d5 |
-| lane change, mutants | 70% of control mutants | 13 of 20 (listed) (12 of 20) | lane-eco-19 (signoff) | 9cf14d5 |
-| top with the changed lanes | as the top | `SIGNOFF OPEN`, 29 checks pass, open on levels alone (the changed lane's own run is OPEN); +0.167 ns setup, +0.082 ns hold, 1.215% drop, 117.66 mW (159.29) | top-route-19 with lane-eco-19 (signoff of mpdtc_eco) | 9cf14d5 |
-| top with the changed lanes, flat timing | met | every mode and corner met; func +0.028 ns setup at ss (the changed lane's own worst path), +0.082 ns hold at ff; lanes' registers 0.072 ns before to 0.041 ns after the top's mean at ss (+0.074, +0.086; 0.058 to 0.172 ns before) | make flat-timing-eco on lane-eco-19 and top-route-19 | 9cf14d5 |
-| top with the changed lanes, power at the workload | (own report) | 69.919 mW at tt and 64.093 mW at ss, flat in the changed bench's workload run: clock network 12.240, registers 10.340, combinational 10.933, SRAMs 36.349, leakage 0.057 (92.433 mW); its stimulus differs from the frozen bench's | make power-top-eco on lane-eco-19 and top-route-19 | 9cf14d5 |
+| power, lane, workload (release 1.2) | at most 28.5 mW at tt in run `dealt` | 22.65 mW by sign-off, 22.646 mW by `make power` (24.70 and 24.695 mW) | lane-route-19 (signoff, make power) | bc1b93d |
+| power, top with its lanes, workload (release 1.2) | at most 80.0 mW at tt in run `workload`, flat | 68.054 mW at tt by `make power` (71.287 mW) | top-route-21 with lane-route-19, make power | bc1b93d |
+| clock, lane, placed, ss 1.60 V 100 C, 5% OCV, 375 ps | WNS no worse than -0.63 ns at this stage | +1.628 ns on the flow's constraints (+1.212) | lane-route-19 (placement) | a83e19f |
+| clock, lane, after the clock tree | met at ss and ff | +1.417 ns setup, +0.093 ns hold (+1.240, +0.085) | lane-route-19 (clock tree) | a83e19f |
+| clock, lane, global route | met at ss and ff | +0.908 ns setup (scan_en at 0), +0.107 ns hold (+0.433, +0.081) | lane-route-19 (global route) | a83e19f |
+| clock, lane, routed, sign-off at ss and ff, 5% OCV | met | +1.182 ns setup, +0.089 ns hold (+0.064, +0.094) | lane-route-19 (signoff) | bc1b93d |
+| clock, top, global route | met at ss and ff | +0.509 ns setup, +0.091 ns hold (+0.434, +0.089) | top-route-20 (global route; top-route-21 shares it) | a83e19f |
+| clock, top, routed, sign-off at ss and ff, 5% OCV | met | +0.106 ns setup, +0.063 ns hold (+0.167, +0.082) | top-route-21 (signoff) | bc1b93d |
+| routing, lane, met1 to met4 | no overflow, no DRC | no overflow; no router marker; sign-off's routing, drc and lvs pass | lane-route-19 (signoff) | bc1b93d |
+| routing, top, met1 to met5 | no overflow, no DRC | no overflow; no marker after the repair stage; sign-off's routing, drc and lvs pass | top-route-21 (signoff) | bc1b93d |
+| antennas | none | none at either frozen level or in the lane change; the top's repair stage sized one gate up for it (run top-route-20 had one net over the limit) | lane-route-19, top-route-21, lane-eco-20 (signoff) | bc1b93d |
+| slew, capacitance and fanout | within the limits | no pin over at either frozen level or in the lane change | lane-route-19, top-route-21, lane-eco-20 (signoff) | bc1b93d |
+| latency, first measurement word to command | at most 1,950 cycles | 1,130 cycles (unchanged) | bench run workload, top-route-21 (signoff) | bc1b93d |
+| candidate interval | at most 12 cycles | 12 cycles | bench run workload, top-route-21 (signoff) | bc1b93d |
+| last lane result to command port | at most 5 cycles | 4 cycles | make result-bound, signoff-13 | bc1b93d |
+| lane utilization | 50% | 50.3% of the core after routing (52.0%) | lane-route-19 with make floorplan-figures | bc1b93d |
+| top utilization | 45% | 45.6% (45.8%) | top-route-21 with make floorplan-figures | bc1b93d |
+| channels between lanes | at most 40 um, plain | 40.00 um, no cells | top-route-21 with make floorplan-figures | bc1b93d |
+| outline, lane | at most 824,000 um2 (frozen die plus 1%) | 815,097 um2 (772.34 x 1,055.36 um) | lane-route-19 (signoff) | bc1b93d |
+| outline, top | 4:1 strip, at most 4,785,000 um2 | 4,737,043 um2 (4,353.90 x 1,088.00 um, 4.002:1) | top-route-21 (signoff) | bc1b93d |
+| lane size | 16,000 cells planned | 15,761 cells after synthesis, 15,170 logic cells and 17,288 placed cells at sign-off (placed: 20,585) | lane-route-19 (signoff) | bc1b93d |
+| top size | 12,000 cells planned | 16,461 cells after synthesis, 15,893 logic cells and 19,216 placed cells at sign-off; 76,573 cells at all levels (placed: 19,424) | top-route-21 (signoff) | bc1b93d |
+| scan | full scan, ten chains | all ten chains shift through the routed netlists (make scan-sim); the lane's chains in band order, 41,443 um of scan links in the placed lane (478,047 um) | lane-route-19, top-route-21; make floorplan-check | bc1b93d |
+| reset | no control output unknown after reset | 8 passed, 0 failed (make reset-sim) | RTL, signoff-13 | bc1b93d |
+| clock skew and insertion | registers within 0.3 ns of the mean (own script) | lane 3.336 ns insertion, registers within 0.254 ns (ss) and 0.091 ns (ff); top 5.193 ns, within 0.168 ns (ss) and 0.065 ns (ff) (lane 3.395, 0.244, 0.092; top 5.334, 0.215, 0.055) | make floorplan-figures on lane-route-19 and top-route-21 | bc1b93d |
+| layers | lane met1 to met4, top met1 to met5 | **missed for the lane's supply**: the lane's supply straps over its bank are on met5, since the macro's abstract closes its met3 and met4 ring behind obstructions and the ring can only be reached from above; met for signals and clock, which the flow holds to met1 to met4 (sign-off finds no lane signal or clock net above met4), and for the top (no top net above met5) | lane-route-19, top-route-21 (signoff) | bc1b93d |
+| static IR drop, fed where the supply arrives | 1.0% lane, 2.0% top | lane 0.108% (1.95 mV); top 1.144% (20.6 mV), the lanes' currents included (0.108%, 1.211%) | lane-route-19, top-route-21 (signoff) | bc1b93d |
+| power, sign-off's figures |  | lane 22.65 mW in run `dealt`; top 108.54 mW with the four lanes each at its back-to-back run (24.70, 117.13) | lane-route-19, top-route-21 (signoff) | bc1b93d |
+| power by group, tt | (own report) | lane 22.646 mW: clock network 4.027, registers 5.083, combinational 7.305, SRAM 6.222, leakage 0.010 (4.127, 5.943, 8.393, 6.222, 0.010; 24.695); top with its lanes, flat in its workload, 68.054 mW: 11.970, 9.507, 10.153, 36.366 in the six SRAMs, 0.057 (12.442, 10.804, 11.617, 36.366, 0.057; 71.287) (ss figures in runs/signoff-13.rst) | lane-route-19, top-route-21 with make power | bc1b93d |
+| coverage | 90% of lines and branches | lane 100% and 98.5% (own bench); top 100% and 99.4% | lane-route-19, top-route-21 (signoff) | bc1b93d |
+| mutants | 70% of control mutants | lane 13 of 20 (listed); top 18 of 20 | lane-route-19, top-route-21 (signoff) | bc1b93d |
+| flat timing, both levels, extracted | met | func: +0.107 ns setup at ss, +0.080 ns hold at ff; shift: met at both (+22.323, +0.080) (func +0.064, +0.082) | make flat-timing on lane-route-19 and top-route-21 | bc1b93d |
+| flat timing at tt, and through the lane pins by group | met | func at tt: +3.949 ns setup, +0.128 ns hold; through the lane pins at least +4.048 ns setup at ss (broadcast) and +0.111 ns hold at ff (scan) (+3.541, +0.129; +3.685, +0.128) | make flat-timing on lane-route-19 and top-route-21 | bc1b93d |
+| lane clock offset, measured flat | each lane's registers within 0.3 ns of the top's register mean (own figure) | 0.102 to 0.181 ns after it at ss, 0.096 to 0.137 ns after at tt, 0.086 to 0.110 ns after at ff (0.082 ns before to 0.031 ns after at ss) | make flat-timing and make floorplan-figures on lane-route-19 and top-route-21 | bc1b93d |
+| lane clock pin edge | at most 0.55, 0.35 and 0.25 ns at ss, tt and ff (own budget) | at most 0.315, 0.196 and 0.142 ns (lane 0) (0.394, 0.240, 0.172) | make lane-edge on top-route-21 | bc1b93d |
+| lane change, frozen instances in place | at least 95% | 99.78% (55,283 of 55,406, fill counted; 100% of 23,572 without fill and taps) (99.65%) | lane-eco-20 with make eco-kept | bc1b93d |
+| lane change, cells added | at most 160 (twice the estimate) | 80 (sign-off's cells_added; 79 from the patch) (129) | lane-eco-20 (signoff) | bc1b93d |
+| lane change, clock, routed, sign-off at ss and ff | met | +0.993 ns setup, +0.090 ns hold (+0.028, +0.095); the stage ran once | lane-eco-20 (signoff) | bc1b93d |
+| lane change, antennas, electrical, clocks | none | none; clock slew 109.1 ps of 150 (1 antenna net, 8 pins over the slew limit and 2 over capacitance limits; 149.9 ps) | lane-eco-20 (signoff) | bc1b93d |
+| lane change, mutants | 70% of control mutants | 13 of 20 (listed) | lane-eco-20 (signoff) | bc1b93d |
+| top with the changed lanes | as the top | `SIGNOFF OPEN`, 28 checks pass, open on levels alone (the changed lane's own run is OPEN); +0.106 ns setup, +0.063 ns hold, 1.146% drop, 108.88 mW (117.66) | top-route-21 with lane-eco-20 (signoff of mpdtc_eco) | bc1b93d |
+| top with the changed lanes, flat timing | met | every mode and corner met; func +0.107 ns setup at ss (the top's own worst path, as with the frozen lanes), +0.080 ns hold at ff; lanes' registers 0.104 to 0.183 ns after the top's mean at ss (+0.028, +0.082; 0.072 ns before to 0.041 ns after) | make flat-timing-eco on lane-eco-20 and top-route-21 | bc1b93d |
+| top with the changed lanes, power at the workload | (own report) | PTECO | make power-top-eco on lane-eco-20 and top-route-21 | bc1b93d |
 
 Run records are in [runs/](runs/README.rst). What is still open is listed in
 [signoff/pending](signoff/pending).
@@ -289,7 +296,9 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench and mutant checks on both levels, the lane
 flow through placement with its checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies), the early constraint checks of both levels, the floorplan and scan
-check of the placed lane, and the damaged-input runs that show those checks fail, among them the
+check of the placed lane (its scan links held to the length of a serpentine over the bands), and
+the damaged-input runs that show those checks fail, among them the chains stitched in the wrong
+order and the
 implant notch finder of the top's global-route stage, which must find an o21ai_0 abutting an
 and2_0 and nothing once a site lies between them.
 
@@ -314,15 +323,15 @@ frozen lane cells that the change leaves in place),
 reset simulation in Icarus). `make signoff` builds both levels to GDS from a clean checkout, then the lane
 change and the top with it, runs the sign-off command on the frozen and the ECO configuration of
 each level with `--record`, and then `make checks`, `make eco-kept`, `make views`, `make
-views-check` and `make power`; it took 3 h 02 min in runs/signoff-9.rst (release 1.1). Release
-1.2's build ran its parts one by one (runs/signoff-12.rst), the lane 2 h 08 min, the top's stages
-from its tree about 75 minutes and the lane change's stage 2 h 54 min. The lane builds on 8
-threads on CPUs 0-7 and the top on 7 threads on CPUs 8-14 (`LANE_THREADS`, `LANE_CPUS`,
-`TOP_THREADS`, `TOP_CPUS`), so that the top and the lane change build side by side; a routed
-database repeats only at the same thread count. The frozen levels have repeated bit for bit, and
-since the patch script walks its sets sorted, so has the lane change: four runs of its stage gave
-one database on release 1.1 (runs/lane-eco-14.rst, runs/signoff-9.rst); on release 1.2 its
-stage ran once.
+views-check` and `make power`; it took 3 h 02 min in runs/signoff-9.rst (release 1.1). In the
+build of runs/signoff-13.rst the lane took 34 min from synthesis to its views, the lane change's
+stage 9 min and the top 69 min from synthesis to its GDS (repair stage 32 min). The
+lane builds on 8 threads on CPUs 0-7 and the top on 7 threads on CPUs 8-14 (`LANE_THREADS`,
+`LANE_CPUS`, `TOP_THREADS`, `TOP_CPUS`), so that the top and the lane change build side by side; a
+routed database repeats only at the same thread count. The frozen levels have repeated bit for
+bit, and since the patch script walks its sets sorted, so has the lane change: four runs of its
+stage gave one database on release 1.1 (runs/lane-eco-14.rst, runs/signoff-9.rst); since then its
+stage has run once on each new lane.
 
 Known weaknesses of the project's own checks: flat timing on placed data (`make
 flat-timing-estimate`) times ideal clocks on netlists without hold repair, so it reports hold
@@ -331,7 +340,7 @@ top-route-14's placement). The lane's clock pins are held to their budget by the
 of the lane pins (`make lane-edge`), not inside the lane, whose sign-off takes a `buf_4` edge.
 The top's delay chain is chosen with a correction for the lanes' faster trees at the edge the top
 delivers (0.244 ns at ss, 0.071 ns at ff, `flow/top/clock.tcl`), measured by flat timing on
-lane-route-18; a lane with another tree needs it measured again, and `make flat-timing` fails a
-lane whose registers come beyond 0.3 ns of the top's mean. The lane change's incremental routes
-detour through the gated lane's full vertical layers and leave antenna and electrical misses
-(signoff/pending).
+lane-route-18. The lane of lane-route-19 has another tree and the figure was not measured again
+for it: with it the chain has two buffers, which on the tree stage's estimate leave the lanes'
+registers 0.115 ns after the top's mean at ss, and flat timing puts them 0.102 to 0.181 ns after it;
+`make flat-timing` fails a lane whose registers come beyond 0.3 ns of the top's mean.
