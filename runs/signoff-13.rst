@@ -1,5 +1,5 @@
-Sign-off 13: the lane laid out with its scan chains in band order (runs lane-route-19, top-route-20, lane-eco-20)
-=================================================================================================================
+Sign-off 13: the lane laid out with its scan chains in band order (runs lane-route-19, lane-eco-20, top-route-20, top-route-21)
+===============================================================================================================================
 
 The fault
 ---------
@@ -78,7 +78,7 @@ met3 / met4
 routed wire length (sign-off)          1,337,080 um                   721,700 um
 placed cells (sign-off)                20,585                         17,288
 power, sign-off, run ``dealt``         24.70 mW                       22.65 mW
-power by ``make power`` at tt, run     24.695 mW                      LANE_POWER
+power by ``make power`` at tt, run     24.695 mW                      22.646 mW
 ``dealt``
 =====================================  =============================  =============================
 
@@ -248,8 +248,16 @@ without fill and taps (100%), against at least 95%.
 108,698 um), and ``make floorplan-check-bad`` requires the item to fail on the damaged copy
 (459,690 um). Both ran in the checkout's own build folder, on a placement of the same lane flow on
 3 threads, which gave the same scan link figure, and the damage script with the check ran by hand on this
-build's placed lane with the same figures. The other damaged-input runs (``make checks-bad``,
-``make views-check-bad``, ``make power-bad``) were not run on this build.
+build's placed lane with the same figures.
+
+The damaged-input runs ran on the same build after ``make signoff``: ``make checks-bad
+views-check-bad`` (exit status 0) and ``make power-bad`` (exit status 0), and each damaged input
+failed as it must: scan-sim on the broken chain, reset-sim on the damaged reset, result-bound on the
+late reduction, floorplan-figures on the damaged top, the lane clock measure on the lanes' delayed
+clock root, flat timing on the missing SPEF, on the one unannotated net in each lane and on the
+misnamed lane pins and clock sinks, power-sources on the lane's database given as the top's,
+lane-edge on lane 0's weak clock buffer alone, views-check on the damaged views, and power on the
+missing activity file and on the top's SPEF read as the lane's.
 
 ``make flat-timing-eco`` (not part of ``make signoff``) met every mode and corner with the changed
 lanes: func +0.107 ns setup at ss (the top's own worst path), +0.080 ns hold at ff; the lanes'
@@ -263,4 +271,34 @@ Views and power
 (131 of each lane's, 122 of the top's), no duplicate shape or instance in the GDS files (292,366
 shapes in the lane's, 477,631 in the top's, 293,511 in the changed lane's).
 
-POWER_TEXT
+``make power`` at tt (ss in brackets): the lane 22.646 mW (19.415) on sign-off's activity of run
+``dealt`` (clock network 4.027, registers 5.083, combinational 7.305, SRAM 6.222, leakage 0.010),
+the changed lane 22.733 mW (19.488), and the top timed flat with its four lanes in its bench's
+workload run (571.5 us, every one of 313,420 pins annotated from the run) 68.054 mW (62.282):
+clock network 11.970, registers 9.507, combinational 10.153, SRAMs 36.366, leakage 0.057; the top's
+own cells and SRAMs 17.926 mW and each lane 12.488 to 12.571 mW. The targets are at most 28.5 and
+80.0 mW. Release 1.2's figures were 24.695 and 71.287 mW.
+
+``make power-top-eco`` (not part of ``make signoff``), in the changed bench's workload run (every one
+of 314,584 pins annotated): 66.881 mW at tt and 61.341 mW at ss; at tt the clock network 11.765,
+registers 9.126, combinational 9.583, SRAMs 36.349 and leakage 0.057 mW, the top's own 17.917 mW and
+each changed lane 12.196 to 12.273 mW. Its stimulus carries the ceiling's configuration, so the
+difference against 68.054 mW is not the change's alone.
+
+Scripts and patches
+-------------------
+
+No ECO script or metal patch in the tree was written for the layout of lane-route-18: the repair
+stages of both levels and the lane change's stage are the flow's own and ran on the new layout as
+they are, so nothing is left outside the build.
+
+Not done here
+-------------
+
+- The build is not one uninterrupted ``make signoff`` from a clean checkout (section The run).
+- The lane change's stage ran once on lane-route-19: that it repeats, to the SHA-1 of its database,
+  is shown for release 1.1 only.
+- ``make rtl-compare`` was not run again; the RTL is that of 5a13afa, which it compared with
+  release 1.1's on 8bd1c22.
+- The delay chain's correction for the lanes' insertion was not measured again for this lane.
+- No configuration says PASS; the release runs fail on the items of signoff/pending alone.

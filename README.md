@@ -32,6 +32,10 @@ with its figure and cause in [signoff/pending](signoff/pending).
 - Scan order. The placed lane's scan links total 41,443 um, against 478,047 um in release 1.2's
   lane and a bound of 108,698 um that the floorplan check in CI now holds. The routed lane has
   721,700 um of wire (1,337,080 um) and 17,288 placed cells (20,585).
+- Top repair stage: a gate that the antenna check still puts over the limit after the repair
+  rounds is sized to the strongest master of its family. In this build one was (`place3480`,
+  `buf_4` to `buf_16`); the top built without the step (run top-route-20) failed sign-off's
+  antenna check on its net.
 - Both power targets are met. The lane in its back-to-back run `dealt`: 22.65 mW by sign-off and
   22.646 mW by `make power` at tt, against at most 28.5 mW (release 1.2: 24.70 and 24.695 mW).
   The top with its lanes, flat, in its run `workload`: 68.054 mW by `make power` at tt, against
@@ -58,9 +62,10 @@ with its figure and cause in [signoff/pending](signoff/pending).
   folder, so there is no locked copy to compare); `make ci` runs it. `--release`: `SIGNOFF FAIL`
   on the pending items alone, the lane 28 checks pass (mutants), the changed lane 29 (mutants),
   the top and the top with the changed lanes 29 each (levels).
-- `make floorplan-check-bad` fails the damaged placement as it must (459,690 um of scan links
-  against the bound). The damaged-input runs of `make checks-bad`, `make views-check-bad` and
-  `make power-bad` were not run on this build.
+- The damaged-input runs ran on the same build after `make signoff` (`make checks-bad`, `make
+  views-check-bad`, `make power-bad`), and each damaged input failed as it must; `make
+  floorplan-check-bad` fails the placed lane with its chains stitched in the old order (459,690 um
+  of scan links against the bound of 108,698 um).
 - Not run on this build: `make rtl-compare` (the RTL is unchanged since it ran on 8bd1c22) and a
   second run of the lane change's stage.
 
@@ -260,7 +265,7 @@ that moved.
 | lane change, mutants | 70% of control mutants | 13 of 20 (listed) | lane-eco-20 (signoff) | bc1b93d |
 | top with the changed lanes | as the top | `SIGNOFF OPEN`, 28 checks pass, open on levels alone (the changed lane's own run is OPEN); +0.106 ns setup, +0.063 ns hold, 1.146% drop, 108.88 mW (117.66) | top-route-21 with lane-eco-20 (signoff of mpdtc_eco) | bc1b93d |
 | top with the changed lanes, flat timing | met | every mode and corner met; func +0.107 ns setup at ss (the top's own worst path, as with the frozen lanes), +0.080 ns hold at ff; lanes' registers 0.104 to 0.183 ns after the top's mean at ss (+0.028, +0.082; 0.072 ns before to 0.041 ns after) | make flat-timing-eco on lane-eco-20 and top-route-21 | bc1b93d |
-| top with the changed lanes, power at the workload | (own report) | PTECO | make power-top-eco on lane-eco-20 and top-route-21 | bc1b93d |
+| top with the changed lanes, power at the workload | (own report) | 66.881 mW at tt and 61.341 mW at ss, flat in the changed bench's workload run: clock network 11.765, registers 9.126, combinational 9.583, SRAMs 36.349, leakage 0.057 (69.919 mW); its stimulus differs from the frozen bench's | make power-top-eco on lane-eco-20 and top-route-21 | bc1b93d |
 
 Run records are in [runs/](runs/README.rst). What is still open is listed in
 [signoff/pending](signoff/pending).
