@@ -176,8 +176,8 @@ Sign-off
 --------
 
 ``signoff run --record`` ran on each configuration in ``build/signoff/`` in the third start of
-``make signoff``, at bc1b93d. The lock check is not applicable in these runs, since the clone lies
-outside the project's folder and has no locked copy beside it; ``make ci`` runs it.
+``make signoff``, at bc1b93d. The lock check is not applicable in these runs, since the clone has
+no locked copy of the limits beside it to compare.
 
 ====================  ==========================================  ======================================
 configuration         recording run                               figures

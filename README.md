@@ -58,8 +58,8 @@ with its figure and cause in [signoff/pending](signoff/pending).
   ss and +0.080 ns hold at ff in func, every mode and corner met, and each lane's registers 0.102
   to 0.181 ns after the top's register mean at ss (0.3 ns allowed). `make eco-kept`, `make views`,
   `make views-check` and, outside `make signoff`, `make flat-timing-eco` pass as well.
-- In each sign-off run the lock check is not applicable (the clone lies outside the project's
-  folder, so there is no locked copy to compare); `make ci` runs it. `--release`: `SIGNOFF FAIL`
+- In each sign-off run the lock check is not applicable: the clone has no locked copy of the
+  limits beside it to compare. `--release`: `SIGNOFF FAIL`
   on the pending items alone, the lane 28 checks pass (mutants), the changed lane 29 (mutants),
   the top and the top with the changed lanes 29 each (levels).
 - The damaged-input runs ran on the same build after `make signoff` (`make checks-bad`, `make
