@@ -43,7 +43,7 @@ whose inputs had changed (content stamps):
    folder), failed on one net, and the run was stopped in the recording sign-off of the top.
 2. At bc110ec, 11:58, after the top's repair stage gained the step that sizes up a gate left over
    the antenna limit. That commit had cut the stage's last line, which saves its database, and a
-   trial of the new step run by hand on the clone's repair-stage database, beforehand, had ended
+   trial script of the new step, run outside make on the clone's repair-stage database, beforehand, had ended
    with that same line and written its result over ``build/mpdtc/5_route.odb``. The stage ran
    through without saving, and the final stage ran on the trial's database. The fault was found
    when ``make`` started the repair stage once more for the top's sign-off, and the run was
@@ -161,7 +161,7 @@ antenna limit, ``net3481`` from ``place3481`` (a ``buf_16``) to ``place3480/A`` 
 rounds had fixed it in the second and third and broken it again in the fourth, whose antenna repair,
 judging nets on their global routes, found 1 violation where the check on the detailed routes found
 2 nets, and put no diode on it. Sign-off's antenna check (run alone, ``--only antenna``) failed the
-top on it at a ratio of 6,329. Two trials ran by hand on that stage's database: a diode beside the
+top on it at a ratio of 6,329. Two trial scripts ran outside make on that stage's database: a diode beside the
 gate raised the allowed ratio to 4,199 alone, since the driver's diffusion already counts, and the
 net routed again came to 6,246; the gate's cell sized from ``buf_4`` to ``buf_16`` (6 times the
 gate area) left no antenna net after the route of its 2 nets. The repair stage now ends with that
@@ -247,7 +247,7 @@ without fill and taps (100%), against at least 95%.
 ``make floorplan-check`` holds the placed lane's scan order (item scan_order, 41,443 um against
 108,698 um), and ``make floorplan-check-bad`` requires the item to fail on the damaged copy
 (459,690 um). Both ran in the checkout's own build folder, on a placement of the same lane flow on
-3 threads, which gave the same scan link figure, and the damage script with the check ran by hand on this
+3 threads, which gave the same scan link figure, and the damage script with the check ran outside make on this
 build's placed lane with the same figures.
 
 The damaged-input runs ran on the same build after ``make signoff``: ``make checks-bad
